@@ -1,0 +1,292 @@
+Camas-MUD interface
+===================
+
+Camas-MUD takes the derotated-to-be samples of eight GSM carriers from the channelizer, detects both users of every paired (VAMOS) burst, and sends their soft values to the channel decoder. Software loads the pseudo-inverse tables and the per-carrier settings over AXI4-Lite. This page gives what is seen at the ports and registers, fully enough to verify the block from it. The arithmetic that produces the soft values is in the specification (Camas-MUD plan, sections on numeric formats and phases), and the reference model follows it bit for bit.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     -
+     - 83.33 MHz (12.0 ns), chip PLL
+   * - ``clk_cfg``
+     - in
+     -
+     - ``clk_core`` divided by two at the chip clock generator (24.0 ns), rising edges aligned with ``clk_core``
+   * - ``clk_rx``
+     - in
+     -
+     - 52 MHz (19.23 ns) channelizer clock, asynchronous to the others
+   * - ``scan_clk``
+     - in
+     -
+     - 25 MHz (40.0 ns), scan shift only
+   * - ``rst_core_n``, ``rst_cfg_n``, ``rst_rx_n``
+     - in
+     - none
+     - active-low resets of the three domains, asynchronous at the port
+   * - ``rx_data[31:0]``
+     - in
+     - ``clk_rx``
+     - one complex sample, I in [31:16], Q in [15:0], two's complement
+   * - ``rx_carrier[2:0]``
+     - in
+     - ``clk_rx``
+     - carrier of the sample
+   * - ``rx_burst_start``
+     - in
+     - ``clk_rx``
+     - the sample is symbol 0 of a new burst window of that carrier
+   * - ``rx_valid``
+     - in
+     - ``clk_rx``
+     - a sample is present; the other ``rx_*`` inputs are read only with it
+   * - ``sb_data[39:0]``
+     - out
+     - ``clk_core``
+     - soft-bit word: tag in [39:32], word in [31:0]
+   * - ``sb_valid``
+     - out
+     - ``clk_core``
+     - a word is offered; it stays with its data until accepted
+   * - ``sb_ready``
+     - in
+     - ``clk_core``
+     - the decoder accepts the word; a transfer happens on ``sb_valid & sb_ready``
+   * - ``cfg_*``
+     - both
+     - ``clk_cfg``
+     - AXI4-Lite slave, 12-bit byte address, 32-bit data, no ``prot`` signals
+   * - ``cfg_irq``
+     - out
+     - ``clk_cfg``
+     - interrupt, high while an enabled status bit is set
+   * - ``test_mode``
+     - in
+     - static
+     - 1 selects ``scan_clk`` for every register and holds resets and SRAM selects inactive
+   * - ``scan_en``
+     - in
+     - ``scan_clk``
+     - 1 shifts the scan chains
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``scan_clk``
+     - eight scan chains; ``scan_out`` is low in functional mode
+
+``test_mode`` and ``scan_en`` are held low in functional operation. There is no sample back-pressure: the channelizer sends at most one sample per ``clk_rx`` cycle, and at the GSM rate one sample every 24 ``clk_rx`` cycles on average (one symbol period of 48/13 us carries one sample of each of the eight carriers).
+
+Resets
+------
+
+Each reset may assert and release at any time, alone or with the others. The block synchronizes both edges inside its own domain, so a reset acts two to three clock edges after the port changes. Every reset must be held low for at least **200 ns** (16 ``clk_core``, 8 ``clk_cfg`` or 10 ``clk_rx`` cycles). Within four cycles of its own clock after a reset is released, the domain's ports take transfers again. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - what it does alone
+   * - ``rst_core_n``
+     - The core returns to idle. The running burst and the carrier queue are abandoned without records. The record buffer is emptied; a record that was being sent stops where it is, so the decoder sees a record without its last word and discards it. ``sb_valid`` is low from two edges after the assertion until the release. Window sequence numbers, drop and record counters and the core-side status bits return to zero. The sample FIFO is cleared, samples arriving during the reset are lost, and after the release each carrier starts again at its next ``rx_burst_start``. SRAM contents, including the coefficient tables, are kept. Register accesses to core-side resources (see the register table) complete with SLVERR while the core is in reset; the ``clk_cfg`` registers keep their values.
+   * - ``rst_cfg_n``
+     - All registers of the ``clk_cfg`` domain return to their reset values, so every carrier and every table is disabled and the interrupt is low. An AXI transaction in progress is abandoned without a response; the ready outputs are low until the release. A coefficient write is either completed or not started, never partial. The running burst uses the settings it copied at its start and finishes normally; later windows of disabled carriers are ignored. The coefficient tables keep their contents.
+   * - ``rst_rx_n``
+     - The sample FIFO is cleared and samples are ignored until the release. The core marks every open window (one whose 160 samples are not all written) as having lost samples and drops it with reason 3. Each carrier starts again at its next ``rx_burst_start``. Windows already complete are not affected.
+
+While ``rst_core_n`` is low the receive side discards samples too, since the core cannot store them, and while ``rst_rx_n`` is low the core sees no samples. Resets asserted together act as the union of the rows above.
+
+Samples and windows
+-------------------
+
+A sample with ``rx_burst_start`` high opens a window of 160 samples for its carrier. The window completes when its 160th sample has been stored; it is then queued for detection. Because slots are 156 or 157 symbols long, the next burst start of a carrier arrives before its previous window completes; both windows stay open and each completes on its own count. A third burst start while two windows of the carrier are open drops the oldest with reason 3. Samples of a carrier that has no open window are discarded. Samples of a disabled carrier (``CTRL.carrier_enable``) are discarded, and disabling a carrier drops its open windows with reason 3.
+
+Each carrier has a circular region of 256 samples, so a window stays intact for 96 symbol periods after it completes (29,538 ``clk_core`` cycles at the GSM rate). The sequencer starts a queued window only while fewer than 84 samples of its carrier have arrived since the window completed, which leaves 12 symbol periods (more than the 3,600-cycle burst limit) before the first sample of the window is overwritten.
+
+Window sequence numbers count, per carrier and modulo 256, every window that completes or is dropped, in that order, from 0 after a core reset. The n-th window of a carrier after a core reset carries sequence number n-1 in its record or drop header.
+
+Soft-bit records
+----------------
+
+Records leave on ``sb_*`` whole and in the order in which their bursts finish. Between two words of a record ``sb_valid`` may go low. The tag in ``sb_data[39:32]`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [39]
+     - 1 on a header word
+   * - [38]
+     - 1 on the last word of a record
+   * - [37:32]
+     - word index: 0 for the header, 1 to 58 for data words
+
+A burst record is a header and 58 data words (59 words). A drop header is a record of one word, with tag bits [39] and [38] both set and index 0.
+
+.. list-table:: Burst record header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:30]
+     - 01
+   * - [29:27]
+     - carrier
+   * - [26]
+     - stronger user (1 when user 1 had more channel energy at the first estimate)
+   * - [25:24]
+     - re-estimation passes done (0 to 2)
+   * - [23]
+     - a re-estimation pass kept the previous taps because a pivot was too small
+   * - [22]
+     - 0
+   * - [21:16]
+     - noise exponent f of the burst
+   * - [15:8]
+     - window sequence number
+   * - [7:0]
+     - 0
+
+Data word w (1 to 58) holds soft values v[4(w-1)] to v[4(w-1)+3], value v[4(w-1)+b] in bits [8b+7:8b]. Values are 8-bit two's complement from -127 to 127; a positive value favours symbol +1. v[0] to v[115] belong to user 0 and v[116] to v[231] to user 1; for each user they are the data symbols 3 to 60 followed by 87 to 144 (the 57 data bits and the stealing flag of each half burst, in the order sent). The values are those of symbols after derotation; differential decoding to GSM bits is the decoder's.
+
+.. list-table:: Drop header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:30]
+     - 10
+   * - [29:27]
+     - carrier
+   * - [26:24]
+     - reason of the latest merged drop
+   * - [23:16]
+     - number of dropped windows merged into this header, 1 to 255 (saturating)
+   * - [15:8]
+     - window sequence number of the latest merged drop
+   * - [7:0]
+     - 0
+
+.. list-table:: Drop reasons
+   :header-rows: 1
+
+   * - code
+     - reason
+   * - 1
+     - no room: the record buffer lacked 59 free words beyond the 8 reserved ones when the window reached the head of the queue, or the queue was full
+   * - 2
+     - too late: 84 or more samples of the carrier had arrived since the window completed
+   * - 3
+     - samples lost: a receive reset, a FIFO overflow or a carrier disable while the window was open, or a third burst start
+   * - 4
+     - table disabled: the carrier's table had its ``TABLE_EN`` bit clear when the burst would have started
+
+Every drop increments the carrier's ``DROP_COUNT`` (saturating at 255), records the reason, sets ``IRQ_STATUS`` bit c and is reported east. The block keeps one pending drop per carrier outside the record buffer. A drop header is written into the buffer only when a word is free; until then, further drops of that carrier merge into the pending one (count plus one, latest reason and sequence number). The counts of all drop headers of a carrier therefore add up to its ``DROP_COUNT`` once the pending drops have been sent, provided neither saturated.
+
+A burst is admitted when it reaches the head of the queue only if the buffer has 59 free words beyond 8 reserved words, its window is not too late, and its table is enabled. An admitted burst never stalls part way; back-pressure on ``sb_ready`` only delays the sending of finished records, and further windows are dropped with reason 1 while the buffer is full.
+
+Registers
+---------
+
+AXI4-Lite on ``clk_cfg``. Write address and write data may arrive in either order or together; the block accepts one write and one read at a time, and a response waits for its ready. Address bits [1:0] are ignored. ``cfg_wstrb`` selects the bytes written: a register byte with strobe 0 keeps its value, and a coefficient word is written byte by byte. Responses are OKAY (00), SLVERR (10) for a refused access, and DECERR (11) for an address that is not in the table below (reads then return 0). A read that is refused returns 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - address
+     - name
+     - access
+     - fields and reset value
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D55_4401
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - [7:0] carrier enable, [9:8] re-estimation passes (0 to 2, 3 acts as 2), [12:10] soft gain g. Reset 0x0000_0200
+   * - 0x008
+     - ``TABLE_EN``
+     - RW
+     - [3:0] coefficient table enable. Reset 0
+   * - 0x00C
+     - ``STATUS``
+     - RO, core
+     - [3:0] table used by the running burst (one-hot), [4] a burst is running. [5] core in reset and [6] receive side in reset are readable during a core reset
+   * - 0x010
+     - ``IRQ_STATUS``
+     - W1C, core
+     - [7:0] a drop on carrier c, [15:8] a record sent for carrier c, [16] a re-estimation pass kept its previous taps. Reset 0
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - the same bits; ``cfg_irq`` is high while any bit is set in both. Reset 0
+   * - 0x040 + 4c
+     - ``CARRIER_CFG`` c
+     - RW
+     - [1:0] table, [3:2] arrival offset of user 0 in symbols, [5:4] arrival offset of user 1. Reset 0
+   * - 0x080 + 4c
+     - ``DROP_COUNT`` c
+     - RO, write clears, core
+     - [7:0] drops since the last clear (saturating at 255), [10:8] reason of the last drop
+   * - 0x0C0 + 4c
+     - ``RECORD_COUNT`` c
+     - RO, core
+     - [15:0] burst records sent (wraps)
+   * - 0x800 to 0xFFC
+     - ``COEF``
+     - RW, core
+     - coefficient word (address - 0x800)/4 = table x 128 + word
+
+Registers marked core live in or depend on the core domain: an access to them while the core is in reset completes with SLVERR and changes nothing (``STATUS`` bits 5 and 6 excepted, which read normally). The sequencer copies ``CTRL``, ``TABLE_EN`` and the carrier's ``CARRIER_CFG`` when a burst starts; changes take effect from the next burst.
+
+A write to ``COEF`` completes with SLVERR and changes nothing when the table's ``TABLE_EN`` bit is set or the running burst uses the table. Reads of ``COEF`` are always allowed outside a core reset. So the detector never reads a table word that software is writing.
+
+Coefficient tables
+^^^^^^^^^^^^^^^^^^
+
+Each of the four tables has 128 words. Words 0 to 109 hold the pseudo-inverse P for the carrier's pair of training sequences and arrival offsets: ten rows (row r = user x 5 + tap) by 22 columns (column j is sample n0 + j of the window, with n0 = 65 + max(d0, d1)), signed 16-bit values with 15 fraction bits. Word r x 11 + j/2 holds column 2(j/2) in [15:0] and column 2(j/2) + 1 in [31:16]. Columns whose sample is not inside both users' training sequences, the last |d0 - d1| ones, must be zero. Word 120 holds user 0's 26 training symbols and word 121 user 1's, bit i for symbol 61 + i, 1 for -1. Other words are not read.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - a write and a read of the same register accepted in the same ``clk_cfg`` cycle
+     - the read returns the value from before the write
+   * - a write and a read of the same ``COEF`` word pending together
+     - the order is free: the read returns either the old or the new word, never a mix
+   * - a ``DROP_COUNT`` clear and a drop of that carrier in the same cycle
+     - the drop is counted after the clear (the count reads 1)
+   * - an ``IRQ_STATUS`` clear and a new event of that bit in the same cycle
+     - the bit stays set
+   * - a ``COEF`` write and the start of a burst on the same table
+     - cannot collide: a burst starts only on an enabled table, and writes to an enabled table are refused
+   * - a write to ``CARRIER_CFG``, ``CTRL`` or ``TABLE_EN`` during a burst
+     - the burst keeps its copy; the next burst uses the new value
+   * - two windows complete in the same cycle
+     - cannot happen: one sample is stored per cycle; windows queue in completion order
+   * - sample writes and detector reads of one sample word
+     - cannot collide: a window is started only while its samples are at least 12 symbol periods from being overwritten
+   * - a burst start and a receive reset
+     - the window opened by the start is dropped with reason 3 if the reset reaches the core before its 160th sample
+
+Throughput
+----------
+
+A paired burst takes at most 3,600 ``clk_core`` cycles from its start to its last word accepted east with ``sb_ready`` high, so the eight carriers of a slot clear within 96 symbol periods (29,538 cycles) of the slot's last sample. At the ports, a burst is taken to start at the later of its window's last sample on ``rx_*`` and the acceptance of the previous record's header word. The block starts a burst when the previous one closes its record, and the header is offered a few cycles after the close, so a figure measured this way can be short by those few cycles and no more. The workload bench prints ``FIGURE burst_cycles N`` (the longest such interval) and ``FIGURE slot_cycles N`` (from the last sample of the slot to the last word of the eighth record accepted).
