@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second reading of the plan added four cases (S1 to S4). Each row gives the failing case, its severity, the fix and the test or run that covers it. The status column says what has been run so far; runs/ holds the records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The normal matrix of both users' decisions is not diagonally dominant. An iterative solve diverges for about one random burst in 2,500, and with one user's payload constant the iteration multiplies the error by about 900 in six steps.
+     - high
+     - Exact LDL' solve with ten reciprocals. A pivot below a set fraction of the row count keeps the previous taps and flags the pass.
+     - Model study of the fixed-point solve against a floating-point solve over 10^6 random matrices, worst draw kept as a case; bench bursts with constant and alternating payload on one user, bit-exact with the model.
+   * - R2
+     - A reset of one domain reaches the others untimed: ``rst_cfg_n`` falling during a coefficient write clears the SRAM-pin flops a few hundred picoseconds apart and a ``clk_core`` edge between them writes a wrong word; ``rst_core_n`` drops ``sb_valid`` mid-cycle.
+     - high
+     - Every flop whose output leaves its reset domain takes a synchronous reset from its own domain's synchronizer. The core copies a burst's settings at its start.
+     - Bench runs with ``rst_cfg_n`` and ``rst_core_n`` alone at both ``clk_core`` edges of a ``clk_cfg`` cycle, during a coefficient write and during a burst, every table read back; a netlist query for asynchronously reset flops at domain boundaries.
+   * - R3
+     - With ``sb_ready`` low for 1 ms the buffer fills and a burst stalls part way; its window is overwritten and the released record carries next-slot samples with good status. Drop headers had no room.
+     - high
+     - Admit a burst only with room for its whole record and a window safe for 3,600 cycles; drop at the start otherwise; drop headers carry reason and count; eight words reserved.
+     - Bench runs with ``sb_ready`` low for 0.3 ms, 1 ms and ten slots; every record equals the model's or is a drop header, and header counts equal ``DROP_COUNT``.
+   * - R4
+     - The weaker user's pass overwrites the survivor words of the stronger user, so re-estimation has no decisions for it.
+     - medium
+     - A decision store of 2 x 160 bits in flops, written by traceback and read by cancel and re-estimation.
+     - Bench records after re-estimation, bit-exact with the model.
+   * - R5
+     - The tail fixes three of the four end-state symbols; starting traceback from one fixed state forces a wrong last data bit in half the bursts.
+     - medium
+     - Traceback starts from the better of the two end states that agree with the tail; the leading tail restricts the start states.
+     - A high-SNR case with the last data bit set for each user.
+   * - R6
+     - Unscaled soft values clip on a strong user and vanish on a weak one, and carry no noise weighting.
+     - medium
+     - Matched-filter output scaled by the exponent of the channel energy, soft values by the noise exponent, both as powers of two.
+     - Model sweep over 60 dB of input level and plus or minus 10 dB of power ratio; bench cases at three levels, held to the limits in the plan.
+   * - R7
+     - A receive reset in mid-window drops samples silently and the windows complete late with the training sequence shifted.
+     - medium
+     - On a receive reset every open window is dropped with reason 3, and each carrier restarts at its next burst start.
+     - Bench runs with ``rst_rx_n`` at its minimum length in mid-window, in each ``clk_rx`` cycle of a FIFO write, and with a burst start in the first cycle after release.
+   * - R8
+     - A table reload during traffic overlaps an estimate and mixes coefficients; a same-word write and read is undefined.
+     - medium
+     - Per-table enable copied at burst start; writes to an enabled or used table complete with SLVERR; a burst on a disabled table is dropped.
+     - A bench run reloading a table during traffic, expecting SLVERR, model-exact records after re-enable.
+   * - R9
+     - The FIFO storage read is timed as a synchronous path at a 0.03 ns requirement, or left unbounded under clock groups.
+     - medium
+     - A qualified crossing with ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period and ``set_false_path -hold``.
+     - Sign-off timing (``constrained``, ``sdc``) and the crossings check in func at ss and ff.
+   * - R10
+     - A residual SRAM west of the clock ports forces the clock trunk around it.
+     - medium
+     - The residual SRAM sits east of the clock ports; the strip north of them holds no macro.
+     - The CI floorplan check, with a rule on that strip.
+   * - R11
+     - The estimate is bound by the coefficient port at about 115 cycles, whatever the multiplier count.
+     - low
+     - Phase table corrected; burst budget about 3,000 cycles.
+     - Per-phase cycle counts from the model beside ``FIGURE burst_cycles``.
+   * - R12
+     - A 60 um halo on every macro makes the sample column 2,146 um high in a 2,083 um core.
+     - low
+     - 60 um shared between neighbours and 60 um to the core edge where pins face it; column pitch 476.5 um.
+     - The CI floorplan check measuring macro gaps.
+   * - S1
+     - The users arrive at different timing advances, but every phase fitted both users at delays 0 to 4 of one window. With user 1 two symbols late, 40% of its energy is never estimated and stays in the residual.
+     - high
+     - Each user has an arrival offset (0 to 3 symbols) per carrier, copied at burst start and applied in the estimate window, matched filter, cancel and re-estimation; the pseudo-inverse table is built for the pair of offsets.
+     - Bench case with relative offsets 0 to 3, bit-exact with the model.
+   * - S2
+     - An asynchronous reset assertion reaches the D inputs of synchronously reset SRAM-pin flops untimed, so an address flop can take its reset value while select and write enable stay active, and port 0 writes into an enabled table.
+     - high
+     - Reset synchronizers without asynchronous reset, so assertion is synchronized as well as release; every flop resets synchronously from them; clock gates are held open during reset.
+     - The structure and crossings checks on the final netlist (no asynchronously reset flop); bench reset runs with every table read back.
+   * - S3
+     - SRAM clocks scheduled early make the capture register sample after the next rising edge has started to remove the read data, a hold race that the macro's Liberty (falling-edge output arc only) hides.
+     - medium
+     - Bound the SRAM-to-capture-register skew by the macro's output hold after the rising edge, checked at both corners.
+     - Open: the output hold has not been taken from the macro's netlist yet; see the sign-off pending list.
+   * - S4
+     - With ``sb_ready`` low for four slots the buffer fills with records and drop headers, and the first drop of slot four has no word for its header.
+     - medium
+     - One pending drop per carrier outside the buffer; a header is written only when a word is free; later drops merge into its count.
+     - Bench backpressure run for ten slots; drop header counts against ``DROP_COUNT``.
