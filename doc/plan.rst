@@ -1,0 +1,388 @@
+Camas-MUD plan
+==============
+
+Camas-MUD detects the two GMSK users that share an uplink timeslot on paired training sequences (VAMOS). One instance serves the eight carriers of the chip. For every paired burst it estimates both users' channels jointly, equalizes the stronger user, subtracts it, equalizes the weaker user on the residual, and then refines both channels from the decisions in up to two more passes. The soft values of the last pass leave on the east port as one 59-word record per burst.
+
+The block is one flat level, ``camas_mud``, in sky130hd at 83.33 MHz (``clk_core``, 12.0 ns), with eight SRAMs and about 37,000 cells. This document is the specification. Ports, registers, records, resets and collision outcomes are in the Camas-MUD interface document, and the reference model in model/ follows this document bit for bit.
+
+Data flow
+---------
+
+Samples arrive on ``clk_rx`` through an 8-entry asynchronous FIFO. Ingest derotates them and writes each carrier's circular region of 256 words in the four sample SRAMs. When a carrier's window of 160 samples is complete, the sequencer queues it. Bursts are processed one at a time, and every unit below runs on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - instance
+     - function
+   * - ``u_rx_front``
+     - registers the west port and writes the FIFO (``clk_rx``)
+   * - ``u_ingest``
+     - reads the FIFO, derotates, writes the sample SRAMs, reports complete windows
+   * - ``u_sample_store``
+     - four 512x32 SRAMs, carrier c in SRAM c/2 at words (c mod 2) x 256 + index
+   * - ``u_estimator``
+     - holds ``u_mac_array`` (``MULTIPLIERS`` signed 16x16 multipliers); estimate, autocorrelation, noise, matched filter, re-estimation with an LDL' solve
+   * - ``u_coef_store``
+     - one 512x32 SRAM with four pseudo-inverse tables of 128 words
+   * - ``u_trellis``
+     - 16-state add-compare-select, one symbol a cycle, traceback and soft values; holds ``u_survivor_store`` (256x32)
+   * - ``u_decision_store``
+     - both users' 148 decisions of the current pass, in flops
+   * - ``u_cancel``
+     - regenerates the stronger user from its decisions and taps, writes the residual
+   * - ``u_residual_store``
+     - one 512x32 SRAM holding the residual of the current burst
+   * - ``u_formatter``
+     - packs soft values four to a word into a 256x32 buffer and sends records east
+   * - ``u_sequencer``
+     - carrier queue, admission, phase order, clock-gate enables, drops
+   * - ``u_cfg_regs``
+     - AXI4-Lite registers and coefficient access (``clk_cfg``)
+
+Each user u of a carrier has an arrival offset d_u of 0 to 3 symbols (``CARRIER_CFG``), so the two handsets may arrive at different timing advances. The sequencer copies both offsets, the carrier's table number, the pass count and the soft gain at burst start and holds them for the burst. The estimate window, the matched filter, cancel and re-estimation all apply the offsets, and software builds each pseudo-inverse table for one pair of training sequences and one pair of offsets. Carriers may share a table only when they share both.
+
+Phases of a paired burst
+------------------------
+
+After derotation the GMSK symbols are real (plus or minus one), so the pseudo-inverse is real and regeneration needs no multiplier. A burst runs these phases in order:
+
+1. Estimate. Both users' five complex taps from the training samples, then the autocorrelation and energy of each channel and the noise exponent from the training residual. The user with more channel energy is the stronger user for the whole burst.
+2. Stronger user. Matched filter from the samples, trellis forward pass with survivor writes, traceback into the decision store with soft values. Cancel runs beside the traceback and writes the residual.
+3. Weaker user. The same pipeline with the matched filter reading the residual.
+4. Re-estimation, once per pass (``CTRL`` passes, 0 to 2). Both users' taps are solved again from the decisions of the previous pass, and phases 2 and 3 repeat with the new taps.
+
+Only the detections of the last pass write soft values into the record. When the passes count is 0, phases 2 and 3 run once and send their values.
+
+Numeric formats
+---------------
+
+Every step is bit-exact between the model and the RTL. We use these operations:
+
+- ``rsr(x, s)`` is ``(x + 2^(s-1)) >>> s`` for s > 0 (rounding right shift), x for s = 0 and ``x << -s`` for s < 0. A saturation stated with it follows the shift.
+- ``sat_n(x)`` saturates to n-bit two's complement.
+- ``msb(x)`` is the index of the highest set bit of x > 0, and 0 for x = 0.
+- Symbol a is +1 for bit 0 and -1 for bit 1. A symbol whose index falls outside 0 to 147 counts as 0.
+
+Products and sums are exact unless a width is given. Symbols 0 to 2 and 145 to 147 of a burst are tail (+1), 3 to 60 and 87 to 144 are data, and 61 to 86 are training.
+
+Derotation and windows
+^^^^^^^^^^^^^^^^^^^^^^
+
+Sample k of a carrier counts from its latest ``rx_burst_start`` (the sample that carries it is k = 0) and is multiplied by (-j)^k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k mod 4
+     - stored (re, im)
+   * - 0
+     - (I, Q)
+   * - 1
+     - (Q, -I)
+   * - 2
+     - (-I, -Q)
+   * - 3
+     - (-Q, I)
+
+Negation saturates (-(-32768) gives 32767). A window is the 160 samples from a burst start, and y[n] is its sample n (16-bit re and im). Since a slot is 156 or 157 samples, samples 156 to 159 of a window already belong to the next burst and are derotated for it. No phase reads beyond y[154].
+
+A user's symbols reach the window at its offset, so without noise and the other user
+
+.. code-block:: text
+
+   y[n] = sum over k = 0..4 of h_{u,k} a_u[n - d_u - k]
+
+Estimate
+^^^^^^^^
+
+Let n0 = 65 + max(d0, d1). The 22 samples y[n0] to y[n0 + 21] are the columns of the table, and row r = u x 5 + k gives tap k of user u. Each part is
+
+.. code-block:: text
+
+   h_r = sat16(rsr(sum over j = 0..21 of P[r][j] y[n0 + j], 15))
+
+with P[r][j] the signed 16-bit coefficient (value P / 2^15). A sample is fully inside user u's training response when n - d_u - 4 >= 61 and n - d_u <= 86. Only 22 - |d0 - d1| columns are inside both, and software writes the last |d0 - d1| columns as zero.
+
+Scaling
+^^^^^^^
+
+For each user and lag k = 0 to 4
+
+.. code-block:: text
+
+   s_{u,k} = sum over j = 0..4-k of (hr_j hr_{j+k} + hi_j hi_{j+k})
+   E_u     = s_{u,0}
+   sigma_u = msb(E_u) - 11                      (signed)
+   ss_{u,k} = sat16(rsr(s_{u,k}, sigma_u))      k = 1..4
+
+The stronger user is 1 when E_1 > E_0 and 0 otherwise (a tie goes to user 0). Scaling by sigma keeps the matched-filter output near 2^11 x |a| whatever the input level.
+
+Noise exponent
+^^^^^^^^^^^^^^
+
+The noise exponent comes from the first estimate's training residual and is kept for every pass. With t_u the training symbols from table words 120 and 121, for j = 0 to 21 while n = n0 + j <= 86 + min(d0, d1):
+
+.. code-block:: text
+
+   e[n]      = y[n] - sum over u, k of h_{u,k} t_u[n - d_u - k]
+   noise_sum = sum of (e_re^2 + e_im^2), saturated at 2^40 - 1
+   f         = msb(noise_sum)
+
+The residual e is exact (20 bits signed covers every input).
+
+Soft shift
+^^^^^^^^^^
+
+Each user's soft values are shifted by
+
+.. code-block:: text
+
+   R_u = f - sigma_u - 5 - g        clamped to -15..31
+
+where g is the soft gain from ``CTRL``. With about twelve degrees of freedom in the training residual, this makes a soft value close to 2^g times the log-likelihood ratio of its symbol.
+
+Matched filter
+^^^^^^^^^^^^^^
+
+For user u and source x (the samples for the stronger user, the residual for the weaker one), n = 0 to 147:
+
+.. code-block:: text
+
+   z_n  = sum over k = 0..4 of (hr_{u,k} xr[n + d_u + k] + hi_{u,k} xi[n + d_u + k])     (36 bits)
+   zs_n = sat16(rsr(z_n, sigma_u))
+
+The outputs stream to the trellis in order of n, one a cycle when ``MULTIPLIERS`` is 10 or more, one every two cycles below.
+
+Trellis
+^^^^^^^
+
+The 16 states hold the last four bits, s = {b_{n-3}, b_{n-2}, b_{n-1}, b_n} with b_n in bit 0. The predecessor of s that drops bit x = b_{n-4} is s' = (s >> 1) | (x << 3). The branch increment is
+
+.. code-block:: text
+
+   lambda(s, x) = a_n (zs_n - sum over k = 1..4 of ss_k a_{n-k})     (20 bits)
+
+Path metrics are 24 bits and wrap modulo 2^24. Before n = 3 the metric is 0 for states 0 and 8 and -2^20 for the other fourteen, because the leading tail fixes b_0 to b_2. For n = 3 to 147 each state takes the candidate PM_{n-1}(s'_x) + lambda(s, x) with x = 1 when the difference of the two candidates, read as signed 24-bit, is greater than zero, and x = 0 otherwise. Survivor word n (3 to 147) holds zs_n in [31:16] and the 16 decision bits in [15:0]. The selection rules and the add-compare-select structure are detailed in the equalizer notes.
+
+Traceback and soft values
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The trailing tail fixes three of the four bits of the end state, so traceback starts from state 8 when PM(8) - PM(0), as signed 24-bit, is greater than zero, and from state 0 otherwise. From n = 147 down to 3, b_n is bit 0 of s_n, x is decision bit s_n of word n, and s_{n-1} = (s_n >> 1) | (x << 3). Bits b_0 to b_2 are 0. The decision store keeps b_0 to b_147 of each user.
+
+For the data symbols n (3 to 60 and 87 to 144)
+
+.. code-block:: text
+
+   soft_n = zs_n - sum over k = 1..4 of ss_k (a_{n-k} + a_{n+k})
+   v_n    = clamp(rsr(soft_n, R_u), -127, 127)
+
+R_u > 0 is a rounding right shift and R_u <= 0 a left shift by -R_u. The record order of the values is in the interface document.
+
+Cancel
+^^^^^^
+
+After the stronger user s has been traced back, in every pass,
+
+.. code-block:: text
+
+   r[n] = sat16(y[n] - sum over k = 0..4 of h_{s,k} a_s[n - d_s - k])     n = 0..159, per part
+
+is written to residual word n. The weaker user's matched filter reads r.
+
+Re-estimation
+^^^^^^^^^^^^^
+
+Each pass builds the normal equations from the decisions of the previous pass and the stored samples (not the residual). For n = 4 + max(d0, d1) to 147 + min(d0, d1):
+
+.. code-block:: text
+
+   x_n  = [a_0[n - d0 - k] for k = 0..4, a_1[n - d1 - k] for k = 0..4]
+   A    = sum of x_n x_n^T          (10 x 10)
+   c_re = sum of x_n yr[n],   c_im = sum of x_n yi[n]
+
+A h = c is solved by an LDL' factorization with ten reciprocals on the multiplier array. The fixed-point formats, rounding and the pivot threshold are given in the estimator notes. When a pivot is below the threshold, the pass keeps the previous taps and sets the fallback flag of the record. New taps give new s, E, sigma, ss and R by the same formulas. The noise exponent and the user order stay as the first estimate set them.
+
+Reference model
+---------------
+
+model/camas_model.py composes the phases above from the estimation functions (model/estimation.py, model/ldl.py) and the equalizer functions (model/equalizer.py). It also derotates raw samples, cuts windows, and builds burst records and drop headers. All of the fixed-point path uses Python integers.
+
+model/channel.py makes test bursts. Two GMSK users are written in the linearized (Laurent) form after derotation, as real symbols through random complex five-tap channels at their own offsets, with a chosen power ratio and white noise, quantized to 16 bits and rotated by j^k so that derotation recovers them. The training sequences are the eight normal-burst sequences of TSC set 1 (3GPP, Multiplexing and multiple access on the radio path, section 5.2.3). We pair two different sequences of set 1 for the two users. Not every pair is usable at every offset pair, and we keep pairs whose joint training matrix stays well conditioned at all sixteen offset pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TSC pair
+     - worst condition number
+     - largest coefficient
+   * - 0 and 3
+     - 3.35
+     - 0.197
+   * - 1 and 2
+     - 3.35
+     - 0.197
+   * - 1 and 3
+     - 4.02
+     - 0.252
+   * - 0 and 7
+     - 4.23
+     - 0.300
+
+Some other pairs are singular at some offsets (5 and 6, for example). The pseudo-inverse is (M'M)^-1 M' over the 22 - |d0 - d1| usable rows, quantized to Q1.15.
+
+Cycle budget
+------------
+
+A burst may take at most 3,600 cycles from its start to its last word accepted east with ``sb_ready`` high. The figures below come from a schedule model of the phases (``python3 -m model.schedule``) and are estimates until the workload bench measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase (cycles)
+     - 8 multipliers
+     - 12 multipliers
+     - 16 multipliers
+   * - estimate, scaling and noise
+     - 166
+     - 161
+     - 159
+   * - one user detected
+     - 466
+     - 318
+     - 318
+   * - both users detected, with cancel
+     - 935
+     - 639
+     - 639
+   * - one re-estimation
+     - 543
+     - 524
+     - 516
+   * - burst, two re-estimation passes
+     - 4,118
+     - 3,187
+     - 3,169
+   * - eight carriers of a slot
+     - 32,517
+     - 25,069
+     - 24,925
+
+The model counts these steps:
+
+- The estimate loads the 22 training samples (23 cycles), then reads the 110 coefficient words at one a cycle. Four products a word keep even 8 multipliers ahead of the port, so the estimate hardly depends on the multiplier count.
+- A detection runs 148 matched-filter outputs through the trellis (one a cycle from 10 multipliers up, since each output takes 10 products), then traces back 148 symbols. Soft values trail the traceback by four symbols, because each needs the four following decisions.
+- Cancel consumes decisions as traceback produces them and ends at most 3 cycles after the stronger user's soft values.
+- Re-estimation accumulates A and c with adders over at most 144 rows (symbols are plus or minus one), then factors column by column. Each column waits for its reciprocal (10 cycles here), so the solve is bound by latency more than by multipliers.
+- The record leaves in 61 cycles after its close, and the next burst starts at the close.
+
+At 12 multipliers a burst is about 3,190 cycles, below the 3,600 limit. At 8 the matched filter halves its rate and a burst is about 4,100 cycles, over the limit.
+
+Slot timing and sizes
+---------------------
+
+These are the sizes and margins the design is built around.
+
+Window of 160 samples
+   The last sample any phase reads is symbol 147 at offset 3 through tap 4, which is y[154]. We keep 155 samples rounded up to 160 (five 32-word blocks), which also holds the first samples of the next slot.
+
+96 symbol periods
+   Each carrier's region holds 256 samples, so a completed window stays intact while 256 - 160 = 96 more samples arrive.
+
+29,538 cycles
+   A symbol period is 48/13 us (about 307.7 cycles of ``clk_core``). 96 periods are 354.5 us, which is 29,538 cycles. The eight bursts of a slot must finish in that time, which leaves 3,692 cycles a burst. The 3,600-cycle limit keeps 2.5% in hand.
+
+Admission limit of 84 samples
+   When k samples of the carrier have arrived since the window completed, the first word of the window is overwritten by the (96 - k)-th sample to come, which can arrive after as few as 95 - k symbol periods. A burst of 3,600 cycles needs 11.7 periods, so 95 - k must be at least 12 and k at most 83. A window with 84 or more samples since completion is dropped as too late. At 8 multipliers the 4,100-cycle burst needs 14 periods, so the limit would have to fall to 81.
+
+59-word records
+   Each user has 116 data symbols, so a burst gives 232 soft values of 8 bits. Four fit in a word, giving 58 data words and one header.
+
+8 reserved buffer words
+   The sequencer keeps one pending drop per carrier, so at most eight drop headers wait for the buffer at once. The other 248 words hold four whole records.
+
+At 12 multipliers the eight bursts of a slot end after about 25,100 cycles, 85% of the 29,538 available. At 8 multipliers the eighth burst would start about 92 samples after its window completed, so it is dropped as too late and service falls to seven carriers.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``clk_core``
+     - 12.0 ns
+     - chip PLL
+     - every unit but the two below
+   * - ``clk_cfg``
+     - 24.0 ns
+     - ``clk_core`` halved at the chip clock generator, rising edges aligned at 0
+     - ``u_cfg_regs``
+   * - ``clk_rx``
+     - 19.23 ns
+     - channelizer, asynchronous
+     - ``u_rx_front``
+   * - ``scan_clk``
+     - 40.0 ns
+     - test, shift only
+     - every register in shift mode
+
+Each functional clock passes a ``clock_mux`` at the root (``u_clkmux_core``, ``u_clkmux_cfg``, ``u_clkmux_rx``), which selects ``scan_clk`` when ``test_mode`` is high. The modes are func and shift. Crossings between ``clk_cfg`` and ``clk_core`` are timed as synchronous, since both come from one PLL with aligned edges, so ``clk_cfg`` is balanced to within 0.3 ns of the ``clk_core`` mean. Commands from ``clk_cfg`` are levels held for at least one of its cycles, and events from the core are held in sticky bits until ``clk_cfg`` clears them.
+
+``clk_rx`` crosses only through the FIFO. Its Gray pointers pass two-flop synchronizers, and the FIFO storage is read under the synchronized write pointer, so the storage read is a qualified crossing bounded at one ``clk_core`` period without hold. Reset behaviour of each domain is given in the interface document.
+
+Every ``clk_core`` sink sees 2.0 to 3.2 ns of insertion delay at ss. We build the base tree to about 2.7 ns with a delay stage at the root near the south clock ports, and keep unscheduled sinks within 0.6 ns of each other. Two sink groups are scheduled, each within 0.2 ns of its planned latency:
+
+- ``sram_clk``, the clock pins of all eight SRAMs, about 0.5 ns early. SRAM read data follows the falling edge and is registered at the next rising edge, so the early clock gives every read more of its half cycle and eases write-side hold.
+- ``trellis_acs``, the path-metric registers, offset by what placed timing shows the branch-metric path needs. No offset shortens the add-compare-select loop, which must close in one cycle on its own.
+
+The schedule is a committed table of group, instance pattern and planned latency at ss. The other clocks stay under 3.2 ns of insertion.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 wide to 1 high. Signals route on met1 to met4, and the power grid uses met1 rails with met4 vertical and met5 horizontal straps, the met5 straps being the block's supply pins towards the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (mm2)
+   * - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.54
+     - 6
+     - 1.707
+   * - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.5
+     - 2
+     - 0.381
+
+The macros cover 2.09 mm2. SRAM pins lie on all four edges and the macros block met1 to met4, so neighbouring macros share a channel of at least 60 um, and a macro keeps 60 um to the core edge on every side where it has pins. The core size follows from the cell estimate:
+
+- 37,000 cells with scan flops are about 0.45 mm2, so cells and macros take 2.54 mm2.
+- At 45% starting utilization the core is 5.64 mm2, which at 1.3:1 is about 2.71 x 2.08 mm.
+- The first synthesis fixes these figures. Utilization is the netlist's cell area plus the macro area over the core area.
+
+The placement follows the data flow from west to east:
+
+.. code-block:: text
+
+   north:  AXI pins   cfg_regs   [coef_store]          [survivor_store]
+   west  rx_front, ingest [S0..S3 column] | mac_array, estimator | trellis | formatter [soft buffer]  east
+   south:            test pins, clocks   [residual_store]     (sequencer near the centre)
+
+- The four sample SRAMs stand in a column in R0 about 150 um from the west edge, with their port 0 pins facing the strip that holds ``u_rx_front`` and ``u_ingest`` beside the rx pins. Four macros 416.54 um high with a 60 um channel between each pair give a pitch of 476.5 um, and with 60 um to each core edge the column needs 1,966 um of the 2,083 um height.
+- The coefficient SRAM sits north of the multiplier array with its read port towards it.
+- The residual SRAM sits south, east of the clock ports (west edge near x = 1,450 um), between cancel and the trellis. No macro covers the strip north of the clock ports, so the clock trunk enters the centre directly.
+- The trellis sits east of the array with the survivor SRAM beside it, and the formatter and its buffer sit at the east edge near the ``sb_*`` pins.
+
+Sizing
+------
+
+``MULTIPLIERS`` in ``camas_pkg`` sets most of the area. We synthesize at 12 and count cells, then take the value in 8 to 16 whose estimated count is nearest 37,000. Note that below 10 the matched filter needs two cycles a symbol, and the burst then misses the 3,600-cycle limit.
