@@ -1,0 +1,43 @@
+// Dual-port 256x32 memory on the kit's OpenRAM macro.
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        test_mode,
+
+  // READ-WRITE PORT
+  input  logic        cs0,
+  input  logic        we0,
+  input  logic [3:0]  wmask0,
+  input  logic [7:0]  addr0,
+  input  logic [31:0] wdata0,
+  output logic [31:0] rdata0,
+
+  // READ PORT
+  input  logic        cs1,
+  input  logic [7:0]  addr1,
+  output logic [31:0] rdata1
+);
+
+  logic select0_n;
+  logic select1_n;
+  logic write0_n;
+
+  // Both selects are held off in test mode so that scan shift never reaches the array.
+  assign select0_n = ~(cs0 & ~test_mode);
+  assign select1_n = ~(cs1 & ~test_mode);
+  assign write0_n = ~we0;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (select0_n),
+    .web0   (write0_n),
+    .wmask0 (wmask0),
+    .addr0  (addr0),
+    .din0   (wdata0),
+    .dout0  (rdata0),
+    .clk1   (clk),
+    .csb1   (select1_n),
+    .addr1  (addr1),
+    .dout1  (rdata1)
+  );
+
+endmodule
