@@ -103,7 +103,7 @@ Let n0 = 65 + max(d0, d1). The 22 samples y[n0] to y[n0 + 21] are the columns of
 
    h_r = sat16(rsr(sum over j = 0..21 of P[r][j] y[n0 + j], 15))
 
-with P[r][j] the signed 16-bit coefficient (value P / 2^15). A sample is fully inside user u's training response when n - d_u - 4 >= 61 and n - d_u <= 86. Only 22 - |d0 - d1| columns are inside both, and software writes the last |d0 - d1| columns as zero.
+with P[r][j] the signed 16-bit coefficient (value P / 2^15). A sample is fully inside user u's training response when n - d_u - 4 >= 61 and n - d_u <= 86. Only 22 - ``|d0 - d1|`` columns are inside both, and software writes the last ``|d0 - d1|`` columns as zero.
 
 Scaling
 ^^^^^^^
@@ -117,7 +117,7 @@ For each user and lag k = 0 to 4
    sigma_u = msb(E_u) - 11                      (signed)
    ss_{u,k} = sat16(rsr(s_{u,k}, sigma_u))      k = 1..4
 
-The stronger user is 1 when E_1 > E_0 and 0 otherwise (a tie goes to user 0). Scaling by sigma keeps the matched-filter output near 2^11 x |a| whatever the input level.
+The stronger user is 1 when E_1 > E_0 and 0 otherwise (a tie goes to user 0). Scaling by sigma keeps the matched-filter output near 2^11 whatever the input level.
 
 Noise exponent
 ^^^^^^^^^^^^^^
@@ -230,7 +230,7 @@ model/channel.py makes test bursts. Two GMSK users are written in the linearized
      - 4.23
      - 0.300
 
-Some other pairs are singular at some offsets (5 and 6, for example). The pseudo-inverse is (M'M)^-1 M' over the 22 - |d0 - d1| usable rows, quantized to Q1.15.
+Some other pairs are singular at some offsets (5 and 6, for example). The pseudo-inverse is (M'M)^-1 M' over the 22 - ``|d0 - d1|`` usable rows, quantized to Q1.15.
 
 Cycle budget
 ------------
