@@ -1,0 +1,29 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/control
+MACROS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+VERILATOR := verilator --binary --timing --timescale 1ns/1ps --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
+SRAM_MODELS := $(MACROS)/sky130_sram_1kbyte_1rw1r_32x256_8.v $(MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+FORMATTER_FILES := $(ROOT)/rtl/camas_pkg.sv $(ROOT)/rtl/sram_256x32.sv $(ROOT)/rtl/formatter.sv $(SRAM_MODELS) formatter_tb.sv
+SEQUENCER_FILES := $(ROOT)/rtl/camas_pkg.sv $(ROOT)/rtl/sequencer.sv sequencer_tb.sv
+
+.PHONY: all formatter sequencer
+all: formatter sequencer
+
+# A run passes only when its last line is BENCH PASS and the memory model saw no collision.
+define run_bench
+	mkdir -p $(BUILD)/$(1)
+	$(VERILATOR) --Mdir $(BUILD)/$(1) --top-module $(1)_tb -o $(1)_tb $(2) > $(BUILD)/$(1)/build.log 2>&1 || (tail -30 $(BUILD)/$(1)/build.log; false)
+	cd $(ROOT) && $(BUILD)/$(1)/$(1)_tb $(3) > $(BUILD)/$(1)/run.log 2>&1 || true
+	grep -v ' Reading \| Writing ' $(BUILD)/$(1)/run.log | tail -20
+	! grep -q 'WARNING: Writing and reading' $(BUILD)/$(1)/run.log
+	grep -v '^- ' $(BUILD)/$(1)/run.log | tail -1 | grep -q '^BENCH PASS$$'
+endef
+
+formatter:
+	$(call run_bench,formatter,$(FORMATTER_FILES),+verilator+seed+1)
+
+sequencer:
+	$(call run_bench,sequencer,$(SEQUENCER_FILES),+verilator+seed+1)
