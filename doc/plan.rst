@@ -164,7 +164,7 @@ The 16 states hold the last four bits, s = {b_{n-3}, b_{n-2}, b_{n-1}, b_n} with
 
    lambda(s, x) = a_n (zs_n - sum over k = 1..4 of ss_k a_{n-k})     (20 bits)
 
-Path metrics are 24 bits and wrap modulo 2^24. Before n = 3 the metric is 0 for states 0 and 8 and -2^20 for the other fourteen, because the leading tail fixes b_0 to b_2. For n = 3 to 147 each state takes the candidate PM_{n-1}(s'_x) + lambda(s, x) with x = 1 when the difference of the two candidates, read as signed 24-bit, is greater than zero, and x = 0 otherwise. Survivor word n (3 to 147) holds zs_n in [31:16] and the 16 decision bits in [15:0]. The selection rules and the add-compare-select structure are detailed in the equalizer notes.
+Path metrics are 24 bits and wrap modulo 2^24. Before n = 3 the metric is 0 for states 0 and 8 and -2^20 for the other fourteen, because the leading tail fixes b_0 to b_2. For n = 3 to 147 each state takes the candidate PM_{n-1}(s'_x) + lambda(s, x) with x = 1 when the difference of the two candidates, read as signed 24-bit, is greater than zero, and x = 0 otherwise. Survivor word n (3 to 147) holds zs_n in [31:16] and the 16 decision bits in [15:0]. The Equalizer document (sections Add-compare-select and Start and end states) gives the structure that meets these rules in one cycle.
 
 Traceback and soft values
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -202,7 +202,7 @@ Each pass builds the normal equations from the decisions of the previous pass an
    A    = sum of x_n x_n^T          (10 x 10)
    c_re = sum of x_n yr[n],   c_im = sum of x_n yi[n]
 
-A h = c is solved by an LDL' factorization with ten reciprocals on the multiplier array. The fixed-point formats, rounding and the pivot threshold are given in the estimator notes. When a pivot is below the threshold, the pass keeps the previous taps and sets the fallback flag of the record. New taps give new s, E, sigma, ss and R by the same formulas. The noise exponent and the user order stay as the first estimate set them.
+A h = c is solved by an LDL' factorization with ten reciprocals on the multiplier array. The fixed-point formats, rounding and the pivot threshold are given in the Channel estimation document (section Re-estimation solve). When a pivot is below the threshold, the pass keeps the previous taps and sets the fallback flag of the record. New taps give new s, E, sigma, ss and R by the same formulas. The noise exponent and the user order stay as the first estimate set them.
 
 Reference model
 ---------------
@@ -245,39 +245,40 @@ A burst may take at most 3,600 cycles from its start to its last word accepted e
      - 12 multipliers
      - 16 multipliers
    * - estimate, scaling and noise
-     - 166
-     - 161
-     - 159
-   * - one user detected
-     - 466
-     - 318
-     - 318
-   * - both users detected, with cancel
-     - 935
-     - 639
-     - 639
+     - 271
+     - 217
+     - 217
+   * - stronger user with cancel
+     - 474
+     - 326
+     - 326
+   * - weaker user
+     - 464
+     - 316
+     - 316
    * - one re-estimation
-     - 543
-     - 524
-     - 516
+     - 418
+     - 408
+     - 408
    * - burst, two re-estimation passes
-     - 4,118
-     - 3,187
-     - 3,169
+     - 3,982
+     - 3,020
+     - 3,020
    * - eight carriers of a slot
-     - 32,517
-     - 25,069
-     - 24,925
+     - 31,429
+     - 23,733
+     - 23,733
 
-The model counts these steps:
+The model counts these steps, following the schedules in the Channel estimation and Equalizer documents:
 
-- The estimate loads the 22 training samples (23 cycles), then reads the 110 coefficient words at one a cycle. Four products a word keep even 8 multipliers ahead of the port, so the estimate hardly depends on the multiplier count.
-- A detection runs 148 matched-filter outputs through the trellis (one a cycle from 10 multipliers up, since each output takes 10 products), then traces back 148 symbols. Soft values trail the traceback by four symbols, because each needs the four following decisions.
-- Cancel consumes decisions as traceback produces them and ends at most 3 cycles after the stronger user's soft values.
-- Re-estimation accumulates A and c with adders over at most 144 rows (symbols are plus or minus one), then factors column by column. Each column waits for its reciprocal (10 cycles here), so the solve is bound by latency more than by multipliers.
+- The estimate reads the 110 coefficient words at one a cycle, 12 cycles behind the first of the 22 sample reads. Four products a word keep even 8 multipliers ahead of the port, so this part does not depend on the multiplier count.
+- The autocorrelation takes one issue per user and lag, and the noise sum three issues per training sample. Each issue is a dot product of up to ten terms, so at 8 multipliers it needs two.
+- A detection runs 148 matched-filter outputs through the trellis, one a cycle from 10 multipliers up, then traces back 148 symbols. Soft values trail the survivor reads by four cycles.
+- Cancel starts with the stronger user's traceback and writes 160 residual words, so it ends about ten cycles after that traceback.
+- Re-estimation accumulates the normal equations in rows plus 5 cycles (at most 149). Each of the ten columns of the factorization takes the array latency twice plus the 9-cycle reciprocal, and the back substitution about 70 cycles.
 - The record leaves in 61 cycles after its close, and the next burst starts at the close.
 
-At 12 multipliers a burst is about 3,190 cycles, below the 3,600 limit. At 8 the matched filter halves its rate and a burst is about 4,100 cycles, over the limit.
+Every phase adds 2 cycles of command handshake. At 12 multipliers a burst is about 3,020 cycles, below the 3,600 limit. At 8 the matched filter halves its rate and a burst is about 3,980 cycles, over the limit.
 
 Slot timing and sizes
 ---------------------
@@ -294,7 +295,7 @@ Window of 160 samples
    A symbol period is 48/13 us (about 307.7 cycles of ``clk_core``). 96 periods are 354.5 us, which is 29,538 cycles. The eight bursts of a slot must finish in that time, which leaves 3,692 cycles a burst. The 3,600-cycle limit keeps 2.5% in hand.
 
 Admission limit of 84 samples
-   When k samples of the carrier have arrived since the window completed, the first word of the window is overwritten by the (96 - k)-th sample to come, which can arrive after as few as 95 - k symbol periods. A burst of 3,600 cycles needs 11.7 periods, so 95 - k must be at least 12 and k at most 83. A window with 84 or more samples since completion is dropped as too late. At 8 multipliers the 4,100-cycle burst needs 14 periods, so the limit would have to fall to 81.
+   When k samples of the carrier have arrived since the window completed, the first word of the window is overwritten by the (96 - k)-th sample to come, which can arrive after as few as 95 - k symbol periods. A burst of 3,600 cycles needs 11.7 periods, so 95 - k must be at least 12 and k at most 83. A window with 84 or more samples since completion is dropped as too late. At 8 multipliers the 3,980-cycle burst needs 12.9 periods, so k would have to stay at 82 or less.
 
 59-word records
    Each user has 116 data symbols, so a burst gives 232 soft values of 8 bits. Four fit in a word, giving 58 data words and one header.
@@ -302,7 +303,7 @@ Admission limit of 84 samples
 8 reserved buffer words
    The sequencer keeps one pending drop per carrier, so at most eight drop headers wait for the buffer at once. The other 248 words hold four whole records.
 
-At 12 multipliers the eight bursts of a slot end after about 25,100 cycles, 85% of the 29,538 available. At 8 multipliers the eighth burst would start about 92 samples after its window completed, so it is dropped as too late and service falls to seven carriers.
+At 12 multipliers the eight bursts of a slot end after about 23,700 cycles, 80% of the 29,538 available. At 8 multipliers the eighth burst would start about 89 samples after its window completed, so it is dropped as too late and service falls to seven carriers.
 
 Clocking
 --------

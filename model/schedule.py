@@ -2,45 +2,47 @@ import argparse
 from math import ceil
 
 # PIPELINE DEPTHS
-MAC_LATENCY = 4       # operand register, two multiplier stages, accumulator
-FILTER_LATENCY = 5    # sample read, two multiplier stages, adder tree, scaling
-TRELLIS_LATENCY = 3   # branch metric, add-compare-select, survivor write
-RECIPROCAL = 10       # one pivot reciprocal on the array
+ARRAY_LATENCY = 4     # issue to accumulator
+RECIPROCAL = 9        # normalize, then two quotient bits a cycle
 HANDSHAKE = 2         # command in, done out
 OUTPUT = 61           # record close, 59 words east, last acceptance
+ROWS = 144            # re-estimation rows at equal offsets
+
+
+def issues(products, multipliers):
+    return ceil(products / multipliers)
 
 
 def estimate_cycles(multipliers):
-    preload = 22 + 1
-    products = max(110, ceil(440 / multipliers)) + MAC_LATENCY + 1
-    autocorrelation = ceil(60 / multipliers) + MAC_LATENCY + 3
-    noise = ceil(44 / multipliers) + MAC_LATENCY + 1
-    return preload + products + autocorrelation + noise + HANDSHAKE
+    taps = 12 + 110 + ARRAY_LATENCY + 1
+    autocorrelation = 10 * issues(10, multipliers) + ARRAY_LATENCY + 3
+    noise = 22 * (2 * issues(10, multipliers) + 1) + ARRAY_LATENCY + 1
+    return taps + autocorrelation + noise + HANDSHAKE
 
 
-def detect_cycles(multipliers):
-    forward = 4 + 148 * ceil(10 / multipliers) + FILTER_LATENCY + TRELLIS_LATENCY
-    traceback = 2 + 148 + 4 + 2
-    return forward + traceback + HANDSHAKE
+def forward_cycles(multipliers):
+    lead = 5 + ARRAY_LATENCY + 1
+    return lead + 148 * issues(10, multipliers) + 2
+
+
+def detect_cycles(multipliers, cancel=False):
+    traceback = 1 + 148 + 4 + 1
+    if cancel:
+        # cancel starts with the traceback and writes 160 residual words
+        traceback = max(traceback, 1 + 160 + 3)
+    return forward_cycles(multipliers) + traceback + HANDSHAKE
 
 
 def pair_cycles(multipliers):
-    # cancel ends up to d_s = 3 cycles after the soft tail of the stronger user
-    return 2 * detect_cycles(multipliers) + 3
+    return detect_cycles(multipliers, cancel=True) + detect_cycles(multipliers)
 
 
 def reestimate_cycles(multipliers):
-    accumulate = 1 + 144 + 2
-    factor = 0
-    for j in range(10):
-        factor += 2 * (ceil(j / multipliers) + MAC_LATENCY) + RECIPROCAL
-        factor += ceil((9 - j) * (j + 1) / multipliers) + MAC_LATENCY
-    solve = 0
-    for i in range(10):
-        solve += 2 * (ceil(2 * i / multipliers) + MAC_LATENCY)
-    solve += ceil(20 / multipliers) + 2
-    scaling = ceil(60 / multipliers) + MAC_LATENCY + 3
-    return accumulate + factor + solve + scaling + HANDSHAKE
+    equations = ROWS + 5
+    factor = 10 * (2 * ARRAY_LATENCY + RECIPROCAL)
+    substitute = 10 * (ARRAY_LATENCY + 3)
+    autocorrelation = 10 * issues(10, multipliers) + ARRAY_LATENCY + 3
+    return equations + factor + substitute + autocorrelation + HANDSHAKE
 
 
 def burst_cycles(multipliers, passes=2):
@@ -60,16 +62,16 @@ def main():
     sizes = (8, 12, 16)
     rows = [
         ("estimate, scaling and noise", estimate_cycles),
-        ("one user detected", detect_cycles),
-        ("both users detected, with cancel", pair_cycles),
+        ("stronger user with cancel", lambda m: detect_cycles(m, cancel=True)),
+        ("weaker user", detect_cycles),
         ("one re-estimation", reestimate_cycles),
         ("burst", lambda m: burst_cycles(m, args.passes)),
         ("eight carriers of a slot", lambda m: slot_cycles(m, args.passes)),
     ]
     print("cycle estimates from the schedule model, %d re-estimation passes" % args.passes)
-    print("%-34s %8s %8s %8s" % ("phase", *("M=%d" % m for m in sizes)))
+    print("%-30s %8s %8s %8s" % ("phase", *("M=%d" % m for m in sizes)))
     for name, count in rows:
-        print("%-34s %8d %8d %8d" % (name, *(count(m) for m in sizes)))
+        print("%-30s %8d %8d %8d" % (name, *(count(m) for m in sizes)))
 
 
 if __name__ == "__main__":
