@@ -1,0 +1,77 @@
+# KIT
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export PLACE_SITE = unithd
+
+# Synthesis bars the enable and asynchronous flops, so that every register
+# maps to a plain flop with a scan twin of the same drive.
+export DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* \
+  sky130_fd_sc_hd__dfrt* sky130_fd_sc_hd__dfrb* sky130_fd_sc_hd__dfst* \
+  sky130_fd_sc_hd__dfsb* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdf* \
+  sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrb*
+
+# CORNERS
+export CORNERS = slow fast
+SLOW_SC_LIB = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_SC_LIB = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# SYNTHESIS
+export SYNTH_EFFORT ?= medium
+export SYNTH_KEEP ?=
+
+# FLOORPLAN
+export CORE_UTILIZATION ?= 45
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 10.12 10.88
+export MACRO_CHANNEL = 60
+export MACRO_HALO = 4
+export MACRO_TOP_GRID = 6.9
+export MACRO_TOP_OFFSET = 0.8
+export SAMPLE_COLUMN_X = 150
+export CFG_STRIP_WIDTH = 240
+export RESIDUAL_WEST_X = 1450
+export CLOCK_STRIP_HALF_WIDTH = 80
+export TAPCELL_DISTANCE = 14
+export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# PINS
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+export PIN_PITCH_TRACKS = 6
+export CLOCK_PIN_SPACING = 20
+
+# POWER GRID
+export PDN_RAIL_WIDTH = 0.48
+export PDN_MET4_WIDTH = 1.6
+export PDN_MET4_PITCH = 55.2
+export PDN_MET5_WIDTH = 3.2
+export PDN_MET5_PITCH = 82.8
+
+# SCAN
+export SCAN_CHAINS = 8
+export SCAN_CORE_CHAINS = 6
+export SCAN_BAND_HEIGHT = 27.2
+export SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_2
+export SCAN_SWAP = sky130_fd_sc_hd__dfxtp_1:sky130_fd_sc_hd__sdfxtp_1 \
+  sky130_fd_sc_hd__dfxtp_2:sky130_fd_sc_hd__sdfxtp_2 \
+  sky130_fd_sc_hd__dfxtp_4:sky130_fd_sc_hd__sdfxtp_4 \
+  sky130_fd_sc_hd__dfxbp_1:sky130_fd_sc_hd__sdfxbp_1 \
+  sky130_fd_sc_hd__dfxbp_2:sky130_fd_sc_hd__sdfxbp_2
+
+# PLACEMENT
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export OR_SEED = 1
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0.0
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
