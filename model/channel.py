@@ -84,71 +84,83 @@ def rotate(sample, k):
     return ((re, im), (-im, re), (-re, -im), (im, -re))[k % 4]
 
 
-class User:
-    def __init__(self, tsc, offset, amplitude):
-        self.tsc = tsc
-        self.offset = offset
-        self.amplitude = amplitude
-
-
-def carrier_stream(rng, users, slots, snr_db, payloads=None, taps=None):
-    """Derotated samples of one carrier over several slots, and what was sent.
-
-    The stream starts with a burst start and ends with the last window's 160th
-    sample. snr_db sets the noise against user 0 at unit channel gain.
-    """
-    starts = [0]
-    for b in range(1, slots):
-        starts.append(starts[-1] + SLOT_LENGTHS[(b - 1) % 4])
-    length = starts[-1] + 160
-    signal = np.zeros(length, dtype=complex)
-    sent = []
-    for b, start in enumerate(starts):
-        burst = {"bits": [], "taps": []}
-        for u, user in enumerate(users):
-            payload = payloads[b][u] if payloads else None
-            bits = burst_bits(rng, user.tsc, payload)
-            channel = taps[b][u] if taps else random_taps(rng)
-            symbols = np.array([1 - 2 * x for x in bits], dtype=float)
-            for k in range(5):
-                first = start + user.offset + k
-                last = min(length, first + 148)
-                signal[first:last] += user.amplitude * channel[k] * symbols[:last - first]
-            burst["bits"].append(bits)
-            burst["taps"].append(user.amplitude * channel)
-        sent.append(burst)
-    sigma = users[0].amplitude * 10 ** (-snr_db / 20)
-    signal += sigma * (rng.normal(size=length) + 1j * rng.normal(size=length)) / np.sqrt(2)
-    return starts, quantize(signal), sent
-
-
-def raw_lines(starts, samples):
-    """Rotate derotated samples back to what the channelizer sends."""
-    lines = []
-    k = 0
-    for position, sample in enumerate(samples):
-        start = position in starts
-        if start:
-            k = 0
-        lines.append((int(start), rotate(sample, k)))
-        k += 1
-    return lines
-
-
 def amplitudes(level_db, ratio_db):
-    """User amplitudes for user 0 at level_db below full scale and user 1 at ratio_db to it."""
+    """User 0 at level_db to full scale, user 1 at ratio_db to user 0."""
     first = FULL_SCALE * 10 ** (level_db / 20)
     return first, first * 10 ** (ratio_db / 20)
 
 
-def single_burst(rng, tsc_pair, offsets, level_db, ratio_db, snr_db, payloads=None):
-    amplitude = amplitudes(level_db, ratio_db)
-    users = [User(tsc_pair[u], offsets[u], amplitude[u]) for u in (0, 1)]
-    starts, samples, sent = carrier_stream(rng, users, 1, snr_db,
-                                           [payloads] if payloads else None)
+class Burst:
+    """What one burst of a carrier sends. snr_db sets the noise against user 0 at unit channel gain."""
+
+    def __init__(self, tsc_pair, offsets, level_db, ratio_db, snr_db, payloads=(None, None)):
+        self.tsc_pair = tsc_pair
+        self.offsets = offsets
+        self.level_db = level_db
+        self.ratio_db = ratio_db
+        self.snr_db = snr_db
+        self.payloads = payloads
+
+
+def slot_starts(slots):
+    starts = [0]
+    for b in range(1, slots + 1):
+        starts.append(starts[-1] + SLOT_LENGTHS[(b - 1) % 4])
+    return starts
+
+
+def carrier_stream(rng, bursts, periodic=False):
+    """Derotated samples of one carrier, one burst a slot, and what was sent.
+
+    A periodic stream holds whole slots and wraps, so the last window ends on
+    the first samples again. Otherwise the stream ends with the last window.
+    """
+    starts = slot_starts(len(bursts))
+    length = starts[-1] if periodic else starts[-2] + 160
+    signal = np.zeros(length, dtype=complex)
+    noise_rms = np.zeros(length)
+    sent = []
+    for b, burst in enumerate(bursts):
+        start = starts[b]
+        amplitude = amplitudes(burst.level_db, burst.ratio_db)
+        record = {"bits": [], "taps": []}
+        for u in (0, 1):
+            bits = burst_bits(rng, burst.tsc_pair[u], burst.payloads[u])
+            taps = amplitude[u] * random_taps(rng)
+            symbols = np.array([1 - 2 * x for x in bits], dtype=float)
+            for k in range(5):
+                positions = np.arange(148) + start + burst.offsets[u] + k
+                keep = positions < length if not periodic else slice(None)
+                signal[positions[keep] % length] += taps[k] * symbols[keep]
+            record["bits"].append(bits)
+            record["taps"].append(taps)
+        sent.append(record)
+        end = starts[b + 1] if b + 1 < len(bursts) else length
+        noise_rms[start:end] = amplitude[0] * 10 ** (-burst.snr_db / 20)
+    noise = (rng.normal(size=length) + 1j * rng.normal(size=length)) / np.sqrt(2)
+    signal += noise_rms * noise
+    return starts[:len(bursts)], quantize(signal), sent
+
+
+def raw_samples(starts, samples, positions):
+    """(burst_start, (I, Q)) at the given stream positions, rotated back to what the channelizer sends."""
+    lines = []
+    k = 0
+    begins = set(starts)
+    for position in positions:
+        start = position in begins
+        if start:
+            k = 0
+        lines.append((int(start), rotate(samples[position], k)))
+        k += 1
+    return lines
+
+
+def single_burst(rng, burst):
+    """One window of derotated samples and what was sent."""
+    starts, samples, sent = carrier_stream(rng, [burst])
     return samples, sent[0]
 
 
 def clipped(samples):
     return sum(1 for re, im in samples if abs(re) == FULL_SCALE or abs(im) == FULL_SCALE)
-
