@@ -21,7 +21,7 @@ The matched-filter output zs_n and the channel autocorrelation ss_1 to ss_4 are 
 
 where a_n-1 to a_n-4 are the four symbols of s'. The bracket depends on s' alone, so the trellis computes it once for each of the 16 predecessors and registers these 16 values ahead of the add-compare-select stage. Each is at most 5 x 2^15 = 163,840 in magnitude and is kept exact in 20 bits. A state takes the bracket with its own sign a_n, which is fixed for every state, so each add-compare-select unit adds or subtracts without a negation in the loop.
 
-At n = 3 the symbol a_-1 is absent, so the ss_4 term is left out of the brackets for that symbol.
+At n = 3 the symbol a_-1 is absent and its ss_4 term should be left out. The trellis keeps the term and takes a_-1 from bit 3 of the predecessor. The two predecessors of every state have equal metrics at that point (both 0 or both -2^20), so each state picks the candidate that gains the magnitude of ss_4, and every metric rises by the same amount. Only the decision bits of word 3 change, and those give b_-1, which traceback never uses. The outputs are therefore those of the exact rule, and the unit bench compares them with the model, which applies it.
 
 Add-compare-select
 ------------------
@@ -29,6 +29,8 @@ Add-compare-select
 For n = 3 to 147 every state s forms two candidates from its predecessors, cand_x = PM_n-1(s'_x) + lambda(s'_x, s). It takes x = 1 when cand_1 - cand_0, read as a signed 24-bit number, is greater than zero, and x = 0 otherwise (ties go to 0). PM_n(s) = cand_x, and x is the decision bit of state s for symbol n.
 
 The two brackets of a state differ only in the ss_4 term, so cand_1 - cand_0 = PM(s'_1) - PM(s'_0) + 2 a_n ss_4 (and no ss_4 term at n = 3). The unit computes this difference straight from the registered path metrics and a constant, in parallel with the two candidate adders, and the result selects the new metric. The loop from a path-metric register back to itself is one three-input adder, one 24-bit carry chain and a 2:1 multiplexer, and it must close in one cycle at the slow corner without help from the clock schedule.
+
+The 16 metrics are the registers ``path_metric`` of ``u_trellis``, and the clock schedule finds them by that name.
 
 Path metrics are 24-bit and wrap modulo 2^24. Only differences of metrics are ever used, and they are read as signed 24-bit numbers, so the wrap is harmless as long as no difference reaches 2^23. The bound is derived as follows.
 
@@ -44,6 +46,8 @@ Start and end states
 --------------------
 
 The leading tail fixes b_0 to b_2 at 0, so before symbol 3 only states 0 and 8 (b_-1 either value) are allowed. They start with metric 0 and the other 14 states with -2^20 (0xF00000). This is a penalty rather than an exclusion, so the loop needs no special case.
+
+A traced path never starts from a penalised state. Such a path differs from the path with the same later symbols and b_0 to b_2 at 0 only in nine interference terms (ss_k a_n-k with n-k in 0..2, at n = 3 to 6). Each changes an increment by at most 2^16, so the penalised path gains at most 589,824, which is less than 2^20. It therefore loses every comparison it meets, and the traced b_0 to b_2 are always 0.
 
 The trailing tail fixes b_145 to b_147 at 0 but leaves b_144, the last data symbol, free. Traceback therefore starts from whichever of states 0 and 8 has the better metric. It takes state 8 when PM(8) - PM(0), read as a signed 24-bit number, is greater than zero, and state 0 otherwise. Starting from state 0 alone would force b_144 = 0 and spoil half of all bursts.
 
@@ -73,8 +77,7 @@ Traceback reads one word a cycle, from n = 147 down to 3. With s_147 the chosen 
 - x = decision bit s_n of word n,
 - s_n-1 = (s_n >> 1) | (x << 3).
 
-The trellis sends b_n on ``tb_valid``, ``tb_index`` and ``tb_bit``, from n = 147 down to 3 and then 2, 1 and 0 with b = 0. The bits that the state register holds for symbols 0 to 2 are not used.
-
+The trellis sends b_n on ``tb_valid``, ``tb_index`` and ``tb_bit``, from n = 147 down to 3 and then 2, 1 and 0 with b = 0. 
 Soft values
 -----------
 
@@ -82,7 +85,7 @@ A soft value is the matched-filter output less the interference of the decided n
 
    soft_n = zs_n - sum over k = 1..4 of ss_k (a_n-k + a_n+k)
 
-It is exact in 20 bits. When word n is in the read register, the state s_n holds a_n-1 to a_n-3, the decision bit gives a_n-4, and a short history register holds a_n+1 to a_n+4, so soft_n follows from values already at hand. Symbols 0 to 2 are taken as +1, symbols -1 and 148 as absent, as for every other sum.
+It is exact in 20 bits. When word n is in the read register, the state s_n holds a_n-1 to a_n-3, the decision bit gives a_n-4, and a short history register holds a_n+1 to a_n+4, so soft_n follows from values already at hand. Symbols -1 and 148 are absent, as for every other sum.
 
 The soft value is then scaled by the user's soft shift R (from -15 to 31) and saturated:
 
@@ -90,7 +93,7 @@ The soft value is then scaled by the user's soft shift R (from -15 to 31) and sa
 - R <= 0: v = soft_n << -R,
 - then v is clamped to -127..127.
 
-Only data symbols (3 to 60 and 87 to 144) give soft values, and only when the detection was started with ``det_emit``. Value n goes out at position n - 3 for the first half burst and n - 29 for the second (0 to 115), in descending order, four cycles after word n is read.
+Only data symbols (3 to 60 and 87 to 144) give soft values, and only when the detection was started with ``det_emit``. Value n goes out at position n - 3 for the first half burst and n - 29 for the second (0 to 115), in descending order, three cycles after word n reaches the read register.
 
 Decision store
 --------------
@@ -212,7 +215,7 @@ Ports
      - sample store read port 1, from flops
    * - ``rd_data[31:0]``
      - in
-     - sample read, registered, in the cycle after the request
+     - sample read, registered, two cycles after ``rd_en`` is high
    * - ``wr_en``, ``wr_index[7:0]``, ``wr_data[31:0]``
      - out
      - residual store write, from flops
@@ -241,4 +244,87 @@ Ports
      - read request
    * - ``rd_data[31:0]``
      - out
-     - read data, registered, in the cycle after the request
+     - read data, registered, two cycles after ``rd_en`` is high
+
+Timing of a detection
+---------------------
+
+The table gives the cycles from ``det_start`` as measured in the unit bench, with the matched filter sending one symbol a cycle from the cycle after ``det_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+     - at one symbol every other cycle
+   * - first decision (``tb_index`` 147)
+     - 155
+     - 302
+   * - ``det_done``
+     - 303
+     - 450
+   * - cancel ``done``, started with the first decision
+     - 320
+     - 467
+   * - cancel ``done``, started after ``det_done``
+     - 468
+     - 615
+
+Verification
+------------
+
+``tests/unit/equalizer/run.py`` generates vectors from the reference model, builds the unit bench with Verilator and runs it. The bench connects the trellis, decision store, cancel and residual store as the top level does, with the SRAM wrappers on bench models of the two macros (inputs taken at the rising edge, data after the falling edge, junk in between, and an error on a write and read of one word in one cycle). It checks every decision, soft value and residual write, the order of the traceback, the pulse counts, the decision store and a read back of all 160 residual words.
+
+The hand-picked set holds:
+
+- a clean five-tap channel for each user with the last data bit set and clear (review finding R5), where the model must also show no bit error and a residual within the noise,
+- the largest inputs of both signs, so the metrics wrap many times,
+- extreme values at random in the first symbols, which favour a penalised start state most,
+- all zero inputs, where every comparison is a tie,
+- soft shifts of -15, -8, -7, -1, 0, 1, 2, 19, 20, 21 and 31,
+- each mode of the matched-filter stream (no gaps, every other cycle, random gaps), cancel started with the first decision and after ``det_done``, a detection restarted half way, and a window that wraps the circular index.
+
+Random sets draw inputs over the whole 16-bit range and mix in channel cases at random levels and noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+     - result
+   * - hand-picked set
+     - 30
+     - all outputs equal to the model
+   * - random sets, seeds 1, 2 and 3
+     - 3 x 1,000
+     - all outputs equal to the model
+   * - one expected soft value altered (``--corrupt``)
+     - 30
+     - fails, 1 error
+
+To see that the bench catches faults, we ran it on copies of the RTL with one change each. Every change failed the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - errors in the hand-picked set
+   * - traceback always starts from state 0
+     - 825
+   * - end state 8 taken on a tie
+     - 2
+   * - delta left out of the compare
+     - 2,956
+   * - cancel window one symbol late
+     - 6,770
+   * - no rounding of the soft shift
+     - 339
+   * - symbol -1 taken as present
+     - 1
+   * - symbol 148 taken as present
+     - 2
+   * - left shift of 8 not saturated
+     - 3
+
+A trial synthesis of the trellis alone at the slow corner, with a wire-load estimate and no layout, met the 12.0 ns clock. Built for speed, the worst path-metric loop had 5.07 ns of slack. Timing of the placed and routed trellis, gate-level simulation and the survivor read at the real macro timing have not been run yet.
+
