@@ -273,7 +273,7 @@ The table gives the cycles from ``det_start`` as measured in the unit bench, wit
 Verification
 ------------
 
-``tests/unit/equalizer/run.py`` generates vectors from the reference model, builds the unit bench with Verilator and runs it. The bench connects the trellis, decision store, cancel and residual store as the top level does, with the SRAM wrappers on bench models of the two macros (inputs taken at the rising edge, data after the falling edge, junk in between, and an error on a write and read of one word in one cycle). It checks every decision, soft value and residual write, the order of the traceback, the pulse counts, the decision store and a read back of all 160 residual words.
+``tests/unit/equalizer/run.py`` generates vectors from the reference model, builds the unit bench with Verilator and runs it. The bench connects the trellis, decision store, cancel and residual store as the top level does, with the SRAM wrappers on bench models of the two macros (inputs taken at the rising edge, data after the falling edge, junk in between, and an error on a write and read of one word in one cycle). It checks every decision, soft value and residual write, the order of the traceback, the pulse counts, the decision store and a read back of all 160 residual words. With ``--kit-models`` the bench runs on the kit's own macro models instead, and a collision warning from them fails the run.
 
 The hand-picked set holds:
 
@@ -297,6 +297,9 @@ Random sets draw inputs over the whole 16-bit range and mix in channel cases at 
      - all outputs equal to the model
    * - random sets, seeds 1, 2 and 3
      - 3 x 1,000
+     - all outputs equal to the model
+   * - random sets, seed 5, kit's macro models
+     - 400
      - all outputs equal to the model
    * - one expected soft value altered (``--corrupt``)
      - 30
@@ -325,6 +328,8 @@ To see that the bench catches faults, we ran it on copies of the RTL with one ch
      - 2
    * - left shift of 8 not saturated
      - 3
+   * - traceback starts one cycle early
+     - collision of write and read of word 147 (both macro models)
 
 A trial synthesis of the trellis alone at the slow corner, with a wire-load estimate and no layout, met the 12.0 ns clock. Built for speed, the worst path-metric loop had 5.07 ns of slack. Timing of the placed and routed trellis, gate-level simulation and the survivor read at the real macro timing have not been run yet.
 

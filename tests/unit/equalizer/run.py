@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import pathlib
 import random
 import subprocess
@@ -23,8 +24,12 @@ SOURCES = [
     "rtl/decision_store.sv",
     "rtl/cancel.sv",
     "rtl/residual_store.sv",
-    "tests/unit/equalizer/macro_models.sv",
     "tests/unit/equalizer/tb_equalizer.sv",
+]
+BENCH_MACROS = ["tests/unit/equalizer/macro_models.sv"]
+KIT_MACROS = [
+    "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+    "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v",
 ]
 HEADER = 12
 CASE_WORDS = HEADER + 4 + 148 + 5 + 160 + 148 + 116 + 160
@@ -195,11 +200,18 @@ def check_clean(case):
 
 
 # BUILD AND RUN
-def build():
+def build(kit_models):
     BUILD.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "-Wno-fatal", "-Wno-lint",
                "-Wno-MULTIDRIVEN", "--top-module", "tb_equalizer", "-Mdir", str(BUILD / "obj")]
     command += [str(ROOT / source) for source in SOURCES]
+    if kit_models:
+        if "PDK_ROOT" not in os.environ:
+            print("PDK_ROOT is not set")
+            return False
+        command += [os.path.expandvars(source) for source in KIT_MACROS]
+    else:
+        command += [str(ROOT / source) for source in BENCH_MACROS]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-3000:], result.stderr[-3000:])
@@ -222,7 +234,8 @@ def run(name, cases, seed, corrupt):
     log = BUILD / f"{name}.log"
     log.write_text(result.stdout + result.stderr)
     lines = [line for line in result.stdout.splitlines() if line and not line.startswith("- ")]
-    passed = result.returncode == 0 and bool(lines) and lines[-1] == "BENCH PASS"
+    # The kit's models print a warning on a write and read of one word
+    passed = result.returncode == 0 and bool(lines) and lines[-1] == "BENCH PASS" and "WARNING" not in result.stdout
     print(f"{name}: {len(cases)} cases, {lines[-2] if len(lines) > 1 else 'no output'}, "
           f"{'pass' if passed else 'FAIL'} (log {log.relative_to(ROOT)})")
     if not passed:
@@ -234,6 +247,7 @@ def main():
     parser = argparse.ArgumentParser(description="Equalizer unit bench on vectors from model/equalizer.py")
     parser.add_argument("--random", type=int, default=100)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--kit-models", action="store_true", help="use the kit's SRAM models in place of the bench's")
     parser.add_argument("--corrupt", action="store_true", help="expect a failure: corrupts one expected value")
     options = parser.parse_args()
 
@@ -247,7 +261,7 @@ def main():
                   f"{errors} bit errors, largest residual {largest}")
             results.append(errors == 0 and largest < 200)
 
-    if not build():
+    if not build(options.kit_models):
         print("build failed")
         return 1
     results.append(run("hand", hand, options.seed, options.corrupt))
