@@ -28,7 +28,7 @@ Add-compare-select
 
 For n = 3 to 147 every state s forms two candidates from its predecessors, cand_x = PM_n-1(s'_x) + lambda(s'_x, s). It takes x = 1 when cand_1 - cand_0, read as a signed 24-bit number, is greater than zero, and x = 0 otherwise (ties go to 0). PM_n(s) = cand_x, and x is the decision bit of state s for symbol n.
 
-The two brackets of a state differ only in the ss_4 term, so cand_1 - cand_0 = PM(s'_1) - PM(s'_0) + 2 a_n ss_4 (and no ss_4 term at n = 3). The unit computes this difference straight from the registered path metrics and a constant, in parallel with the two candidate adders, and the result selects the new metric. The loop from a path-metric register back to itself is one three-input adder, one 24-bit carry chain and a 2:1 multiplexer, and it must close in one cycle at the slow corner without help from the clock schedule.
+The two brackets of a state differ only in the ss_4 term, so cand_1 - cand_0 = PM(s'_1) - PM(s'_0) + 2 a_n ss_4. The unit computes this difference straight from the registered path metrics and a constant, in parallel with the two candidate adders, and the result selects the new metric. The loop from a path-metric register back to itself is one three-input adder, one 24-bit carry chain and a 2:1 multiplexer, and it must close in one cycle at the slow corner without help from the clock schedule.
 
 The 16 metrics are the registers ``path_metric`` of ``u_trellis``, and the clock schedule finds them by that name.
 
@@ -77,7 +77,8 @@ Traceback reads one word a cycle, from n = 147 down to 3. With s_147 the chosen 
 - x = decision bit s_n of word n,
 - s_n-1 = (s_n >> 1) | (x << 3).
 
-The trellis sends b_n on ``tb_valid``, ``tb_index`` and ``tb_bit``, from n = 147 down to 3 and then 2, 1 and 0 with b = 0. 
+The trellis sends b_n on ``tb_valid``, ``tb_index`` and ``tb_bit``, from n = 147 down to 3 and then 2, 1 and 0 with b = 0.
+
 Soft values
 -----------
 
@@ -109,7 +110,7 @@ Cancel regenerates the stronger user u from its decisions and taps and subtracts
 
 for n = 0 to 159, separately for the real and imaginary parts, where d_u is the user's arrival offset and absent symbols count as 0. The regenerated sum needs no multiplier and is exact in 19 bits. The residual sample is written to word n of the residual store with the real part in [31:16], as in the sample store.
 
-Cancel works from n = 159 down to 0 and keeps the five symbols a_u[n - d_u - 4] to a_u[n - d_u] in a shift register, so each step reads one new decision, a_u[n - d_u - 4], from the decision store. Traceback writes the decisions in the same descending order, always ahead of that index, so cancel gives the same residual whether it starts after the traceback or together with it. It may be started in any cycle from the first ``tb_valid`` of the stronger user's traceback onwards. Starting it with the traceback saves about 160 cycles a detection pass.
+Cancel works from n = 159 down to 0 and keeps the five symbols a_u[n - d_u - 4] to a_u[n - d_u] in a shift register, so each step reads one new decision, a_u[n - d_u - 4], from the decision store. Traceback writes the decisions in the same descending order, always ahead of that index, so cancel gives the same residual whether it starts after the traceback or together with it. It may be started in any cycle from the first ``tb_valid`` of the stronger user's traceback onwards. Starting it with the traceback saves 148 cycles a detection pass.
 
 Cancel reads sample n of the window at circular index ``base`` + n (8 bits, wrapping) through read port 1 of the sample store. It takes the strong user's taps, offset and decisions from the buses selected by ``strong_user``, which must stay unchanged until ``done``.
 
