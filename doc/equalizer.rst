@@ -21,7 +21,7 @@ The matched-filter output zs_n and the channel autocorrelation ss_1 to ss_4 are 
 
 where a_n-1 to a_n-4 are the four symbols of s'. The bracket depends on s' alone, so the trellis computes it once for each of the 16 predecessors and registers these 16 values ahead of the add-compare-select stage. Each is at most 5 x 2^15 = 163,840 in magnitude and is kept exact in 20 bits. A state takes the bracket with its own sign a_n, which is fixed for every state, so each add-compare-select unit adds or subtracts without a negation in the loop.
 
-At n = 3 the symbol a_-1 is absent and its ss_4 term should be left out. The trellis keeps the term and takes a_-1 from bit 3 of the predecessor. The two predecessors of every state have equal metrics at that point (both 0 or both -2^20), so each state picks the candidate that gains the magnitude of ss_4, and every metric rises by the same amount. Only the decision bits of word 3 change, and those give b_-1, which traceback never uses. The outputs are therefore those of the exact rule, and the unit bench compares them with the model, which applies it.
+At n = 3 the symbol ``a_-1`` is absent and its ss_4 term should be left out. The trellis keeps the term and takes ``a_-1`` from bit 3 of the predecessor. The two predecessors of every state have equal metrics at that point (both 0 or both -2^20), so each state picks the candidate that gains the magnitude of ss_4, and every metric rises by the same amount. Only the decision bits of word 3 change, and those give ``b_-1``, which traceback never uses. The outputs are therefore those of the exact rule, and the unit bench compares them with the model, which applies it.
 
 Add-compare-select
 ------------------
@@ -45,7 +45,7 @@ The unit uses the sign of cand_0 - cand_1 in place of the test cand_1 - cand_0 >
 Start and end states
 --------------------
 
-The leading tail fixes b_0 to b_2 at 0, so before symbol 3 only states 0 and 8 (b_-1 either value) are allowed. They start with metric 0 and the other 14 states with -2^20 (0xF00000). This is a penalty rather than an exclusion, so the loop needs no special case.
+The leading tail fixes b_0 to b_2 at 0, so before symbol 3 only states 0 and 8 (``b_-1`` either value) are allowed. They start with metric 0 and the other 14 states with -2^20 (0xF00000). This is a penalty rather than an exclusion, so the loop needs no special case.
 
 A traced path never starts from a penalised state. Such a path differs from the path with the same later symbols and b_0 to b_2 at 0 only in nine interference terms (ss_k a_n-k with n-k in 0..2, at n = 3 to 6). Each changes an increment by at most 2^16, so the penalised path gains at most 589,824, which is less than 2^20. It therefore loses every comparison it meets, and the traced b_0 to b_2 are always 0.
 
