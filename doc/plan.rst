@@ -232,6 +232,227 @@ model/channel.py makes test bursts. Two GMSK users are written in the linearized
 
 Some other pairs are singular at some offsets (5 and 6, for example). The pseudo-inverse is (M'M)^-1 M' over the 22 - ``|d0 - d1|`` usable rows, quantized to Q1.15.
 
+Bit error rate
+^^^^^^^^^^^^^^
+
+``python3 -m model.ber --bursts 300 --snr 10 15 20 25`` (seed 1) runs both receivers on the same quantized samples: user 0 at -20 dBFS, random offsets, the four TSC pairs in turn and two re-estimation passes. SNR is that of user 0 at unit channel gain and the ratio is user 1 to user 0. It printed these hard-decision bit error rates over the 116 data symbols of each user:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR (dB)
+     - ratio (dB)
+     - user 0 fixed
+     - user 0 float
+     - user 1 fixed
+     - user 1 float
+   * - 10
+     - 0
+     - 1.13e-1
+     - 1.13e-1
+     - 1.18e-1
+     - 1.17e-1
+   * - 10
+     - -5
+     - 2.24e-2
+     - 2.25e-2
+     - 5.36e-2
+     - 5.36e-2
+   * - 10
+     - -10
+     - 1.72e-3
+     - 1.72e-3
+     - 1.62e-1
+     - 1.62e-1
+   * - 15
+     - 0
+     - 1.17e-1
+     - 1.17e-1
+     - 1.16e-1
+     - 1.16e-1
+   * - 15
+     - -5
+     - 1.20e-2
+     - 1.20e-2
+     - 2.22e-2
+     - 2.19e-2
+   * - 15
+     - -10
+     - 0
+     - 0
+     - 1.58e-2
+     - 1.59e-2
+   * - 20
+     - 0
+     - 1.00e-1
+     - 1.00e-1
+     - 1.02e-1
+     - 1.01e-1
+   * - 20
+     - -5
+     - 8.88e-3
+     - 8.85e-3
+     - 1.70e-2
+     - 1.70e-2
+   * - 20
+     - -10
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 25
+     - 0
+     - 1.10e-1
+     - 1.10e-1
+     - 1.10e-1
+     - 1.11e-1
+   * - 25
+     - -5
+     - 7.04e-3
+     - 7.04e-3
+     - 1.33e-2
+     - 1.33e-2
+   * - 25
+     - -10
+     - 0
+     - 0
+     - 0
+     - 0
+
+The fixed-point path loses nothing measurable against the float reference at this level. Both fail at equal power, where the stronger user is detected against interference as strong as itself and its errors carry into the residual. This is a limit of successive cancellation, not of the number formats. At -72 dBFS (``--level -72 --snr 10 --ratio -5``, 60 bursts) the weaker user's rate rises from 5.3e-2 (float) to 6.9e-2 (fixed), because its taps are then only a few LSB.
+
+Soft value limits
+^^^^^^^^^^^^^^^^^
+
+Soft values must follow the SNR of their user and not the input level. ``python3 -m model.sweep`` (seed 1, 20 bursts a point, gain 0) puts the stronger user at five levels from -12 to -72 dBFS at an SNR of 10 dB, with the weaker user 0, 5 or 10 dB below it. Every level of a ratio reuses the same bits, channels and noise. The sweep fails unless every user at every point meets these limits:
+
+- at most 10% of the values saturated (magnitude 127)
+- mean magnitude from 2 to 80
+- for each ratio and user, the largest mean magnitude over the levels at most twice the smallest
+
+It passed with these mean magnitudes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ratio (dB)
+     - user
+     - -12 dBFS
+     - -27 dBFS
+     - -42 dBFS
+     - -57 dBFS
+     - -72 dBFS
+     - largest saturated fraction
+   * - -10
+     - 0
+     - 44.3
+     - 44.7
+     - 42.6
+     - 40.8
+     - 27.9
+     - 0.031
+   * - -10
+     - 1
+     - 5.2
+     - 5.3
+     - 5.1
+     - 4.8
+     - 3.2
+     - 0
+   * - -5
+     - 0
+     - 51.3
+     - 51.9
+     - 52.4
+     - 52.9
+     - 32.4
+     - 0.052
+   * - -5
+     - 1
+     - 14.9
+     - 15.0
+     - 15.3
+     - 15.5
+     - 9.3
+     - 0
+   * - 0
+     - 0
+     - 39.7
+     - 40.1
+     - 40.6
+     - 42.2
+     - 26.9
+     - 0.019
+   * - 0
+     - 1
+     - 38.2
+     - 38.7
+     - 39.1
+     - 38.3
+     - 25.6
+     - 0.020
+   * - 5
+     - 0
+     - 14.9
+     - 15.1
+     - 15.2
+     - 14.8
+     - 9.4
+     - 0
+   * - 5
+     - 1
+     - 50.8
+     - 51.4
+     - 52.0
+     - 50.7
+     - 32.8
+     - 0.013
+   * - 10
+     - 0
+     - 5.8
+     - 5.8
+     - 5.8
+     - 5.4
+     - 3.7
+     - 0
+   * - 10
+     - 1
+     - 50.0
+     - 50.6
+     - 49.6
+     - 46.5
+     - 29.4
+     - 0.025
+
+The values fall by about a third at -72 dBFS. There the taps are a few LSB and their rounding adds to the training residual, so on the same draws f is one higher than scale alone gives in about 60% of the bursts. The worst spread (1.63) stays within the limit. With ``--gain 4`` the sweep fails on saturation, as it must. The levels case holds the same limits for each of its bursts.
+
+Test cases
+^^^^^^^^^^
+
+``python3 -m model.gen_cases`` writes the cases below into tests/cases/, each with samples, register writes, tables, expected records and an info.txt that lists every burst. Each case is whole slots that wrap, so a testbench can repeat it. The generator checks that the model's windows equal the samples it derotated, that no window is dropped, and the case's own condition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - content
+     - condition checked by the generator
+   * - workload
+     - eight carriers, two slots, four tables with mixed offsets, ratios within plus or minus 10 dB, SNR 12 to 25 dB, two passes
+     -
+   * - levels
+     - stronger user at -12, -42 and -72 dBFS on three carriers with the same draws, ratios of -6 and +6 dB
+     - soft value limits
+   * - payload
+     - constant and alternating payload on user 0 or user 1, gain 1
+     -
+   * - lastbit
+     - SNR 30 dB, symbol 144 set to -1 for both users, no re-estimation, gain 3
+     - no decision error
+   * - offsets
+     - relative offsets 0 to 3 on four tables, one pass, gain 2
+     -
+
 Cycle budget
 ------------
 
