@@ -1,0 +1,101 @@
+include = "signoff/camas_mud.limits.toml"
+design = "design.json"
+
+# clk_cfg is clk_core halved at the chip clock generator with aligned edges
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/camas_mud/synth.v"
+def = "build/camas_mud/final.def"
+gds = "build/camas_mud/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# Run-time LEF copies with an antenna gate area on every input pin
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/camas_mud/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/camas_mud/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, which no kit cell drives, so these pins are held to the design limit of 1.0 ns in the SDC"
+
+# SCAN PORT BUDGETS
+# These budgets are our own. In func each scan port gets half the period of
+# its chain's clock, at least 6 ns. In shift every port gets half the scan_clk
+# period, since the tester holds functional inputs and ignores outputs.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "sb_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_rx_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each taken by the two-flop synchroniser of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_rx_n"]
+modes = ["shift"]
+reason = "in shift the scan multiplexers feed every flop from its chain, and test_mode holds the synchronised resets inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_front.write_gray", "u_rx_front.read_gray"]
+reason = "Gray pointers of the sample FIFO between clk_rx and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rstsync_core.u_sync.q", "u_rstsync_rx.u_sync.q"]
+reason = "a synchronised reset seen by the other domain through its own synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_front.storage"]
+reason = "FIFO words, read only once the synchronised write pointer shows them written"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
