@@ -82,9 +82,22 @@ $(BUILD)/gplace.def: $(BUILD)/gplace.odb
 
 # CHECKS
 CHECK_DEF ?= $(BUILD)/place.def
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.mk \
+  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --def
 check-floorplan: $(CHECK_DEF)
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan $(FLOORPLAN_JSON) \
-	  --settings flow/settings.mk --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+	$(CHECK_FLOORPLAN) $(CHECK_DEF) | tee $(LOGS)/check_floorplan.log
+
+# A copy of the placed DEF with the coefficient SRAM turned to R0 and the
+# residual SRAM moved into the strip north of the clock ports. The check
+# must fail on it, and name both faults.
+check-floorplan-bad: $(CHECK_DEF)
+	sed -E -e '/u_coef_store.* sky130_sram/ s/\) FS ;/) N ;/' \
+	  -e '/u_residual_store.* sky130_sram/ s/\( [0-9]+ ([0-9]+) \)/( 1300000 \1 )/' \
+	  $(CHECK_DEF) > $(BUILD)/perturbed.def
+	! $(CHECK_FLOORPLAN) $(BUILD)/perturbed.def > $(LOGS)/check_floorplan_bad.log
+	grep "^FAIL" $(LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL orientation u_coef_store" $(LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL clock strip free of macros" $(LOGS)/check_floorplan_bad.log
 
 EARLY_DEF ?= $(BUILD)/place.def
 early: $(EARLY_DEF)

@@ -117,7 +117,7 @@ class Floorplan:
         # RESIDUAL STORE
         # Placed east of the clock ports, so the clock trunk enters free.
         residual = macros["residual"]
-        residual_x = self.column_x(setting("RESIDUAL_WEST_X"))
+        residual_x = self.column_x((x0 + x1) / 2 + setting("RESIDUAL_EAST_OF_CENTRE"))
         self.place(residual, "residual", residual_x, self.top_above(y0 + c + residual["height"]), "R0")
 
         # FORMATTER BUFFER

@@ -34,8 +34,8 @@ export MACRO_TOP_GRID = 6.9
 export MACRO_TOP_OFFSET = 0.8
 export SAMPLE_COLUMN_X = 150
 export CFG_STRIP_WIDTH = 240
-export RESIDUAL_WEST_X = 1450
-export CLOCK_STRIP_HALF_WIDTH = 80
+export RESIDUAL_EAST_OF_CENTRE = 100
+export CLOCK_STRIP_HALF_WIDTH = 90
 export TAPCELL_DISTANCE = 14
 export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
 
