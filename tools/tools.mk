@@ -16,3 +16,37 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl flow/settings.mk $(BUILD)/views/done
 	mkdir -p $(LOGS) $(SYNTH_REPORTS)
 	rm -rf $(SYNTH_STAGES)
 	gatesyn tools/synth.tcl | tee $(LOGS)/synth.log
+
+# EQUIVALENCE
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one below.
+# Scan is held off, and the scan outputs come off both sides.
+EQ_NETLIST ?= $(BUILD)/place.v
+EQ_DIR = $(realpath build)/$(DESIGN)/eqcheck
+EQ_BUDGET_S ?= 3600
+
+eqcheck: $(EQ_NETLIST) $(NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in $(LOGS)
+	gatesyn ref --top $(DESIGN) --lib $(SLOW_SC_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v -I rtl $(RTL)
+	python3 flow/strip_ports.py --ports scan_out --in $(EQ_NETLIST) --out $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_STAGES) $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_SC_LIB) $(MACRO_LIBS),'$(realpath $(lib))'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk_core, clk_cfg, clk_rx, scan_clk]" \
+	  "constants: {scan_en: 0}" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "threads: $(TOOL_THREADS)" \
+	  "budget_wall_s: $(EQ_BUDGET_S)" \
+	  "report_json: report.json" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml | tee $(abspath $(LOGS))/eqcheck.log
