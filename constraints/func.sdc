@@ -125,12 +125,14 @@ set_max_delay -ignore_clock_latency 24.0 -from [get_ports rst_cfg_n]
 set_max_delay -ignore_clock_latency 19.23 -from [get_ports rst_rx_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_rx_n}]
 
-# CROSSINGS BETWEEN clk_rx AND clk_core
-# Every path between the two clocks goes into a synchroniser or is the FIFO
-# storage read. Each is bounded by one clk_core period, the shorter of the
-# two, so that Gray pointer bits and storage words settle within one capture
-# cycle. Hold across an asynchronous boundary is meaningless.
+# CROSSINGS OF clk_rx
+# clk_rx is asynchronous to the other clocks. Every path between them goes
+# into a synchroniser or is the FIFO storage read. Each is bounded by one
+# clk_core period, the shortest of the three, so that Gray pointer bits and
+# storage words settle within one capture cycle. Hold across an asynchronous
+# boundary is meaningless.
 set core_registers [all_registers -clock clk_core]
+set cfg_registers [all_registers -clock clk_cfg]
 set rx_registers [all_registers -clock clk_rx]
 
 # Gray write pointer into the core side synchronisers
@@ -146,8 +148,12 @@ set_false_path -hold -from [get_cells u_rx_front.read_gray*] -to $rx_registers
 set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rx_front.storage*] -to $core_registers
 set_false_path -hold -from [get_cells u_rx_front.storage*] -to $core_registers
 
-# Synchronised resets seen by the other domain through its own synchroniser
+# Receive reset seen by the core and register domains through their own synchronisers
 set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rstsync_rx.u_sync.q*] -to $core_registers
 set_false_path -hold -from [get_cells u_rstsync_rx.u_sync.q*] -to $core_registers
+set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rstsync_rx.u_sync.q*] -to $cfg_registers
+set_false_path -hold -from [get_cells u_rstsync_rx.u_sync.q*] -to $cfg_registers
+
+# Core reset seen by the receive domain through its own synchroniser
 set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rstsync_core.u_sync.q*] -to $rx_registers
 set_false_path -hold -from [get_cells u_rstsync_core.u_sync.q*] -to $rx_registers
