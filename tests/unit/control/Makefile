@@ -8,9 +8,13 @@ SRAM_MODELS := $(MACROS)/sky130_sram_1kbyte_1rw1r_32x256_8.v $(MACROS)/sky130_sr
 
 FORMATTER_FILES := $(ROOT)/rtl/camas_pkg.sv $(ROOT)/rtl/sram_256x32.sv $(ROOT)/rtl/formatter.sv $(SRAM_MODELS) formatter_tb.sv
 SEQUENCER_FILES := $(ROOT)/rtl/camas_pkg.sv $(ROOT)/rtl/sequencer.sv sequencer_tb.sv
+SMOKE_FILES := $(ROOT)/rtl/camas_pkg.sv $(filter-out %/camas_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)) $(SRAM_MODELS) \
+  -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v smoke_tb.sv
+SMOKE_CASE ?= lastbit
+SMOKE_RECORDS ?= 1
 
-.PHONY: all formatter sequencer
-all: formatter sequencer
+.PHONY: all formatter sequencer smoke
+all: formatter sequencer smoke
 
 # A run passes only when its last line is BENCH PASS and the memory model saw no collision.
 define run_bench
@@ -27,3 +31,6 @@ formatter:
 
 sequencer:
 	$(call run_bench,sequencer,$(SEQUENCER_FILES),+verilator+seed+1)
+
+smoke:
+	$(call run_bench,smoke,$(SMOKE_FILES),+case=$(SMOKE_CASE) +records=$(SMOKE_RECORDS))
