@@ -129,6 +129,7 @@ module estimator
 
   // RESULT REGISTERS
   logic [31:0]        tap_q [10];
+  logic [31:0]        user_tap [2][5];
   logic [15:0]        ss_q [2][4];
   logic signed [6:0]  sigma_q [2];
   logic signed [5:0]  shift_q [2];
@@ -139,6 +140,7 @@ module estimator
 
   for (genvar r = 0; r < 10; r++) begin : g_taps
     assign taps[r*32 +: 32] = tap_q[r];
+    assign user_tap[r / 5][r % 5] = tap_q[r];
   end
 
   for (genvar u = 0; u < 2; u++) begin : g_user
@@ -204,20 +206,19 @@ module estimator
   // one for the store's read register.
   logic        sample_arrive_q1;
   logic        sample_arrive_q2;
-  logic [4:0]  sample_slot_q1;
-  logic [4:0]  sample_slot_q2;
   logic [1:0]  coef_kind_q1;
   logic [1:0]  coef_kind_q2;
-  logic [6:0]  coef_index_q1;
-  logic [6:0]  coef_index_q2;
+  logic [7:0]  coef_index_q1;
+  logic [7:0]  coef_index_q2;
 
   localparam logic [1:0] C_NONE = 2'd0;
   localparam logic [1:0] C_TRAINING = 2'd1;
   localparam logic [1:0] C_ROW = 2'd2;
 
   logic [1:0]  coef_kind;
-  logic [6:0]  coef_index;
-  logic [4:0]  sample_slot;
+  logic [7:0]  coef_index;
+  logic [3:0]  word_row;
+  logic [3:0]  word_column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -234,8 +235,6 @@ module estimator
   end
 
   always_ff @(posedge clk) begin
-    sample_slot_q1 <= sample_slot;
-    sample_slot_q2 <= sample_slot_q1;
     coef_index_q1 <= coef_index;
     coef_index_q2 <= coef_index_q1;
   end
@@ -245,13 +244,12 @@ module estimator
   assign arriving_sample = source && state == S_FILTER ? residual_rd_data : sample_rd_data;
 
   // ESTIMATE READS
-  // Coefficient words follow the sample reads by 12 cycles, so the two
-  // samples of every word are already in the buffer.
+  // Coefficient words start when all 22 samples are in the buffer, which
+  // then turns by two samples a word.
   always_comb begin
     sample_request = 1'b0;
     residual_request = 1'b0;
     sample_offset = '0;
-    sample_slot = '0;
     coef_request = 1'b0;
     coef_word = '0;
     coef_kind = C_NONE;
@@ -260,18 +258,17 @@ module estimator
       if (count < 8'(SAMPLES)) begin
         sample_request = 1'b1;
         sample_offset = first_sample + count;
-        sample_slot = 5'(count);
       end
       if (count < 8'd2) begin
         coef_request = 1'b1;
         coef_word = 9'd120 + 9'(count);
         coef_kind = C_TRAINING;
-        coef_index = 7'(count);
-      end else if (count >= 8'd12 && count < 8'd122) begin
+        coef_index = count;
+      end else if (count >= 8'd22 && count < 8'd132) begin
         coef_request = 1'b1;
-        coef_word = 9'(count - 8'd12);
+        coef_word = 9'(count - 8'd22);
         coef_kind = C_ROW;
-        coef_index = 7'(count - 8'd12);
+        coef_index = {word_row, word_column};
       end
     end else if (state == S_FILTER && filter_read) begin
       sample_offset = 8'(user_offset) + count;
@@ -279,6 +276,20 @@ module estimator
         residual_request = 1'b1;
       end else begin
         sample_request = 1'b1;
+      end
+    end
+  end
+
+  // WORD COUNTERS
+  always_ff @(posedge clk) begin
+    if (state == S_IDLE) begin
+      word_row <= '0;
+      word_column <= '0;
+    end else if (coef_kind == C_ROW) begin
+      word_column <= word_column + 4'd1;
+      if (word_column == 4'd10) begin
+        word_column <= '0;
+        word_row <= word_row + 4'd1;
       end
     end
   end
@@ -304,24 +315,16 @@ module estimator
   logic        term_chunk;
 
   // row words
-  logic [6:0]  word;
-  logic [3:0]  word_row;
-  logic [3:0]  word_column;
+  logic [3:0]  issue_row;
+  logic [3:0]  issue_column;
   logic [31:0] sample_even;
   logic [31:0] sample_odd;
 
   always_comb begin
-    word = coef_index_q2;
-    word_row = '0;
-    word_column = '0;
-    for (int r = 0; r < 10; r++) begin
-      if (word >= 7'(r * 11)) begin
-        word_row = 4'(r);
-        word_column = 4'(word - 7'(r * 11));
-      end
-    end
-    sample_even = sample_buffer[{word_column, 1'b0}];
-    sample_odd = sample_buffer[{word_column, 1'b1}];
+    issue_row = coef_index_q2[7:4];
+    issue_column = coef_index_q2[3:0];
+    sample_even = sample_buffer[0];
+    sample_odd = sample_buffer[1];
   end
 
   // noise
@@ -329,6 +332,7 @@ module estimator
   logic [2:0]  noise_position;
   logic [4:0]  squares_issued;
   logic        error_issue;
+  logic        noise_turn;
   logic        error_imag;
   logic        square_issue;
   logic [39:0] error_fifo [2];
@@ -339,11 +343,13 @@ module estimator
   localparam int NOISE_SLOT = 2 * TERM_CHUNKS + 1;
 
   always_comb begin
-    auto_two = TERM_CHUNKS == 2 && auto_lag == 3'd0;
+    auto_two = TERM_CHUNKS == 2;
     auto_issue = state == S_AUTO && !auto_done;
     error_issue = state == S_NOISE && noise_sample < noise_samples
                   && noise_position < 3'(2 * TERM_CHUNKS);
     error_imag = noise_position >= 3'(TERM_CHUNKS);
+    noise_turn = state == S_NOISE && noise_sample < noise_samples
+                 && noise_position == 3'(NOISE_SLOT - 1);
     square_issue = state == S_NOISE && error_count != 2'd0
                    && (noise_position == 3'(2 * TERM_CHUNKS) || noise_sample >= noise_samples);
     error_head = error_count == 2'd2 ? error_fifo[1] : error_fifo[0];
@@ -356,27 +362,24 @@ module estimator
 
   // ten-term operands of the autocorrelation, training error and matched filter
   always_comb begin
-    logic [4:0] split;
-    logic [3:0] j;
     term_issue = 1'b0;
     term_chunk = 1'b0;
     for (int t = 0; t < 10; t++) begin
       term_a[t] = '0;
       term_b[t] = '0;
     end
-    split = 5'd5 - 5'(auto_lag);
-    j = '0;
     if (auto_issue) begin
+      // term t pairs tap t with tap t + lag, real parts first
       term_issue = 1'b1;
       term_chunk = auto_chunk;
-      for (int t = 0; t < 10; t++) begin
-        if (5'(t) < split) begin
-          term_a[t] = tap_q[auto_user * 5 + t][31:16];
-          term_b[t] = tap_q[auto_user * 5 + t + 32'(auto_lag)][31:16];
-        end else if (5'(t) < 5'd2 * split) begin
-          j = 4'(5'(t) - split);
-          term_a[t] = tap_q[auto_user * 5 + 32'(j)][15:0];
-          term_b[t] = tap_q[auto_user * 5 + 32'(j) + 32'(auto_lag)][15:0];
+      for (int t = 0; t < 5; t++) begin
+        term_a[t] = user_tap[auto_user][t][31:16];
+        term_a[t + 5] = user_tap[auto_user][t][15:0];
+        for (int k = 0; k < 5; k++) begin
+          if (t + k < 5 && auto_lag == 3'(k)) begin
+            term_b[t] = user_tap[auto_user][t + k][31:16];
+            term_b[t + 5] = user_tap[auto_user][t + k][15:0];
+          end
         end
       end
     end else if (error_issue) begin
@@ -390,10 +393,10 @@ module estimator
       term_issue = 1'b1;
       term_chunk = filter_chunk;
       for (int t = 0; t < 5; t++) begin
-        term_a[t] = tap_q[32'(user) * 5 + t][31:16];
-        term_b[t] = sample_buffer[t][31:16];
-        term_a[t + 5] = tap_q[32'(user) * 5 + t][15:0];
-        term_b[t + 5] = sample_buffer[t][15:0];
+        term_a[t] = user_tap[user][t][31:16];
+        term_b[t] = sample_buffer[SAMPLES - 5 + t][31:16];
+        term_a[t + 5] = user_tap[user][t][15:0];
+        term_b[t + 5] = sample_buffer[SAMPLES - 5 + t][15:0];
       end
     end
   end
@@ -429,8 +432,8 @@ module estimator
       est_a[48 +: 16] = coef_rd_data[31:16];
       est_b[48 +: 16] = sample_odd[15:0];
       est_group[3:2] = 2'b11;
-      est_first = word_column == 4'd0;
-      est_tag = {1'b0, K_ROW, 3'd0, word_column == 4'd10, word_row};
+      est_first = issue_column == 4'd0;
+      est_tag = {1'b0, K_ROW, 3'd0, issue_column == 4'd10, issue_row};
     end else if (square_issue) begin
       // e^2 = el^2 + 2^15 * (2 eh el + eh^2 2^15), low term in group A
       est_valid = 1'b1;
@@ -469,8 +472,8 @@ module estimator
         est_first = noise_position == 3'd0;
         est_negate = 1'b1;
         est_group = error_imag ? '1 : '0;
-        est_init_a = 48'($signed(sample_buffer[noise_sample][31:16]));
-        est_init_b = 48'($signed(sample_buffer[noise_sample][15:0]));
+        est_init_a = 48'($signed(sample_buffer[0][31:16]));
+        est_init_b = 48'($signed(sample_buffer[0][15:0]));
         est_tag = {1'b0, K_ERROR, 7'd0, noise_position == 3'(2 * TERM_CHUNKS - 1)};
       end else begin
         est_first = !term_chunk;
@@ -487,8 +490,7 @@ module estimator
   logic                 solver_first;
   logic [47:0]          solver_init_a;
   logic [47:0]          solver_init_b;
-  logic                 solver_shift_a;
-  logic                 solver_shift_b;
+  logic                 solver_shift;
   logic                 solver_negate;
   logic [10:0]          solver_tag;
 
@@ -520,8 +522,8 @@ module estimator
       mac_first <= solver_first;
       mac_init_a <= solver_init_a;
       mac_init_b <= solver_init_b;
-      mac_shift_a <= solver_shift_a;
-      mac_shift_b <= solver_shift_b;
+      mac_shift_a <= solver_shift;
+      mac_shift_b <= solver_shift;
       mac_negate <= solver_negate;
       mac_tag <= {1'b1, solver_tag};
     end else begin
@@ -576,7 +578,9 @@ module estimator
   logic         solver_start;
   logic         solver_done;
   logic         solver_fallback;
-  logic [319:0] solver_taps;
+  logic         solver_tap_write;
+  logic [3:0]   solver_tap_index;
+  logic [31:0]  solver_tap_value;
 
   ldl_solver #(
     .LANES (LANES)
@@ -590,7 +594,9 @@ module estimator
     .dec1           (dec1),
     .done           (solver_done),
     .fallback       (solver_fallback),
-    .taps           (solver_taps),
+    .tap_write      (solver_tap_write),
+    .tap_index      (solver_tap_index),
+    .tap_value      (solver_tap_value),
     .sample_request (solver_sample_request),
     .sample_index   (solver_sample_index),
     .sample_data    (sample_rd_data),
@@ -601,8 +607,7 @@ module estimator
     .issue_first    (solver_first),
     .issue_init_a   (solver_init_a),
     .issue_init_b   (solver_init_b),
-    .issue_shift_a  (solver_shift_a),
-    .issue_shift_b  (solver_shift_b),
+    .issue_shift    (solver_shift),
     .issue_negate   (solver_negate),
     .issue_tag      (solver_tag),
     .product        (product),
@@ -784,13 +789,11 @@ module estimator
         end
 
         S_SOLVE: begin
+          if (solver_tap_write) begin
+            tap_q[solver_tap_index] <= solver_tap_value;
+          end
           if (solver_done) begin
             fallback_q <= solver_fallback;
-            if (!solver_fallback) begin
-              for (int r = 0; r < 10; r++) begin
-                tap_q[r] <= solver_taps[r*32 +: 32];
-              end
-            end
             state <= S_AUTO;
             auto_user <= 1'b0;
             auto_lag <= '0;
@@ -866,13 +869,17 @@ module estimator
   // BUFFER WRITES
   always_ff @(posedge clk) begin
     if (sample_arrive_q2) begin
-      if (state == S_FILTER) begin
-        for (int i = 0; i < 4; i++) begin
-          sample_buffer[i] <= sample_buffer[i + 1];
-        end
-        sample_buffer[4] <= arriving_sample;
-      end else begin
-        sample_buffer[sample_slot_q2] <= arriving_sample;
+      for (int i = 0; i < SAMPLES - 1; i++) begin
+        sample_buffer[i] <= sample_buffer[i + 1];
+      end
+      sample_buffer[SAMPLES - 1] <= arriving_sample;
+    end else if (coef_kind_q2 == C_ROW) begin
+      for (int i = 0; i < SAMPLES; i++) begin
+        sample_buffer[i] <= sample_buffer[(i + 2) % SAMPLES];
+      end
+    end else if (noise_turn) begin
+      for (int i = 0; i < SAMPLES; i++) begin
+        sample_buffer[i] <= sample_buffer[(i + 1) % SAMPLES];
       end
     end
     if (coef_kind_q2 == C_TRAINING) begin

@@ -15,7 +15,11 @@ module ldl_solver
   input  logic [147:0]        dec1,
   output logic                done,
   output logic                fallback,
-  output logic [319:0]        taps,
+
+  // TAPS (written during the back substitution)
+  output logic                tap_write,
+  output logic [3:0]          tap_index,
+  output logic [31:0]         tap_value,
 
   // SAMPLES (data two cycles after the request)
   output logic                sample_request,
@@ -30,8 +34,7 @@ module ldl_solver
   output logic                issue_first,
   output logic [47:0]         issue_init_a,
   output logic [47:0]         issue_init_b,
-  output logic                issue_shift_a,
-  output logic                issue_shift_b,
+  output logic                issue_shift,
   output logic                issue_negate,
   output logic [10:0]         issue_tag,
 
@@ -46,6 +49,7 @@ module ldl_solver
 );
 
   localparam int SIZE = 10;
+  localparam int PAIRS = SIZE * (SIZE - 1) / 2;
   localparam int WIDE_CHUNKS = (SIZE - 1 > LANES) ? 2 : 1;   // dot products of nine terms
   localparam int ROW_CHUNKS = (SIZE - 1 >= LANES) ? 2 : 1;   // terms or rows up to index 9
 
@@ -75,8 +79,12 @@ module ldl_solver
   state_t state;
 
   // STORAGE
-  logic signed [15:0] w_store [SIZE][SIZE];   // unequal-pair counts, then W
-  logic signed [15:0] l_store [SIZE][SIZE];
+  // Matrices keep only the entries below the diagonal, entry (i, j) at
+  // i * (i - 1) / 2 + j.
+  logic [7:0]         count [PAIRS];          // unequal symbol pairs of A
+  logic signed [15:0] w_store [PAIRS];
+  logic signed [15:0] l_store [PAIRS];
+  logic signed [15:0] w_column [SIZE];        // W of the column being scaled
   logic signed [27:0] v_re [SIZE];            // c, then z, u and h
   logic signed [27:0] v_im [SIZE];
   logic [14:0]        recip [SIZE];
@@ -91,8 +99,55 @@ module ldl_solver
   logic [1:0]  part;
   logic        chunk;
   logic [4:0]  outstanding;
+  logic [3:0]  pending_w;
+  logic        pending_l;
+  logic        pending_re;
+  logic        pending_im;
   logic        pivot_ok;
   logic        pivot_seen;
+
+  function automatic int pair(input int i, input int j);
+    return i * (i - 1) / 2 + j;
+  endfunction
+
+  function automatic logic signed [15:0] l_read(input logic [3:0] i, input logic [3:0] j);
+    logic signed [15:0] value;
+    value = '0;
+    for (int ii = 1; ii < SIZE; ii++) begin
+      for (int jj = 0; jj < ii; jj++) begin
+        if (i == 4'(ii) && j == 4'(jj)) begin
+          value = l_store[pair(ii, jj)];
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic signed [15:0] w_read(input logic [3:0] i, input logic [3:0] j);
+    logic signed [15:0] value;
+    value = '0;
+    for (int ii = 1; ii < SIZE; ii++) begin
+      for (int jj = 0; jj < ii; jj++) begin
+        if (i == 4'(ii) && j == 4'(jj)) begin
+          value = w_store[pair(ii, jj)];
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [7:0] count_read(input logic [3:0] i, input logic [3:0] j);
+    logic [7:0] value;
+    value = '0;
+    for (int ii = 1; ii < SIZE; ii++) begin
+      for (int jj = 0; jj < ii; jj++) begin
+        if (i == 4'(ii) && j == 4'(jj)) begin
+          value = count[pair(ii, jj)];
+        end
+      end
+    end
+    return value;
+  endfunction
 
   // ROW RANGE
   logic [1:0] offset_max;
@@ -118,11 +173,17 @@ module ldl_solver
     window1_next = {window1[3:0], dec1[symbol1]};
   end
 
-  // Row bits and sample requests are delayed two cycles to meet the data.
-  logic [9:0] row_bits_q1;
-  logic [9:0] row_bits_q2;
-  logic       row_valid_q1;
-  logic       row_valid_q2;
+  // Row bits wait three cycles: two for the read and one for the data register.
+  logic [9:0]  row_bits_q1;
+  logic [9:0]  row_bits_q2;
+  logic [9:0]  row_bits_q3;
+  logic        row_valid_q1;
+  logic        row_valid_q2;
+  logic        row_valid_q3;
+  logic signed [16:0] sample_re_q;
+  logic signed [16:0] sample_im_q;
+  logic signed [16:0] negated_re_q;
+  logic signed [16:0] negated_im_q;
 
   assign sample_request = state == S_ACCUM && step >= row_first;
   assign sample_index = step;
@@ -131,49 +192,53 @@ module ldl_solver
     if (!rst_n) begin
       row_valid_q1 <= 1'b0;
       row_valid_q2 <= 1'b0;
+      row_valid_q3 <= 1'b0;
     end else begin
       row_valid_q1 <= sample_request;
       row_valid_q2 <= row_valid_q1;
+      row_valid_q3 <= row_valid_q2;
     end
   end
 
   always_ff @(posedge clk) begin
     row_bits_q1 <= {window1_next, window0_next};
     row_bits_q2 <= row_bits_q1;
+    row_bits_q3 <= row_bits_q2;
+    sample_re_q <= 17'(signed'(sample_data[31:16]));
+    sample_im_q <= 17'(signed'(sample_data[15:0]));
+    negated_re_q <= -17'(signed'(sample_data[31:16]));
+    negated_im_q <= -17'(signed'(sample_data[15:0]));
   end
 
   // ISSUE CONTROL
   logic [3:0] row;
   logic       column_issue;
+  logic       z_issue;
   logic       scale_issue;
   logic       u_issue;
   logic       back_issue;
   logic [2:0] kind;
   logic       take;
-  logic       last_item;
   logic       two_chunks;
+  logic       back_ready;
 
   always_comb begin
     column_issue = state == S_COLUMN;
     scale_issue = state == S_SCALE;
+    z_issue = state == S_WAIT_SCALE && item == 4'd0;
     u_issue = state == S_SCALE_U;
-    back_issue = state == S_BACK;
-    issue_valid = column_issue || scale_issue || u_issue || back_issue;
+    back_ready = part[1] ? !pending_im : !pending_re;
+    back_issue = state == S_BACK && back_ready;
+    issue_valid = column_issue || z_issue || scale_issue || u_issue || back_issue;
 
-    // column items: pivot, W rows below it, then the four halves of z
-    row = column;
+    // column items: the pivot, then W of the rows below it
     kind = K_PIVOT;
+    row = column + item;
     if (column_issue) begin
-      if (item == 4'd0) begin
-        kind = K_PIVOT;
-        row = column;
-      end else if (item <= 4'd9 - column) begin
-        kind = K_W;
-        row = column + item;
-      end else begin
-        kind = K_Z;
-        row = column;
-      end
+      kind = item == 4'd0 ? K_PIVOT : K_W;
+    end else if (z_issue) begin
+      kind = K_Z;
+      row = column;
     end else if (scale_issue) begin
       kind = K_L;
       row = column;
@@ -185,18 +250,22 @@ module ldl_solver
       row = column;
     end
 
-    last_item = item == 4'd10 - column;
     two_chunks = 1'b0;
-    if (column_issue) begin
+    if (column_issue || z_issue) begin
       two_chunks = WIDE_CHUNKS == 2 && column > 4'(LANES);
     end else if (scale_issue || back_issue) begin
       two_chunks = ROW_CHUNKS == 2;
     end
-    take = 1'b1;
-    if (column_issue || back_issue) begin
-      take = (kind != K_Z && !back_issue) || part == 2'd3;
+
+    // a result is taken after the last chunk of a value's last half
+    take = !two_chunks || chunk;
+    if (z_issue) begin
+      take = take && part == 2'd3;
+    end else if (u_issue) begin
+      take = part[0];
+    end else if (back_issue) begin
+      take = take && part[0];
     end
-    take = take && (!two_chunks || chunk);
   end
 
   assign issue_tag = {kind, row, part, chunk, take};
@@ -208,6 +277,10 @@ module ldl_solver
 
   function automatic logic [15:0] low_part(input logic signed [27:0] value);
     return {1'b0, value[14:0]};
+  endfunction
+
+  function automatic logic [15:0] half(input logic signed [27:0] value, input logic low);
+    return low ? low_part(value) : high_part(value);
   endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -225,42 +298,27 @@ module ldl_solver
       b_group = 1'b0;
       if (term < 5'(SIZE)) begin
         if (column_issue && term < 5'(column)) begin
-          if (kind == K_Z) begin
-            a = l_store[column][index];
-            case (part)
-              2'd0: b = high_part(v_re[index]);
-              2'd1: b = low_part(v_re[index]);
-              2'd2: b = high_part(v_im[index]);
-              default: b = low_part(v_im[index]);
-            endcase
-          end else begin
-            a = l_store[row][index];
-            b = w_store[column][index];
-          end
+          a = l_read(row, index);
+          b = w_read(column, index);
+        end else if (z_issue && term < 5'(column)) begin
+          a = l_read(row, index);
+          b = half(part[1] ? v_im[index] : v_re[index], part[0]);
         end else if (scale_issue && term > 5'(column)) begin
-          a = w_store[index][column];
+          a = w_column[index];
           b = {1'b0, recip[column]};
         end else if (back_issue && term > 5'(column)) begin
-          a = l_store[index][column];
-          case (part)
-            2'd0: b = high_part(v_re[index]);
-            2'd1: b = low_part(v_re[index]);
-            2'd2: b = high_part(v_im[index]);
-            default: b = low_part(v_im[index]);
-          endcase
+          a = l_read(index, column);
+          b = half(part[1] ? v_im[index] : v_re[index], part[0]);
         end
       end
       if (u_issue && lane < 2) begin
-        if (part[0]) begin
-          a = lane == 0 ? high_part(v_im[item]) : low_part(v_im[item]);
-        end else begin
-          a = lane == 0 ? high_part(v_re[item]) : low_part(v_re[item]);
-        end
+        a = half(lane == 1 ? v_im[item] : v_re[item], part[0]);
         b = {1'b0, recip[item]};
-        b_group = lane == 1;
       end
-      if ((column_issue && kind == K_Z) || back_issue) begin
+      if (z_issue || back_issue) begin
         b_group = part[1];
+      end else if (u_issue) begin
+        b_group = lane == 1;
       end
     end
 
@@ -273,19 +331,17 @@ module ldl_solver
   logic signed [9:0] pair_value;
 
   always_comb begin
-    pair_value = 10'(rows) - 10'(w_store[row][column] <<< 1);
-    issue_first = u_issue || (!chunk && part == 2'd0);
+    pair_value = 10'(rows) - {1'b0, count_read(row, column), 1'b0};
+    issue_first = !chunk && part == 2'd0;
     issue_negate = !u_issue;
-    issue_shift_a = (column_issue && kind == K_Z || back_issue) && part == 2'd0;
-    issue_shift_b = (column_issue && kind == K_Z || back_issue) && part == 2'd2;
-    issue_shift_a = issue_shift_a || u_issue;
+    issue_shift = !part[0] && (z_issue || back_issue || u_issue);
     issue_init_a = '0;
     issue_init_b = '0;
     if (column_issue && kind == K_PIVOT) begin
       issue_init_a = 48'(rows) << 19;
-    end else if (column_issue && kind == K_W) begin
-      issue_init_a = 48'(pair_value) <<< 19;
     end else if (column_issue) begin
+      issue_init_a = 48'(pair_value) <<< 19;
+    end else if (z_issue) begin
       issue_init_a = 48'(v_re[column]) <<< 16;
       issue_init_b = 48'(v_im[column]) <<< 16;
     end else if (back_issue) begin
@@ -322,24 +378,67 @@ module ldl_solver
 
   logic [2:0]          acc_kind;
   logic [3:0]          acc_row;
-  logic [1:0]          acc_part;
+  logic                acc_part;
   logic                acc_take;
+  logic [4:0]          result_shift;
+  logic signed [47:0]  rounded_a;
+  logic signed [47:0]  rounded_b;
+  logic signed [15:0]  short_a;
+  logic signed [27:0]  wide_a;
+  logic signed [27:0]  wide_b;
   logic signed [15:0]  pivot;
   logic [15:0]         threshold;
   logic                pivot_small;
-  logic signed [47:0]  u_total;
   logic                product_take;
 
+  // One rounding path per group serves every result kind.
   always_comb begin
     acc_kind = acc_tag[10:8];
     acc_row = acc_tag[7:4];
-    acc_part = acc_tag[3:2];
+    acc_part = acc_tag[3];
     acc_take = acc_tag[0];
-    pivot = sat16(round_shift(acc_a, 5'd12));
+    result_shift = acc_kind == K_U ? 5'(expo[acc_row]) + 5'd8 : 5'd12;
+    rounded_a = round_shift(acc_a, result_shift);
+    rounded_b = round_shift(acc_b, result_shift);
+    short_a = sat16(rounded_a);
+    wide_a = sat28(rounded_a);
+    wide_b = sat28(rounded_b);
     threshold = 16'(rows) << 2;
+    pivot = sat16(round_shift(acc_a, 5'd12));
     pivot_small = pivot < $signed(threshold);
-    u_total = acc_a + acc_b;
     product_take = product_valid && product_tag[10:8] == K_L;
+  end
+
+  // SCALE ROUNDING
+  logic signed [15:0] lane_l [LANES];
+  logic [4:0]         scale_shift;
+
+  always_comb begin
+    scale_shift = 5'(expo[column]) + 5'd3;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_l[lane] = sat16(round_shift(48'($signed(product[lane*32 +: 32])), scale_shift));
+    end
+  end
+
+  // TAP OUTPUT
+  // The real half of a tap is ready before its imaginary half, so the tap
+  // is written with the imaginary result.
+  logic signed [27:0] last_re;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_write <= 1'b0;
+    end else begin
+      tap_write <= acc_valid && acc_take && acc_kind == K_H && acc_part;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (acc_valid && acc_take && acc_kind == K_H && !acc_part) begin
+      last_re <= wide_a;
+    end
+    tap_index <= acc_row;
+    tap_value <= {sat16(round_shift(48'(last_re), 5'd4)), sat16(round_shift(48'(wide_b), 5'd4))};
   end
 
   // RECIPROCAL
@@ -361,17 +460,41 @@ module ldl_solver
   );
 
   // OUTSTANDING RESULTS
-  logic issue_counted;
   logic result_counted;
+  logic w_issued;
+  logic w_result;
 
-  assign issue_counted = issue_valid;
-  assign result_counted = (acc_valid && acc_kind != K_L) || product_take;
+  always_comb begin
+    result_counted = (acc_valid && acc_kind != K_L) || product_take;
+    w_issued = column_issue && (!two_chunks || chunk);
+    w_result = acc_valid && acc_take && (acc_kind == K_PIVOT || acc_kind == K_W);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || state == S_IDLE) begin
       outstanding <= '0;
+      pending_w <= '0;
+      pending_l <= 1'b0;
+      pending_re <= 1'b0;
+      pending_im <= 1'b0;
     end else begin
-      outstanding <= outstanding + 5'(issue_counted) - 5'(result_counted);
+      outstanding <= outstanding + 5'(issue_valid) - 5'(result_counted);
+      pending_w <= pending_w + 4'(w_issued) - 4'(w_result);
+      if (scale_issue && take) begin
+        pending_l <= 1'b1;
+      end else if (product_take && product_tag[0]) begin
+        pending_l <= 1'b0;
+      end
+      if (back_issue && take && !part[1]) begin
+        pending_re <= 1'b1;
+      end else if (acc_valid && acc_take && acc_kind == K_H && !acc_part) begin
+        pending_re <= 1'b0;
+      end
+      if (back_issue && take && part[1]) begin
+        pending_im <= 1'b1;
+      end else if (acc_valid && acc_take && acc_kind == K_H && acc_part) begin
+        pending_im <= 1'b0;
+      end
     end
   end
 
@@ -406,7 +529,7 @@ module ldl_solver
 
         S_DRAIN: begin
           item <= item + 4'd1;
-          if (item == 4'd3) begin
+          if (item == 4'd4) begin
             state <= S_COLUMN;
             column <= '0;
             item <= '0;
@@ -416,19 +539,16 @@ module ldl_solver
           end
         end
 
+        // the pivot and the W below it
         S_COLUMN: begin
           if (two_chunks && !chunk) begin
             chunk <= 1'b1;
           end else begin
             chunk <= 1'b0;
-            if (item > 4'd9 - column) begin
-              part <= part + 2'd1;
-            end
-            if (last_item && part == 2'd3) begin
+            item <= item + 4'd1;
+            if (item == 4'd9 - column) begin
               state <= S_WAIT_PIVOT;
-              part <= '0;
-            end else if (item <= 4'd9 - column) begin
-              item <= item + 4'd1;
+              item <= '0;
             end
           end
         end
@@ -436,12 +556,10 @@ module ldl_solver
         S_WAIT_PIVOT: begin
           if (pivot_seen && !pivot_ok) begin
             state <= S_FAIL;
-          end else if (pivot_seen && outstanding == 5'd0) begin
+          end else if (pivot_seen && pending_w == 4'd0) begin
             pivot_seen <= 1'b0;
-            chunk <= 1'b0;
-            item <= '0;
             if (column == 4'd9) begin
-              state <= S_SCALE_U;
+              state <= S_WAIT_SCALE;
             end else begin
               state <= S_SCALE;
             end
@@ -457,10 +575,27 @@ module ldl_solver
           end
         end
 
+        // the four halves of z go out while the scaled column returns
         S_WAIT_SCALE: begin
-          if (outstanding == 5'd0) begin
-            state <= S_COLUMN;
-            column <= column + 4'd1;
+          if (z_issue) begin
+            if (two_chunks && !chunk) begin
+              chunk <= 1'b1;
+            end else begin
+              chunk <= 1'b0;
+              part <= part + 2'd1;
+              if (part == 2'd3) begin
+                item <= 4'd1;
+              end
+            end
+          end else if (!pending_l) begin
+            if (column != 4'd9) begin
+              state <= S_COLUMN;
+              column <= column + 4'd1;
+              item <= '0;
+            end else if (outstanding == 5'd0) begin
+              state <= S_SCALE_U;
+              item <= '0;
+            end
           end
         end
 
@@ -470,39 +605,42 @@ module ldl_solver
             item <= item + 4'd1;
             if (item == 4'd9) begin
               state <= S_WAIT_BACK;
-              column <= 4'd10;
+              column <= 4'd9;
               part <= '0;
-            end
-          end
-        end
-
-        S_BACK: begin
-          if (two_chunks && !chunk) begin
-            chunk <= 1'b1;
-          end else begin
-            chunk <= 1'b0;
-            part <= part + 2'd1;
-            if (part == 2'd3) begin
-              state <= S_WAIT_BACK;
             end
           end
         end
 
         S_WAIT_BACK: begin
           if (outstanding == 5'd0) begin
-            if (column == 4'd0) begin
-              state <= S_DONE;
+            state <= S_BACK;
+          end
+        end
+
+        // real halves, then imaginary halves, each as soon as its chain allows
+        S_BACK: begin
+          if (back_issue) begin
+            if (two_chunks && !chunk) begin
+              chunk <= 1'b1;
             end else begin
-              state <= S_BACK;
-              column <= column - 4'd1;
+              chunk <= 1'b0;
+              part <= part + 2'd1;
+              if (part == 2'd3) begin
+                column <= column - 4'd1;
+                if (column == 4'd0) begin
+                  state <= S_DONE;
+                end
+              end
             end
           end
         end
 
         S_DONE: begin
-          state <= S_IDLE;
-          done <= 1'b1;
-          fallback <= 1'b0;
+          if (outstanding == 5'd0) begin
+            state <= S_IDLE;
+            done <= 1'b1;
+            fallback <= 1'b0;
+          end
         end
 
         S_FAIL: begin
@@ -536,24 +674,20 @@ module ldl_solver
       for (int i = 0; i < SIZE; i++) begin
         v_re[i] <= '0;
         v_im[i] <= '0;
-        for (int j = 0; j < SIZE; j++) begin
-          w_store[i][j] <= '0;
-        end
+      end
+      for (int p = 0; p < PAIRS; p++) begin
+        count[p] <= '0;
       end
     end
 
     // accumulation of one row
-    if (row_valid_q2) begin
+    if (row_valid_q3) begin
       for (int i = 0; i < SIZE; i++) begin
-        if (row_bits_q2[i]) begin
-          v_re[i] <= v_re[i] - 28'(signed'(sample_data[31:16]));
-          v_im[i] <= v_im[i] - 28'(signed'(sample_data[15:0]));
-        end else begin
-          v_re[i] <= v_re[i] + 28'(signed'(sample_data[31:16]));
-          v_im[i] <= v_im[i] + 28'(signed'(sample_data[15:0]));
-        end
+        // the sums stay inside 24 bits (144 rows of 16-bit samples)
+        v_re[i] <= 28'(24'(v_re[i]) + 24'(row_bits_q3[i] ? negated_re_q : sample_re_q));
+        v_im[i] <= 28'(24'(v_im[i]) + 24'(row_bits_q3[i] ? negated_im_q : sample_im_q));
         for (int j = 0; j < i; j++) begin
-          w_store[i][j] <= w_store[i][j] + 16'(row_bits_q2[i] ^ row_bits_q2[j]);
+          count[pair(i, j)] <= count[pair(i, j)] + 8'(row_bits_q3[i] ^ row_bits_q3[j]);
         end
       end
     end
@@ -561,22 +695,25 @@ module ldl_solver
     if (acc_valid && acc_take) begin
       case (acc_kind)
         K_W: begin
-          w_store[acc_row][column] <= sat16(round_shift(acc_a, 5'd12));
-        end
-        K_Z: begin
-          v_re[column] <= sat28(round_shift(acc_a, 5'd12));
-          v_im[column] <= sat28(round_shift(acc_b, 5'd12));
-        end
-        K_U: begin
-          if (acc_part[0]) begin
-            v_im[acc_row] <= sat28(round_shift(u_total, 5'(expo[acc_row]) + 5'd8));
-          end else begin
-            v_re[acc_row] <= sat28(round_shift(u_total, 5'(expo[acc_row]) + 5'd8));
+          for (int i = 1; i < SIZE; i++) begin
+            for (int j = 0; j < i; j++) begin
+              if (acc_row == 4'(i) && column == 4'(j)) begin
+                w_store[pair(i, j)] <= short_a;
+              end
+            end
           end
+          w_column[acc_row] <= short_a;
+        end
+        K_Z, K_U: begin
+          v_re[acc_row] <= wide_a;
+          v_im[acc_row] <= wide_b;
         end
         K_H: begin
-          v_re[acc_row] <= sat28(round_shift(acc_a, 5'd12));
-          v_im[acc_row] <= sat28(round_shift(acc_b, 5'd12));
+          if (acc_part) begin
+            v_im[acc_row] <= wide_b;
+          end else begin
+            v_re[acc_row] <= wide_a;
+          end
         end
         default: begin
         end
@@ -590,20 +727,15 @@ module ldl_solver
 
     if (product_take) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int i = 0; i < SIZE; i++) begin
-          if (i == lane + (product_tag[1] ? LANES : 0) && 4'(i) > column) begin
-            l_store[i][column] <= sat16(round_shift(48'($signed(product[lane*32 +: 32])),
-                                                    5'(expo[column]) + 5'd3));
+        for (int i = 1; i < SIZE; i++) begin
+          for (int j = 0; j < i; j++) begin
+            if (i == lane + (product_tag[1] ? LANES : 0) && column == 4'(j)) begin
+              l_store[pair(i, j)] <= lane_l[lane];
+            end
           end
         end
       end
     end
-  end
-
-  // TAPS
-  for (genvar r = 0; r < SIZE; r++) begin : g_taps
-    assign taps[r*32+16 +: 16] = sat16(round_shift(48'(v_re[r]), 5'd4));
-    assign taps[r*32 +: 16] = sat16(round_shift(48'(v_im[r]), 5'd4));
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Normalised reciprocal of a positive 16-bit pivot, two quotient bits a cycle.
+// Normalised reciprocal of a positive 16-bit pivot, four quotient bits a cycle.
 module reciprocal (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,8 +10,9 @@ module reciprocal (
 );
 
   logic        busy;
-  logic [2:0]  step;
+  logic [1:0]  step;
   logic [15:0] divisor;
+  logic [17:0] divisor_3;
   logic [16:0] remainder;
   logic [15:0] quotient;
   logic [3:0]  top;
@@ -29,20 +30,35 @@ module reciprocal (
   end
 
   // DIVIDE
-  logic [16:0] first_shift;
-  logic [16:0] first_rest;
-  logic        first_bit;
-  logic [16:0] second_shift;
-  logic [16:0] second_rest;
-  logic        second_bit;
+  // Each radix-4 digit compares the shifted remainder with m, 2m and 3m at
+  // once, so two digits a cycle cost two subtractions in series.
+  function automatic logic [18:0] digit(input logic [16:0] rest,
+                                        input logic [15:0] m,
+                                        input logic [17:0] m3);
+    logic [18:0] shifted;
+    logic [18:0] less_1;
+    logic [18:0] less_2;
+    logic [18:0] less_3;
+    shifted = {rest, 2'b00};
+    less_1 = shifted - 19'(m);
+    less_2 = shifted - {2'b00, m, 1'b0};
+    less_3 = shifted - 19'(m3);
+    if (!less_3[18]) begin
+      return {2'd3, less_3[16:0]};
+    end else if (!less_2[18]) begin
+      return {2'd2, less_2[16:0]};
+    end else if (!less_1[18]) begin
+      return {2'd1, less_1[16:0]};
+    end
+    return {2'd0, shifted[16:0]};
+  endfunction
+
+  logic [18:0] first;
+  logic [18:0] second;
 
   always_comb begin
-    first_shift = {remainder[15:0], 1'b0};
-    first_bit = first_shift >= {1'b0, divisor};
-    first_rest = first_bit ? first_shift - {1'b0, divisor} : first_shift;
-    second_shift = {first_rest[15:0], 1'b0};
-    second_bit = second_shift >= {1'b0, divisor};
-    second_rest = second_bit ? second_shift - {1'b0, divisor} : second_shift;
+    first = digit(remainder, divisor, divisor_3);
+    second = digit(first[16:0], divisor, divisor_3);
   end
 
   always_ff @(posedge clk) begin
@@ -51,13 +67,13 @@ module reciprocal (
       done <= 1'b0;
       step <= '0;
     end else begin
-      done <= busy && step == 3'd7;
+      done <= busy && step == 2'd3;
       if (start) begin
         busy <= 1'b1;
         step <= '0;
       end else if (busy) begin
-        step <= step + 3'd1;
-        if (step == 3'd7) begin
+        step <= step + 2'd1;
+        if (step == 2'd3) begin
           busy <= 1'b0;
         end
       end
@@ -69,12 +85,13 @@ module reciprocal (
   always_ff @(posedge clk) begin
     if (start) begin
       divisor <= normalised;
+      divisor_3 <= 18'(normalised) + {1'b0, normalised, 1'b0};
       exponent <= top;
       remainder <= 17'h04000;
       quotient <= '0;
     end else if (busy) begin
-      remainder <= second_rest;
-      quotient <= {quotient[13:0], first_bit, second_bit};
+      remainder <= second[16:0];
+      quotient <= {quotient[11:0], first[18:17], second[18:17]};
     end
   end
 

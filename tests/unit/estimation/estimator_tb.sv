@@ -92,6 +92,39 @@ module estimator_tb;
     cycle <= cycle + 1;
   end
 
+  // PHASE CYCLES
+  int estimator_phase [8];
+  int solver_phase [16];
+  int worst_estimator_phase [8];
+  int worst_solver_phase [16];
+
+  always @(negedge clk) begin
+    estimator_phase[int'(dut.state)]++;
+    solver_phase[int'(dut.u_solver.state)]++;
+  end
+
+  task automatic clear_phases();
+    for (int i = 0; i < 8; i++) begin
+      estimator_phase[i] = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      solver_phase[i] = 0;
+    end
+  endtask
+
+  task automatic keep_phases();
+    for (int i = 1; i < 8; i++) begin
+      if (estimator_phase[i] > worst_estimator_phase[i]) begin
+        worst_estimator_phase[i] = estimator_phase[i];
+      end
+    end
+    for (int i = 1; i < 16; i++) begin
+      if (solver_phase[i] > worst_solver_phase[i]) begin
+        worst_solver_phase[i] = solver_phase[i];
+      end
+    end
+  endtask
+
   task automatic expect_word(input string what, input logic [31:0] seen, input logic [31:0] want);
     if (seen !== want) begin
       errors++;
@@ -215,7 +248,9 @@ module estimator_tb;
         dec1[i] <= vectors[base + DECISIONS + 5 + i / 32][i % 32];
       end
 
+      clear_phases();
       command(2'd0, 1'b0, 1'b0, estimate_cycles);
+      keep_phases();
       check_state("estimate", ESTIMATE, 1'b0);
       expect_word("noise exponent", 32'(noise_exp), vectors[base + ESTIMATE + 20]);
       expect_word("stronger user", 32'(strong_user), vectors[base + ESTIMATE + 21]);
@@ -225,7 +260,11 @@ module estimator_tb;
       filter("filter user 1 residual", 1'b1, 1'b1, FILTER1, filter_cycles, gaps);
       expect_word("filter gaps", 32'(gaps), 32'd0);
 
+      clear_phases();
       command(2'd2, 1'b0, 1'b0, solve_cycles);
+      if (!fallback) begin
+        keep_phases();
+      end
       check_state("pass 1", PASS1, 1'b1);
       fallbacks += int'(fallback);
       expect_word("noise exponent kept", 32'(noise_exp), vectors[base + ESTIMATE + 20]);
@@ -248,6 +287,15 @@ module estimator_tb;
     $display("FIGURE filter_cycles %0d", worst_filter);
     $display("FIGURE reestimate_cycles %0d", worst_solve);
     $display("FIGURE fallbacks %0d", fallbacks);
+    // estimator states 1 to 4 and solver states 1 to 9, as declared in the RTL
+    $display("FIGURE phase_estimate %0d", worst_estimator_phase[1]);
+    $display("FIGURE phase_autocorrelation %0d", worst_estimator_phase[2]);
+    $display("FIGURE phase_noise %0d", worst_estimator_phase[3]);
+    $display("FIGURE phase_normal_equations %0d", worst_solver_phase[1] + worst_solver_phase[2]);
+    $display("FIGURE phase_factorisation %0d", worst_solver_phase[3] + worst_solver_phase[4]
+             + worst_solver_phase[5] + worst_solver_phase[6]);
+    $display("FIGURE phase_scale_u %0d", worst_solver_phase[7]);
+    $display("FIGURE phase_back_substitution %0d", worst_solver_phase[8] + worst_solver_phase[9]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
