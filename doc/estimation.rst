@@ -11,7 +11,9 @@ autocorrelation, noise, soft shift and matched filter are those of the
 specification's data-flow section. This note adds how they map onto the
 array and specifies the fixed-point solve of the re-estimation, which only
 this unit defines. ``model/estimation.py`` and ``model/ldl.py`` are the
-bit-exact reference.
+bit-exact reference. Their functions take the 128 words of the burst's
+table, samples and taps as (re, im) pairs and decisions as 148 bits (1 for
+symbol -1).
 
 Multiplier array
 ----------------
@@ -50,7 +52,7 @@ fourth adds each group sum to its accumulator.
      - 1
      - group sums are subtracted
    * - ``in_tag``
-     - 8
+     - 12
      - returned with the products and the accumulators
    * - ``product``, ``product_valid``, ``product_tag``
      - 32 per lane
@@ -70,6 +72,30 @@ Estimator operations
 
 The sequencer starts an operation with ``cmd_valid`` and waits for
 ``cmd_done``. Results stay on their outputs until an operation changes them.
+Every read address and select leaves the estimator from a flop, and read data
+is used in the cycle after the store registers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``sample_rd_en``, ``sample_rd_index``, ``sample_rd_data``
+     - 1, 8, 32
+     - port 1 read of the burst's carrier region (``rd0`` of the sample store)
+   * - ``coef_rd_en``, ``coef_rd_addr``, ``coef_rd_data``
+     - 1, 9, 32
+     - coefficient store port 1
+   * - ``residual_rd_en``, ``residual_rd_index``, ``residual_rd_data``
+     - 1, 8, 32
+     - residual store read
+   * - ``dec0``, ``dec1``
+     - 148 each
+     - decisions of the previous pass
+   * - ``mf_valid``, ``mf_z``
+     - 1, 16
+     - matched-filter stream, n = 0 to 147 in order
 
 .. list-table::
    :header-rows: 1
@@ -91,16 +117,19 @@ Estimate
 ~~~~~~~~
 
 We first read the 22 samples ``y[n0]`` to ``y[n0+21]`` into a local buffer and
-the two training words 120 and 121. Coefficient reads start 12 cycles after
-the first sample read, so the buffer is always ahead of the coefficients.
-Each coefficient word holds two coefficients of one row, and four lanes form
-their products with the real and imaginary parts of the two samples (real
-products in group A, imaginary in group B). A row is complete after its 11
-words, when both accumulators are rounded to the tap.
+the two training words 120 and 121. Coefficient reads start 22 cycles after
+the first sample read, when the whole window is in the buffer. Each
+coefficient word holds two coefficients of one row, and four lanes form their
+products with the real and imaginary parts of the two samples at the head of
+the buffer (real products in group A, imaginary in group B). The buffer then
+turns by two samples, so it needs no read multiplexer and is back in order
+after the last row. A row is complete after its 11 words, when both
+accumulators are rounded to the tap.
 
 The autocorrelation issues one dot product per user and lag, lag 0 first so
-that sigma is known when the other lags leave the array. The training error
-of one sample takes one issue per part (ten taps times plus or minus one,
+that sigma is known when the other lags leave the array. Lane t pairs tap t
+with tap t + lag (real parts on lanes 0 to 4, imaginary on 5 to 9). The
+training error of one sample takes one issue per part (ten taps times plus or minus one,
 subtracted from the sample, which is the init value) and one issue for its
 squares. An error can exceed 16 bits, so its square is formed from the high
 part ``eh`` and low part ``el`` as
@@ -111,8 +140,8 @@ estimator, since the array accumulators are reused for every error.
 Matched filter
 ~~~~~~~~~~~~~~
 
-Samples ``d+n`` are read once each into a five-sample window, from the sample
-store or the residual store. At 10 or more multipliers one issue of ten
+Samples ``d+n`` are read once each into the last five entries of the buffer,
+from the sample store or the residual store. At 10 or more multipliers one issue of ten
 products gives one output a cycle. Below 10 the real and imaginary halves
 are issued in two cycles and the reads are paced to match.
 
@@ -189,41 +218,85 @@ the worst payload that we have seen while keeping ``|L|`` inside Q3.12.
 Reciprocal
 ~~~~~~~~~~
 
-The reciprocal unit normalises ``D_j`` in one cycle and then divides ``2^30``
-by the mantissa two quotient bits a cycle, 16 bits in 8 cycles. Only
-``m = 2^15`` gives a quotient of ``2^15``, which is clamped.
+The reciprocal unit normalises ``D_j`` as it starts and then divides ``2^30``
+by the mantissa in radix 4, two digits a cycle, so the 16 quotient bits take
+4 cycles. Each digit compares the shifted remainder with ``m``, ``2m`` and
+``3m`` at once. Only ``m = 2^15`` gives a quotient of ``2^15``, which is
+clamped.
 
 Schedule
 ~~~~~~~~
 
 Lane ``l`` carries term ``k = l`` of a dot product (``k = l + MULTIPLIERS`` in
 a second issue when the length exceeds the lane count), and lane ``l`` forms
-``L_lj`` when a column is scaled. Each column runs as follows:
+``L_lj`` when a column is scaled. Only the entries below the diagonal of
+``A``, ``W`` and ``L`` are stored. Each column runs as follows:
 
-#. Issue ``D_j``, the ``W_ij`` below it, the four halves of ``z_j`` and the
-   two halves of ``u_(j-1)``.
+#. Issue ``D_j`` and the ``W_ij`` below it.
 #. When ``D_j`` leaves the array, check it against the threshold and start
    the reciprocal.
-#. When ``r_j`` is ready, issue the scaling of column ``j`` (all ``L_ij`` in
-   one issue), round each lane product and store it.
+#. When ``r_j`` is ready and every ``W_ij`` is stored, issue the scaling of
+   column ``j`` (all ``L_ij`` in one issue) and round each lane product.
+#. While the scaled column returns, issue the four halves of ``z_j``.
 #. Start the next column when its ``L`` entries are stored.
 
-The issues of step 1 fit within the reciprocal's latency, so a column takes
-the array latency twice plus the reciprocal. The back substitution issues the
-high and low halves of ``h_i`` (real in group A, imaginary in group B) as
-soon as ``h_(i+1)`` is stored.
+The loop from one pivot to the next is the array latency twice plus the
+reciprocal, so the issue count of a column matters only in the first ones.
+After the last column ``u`` takes two issues a row (high halves of the real
+and imaginary parts on lanes 0 and 1, then the low halves). The back
+substitution issues the two halves of the real part of ``h_i`` in group A and
+of the imaginary part in group B, each as soon as the same part of
+``h_(i+1)`` is stored. A tap is written to the taps output with the
+imaginary half of its row, so the taps change only when no pivot was small.
+
+Cycle counts
+------------
+
+The unit bench measures every phase from the command to ``cmd_done`` and
+keeps the longest over its scenarios. Rows are 144 at equal offsets.
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - cycles at 12 multipliers
+   * - phase
+     - 8 multipliers
+     - 10, 12 or 16 multipliers
+   * - estimate (taps only)
+     - 140
+     - 140
+   * - autocorrelation
+     - 26
+     - 16
+   * - noise
+     - 121
+     - 77
+   * - operation 0 in all
+     - 289
+     - 235
+   * - matched filter, 148 outputs
+     - 314
+     - 162
    * - normal equations
-     - rows plus 5
-   * - factorisation and scaling
-     - about 180
+     - 153
+     - 153
+   * - factorisation
+     - 208
+     - 194
+   * - ``u``
+     - 20
+     - 20
    * - back substitution
-     - about 70
+     - 95
+     - 73
+   * - operation 2 in all
+     - 512
+     - 466
+
+A trial synthesis of the estimator alone at the slow corner gave 39,900
+cells, 6,300 of them flip-flops: 10,500 in the array, 18,500 in the solver
+and its reciprocal, and 9,900 in the rest. It met 12.0 ns by the layout
+estimate, with the reciprocal's two radix-4 digits as the longest path
+(0.04 ns to spare). These figures are from synthesis only.
 
 Study
 -----
@@ -252,3 +325,34 @@ reference on 200 bursts.
 The error comes mostly from the 12 fraction bits of ``L``, which give about
 one part in 10^4 of a tap. The worst draw, the two payload cases and the
 singular one are kept in ``tests/cases/ldl_*`` with their expected taps.
+
+Unit bench
+----------
+
+``python3 tests/unit/estimation/run.py`` writes vectors from
+``model/estimation.py`` and runs ``tests/unit/estimation/estimator_tb.sv``
+in Verilator at 8, 10, 12 and 16 multipliers. Behavioural stand-ins replace
+the three stores. Each scenario runs operation 0, the matched filter of
+user 0 on the samples and of user 1 on the residual, a re-estimation, the
+matched filter of user 1 with the new taps and a second re-estimation on
+decisions with eight flipped bits. Every tap, ss, soft shift, noise exponent,
+stronger user, fallback and matched-filter output is compared with the model,
+and the matched filter must give one output a cycle (one every two cycles
+below 10 multipliers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenarios
+     - what they reach
+   * - 4 with tables built from the training sequences
+     - realistic taps, unsaturated noise exponent
+   * - 1 with random tables and full-scale samples
+     - saturated taps and a noise sum above ``2^40``
+   * - 1 with samples of at most 3
+     - negative sigma and left shifts
+   * - the four ``ldl_*`` cases
+     - the study's worst draw, both payload cases and the singular fallback
+
+All four multiplier counts pass. With ``--corrupt`` one expected tap bit is
+flipped and the bench fails on it, which we ran once to see the check work.

@@ -1,10 +1,3 @@
-"""Bit-exact model of the channel estimator.
-
-Samples are lists of (re, im) ints, taps lists of (re, im) ints, decisions
-lists of 148 bits (1 means symbol -1). table_words are the 128 words of the
-coefficient table that the burst uses.
-"""
-
 try:
     from . import ldl
 except ImportError:

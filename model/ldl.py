@@ -1,9 +1,3 @@
-"""Fixed-point LDL' solve of the re-estimation normal equations.
-
-The scalar functions are the reference for the RTL. solve_batch repeats the
-same integer steps on numpy arrays for the study run by ``python3 model/ldl.py``.
-"""
-
 import argparse
 import os
 import sys

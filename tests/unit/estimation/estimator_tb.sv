@@ -1,4 +1,3 @@
-// Unit bench of the estimator against vectors from the estimation model.
 module estimator_tb;
 
   parameter int LANES = 12;

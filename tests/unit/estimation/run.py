@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Runs the estimator unit bench on vectors from model/estimation.py.
-
-Usage: python3 tests/unit/estimation/run.py [--lanes 12 8 ...] [--random N] [--seed S] [--corrupt]
-"""
 
 import argparse
 import pathlib
