@@ -338,7 +338,10 @@ matched filter of user 1 with the new taps and a second re-estimation on
 decisions with eight flipped bits. Every tap, ss, soft shift, noise exponent,
 stronger user, fallback and matched-filter output is compared with the model,
 and the matched filter must give one output a cycle (one every two cycles
-below 10 multipliers).
+below 10 multipliers). Before its first scenario the bench resets the unit
+for 16 cycles in the middle of each operation and checks that the taps,
+``cmd_done``, ``mf_valid`` and the read enables are cleared and that the
+scenario then runs as usual.
 
 .. list-table::
    :header-rows: 1

@@ -201,6 +201,23 @@ module estimator_tb;
     join
   endtask
 
+  // A reset in the middle of an operation must leave the unit idle with
+  // cleared results, ready for the next command.
+  task automatic interrupted(input logic [1:0] op, input int after);
+    @(negedge clk);
+    cmd_valid = 1'b1;
+    cmd_op = op;
+    @(negedge clk);
+    cmd_valid = 1'b0;
+    repeat (after) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (16) @(negedge clk);
+    expect_word("taps after reset", 32'(taps[31:0] | taps[319:288]), 32'd0);
+    expect_word("done after reset", 32'({cmd_done, mf_valid, sample_rd_en, coef_rd_en}), 32'd0);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+  endtask
+
   // SEQUENCE
   int scenarios;
   int estimate_cycles;
@@ -248,6 +265,11 @@ module estimator_tb;
       end
 
       clear_phases();
+      if (s == 0) begin
+        interrupted(2'd0, 200);
+        interrupted(2'd1, 40);
+        interrupted(2'd2, 300);
+      end
       command(2'd0, 1'b0, 1'b0, estimate_cycles);
       keep_phases();
       check_state("estimate", ESTIMATE, 1'b0);
