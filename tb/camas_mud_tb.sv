@@ -168,7 +168,19 @@ module camas_mud_tb;
   endtask
 
   // WATCHDOG
+  // Simulated time limits, about twice what each run needs.
   initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    case (name)
+      "workload": watchdog_ms = 4.0;
+      "backpressure": watchdog_ms = 16.0;
+      "drops": watchdog_ms = 6.0;
+      "tables": watchdog_ms = 5.0;
+      "reset_alone": watchdog_ms = 7.0;
+      "reset_min": watchdog_ms = 5.0;
+      default: watchdog_ms = 12.0;
+    endcase
     void'($value$plusargs("watchdog_ms=%f", watchdog_ms));
     #(watchdog_ms * 1.0e6);
     fail("watchdog expired");
@@ -456,7 +468,6 @@ module camas_mud_tb;
   int last_record_seq [8];
   int last_drop_seq [8];
   bit seq_reported [8][int];
-  bit content_seen [int];
   int records_total = 0;
   int cut_records = 0;
   longint last_word_time = 0;
@@ -1016,18 +1027,20 @@ module camas_mud_tb;
     end
   endtask
 
+  // A burst and its record take under 4,000 cycles, so 40,000 idle cycles mean a stop.
   task automatic drain(input longint quiet_cycles = 4000);
     longint since;
     since = core_cycle;
     forever begin
+      bit all;
       core_edge(64);
-      if (core_cycle - last_word_time > quiet_cycles && core_cycle - since > quiet_cycles && record_words_seen == 0) begin
-        bit all;
-        all = 1;
-        for (int c = 0; c < 8; c++)
-          if (!uncertain[c] && records[c] + drop_sum[c] < seq_window[c].size()) all = 0;
-        if (all) break;
-        if (core_cycle - last_word_time > 40000) break;
+      all = 1;
+      for (int c = 0; c < 8; c++)
+        if (!uncertain[c] && records[c] + drop_sum[c] < seq_window[c].size()) all = 0;
+      if (all && record_words_seen == 0 && core_cycle - last_word_time > quiet_cycles && core_cycle - since > quiet_cycles) break;
+      if (core_cycle - last_word_time > 40000 && core_cycle - since > 40000) begin
+        if (record_words_seen > 0) fail($sformatf("east port stopped %0d words into a record", record_words_seen));
+        break;
       end
     end
   endtask
@@ -1080,6 +1093,9 @@ module camas_mud_tb;
     end
     reset_register_view();
     foreach (carrier_on[c]) carrier_on[c] = 0;
+    foreach (reason_seen[r]) reason_seen[r] = 0;
+    for (int c = 0; c < 8; c++) allow_reasons(c, 8'h00);
+    tracker_clear();
     east_epoch();
     case (test_name)
       "workload": run_workload();
