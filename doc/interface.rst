@@ -249,7 +249,7 @@ AXI4-Lite on ``clk_cfg``. Write address and write data may arrive in either orde
      - RW, core
      - coefficient word (address - 0x800)/4 = table x 128 + word
 
-Registers marked core live in or depend on the core domain: an access to them while the core is in reset completes with SLVERR and changes nothing (``STATUS`` bits 5 and 6 excepted, which read normally). The sequencer copies ``CTRL``, ``TABLE_EN`` and the carrier's ``CARRIER_CFG`` when a burst starts; changes take effect from the next burst.
+Writes to read-only registers (``ID``, ``STATUS``, ``RECORD_COUNT``) are ignored and complete with OKAY. A ``DROP_COUNT`` write clears the register when at least one strobe bit is set. ``CTRL`` reads back the pass count as written; a written 3 acts as 2. Registers marked core live in or depend on the core domain: an access to them while the core is in reset completes with SLVERR and changes nothing (a ``STATUS`` read excepted, which completes with OKAY and reads bits 4 to 0 as zero and bit 5 as one). The sequencer copies ``CTRL``, ``TABLE_EN`` and the carrier's ``CARRIER_CFG`` when a burst starts; changes take effect from the next burst.
 
 A write to ``COEF`` completes with SLVERR and changes nothing when the table's ``TABLE_EN`` bit is set or the running burst uses the table. Reads of ``COEF`` are always allowed outside a core reset. So the detector never reads a table word that software is writing.
 
@@ -270,7 +270,7 @@ When requests meet
    * - a write and a read of the same register accepted in the same ``clk_cfg`` cycle
      - the read returns the value from before the write
    * - a write and a read of the same ``COEF`` word pending together
-     - the order is free: the read returns either the old or the new word, never a mix
+     - the read goes first and returns the old word
    * - a ``DROP_COUNT`` clear and a drop of that carrier in the same cycle
      - the drop is counted after the clear (the count reads 1)
    * - an ``IRQ_STATUS`` clear and a new event of that bit in the same cycle
