@@ -1,0 +1,20 @@
+module outline_square (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  sky130_fd_sc_hd__dfxtp_1 q_reg_0 (.CLK(clk), .D(d), .Q(n0));
+  sky130_fd_sc_hd__dfxtp_1 q_reg_1 (.CLK(clk), .D(d), .Q(n1));
+  sky130_fd_sc_hd__dfxtp_1 q_reg_2 (.CLK(clk), .D(d), .Q(n2));
+  sky130_fd_sc_hd__dfxtp_1 q_reg_3 (.CLK(clk), .D(d), .Q(n3));
+  sky130_fd_sc_hd__nand2_1 g0 (.A(n0), .B(d), .Y(m0));
+  sky130_fd_sc_hd__nand2_1 g1 (.A(n1), .B(d), .Y(m1));
+  sky130_fd_sc_hd__nand2_1 g2 (.A(n2), .B(d), .Y(m2));
+  sky130_fd_sc_hd__nand2_1 g3 (.A(n3), .B(d), .Y(m3));
+  sky130_fd_sc_hd__nand2_1 g4 (.A(n0), .B(d), .Y(m4));
+  sky130_fd_sc_hd__nand2_1 g5 (.A(n1), .B(d), .Y(m5));
+  sky130_fd_sc_hd__nand2_1 g6 (.A(n2), .B(d), .Y(m6));
+  sky130_fd_sc_hd__nand2_1 g7 (.A(n3), .B(d), .Y(m7));
+  sky130_fd_sc_hd__nand2_1 g8 (.A(n0), .B(d), .Y(m8));
+  sky130_fd_sc_hd__nand2_1 g9 (.A(n1), .B(d), .Y(m9));
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_ram (.clk0(clk), .clk1(clk));
+endmodule
