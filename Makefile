@@ -74,9 +74,13 @@ $(BUILD)/gplace.odb: $(BUILD)/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl
 $(BUILD)/place.odb: $(BUILD)/gplace.odb flow/place.tcl
 	$(PNR) flow/place.tcl | tee $(LOGS)/place.log
 
+# Cells show only when drawn at twice the size, so the picture is scaled
+# down afterwards to stay small.
 $(PLACED_IMAGE): $(BUILD)/place.def flow/image.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE=$@ DEF=$< $(VIEWER) flow/image.tcl | tee $(LOGS)/image.log
+	QT_QPA_PLATFORM=offscreen IMAGE=$(BUILD)/placed_full.png IMAGE_WIDTH=1800 DEF=$< \
+	  $(VIEWER) flow/image.tcl | tee $(LOGS)/image.log
+	magick $(BUILD)/placed_full.png -resize 900x -colors 64 $@
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 $(BUILD)/gplace.def: $(BUILD)/gplace.odb

@@ -172,7 +172,10 @@ class Netlist:
         return [p for p, info in cell["pins"].items() if info["direction"] == "INPUT" and info["use"] in ("SIGNAL", "CLOCK")]
 
     def is_buffer(self, inst):
-        return re.search(r"__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$", self.master(inst)) is not None
+        return re.search(r"__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)\w*_\d+$", self.master(inst)) is not None
+
+    def is_inverter(self, inst):
+        return re.search(r"__(inv|clkinv)\w*_\d+$", self.master(inst)) is not None
 
     def clock_ports(self, net, depth=0):
         # Back from a clock net to the functional clock port, through tree
@@ -209,23 +212,24 @@ class Netlist:
         return None
 
     def follow(self, net, wanted):
-        # Loads of a net on the given pin, through buffers that repair added.
+        # Loads of a net on the given pin, through the buffers and inverter
+        # pairs that repair added, each with the count of inversions.
         found = []
-        stack = [net]
+        stack = [(net, 0)]
         seen = set()
         while stack:
-            current = stack.pop()
+            current, inversions = stack.pop()
             if current in seen:
                 continue
             seen.add(current)
             for inst, pin in self.loads.get(current, []):
                 if pin == wanted:
-                    found.append(inst)
+                    found.append((inst, inversions))
                 elif self.is_buffer(inst):
                     output = next((p for p, info in self.lef[self.master(inst)]["pins"].items()
                                    if info["direction"] == "OUTPUT"), None)
                     if output and (inst, output) in self.pin_net:
-                        stack.append(self.pin_net[(inst, output)])
+                        stack.append((self.pin_net[(inst, output)], inversions + self.is_inverter(inst)))
         return found, seen
 
 
@@ -477,7 +481,10 @@ def check_chains(report, design, netlist):
             if len(loads) != 1:
                 problem = f"{len(loads)} scan inputs after {chain[-1] if chain else 'scan_in'}"
                 break
-            flop = loads[0]
+            flop, inversions = loads[0]
+            if inversions % 2:
+                problem = f"the scan path into {flop} is inverted"
+                break
             if flop in on_chain or flop in chain:
                 problem = f"{flop} stitched twice"
                 break
