@@ -1,0 +1,110 @@
+# ROUTING SETTINGS
+ROUTE_INPUT ?= $(BUILD)/cts.odb
+export ROUTE_INPUT
+export MIN_CLOCK_LAYER = met3
+export ROUTE_LAYER_ADJUSTMENTS = met1:0.15 met2:0.15 met3:0 met4:0
+export ROUTE_HOLD_MARGIN = 0.05
+export ROUTE_THREADS = 6
+export ROUTE_ITERATIONS = 64
+export ROUTE_SEED = 1
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN = 30
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# GDS SETTINGS
+KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS = $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+
+# VIEW SETTINGS
+# One session per corner, each with its own libraries and extraction rules.
+VIEWS_DIR := $(BUILD)/handoff
+MODEL_DIR := $(BUILD)/model_sdc
+RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+TYPICAL_SC_LIB = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+libs_ss_100C_1v60 = $(SLOW_SC_LIB) $(MACRO_LIBS)
+libs_tt_025C_1v80 = $(TYPICAL_SC_LIB) $(MACRO_LIBS)
+libs_ff_n40C_1v95 = $(FAST_SC_LIB) $(MACRO_LIBS)
+rules_ss_100C_1v60 = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+rules_tt_025C_1v80 = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+rules_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+MODES = func shift
+ROUTED_IMAGE := doc/images/routed.png
+ROUTED_IMAGE_WIDTH = 800
+PROJECT_CHECKS ?= checks
+
+export VIEWS_DIR
+
+.PHONY: route gds views image-routed signoff
+
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(VIEWS_DIR)/done
+image-routed: $(ROUTED_IMAGE)
+
+# GLOBAL ROUTE
+$(BUILD)/groute.odb: $(ROUTE_INPUT) flow/route/groute.tcl flow/route.mk
+	mkdir -p $(LOGS) $(REPORTS)
+	$(PNR) flow/route/groute.tcl | tee $(LOGS)/groute.log
+
+# DETAILED ROUTE
+$(BUILD)/droute.odb: $(BUILD)/groute.odb flow/route/droute.tcl
+	$(PNR) flow/route/droute.tcl | tee $(LOGS)/droute.log
+
+# FILL AND RESULTS
+$(BUILD)/final.odb: $(BUILD)/droute.odb flow/route/finish.tcl
+	$(PNR) flow/route/finish.tcl | tee $(LOGS)/finish.log
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# GDS
+$(BUILD)/final.gds: $(BUILD)/final.def flow/route/gds.py $(MACRO_LEFS)
+	python3 flow/route/gds.py --def $< --top $(DESIGN) --technology $(KLAYOUT_TECH) \
+	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) \
+	  --gds $(CELL_GDS) $(MACRO_GDS) --out $@ | tee $(LOGS)/gds.log
+
+# HAND-OFF VIEWS
+# The timing models are written from a copy of the SDC without its driving
+# cells. The clock schedule goes beside it, where the SDC looks for it.
+$(MODEL_DIR)/func.sdc: constraints/func.sdc constraints/clock_schedule.csv
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	cp constraints/clock_schedule.csv $(@D)
+	! grep -q set_driving_cell $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(MODEL_DIR)/func.sdc flow/route/views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_LIBS="$(libs_$*)" VIEW_RULES=$(rules_$*) VIEW_SDC=$(MODEL_DIR)/func.sdc \
+	  $(PNR) flow/route/views.tcl | tee $(LOGS)/views_$*.log
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/%.sdc flow/route/handoff.tcl
+	mkdir -p $(@D)
+	MODE=$* MODE_SDC=constraints/$*.sdc VIEW_LIBS="$(libs_tt_025C_1v80)" \
+	  $(PNR) flow/route/handoff.tcl | tee $(LOGS)/handoff_$*.log
+
+$(VIEWS_DIR)/$(DESIGN).v: $(BUILD)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/done: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.lib) \
+  $(MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc) $(VIEWS_DIR)/$(DESIGN).v $(BUILD)/final.gds
+	test -s $(VIEWS_DIR)/$(DESIGN).lef
+	$(foreach corner,$(VIEW_CORNERS),test -s $(VIEWS_DIR)/$(DESIGN)_$(corner).spef &&) true
+	ln -f $(BUILD)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	touch $@
+
+# PICTURE
+$(ROUTED_IMAGE): $(BUILD)/final.def flow/route/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE=$@ IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH) DEF=$< $(VIEWER) flow/route/image.tcl | tee $(LOGS)/image_routed.log
+
+# SIGN-OFF
+# Every stage is rebuilt from the sources, so nothing from an earlier run
+# reaches the verdict. The project's checks run even when the verdict fails.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds views
+	status=0; signoff run signoff/$(DESIGN).toml || status=1; \
+	  $(MAKE) $(PROJECT_CHECKS) || status=1; exit $$status

@@ -1,0 +1,66 @@
+source flow/common.tcl
+read_db $::env(ROUTE_INPUT)
+set ::clock_tree_built 1
+read_constraints
+source_hook groute
+
+set reports $::env(REPORTS)
+
+# The router may accept gcells over their adjusted capacity as long as real
+# tracks are free, and then writes the congestion report. Detailed routing
+# goes ahead only from a route without overflow.
+proc check_overflow {report} {
+  if {[file exists $report] && [file size $report] > 0} {
+    error "global route overflows, see $report"
+  }
+}
+
+# LAYERS
+# Signals stay on met1 to met4, since met5 carries only the supply straps.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Capacity is cut most on met1 and met2, which the cell pins, rails and the
+# SRAM channel mouths crowd, so the detailed router finds free tracks there.
+foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  lassign [split $adjustment :] layer share
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# GLOBAL ROUTE
+file delete $reports/groute_congestion.rpt $reports/groute_repair_congestion.rpt
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+check_overflow $reports/groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/groute_slack.rpt
+report_tns -max -digits 3 >> $reports/groute_slack.rpt
+report_worst_slack -min -digits 3 >> $reports/groute_slack.rpt
+
+# REPAIR
+# The placement padding is not kept in the database.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_repair_congestion.rpt
+check_overflow $reports/groute_repair_congestion.rpt
+
+# ANTENNAS
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement
+check_antennas -report_file $reports/groute_antenna.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/groute_repaired_slack.rpt
+report_tns -max -digits 3 >> $reports/groute_repaired_slack.rpt
+report_worst_slack -min -digits 3 >> $reports/groute_repaired_slack.rpt
+report_tns -min -digits 3 >> $reports/groute_repaired_slack.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 > $reports/groute_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/groute_hold.rpt
+report_design_area > $reports/groute_area.rpt
+
+write_db $::env(BUILD_DIR)/groute.odb
