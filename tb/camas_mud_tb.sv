@@ -129,7 +129,6 @@ module camas_mud_tb;
   int core_high_edges = 0;
   int cfg_low_edges = 0;
   int cfg_high_edges = 0;
-  int rx_low_edges = 0;
 
   always @(posedge clk_core) begin
     core_cycle++;
@@ -148,7 +147,6 @@ module camas_mud_tb;
 
   always @(posedge clk_rx) begin
     rx_cycle++;
-    rx_low_edges = rst_rx_n ? 0 : rx_low_edges + 1;
   end
 
   // Inputs change 1 ns after the edge
@@ -307,7 +305,6 @@ module camas_mud_tb;
   longint seq_done [8][$];         // core cycle of the last sample
   bit uncertain [8];
   bit carrier_on [8];
-  int windows_completed = 0;
 
   function automatic bit receive_path_up();
     return rst_rx_n && rst_core_n;
@@ -358,7 +355,6 @@ module camas_mud_tb;
       seq_window[c].push_back(open_window[c].pop_front());
       seq_done[c].push_back(core_cycle);
       void'(open_count[c].pop_front());
-      windows_completed++;
     end
   endtask
 
@@ -372,7 +368,6 @@ module camas_mud_tb;
   longint pump_index [$];
   bit sent_early [longint];
   bit extra_start [longint];
-  longint lines_sent = 0;
   longint last_send_cycle = 0;
 
   function automatic logic [35:0] body_line(input longint g);
@@ -410,7 +405,6 @@ module camas_mud_tb;
     rx_burst_start = line[35];
     rx_carrier = line[34:32];
     rx_data = line[31:0];
-    lines_sent++;
     last_send_cycle = rx_cycle;
     tracker_sample(line, window);
   endtask
@@ -446,12 +440,6 @@ module camas_mud_tb;
     return -1;
   endfunction
 
-  function automatic longint next_slot_line(input longint from);
-    for (longint g = from; g < from + body_length + 8; g++)
-      if (line_starts(g) && line_carrier(g) == int'(case_samples[0][34:32])) return g - g % 8;
-    return -1;
-  endfunction
-
   localparam int COMPLETION_LINES = 4 * 8 + 8;
 
   // EAST MONITOR
@@ -469,7 +457,6 @@ module camas_mud_tb;
   int last_drop_seq [8];
   bit seq_reported [8][int];
   int records_total = 0;
-  int cut_records = 0;
   longint last_word_time = 0;
   bit ready_random = 0;
   int ready_percent = 100;
@@ -614,13 +601,10 @@ module camas_mud_tb;
     forever begin
       @(posedge clk_core);
       #(core_period - 1.0);
-      if (!finished && core_high_edges > 0 || !rst_core_n) begin
+      if (!finished) begin
         if (core_cycle > 4 && $isunknown(sb_valid)) fail("sb_valid unknown");
         if (!rst_core_n && core_low_edges >= 2 && sb_valid) fail("sb_valid high during a core reset");
-        if (rst_core_n && core_high_edges == 1 && record_words_seen > 0) begin
-          record_words_seen = 0;
-          cut_records++;
-        end
+        if (rst_core_n && core_high_edges == 1) record_words_seen = 0;
         if (held && rst_core_n && core_high_edges > 3) begin
           if (!sb_valid) fail("sb_valid fell before the word was accepted");
           if (sb_data !== held_data) fail({"sb_data changed before it was accepted: ", word_text(held_data), " to ", word_text(sb_data)});
