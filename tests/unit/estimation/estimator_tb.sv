@@ -64,22 +64,29 @@ module estimator_tb;
   logic [31:0] sample_memory [256];
   logic [31:0] residual_memory [256];
 
+  // The macro takes the request flops at the next edge and the store registers
+  // its output one edge later, as in the three store modules. Data that no
+  // read asked for is unknown.
+  logic        sample_due;
+  logic        coef_due;
+  logic        residual_due;
+  logic [31:0] sample_macro;
+  logic [31:0] coef_macro;
+  logic [31:0] residual_macro;
+
   always_ff @(posedge clk) begin
-    if (sample_rd_en) begin
-      sample_rd_data <= sample_memory[sample_rd_index];
-    end else begin
-      sample_rd_data <= 32'hxxxxxxxx;
-    end
-    if (coef_rd_en) begin
-      coef_rd_data <= coef_memory[coef_rd_addr];
-    end else begin
-      coef_rd_data <= 32'hxxxxxxxx;
-    end
-    if (residual_rd_en) begin
-      residual_rd_data <= residual_memory[residual_rd_index];
-    end else begin
-      residual_rd_data <= 32'hxxxxxxxx;
-    end
+    sample_due <= sample_rd_en;
+    coef_due <= coef_rd_en;
+    residual_due <= residual_rd_en;
+    sample_macro <= sample_memory[sample_rd_index];
+    coef_macro <= coef_memory[coef_rd_addr];
+    residual_macro <= residual_memory[residual_rd_index];
+  end
+
+  always_ff @(posedge clk) begin
+    sample_rd_data <= sample_due ? sample_macro : 32'hxxxxxxxx;
+    coef_rd_data <= coef_due ? coef_macro : 32'hxxxxxxxx;
+    residual_rd_data <= residual_due ? residual_macro : 32'hxxxxxxxx;
   end
 
   // CHECKS
@@ -264,12 +271,12 @@ module estimator_tb;
         dec1[i] <= vectors[base + DECISIONS + 5 + i / 32][i % 32];
       end
 
-      clear_phases();
       if (s == 0) begin
         interrupted(2'd0, 200);
         interrupted(2'd1, 40);
         interrupted(2'd2, 300);
       end
+      clear_phases();
       command(2'd0, 1'b0, 1'b0, estimate_cycles);
       keep_phases();
       check_state("estimate", ESTIMATE, 1'b0);

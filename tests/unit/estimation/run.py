@@ -14,7 +14,6 @@ sys.path.insert(0, str(ROOT / "model"))
 import estimation  # noqa: E402
 
 BENCH = pathlib.Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "estimation" / "unit"
 SOURCES = [
     "rtl/camas_pkg.sv",
     "rtl/mac_array.sv",
@@ -201,6 +200,7 @@ def main():
     parser.add_argument("--lanes", type=int, nargs="+", default=[12, 8, 10, 16])
     parser.add_argument("--random", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "estimation" / "unit")
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected bit; the bench must then fail")
     args = parser.parse_args()
@@ -214,8 +214,8 @@ def main():
         offset = sum(size for name, size in LAYOUT[:LAYOUT.index(("pass1", 21))])
         scenarios[0][offset + 3] ^= 1
 
-    BUILD.mkdir(parents=True, exist_ok=True)
-    vectors = BUILD / "vectors.hex"
+    args.build.mkdir(parents=True, exist_ok=True)
+    vectors = args.build / "vectors.hex"
     with open(vectors, "w") as out:
         out.write("%08x\n" % len(scenarios))
         for words in scenarios:
@@ -223,7 +223,7 @@ def main():
 
     failed = 0
     for lanes in args.lanes:
-        folder = BUILD / ("lanes%d" % lanes)
+        folder = args.build / ("lanes%d" % lanes)
         build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
                  "--build-jobs", str(THREADS), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                  "-GLANES=%d" % lanes, "--top-module", "estimator_tb",
