@@ -202,14 +202,18 @@ module estimator
     end
   end
 
-  // Data returns two cycles after a request: one for the address flops and
-  // one for the store's read register.
+  // Read data is usable three edges after the request flops are set: the
+  // macro takes the pins at the next edge and the store registers its output
+  // at the edge after that.
   logic        sample_arrive_q1;
   logic        sample_arrive_q2;
+  logic        sample_arrive_q3;
   logic [1:0]  coef_kind_q1;
   logic [1:0]  coef_kind_q2;
+  logic [1:0]  coef_kind_q3;
   logic [7:0]  coef_index_q1;
   logic [7:0]  coef_index_q2;
+  logic [7:0]  coef_index_q3;
 
   localparam logic [1:0] C_NONE = 2'd0;
   localparam logic [1:0] C_TRAINING = 2'd1;
@@ -224,19 +228,24 @@ module estimator
     if (!rst_n) begin
       sample_arrive_q1 <= 1'b0;
       sample_arrive_q2 <= 1'b0;
+      sample_arrive_q3 <= 1'b0;
       coef_kind_q1 <= C_NONE;
       coef_kind_q2 <= C_NONE;
+      coef_kind_q3 <= C_NONE;
     end else begin
       sample_arrive_q1 <= sample_request || residual_request;
       sample_arrive_q2 <= sample_arrive_q1;
+      sample_arrive_q3 <= sample_arrive_q2;
       coef_kind_q1 <= coef_kind;
       coef_kind_q2 <= coef_kind_q1;
+      coef_kind_q3 <= coef_kind_q2;
     end
   end
 
   always_ff @(posedge clk) begin
     coef_index_q1 <= coef_index;
     coef_index_q2 <= coef_index_q1;
+    coef_index_q3 <= coef_index_q2;
   end
 
   logic [31:0] arriving_sample;
@@ -321,8 +330,8 @@ module estimator
   logic [31:0] sample_odd;
 
   always_comb begin
-    issue_row = coef_index_q2[7:4];
-    issue_column = coef_index_q2[3:0];
+    issue_row = coef_index_q3[7:4];
+    issue_column = coef_index_q3[3:0];
     sample_even = sample_buffer[0];
     sample_odd = sample_buffer[1];
   end
@@ -421,7 +430,7 @@ module estimator
     eh_re = 16'($signed(error_head[39:20]) >>> 15);
     eh_im = 16'($signed(error_head[19:0]) >>> 15);
 
-    if (coef_kind_q2 == C_ROW) begin
+    if (coef_kind_q3 == C_ROW) begin
       est_valid = 1'b1;
       est_a[0 +: 16] = coef_rd_data[15:0];
       est_b[0 +: 16] = sample_even[31:16];
@@ -868,12 +877,12 @@ module estimator
 
   // BUFFER WRITES
   always_ff @(posedge clk) begin
-    if (sample_arrive_q2) begin
+    if (sample_arrive_q3) begin
       for (int i = 0; i < SAMPLES - 1; i++) begin
         sample_buffer[i] <= sample_buffer[i + 1];
       end
       sample_buffer[SAMPLES - 1] <= arriving_sample;
-    end else if (coef_kind_q2 == C_ROW) begin
+    end else if (coef_kind_q3 == C_ROW) begin
       for (int i = 0; i < SAMPLES; i++) begin
         sample_buffer[i] <= sample_buffer[(i + 2) % SAMPLES];
       end
@@ -882,8 +891,8 @@ module estimator
         sample_buffer[i] <= sample_buffer[(i + 1) % SAMPLES];
       end
     end
-    if (coef_kind_q2 == C_TRAINING) begin
-      training[coef_index_q2[0]] <= coef_rd_data[25:0];
+    if (coef_kind_q3 == C_TRAINING) begin
+      training[coef_index_q3[0]] <= coef_rd_data[25:0];
     end
   end
 
@@ -896,10 +905,10 @@ module estimator
       arrived <= '0;
       issue_pending <= 1'b0;
     end else begin
-      if (sample_arrive_q2) begin
+      if (sample_arrive_q3) begin
         arrived <= arrived + 8'd1;
       end
-      issue_pending <= sample_arrive_q2 && arrived >= 8'd4;
+      issue_pending <= sample_arrive_q3 && arrived >= 8'd4;
     end
   end
 

@@ -21,7 +21,7 @@ module ldl_solver
   output logic [3:0]          tap_index,
   output logic [31:0]         tap_value,
 
-  // SAMPLES (data two cycles after the request)
+  // SAMPLES (data three cycles after the request)
   output logic                sample_request,
   output logic [7:0]          sample_index,
   input  logic [31:0]         sample_data,
@@ -173,13 +173,15 @@ module ldl_solver
     window1_next = {window1[3:0], dec1[symbol1]};
   end
 
-  // Row bits wait three cycles: two for the read and one for the data register.
+  // Row bits wait four cycles: three for the read and one for the data register.
   logic [9:0]  row_bits_q1;
   logic [9:0]  row_bits_q2;
   logic [9:0]  row_bits_q3;
+  logic [9:0]  row_bits_q4;
   logic        row_valid_q1;
   logic        row_valid_q2;
   logic        row_valid_q3;
+  logic        row_valid_q4;
   logic signed [16:0] sample_re_q;
   logic signed [16:0] sample_im_q;
   logic signed [16:0] negated_re_q;
@@ -193,10 +195,12 @@ module ldl_solver
       row_valid_q1 <= 1'b0;
       row_valid_q2 <= 1'b0;
       row_valid_q3 <= 1'b0;
+      row_valid_q4 <= 1'b0;
     end else begin
       row_valid_q1 <= sample_request;
       row_valid_q2 <= row_valid_q1;
       row_valid_q3 <= row_valid_q2;
+      row_valid_q4 <= row_valid_q3;
     end
   end
 
@@ -204,6 +208,7 @@ module ldl_solver
     row_bits_q1 <= {window1_next, window0_next};
     row_bits_q2 <= row_bits_q1;
     row_bits_q3 <= row_bits_q2;
+    row_bits_q4 <= row_bits_q3;
     sample_re_q <= 17'(signed'(sample_data[31:16]));
     sample_im_q <= 17'(signed'(sample_data[15:0]));
     negated_re_q <= -17'(signed'(sample_data[31:16]));
@@ -681,13 +686,13 @@ module ldl_solver
     end
 
     // accumulation of one row
-    if (row_valid_q3) begin
+    if (row_valid_q4) begin
       for (int i = 0; i < SIZE; i++) begin
         // the sums stay inside 24 bits (144 rows of 16-bit samples)
-        v_re[i] <= 28'(24'(v_re[i]) + 24'(row_bits_q3[i] ? negated_re_q : sample_re_q));
-        v_im[i] <= 28'(24'(v_im[i]) + 24'(row_bits_q3[i] ? negated_im_q : sample_im_q));
+        v_re[i] <= 28'(24'(v_re[i]) + 24'(row_bits_q4[i] ? negated_re_q : sample_re_q));
+        v_im[i] <= 28'(24'(v_im[i]) + 24'(row_bits_q4[i] ? negated_im_q : sample_im_q));
         for (int j = 0; j < i; j++) begin
-          count[pair(i, j)] <= count[pair(i, j)] + 8'(row_bits_q3[i] ^ row_bits_q3[j]);
+          count[pair(i, j)] <= count[pair(i, j)] + 8'(row_bits_q4[i] ^ row_bits_q4[j]);
         end
       end
     end
