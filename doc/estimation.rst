@@ -72,8 +72,9 @@ Estimator operations
 
 The sequencer starts an operation with ``cmd_valid`` and waits for
 ``cmd_done``. Results stay on their outputs until an operation changes them.
-Every read address and select leaves the estimator from a flop, and read data
-is used in the cycle after the store registers it.
+Every read address and select leaves the estimator from a flop. The macro
+takes them at the next edge and the store registers its output at the edge
+after that, so read data is used three edges after the request flop is set.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +263,8 @@ keeps the longest over its scenarios. Rows are 144 at equal offsets.
      - 8 multipliers
      - 10, 12 or 16 multipliers
    * - estimate (taps only)
-     - 140
-     - 140
+     - 141
+     - 141
    * - autocorrelation
      - 26
      - 16
@@ -271,11 +272,11 @@ keeps the longest over its scenarios. Rows are 144 at equal offsets.
      - 121
      - 77
    * - operation 0 in all
-     - 289
-     - 235
+     - 290
+     - 236
    * - matched filter, 148 outputs
-     - 314
-     - 162
+     - 315
+     - 163
    * - normal equations
      - 153
      - 153
@@ -332,7 +333,8 @@ Unit bench
 ``python3 tests/unit/estimation/run.py`` writes vectors from
 ``model/estimation.py`` and runs ``tests/unit/estimation/estimator_tb.sv``
 in Verilator at 8, 10, 12 and 16 multipliers. Behavioural stand-ins replace
-the three stores. Each scenario runs operation 0, the matched filter of
+the three stores and keep their read timing (the macro edge, then the
+output register). Each scenario runs operation 0, the matched filter of
 user 0 on the samples and of user 1 on the residual, a re-estimation, the
 matched filter of user 1 with the new taps and a second re-estimation on
 decisions with eight flipped bits. Every tap, ss, soft shift, noise exponent,
@@ -359,3 +361,6 @@ scenario then runs as usual.
 
 All four multiplier counts pass. With ``--corrupt`` one expected tap bit is
 flipped and the bench fails on it, which we ran once to see the check work.
+The estimator that used read data one edge early (sample slot j took
+``y[n0+j-1]``) fails the bench at every multiplier count, and with only the
+solver's reads early it fails from the first re-estimation on.
