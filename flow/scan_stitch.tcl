@@ -48,35 +48,41 @@ proc clock_ports {net depth} {
   return [lsort -unique $ports]
 }
 
-# A flop whose data come straight from a port or from a flop of another
-# domain is the first stage of a synchronizer, and must not end a chain.
+# A flop whose data cone reaches a reset port or a flop of another domain
+# within a few gates is taken for the first stage of a synchronizer, and
+# must not end a chain.
 proc first_stage {inst domain} {
   global flop_domain
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return 1
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match rst_* [$bterm getName]]} {
+          return 1
+        }
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[dict exists $flop_domain [$source getName]]} {
+        if {[dict get $flop_domain [$source getName]] ne $domain} {
+          return 1
+        }
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
       }
     }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set source [$driver getInst]
-    if {[dict exists $flop_domain [$source getName]]} {
-      return [expr {[dict get $flop_domain [$source getName]] ne $domain}]
-    }
-    set inputs {}
-    foreach iterm [$source getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return 0
-    }
-    set net [[lindex $inputs 0] getNet]
+    set nets $next
   }
   return 0
 }

@@ -33,7 +33,6 @@ MACROS = [
 ]
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SCAN_MASTER = re.compile(r"sky130_fd_sc_hd__sdfx[bt]p_\d$")
-SYNC_MASTER = re.compile(r"sky130_fd_sc_hd__s?dfx[bt]p_\d$")
 
 
 class Report:
@@ -172,10 +171,10 @@ class Netlist:
         return [p for p, info in cell["pins"].items() if info["direction"] == "INPUT" and info["use"] in ("SIGNAL", "CLOCK")]
 
     def is_buffer(self, inst):
-        return re.search(r"__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)\w*_\d+$", self.master(inst)) is not None
+        return re.search(r"__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|inv|clkinv|clkinvlp)_\d+$", self.master(inst)) is not None
 
     def is_inverter(self, inst):
-        return re.search(r"__(inv|clkinv)\w*_\d+$", self.master(inst)) is not None
+        return re.search(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$", self.master(inst)) is not None
 
     def clock_ports(self, net, depth=0):
         # Back from a clock net to the functional clock port, through tree
@@ -195,21 +194,28 @@ class Netlist:
                 found |= self.clock_ports(source, depth + 1)
         return found
 
-    def source_flop(self, net):
-        # The port or flop behind a data net, through buffers only.
-        for _ in range(20):
-            if self.net_ports.get(net):
-                return ("port", self.net_ports[net][0])
-            driver = self.driver.get(net)
-            if not driver:
-                return None
-            inst = driver[0]
-            if SYNC_MASTER.search(self.master(inst)):
-                return ("flop", inst)
-            if not self.is_buffer(inst):
-                return None
-            net = self.pin_net.get((inst, self.inputs(inst)[0]))
-        return None
+    def crosses(self, flop, domains):
+        # The data cone of a flop, a few gates deep: does it reach a reset
+        # port or a flop of another domain, as a synchronizer's first stage does?
+        nets = [self.pin_net.get((flop, "D"))]
+        for _ in range(6):
+            following = []
+            for net in nets:
+                if net is None:
+                    continue
+                if any(p.startswith("rst_") for p in self.net_ports.get(net, [])):
+                    return True
+                driver = self.driver.get(net)
+                if not driver:
+                    continue
+                inst = driver[0]
+                if inst in domains:
+                    if domains[inst] != domains[flop]:
+                        return True
+                    continue
+                following += [self.pin_net.get((inst, pin)) for pin in self.inputs(inst)]
+            nets = following
+        return False
 
     def follow(self, net, wanted):
         # Loads of a net on the given pin, through the buffers and inverter
@@ -501,8 +507,7 @@ def check_chains(report, design, netlist):
         report.check(f"chain {index} domain", mixed == [CHAIN_DOMAINS[index]],
                      f"{len(chain)} flops on {', '.join(mixed)}, planned {CHAIN_DOMAINS[index]}")
         last = chain[-1] if chain else None
-        source = netlist.source_flop(netlist.pin_net.get((last, "D"))) if last else None
-        first_stage = source is not None and (source[0] == "port" or domains.get(source[1]) != domains.get(last))
+        first_stage = last is not None and netlist.crosses(last, domains)
         report.check(f"chain {index} end", last is not None and not first_stage,
                      f"ends on {last}" + (", a synchronizer's first stage" if first_stage else ""))
     missing = flops - on_chain
