@@ -1612,6 +1612,8 @@ module camas_mud_tb;
     read_back_tables("after minimum resets");
 
     phase = "traffic after minimum resets";
+    write_tables();
+    foreach (coef_image[w]) coef_image[w] = case_tables[w];
     apply_config();
     for (int c = 0; c < 8; c++) allow_reasons(c, 8'b0000_1000);
     play_next = 0;
