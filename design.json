@@ -31,21 +31,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "clk_cfg", "period_ns": 24.0, "target_ns": 24.0},
-    {"port": "clk_rx", "period_ns": 19.23, "target_ns": 19.23},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 24.0,
+      "target_ns": 24.0
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 19.23,
+      "target_ns": 19.23
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_rx_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "camas_mud_tb",
-    "files": ["tb/camas_mud_tb.sv"],
+    "files": [
+      "tb/camas_mud_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -53,15 +85,29 @@
       "+test=drops",
       "+test=tables",
       "+test=reset_alone",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/camas_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_burst_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
