@@ -1,0 +1,105 @@
+# PROJECT CHECKS
+CHECKS_DIR := build/checks
+CHECK_THREADS ?= 2
+CHECK_SYNTH_NETLIST ?= $(NETLIST)
+CHECK_FINAL_NETLIST ?= $(BUILD)/final.v
+CHECK_FINAL_DEF ?= $(BUILD)/final.def
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
+CHECK_CHAINS ?= $(CHAINS_FILE)
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+CHECK_CASES := tests/cases/checks
+CHECK_SCRIPTS := scripts/checks
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS := $(MACROS:%=$(CHECKS_DIR)/models/%.v)
+
+# Cells added by the hold repair, by instance name
+HOLD_PATTERN ?= ^hold[0-9]+$$
+
+CHECK_TARGETS := check-scan-shift check-xprop check-hold-buffers check-outline check-boundary-flops
+
+.PHONY: checks checks-bad $(CHECK_TARGETS) $(CHECK_TARGETS:%=%-bad)
+
+# All checks run, and the target fails if any missed.
+checks:
+	@status=0; for target in $(CHECK_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# A check exits 1 on a miss and 2 when it cannot run, so each bad target
+# passes only on a miss.
+checks-bad:
+	@status=0; for target in $(CHECK_TARGETS:%=%-bad); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# The kit's SRAM models print every access, so a quiet copy is used.
+$(CHECKS_DIR)/models/%.v: $(SRAM_DIR)/verilog/%.v
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+# SCAN SHIFT
+SCAN_SHIFT = python3 $(CHECK_SCRIPTS)/scan_shift.py --top $(DESIGN) --chains $(SCAN_CHAINS) \
+  --threads $(CHECK_THREADS) --models $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODELS)
+
+check-scan-shift: $(CHECK_FINAL_NETLIST) $(CHECK_CHAINS) $(SRAM_MODELS)
+	$(SCAN_SHIFT) --netlist $(CHECK_FINAL_NETLIST) --report $(CHECK_CHAINS) --out $(CHECKS_DIR)/scan_shift
+
+check-scan-shift-bad: $(CHECK_FINAL_NETLIST) $(SRAM_MODELS)
+	mkdir -p $(CHECKS_DIR)/bad
+	python3 $(CHECK_CASES)/generate.py scan-enable $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/bad/scan_enable.v
+	$(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad/scan_enable.v --out $(CHECKS_DIR)/bad/scan_shift \
+	  > $(CHECKS_DIR)/bad/scan_shift.log 2>&1; rc=$$?; cat $(CHECKS_DIR)/bad/scan_shift.log; \
+	  test $$rc -eq 1 && grep -q '^scan_chain[0-9]*_shift_errors [1-9][0-9]* 0 FAIL$$' $(CHECKS_DIR)/bad/scan_shift.log
+
+# FOUR-STATE RUN
+# The simulator command comes from the tools include as a function of the
+# file list and the top.
+XPROP_DIR := $(CHECKS_DIR)/xprop
+XPROP_FILES = $(CHECK_SCRIPTS)/xprop_tb.sv $(XPROP_DIR)/defines.v $(KIT_VERILOG)/primitives.v \
+  $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODELS)
+
+define xprop_run
+	test -n "$(call FOUR_STATE_SIM,list,top)" || { echo "FOUR_STATE_SIM is not defined"; exit 2; }
+	mkdir -p $(XPROP_DIR)
+	printf '`define FUNCTIONAL\n`define UNIT_DELAY\n' > $(XPROP_DIR)/defines.v
+	printf '%s\n' $(XPROP_FILES) $(2) > $(XPROP_DIR)/$(1).f
+	$(call FOUR_STATE_SIM,$(XPROP_DIR)/$(1).f,xprop_tb) > $(XPROP_DIR)/$(1).log 2>&1; rc=$$?; \
+	  grep -v 'warning' $(XPROP_DIR)/$(1).log | tail -n 40; echo "exit $$rc" >> $(XPROP_DIR)/$(1).log
+endef
+
+check-xprop: $(CHECK_SCRIPTS)/xprop_tb.sv $(RTL) $(SRAM_MODELS)
+	$(call xprop_run,good,$(RTL))
+	grep -q '^exit 0$$' $(XPROP_DIR)/good.log
+	grep -q '^xprop_unknown_control_edges 0 0 PASS$$' $(XPROP_DIR)/good.log
+	! grep -q ' FAIL$$' $(XPROP_DIR)/good.log
+
+# The bad copy leaves the write address flag of the AXI port without its reset.
+check-xprop-bad: $(CHECK_SCRIPTS)/xprop_tb.sv $(RTL) $(SRAM_MODELS)
+	mkdir -p $(CHECKS_DIR)/bad
+	python3 $(CHECK_CASES)/generate.py drop-reset rtl/cfg_regs.sv $(CHECKS_DIR)/bad/cfg_regs.sv aw_held
+	$(call xprop_run,bad,$(subst rtl/cfg_regs.sv,$(CHECKS_DIR)/bad/cfg_regs.sv,$(RTL)))
+	grep -q '^exit 1$$' $(XPROP_DIR)/bad.log
+	grep -q '^xprop_unknown_control_edges [1-9][0-9]* 0 FAIL$$' $(XPROP_DIR)/bad.log
+
+# HOLD BUFFERS
+HOLD_BUFFERS = python3 $(CHECK_SCRIPTS)/hold_buffers.py --lef $(CHECK_LEFS) --pattern '$(HOLD_PATTERN)'
+
+check-hold-buffers: $(CHECK_FINAL_DEF) $(MACRO_LEFS)
+	$(HOLD_BUFFERS) --def $(CHECK_FINAL_DEF)
+
+check-hold-buffers-bad: $(MACRO_LEFS)
+	$(HOLD_BUFFERS) --def $(CHECK_CASES)/hold_over/final.def; test $$? -eq 1
+
+# OUTLINE
+OUTLINE = python3 $(CHECK_SCRIPTS)/outline.py --lef $(CHECK_LEFS) --scan-swap '$(strip $(SCAN_SWAP))'
+
+check-outline: $(CHECK_FLOORPLAN_DEF) $(CHECK_SYNTH_NETLIST) $(MACRO_LEFS)
+	$(OUTLINE) --def $(CHECK_FLOORPLAN_DEF) --netlist $(CHECK_SYNTH_NETLIST) --top $(DESIGN)
+
+check-outline-bad: $(MACRO_LEFS)
+	$(OUTLINE) --def $(CHECK_CASES)/outline_square/floorplan.def --netlist $(CHECK_CASES)/outline_square/synth.v; test $$? -eq 1
+
+# BOUNDARY FLOPS
+BOUNDARY_FLOPS = python3 $(CHECK_SCRIPTS)/boundary_flops.py --liberty $(SLOW_SC_LIB)
+
+check-boundary-flops: $(CHECK_SYNTH_NETLIST) $(CHECK_FINAL_NETLIST)
+	$(BOUNDARY_FLOPS) --top $(DESIGN) synth=$(CHECK_SYNTH_NETLIST) final=$(CHECK_FINAL_NETLIST)
+
+check-boundary-flops-bad:
+	$(BOUNDARY_FLOPS) case=$(CHECK_CASES)/async_flop/netlist.v; test $$? -eq 1
