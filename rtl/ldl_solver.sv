@@ -80,8 +80,9 @@ module ldl_solver
 
   // STORAGE
   // Matrices keep only the entries below the diagonal, entry (i, j) at
-  // i * (i - 1) / 2 + j.
-  logic [7:0]         count [PAIRS];          // unequal symbol pairs of A
+  // i * (i - 1) / 2 + j. An entry of W first counts the unequal symbol pairs
+  // of A in its low byte, which is read for the last time when W_ij is
+  // issued, before W_ij itself is written.
   logic signed [15:0] w_store [PAIRS];
   logic signed [15:0] l_store [PAIRS];
   logic signed [15:0] w_column [SIZE];        // W of the column being scaled
@@ -142,7 +143,7 @@ module ldl_solver
     for (int ii = 1; ii < SIZE; ii++) begin
       for (int jj = 0; jj < ii; jj++) begin
         if (i == 4'(ii) && j == 4'(jj)) begin
-          value = count[pair(ii, jj)];
+          value = w_store[pair(ii, jj)][7:0];
         end
       end
     end
@@ -681,7 +682,7 @@ module ldl_solver
         v_im[i] <= '0;
       end
       for (int p = 0; p < PAIRS; p++) begin
-        count[p] <= '0;
+        w_store[p] <= '0;
       end
     end
 
@@ -692,7 +693,7 @@ module ldl_solver
         v_re[i] <= 28'(24'(v_re[i]) + 24'(row_bits_q4[i] ? negated_re_q : sample_re_q));
         v_im[i] <= 28'(24'(v_im[i]) + 24'(row_bits_q4[i] ? negated_im_q : sample_im_q));
         for (int j = 0; j < i; j++) begin
-          count[pair(i, j)] <= count[pair(i, j)] + 8'(row_bits_q4[i] ^ row_bits_q4[j]);
+          w_store[pair(i, j)][7:0] <= w_store[pair(i, j)][7:0] + 8'(row_bits_q4[i] ^ row_bits_q4[j]);
         end
       end
     end
