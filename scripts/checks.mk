@@ -21,12 +21,12 @@ CHECK_TARGETS := check-scan-shift check-xprop check-hold-buffers check-outline c
 
 # All checks run, and the target fails if any missed.
 checks:
-	@status=0; for target in $(CHECK_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+	@status=0; for target in $(CHECK_TARGETS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; done; exit $$status
 
 # A check exits 1 on a miss and 2 when it cannot run, so each bad target
 # passes only on a miss.
 checks-bad:
-	@status=0; for target in $(CHECK_TARGETS:%=%-bad); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+	@status=0; for target in $(CHECK_TARGETS:%=%-bad); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; done; exit $$status
 
 # The kit's SRAM models print every access, so a quiet copy is used.
 $(CHECKS_DIR)/models/%.v: $(SRAM_DIR)/verilog/%.v
