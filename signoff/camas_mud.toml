@@ -1,6 +1,9 @@
 include = "signoff/camas_mud.limits.toml"
 design = "design.json"
 
+# About 80,000 cells with scan, so every tool gets three times its time-out
+patience = 3
+
 # clk_cfg is clk_core halved at the chip clock generator with aligned edges
 related_clocks = [["clk_core", "clk_cfg"]]
 
