@@ -158,7 +158,9 @@ them, 141 to 144) the decision vector ``x_n`` has the ten symbols
 ``c = sum x y[n]`` for the real and imaginary parts. One row is processed per
 cycle: ``A`` is kept as 45 counts of unequal symbol pairs
 (``A_ij = rows - 2 * count``) and ``c`` in 20 accumulators of 24 bits. The
-diagonal of ``A`` equals ``rows``.
+diagonal of ``A`` equals ``rows``. A count is held in the low byte of the
+``W`` entry of the same position, which is read for the last time when
+``W_ij`` is issued and written only when it returns.
 
 Factorisation
 ~~~~~~~~~~~~~
@@ -293,11 +295,15 @@ keeps the longest over its scenarios. Rows are 144 at equal offsets.
      - 512
      - 466
 
-A trial synthesis of the estimator alone at the slow corner gave 39,900
-cells, 6,300 of them flip-flops: 10,500 in the array, 18,500 in the solver
-and its reciprocal, and 9,900 in the rest. It met 12.0 ns by the layout
-estimate, with the reciprocal's two radix-4 digits as the longest path
-(0.04 ns to spare). These figures are from synthesis only.
+A synthesis of the estimator alone with the block's settings and a 12.0 ns
+clock (registers kept, slow corner, wires estimated from the LEF) gave 44,850 cells, 6,220 of
+them flip-flops: 12,037 in the array, 20,464 in the solver with its
+reciprocal (1,011) and 11,340 in the rest. It meets 12.0 ns by the layout
+estimate with 0.13 ns to spare. Keeping the pair counts in ``W`` saved 360
+flip-flops and 1,027 cells of the solver. A trial with a constant shift in
+place of ``p_j + 3`` showed that the rounding of the scaled column, one
+shifter per lane, costs about 2,650 cells. These figures are from synthesis
+only.
 
 Study
 -----
