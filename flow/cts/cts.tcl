@@ -194,6 +194,25 @@ dict for {key entry} $detached {
   incr index
 }
 
+# SHIFT CLOCK
+# scan_clk is no clock in func, so placement buffered its port as data. The
+# buffers between the port and the clock muxes are sized as a clock root.
+set root [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set net [[$block findBTerm scan_clk] getNet]
+while {1} {
+  set buffers [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [string match *buf* [[$inst getMaster] getName]]} { set inst } else continue
+  }]
+  if {[llength $buffers] != 1} {
+    break
+  }
+  set buffer [lindex $buffers 0]
+  $buffer swapMaster $root
+  set net [[$buffer findITerm X] getNet]
+}
+estimate_parasitics -placement
+
 # LATE GROUPS
 # Delay cells ahead of the group's sinks on each leaf net, after the tree
 dict for {group entry} $groups {
