@@ -19,7 +19,8 @@ MACRO_GDS = $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
 
 # VIEW SETTINGS
 # One session per corner, each with its own libraries and extraction rules.
-VIEWS_DIR := $(BUILD)/handoff
+export VIEWS_DIR := $(BUILD)/handoff
+export VIEW_THREADS = 2
 MODEL_DIR := $(BUILD)/model_sdc
 RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 TYPICAL_SC_LIB = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -34,8 +35,6 @@ MODES = func shift
 ROUTED_IMAGE := doc/images/routed.png
 ROUTED_IMAGE_WIDTH = 800
 PROJECT_CHECKS ?= checks
-
-export VIEWS_DIR
 
 .PHONY: route gds views image-routed signoff
 

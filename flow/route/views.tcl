@@ -1,3 +1,4 @@
+set_thread_count $::env(VIEW_THREADS)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
