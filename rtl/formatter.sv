@@ -41,11 +41,12 @@ module formatter
   localparam int LAST_INDEX = RECORD_WORDS - 1;
 
   // BUFFER POINTERS
-  logic [7:0] alloc_ptr;
+  // The pointers carry a wrap bit above the address, so a full buffer differs from an empty one.
+  logic [8:0] alloc_ptr;
   logic [7:0] record_base;
   logic       record_open;
-  logic [7:0] closed_ptr;
-  logic [7:0] read_ptr;
+  logic [8:0] closed_ptr;
+  logic [8:0] read_ptr;
   logic [8:0] free_q;
   logic       read_issue;
 
@@ -95,13 +96,13 @@ module formatter
         ctl_pending <= 1'b0;
       end
       if (rec_open) begin
-        alloc_ptr <= alloc_ptr + 8'(RECORD_WORDS);
+        alloc_ptr <= alloc_ptr + 9'(RECORD_WORDS);
         record_open <= 1'b1;
       end else if (rec_close && record_open) begin
         record_open <= 1'b0;
         ctl_pending <= 1'b1;
       end else if (drop_valid) begin
-        alloc_ptr <= alloc_ptr + 8'd1;
+        alloc_ptr <= alloc_ptr + 9'd1;
         ctl_pending <= 1'b1;
       end
     end
@@ -109,13 +110,13 @@ module formatter
 
   always_ff @(posedge clk) begin
     if (rec_open) begin
-      record_base <= alloc_ptr;
+      record_base <= alloc_ptr[7:0];
     end
     if (rec_close && record_open) begin
       ctl_addr <= record_base;
       ctl_data <= {2'b01, rec_carrier, rec_strong, rec_passes, rec_fallback, 1'b0, rec_noise, rec_seq, 8'h00};
     end else if (drop_valid) begin
-      ctl_addr <= alloc_ptr;
+      ctl_addr <= alloc_ptr[7:0];
       ctl_data <= {2'b10, drop_carrier, drop_reason, drop_merged, drop_seq, 8'h00};
     end
   end
@@ -194,7 +195,7 @@ module formatter
       capture_valid <= 1'b0;
     end else begin
       if (read_issue) begin
-        read_ptr <= read_ptr + 8'd1;
+        read_ptr <= read_ptr + 9'd1;
       end
       read_cs <= read_issue;
       read_sampled <= read_cs;
@@ -204,7 +205,7 @@ module formatter
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      read_addr <= read_ptr;
+      read_addr <= read_ptr[7:0];
     end
   end
 

@@ -301,6 +301,23 @@ module formatter_tb;
     end
     drain(1000);
 
+    // east stalled until drop headers take the last free word
+    ready_percent = 0;
+    for (int r = 0; r < 4; r++) begin
+      open_record();
+      fill_record(3'(r), 8'(r + 30), 0);
+    end
+    idle(20);
+    for (int n = 0; free_words != 9'd0; n++) begin
+      send_drop(3'd5, 3'd3, 8'd1, 8'(n));
+    end
+    idle(20);
+    check_free(0, "buffer full");
+    ready_percent = 50;
+    drain(4000);
+    ready_percent = 100;
+    check_free(256, "after a full buffer");
+
     // reset while a record is being sent
     ready_percent = 20;
     open_record();
