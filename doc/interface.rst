@@ -81,7 +81,7 @@ Ports
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - ``scan_clk``
-     - eight scan chains; ``scan_out`` is low in functional mode
+     - eight scan chains: chains 0 to 5 hold ``clk_core`` registers, chain 6 ``clk_cfg`` and chain 7 ``clk_rx``; in functional mode ``scan_out`` follows the last register of each chain and carries no meaning
 
 ``test_mode`` and ``scan_en`` are held low in functional operation. There is no sample back-pressure: the channelizer sends at most one sample per ``clk_rx`` cycle, and at the GSM rate one sample every 24 ``clk_rx`` cycles on average (one symbol period of 48/13 us carries one sample of each of the eight carriers).
 
