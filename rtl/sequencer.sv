@@ -217,6 +217,22 @@ module sequencer
     end
   end
 
+  // A window that finds the queue full takes the same precedence, so a lost window still reports reason 3.
+  logic [5:0] win_config;
+  logic [2:0] overflow_reason;
+
+  assign win_config = cfg_carrier[win_carrier * 6 +: 6];
+
+  always_comb begin
+    if (win_lost) begin
+      overflow_reason = REASON_LOST;
+    end else if (!cfg_table_enable[win_config[1:0]] || cfg_in_reset) begin
+      overflow_reason = REASON_TABLE;
+    end else begin
+      overflow_reason = REASON_ROOM;
+    end
+  end
+
   assign check_drop = state == S_CHECK && check_reason != 3'd0;
   assign admit = state == S_CHECK && check_reason == 3'd0;
 
@@ -293,7 +309,7 @@ module sequencer
     for (int c = 0; c < CARRIERS; c++) begin
       if (drop_hits[c]) begin
         pend_count[c] <= merged_count[c][8] ? 8'hFF : merged_count[c][7:0];
-        pend_reason[c] <= hit_overflow[c] ? REASON_ROOM : check_reason;
+        pend_reason[c] <= hit_overflow[c] ? overflow_reason : check_reason;
         pend_seq[c] <= hit_overflow[c] ? win_seq : cand_seq;
       end
     end
@@ -307,7 +323,7 @@ module sequencer
       for (int c = 0; c < CARRIERS; c++) begin
         if (drop_hits[c]) begin
           stat_drop_count[c * 8 +: 8] <= status_count[c][8] ? 8'hFF : status_count[c][7:0];
-          stat_drop_reason[c * 3 +: 3] <= hit_overflow[c] ? REASON_ROOM : check_reason;
+          stat_drop_reason[c * 3 +: 3] <= hit_overflow[c] ? overflow_reason : check_reason;
         end else if (drop_count_clear_edge[c]) begin
           stat_drop_count[c * 8 +: 8] <= '0;
           stat_drop_reason[c * 3 +: 3] <= '0;

@@ -591,6 +591,24 @@ module sequencer_tb;
     end
     trace.delete();
 
+    // lost and disabled windows that meet a full queue keep their reasons
+    reset_all();
+    est_hang = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      window(i % 8, 0, 1'b0, 0);
+    end
+    window(2, 0, 1'b1, 0);
+    cfg_table_enable = 4'b1110;
+    window(3, 0, 1'b0, 0);
+    cfg_table_enable = 4'b1111;
+    repeat (4) @(negedge clk);
+    if (status_count(2) != 8'd1 || status_reason(2) != 3'd3 || status_count(3) != 8'd1 || status_reason(3) != 3'd4) begin
+      fail($sformatf("full queue drops with reasons %0d and %0d", status_reason(2), status_reason(3)));
+    end
+    est_hang = 1'b0;
+    wait_idle(200000);
+    trace.delete();
+
     // a window arriving as the full queue pops must be queued
     reset_all();
     est_hang = 1'b1;
