@@ -520,6 +520,7 @@ module camas_mud (
     .det_ss            (det_ss),
     .det_shift         (det_shift),
     .det_done          (det_done),
+    .tb_valid          (tb_valid),
     .cancel_start      (cancel_start),
     .cancel_done       (cancel_done),
     .rec_open          (rec_open),

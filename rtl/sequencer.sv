@@ -54,6 +54,7 @@ module sequencer
   output logic [63:0]  det_ss,
   output logic [5:0]   det_shift,
   input  logic         det_done,
+  input  logic         tb_valid,
   output logic         cancel_start,
   input  logic         cancel_done,
 
@@ -88,20 +89,14 @@ module sequencer
   localparam logic [2:0] REASON_LOST = 3'd3;
   localparam logic [2:0] REASON_TABLE = 3'd4;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     S_IDLE,
     S_SETTLE,
     S_CHECK,
-    S_EST,
     S_EST_WAIT,
-    S_DET_PREP,
-    S_DET,
     S_DET_WAIT,
-    S_CANCEL,
     S_CANCEL_WAIT,
-    S_REEST,
-    S_REEST_WAIT,
-    S_CLOSE
+    S_REEST_WAIT
   } state_t;
 
   state_t state;
@@ -375,16 +370,33 @@ module sequencer
   logic       strong_q;
   logic       mf_seen;
   logic       det_seen;
+  logic       cancel_running;
+  logic       cancel_seen;
   logic       mf_finished;
   logic       det_finished;
-  logic       det_user_next;
+  logic       cancel_finished;
+  logic       pair_finished;
+  logic       start_strong;
+  logic       start_weak;
+  logic       start_detect;
+  logic       start_user;
+  logic       start_reestimate;
   logic       est_en_q;
   logic       trellis_en_q;
 
   assign mf_finished = mf_seen || cmd_done;
   assign det_finished = det_seen || det_done;
-  assign det_user_next = strong_q ^ weak_phase;
+  assign cancel_finished = cancel_seen || cancel_done;
+  assign pair_finished = state == S_DET_WAIT && mf_finished && det_finished;
   assign fallback_event = state == S_REEST_WAIT && cmd_done && fallback;
+
+  // A detection is issued at the edge after its inputs are ready. The
+  // estimator holds its new results from the cycle of cmd_done on.
+  assign start_strong = (state == S_EST_WAIT || state == S_REEST_WAIT) && cmd_done;
+  assign start_weak = (pair_finished && !weak_phase && cancel_finished) || (state == S_CANCEL_WAIT && cancel_done);
+  assign start_detect = start_strong || start_weak;
+  assign start_user = state == S_EST_WAIT ? strong_user : strong_q ^ start_weak;
+  assign start_reestimate = pair_finished && weak_phase && pass_q != passes_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -402,6 +414,8 @@ module sequencer
       weak_phase <= 1'b0;
       mf_seen <= 1'b0;
       det_seen <= 1'b0;
+      cancel_running <= 1'b0;
+      cancel_seen <= 1'b0;
     end else begin
       cmd_valid <= 1'b0;
       det_start <= 1'b0;
@@ -424,7 +438,8 @@ module sequencer
 
         S_CHECK: begin
           if (admit) begin
-            state <= S_EST;
+            state <= S_EST_WAIT;
+            cmd_valid <= 1'b1;
             rec_open <= 1'b1;
             burst_running <= 1'b1;
             table_in_use <= 4'b0001 << cand_config[1:0];
@@ -435,85 +450,65 @@ module sequencer
           end
         end
 
-        S_EST: begin
-          state <= S_EST_WAIT;
-          cmd_valid <= 1'b1;
+        // left through the detection start below
+        S_EST_WAIT, S_REEST_WAIT: begin
         end
 
-        S_EST_WAIT: begin
-          if (cmd_done) begin
-            state <= S_DET_PREP;
-            weak_phase <= 1'b0;
-          end
-        end
-
-        S_DET_PREP: begin
-          state <= S_DET;
-          est_en_q <= 1'b1;
-          trellis_en_q <= 1'b1;
-          mf_seen <= 1'b0;
-          det_seen <= 1'b0;
-        end
-
-        S_DET: begin
-          state <= S_DET_WAIT;
-          cmd_valid <= 1'b1;
-          det_start <= 1'b1;
-        end
-
+        // Cancel starts with the stronger user's first traceback output and
+        // works down behind it, so it ends shortly after the traceback.
         S_DET_WAIT: begin
           mf_seen <= mf_finished;
           det_seen <= det_finished;
-          if (mf_finished && det_finished) begin
+          if (!weak_phase && tb_valid && !cancel_running && !cancel_seen) begin
+            cancel_start <= 1'b1;
+            cancel_running <= 1'b1;
+          end
+          if (cancel_done) begin
+            cancel_running <= 1'b0;
+            cancel_seen <= 1'b1;
+          end
+          if (pair_finished) begin
             trellis_en_q <= 1'b0;
-            if (!weak_phase) begin
-              state <= S_CANCEL;
+            if (!weak_phase && !cancel_finished) begin
+              state <= S_CANCEL_WAIT;
               est_en_q <= 1'b0;
-            end else if (pass_q != passes_q) begin
-              state <= S_REEST;
-            end else begin
-              state <= S_CLOSE;
+            end else if (start_reestimate) begin
+              state <= S_REEST_WAIT;
+              cmd_valid <= 1'b1;
+              pass_q <= pass_q + 2'd1;
+            end else if (weak_phase) begin
+              state <= S_SETTLE;
+              rec_close <= 1'b1;
+              burst_running <= 1'b0;
+              table_in_use <= '0;
               est_en_q <= 1'b0;
             end
           end
         end
 
-        S_CANCEL: begin
-          state <= S_CANCEL_WAIT;
-          cancel_start <= 1'b1;
-        end
-
         S_CANCEL_WAIT: begin
           if (cancel_done) begin
-            state <= S_DET_PREP;
-            weak_phase <= 1'b1;
+            cancel_running <= 1'b0;
+            est_en_q <= 1'b1;
           end
-        end
-
-        S_REEST: begin
-          state <= S_REEST_WAIT;
-          cmd_valid <= 1'b1;
-          pass_q <= pass_q + 2'd1;
-        end
-
-        S_REEST_WAIT: begin
-          if (cmd_done) begin
-            state <= S_DET_PREP;
-            weak_phase <= 1'b0;
-          end
-        end
-
-        S_CLOSE: begin
-          state <= S_SETTLE;
-          rec_close <= 1'b1;
-          burst_running <= 1'b0;
-          table_in_use <= '0;
         end
 
         default: begin
           state <= S_IDLE;
         end
       endcase
+
+      // detection start
+      if (start_detect) begin
+        state <= S_DET_WAIT;
+        cmd_valid <= 1'b1;
+        det_start <= 1'b1;
+        trellis_en_q <= 1'b1;
+        weak_phase <= start_weak;
+        mf_seen <= 1'b0;
+        det_seen <= 1'b0;
+        cancel_seen <= 1'b0;
+      end
     end
   end
 
@@ -540,15 +535,15 @@ module sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (state == S_EST) begin
+    if (admit) begin
       cmd_op <= 2'd0;
       cmd_user <= 1'b0;
       cmd_source <= 1'b0;
-    end else if (state == S_DET) begin
+    end else if (start_detect) begin
       cmd_op <= 2'd1;
-      cmd_user <= det_user;
-      cmd_source <= weak_phase;
-    end else if (state == S_REEST) begin
+      cmd_user <= start_user;
+      cmd_source <= start_weak;
+    end else if (start_reestimate) begin
       cmd_op <= 2'd2;
       cmd_user <= 1'b0;
       cmd_source <= 1'b0;
@@ -556,11 +551,11 @@ module sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (state == S_DET_PREP) begin
-      det_user <= det_user_next;
+    if (start_detect) begin
+      det_user <= start_user;
       det_emit <= pass_q == passes_q;
-      det_ss <= ss_bus[det_user_next * 64 +: 64];
-      det_shift <= soft_shift[det_user_next * 6 +: 6];
+      det_ss <= ss_bus[start_user * 64 +: 64];
+      det_shift <= soft_shift[start_user * 6 +: 6];
     end
   end
 

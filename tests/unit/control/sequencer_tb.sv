@@ -44,6 +44,7 @@ module sequencer_tb;
   logic [63:0]  det_ss;
   logic [5:0]   det_shift;
   logic         det_done;
+  logic         tb_valid;
   logic         cancel_start;
   logic         cancel_done;
   logic         rec_open;
@@ -125,28 +126,45 @@ module sequencer_tb;
   end
 
   // TRELLIS AND CANCEL STUBS
+  // Traceback starts once the matched filter has finished, as in the trellis.
   bit det_busy = 1'b0;
+  bit det_tracing = 1'b0;
+  bit det_strong = 1'b0;
   int det_count;
+  bit tb_started = 1'b0;
+  bit tb_first_q = 1'b0;
   bit cancel_busy = 1'b0;
   int cancel_count;
 
   always @(posedge clk) begin
     det_done <= 1'b0;
+    tb_valid <= 1'b0;
     cancel_done <= 1'b0;
+    tb_first_q <= tb_valid && !tb_started;
+    if (tb_valid) begin
+      tb_started <= 1'b1;
+    end
     if (rst_n && (det_start || det_busy || det_done) && !trellis_clock_en) begin
       fail("trellis works with its clock gated");
     end
-    if (det_busy) begin
+    if (det_busy && !det_tracing && !est_busy) begin
+      det_tracing <= 1'b1;
+      det_count = $urandom_range(60, 10);
+    end
+    if (det_tracing) begin
       if (det_count == 0) begin
         det_busy <= 1'b0;
+        det_tracing <= 1'b0;
         det_done <= 1'b1;
       end else begin
         det_count--;
+        tb_valid <= 1'b1;
       end
     end
     if (det_start) begin
       det_busy <= 1'b1;
-      det_count = $urandom_range(60, 10);
+      det_strong <= !cmd_source;
+      tb_started <= 1'b0;
       if (det_ss !== ss_bus[det_user * 64 +: 64] || det_shift !== soft_shift[det_user * 6 +: 6]) begin
         fail("trellis got the other user's scaling");
       end
@@ -162,22 +180,69 @@ module sequencer_tb;
         cancel_count--;
       end
     end
-    if (cancel_busy && (est_clock_en || trellis_clock_en)) begin
-      fail("a clock gate is open during cancel");
+    if (cancel_busy && !det_busy && !det_done && (est_clock_en || trellis_clock_en)) begin
+      fail("a clock gate is open while only cancel runs");
     end
     if (est_busy && est_op != 2'd1 && trellis_clock_en) begin
       fail("trellis clock open during estimation");
     end
     if (cancel_start) begin
       cancel_busy <= 1'b1;
-      cancel_count = $urandom_range(40, 5);
-      if (est_busy || det_busy) begin
-        fail("cancel started beside a running unit");
+      cancel_count = $urandom_range(80, 5);
+      if (est_busy || !det_strong || !det_busy) begin
+        fail("cancel started outside the stronger user's traceback");
       end
+      if (!tb_first_q) begin
+        fail("cancel did not start with the first traceback output");
+      end
+    end
+    if (cmd_valid && cmd_source && cancel_busy) begin
+      fail("weaker user's filter started before cancel finished");
     end
     if (!rst_n) begin
       det_busy <= 1'b0;
+      det_tracing <= 1'b0;
       cancel_busy <= 1'b0;
+    end
+  end
+
+  // PHASE GAPS
+  // Every command after the first, and the close, must follow the event that
+  // allows it by exactly one cycle.
+  longint gap_cycle = 0;
+  longint ready_at = -1;
+  bit     pass_det_done = 1'b0;
+  bit     pass_cancel_done = 1'b0;
+
+  always @(posedge clk) begin
+    gap_cycle++;
+    if (cmd_done && est_op != 2'd1) begin
+      ready_at = gap_cycle;
+    end
+    if (det_done) begin
+      pass_det_done = 1'b1;
+      if (!det_strong || pass_cancel_done) begin
+        ready_at = gap_cycle;
+      end
+    end
+    if (cancel_done) begin
+      pass_cancel_done = 1'b1;
+      if (pass_det_done) begin
+        ready_at = gap_cycle;
+      end
+    end
+    if (rst_n && ((cmd_valid && cmd_op != 2'd0) || rec_close)) begin
+      if (ready_at < 0 || gap_cycle - ready_at != 1) begin
+        fail($sformatf("%0d idle cycles before a phase", gap_cycle - ready_at - 1));
+      end
+      ready_at = -1;
+    end
+    if (det_start && !cmd_source) begin
+      pass_det_done = 1'b0;
+      pass_cancel_done = 1'b0;
+    end
+    if (!rst_n) begin
+      ready_at = -1;
     end
   end
 
