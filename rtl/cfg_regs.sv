@@ -66,10 +66,16 @@ module cfg_regs (
   logic [9:0]  ar_word;
   logic [1:0]  reestimate_passes_written;
   logic [16:0] irq_enable;
+  logic        bvalid_q;
+  logic        rvalid_q;
 
-  assign cfg_awready = rst_n & ~aw_held & ~cfg_bvalid;
-  assign cfg_wready = rst_n & ~w_held & ~cfg_bvalid;
-  assign cfg_arready = rst_n & ~ar_held & ~cfg_rvalid;
+  // Every handshake output is gated with the synchronized reset, so the port
+  // is idle from the first cycle of a reset and not one edge later.
+  assign cfg_awready = rst_n & ~aw_held & ~bvalid_q;
+  assign cfg_wready = rst_n & ~w_held & ~bvalid_q;
+  assign cfg_arready = rst_n & ~ar_held & ~rvalid_q;
+  assign cfg_bvalid = rst_n & bvalid_q;
+  assign cfg_rvalid = rst_n & rvalid_q;
 
   always_ff @(posedge clk) begin
     if (cfg_awvalid && cfg_awready) begin
@@ -241,8 +247,8 @@ module cfg_regs (
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
-      cfg_bvalid <= 1'b0;
-      cfg_rvalid <= 1'b0;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
     end else begin
       if (cfg_awvalid && cfg_awready) begin
         aw_held <= 1'b1;
@@ -254,10 +260,10 @@ module cfg_regs (
         ar_held <= 1'b1;
       end
       if (cfg_bvalid && cfg_bready) begin
-        cfg_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
       if (cfg_rvalid && cfg_rready) begin
-        cfg_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end
 
       case (state)
@@ -267,7 +273,7 @@ module cfg_regs (
               state <= COEF_READ;
             end else begin
               ar_held <= 1'b0;
-              cfg_rvalid <= 1'b1;
+              rvalid_q <= 1'b1;
             end
           end else if (write_go) begin
             if (write_apply && write_coef) begin
@@ -275,7 +281,7 @@ module cfg_regs (
             end else begin
               aw_held <= 1'b0;
               w_held <= 1'b0;
-              cfg_bvalid <= 1'b1;
+              bvalid_q <= 1'b1;
             end
           end
         end
@@ -283,12 +289,12 @@ module cfg_regs (
           state <= IDLE;
           aw_held <= 1'b0;
           w_held <= 1'b0;
-          cfg_bvalid <= 1'b1;
+          bvalid_q <= 1'b1;
         end
         default: begin
           state <= IDLE;
           ar_held <= 1'b0;
-          cfg_rvalid <= 1'b1;
+          rvalid_q <= 1'b1;
         end
       endcase
     end

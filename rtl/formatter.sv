@@ -270,19 +270,22 @@ module formatter
   end
 
   // EAST PORT
+  logic       valid_q;
   logic       accept;
   logic [2:0] record_carrier;
 
+  // The synchronized reset gates sb_valid, so the port is idle from the first cycle of a core reset.
+  assign sb_valid = valid_q && rst_n;
   assign accept = sb_valid && sb_ready;
-  assign fifo_pop = fifo_count != 3'd0 && (!sb_valid || sb_ready);
+  assign fifo_pop = fifo_count != 3'd0 && (!valid_q || sb_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sb_valid <= 1'b0;
+      valid_q <= 1'b0;
     end else if (fifo_pop) begin
-      sb_valid <= 1'b1;
+      valid_q <= 1'b1;
     end else if (accept) begin
-      sb_valid <= 1'b0;
+      valid_q <= 1'b0;
     end
   end
 

@@ -319,11 +319,21 @@ module formatter_tb;
     check_free(256, "after a full buffer");
 
     // reset while a record is being sent
+    // The synchronized reset changes just after an edge, and sb_valid must fall with it.
     ready_percent = 20;
     open_record();
     fill_record(3'd2, 8'd9, 0);
     idle(40);
+    do begin
+      @(posedge clk);
+    end while (!sb_valid);
+    #1;
     rst_n = 1'b0;
+    #1;
+    if (sb_valid !== 1'b0) begin
+      $display("FAIL sb_valid high in the first cycle of reset");
+      errors++;
+    end
     @(posedge clk);
     #1;
     if (sb_valid !== 1'b0) begin

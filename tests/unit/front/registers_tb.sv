@@ -556,6 +556,30 @@ module registers_tb;
     estimator_read(9'(128 + 6), value);
     check(value == 32'h0606_0607, "estimator port after a core reset");
 
+    // CFG RESET WITH RESPONSES WAITING
+    @(negedge clk_cfg);
+    arvalid <= 1'b1;
+    araddr <= 12'h000;
+    rready <= 1'b0;
+    awvalid <= 1'b1;
+    awaddr <= 12'h014;
+    wvalid <= 1'b1;
+    wdata <= 32'h0;
+    wstrb <= 4'hF;
+    bready <= 1'b0;
+    repeat (2) @(negedge clk_cfg);
+    arvalid <= 1'b0;
+    awvalid <= 1'b0;
+    wvalid <= 1'b0;
+    repeat (6) @(negedge clk_cfg);
+    check(bvalid && rvalid, "both responses waiting");
+    rst_cfg_port_n = 1'b0;
+    repeat (4) @(negedge clk_cfg);
+    rst_cfg_port_n = 1'b1;
+    repeat (4) @(negedge clk_cfg);
+    check(!bvalid && !rvalid, "responses dropped by a cfg reset");
+    expect_read(12'h000, 32'h4D55_4401, 2'b00, "ID after a cfg reset with responses waiting");
+
     // CFG RESET DURING A WRITE
     // The reset is asserted at each clk_core edge of a coefficient write. The
     // word must end as the old or the new value, never a mix.
@@ -613,6 +637,14 @@ module registers_tb;
       $display("BENCH FAIL registers %0d", failures);
     end
     $finish;
+  end
+
+  // Checked in the middle of every clk_cfg cycle, so a handshake output that
+  // falls only at the edge after the synchronized reset is caught.
+  always @(negedge clk_cfg) begin
+    if (cfg_rst_n === 1'b0 && (awready || wready || arready || bvalid || rvalid)) begin
+      check(1'b0, "AXI handshake output high while the cfg domain is in reset");
+    end
   end
 
   initial begin
