@@ -1544,7 +1544,10 @@ module camas_mud_tb;
     check_accounts();
     check_interrupt();
 
+    // The windows opened by slot 6 are still open, and a cfg reset disables
+    // every carrier, which drops them with reason 3.
     phase = "resets during coefficient writes";
+    for (int c = 0; c < 8; c++) allow_reasons(c, 8'b0000_1000);
     reg_write(TABLE_EN_ADDR, 0);
     coefficient_write_resets(3'b010, 1000.0);
     coefficient_write_resets(3'b100, 1000.0);
