@@ -29,7 +29,7 @@ eqcheck: $(EQ_NETLIST) $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in $(LOGS)
 	gatesyn ref --top $(DESIGN) --lib $(SLOW_SC_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v -I rtl $(RTL)
+	  --unit-per-file --remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v -I rtl $(RTL)
 	python3 flow/strip_ports.py --ports scan_out --in $(EQ_NETLIST) --out $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_STAGES) $(EQ_DIR)/in/stages
 	printf '%s\n' \
@@ -40,7 +40,7 @@ eqcheck: $(EQ_NETLIST) $(NETLIST)
 	  "verilog_design2_top: '$(DESIGN)'" \
 	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_SC_LIB) $(MACRO_LIBS),'$(realpath $(lib))'))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [clk_core, clk_cfg, clk_rx, scan_clk]" \
 	  "constants: {scan_en: 0}" \
