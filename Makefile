@@ -90,7 +90,7 @@ CHECK_DEF ?= $(BUILD)/place.def
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.mk \
   --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --def
 check-floorplan: $(CHECK_DEF)
-	$(CHECK_FLOORPLAN) $(CHECK_DEF) | tee $(LOGS)/check_floorplan.log
+	$(CHECK_FLOORPLAN) $(CHECK_DEF) $(CHECK_OPTIONS) | tee $(LOGS)/check_floorplan.log
 
 # A copy of the placed DEF with the coefficient SRAM turned to R0 and the
 # residual SRAM moved into the strip north of the clock ports. The check
@@ -112,7 +112,7 @@ ci-flow: $(BUILD)/gplace.odb
 	$(PNR) flow/ci_checks.tcl | tee $(LOGS)/ci_checks.log
 
 ci: ci-flow
-	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/gplace.def
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/gplace.def CHECK_OPTIONS=--global-placement
 	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/gplace.v
 	$(MAKE) early EARLY_DEF=$(BUILD)/gplace.def
 

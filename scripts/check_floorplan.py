@@ -282,6 +282,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--global-placement", action="store_true",
+                        help="cells are not yet legalized, so only the rows are held to the keep-outs")
     args = parser.parse_args()
 
     report = Report()
@@ -381,16 +383,20 @@ def main():
 
     # KEEP-OUTS
     halo = float(settings.get("MACRO_HALO", 0))
-    intruders = []
-    for name, c in components.items():
-        if c["status"] == "UNPLACED" or name in macros or c["master"] not in lef:
-            continue
-        width, height = lef[c["master"]]["size"]
-        cell_box = (c["x"], c["y"], c["x"] + width, c["y"] + height)
-        for b in boxes.values():
-            if overlaps(cell_box, (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)):
+    halos = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+    rows_in = [r for r in design["rows"] if any(overlaps((r[0], r[1], r[2], r[1] + 2.72), h) for h in halos)]
+    report.check("rows clear of macro halos", not rows_in, f"{len(rows_in)} rows inside" if rows_in else f"{halo} um halo")
+    if not args.global_placement:
+        intruders = []
+        for name, c in components.items():
+            if c["status"] == "UNPLACED" or name in macros or c["master"] not in lef:
+                continue
+            width, height = lef[c["master"]]["size"]
+            cell_box = (c["x"], c["y"], c["x"] + width, c["y"] + height)
+            if any(overlaps(cell_box, h) for h in halos):
                 intruders.append(name)
-    report.check("cells clear of macro halos", not intruders, f"{len(intruders)} inside, such as {intruders[:3]}" if intruders else f"{halo} um halo")
+        report.check("cells clear of macro halos", not intruders,
+                     f"{len(intruders)} inside, such as {intruders[:3]}" if intruders else f"{halo} um halo")
     soft = [bl["box"] for bl in design["blockages"] if bl["soft"]]
     for i, a in enumerate(names):
         for b in names[i + 1:]:
