@@ -25,7 +25,7 @@ EQ_NETLIST ?= $(BUILD)/place.v
 EQ_DIR = $(realpath build)/$(DESIGN)/eqcheck
 EQ_BUDGET_S ?= 3600
 
-eqcheck: $(EQ_NETLIST) $(NETLIST)
+equivalence: $(EQ_NETLIST) $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in $(LOGS)
 	gatesyn ref --top $(DESIGN) --lib $(SLOW_SC_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
@@ -50,3 +50,6 @@ eqcheck: $(EQ_NETLIST) $(NETLIST)
 	  "budget_wall_s: $(EQ_BUDGET_S)" \
 	  "report_json: report.json" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml | tee $(abspath $(LOGS))/eqcheck.log
+
+.PHONY: eqcheck
+eqcheck: equivalence
