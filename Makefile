@@ -38,7 +38,7 @@ export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan gplace place image check-floorplan check-floorplan-bad ci-flow ci eqcheck early clean-flow
+.PHONY: synth floorplan gplace place image check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 gplace: $(BUILD)/gplace.odb
@@ -113,7 +113,7 @@ ci-flow: $(BUILD)/gplace.odb
 
 ci: ci-flow
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/gplace.def CHECK_OPTIONS=--global-placement
-	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/gplace.v
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/gplace.v
 	$(MAKE) early EARLY_DEF=$(BUILD)/gplace.def
 
 clean-flow:
