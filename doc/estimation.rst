@@ -20,9 +20,14 @@ Multiplier array
 
 Each lane registers a 16x8 signed partial product of its two operands in the
 first stage and adds the two partial products in the second, since one 16x16
-multiplier in sky130hd at the slow corner takes most of a cycle. The third
-stage sums the lanes into two groups (A and B) chosen per lane, and the
-fourth adds each group sum to its accumulator.
+multiplier in sky130hd at the slow corner takes most of a cycle. The lanes
+then go into two groups (A and B) chosen per lane. The third stage adds the
+products of each group in sets of four lanes, the fourth adds those partial
+sums, and the fifth adds each group sum to its accumulator. With the whole
+tree in one stage that path missed the clock by 5.9 ns after placement, and
+synthesis relaxed the clock of the whole block for it, which left every other
+adder a ripple chain. The accumulator loop is one 48-bit adder behind a
+multiplexer.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +64,7 @@ fourth adds each group sum to its accumulator.
      - lane products, two cycles after the issue
    * - ``acc_a``, ``acc_b``, ``acc_valid``, ``acc_tag``
      - 48
-     - accumulators, four cycles after the issue
+     - accumulators, five cycles after the issue
 
 The accumulators are 48 bits wide and every sum below is exact in them. An
 operand wider than 16 bits is split into a signed high part (``x >>> 15``) and
@@ -265,41 +270,42 @@ keeps the longest over its scenarios. Rows are 144 at equal offsets.
      - 8 multipliers
      - 10, 12 or 16 multipliers
    * - estimate (taps only)
-     - 141
-     - 141
+     - 142
+     - 142
    * - autocorrelation
-     - 26
-     - 16
+     - 27
+     - 17
    * - noise
-     - 121
-     - 77
+     - 123
+     - 79
    * - operation 0 in all
-     - 290
-     - 236
+     - 294
+     - 240
    * - matched filter, 148 outputs
-     - 315
-     - 163
+     - 316
+     - 164
    * - normal equations
      - 153
      - 153
    * - factorisation
-     - 208
-     - 194
+     - 219
+     - 205
    * - ``u``
      - 20
      - 20
    * - back substitution
-     - 95
-     - 73
+     - 105
+     - 83
    * - operation 2 in all
-     - 512
-     - 466
+     - 535
+     - 489
 
 A synthesis of the estimator alone with the block's settings and a 12.0 ns
-clock (registers kept, slow corner, wires estimated from the LEF) gave 44,850 cells, 6,220 of
-them flip-flops: 12,037 in the array, 20,464 in the solver with its
-reciprocal (1,011) and 11,340 in the rest. It meets 12.0 ns by the layout
-estimate with 0.13 ns to spare. Keeping the pair counts in ``W`` saved 360
+clock (registers kept, slow corner, wires estimated from the LEF, ports
+timed with no outside delay) gave 48,929 cells, 6,549 of them flip-flops,
+and meets 12.0 ns by the layout estimate with 0.07 ns to spare. The array
+alone is 13,125 cells. With the tree in one stage the same run missed the
+clock by 7.7 ns with 47,434 cells. Keeping the pair counts in ``W`` saved 360
 flip-flops and 1,027 cells of the solver. A trial with a constant shift in
 place of ``p_j + 3`` showed that the rounding of the scaled column, one
 shifter per lane, costs about 2,650 cells. These figures are from synthesis

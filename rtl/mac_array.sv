@@ -121,11 +121,15 @@ module mac_array
   assign product_valid = valid_q2;
   assign product_tag = tag_q2;
 
-  // STAGE 3: ADDER TREE
-  logic signed [SUM_BITS-1:0] tree_a;
-  logic signed [SUM_BITS-1:0] tree_b;
-  logic signed [SUM_BITS-1:0] sum_a_q;
-  logic signed [SUM_BITS-1:0] sum_b_q;
+  // STAGE 3: PARTIAL SUMS
+  // Each partial sums four lanes of one group, so neither tree stage holds
+  // more than four rows ahead of its carry chain.
+  localparam int PARTIALS = (LANES + 3) / 4;
+
+  logic signed [SUM_BITS-1:0] partial_a [PARTIALS];
+  logic signed [SUM_BITS-1:0] partial_b [PARTIALS];
+  logic signed [SUM_BITS-1:0] partial_a_q [PARTIALS];
+  logic signed [SUM_BITS-1:0] partial_b_q [PARTIALS];
   logic                       valid_q3;
   logic                       first_q3;
   logic                       shift_a_q3;
@@ -136,13 +140,17 @@ module mac_array
   logic [47:0]                init_b_q3;
 
   always_comb begin
-    tree_a = '0;
-    tree_b = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (group_q2[l]) begin
-        tree_b = tree_b + SUM_BITS'($signed(product[l*32 +: 32]));
-      end else begin
-        tree_a = tree_a + SUM_BITS'($signed(product[l*32 +: 32]));
+    for (int p = 0; p < PARTIALS; p++) begin
+      partial_a[p] = '0;
+      partial_b[p] = '0;
+      for (int l = 4 * p; l < 4 * p + 4; l++) begin
+        if (l < LANES) begin
+          if (group_q2[l]) begin
+            partial_b[p] = partial_b[p] + SUM_BITS'($signed(product[l*32 +: 32]));
+          end else begin
+            partial_a[p] = partial_a[p] + SUM_BITS'($signed(product[l*32 +: 32]));
+          end
+        end
       end
     end
   end
@@ -156,8 +164,8 @@ module mac_array
   end
 
   always_ff @(posedge clk) begin
-    sum_a_q <= tree_a;
-    sum_b_q <= tree_b;
+    partial_a_q <= partial_a;
+    partial_b_q <= partial_b;
     first_q3 <= first_q2;
     shift_a_q3 <= shift_a_q2;
     shift_b_q3 <= shift_b_q2;
@@ -167,32 +175,75 @@ module mac_array
     init_b_q3 <= init_b_q2;
   end
 
-  // STAGE 4: ACCUMULATORS
+  // STAGE 4: GROUP SUMS
+  logic signed [SUM_BITS-1:0] tree_a;
+  logic signed [SUM_BITS-1:0] tree_b;
+  logic signed [SUM_BITS-1:0] sum_a_q;
+  logic signed [SUM_BITS-1:0] sum_b_q;
+  logic                       valid_q4;
+  logic                       first_q4;
+  logic                       shift_a_q4;
+  logic                       shift_b_q4;
+  logic                       negate_q4;
+  logic [11:0]                tag_q4;
+  logic [47:0]                init_a_q4;
+  logic [47:0]                init_b_q4;
+
+  always_comb begin
+    tree_a = '0;
+    tree_b = '0;
+    for (int p = 0; p < PARTIALS; p++) begin
+      tree_a = tree_a + partial_a_q[p];
+      tree_b = tree_b + partial_b_q[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q4 <= 1'b0;
+    end else begin
+      valid_q4 <= valid_q3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_a_q <= tree_a;
+    sum_b_q <= tree_b;
+    first_q4 <= first_q3;
+    shift_a_q4 <= shift_a_q3;
+    shift_b_q4 <= shift_b_q3;
+    negate_q4 <= negate_q3;
+    tag_q4 <= tag_q3;
+    init_a_q4 <= init_a_q3;
+    init_b_q4 <= init_b_q3;
+  end
+
+  // STAGE 5: ACCUMULATORS
   logic signed [47:0] term_a;
   logic signed [47:0] term_b;
   logic signed [47:0] base_a;
   logic signed [47:0] base_b;
 
   always_comb begin
-    term_a = shift_a_q3 ? (48'(sum_a_q) <<< 15) : 48'(sum_a_q);
-    term_b = shift_b_q3 ? (48'(sum_b_q) <<< 15) : 48'(sum_b_q);
-    base_a = first_q3 ? init_a_q3 : acc_a;
-    base_b = first_q3 ? init_b_q3 : acc_b;
+    term_a = shift_a_q4 ? (48'(sum_a_q) <<< 15) : 48'(sum_a_q);
+    term_b = shift_b_q4 ? (48'(sum_b_q) <<< 15) : 48'(sum_b_q);
+    base_a = first_q4 ? init_a_q4 : acc_a;
+    base_b = first_q4 ? init_b_q4 : acc_b;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acc_valid <= 1'b0;
     end else begin
-      acc_valid <= valid_q3;
+      acc_valid <= valid_q4;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid_q3) begin
-      acc_a <= negate_q3 ? base_a - term_a : base_a + term_a;
-      acc_b <= negate_q3 ? base_b - term_b : base_b + term_b;
-      acc_tag <= tag_q3;
+    if (valid_q4) begin
+      acc_a <= negate_q4 ? base_a - term_a : base_a + term_a;
+      acc_b <= negate_q4 ? base_b - term_b : base_b + term_b;
+      acc_tag <= tag_q4;
     end
   end
 
