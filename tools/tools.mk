@@ -3,6 +3,7 @@ PNR_THREADS ?= 6
 TOOL_THREADS ?= 2
 export FLOW_HOOKS := tools/hooks
 PNR := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+FOUR_STATE_SIM = poppy sim -f $(1) --top $(2) --seed 1 --threads $(TOOL_THREADS)
 VIEWER := openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
 # SYNTHESIS
@@ -11,7 +12,10 @@ export SYNTH_NETLIST := $(NETLIST)
 export SYNTH_STAGES := $(BUILD)/synth_stages
 export SYNTH_REPORTS := $(BUILD)/reports/synth
 
-$(NETLIST): $(RTL) $(SDC) tools/synth.tcl flow/settings.mk $(BUILD)/views/done
+$(STAMPS)/synth: $(RTL) $(SDC) tools/synth.tcl flow/settings.mk $(BUILD)/views/done FORCE
+	$(stamp)
+
+$(NETLIST): $(STAMPS)/synth
 	test -n "$(RTL)" && test -n "$(SDC)"
 	mkdir -p $(LOGS) $(SYNTH_REPORTS)
 	rm -rf $(SYNTH_STAGES)
