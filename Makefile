@@ -36,7 +36,20 @@ export DESIGN RTL SDC NETLIST MACRO_LEFS SLOW_LIBS FAST_LIBS SYNTH_LIBS
 export MEASURE_FILE FLOORPLAN_JSON PINS_JSON CHAINS_FILE REPORTS
 export BUILD_DIR := $(BUILD)
 
+# CONTENT STAMPS
+# A stage depends on a stamp that is rewritten only when the content of the
+# stage's inputs changes, so a checkout or a touched file rebuilds nothing.
+STAMPS := $(BUILD)/stamps
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: synth floorplan gplace place image check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow
 synth: $(NETLIST)
@@ -45,7 +58,10 @@ gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/place.odb
 image: $(PLACED_IMAGE)
 
-$(BUILD)/views/done: flow/views.py
+$(STAMPS)/views: flow/views.py flow/settings.mk FORCE
+	$(stamp)
+
+$(BUILD)/views/done: $(STAMPS)/views
 	mkdir -p $(@D)
 	python3 flow/views.py --macros $(MACROS) --root $(SRAM_DIR) --out $(@D)
 	touch $@
@@ -53,25 +69,43 @@ $(BUILD)/views/done: flow/views.py
 $(MACRO_LEFS) $(MACRO_LIBS): $(BUILD)/views/done
 
 # FLOORPLAN
-$(MEASURE_FILE): $(NETLIST) flow/measure.tcl flow/common.tcl
+$(STAMPS)/measure: $(NETLIST) flow/measure.tcl flow/common.tcl FORCE
+	$(stamp)
+
+$(MEASURE_FILE): $(STAMPS)/measure
 	mkdir -p $(LOGS)
 	$(PNR) flow/measure.tcl | tee $(LOGS)/measure.log
 
-$(FLOORPLAN_JSON): $(MEASURE_FILE) flow/floorplan.py flow/settings.mk
+$(STAMPS)/floorplan_json: $(MEASURE_FILE) flow/floorplan.py flow/settings.mk FORCE
+	$(stamp)
+
+$(FLOORPLAN_JSON): $(STAMPS)/floorplan_json
 	python3 flow/floorplan.py --measure $(MEASURE_FILE) --out $@ | tee $(LOGS)/floorplan_py.log
 
-$(PINS_JSON): $(FLOORPLAN_JSON) flow/pins.py
+$(STAMPS)/pins: $(FLOORPLAN_JSON) flow/pins.py FORCE
+	$(stamp)
+
+$(PINS_JSON): $(STAMPS)/pins
 	python3 flow/pins.py --measure $(MEASURE_FILE) --floorplan $(FLOORPLAN_JSON) --out $@
 
-$(BUILD)/floorplan.odb: $(NETLIST) $(FLOORPLAN_JSON) $(PINS_JSON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/common.tcl
+$(STAMPS)/floorplan: $(NETLIST) $(FLOORPLAN_JSON) $(PINS_JSON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/common.tcl flow/settings.mk FORCE
+	$(stamp)
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(REPORTS)
 	$(PNR) flow/floorplan.tcl | tee $(LOGS)/floorplan.log
 
 # PLACEMENT
-$(BUILD)/gplace.odb: $(BUILD)/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl
+$(STAMPS)/gplace: $(BUILD)/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl flow/common.tcl FORCE
+	$(stamp)
+
+$(BUILD)/gplace.odb: $(STAMPS)/gplace
 	$(PNR) flow/gplace.tcl | tee $(LOGS)/gplace.log
 
-$(BUILD)/place.odb: $(BUILD)/gplace.odb flow/place.tcl
+$(STAMPS)/place: $(BUILD)/gplace.odb flow/place.tcl flow/common.tcl FORCE
+	$(stamp)
+
+$(BUILD)/place.odb: $(STAMPS)/place
 	$(PNR) flow/place.tcl | tee $(LOGS)/place.log
 
 # Cells show only when drawn at twice the size, so the picture is scaled
@@ -111,10 +145,42 @@ early: $(EARLY_DEF)
 ci-flow: $(BUILD)/gplace.odb
 	$(PNR) flow/ci_checks.tcl | tee $(LOGS)/ci_checks.log
 
-ci: ci-flow
-	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/gplace.def CHECK_OPTIONS=--global-placement
-	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/gplace.v
-	$(MAKE) early EARLY_DEF=$(BUILD)/gplace.def
+# CI
+# Every step runs, each is reported, and the target fails if any failed.
+CI_STEPS := ci-function ci-model ci-flow ci-floorplan ci-floorplan-bad ci-equivalence ci-early
+CI_CHECKS := lock,design,bench,coverage,mutants
+.PHONY: $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
+
+# The committed cases must equal what their generator writes now.
+ci-model:
+	rm -rf build/ci/cases
+	python3 -m model.gen_cases --out build/ci/cases
+	for case in build/ci/cases/*; do diff -r -x info.txt $$case tests/cases/$$(basename $$case); done
+	python3 -m model.sweep
+
+ci-floorplan: $(BUILD)/gplace.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/gplace.def CHECK_OPTIONS=--global-placement
+
+ci-floorplan-bad: $(BUILD)/gplace.odb
+	$(MAKE) --no-print-directory check-floorplan-bad CHECK_DEF=$(BUILD)/gplace.def
+
+ci-equivalence: $(BUILD)/gplace.odb
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BUILD)/gplace.v
+
+ci-early: $(BUILD)/gplace.odb
+	$(MAKE) --no-print-directory early EARLY_DEF=$(BUILD)/gplace.def
 
 clean-flow:
 	rm -rf $(BUILD)
