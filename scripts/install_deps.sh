@@ -3,11 +3,15 @@
 set -euo pipefail
 
 missing=()
-for tool in python3 make verilator openroad yosys klayout signoff; do
+for tool in python3 make verilator openroad yosys klayout magic netgen ngspice signoff gatesyn laypnr poppy eqcheck; do
   command -v "$tool" >/dev/null || missing+=("$tool")
 done
 if ! python3 -c "import numpy" 2>/dev/null; then
   python3 -m pip install --quiet numpy
+fi
+# Pictures of the layout are scaled with ImageMagick.
+if ! command -v magick >/dev/null; then
+  apt-get update -qq && apt-get install -y -qq imagemagick >/dev/null
 fi
 if [ ${#missing[@]} -gt 0 ]; then
   echo "install_deps: missing tools: ${missing[*]}" >&2
