@@ -199,7 +199,14 @@ module cfg_regs (
         default: ;
       endcase
     end else if (write_apply && write_carrier) begin
-      carrier_cfg[6*write_index +: 6] <= (carrier_cfg[6*write_index +: 6] & ~byte_mask[5:0]) | (w_data[5:0] & byte_mask[5:0]);
+      // Each carrier's field is written as a constant slice. A slice with a
+      // variable base as the target comes out of the open synthesis front end
+      // as a select with a negative base, which the simulator misreads.
+      for (int c = 0; c < 8; c++) begin
+        if (write_index == 3'(c)) begin
+          carrier_cfg[6*c +: 6] <= (carrier_cfg[6*c +: 6] & ~byte_mask[5:0]) | (w_data[5:0] & byte_mask[5:0]);
+        end
+      end
     end
   end
 

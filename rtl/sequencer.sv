@@ -352,10 +352,11 @@ module sequencer
       stat_record_count <= '0;
       stat_events <= '0;
     end else begin
-      if (sent_valid) begin
-        stat_record_count[sent_carrier * 16 +: 16] <= stat_record_count[sent_carrier * 16 +: 16] + 16'd1;
-      end
       for (int c = 0; c < CARRIERS; c++) begin
+        // constant slices, as in the register block
+        if (sent_valid && sent_carrier == 3'(c)) begin
+          stat_record_count[c * 16 +: 16] <= stat_record_count[c * 16 +: 16] + 16'd1;
+        end
         stat_events[c] <= (stat_events[c] && !event_clear_edge[c]) || drop_hits[c];
         stat_events[8 + c] <= (stat_events[8 + c] && !event_clear_edge[8 + c]) || (sent_valid && sent_carrier == 3'(c));
       end
