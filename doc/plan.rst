@@ -452,6 +452,9 @@ Test cases
    * - offsets
      - relative offsets 0 to 3 on four tables, one pass, gain 2
      -
+   * - fallback
+     - both users send the same training sequence and payload at the same offset, SNR 30 dB, two passes, gain 1
+     - every pass falls back and keeps the estimate's taps, decisions and soft values, header bit 23 set, no decision error
 
 Cycle budget
 ------------

@@ -101,7 +101,24 @@ def offsets(rng):
                 "power ratios of -6 and +6 dB, one re-estimation pass.", tables, carriers, passes=1, gain=2)
 
 
-CASES = {"workload": workload, "levels": levels, "payload": payload, "lastbit": lastbit, "offsets": offsets}
+def fallback(rng):
+    tables = [((0, 0), (1, 1)), ((3, 3), (2, 2))]
+    carriers = {}
+    for c in range(2):
+        bursts = []
+        for ratio in (-3.0, 3.0):
+            payload = list(rng.integers(0, 2, 116))
+            bursts.append(channel.Burst(tables[c][0], tables[c][1], -20.0, ratio, 30.0, (payload, payload)))
+        carriers[c] = (c, bursts)
+    return Case("fallback", "Both users send the same training sequence and payload at the same offset, "
+                "so the decisions of the two users are equal, the normal equations are singular and "
+                "every re-estimation pass keeps the taps of the estimate (header bit 23, IRQ_STATUS bit 16). "
+                "SNR 30 dB, power ratios of -3 and +3 dB, two passes, gain 1.",
+                tables, carriers, gain=1, check=check_fallback)
+
+
+CASES = {"workload": workload, "levels": levels, "payload": payload, "lastbit": lastbit, "offsets": offsets,
+         "fallback": fallback}
 
 
 # CHECKS
@@ -110,6 +127,21 @@ def check_no_errors(rows):
     for row in rows:
         if row["errors"] != [0, 0]:
             raise SystemExit("carrier %d window %d: %s decision errors" % (row["carrier"], row["window"], row["errors"]))
+
+
+def check_fallback(rows):
+    for row in rows:
+        first, *passes = row["trace"]
+        where = "carrier %d window %d" % (row["carrier"], row["window"])
+        if not row["fallback"] or not row["header"] >> 23 & 1:
+            raise SystemExit("%s: no fallback" % where)
+        for step in passes:
+            if not step["fallback"] or step["taps"] != first["taps"]:
+                raise SystemExit("%s: a pass changed the taps" % where)
+            if step["bits"] != first["bits"] or step["soft"] != first["soft"]:
+                raise SystemExit("%s: a pass with the kept taps gave other decisions" % where)
+        if first["bits"][0] != first["bits"][1] or row["errors"] != [0, 0]:
+            raise SystemExit("%s: decisions %s differ from the bits sent" % (where, row["errors"]))
 
 
 def check_levels(rows):
@@ -174,7 +206,7 @@ def expected(case, lines, writes, tables, streams):
                      "burst": case.carriers[window.carrier][1][window.sequence],
                      "strong": result.strong, "f": result.noise_exponent, "fallback": result.fallback,
                      "errors": [sum(bits[u][n] != truth[u][n] for n in camas_model.DATA_SYMBOLS) for u in (0, 1)],
-                     "soft": result.soft})
+                     "soft": result.soft, "trace": result.trace, "header": words[0] & 0xFFFFFFFF})
         records.extend(words)
     for c in case.carriers:
         count = sum(1 for row in rows if row["carrier"] == c)
