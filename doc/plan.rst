@@ -459,50 +459,64 @@ Test cases
 Cycle budget
 ------------
 
-A burst may take at most 3,600 cycles from its start to its last word accepted east with ``sb_ready`` high. The figures below come from a schedule model of the phases (``python3 -m model.schedule``) and are estimates until the workload bench measures them.
+A burst may take at most 3,600 cycles from its start to its last word accepted east with ``sb_ready`` high. The measured figures below come from the unit benches of the estimator and the equalizer and from the top-level bench's workload run, all at commit 6d920a5, with ``MULTIPLIERS`` changed in a copy of the package for 8, 10 and 16. Beside them stand the figures of the schedule model (``python3 -m model.schedule``), which prints both. The unit figures are the longest over the benches' scenarios, which is at equal offsets.
 
 .. list-table::
    :header-rows: 1
 
-   * - phase (cycles)
-     - 8 multipliers
-     - 12 multipliers
-     - 16 multipliers
-   * - estimate, scaling and noise
-     - 271
-     - 217
-     - 217
-   * - stronger user with cancel
-     - 474
-     - 326
-     - 326
-   * - weaker user
-     - 464
+   * - cycles
+     - 8 multipliers, measured
+     - 8 multipliers, model
+     - 10, 12 or 16, measured
+     - 10, 12 or 16, model
+   * - operation 0 (estimate, scaling, noise), command to ``cmd_done``
+     - 294
+     - 294
+     - 240
+     - 240
+   * - matched filter, 148 outputs
      - 316
      - 316
-   * - one re-estimation
-     - 418
-     - 408
-     - 408
-   * - burst, two re-estimation passes
-     - 3,982
-     - 3,020
-     - 3,020
-   * - eight carriers of a slot
-     - 31,429
-     - 23,733
-     - 23,733
+     - 164
+     - 164
+   * - operation 2 (one re-estimation)
+     - 535
+     - 535
+     - 489
+     - 489
+   * - ``det_done`` from ``det_start``, stream from the next cycle
+     - 450
+     - 450
+     - 303
+     - 303
+   * - cancel done, started with the first decision
+     - 467
+     - 467
+     - 320
+     - 320
+   * - burst, two re-estimation passes (``burst_cycles``)
+     - 4,323
+     - 4,323
+     - 3,265
+     - 3,265
+   * - eight carriers of a slot (``slot_cycles``)
+     - none, carrier 6 dropped
+     - carrier 7 dropped
+     - 25,291
+     - 25,279
 
-The model counts these steps, following the schedules in the Channel estimation and Equalizer documents:
+The model counts these steps:
 
-- The estimate reads the 110 coefficient words at one a cycle, 12 cycles behind the first of the 22 sample reads. Four products a word keep even 8 multipliers ahead of the port, so this part does not depend on the multiplier count.
-- The autocorrelation takes one issue per user and lag, and the noise sum three issues per training sample. Each issue is a dot product of up to ten terms, so at 8 multipliers it needs two.
-- A detection runs 148 matched-filter outputs through the trellis, one a cycle from 10 multipliers up, then traces back 148 symbols. Soft values trail the survivor reads by four cycles.
-- Cancel starts with the stronger user's traceback and writes 160 residual words, so it ends about ten cycles after that traceback.
-- Re-estimation accumulates the normal equations in rows plus 5 cycles (at most 149). Each of the ten columns of the factorization takes the array latency twice plus the 9-cycle reciprocal, and the back substitution about 70 cycles.
-- The record leaves in 61 cycles after its close, and the next burst starts at the close.
+- The estimate reads its 22 samples first, and the 110 coefficient words follow at one a cycle from 22 cycles after the first sample read. Read data is usable three edges after its request, and the accumulators hold a sum five cycles after its issue. This part does not depend on the multiplier count.
+- The autocorrelation takes one issue per user and lag, and the noise sum three issues per training sample. Each issue is a dot product of up to ten terms, so at 8 multipliers it needs two. The square of the last error waits for that error to leave the array.
+- The matched filter gives its first output after five sample reads and the two latencies, then one a cycle from 10 multipliers up and one every two cycles at 8.
+- Traceback starts 7 cycles after the last forward symbol and takes 148 cycles. Cancel starts one cycle after the first decision and is done 165 cycles later, 18 cycles after the traceback, so the stronger user's phase ends with cancel.
+- The normal equations take the rows plus 9 cycles (153 at equal offsets). Each column of the factorization waits for the longer of its W issues and its pivot loop (pivot issue, array latency, 5-cycle reciprocal), then scales the column. The back substitution chains the ten rows through the array.
+- The sequencer issues every phase at the edge after its inputs are ready. A burst starts 11 cycles after its last sample reaches the west port, or 3 cycles after the previous record closes, and its last word is accepted 65 cycles after its own close.
 
-Every phase adds 2 cycles of command handshake. At 12 multipliers a burst is about 3,020 cycles, below the 3,600 limit. At 8 the matched filter halves its rate and a burst is about 3,980 cycles, over the limit.
+At 10 multipliers and more a burst takes 3,265 cycles, 9% below the limit, and the three counts give the same schedule because ten products fill one issue. At 8 the matched filter halves its rate and every dot product of ten terms takes two issues, so a burst takes 4,323 cycles, over the limit.
+
+The bench sends a sample line every 23 ``clk_rx`` cycles where the channelizer takes 24, so its eight windows of a slot complete 258 cycles apart instead of 269. At that spacing the model gives 25,290 cycles for the slot, one below the bench.
 
 Slot timing and sizes
 ---------------------
@@ -519,7 +533,7 @@ Window of 160 samples
    A symbol period is 48/13 us (about 307.7 cycles of ``clk_core``). 96 periods are 354.5 us, which is 29,538 cycles. The eight bursts of a slot must finish in that time, which leaves 3,692 cycles a burst. The 3,600-cycle limit keeps 2.5% in hand.
 
 Admission limit of 84 samples
-   When k samples of the carrier have arrived since the window completed, the first word of the window is overwritten by the (96 - k)-th sample to come, which can arrive after as few as 95 - k symbol periods. A burst of 3,600 cycles needs 11.7 periods, so 95 - k must be at least 12 and k at most 83. A window with 84 or more samples since completion is dropped as too late. At 8 multipliers the 3,980-cycle burst needs 12.9 periods, so k would have to stay at 82 or less.
+   When k samples of the carrier have arrived since the window completed, the first word of the window is overwritten by the (96 - k)-th sample to come, which can arrive after as few as 95 - k symbol periods. A burst of 3,600 cycles needs 11.7 periods, so 95 - k must be at least 12 and k at most 83. A window with 84 or more samples since completion is dropped as too late. The measured burst of 3,265 cycles needs 10.6 periods. At 8 multipliers the 4,323-cycle burst needs 14.1 periods, so k would have to stay at 80 or less.
 
 59-word records
    Each user has 116 data symbols, so a burst gives 232 soft values of 8 bits. Four fit in a word, giving 58 data words and one header.
@@ -527,7 +541,7 @@ Admission limit of 84 samples
 8 reserved buffer words
    The sequencer keeps one pending drop per carrier, so at most eight drop headers wait for the buffer at once. The other 248 words hold four whole records.
 
-At 12 multipliers the eight bursts of a slot end after about 23,700 cycles, 80% of the 29,538 available. At 8 multipliers the eighth burst would start about 89 samples after its window completed, so it is dropped as too late and service falls to seven carriers.
+At 10 multipliers and more the eight bursts of a slot end 25,291 cycles after the last window completed (the workload run), which is 86% of the 29,538 available. At 8 multipliers the bursts follow each other about 4,240 cycles apart. The model then has the eighth carrier reach its admission check 95 samples after its window completed, so it is dropped as too late and service falls to seven carriers. The workload run at 8 stopped at the drop of carrier 6, which its faster line spacing brings to 85 samples.
 
 Clocking
 --------
@@ -610,4 +624,32 @@ The placement follows the data flow from west to east:
 Sizing
 ------
 
-``MULTIPLIERS`` in ``camas_pkg`` sets most of the area. We synthesize at 12 and count cells, then take the value in 8 to 16 whose estimated count is nearest 37,000. Note that below 10 the matched filter needs two cycles a symbol, and the burst then misses the 3,600-cycle limit.
+``MULTIPLIERS`` in ``camas_pkg`` sets most of the area. We synthesized the complete RTL at commit 5eda614 with each allowed count, the first synthesis of the complete RTL being the one at 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MULTIPLIERS``
+     - cells
+     - setup slack estimate (ns)
+     - burst (cycles, workload run)
+   * - 8
+     - 69,099
+     - -2.686
+     - 4,323
+   * - 10
+     - 69,212
+     - -5.403
+     - 3,265
+   * - 12
+     - 71,677
+     - -7.946
+     - 3,265
+   * - 16
+     - 72,685
+     - -12.693
+     - 3,265
+
+These syntheses ran before the adder tree of the multiplier array was split into two stages (commit 6d920a5), so their slack is that of the one-stage tree, which missed the clock and relaxed the whole block. The cell counts are close to twice the 37,000 of the first estimate, and 8 and 16 multipliers differ by only 3,586 cells.
+
+We take the count nearest 37,000 cells among the values whose burst stays within 3,600 cycles. Below 10 the matched filter needs two cycles a symbol and the burst misses the limit.
