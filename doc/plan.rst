@@ -624,32 +624,37 @@ The placement follows the data flow from west to east:
 Sizing
 ------
 
-``MULTIPLIERS`` in ``camas_pkg`` sets most of the area. We synthesized the complete RTL at commit 5eda614 with each allowed count, the first synthesis of the complete RTL being the one at 12:
+``MULTIPLIERS`` in ``camas_pkg`` was planned to set most of the area. The first synthesis of the complete RTL, at 12 multipliers, gave 70,846 cells. We then synthesized each allowed count twice, from clean copies of the tree (the flow's own synthesis step, with only the package changed):
 
 .. list-table::
    :header-rows: 1
 
    * - ``MULTIPLIERS``
-     - cells
-     - setup slack estimate (ns)
-     - burst (cycles, workload run)
+     - cells at 5eda614
+     - cells at 6d920a5
+     - setup slack estimate at 6d920a5 (ns)
+     - burst (cycles, workload run at 6d920a5)
    * - 8
      - 69,099
-     - -2.686
+     - 68,146
+     - 0.261
      - 4,323
    * - 10
      - 69,212
-     - -5.403
+     - 70,466
+     - 0.148
      - 3,265
    * - 12
      - 71,677
-     - -7.946
+     - 76,250
+     - 0.038
      - 3,265
    * - 16
      - 72,685
-     - -12.693
+     - 79,314
+     - 0.034
      - 3,265
 
-These syntheses ran before the adder tree of the multiplier array was split into two stages (commit 6d920a5), so their slack is that of the one-stage tree, which missed the clock and relaxed the whole block. The cell counts are close to twice the 37,000 of the first estimate, and 8 and 16 multipliers differ by only 3,586 cells.
+At 5eda614 the adder tree of the multiplier array was one stage and missed the clock by about 8 ns, so synthesis relaxed the whole block and its counts are those of slow adders. From 6d920a5 on the tree has two stages and every count meets the clock. The counts are close to twice the 37,000 of the first estimate. Most of the area is the LDL' solver and its storage (about 20,000 cells) and the trellis (about 9,300), not the multipliers, so the multiplier count moves the total by only 11,000 cells over its range.
 
-We take the count nearest 37,000 cells among the values whose burst stays within 3,600 cycles. Below 10 the matched filter needs two cycles a symbol and the burst misses the limit.
+We take the count nearest 37,000 cells among the values whose burst stays within 3,600 cycles. Below 10 the matched filter needs two cycles a symbol and the burst misses the limit. So ``MULTIPLIERS`` is 10, which also brings the count under the 74,000-cell ceiling of the limits.

@@ -2,7 +2,7 @@
 package camas_pkg;
 
   // SIZING
-  parameter int MULTIPLIERS = 12;          // allowed 8 to 16
+  parameter int MULTIPLIERS = 10;          // allowed 8 to 16
   parameter int CARRIERS = 8;
   parameter int WINDOW = 160;              // samples kept per burst window
   parameter int SYMBOLS = 148;             // symbols per normal burst
