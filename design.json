@@ -86,7 +86,7 @@
       "+test=tables",
       "+test=reset_alone",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=cases"
+      "+test=cases +cases=levels,payload,lastbit,offsets,fallback"
     ]
   },
   "spec": "doc/plan.rst",

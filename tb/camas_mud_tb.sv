@@ -419,7 +419,7 @@ module camas_mud_tb;
         if (!sent_early.exists(play_next)) drive_line(body_line(play_next), play_next);
         else sent_early.delete(play_next);
         play_next++;
-        play_gap = play_spacing - 1;
+        play_gap = play_spacing;
       end else if (pump_line.size() > 0) begin
         drive_line(pump_line.pop_front(), pump_index.pop_front());
       end
@@ -463,6 +463,7 @@ module camas_mud_tb;
 
   // Workload figures
   longint burst_cycles_max = 0;
+  int fallback_records = 0;       // burst headers with bit 23 set
   longint record_done [8][int];
 
   task automatic east_epoch();
@@ -476,6 +477,7 @@ module camas_mud_tb;
       seq_reported[c].delete();
       record_done[c].delete();
     end
+    fallback_records = 0;
     previous_header_time = -1;
   endtask
 
@@ -527,6 +529,7 @@ module camas_mud_tb;
     c = header[29:27];
     seq = header[15:8];
     if (header[22] !== 1'b0 || header[7:0] !== 8'd0) fail({"reserved header bits set: ", word_text(header)});
+    if (header[23] === 1'b1) fallback_records++;
     if (seq_reported[c].exists(seq)) fail($sformatf("carrier %0d window %0d reported twice", c, seq));
     seq_reported[c][seq] = 1;
     if (last_record_seq[c] >= 0 && seq <= last_record_seq[c]) fail($sformatf("carrier %0d record %0d after %0d", c, seq, last_record_seq[c]));
@@ -1050,6 +1053,7 @@ module camas_mud_tb;
       if (irq[c] != (drop_headers[c] > 0)) fail($sformatf("carrier %0d: IRQ_STATUS drop bit %0d", c, irq[c]));
       if (irq[8 + c] != (records[c] > 0)) fail($sformatf("carrier %0d: IRQ_STATUS record bit %0d", c, irq[8 + c]));
     end
+    if (irq[16] != (fallback_records > 0)) fail($sformatf("IRQ_STATUS fallback bit %0d after %0d records with fallback", irq[16], fallback_records));
   endtask
 
   // Interrupt output
