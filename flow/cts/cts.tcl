@@ -2,21 +2,28 @@ source flow/common.tcl
 read_db $::env(BUILD_DIR)/place.odb
 read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source_hook cts
-
-set block [ord::get_db_block]
-set slow_scene [lindex $::env(CORNERS) 0]
-set base_latency 2.7
-set tolerance 0.1
-set repeater_master sky130_fd_sc_hd__clkbuf_16
-set repeater_span 600.0
-set delay_master sky130_fd_sc_hd__clkdlybuf4s25_1
-set fine_master sky130_fd_sc_hd__clkbuf_2
 
 # The SDC holds the schedule as ideal pin latencies before the tree, which the
 # tree builder would keep. Reading it as after the tree removes them.
 set ::clock_tree_built 1
 read_constraints
+source_hook cts
+
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set slow_scene [lindex $::env(CORNERS) 0]
+set base_latency 2.7
+set tolerance 0.05
+set trunk_master sky130_fd_sc_hd__clkbuf_16
+set trunk_span 2200.0
+set sinks_per_tap 400
+set leaf_fanout 32
+set node_fanout 8
+set root_fanout 4
+set pad_masters {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
 
 # MEASUREMENT
 # Latency at the slow corner, midway between early and late arrival
@@ -28,12 +35,17 @@ proc latency {pin} {
   expr {($early + $late) / 2}
 }
 
+# Large groups are measured on about 200 of their sinks, which keeps each
+# balancing step to a second.
 proc mean_latency {pins} {
+  set step [expr {max(1, [llength $pins] / 200)}]
   set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [latency $pin]}]
+  set count 0
+  for {set i 0} {$i < [llength $pins]} {incr i $step} {
+    set sum [expr {$sum + [latency [lindex $pins $i]]}]
+    incr count
   }
-  expr {$sum / [llength $pins]}
+  expr {$sum / $count}
 }
 
 proc driver_of {net} {
@@ -46,8 +58,146 @@ proc driver_of {net} {
 }
 
 proc centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$iterm getAvgXY] found x y
+  list $x $y
+}
+
+proc centroid {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [centre $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  list [expr {int($sx / [llength $iterms])}] [expr {int($sy / [llength $iterms])}]
+}
+
+proc sink_iterms {net} {
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }
+}
+
+proc place_cell {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Repeaters from the driver of a net towards a point, one per trunk span of
+# Manhattan length. The first stands at the driver, so that the driver sees
+# no long wire. Returns the net that reaches the point.
+proc trunk {net x1 y1 name} {
+  lassign [centre [driver_of $net]] x0 y0
+  set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $::microns}]
+  set stages [expr {max(1, int(ceil($span / $::trunk_span)))}]
+  set master [[ord::get_db] findMaster $::trunk_master]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $::block $master ${name}_$stage]
+    set fraction [expr {($stage - 1.0) / $stages}]
+    place_cell $buffer [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::block ${name}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  return $net
+}
+
+# Sinks split into compact regions by a few rounds of k-means, started from
+# equal slices in x so that the result repeats.
+proc regions {iterms count} {
+  set points [lsort -integer -index 1 [lmap iterm $iterms {concat [list $iterm] [centre $iterm]}]]
+  set size [expr {int(ceil([llength $points] / double($count)))}]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [centroid [lmap p [lrange $points [expr {$k * $size}] [expr {($k + 1) * $size - 1}]] {lindex $p 0}]]
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point iterm x y
+      set best 0
+      set best_distance Inf
+      set k 0
+      foreach c $centres {
+        set distance [expr {abs($x - [lindex $c 0]) + abs($y - [lindex $c 1])}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+        incr k
+      }
+      lset members $best [concat [lindex $members $best] [list $iterm]]
+    }
+    set members [lmap m $members {if {![llength $m]} continue; set m}]
+    set centres [lmap m $members {centroid $m}]
+    set count [llength $members]
+  }
+  return $members
+}
+
+# Sinks split into clusters of at most a given size by halving along the
+# longer side, so that clusters are compact and even.
+proc bisect {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {concat [list $iterm] [centre $iterm]}]
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap p [lsort -integer -index $axis $points] {lindex $p 0}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]
+}
+
+# Tree below a net: leaf buffers over clusters of sinks, then levels of
+# buffers over clusters of the level below until the net drives no more than
+# a few cells. The stock builder puts an H-tree of fanout two to four above
+# its leaves, which costs two or three stages more at ss. Below a clock gate
+# the top level stands beside the gate, which is too weak for long wires.
+proc build_tree {net name} {
+  set master [[ord::get_db] findMaster $::trunk_master]
+  set driver [driver_of $net]
+  set beside [string match *dlclkp* [[[$driver getInst] getMaster] getName]]
+  set loads [sink_iterms $net]
+  set fanout $::leaf_fanout
+  set level 0
+  while {$level == 0 || [llength $loads] > $::root_fanout} {
+    set clusters [bisect $loads $fanout]
+    set top [expr {[llength $clusters] <= $::root_fanout}]
+    if {$top && $level > 0} {
+      set clusters [bisect $loads [expr {int(ceil([llength $loads] / double($::root_fanout)))}]]
+    }
+    set inputs {}
+    set index 0
+    foreach cluster $clusters {
+      if {$top && $beside} {
+        lassign [centre $driver] x y
+      } else {
+        lassign [centroid $cluster] x y
+      }
+      set buffer [odb::dbInst_create $::block $master ${name}_${level}_$index]
+      place_cell $buffer $x $y
+      set output [odb::dbNet_create $::block ${name}_${level}_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm X] connect $output
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      lappend inputs [$buffer findITerm A]
+      incr index
+    }
+    set loads $inputs
+    set fanout $::node_fanout
+    incr level
+  }
 }
 
 # SCHEDULE
@@ -70,9 +220,9 @@ dict for {group entry} $groups {
 }
 
 # EARLY GROUPS
-# The tree builder would balance these sinks with the registers. They are
-# taken off the tree and given their own branches from the clock root. An
-# SRAM has its two clock pins on opposite edges, so each pin gets a branch.
+# These sinks come off the nets that the tree builder sees and get their own
+# branches once the trees are balanced. An SRAM has its two clock pins on
+# opposite edges, so each pin gets a branch.
 set detached {}
 dict for {group entry} $groups {
   lassign $entry planned pins
@@ -90,108 +240,183 @@ dict for {group entry} $groups {
   }
 }
 
-# TREES
-set cts_args {}
-if {[info exists ::env(CTS_ARGS)]} {
-  set cts_args $::env(CTS_ARGS)
+# CLOCK ROOTS
+# Every functional clock leaves its multiplexer at the south clock ports,
+# which is sized up because it drives several trunks.
+# Clock gates drive the trees of their own units, and the other sinks of a
+# domain are split into regions, each with a tap buffer at its centre.
+set roots {}
+foreach clock {clk_core clk_cfg clk_rx} {
+  set mux [lindex [get_cells u_clkmux_[string map {clk_ ""} $clock].*] 0]
+  set inst [sta::sta_to_db_inst $mux]
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+  dict set roots $clock [[$inst findITerm X] getNet]
 }
-clock_tree_synthesis \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -sink_clustering_enable -balance_levels {*}$cts_args
+
+# CLOCK GATES
+# A gate stands at the centre of its sinks and is fed by its own trunk.
+set leaves {}
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_out [[$inst findITerm GCLK] getNet]
+  set sinks [sink_iterms $gate_out]
+  lassign [centroid $sinks] x y
+  place_cell $inst $x $y
+  set clock_in [$inst findITerm CLK]
+  set net [$clock_in getNet]
+  $clock_in disconnect
+  $clock_in connect [trunk $net $x $y gate_trunk_$index]
+  dict set leaves [$gate_out getName] [list clk_core $clock_in [lmap iterm $sinks {sta::db_to_sta_pin $iterm}]]
+  incr index
+}
+
+# REGION TAPS
+set tap_master [[ord::get_db] findMaster $trunk_master]
+dict for {clock root} $roots {
+  set sinks [lmap iterm [sink_iterms $root] {
+    if {[[$iterm getInst] isBlock] || [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} continue
+    if {[string match *_trunk_* [[$iterm getInst] getName]]} continue
+    set iterm
+  }]
+  set count [expr {max(1, int(round([llength $sinks] / double($sinks_per_tap))))}]
+  set index 0
+  foreach region [regions $sinks $count] {
+    lassign [centroid $region] x y
+    set tap [odb::dbInst_create $block $tap_master ${clock}_tap_$index]
+    place_cell $tap $x $y
+    [$tap findITerm A] connect [trunk $root $x $y ${clock}_trunk_$index]
+    set net [odb::dbNet_create $block ${clock}_tap_$index]
+    $net setSigType CLOCK
+    [$tap findITerm X] connect $net
+    foreach iterm $region {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict set leaves [$net getName] [list $clock [$tap findITerm A] [lmap iterm $region {sta::db_to_sta_pin $iterm}]]
+    incr index
+  }
+}
+
+# TREES
+dict for {net entry} $leaves {
+  build_tree [$block findNet $net] ${net}_tree
+}
 estimate_parasitics -placement
 
-proc root_net {clock} {
-  set mux [lindex [get_cells u_clkmux_[string map {clk_ ""} $clock].*] 0]
-  [[sta::sta_to_db_inst $mux] findITerm X] getNet
+# EARLY GROUP BRANCHES
+# Each SRAM clock pin gets a trunk from its old source. Pins on the
+# multiplexer share one root buffer beside it, so that they add a single
+# load there.
+set sram_root {}
+set branches {}
+set index 0
+dict for {key entry} $detached {
+  lassign [dict get $entry source] source_name source_pin
+  set source [[$block findInst $source_name] findITerm $source_pin]
+  set net [$source getNet]
+  if {[string match u_clkmux_* $source_name]} {
+    if {![dict exists $sram_root $source_name]} {
+      set buffer [odb::dbInst_create $block $tap_master sram_root_[dict size $sram_root]]
+      lassign [centre $source] x y
+      place_cell $buffer $x $y
+      [$buffer findITerm A] connect $net
+      set output [odb::dbNet_create $block sram_root_[dict size $sram_root]]
+      $output setSigType CLOCK
+      [$buffer findITerm X] connect $output
+      dict set sram_root $source_name $output
+    }
+    set net [dict get $sram_root $source_name]
+  }
+  lassign [dict get $entry sink] sink_name sink_pin
+  set sink [[$block findInst $sink_name] findITerm $sink_pin]
+  lassign [centre $sink] x y
+  $sink connect [trunk $net $x $y branch_$index]
+  lappend branches $index $sink [dict get $entry planned] [lindex $key 0] [lindex $key 1]
+  incr index
 }
+estimate_parasitics -placement
 
-proc unscheduled {clock} {
-  lmap pin [all_registers -clock $clock -clock_pins] {
+# BALANCING
+# Each leaf tree is padded at its input up to the target. For clk_core the
+# target is the planned base or the slowest leaf tree, whichever is later.
+# clk_cfg then follows the clk_core mean, since their paths are timed as
+# synchronous. clk_rx is only held under the limit.
+proc unscheduled {pins} {
+  lmap pin $pins {
     if {[dict exists $::scheduled [get_full_name $pin]]} continue
     set pin
   }
 }
 
-# ROOT DELAY
-# Delay cells right after the clock mux bring the register mean up to the
-# planned base, since the chip balances its own trees to this block's.
-proc delay_root {clock target} {
-  set pins [unscheduled $clock]
-  set mean [mean_latency $pins]
+# Delay cells ahead of a tree or pin. Each new cell takes the master that
+# lands closest to the target.
+proc pad {name input pins target} {
   set count 0
+  set mean [mean_latency $pins]
   while {$mean < $target - $::tolerance && $count < 8} {
-    set cell [insert_buffer -net [[root_net $clock] getName] -buffer_cell $::delay_master \
-      -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay]
-    estimate_parasitics -placement
-    set mean [mean_latency $pins]
-    if {$mean > $target + $::tolerance} {
-      $cell swapMaster [[ord::get_db] findMaster $::fine_master]
+    set cell [insert_buffer -load_pins [list [sta::db_to_sta_pin $input]] \
+      -buffer_cell [lindex $::pad_masters 0] -buffer_name ${name}_pad -net_name ${name}_pad]
+    set best {}
+    foreach master $::pad_masters {
+      $cell swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -placement
-      set mean [mean_latency $pins]
+      set value [mean_latency $pins]
+      if {![llength $best] || abs($value - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $master $value]
+      }
     }
+    $cell swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    set mean [lindex $best 1]
     incr count
   }
-  puts [format "%s: %d root delay cells, register mean %.3f ns" $clock $count $mean]
+  puts [format "%s: %d pad cells, mean %.3f ns" $name $count $mean]
   return $mean
 }
 
-set core_mean [delay_root clk_core $base_latency]
+set means {}
+dict for {net entry} $leaves {
+  lassign $entry clock input pins
+  dict set means $net [mean_latency [unscheduled $pins]]
+}
 
-# clk_cfg paths to clk_core are timed as synchronous, so its mean follows.
-delay_root clk_cfg $core_mean
-
-# EARLY GROUP BRANCHES
-# Each sink gets a chain of repeaters from its old source, which is the
-# clock mux or a clock gate, and then delay cells up to its planned latency.
-# The first repeater stands at the source, so that the source drives no long
-# wire.
-set repeater [[ord::get_db] findMaster $repeater_master]
-set index 0
-dict for {key entry} $detached {
-  lassign [dict get $entry source] source_name source_pin
-  set source [[$block findInst $source_name] findITerm $source_pin]
-  lassign [dict get $entry sink] sink_name sink_pin
-  set sink [[$block findInst $sink_name] findITerm $sink_pin]
-  lassign [centre $source] x0 y0
-  lassign [centre $sink] x1 y1
-  set span [expr {hypot($x1 - $x0, $y1 - $y0) / [$block getDbUnitsPerMicron]}]
-  set stages [expr {max(1, int(ceil($span / $repeater_span)))}]
-
-  set net [$source getNet]
-  set branch {}
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $repeater branch_${index}_$stage]
-    set x [expr {int($x0 + ($x1 - $x0) * ($stage - 1.0) / $stages)}]
-    set y [expr {int($y0 + ($y1 - $y0) * ($stage - 1.0) / $stages)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block branch_${index}_$stage]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    lappend branch $buffer
+set core_target $base_latency
+dict for {net entry} $leaves {
+  if {[lindex $entry 0] eq "clk_core"} {
+    set core_target [expr {max($core_target, [dict get $means $net])}]
   }
-  $sink connect $net
-  estimate_parasitics -placement
+}
 
-  set planned [dict get $entry planned]
-  set pin [sta::db_to_sta_pin $sink]
-  set loads [list $pin]
-  set count 0
-  while {[latency $pin] < $planned - $tolerance && $count < 8} {
-    set cell [insert_buffer -load_pins $loads -buffer_cell $delay_master \
-      -buffer_name branch_${index}_delay -net_name branch_${index}_delay]
-    estimate_parasitics -placement
-    if {[latency $pin] > $planned + $tolerance} {
-      $cell swapMaster [[ord::get_db] findMaster $fine_master]
-      estimate_parasitics -placement
-    }
-    incr count
+set core_means {}
+dict for {net entry} $leaves {
+  lassign $entry clock input pins
+  if {$clock eq "clk_core"} {
+    set pins [unscheduled $pins]
+    lappend core_means [llength $pins] [pad $net $input $pins $core_target]
   }
-  puts [format "%s %s: %d repeaters, %d delay cells, %.3f ns" [lindex $key 0] [lindex $key 1] \
-    $stages $count [latency $pin]]
-  incr index
+}
+set weighted 0.0
+set total 0
+foreach {count mean} $core_means {
+  set weighted [expr {$weighted + $count * $mean}]
+  incr total $count
+}
+set core_mean [expr {$weighted / $total}]
+
+dict for {net entry} $leaves {
+  lassign $entry clock input pins
+  if {$clock eq "clk_cfg"} {
+    pad $net $input $pins $core_mean
+  }
+}
+
+# EARLY GROUP DELAYS
+foreach {index sink planned group name} $branches {
+  puts "branch_$index: $group $name"
+  pad branch_$index $sink [list [sta::db_to_sta_pin $sink]] $planned
 }
 
 # SHIFT CLOCK
@@ -200,9 +425,10 @@ dict for {key entry} $detached {
 set root [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set net [[$block findBTerm scan_clk] getNet]
 while {1} {
-  set buffers [lmap iterm [$net getITerms] {
+  set buffers [lmap iterm [sink_iterms $net] {
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] && [string match *buf* [[$inst getMaster] getName]]} { set inst } else continue
+    if {![string match *buf* [[$inst getMaster] getName]]} continue
+    set inst
   }]
   if {[llength $buffers] != 1} {
     break
@@ -220,24 +446,25 @@ dict for {group entry} $groups {
   if {$planned <= $base_latency + $tolerance} {
     continue
   }
-  set leaves {}
+  set late {}
   foreach pin $pins {
-    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    dict lappend late [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
   }
-  dict for {leaf loads} $leaves {
+  dict for {leaf loads} $late {
     set count 0
     while {[mean_latency $loads] < $planned - $tolerance && $count < 8} {
-      insert_buffer -load_pins $loads -buffer_cell $delay_master \
-        -buffer_name ${group}_delay -net_name ${group}_delay
+      insert_buffer -load_pins $loads -buffer_cell [lindex $pad_masters 0] \
+        -buffer_name ${group}_pad -net_name ${group}_pad
       estimate_parasitics -placement
       incr count
     }
   }
 }
 
-# Later repairs would resize or rebuild the hand-made branches.
-set_dont_touch [get_cells -quiet branch_*]
-set_dont_touch [get_nets -quiet branch_*]
+# Later repairs would resize or rebuild the hand-made cells.
+# The leaf nets below the taps stay free for repair.
+set_dont_touch [get_cells -quiet {*_trunk_* *_tap_* *_pad* branch_* sram_root_*}]
+set_dont_touch [get_nets -quiet {*_trunk_* *_pad* branch_* sram_root_*}]
 
 # LEGALIZATION
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
