@@ -1,0 +1,1 @@
+set_global_route_estimate centers
