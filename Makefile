@@ -51,11 +51,12 @@ FORCE:
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan gplace place image check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow
+.PHONY: synth floorplan gplace place cts clock-report image check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
 image: $(PLACED_IMAGE)
 
 $(STAMPS)/views: flow/views.py flow/settings.mk FORCE
@@ -118,6 +119,23 @@ $(PLACED_IMAGE): $(BUILD)/place.def flow/image.tcl
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 $(BUILD)/gplace.def: $(BUILD)/gplace.odb
+
+# CLOCK TREES
+$(STAMPS)/cts: $(BUILD)/place.odb flow/cts/cts.tcl constraints/clock_schedule.csv $(SDC) FORCE
+	$(stamp)
+
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	$(PNR) flow/cts/cts.tcl | tee $(LOGS)/cts.log
+
+$(BUILD)/cts.def: $(BUILD)/cts.odb
+
+# Insertion, spread and schedule error per group, each mode and corner in a
+# session of its own; fails where a target is missed.
+CLOCK_DEF ?= $(BUILD)/cts.def
+clock-report: $(CLOCK_DEF)
+	for mode in func shift; do for corner in slow fast; do \
+	  CLOCK_SCHEDULE=constraints/clock_schedule.csv CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/$$mode.sdc \
+	  CLOCK_CORNER=$$corner $(PNR) flow/cts/clock_report.tcl | tee $(LOGS)/clock_$${mode}_$${corner}.log || exit 1; done; done
 
 # CHECKS
 CHECK_DEF ?= $(BUILD)/place.def
