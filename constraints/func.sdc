@@ -28,6 +28,7 @@ set scheduled {}
 set file [open $schedule]
 gets $file
 while {[gets $file line] > 0} {
+  if {[string match #* $line]} continue
   lassign [split $line ,] group pattern latency
   lappend scheduled $latency [get_pins -of_objects [get_cells $pattern] -filter "is_register_clock"]
 }
@@ -41,7 +42,7 @@ if {$tree_built} {
     unset_clock_latency $sinks
   }
 } else {
-  set_clock_latency 2.7 [get_clocks {clk_core clk_cfg clk_rx}]
+  set_clock_latency 3.08 [get_clocks {clk_core clk_cfg clk_rx}]
   foreach {latency sinks} $scheduled {
     set_clock_latency $latency $sinks
   }

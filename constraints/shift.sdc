@@ -19,6 +19,7 @@ set scheduled {}
 set file [open $schedule]
 gets $file
 while {[gets $file line] > 0} {
+  if {[string match #* $line]} continue
   lassign [split $line ,] group pattern latency
   lappend scheduled $latency [get_pins -of_objects [get_cells $pattern] -filter "is_register_clock"]
 }
@@ -32,7 +33,7 @@ if {$tree_built} {
     unset_clock_latency $sinks
   }
 } else {
-  set_clock_latency 2.7 [get_clocks scan_clk]
+  set_clock_latency 3.08 [get_clocks scan_clk]
   foreach {latency sinks} $scheduled {
     set_clock_latency $latency $sinks
   }

@@ -43,6 +43,7 @@ set file [open $::env(CLOCK_SCHEDULE)]
 gets $file
 set groups {}
 while {[gets $file line] > 0} {
+  if {[string match #* $line]} continue
   lassign [split $line ,] group pattern planned
   dict set groups $group [list $planned [clock_pins [get_cells -quiet $pattern]]]
 }

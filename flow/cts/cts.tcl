@@ -12,8 +12,9 @@ source_hook cts
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set slow_scene [lindex $::env(CORNERS) 0]
-set base_latency 2.7
+set base_latency 3.08
 set tolerance 0.05
+set pad_margin 0.1
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 set trunk_span 2200.0
 set sinks_per_tap 400
@@ -206,6 +207,7 @@ set file [open $schedule]
 gets $file
 set groups {}
 while {[gets $file line] > 0} {
+  if {[string match #* $line]} continue
   lassign [split $line ,] group pattern planned
   set pins [get_pins -of_objects [get_cells $pattern] -filter "is_register_clock"]
   dict set groups $group [list $planned $pins]
@@ -383,12 +385,15 @@ dict for {net entry} $leaves {
   dict set means $net [mean_latency [unscheduled $pins]]
 }
 
-set core_target $base_latency
+# Trees are padded to a little below the slowest one, which is left as
+# built, so the domain mean is not lifted to the slowest tree.
+set slowest 0.0
 dict for {net entry} $leaves {
   if {[lindex $entry 0] eq "clk_core"} {
-    set core_target [expr {max($core_target, [dict get $means $net])}]
+    set slowest [expr {max($slowest, [dict get $means $net])}]
   }
 }
+set core_target [expr {$slowest - $pad_margin}]
 
 set core_means {}
 dict for {net entry} $leaves {
