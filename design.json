@@ -86,7 +86,8 @@
       "+test=tables",
       "+test=reset_alone",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=cases +cases=levels,payload,lastbit,offsets,fallback"
+      "+test=cases +cases=levels,payload,lastbit,offsets,fallback",
+      "+test=settings"
     ]
   },
   "spec": "doc/plan.rst",

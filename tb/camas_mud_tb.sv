@@ -177,6 +177,7 @@ module camas_mud_tb;
       "tables": watchdog_ms = 5.0;
       "reset_alone": watchdog_ms = 7.0;
       "reset_min": watchdog_ms = 5.0;
+      "settings": watchdog_ms = 16.0;
       default: watchdog_ms = 12.0;
     endcase
     void'($value$plusargs("watchdog_ms=%f", watchdog_ms));
@@ -369,6 +370,7 @@ module camas_mud_tb;
   bit sent_early [longint];
   bit extra_start [longint];
   longint last_send_cycle = 0;
+  bit idle_random = 0;             // payload inputs random while their valid is low
 
   function automatic logic [35:0] body_line(input longint g);
     int i;
@@ -413,7 +415,11 @@ module camas_mud_tb;
     forever begin
       rx_edge();
       rx_valid = 0;
-      rx_burst_start = 0;
+      rx_burst_start = idle_random ? 1'($urandom) : 1'b0;
+      if (idle_random) begin
+        rx_carrier = 3'($urandom);
+        rx_data = $urandom;
+      end
       if (play_gap > 0) play_gap--;
       if (play_on && play_gap == 0 && play_next < play_stop) begin
         if (!sent_early.exists(play_next)) drive_line(body_line(play_next), play_next);
@@ -783,12 +789,19 @@ module camas_mud_tb;
         if (aw_now) begin
           aw_done = 1;
           cfg_awvalid = 0;
-          if (!w_done) cfg_wvalid = 1;
+          if (!w_done) begin
+            cfg_wvalid = 1;
+            cfg_wdata = write_data;
+            cfg_wstrb = write_strb;
+          end
         end
         if (w_now) begin
           w_done = 1;
           cfg_wvalid = 0;
-          if (!aw_done) cfg_awvalid = 1;
+          if (!aw_done) begin
+            cfg_awvalid = 1;
+            cfg_awaddr = write_addr;
+          end
         end
         if (aw_done && w_done && (aw_now || w_now)) last_write_accept = cfg_cycle;
         if (b_now) begin
@@ -862,6 +875,22 @@ module camas_mud_tb;
         fail($sformatf("%03h reads %08h, expected %08h under mask %08h", read_addr, read_data, read_value, read_mask));
       reads_open--;
       read_done = 1;
+    end
+  end
+
+  // Idle AXI payload
+  initial begin
+    forever begin
+      @(posedge clk_cfg);
+      #1.5;
+      if (idle_random) begin
+        if (!cfg_awvalid) cfg_awaddr = 12'($urandom);
+        if (!cfg_wvalid) begin
+          cfg_wdata = $urandom;
+          cfg_wstrb = 4'($urandom);
+        end
+        if (!cfg_arvalid) cfg_araddr = 12'($urandom);
+      end
     end
   end
 
@@ -1093,6 +1122,7 @@ module camas_mud_tb;
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
       "cases": run_cases();
+      "settings": run_settings();
       default: fail({"unknown test ", test_name});
     endcase
     pass();
@@ -1684,6 +1714,81 @@ module camas_mud_tb;
       if (mask[1]) access_after_cfg_release(release_cycle);
       else access_after_core_release(word);
     end
+  endtask
+
+  // SETTINGS ACROSS BURSTS AND STATUS IN RESET
+  task automatic run_settings();
+    int c;
+    int records_before;
+    logic [31:0] ctrl_kept;
+    logic [31:0] cfg_kept;
+    bring_up("workload");
+    idle_random = 1;
+
+    phase = "STATUS during each reset";
+    status_in_reset(3'b001, 32'h0000_0040);
+    status_in_reset(3'b100, 32'h0000_0020);
+    status_in_reset(3'b101, 32'h0000_0060);
+
+    // One carrier alone, so the idle time between its bursts is a whole slot
+    phase = "settings changed during a burst";
+    c = case_samples[0][34:32];
+    reg_write(CTRL_ADDR, (ctrl_value & ~32'hFF) | (32'h1 << c));
+    play_forever();
+    for (int n = 1; n <= 2; n++) begin
+      wait_line(slot_symbol(n, 0));
+      wait_burst_running();
+      records_before = records[c];
+      ctrl_kept = ctrl_value;
+      cfg_kept = carrier_cfg_value[c];
+      reg_write(CTRL_ADDR, ctrl_value ^ 32'h0000_1700);
+      reg_write(CARRIER_CFG_ADDR + 12'(4 * c), carrier_cfg_value[c] ^ 32'h0000_003D);
+      while (records[c] == records_before) core_edge();
+      reg_write(CTRL_ADDR, ctrl_kept);
+      reg_write(CARRIER_CFG_ADDR + 12'(4 * c), cfg_kept);
+    end
+    play_until(slot_start(3));
+    for (int k = 0; k < 8; k++) allow_reasons(k, 8'b0000_1000);
+    reg_write(CTRL_ADDR, ctrl_value & ~32'hFF);
+    drain();
+    check_accounts();
+
+    // Cases one after another with no reset between them
+    chain_case("levels");
+    chain_case("offsets");
+    chain_case("lastbit");
+    chain_case("fallback");
+    check_interrupt();
+  endtask
+
+  task automatic status_in_reset(input logic [2:0] mask, input logic [31:0] want);
+    fork
+      hold_resets(mask[2], mask[1], mask[0], 1500.0);
+      begin
+        #600;
+        reg_expect(STATUS_ADDR, want, 32'h0000_007F);
+      end
+    join
+    cfg_edge(10);
+    reg_expect(STATUS_ADDR, 0, 32'h0000_007F);
+  endtask
+
+  // The open windows of the last wrap are dropped when the carriers are disabled.
+  task automatic chain_case(input string name);
+    phase = {"case ", name, " after the previous case"};
+    reg_write(TABLE_EN_ADDR, 0);
+    load_case(name);
+    write_tables();
+    foreach (coef_image[w]) coef_image[w] = case_tables[w];
+    apply_config();
+    for (int k = 0; k < 8; k++) allow_reasons(k, 8'h00);
+    play_next = 0;
+    play_until(body_length + COMPLETION_LINES);
+    drain();
+    for (int k = 0; k < 8; k++) allow_reasons(k, 8'b0000_1000);
+    reg_write(CTRL_ADDR, ctrl_value & ~32'hFF);
+    drain();
+    check_accounts();
   endtask
 
 endmodule
