@@ -50,6 +50,7 @@ FORCE:
 
 include tools/tools.mk
 include scripts/checks.mk
+include flow/route.mk
 
 .PHONY: synth floorplan gplace place cts clock-report image check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow
 synth: $(NETLIST)
