@@ -19,7 +19,9 @@ set trunk_master sky130_fd_sc_hd__clkbuf_16
 set trunk_span 2200.0
 set sinks_per_tap 400
 set leaf_fanout 32
-set node_fanout 8
+set leaf_span 250.0
+set node_span 700.0
+set node_fanout 12
 set root_fanout 4
 set pad_masters {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
@@ -139,21 +141,22 @@ proc regions {iterms count} {
   return $members
 }
 
-# Sinks split into clusters of at most a given size by halving along the
-# longer side, so that clusters are compact and even.
-proc bisect {iterms size} {
-  if {[llength $iterms] <= $size} {
-    return [list $iterms]
-  }
+# Sinks split into clusters of at most a given size and, where a span is
+# given, of at most that width plus height in um, by halving along the longer
+# side, so that clusters are compact and even.
+proc bisect {iterms size {span Inf}} {
   set points [lmap iterm $iterms {concat [list $iterm] [centre $iterm]}]
   set xs [lmap p $points {lindex $p 1}]
   set ys [lmap p $points {lindex $p 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $size && ($width + $height) <= $span * $::microns || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lmap p [lsort -integer -index $axis $points] {lindex $p 0}]
   set half [expr {[llength $sorted] / 2}]
-  concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]
+  concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] [bisect [lrange $sorted $half end] $size $span]
 }
 
 # Tree below a net: leaf buffers over clusters of sinks, then levels of
@@ -167,9 +170,10 @@ proc build_tree {net name} {
   set beside [string match *dlclkp* [[[$driver getInst] getMaster] getName]]
   set loads [sink_iterms $net]
   set fanout $::leaf_fanout
+  set span $::leaf_span
   set level 0
   while {$level == 0 || [llength $loads] > $::root_fanout} {
-    set clusters [bisect $loads $fanout]
+    set clusters [bisect $loads $fanout $span]
     set top [expr {[llength $clusters] <= $::root_fanout}]
     if {$top && $level > 0} {
       set clusters [bisect $loads [expr {int(ceil([llength $loads] / double($::root_fanout)))}]]
@@ -197,6 +201,7 @@ proc build_tree {net name} {
     }
     set loads $inputs
     set fanout $::node_fanout
+    set span [expr {$level == 0 ? $::node_span : "Inf"}]
     incr level
   }
 }
@@ -354,7 +359,22 @@ proc unscheduled {pins} {
 }
 
 # Delay cells ahead of a tree or pin. Each new cell takes the master that
-# lands closest to the target.
+# lands closest to the target, and is taken out again where even that one
+# lands farther off than no cell.
+proc unpad {cell} {
+  set cell [$::block findInst [$cell getName]]
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $cell} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+
 proc pad {name input pins target} {
   set count 0
   set mean [mean_latency $pins]
@@ -369,6 +389,10 @@ proc pad {name input pins target} {
       if {![llength $best] || abs($value - $target) < abs([lindex $best 1] - $target)} {
         set best [list $master $value]
       }
+    }
+    if {abs([lindex $best 1] - $target) >= abs($mean - $target)} {
+      unpad $cell
+      break
     }
     $cell swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     estimate_parasitics -placement
