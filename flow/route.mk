@@ -7,6 +7,7 @@ export ROUTE_HOLD_MARGIN = 0.05
 export ROUTE_THREADS = 6
 export ROUTE_ITERATIONS = 64
 export ROUTE_SEED = 1
+export EXCLUDED_CELLS = $(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN = 30
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \

@@ -15,6 +15,53 @@ proc check_overflow {report} {
   }
 }
 
+# KIT EXCLUSIONS
+# The kit lists cells whose layout breaks its rules beside some neighbours.
+# For example and2_0 keeps its npc 0.16 um inside its edge, closer than the
+# 0.27 um spacing to the npc of an abutting cell. Repair may not use them, and
+# each instance becomes a drive of the same function and width where the
+# library has one, so the placement stays legal.
+set file [open $::env(EXCLUDED_CELLS)]
+set excluded [split [string trim [read $file]] \n]
+close $file
+set_dont_use $excluded
+
+proc find_twin {master excluded} {
+  set base [regsub {_[0-9]+$} [$master getName] {}]
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set name [$candidate getName]
+      if {[regsub {_[0-9]+$} $name {}] eq $base && $name ni $excluded
+          && [$candidate getWidth] == [$master getWidth]} {
+        return $candidate
+      }
+    }
+  }
+  return NULL
+}
+
+set twins [dict create]
+set kept [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {$name ni $excluded} {
+    continue
+  }
+  if {![dict exists $twins $name]} {
+    dict set twins $name [find_twin $master $excluded]
+  }
+  set twin [dict get $twins $name]
+  if {$twin eq "NULL"} {
+    dict incr kept $name
+  } else {
+    $inst swapMaster $twin
+  }
+}
+dict for {name count} $kept {
+  puts "excluded cell $name kept $count times, the library has no twin of its width"
+}
+
 # LAYERS
 # Signals stay on met1 to met4, since met5 carries only the supply straps.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
