@@ -45,23 +45,35 @@ views: $(VIEWS_DIR)/done
 image-routed: $(ROUTED_IMAGE)
 
 # GLOBAL ROUTE
-$(BUILD)/groute.odb: $(ROUTE_INPUT) flow/route/groute.tcl flow/route.mk
+$(STAMPS)/groute: $(ROUTE_INPUT) flow/route/groute.tcl flow/route.mk FORCE
+	$(stamp)
+
+$(BUILD)/groute.odb: $(STAMPS)/groute
 	mkdir -p $(LOGS) $(REPORTS)
 	$(PNR) flow/route/groute.tcl | tee $(LOGS)/groute.log
 
 # DETAILED ROUTE
-$(BUILD)/droute.odb: $(BUILD)/groute.odb flow/route/droute.tcl
+$(STAMPS)/droute: $(BUILD)/groute.odb flow/route/droute.tcl FORCE
+	$(stamp)
+
+$(BUILD)/droute.odb: $(STAMPS)/droute
 	$(PNR) flow/route/droute.tcl | tee $(LOGS)/droute.log
 
 # FILL AND RESULTS
-$(BUILD)/final.odb: $(BUILD)/droute.odb flow/route/finish.tcl
+$(STAMPS)/finish: $(BUILD)/droute.odb flow/route/finish.tcl FORCE
+	$(stamp)
+
+$(BUILD)/final.odb: $(STAMPS)/finish
 	$(PNR) flow/route/finish.tcl | tee $(LOGS)/finish.log
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 # GDS
-$(BUILD)/final.gds: $(BUILD)/final.def flow/route/gds.py $(MACRO_LEFS)
-	python3 flow/route/gds.py --def $< --top $(DESIGN) --technology $(KLAYOUT_TECH) \
+$(STAMPS)/gds: $(BUILD)/final.def flow/route/gds.py $(MACRO_LEFS) FORCE
+	$(stamp)
+
+$(BUILD)/final.gds: $(STAMPS)/gds
+	python3 flow/route/gds.py --def $(BUILD)/final.def --top $(DESIGN) --technology $(KLAYOUT_TECH) \
 	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) \
 	  --gds $(CELL_GDS) $(MACRO_GDS) --out $@ | tee $(LOGS)/gds.log
 
