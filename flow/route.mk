@@ -2,7 +2,7 @@
 ROUTE_INPUT ?= $(BUILD)/cts.odb
 export ROUTE_INPUT
 export MIN_CLOCK_LAYER = met3
-export ROUTE_LAYER_ADJUSTMENTS = met1:0.15 met2:0.15 met3:0 met4:0
+export ROUTE_LAYER_ADJUSTMENTS = met1:0.15 met2:0.05 met3:0 met4:0
 export ROUTE_HOLD_MARGIN = 0.05
 export ROUTE_THREADS = 6
 export ROUTE_ITERATIONS = 64

@@ -6,12 +6,23 @@ source_hook groute
 
 set reports $::env(REPORTS)
 
-# The router may accept gcells over their adjusted capacity as long as real
-# tracks are free, and then writes the congestion report. Detailed routing
-# goes ahead only from a route without overflow.
-proc check_overflow {report} {
-  if {[file exists $report] && [file size $report] > 0} {
-    error "global route overflows, see $report"
+# Overflow is read from the router's final congestion table. Its report file
+# may also list gcells at their adjusted capacity where real tracks are free.
+# Detailed routing goes ahead only from a route without overflow.
+proc route_without_overflow {report} {
+  file delete $report
+  utl::redirectStringBegin
+  set failed [catch {global_route -congestion_report_file $report -verbose} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    error $message
+  }
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    error "global route printed no congestion table"
+  }
+  if {$overflow > 0} {
+    error "global route overflows by $overflow tracks, see $report"
   }
 }
 
@@ -75,9 +86,7 @@ foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 
 # GLOBAL ROUTE
-file delete $reports/groute_congestion.rpt $reports/groute_repair_congestion.rpt
-global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
-check_overflow $reports/groute_congestion.rpt
+route_without_overflow $reports/groute_congestion.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/groute_slack.rpt
@@ -92,8 +101,11 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_repair_congestion.rpt
-check_overflow $reports/groute_repair_congestion.rpt
+global_route -end_incremental
+
+# Repair adds and moves cells, so every net is routed again and the overflow
+# is judged on the whole route.
+route_without_overflow $reports/groute_repair_congestion.rpt
 
 # ANTENNAS
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
