@@ -3,7 +3,7 @@ ROUTE_INPUT ?= $(BUILD)/cts.odb
 export ROUTE_INPUT
 export MIN_CLOCK_LAYER = met3
 export ROUTE_LAYER_ADJUSTMENTS = met1:0.15 met2:0.05 met3:0 met4:0
-export ROUTE_HOLD_MARGIN = 0.05
+export ROUTE_HOLD_MARGIN = 0.15
 export ROUTE_THREADS = 6
 export ROUTE_ITERATIONS = 64
 export ROUTE_SEED = 1
@@ -33,16 +33,18 @@ rules_ss_100C_1v60 = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 rules_tt_025C_1v80 = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 rules_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 MODES = func shift
+TIMING_CORNERS = ss_100C_1v60 ff_n40C_1v95
 ROUTED_IMAGE := doc/images/routed.png
 ROUTED_IMAGE_WIDTH = 800
 PROJECT_CHECKS ?= checks
 
-.PHONY: route gds views image-routed signoff
+.PHONY: route gds views timing-routed image-routed signoff
 
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS_DIR)/done
 image-routed: $(ROUTED_IMAGE)
+timing-routed: $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(REPORTS)/final_$(mode)_$(corner).rpt))
 
 # GLOBAL ROUTE
 $(STAMPS)/groute: $(ROUTE_INPUT) flow/route/groute.tcl flow/route.mk FORCE
@@ -106,6 +108,17 @@ $(VIEWS_DIR)/done: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.lib) \
 	$(foreach corner,$(VIEW_CORNERS),test -s $(VIEWS_DIR)/$(DESIGN)_$(corner).spef &&) true
 	ln -f $(BUILD)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	touch $@
+
+# ROUTED TIMING
+# Each mode and corner in a session of its own, on the full SDC and the
+# corner's own parasitics.
+$(REPORTS)/final_func_%.rpt: $(VIEWS_DIR)/$(DESIGN)_%.lib flow/route/timing.tcl
+	MODE=func MODE_SDC=constraints/func.sdc VIEW_CORNER=$* VIEW_LIBS="$(libs_$*)" \
+	  $(PNR) flow/route/timing.tcl | tee $(LOGS)/timing_func_$*.log
+
+$(REPORTS)/final_shift_%.rpt: $(VIEWS_DIR)/$(DESIGN)_%.lib flow/route/timing.tcl
+	MODE=shift MODE_SDC=constraints/shift.sdc VIEW_CORNER=$* VIEW_LIBS="$(libs_$*)" \
+	  $(PNR) flow/route/timing.tcl | tee $(LOGS)/timing_shift_$*.log
 
 # PICTURE
 $(ROUTED_IMAGE): $(BUILD)/final.def flow/route/image.tcl

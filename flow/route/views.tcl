@@ -8,23 +8,12 @@ read_sdc $::env(VIEW_SDC)
 
 set name $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
-set reports $::env(REPORTS)
 
 # PARASITICS
 define_process_corner -ext_model_index 0 $name
 extract_parasitics -ext_model_file $::env(VIEW_RULES)
 write_spef $views/$::env(DESIGN)_$name.spef
 read_spef $views/$::env(DESIGN)_$name.spef
-
-# REPORTS
-set summary $reports/final_$name.rpt
-report_worst_slack -max -digits 3 > $summary
-report_tns -max -digits 3 >> $summary
-report_worst_slack -min -digits 3 >> $summary
-report_tns -min -digits 3 >> $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
-report_checks -path_delay max -group_path_count 5 > $reports/final_${name}_setup.rpt
-report_checks -path_delay min -group_path_count 5 > $reports/final_${name}_hold.rpt
 
 # TIMING MODEL
 # Written from the SDC without its input driving cells, since the model
