@@ -130,10 +130,13 @@ module camas_mud_tb;
   int cfg_low_edges = 0;
   int cfg_high_edges = 0;
 
+  bit core_reset_seen = 0;         // east port judged only once a core reset has acted
+
   always @(posedge clk_core) begin
     core_cycle++;
     core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
     core_high_edges = rst_core_n ? core_high_edges + 1 : 0;
+    if (core_low_edges >= 2) core_reset_seen = 1;
   end
 
   realtime cfg_edge_time = 0;
@@ -610,8 +613,9 @@ module camas_mud_tb;
     forever begin
       @(posedge clk_core);
       #(core_period - 1.0);
-      if (!finished) begin
-        if (core_cycle > 4 && $isunknown(sb_valid)) fail("sb_valid unknown");
+      // The start state is random, so nothing is judged before the first core reset.
+      if (!finished && core_reset_seen) begin
+        if ($isunknown(sb_valid)) fail("sb_valid unknown");
         if (!rst_core_n && core_low_edges >= 2 && sb_valid) fail("sb_valid high during a core reset");
         if (rst_core_n && core_high_edges == 1) record_words_seen = 0;
         if (held && rst_core_n && core_high_edges > 3) begin
