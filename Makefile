@@ -48,6 +48,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# The project's own checks after the sign-off command, on the final layout
+PROJECT_CHECKS := checks clock-report CLOCK_DEF=$(BUILD)/final.def
+
 include tools/tools.mk
 include scripts/checks.mk
 include flow/route.mk
