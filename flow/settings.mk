@@ -15,6 +15,10 @@ export DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
   sky130_fd_sc_hd__dfsb* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdf* \
   sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrb*
 
+# The kit's cells whose layout breaks its rules beside some neighbours
+export EXCLUDED_CELLS ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
+DONT_USE += $(shell cat $(EXCLUDED_CELLS))
+
 # CORNERS
 export CORNERS = slow fast
 SLOW_SC_LIB = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
