@@ -101,7 +101,7 @@ proc trunk {net x1 y1 name} {
     set fraction [expr {($stage - 1.0) / $stages}]
     place_cell $buffer [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $::block ${name}_$stage]
+    set net [odb::dbNet_create $::block ${name}_${stage}_net]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
   }
@@ -188,7 +188,7 @@ proc build_tree {net name} {
       }
       set buffer [odb::dbInst_create $::block $master ${name}_${level}_$index]
       place_cell $buffer $x $y
-      set output [odb::dbNet_create $::block ${name}_${level}_$index]
+      set output [odb::dbNet_create $::block ${name}_${level}_${index}_net]
       $output setSigType CLOCK
       [$buffer findITerm X] connect $output
       foreach iterm $cluster {
@@ -295,7 +295,7 @@ dict for {clock root} $roots {
     set tap [odb::dbInst_create $block $tap_master ${clock}_tap_$index]
     place_cell $tap $x $y
     [$tap findITerm A] connect [trunk $root $x $y ${clock}_trunk_$index]
-    set net [odb::dbNet_create $block ${clock}_tap_$index]
+    set net [odb::dbNet_create $block ${clock}_tap_${index}_net]
     $net setSigType CLOCK
     [$tap findITerm X] connect $net
     foreach iterm $region {
@@ -330,7 +330,7 @@ dict for {key entry} $detached {
       lassign [centre $source] x y
       place_cell $buffer $x $y
       [$buffer findITerm A] connect $net
-      set output [odb::dbNet_create $block sram_root_[dict size $sram_root]]
+      set output [odb::dbNet_create $block sram_root_[dict size $sram_root]_net]
       $output setSigType CLOCK
       [$buffer findITerm X] connect $output
       dict set sram_root $source_name $output
@@ -380,7 +380,7 @@ proc pad {name input pins target} {
   set mean [mean_latency $pins]
   while {$mean < $target - $::tolerance && $count < 8} {
     set cell [insert_buffer -load_pins [list [sta::db_to_sta_pin $input]] \
-      -buffer_cell [lindex $::pad_masters 0] -buffer_name ${name}_pad -net_name ${name}_pad]
+      -buffer_cell [lindex $::pad_masters 0] -buffer_name ${name}_pad -net_name ${name}_padnet]
     set best {}
     foreach master $::pad_masters {
       $cell swapMaster [[ord::get_db] findMaster $master]
@@ -483,7 +483,7 @@ dict for {group entry} $groups {
     set count 0
     while {[mean_latency $loads] < $planned - $tolerance && $count < 8} {
       insert_buffer -load_pins $loads -buffer_cell [lindex $pad_masters 0] \
-        -buffer_name ${group}_pad -net_name ${group}_pad
+        -buffer_name ${group}_pad -net_name ${group}_padnet
       estimate_parasitics -placement
       incr count
     }
