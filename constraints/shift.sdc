@@ -76,3 +76,31 @@ set resets [get_ports {rst_core_n rst_cfg_n rst_rx_n}]
 set_input_delay -clock scan_clk 0.0 $resets
 set_max_delay -ignore_clock_latency 40.0 -from $resets
 set_false_path -hold -from $resets
+
+# FUNCTIONAL CROSSINGS
+# In shift every register runs on scan_clk, and scan_en (held at 1 above)
+# makes each scan flop take its scan input, so the D input of a synchroniser
+# or FIFO reader captures nothing. The clk_rx crossings keep the bound they
+# have in func, and their hold to D pins is no shift path. Hold into the
+# scan inputs, which carry the chains, stays timed.
+set functional_d [get_pins -hierarchical */D]
+
+# Gray write pointer into the core side synchronisers, its D input unused in shift
+set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rx_front.write_gray*] -to $functional_d
+set_false_path -hold -from [get_cells u_rx_front.write_gray*] -to $functional_d
+
+# Gray read pointer into the receive side synchronisers, its D input unused in shift
+set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rx_front.read_gray*] -to $functional_d
+set_false_path -hold -from [get_cells u_rx_front.read_gray*] -to $functional_d
+
+# FIFO storage read by the core side, its D input unused in shift
+set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rx_front.storage*] -to $functional_d
+set_false_path -hold -from [get_cells u_rx_front.storage*] -to $functional_d
+
+# receive reset seen by the core and register domains, its D input unused in shift
+set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rstsync_rx.u_sync.q*] -to $functional_d
+set_false_path -hold -from [get_cells u_rstsync_rx.u_sync.q*] -to $functional_d
+
+# core reset seen by the receive domain, its D input unused in shift
+set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rstsync_core.u_sync.q*] -to $functional_d
+set_false_path -hold -from [get_cells u_rstsync_core.u_sync.q*] -to $functional_d
