@@ -86,7 +86,9 @@ foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 
 # GLOBAL ROUTE
-route_without_overflow $reports/groute_congestion.rpt
+# This route only gives repair its wire estimate, and every net is routed
+# again after repair, so a few tracks of overflow are allowed here.
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/groute_slack.rpt
