@@ -13,6 +13,16 @@ export ANTENNA_MARGIN = 30
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \
   sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
+# ECO SETTINGS
+# Repair on the extracted layout keeps a smaller margin than at global route,
+# since its parasitics are the ones that sign-off reads.
+ECO_DIR := $(BUILD)/eco
+export ECO_SPEF_SLOW := $(ECO_DIR)/ss_100C_1v60.spef
+export ECO_SPEF_FAST := $(ECO_DIR)/ff_n40C_1v95.spef
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_HOLD_MARGIN = 0.02
+
 # GDS SETTINGS
 KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -61,8 +71,24 @@ $(STAMPS)/droute: $(BUILD)/groute.odb flow/route/droute.tcl FORCE
 $(BUILD)/droute.odb: $(STAMPS)/droute
 	$(PNR) flow/route/droute.tcl | tee $(LOGS)/droute.log
 
+# ECO
+# Parasitics of the routed layout, each corner in a session of its own.
+$(STAMPS)/extract: $(BUILD)/droute.odb flow/route/extract.tcl FORCE
+	$(stamp)
+
+$(ECO_DIR)/%.spef: $(STAMPS)/extract
+	mkdir -p $(@D)
+	EXTRACT_CORNER=$* EXTRACT_RULES=$(rules_$*) EXTRACT_SPEF=$@ \
+	  $(PNR) flow/route/extract.tcl | tee $(LOGS)/extract_$*.log
+
+$(STAMPS)/eco: $(BUILD)/droute.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/route/eco.tcl FORCE
+	$(stamp)
+
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	$(PNR) flow/route/eco.tcl | tee $(LOGS)/eco.log
+
 # FILL AND RESULTS
-$(STAMPS)/finish: $(BUILD)/droute.odb flow/route/finish.tcl FORCE
+$(STAMPS)/finish: $(BUILD)/eco.odb flow/route/finish.tcl FORCE
 	$(stamp)
 
 $(BUILD)/final.odb: $(STAMPS)/finish

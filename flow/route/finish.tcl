@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $::env(BUILD_DIR)/droute.odb
+read_db $::env(BUILD_DIR)/eco.odb
 source_hook finish
 
 set reports $::env(REPORTS)
