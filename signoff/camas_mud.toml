@@ -76,12 +76,6 @@ modes = ["func"]
 reason = "asynchronous reset ports, each taken by the two-flop synchroniser of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n", "rst_rx_n"]
-modes = ["shift"]
-reason = "in shift the scan multiplexers feed every flop from its chain, and test_mode holds the synchronised resets inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_front.write_gray", "u_rx_front.read_gray"]
 reason = "Gray pointers of the sample FIFO between clk_rx and clk_core"
@@ -95,6 +89,12 @@ reason = "a synchronised reset seen by the other domain through its own synchron
 scheme = "qualified"
 from = ["u_rx_front.storage"]
 reason = "FIFO words, read only once the synchronised write pointer shows them written"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "registers and coefficient words are 32-bit, so the interface ignores byte address bits 1 and 0"
 
 # SCAN
 [[inserted]]
