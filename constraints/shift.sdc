@@ -97,10 +97,3 @@ set_false_path -hold -from [get_cells u_rx_front.read_gray*] -to $functional_d
 set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rx_front.storage*] -to $functional_d
 set_false_path -hold -from [get_cells u_rx_front.storage*] -to $functional_d
 
-# receive reset seen by the core and register domains, its D input unused in shift
-set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rstsync_rx.u_sync.q*] -to $functional_d
-set_false_path -hold -from [get_cells u_rstsync_rx.u_sync.q*] -to $functional_d
-
-# core reset seen by the receive domain, its D input unused in shift
-set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rstsync_core.u_sync.q*] -to $functional_d
-set_false_path -hold -from [get_cells u_rstsync_core.u_sync.q*] -to $functional_d
