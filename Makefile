@@ -49,7 +49,7 @@ endef
 FORCE:
 
 # The project's own checks after the sign-off command, on the final layout
-PROJECT_CHECKS := checks clock-report CLOCK_DEF=$(BUILD)/final.def
+PROJECT_CHECKS := checks power-sources clock-report CLOCK_DEF=$(BUILD)/final.def
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -142,6 +142,10 @@ clock-report: $(CLOCK_DEF)
 	  CLOCK_CORNER=$$corner $(PNR) flow/cts/clock_report.tcl | tee $(LOGS)/clock_$${mode}_$${corner}.log || exit 1; done; done
 
 # CHECKS
+# The sign-off configuration's feed points must lie on the final layout's straps.
+power-sources: $(BUILD)/final.def
+	python3 signoff/power_sources.py --def $(BUILD)/final.def
+
 CHECK_DEF ?= $(BUILD)/place.def
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.mk \
   --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --def
