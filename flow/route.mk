@@ -22,6 +22,7 @@ export ECO_SPEF_FAST := $(ECO_DIR)/ff_n40C_1v95.spef
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_HOLD_MARGIN = 0.02
+export CUT_RESISTANCE_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 # GDS SETTINGS
 KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
@@ -73,7 +74,7 @@ $(BUILD)/droute.odb: $(STAMPS)/droute
 
 # ECO
 # Parasitics of the routed layout, each corner in a session of its own.
-$(STAMPS)/extract: $(BUILD)/droute.odb flow/route/extract.tcl FORCE
+$(STAMPS)/extract: $(BUILD)/droute.odb flow/route/extract.tcl flow/route/cut_resistance.tcl FORCE
 	$(stamp)
 
 $(ECO_DIR)/%.spef: $(STAMPS)/extract
@@ -114,7 +115,7 @@ $(MODEL_DIR)/func.sdc: constraints/func.sdc constraints/clock_schedule.csv
 	cp constraints/clock_schedule.csv $(@D)
 	! grep -q set_driving_cell $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(MODEL_DIR)/func.sdc flow/route/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(MODEL_DIR)/func.sdc flow/route/views.tcl flow/route/cut_resistance.tcl
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_LIBS="$(libs_$*)" VIEW_RULES=$(rules_$*) VIEW_SDC=$(MODEL_DIR)/func.sdc \
 	  $(PNR) flow/route/views.tcl | tee $(LOGS)/views_$*.log

@@ -1,4 +1,6 @@
 read_db $::env(BUILD_DIR)/droute.odb
+source flow/route/cut_resistance.tcl
+set_cut_resistance $::env(CUT_RESISTANCE_LEF)
 
 # PARASITICS
 define_process_corner -ext_model_index 0 $::env(EXTRACT_CORNER)

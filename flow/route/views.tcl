@@ -10,6 +10,8 @@ set name $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 
 # PARASITICS
+source flow/route/cut_resistance.tcl
+set_cut_resistance $::env(CUT_RESISTANCE_LEF)
 define_process_corner -ext_model_index 0 $name
 extract_parasitics -ext_model_file $::env(VIEW_RULES)
 write_spef $views/$::env(DESIGN)_$name.spef
