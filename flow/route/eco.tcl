@@ -9,9 +9,8 @@ set block [ord::get_db_block]
 set_thread_count $::env(ROUTE_THREADS)
 
 # PARASITICS
-# Repair at global route judged slew on its own wire estimate, and the routed
-# layout's extraction then showed 1.22 ns on scan_en leaves against 1.0 ns.
-# So every net is timed here on the extracted parasitics of both corners.
+# Repair at global route judged its own wire estimate. Here every net is
+# timed on the routed layout's extracted parasitics at both corners.
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
@@ -20,6 +19,12 @@ report_worst_slack -max -digits 3 > $before_report
 report_tns -max -digits 3 >> $before_report
 report_worst_slack -min -digits 3 >> $before_report
 report_tns -min -digits 3 >> $before_report
+
+# Sign-off judges slew on the scan_en and test_mode nets as if they switch,
+# while the SDC holds both constant and so hides them from repair. They are
+# set free for repair_design and held again for hold repair.
+set mode_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_ports
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $before_report
 
 # PLACEMENT BEFORE REPAIR
@@ -47,6 +52,7 @@ foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENTS) {
 set_dont_use $::env(DONT_USE)
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 $mode_ports
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # LEGALIZE
