@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that reached a stage we judged. Slacks are at the slow corner in ns; the placement rows use ideal clocks at the planned latency, the clock-tree rows the placement's wire estimate. Area is standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 8 14 8 9 8 9 7 10 9
+
+   * - run
+     - commit
+     - mult.
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (mm2)
+   * - 01a
+     - 871b9f4
+     - 12
+     - placement, repair
+     - -5.93
+     - -1,899
+     - not run
+     - not run
+     - not run
+     - 71,677
+     - not read
+   * - 01b
+     - 6d920a5
+     - 12
+     - placement, repair
+     - +0.98
+     - 0
+     - not run
+     - not run
+     - not run
+     - 76,250
+     - not read
+   * - 03
+     - d9711b7
+     - 10
+     - placement, repair
+     - +0.94
+     - 0
+     - not run
+     - not run
+     - not run
+     - 71,780
+     - 0.61 (synthesis)
+   * - 04a
+     - d8fa832
+     - 10
+     - routed, sign-off
+     - +0.87
+     - 0
+     - +0.003 (ff), -0.11 shift
+     - 0
+     - 0 (router)
+     - 84,816 nets
+     - not read
+   * - 04b
+     - b716b73
+     - 10
+     - routed, ECO, sign-off
+     - +0.80
+     - 0
+     - +0.12 (ff), +0.13 shift
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+
+Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
