@@ -658,3 +658,26 @@ Sizing
 At 5eda614 the adder tree of the multiplier array was one stage and missed the clock by about 8 ns, so synthesis relaxed the whole block and its counts are those of slow adders. From 6d920a5 on the tree has two stages and every count meets the clock. The counts are close to twice the 37,000 of the first estimate. Most of the area is the LDL' solver and its storage (about 20,000 cells) and the trellis (about 9,300), not the multipliers, so the multiplier count moves the total by only 11,000 cells over its range.
 
 We take the count nearest 37,000 cells among the values whose burst stays within 3,600 cycles. Below 10 the matched filter needs two cycles a symbol and the burst misses the limit. So ``MULTIPLIERS`` is 10, which also brings the count under the 74,000-cell ceiling of the limits.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 175a82f (``MULTIPLIERS`` 10). Later RTL changes need a reason from a report, a review or a failing test, named in their commit. The frozen netlist, synthesized with the kit's rule-breaking cells barred (flow at commit b716b73), gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis
+     - 72,443
+   * - standard-cell area, scan flops included
+     - 673,918 um2 (608,699 before the scan swap)
+   * - macro area
+     - 2,088,656 um2
+   * - core at 45% starting utilization, 1.3 to 1
+     - 2,824.86 x 2,173.28 um
+   * - die
+     - 2,845.10 x 2,195.04 um
+
+This outline can now stand as a target. It is about 5% larger than the first estimate of 2.7 x 2.1 mm, because the logic is nearly twice the 37,000 cells first estimated (see Sizing).
