@@ -9,6 +9,10 @@ done
 if ! python3 -c "import numpy" 2>/dev/null; then
   python3 -m pip install --quiet numpy
 fi
+# The GDS merge uses the klayout module.
+if ! python3 -c "import klayout.db" 2>/dev/null; then
+  python3 -m pip install --quiet klayout
+fi
 # Pictures of the layout are scaled with ImageMagick.
 if ! command -v magick >/dev/null; then
   apt-get update -qq && apt-get install -y -qq imagemagick >/dev/null
