@@ -69,4 +69,53 @@ Every timing item passed in both modes at every corner. Causes and fixes of the 
 - Barring the rule-breaking cells made the netlist larger, so the die grew and the IR feed points at the met5 strap ends no longer lay on the straps. They were taken from the routed layout again, and ``make signoff`` now checks them (d071763).
 - The slew misses left in 04b are on clock trunk pins (the trunk buffer input at the far end of a 2,000 um trunk, and the trellis clock gate's input), and the shift-mode port skew is the rx port registers on ``scan_clk``. Both are the clock tree's, and stay open in the pending list.
 
-Not yet known from 04b when this record was written: drc and rtl were still running, and ir had not been run on valid feed points.
+The rest of 04b, which took 56 minutes in all:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1487 s
+   PASS  drc          3 of 3 items passed, 2509 s   (density not checked)
+   PASS  rtl          7 of 7 items passed, 2778 s
+   PASS  goals        2 of 2 items passed
+   ERROR record       runs/signoff.csv did not exist yet
+   SIGNOFF FAIL camas_mud (not signed off): 22 passed; failed: structure, crossings, ir, clocks, electrical, exceptions, record; open: mutants
+
+The project's own checks after it, on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+     - result
+   * - scan shift, eight chains
+     - lengths 1,635 to 1,636 (chains 0 to 5), 260, 354; 0 shift errors
+     - lengths from the netlist, 0 errors
+     - pass
+   * - four-state reset check
+     - 0 unknown control edges
+     - 0
+     - pass
+   * - hold-buffer area
+     - 0.35%
+     - 8%
+     - pass
+   * - outline and starting utilization
+     - die 1.2961, core 1.2998, 45.00%
+     - 1.3 within 2%, 45% within 1 point
+     - pass
+   * - asynchronously reset flops (R2, S2)
+     - 0 in the synthesized and final netlists
+     - 0
+     - pass
+   * - clock report, ss
+     - clk_core 2.828 to 3.343 ns, trellis_acs 3.159 to 3.303 ns (0.223 off its plan), sram_clk 0.275 ns off its plan
+     - 2.0 to 3.2 ns, 0.2 ns
+     - fail
+   * - clock report, typical slew
+     - 303 ps at u_trellis.u_survivor_store.u_ram.u_macro/clk0
+     - 150 ps
+     - fail
+
+The clock figures on the routed layout are later than the placement estimate (2.92 to 3.23 ns at eebf389) by about 0.1 ns. The deepest branches are behind the estimator and trellis clock gates; the trunks run about 1,700 um from the clock ports on one clkbuf_16 each. Repeaters every 1,000 um or trunks on met3 and met4 would mend their slew but move insertion, so the tree needs another round. The survivor SRAM's clock comes through the trellis gate, which makes its pin both late and slow.

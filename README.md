@@ -22,15 +22,16 @@ Figures from run 04b (a clean clone at commit b716b73 built from scratch by `mak
 | slot | at most 29,538 cycles | 25,280 | bench workload run |
 | cells | about 37,000 estimated, 74,000 ceiling | 72,443 at 10 multipliers | run 04b synthesis |
 | outline, utilization | 1.3 to 1, 45% at start | core 2,824.86 x 2,173.28 um, 45.0% | run 04b floorplan |
-| insertion delay, clk_core | 2.0 to 3.2 ns at ss | 2.92 to 3.23 ns (placement estimate) | own clock report at eebf389, open |
-| skew, unscheduled sinks | within 0.6 ns | 0.32 ns | own clock report at eebf389 |
-| schedule error | within 0.2 ns | sram_clk 0.26 ns, trellis_acs 0.10 ns | own clock report at eebf389, open |
+| insertion delay, clk_core | 2.0 to 3.2 ns at ss | 2.83 to 3.34 ns | own clock report, run 04b, open |
+| skew, unscheduled sinks | within 0.6 ns | 0.52 ns | own clock report, run 04b |
+| schedule error | within 0.2 ns | sram_clk 0.28 ns, trellis_acs 0.22 ns | own clock report, run 04b, open |
 | clock-pin slew and port registers | signoff clocks check | passes in func; scan_clk port skew 1.22 ns against 1.2 in shift | run 04b, open |
 | slew, capacitance, fanout | Liberty and SDC limits | 57 pins over 1.0 ns at ss; after the ECO stage three clock-tree input pins remain | run 04b, open |
 | routing | signals on met1 to met4, no violation | met1 to met4, 0 router violations, 0 antenna | run 04b |
-| DRC, LVS | clean | LVS clean in 04a and 04b; DRC clean on the back-end stage's own routed layout | run 04 |
+| DRC, LVS | clean | clean (the kit's KLayout deck, density not checked; Magic and Netgen) | run 04b |
 | static IR drop | within 3% per rail | not measured: the feed points lay off the straps in 04b, since corrected | open |
-| bench, coverage, gate simulation, equivalence | pass | 8 bench runs, coverage, gate simulation and equivalence pass | run 04b |
+| bench, coverage, gate simulation, equivalence, RTL match | pass | all pass (8 bench runs) | run 04b |
+| scan chains, four-state reset, hold buffers, outline | own checks | 8 chains shift clean, no unknown control output, hold buffers 0.35% of cell area (8% allowed), outline 1.30 | run 04b |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83%), 20 of 20 | pending |
 
 ## Using it
