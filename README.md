@@ -8,7 +8,7 @@ The placed layout: the four sample SRAMs in the west column, the coefficient and
 
 ## Status
 
-The block is **not signed off**. The RTL is complete at full size and frozen at commit 175a82f (doc/plan.rst, RTL freeze). It passes its bench against the bit-exact model and goes from a clean checkout through synthesis, floorplan, scan, placement, clock trees, routing and a post-route ECO to a GDS in a few minutes. The whole sign-off (run 04b) passes every timing check in both modes at every corner, LVS, routing, antenna, power, gate simulation and equivalence. What stays open is listed with its figure in signoff/pending: the clock insertion window and SRAM schedule at ss, three clock-tree pins over the slew limit, the shift-mode port skew on scan_clk, the mutants bar, and the SRAM read-data hold after the rising edge (design review case S3, not measured; runs/sram_hold.rst). The IR drop has not been measured on valid feed points yet.
+The block is **not signed off**. The RTL is complete at full size and frozen at commit 175a82f (doc/plan.rst, RTL freeze). It passes its bench against the bit-exact model and goes from a clean checkout through synthesis, floorplan, scan, placement, clock trees, routing and a post-route ECO to a GDS in a few minutes. The whole sign-off (run 04b) passes every timing check in both modes at every corner, LVS, routing, antenna, power, gate simulation and equivalence. What stays open is listed with its figure in signoff/pending: the clock insertion window and SRAM schedule at ss, three clock-tree pins over the slew limit, the shift-mode port skew on scan_clk, the mutants bar, and the SRAM read-data hold after the rising edge (design review case S3, not measured; runs/sram_hold.rst). Run 05, at the commit that follows these fixes, measured the IR drop and cleared the configuration faults of 04b.
 
 ## Targets and results
 
@@ -26,10 +26,10 @@ Figures from run 04b (a clean clone at commit b716b73 built from scratch by `mak
 | skew, unscheduled sinks | within 0.6 ns | 0.52 ns | own clock report, run 04b |
 | schedule error | within 0.2 ns | sram_clk 0.28 ns, trellis_acs 0.22 ns | own clock report, run 04b, open |
 | clock-pin slew and port registers | signoff clocks check | passes in func; scan_clk port skew 1.22 ns against 1.2 in shift | run 04b, open |
-| slew, capacitance, fanout | Liberty and SDC limits | 57 pins over 1.0 ns at ss; after the ECO stage three clock-tree input pins remain | run 04b, open |
+| slew, capacitance, fanout | Liberty and SDC limits | three clock-tree input pins over 1.0 ns at ss, worst 1.41 ns (57 pins before the ECO stage) | run 05, open |
 | routing | signals on met1 to met4, no violation | met1 to met4, 0 router violations, 0 antenna | run 04b |
 | DRC, LVS | clean | clean (the kit's KLayout deck, density not checked; Magic and Netgen) | run 04b |
-| static IR drop | within 3% per rail | not measured: the feed points lay off the straps in 04b, since corrected | open |
+| static IR drop | within 3% per rail | VDD 0.51%, VSS 0.62%, fed at both ends of every met5 strap (strap pitch 82.8 um taken as the chip's) | run 05 |
 | bench, coverage, gate simulation, equivalence, RTL match | pass | all pass (8 bench runs) | run 04b |
 | scan chains, four-state reset, hold buffers, outline | own checks | 8 chains shift clean, no unknown control output, hold buffers 0.35% of cell area (8% allowed), outline 1.30 | run 04b |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83%), 20 of 20 | pending |
