@@ -74,4 +74,16 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - not read
      - not read
 
-Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
+   * - 05
+     - f09b695
+     - 10
+     - routed, ECO, sign-off
+     - +0.80
+     - 0
+     - +0.12 (ff)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 72,435
+     - 0.75 (placed)
+
+Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off), run 05 (second whole sign-off, figures in runs/signoff.csv). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.

@@ -8,7 +8,7 @@ The placed layout: the four sample SRAMs in the west column, the coefficient and
 
 ## Status
 
-The block is **not signed off**. The RTL is complete at full size and frozen at commit 175a82f (doc/plan.rst, RTL freeze). It passes its bench against the bit-exact model and goes from a clean checkout through synthesis, floorplan, scan, placement, clock trees, routing and a post-route ECO to a GDS in a few minutes. The whole sign-off (run 04b) passes every timing check in both modes at every corner, LVS, routing, antenna, power, gate simulation and equivalence. What stays open is listed with its figure in signoff/pending: the clock insertion window and SRAM schedule at ss, three clock-tree pins over the slew limit, the shift-mode port skew on scan_clk, the mutants bar, and the SRAM read-data hold after the rising edge (design review case S3, not measured; runs/sram_hold.rst). Run 05, at the commit that follows these fixes, measured the IR drop and cleared the configuration faults of 04b.
+The block is **not signed off**. The RTL is complete at full size and frozen at commit 175a82f (doc/plan.rst, RTL freeze). It passes its bench against the bit-exact model and goes from a clean checkout through synthesis, floorplan, scan, placement, clock trees, routing and a post-route ECO to a GDS in a few minutes. The whole sign-off (run 04b) passes every timing check in both modes at every corner, LVS, routing, antenna, power, gate simulation and equivalence. What stays open is listed with its figure in signoff/pending: the clock insertion window and SRAM schedule at ss, three clock-tree pins over the slew limit, the shift-mode port skew on scan_clk, the mutants bar, and the SRAM read-data hold after the rising edge (design review case S3, not measured; runs/sram_hold.rst). Run 05 (runs/05_second_signoff.rst, commit f09b695) then ended SIGNOFF OPEN: 26 checks passed, and electrical, clocks and mutants fail only on items of the pending list. Its figures are recorded in runs/signoff.csv (power 138.6 mW at tt).
 
 ## Targets and results
 
