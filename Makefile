@@ -54,6 +54,7 @@ PROJECT_CHECKS := checks power-sources clock-report CLOCK_DEF=$(BUILD)/final.def
 include tools/tools.mk
 include scripts/checks.mk
 include flow/route.mk
+include flow/handoff.mk
 
 .PHONY: synth floorplan gplace place cts clock-report image check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow
 synth: $(NETLIST)
