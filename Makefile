@@ -159,11 +159,13 @@ check-floorplan: $(CHECK_DEF)
 check-floorplan-bad: $(CHECK_DEF)
 	sed -E -e '/u_coef_store.* sky130_sram/ s/\) FS ;/) N ;/' \
 	  -e '/u_residual_store.* sky130_sram/ s/\( [0-9]+ ([0-9]+) \)/( 1300000 \1 )/' \
+	  -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 3000000 2200000 ) ;/' \
 	  $(CHECK_DEF) > $(BUILD)/perturbed.def
 	! $(CHECK_FLOORPLAN) $(BUILD)/perturbed.def > $(LOGS)/check_floorplan_bad.log
 	grep "^FAIL" $(LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL orientation u_coef_store" $(LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL clock strip free of macros" $(LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL die area" $(LOGS)/check_floorplan_bad.log
 
 EARLY_DEF ?= $(BUILD)/place.def
 early: $(EARLY_DEF)

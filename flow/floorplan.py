@@ -35,13 +35,12 @@ class Floorplan:
         self.placed = []
 
         # OUTLINE
-        utilization = setting("CORE_UTILIZATION") / 100
-        aspect = setting("CORE_ASPECT_RATIO")
+        # The core is fixed at the outline frozen with the RTL, so that a later
+        # change in synthesis or repair can't move it.
         macro_area = sum(m["width"] * m["height"] for m in self.macros)
         self.cell_area = measure["cell_area"] + measure["scan_area"]
-        core_area = (self.cell_area + macro_area) / utilization
-        width = snap(math.sqrt(core_area * aspect), SITE_WIDTH)
-        height = snap(width / aspect, ROW_HEIGHT)
+        width = setting("CORE_WIDTH")
+        height = setting("CORE_HEIGHT")
         margin_x, margin_y = (float(v) for v in os.environ["CORE_MARGIN"].split())
         self.core = (margin_x, margin_y, round(margin_x + width, 3), round(margin_y + height, 3))
         self.die = (0.0, 0.0, round(width + 2 * margin_x, 3), round(height + 2 * margin_y, 3))

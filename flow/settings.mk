@@ -29,8 +29,10 @@ export SYNTH_EFFORT ?= medium
 export SYNTH_KEEP ?=
 
 # FLOORPLAN
-export CORE_UTILIZATION ?= 45
-export CORE_ASPECT_RATIO = 1.3
+# The outline frozen with the RTL: 45% starting utilization at 1.3 to 1 on
+# the frozen netlist, with scan flops and SRAMs.
+export CORE_WIDTH = 2824.86
+export CORE_HEIGHT = 2173.28
 export CORE_MARGIN = 10.12 10.88
 export MACRO_CHANNEL = 60
 export MACRO_HALO = 4

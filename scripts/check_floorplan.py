@@ -10,6 +10,8 @@ UTILIZATION = 45.0
 UTILIZATION_TOLERANCE = 1.0
 PLACED_UTILIZATION_MAX = 68.0
 ASPECT_RATIO = 1.3
+FROZEN_CORE = (2824.86, 2173.28)
+FROZEN_DIE_AREA_MAX = 6246000.0
 CHANNEL = 60.0
 TOP_GRID = 6.9
 TOP_OFFSET = 0.8
@@ -294,10 +296,9 @@ def main():
     components = design["components"]
 
     # SETTINGS
-    report.check("setting CORE_UTILIZATION", float(settings.get("CORE_UTILIZATION", 0)) == UTILIZATION,
-                 settings.get("CORE_UTILIZATION", "missing"))
-    report.check("setting CORE_ASPECT_RATIO", float(settings.get("CORE_ASPECT_RATIO", 0)) == ASPECT_RATIO,
-                 settings.get("CORE_ASPECT_RATIO", "missing"))
+    outline = (settings.get("CORE_WIDTH", "missing"), settings.get("CORE_HEIGHT", "missing"))
+    report.check("setting CORE_WIDTH and CORE_HEIGHT", outline == tuple(f"{v:.2f}" for v in FROZEN_CORE),
+                 f"{outline[0]} x {outline[1]} um, frozen at {FROZEN_CORE[0]} x {FROZEN_CORE[1]}")
     report.check("setting MACRO_CHANNEL", float(settings.get("MACRO_CHANNEL", 0)) >= CHANNEL,
                  settings.get("MACRO_CHANNEL", "missing"))
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
@@ -314,6 +315,11 @@ def main():
     core_area = core_width * core_height
     aspect = core_width / core_height
     report.check("core aspect ratio", abs(aspect - ASPECT_RATIO) < 0.01, f"{core_width:.1f} x {core_height:.1f} um, {aspect:.3f}")
+    report.check("frozen core", all(abs(a - b) < 0.01 for a, b in zip((core_width, core_height), FROZEN_CORE)),
+                 f"{core_width:.2f} x {core_height:.2f} um")
+    die = design["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    report.check("die area", die_area <= FROZEN_DIE_AREA_MAX, f"{die_area:.0f} um2, at most {FROZEN_DIE_AREA_MAX:.0f}")
 
     macro_area = 0.0
     cell_area = 0.0

@@ -85,3 +85,11 @@ max = 3600
 [[goal]]
 figure = "bench_slot_cycles"
 max = 29538
+
+# OUTLINE
+# 45% starting utilization at 1.3 to 1 on the frozen netlist (673,918 um2 of
+# standard cells with scan flops, 2,088,656 um2 of SRAMs): core 2,824.86 x
+# 2,173.28 um, die 2,845.10 x 2,195.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 6246000
