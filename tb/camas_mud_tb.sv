@@ -49,6 +49,7 @@ module camas_mud_tb;
   localparam int RECORD_WORDS = 59;
   localparam int TOO_LATE_SAMPLES = 84;
   localparam int SYMBOL_RX_CYCLES = 192;
+  localparam int BURST_CYCLES = 3265;      // two passes, 10 or more multipliers
 
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] CTRL_ADDR = 12'h004;
@@ -1234,6 +1235,11 @@ module camas_mud_tb;
     check_interrupt();
     $display("FIGURE burst_cycles %0d", burst_cycles_max);
     $display("FIGURE slot_cycles %0d", slot_cycles_max);
+
+    // Every phase is issued at the edge after its inputs are ready, so a burst shorter than the
+    // schedule started a phase early, and a longer one breaks the margins derived from it.
+    if (name == "workload" && burst_cycles_max != BURST_CYCLES)
+      fail($sformatf("longest burst took %0d cycles, the schedule gives %0d", burst_cycles_max, BURST_CYCLES));
   endtask
 
   // CASES
