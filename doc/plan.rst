@@ -572,6 +572,8 @@ Clocking
 
 Each functional clock passes a ``clock_mux`` at the root (``u_clkmux_core``, ``u_clkmux_cfg``, ``u_clkmux_rx``), which selects ``scan_clk`` when ``test_mode`` is high. The modes are func and shift. Crossings between ``clk_cfg`` and ``clk_core`` are timed as synchronous, since both come from one PLL with aligned edges, so ``clk_cfg`` is balanced to within 0.3 ns of the ``clk_core`` mean. Commands from ``clk_cfg`` are levels held for at least one of its cycles, and events from the core are held in sticky bits until ``clk_cfg`` clears them.
 
+The estimator and the trellis take ``clk_core`` through clock gates (``u_cg_estimator``, ``u_cg_trellis``) that the sequencer enables. The estimator clock runs from the admission of a burst until its record closes, except while the sequencer waits for cancel to finish after the stronger user's detection. The trellis clock runs from the start of each detection until its matched filter and traceback are done. Between bursts both clocks are stopped. Both run while the core is in reset, so that the synchronous reset reaches the gated registers, and ``scan_en`` opens both gates for shift.
+
 ``clk_rx`` crosses only through the FIFO. Its Gray pointers pass two-flop synchronizers, and the FIFO storage is read under the synchronized write pointer, so the storage read is a qualified crossing bounded at one ``clk_core`` period without hold. Reset behaviour of each domain is given in the interface document.
 
 Every ``clk_core`` sink sees 2.0 to 3.2 ns of insertion delay at ss. We build the base tree to about 2.7 ns with a delay stage at the root near the south clock ports, and keep unscheduled sinks within 0.6 ns of each other. Two sink groups are scheduled, each within 0.2 ns of its planned latency:
