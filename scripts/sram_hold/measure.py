@@ -190,8 +190,12 @@ def measure(run):
                 if half is None:
                     problems.append(f"edge {index}: dout{port}[{bit}] did not reach {expected} after the falling edge")
                     continue
+                low = crossing(times, values, falling, falling + period / 2, 0.1 * vdd, expected == 1)
+                high = crossing(times, values, falling, falling + period / 2, 0.9 * vdd, expected == 1)
+                slew = None if low is None or high is None else abs(high - low)
                 delays.append({"edge": index, "port": port, "bit": bit,
-                               "arc": "cell_rise" if expected == 1 else "cell_fall", "delay_ns": half - falling})
+                               "arc": "cell_rise" if expected == 1 else "cell_fall", "delay_ns": half - falling,
+                               "transition_ns": slew})
     return plan, holds, delays, controls, problems
 
 
@@ -226,6 +230,8 @@ def main():
         for item in delays:
             table.append((run.name, plan["macro"], plan["corner"], "clock to output", item["arc"], item["port"],
                           item["bit"], "", "", f"{item['delay_ns']:.3f}"))
+            table.append((run.name, plan["macro"], plan["corner"], "output transition", item["arc"], item["port"],
+                          item["bit"], "", "", show(item["transition_ns"], plan["period_ns"] / 2)))
 
         for item in controls:
             table.append((run.name, plan["macro"], plan["corner"], "control", item["case"], item["port"],
@@ -256,7 +262,8 @@ def main():
         departures = [item["departure_ns"] for item in holds if item["departure_ns"] is not None]
         windows = [item["window_ns"] for item in holds if item["departure_ns"] is None]
         shortest = min(departures) if departures else None
-        summaries.append((run.name, plan["corner"], shortest, min(windows) if windows else None, trusted))
+        summaries.append((run.name, plan["corner"], shortest, min(windows) if windows else None, trusted,
+                          len(problems)))
 
     header = ("run", "macro", "corner", "kind", "case", "port", "bit", "held", "departure_ns", "half_ns")
     writer = csv.writer(sys.stdout, lineterminator="\n")
@@ -269,8 +276,10 @@ def main():
             writer.writerow(header)
             writer.writerows(table)
 
-    for name, corner, shortest, window, trusted in summaries:
-        if shortest is None and window is None:
+    for name, corner, shortest, window, trusted, problem_count in summaries:
+        if problem_count:
+            text = f"no hold figure, {problem_count} failed checks"
+        elif shortest is None and window is None:
             text = "no hold measured"
         elif shortest is None:
             text = f"no departure within {window:.2f} ns"
