@@ -145,7 +145,8 @@ BAD_DIR = $(HANDOFF_WORK)/bad
 CHECK_LEF = python3 flow/handoff/check_lef.py --netlist $(VIEWS_DIR)/$(DESIGN).v --top $(DESIGN) \
   --power VDD --ground VSS
 
-views-bad: $(VIEW_FILES) $(HANDOFF_WORK)/ports_$(SLOW_VIEW).txt
+views-bad: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_func_$(SLOW_VIEW).sdc \
+  $(VIEWS_DIR)/$(DESIGN)_$(FAST_VIEW).lib $(HANDOFF_WORK)/ports_$(SLOW_VIEW).txt
 	rm -rf $(BAD_DIR)
 	mkdir -p $(BAD_DIR)/tables
 	python3 flow/handoff/bad_inputs.py lef $(VIEWS_DIR)/$(DESIGN).lef $(BAD_DIR)/bad.lef
