@@ -102,13 +102,13 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(PNR) flow/floorplan.tcl | tee $(LOGS)/floorplan.log
 
 # PLACEMENT
-$(STAMPS)/gplace: $(BUILD)/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl flow/common.tcl FORCE
+$(STAMPS)/gplace: $(BUILD)/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.mk FORCE
 	$(stamp)
 
 $(BUILD)/gplace.odb: $(STAMPS)/gplace
 	$(PNR) flow/gplace.tcl | tee $(LOGS)/gplace.log
 
-$(STAMPS)/place: $(BUILD)/gplace.odb flow/place.tcl flow/common.tcl FORCE
+$(STAMPS)/place: $(BUILD)/gplace.odb flow/place.tcl flow/common.tcl flow/settings.mk FORCE
 	$(stamp)
 
 $(BUILD)/place.odb: $(STAMPS)/place
@@ -126,7 +126,8 @@ $(BUILD)/place.def: $(BUILD)/place.odb
 $(BUILD)/gplace.def: $(BUILD)/gplace.odb
 
 # CLOCK TREES
-$(STAMPS)/cts: $(BUILD)/place.odb flow/cts/cts.tcl constraints/clock_schedule.csv $(SDC) FORCE
+$(STAMPS)/cts: $(BUILD)/place.odb flow/cts/cts.tcl flow/cts/capture.tcl flow/cts/latency.tcl constraints/clock_schedule.csv $(SDC) \
+  flow/settings.mk $(wildcard $(FLOW_HOOKS)/*.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
@@ -138,9 +139,12 @@ $(BUILD)/cts.def: $(BUILD)/cts.odb
 # session of its own; fails where a target is missed.
 CLOCK_DEF ?= $(BUILD)/cts.def
 clock-report: $(CLOCK_DEF)
-	for mode in func shift; do for corner in slow fast; do \
+	mkdir -p $(LOGS) $(REPORTS)
+	status=0; for mode in func shift; do for corner in slow fast; do \
 	  CLOCK_SCHEDULE=constraints/clock_schedule.csv CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/$$mode.sdc \
-	  CLOCK_CORNER=$$corner $(PNR) flow/cts/clock_report.tcl | tee $(LOGS)/clock_$${mode}_$${corner}.log || exit 1; done; done
+	  CLOCK_CORNER=$$corner CLOCK_CSV=$(REPORTS)/clock_$${mode}_$${corner}.csv \
+	  CLOCK_RULES_SLOW=$(rules_ss_100C_1v60) CLOCK_RULES_FAST=$(rules_ff_n40C_1v95) CLOCK_RULES_TYPICAL=$(rules_tt_025C_1v80) \
+	  $(PNR) flow/cts/clock_report.tcl | tee $(LOGS)/clock_$${mode}_$${corner}.log || status=1; done; done; exit $$status
 
 # CHECKS
 # The sign-off configuration's feed points must lie on the final layout's straps.

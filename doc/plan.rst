@@ -576,12 +576,27 @@ The estimator and the trellis take ``clk_core`` through clock gates (``u_cg_esti
 
 ``clk_rx`` crosses only through the FIFO. Its Gray pointers pass two-flop synchronizers, and the FIFO storage is read under the synchronized write pointer, so the storage read is a qualified crossing bounded at one ``clk_core`` period without hold. Reset behaviour of each domain is given in the interface document.
 
-Every ``clk_core`` sink sees 2.0 to 3.2 ns of insertion delay at ss. We build the base tree to about 2.7 ns with a delay stage at the root near the south clock ports, and keep unscheduled sinks within 0.6 ns of each other. Two sink groups are scheduled, each within 0.2 ns of its planned latency:
+Every ``clk_core`` sink sees 2.0 to 3.2 ns of insertion delay at ss, unscheduled sinks stay within 0.6 ns of each other, and two sink groups are scheduled, each within 0.2 ns of its planned latency:
 
-- ``sram_clk``, the clock pins of all eight SRAMs, about 0.5 ns early. SRAM read data follows the falling edge and is registered at the next rising edge, so the early clock gives every read more of its half cycle and eases write-side hold.
-- ``trellis_acs``, the path-metric registers, offset by what placed timing shows the branch-metric path needs. No offset shortens the add-compare-select loop, which must close in one cycle on its own.
+- ``sram_clk``, the clock pins of all eight SRAMs, planned at 2.95 ns, 0.15 ns after the register mean. SRAM read data follows the falling edge and is registered at the next rising edge, and how long the macro holds it after that rising edge has not been measured. No register that captures read data may therefore be clocked later than its SRAM's own clock pin, and each read port's clock aims at its latest capture register plus 0.05 ns. The read paths keep about 0.7 ns at ss, and the writes into the macros are held by hold buffers at ff.
+- ``trellis_acs``, the path-metric registers, planned at the register mean of 2.80 ns. The add-compare-select loop closes in one cycle at zero offset (run 07 gives its slack), so no offset is taken, and none could shorten the loop.
 
-The schedule is a committed table of group, instance pattern and planned latency at ss. The other clocks stay under 3.2 ns of insertion.
+The schedule is a committed table of group, instance pattern and planned latency at ss. ``clk_cfg``, ``clk_rx`` and ``scan_clk`` stay under 3.2 ns, and ``clk_cfg`` within 0.3 ns of the ``clk_core`` mean.
+
+Clock tree
+~~~~~~~~~~
+
+The three functional clocks leave their multiplexers beside the south clock ports, about 1,000 um from the centre of the core and up to 2,200 um from the furthest register. We build the trees ourselves, because the stock builder balances gated and free branches coarsely and spends two or three stages more on its H-tree at ss. The structure follows from the slow corner's figures for a ``clkbuf_16``:
+
+- A stage costs about 0.4 ns and its load should stay under about 0.25 pF, where its output slew reaches 0.4 ns. At the slow corner's extracted 0.2 fF per um on met3 and met4 that is about 1,200 um of wire, so trunks get a repeater every 1,200 um. Met1 and met2 have five times the resistance, and a 2,000 um trunk routed 1,640 um on met2 reached 1.4 ns of slew, so trunks, branches and the upper tree levels are held to met3 and met4.
+- Each clock gate stands beside its multiplexer, so that it gets a sharp edge and drives only the first buffer of its trunk. The gated estimator (6,319 registers) and trellis (1,086) trees hang from their own trunks.
+- The other sinks of each domain are split into regions of about 400 registers, each with a trunk from the multiplexer to the region's centre.
+- At the end of each trunk the tree's top level stands together, each of its buffers driving one wire into its part of the region, then up to 12 buffers a node within 500 um, then leaves of up to 20 registers within 200 um, which keeps every clock pin under 150 ps of slew at typical.
+- Trees are padded at the input of their trunk's last buffer with delay cells, so that a strong buffer always drives the wire beyond them, up to 0.1 ns below the slowest tree. ``clk_cfg`` and ``clk_rx`` follow the ``clk_core`` mean, so that in shift, where ``scan_clk`` drives every tree, no port register arrives early. The ``scan_clk`` port drives the three multiplexers directly.
+- Each SRAM clock pin gets a branch of its own from its old source, ending in a buffer at the pin.
+- The pad cells are chosen on the placement's wire estimate, which runs about 0.1 ns short of the routed layout. The post-route ECO trims them on the extracted parasitics at ss: each chain's last pad cell, and each SRAM branch's end buffer, takes the master that brings its sinks closest to their target, and a branch that no choice can place between its capture bound and 0.1 ns past its target gets a second pad cell.
+
+The slowest tree sets the register mean. On run 07's layout it is the trellis tree, 2,200 um from the multiplexer, with a two-stage trunk, the gate and three tree levels.
 
 Floorplan
 ---------

@@ -14,6 +14,32 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
+# SRAM INPUT DRIVERS
+# The SRAM view is characterized up to 0.04 ns of input slew. Each address,
+# data, mask and enable pin gets a buffer of its own at the macro edge, so
+# the slew there stays close to that range. Tied pins keep their tie cell.
+set sram_drivers {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet *.u_macro] -filter "direction==input"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {[string match clk* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+  set tied 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match *conb* [[[$other getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied} continue
+  set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $::env(SRAM_INPUT_DRIVER) \
+    -buffer_name sram_input -net_name sram_input_net]
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_drivers [$buffer getName]
+}
+set_dont_touch [get_cells $sram_drivers]
+puts "SRAM input drivers: [llength $sram_drivers]"
+
 # LEGALIZATION
 # A tie cell that abuts some cells breaks the kit's npc.2 rule.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -2,7 +2,7 @@
 ROUTE_INPUT ?= $(BUILD)/cts.odb
 export ROUTE_INPUT
 export MIN_CLOCK_LAYER = met3
-export ROUTE_LAYER_ADJUSTMENTS = met1:0.15 met2:0.05 met3:0 met4:0
+export ROUTE_LAYER_ADJUSTMENTS = met1:0.15 met2:0 met3:0 met4:0
 export ROUTE_HOLD_MARGIN = 0.15
 export ROUTE_THREADS = 6
 export ROUTE_ITERATIONS = 64
@@ -22,6 +22,12 @@ export ECO_SPEF_FAST := $(ECO_DIR)/ff_n40C_1v95.spef
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_HOLD_MARGIN = 0.02
+# The clock trim chooses among the tree's pad cells and a few more delay
+# cells, and sizes the last buffer before each SRAM clock pin.
+export CLOCK_TRIM_MASTERS = $(CLOCK_PAD_MASTERS) sky130_fd_sc_hd__clkdlybuf4s18_2 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+export CLOCK_END_MASTERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
 export CUT_RESISTANCE_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 # GDS SETTINGS
@@ -43,7 +49,7 @@ image-routed: $(ROUTED_IMAGE)
 timing-routed: $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(REPORTS)/final_$(mode)_$(corner).rpt))
 
 # GLOBAL ROUTE
-$(STAMPS)/groute: $(ROUTE_INPUT) flow/route/groute.tcl flow/route.mk FORCE
+$(STAMPS)/groute: $(ROUTE_INPUT) flow/route/groute.tcl flow/route.mk $(wildcard $(FLOW_HOOKS)/*.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/groute.odb: $(STAMPS)/groute
@@ -67,7 +73,8 @@ $(ECO_DIR)/%.spef: $(STAMPS)/extract
 	EXTRACT_CORNER=$* EXTRACT_RULES=$(rules_$*) EXTRACT_SPEF=$@ \
 	  $(PNR) flow/route/extract.tcl | tee $(LOGS)/extract_$*.log
 
-$(STAMPS)/eco: $(BUILD)/droute.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/route/eco.tcl FORCE
+$(STAMPS)/eco: $(BUILD)/droute.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/route/eco.tcl flow/route/clock_trim.tcl \
+  flow/cts/capture.tcl flow/cts/latency.tcl $(CLOCK_SCHEDULE) flow/settings.mk flow/route.mk FORCE
 	$(stamp)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco

@@ -77,6 +77,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export OR_SEED = 1
 
+# CLOCK TREE
+# Trunks, branches and the upper tree levels span hundreds of microns, so
+# they are held to the clock layers, where the wire has a fifth of the
+# resistance of met1 and met2.
+export CLOCK_LONG_NETS = *_trunk_* branch_* sram_root_* *_L1_* *_L2_* *_L3_*
+export CTS_EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export CLOCK_SCHEDULE = constraints/clock_schedule.csv
+export CLOCK_BASE_LATENCY = 2.75
+export CLOCK_CAPTURE_MARGIN = 0.05
+export CLOCK_PAD_MASTERS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 \
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkdlybuf4s15_2 \
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+
+# PLACEMENT REPAIR
+export SRAM_INPUT_DRIVER = sky130_fd_sc_hd__buf_4
+
 # REPAIR
 export SETUP_SLACK_MARGIN = 0.0
 export SLEW_MARGIN = 20

@@ -23,11 +23,29 @@ read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
+
+# PARASITICS
+# A routed layout is extracted with the corner's rules, a placed one estimated.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  source flow/route/cut_resistance.tcl
+  set_cut_resistance $::env(CUT_RESISTANCE_LEF)
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(CLOCK_RULES_[string toupper $corner])
+  set spef [file join $::env(REPORTS) clock_$corner.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
+puts "parasitics: [expr {$routed ? "extracted" : "placement estimate"}]"
 
 # LIMITS
 set insertion_min 2.0
@@ -36,6 +54,8 @@ set other_max 3.2
 set spread_max 0.6
 set schedule_error_max 0.2
 set cfg_offset_max 0.3
+set capture_margin 0.0
+set sram_input_slew_max 0.3
 set sink_slew_max 0.150
 
 # SINKS
@@ -105,6 +125,7 @@ proc mean {values} {
 }
 
 set means {}
+set rows {}
 puts [format "%-12s %6s %8s %8s %8s %8s %8s %8s %8s" group sinks planned min mean max spread error slew]
 dict for {name values} $latencies {
   if {![llength $values]} {
@@ -124,6 +145,8 @@ dict for {name values} $latencies {
   lassign [lindex [lsort -real -decreasing -index 0 [dict get $slews $name]] 0] worst_slew worst_pin
   puts [format "%-12s %6d %8s %8.3f %8.3f %8.3f %8.3f %8s %8.3f" \
     $name [llength $values] $planned $low [dict get $means $name] $high $spread $error $worst_slew]
+  lappend rows [join [list $name [llength $values] $planned [format %.4f $low] \
+    [format %.4f [dict get $means $name]] [format %.4f $high]] ,]
 
   # Clock-pin slew is held at the typical corner only.
   if {$corner eq "typical"} {
@@ -162,11 +185,78 @@ if {[dict exists $means clk_cfg] && [dict exists $means clk_core]} {
   check [expr {abs($offset) <= $cfg_offset_max}] "clk_cfg mean [format %.3f $offset] ns from the clk_core mean"
 }
 
+# READ CAPTURE
+# The SRAM read data is held after the rising edge for a time that is not
+# measured, so no register that captures it may be clocked later than its
+# SRAM's own clock pin. Capture registers are found by walking the read data
+# through logic to the first flops.
+source flow/cts/capture.tcl
+
+set captures {}
+if {"clk_core" in $clocks} {
+  puts [format "%-52s %4s %6s %8s %8s %8s" macro port flops sram latest margin]
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach port {0 1} {
+      set name [$macro getName]
+      set flops [capture_flops $macro $port]
+      if {$flops eq "unused"} {
+        puts [format "%-52s %4s unused" $name $port]
+        continue
+      }
+      if {![llength $flops]} {
+        check 0 "$name dout$port reaches no register"
+        continue
+      }
+      set sram [latency [get_pins $name/clk$port]]
+      set latest [tcl::mathfunc::max {*}[lmap flop $flops {latency [get_pins $flop/CLK]}]]
+      set margin [expr {$sram - $latest}]
+      puts [format "%-52s %4s %6d %8.3f %8.3f %8.3f" $name $port [llength $flops] $sram $latest $margin]
+      check [expr {$margin >= $capture_margin}] \
+        "$name dout$port is captured [format %.3f [expr {-$margin}]] ns after its clock pin"
+    }
+  }
+}
+
+# SRAM INPUT SLEW
+# The SRAM view is characterized up to 0.04 ns of input slew, so its setup
+# and hold figures are extrapolated beyond that. The inputs are held to a
+# limit that a driver at the macro edge meets at ss.
+if {"clk_core" in $clocks} {
+  puts [format "%-52s %8s  %s" macro slew pin]
+  foreach macro [get_cells -quiet *.u_macro] {
+    set worst {0.0 -}
+    foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
+      if {[string match clk* [get_property $pin lib_pin_name]]} continue
+      set value [slew $pin]
+      if {$value > [lindex $worst 0]} {
+        set worst [list $value [get_full_name $pin]]
+      }
+    }
+    puts [format "%-52s %8.3f  %s" [get_full_name $macro] {*}$worst]
+    if {$corner eq "slow"} {
+      check [expr {[lindex $worst 0] <= $sram_input_slew_max}] \
+        "[lindex $worst 1] slew [format %.3f [lindex $worst 0]] ns over $sram_input_slew_max"
+    }
+  }
+}
+
+# TABLE
+if {[info exists ::env(CLOCK_CSV)] && $::env(CLOCK_CSV) ne ""} {
+  set file [open $::env(CLOCK_CSV) w]
+  puts $file group,sinks,planned_ns,min_ns,mean_ns,max_ns
+  puts $file [join $rows \n]
+  close $file
+}
+
 # TYPICAL CORNER
 # The make target runs the slow and fast corners, so the slow session runs
 # the typical one for the clock-pin slew, in a session of its own.
 if {$corner eq "slow"} {
   set ::env(CLOCK_CORNER) typical
+  if {[info exists ::env(CLOCK_CSV)]} {
+    set ::env(CLOCK_CSV) [string map {_slow. _typical.} $::env(CLOCK_CSV)]
+  }
   if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr}]} {
     lappend failures "typical corner failed"
   }

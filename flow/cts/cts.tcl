@@ -12,44 +12,22 @@ source_hook cts
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set slow_scene [lindex $::env(CORNERS) 0]
-set base_latency 3.08
+set base_latency $::env(CLOCK_BASE_LATENCY)
+set routing_allowance 0.08
 set tolerance 0.05
 set pad_margin 0.1
+set capture_margin $::env(CLOCK_CAPTURE_MARGIN)
 set trunk_master sky130_fd_sc_hd__clkbuf_16
-set trunk_span 2200.0
+set trunk_span 1200.0
 set sinks_per_tap 400
-set leaf_fanout 32
-set leaf_span 250.0
-set node_span 700.0
+set leaf_fanout 20
+set leaf_span 200.0
+set node_span 500.0
 set node_fanout 12
-set root_fanout 4
-set pad_masters {
-  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
-  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
-}
+set root_fanout 16
+set pad_masters $::env(CLOCK_PAD_MASTERS)
 
-# MEASUREMENT
-# Latency at the slow corner, midway between early and late arrival
-proc latency {pin} {
-  with_output_to_variable text {report_arrival -scene $::slow_scene -digits 4 $pin}
-  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2}
-}
-
-# Large groups are measured on about 200 of their sinks, which keeps each
-# balancing step to a second.
-proc mean_latency {pins} {
-  set step [expr {max(1, [llength $pins] / 200)}]
-  set sum 0.0
-  set count 0
-  for {set i 0} {$i < [llength $pins]} {incr i $step} {
-    set sum [expr {$sum + [latency [lindex $pins $i]]}]
-    incr count
-  }
-  expr {$sum / $count}
-}
+source flow/cts/latency.tcl
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -91,7 +69,7 @@ proc place_cell {inst x y} {
 # Repeaters from the driver of a net towards a point, one per trunk span of
 # Manhattan length. The first stands at the driver, so that the driver sees
 # no long wire. Returns the net that reaches the point.
-proc trunk {net x1 y1 name} {
+proc trunk {net x1 y1 name {final 0}} {
   lassign [centre [driver_of $net]] x0 y0
   set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $::microns}]
   set stages [expr {max(1, int(ceil($span / $::trunk_span)))}]
@@ -102,6 +80,14 @@ proc trunk {net x1 y1 name} {
     place_cell $buffer [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $::block ${name}_${stage}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  if {$final} {
+    set buffer [odb::dbInst_create $::block $master ${name}_end]
+    place_cell $buffer $x1 $y1
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::block ${name}_end_net]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
   }
@@ -162,33 +148,33 @@ proc bisect {iterms size {span Inf}} {
 # Tree below a net: leaf buffers over clusters of sinks, then levels of
 # buffers over clusters of the level below until the net drives no more than
 # a few cells. The stock builder puts an H-tree of fanout two to four above
-# its leaves, which costs two or three stages more at ss. Below a clock gate
-# the top level stands beside the gate, which is too weak for long wires.
-proc build_tree {net name} {
+# its leaves, which costs two or three stages more at ss. The top level
+# stands together at the end of the trunk, so that the trunk sees no long
+# wire beyond it and the region's wire is shared by the top-level buffers.
+proc build_tree {net name top_x top_y} {
   set master [[ord::get_db] findMaster $::trunk_master]
-  set driver [driver_of $net]
-  set beside [string match *dlclkp* [[[$driver getInst] getMaster] getName]]
   set loads [sink_iterms $net]
   set fanout $::leaf_fanout
   set span $::leaf_span
   set level 0
-  while {$level == 0 || [llength $loads] > $::root_fanout} {
+  while {$level == 0 || ($level == 1 && [llength $loads] > 1) || [llength $loads] > $::root_fanout} {
     set clusters [bisect $loads $fanout $span]
-    set top [expr {[llength $clusters] <= $::root_fanout}]
-    if {$top && $level > 0} {
+    set top [expr {$level > 0 && [llength $clusters] <= $::root_fanout}]
+    if {$top} {
       set clusters [bisect $loads [expr {int(ceil([llength $loads] / double($::root_fanout)))}]]
     }
     set inputs {}
     set index 0
     foreach cluster $clusters {
-      if {$top && $beside} {
-        lassign [centre $driver] x y
+      if {$top} {
+        set x $top_x
+        set y $top_y
       } else {
         lassign [centroid $cluster] x y
       }
-      set buffer [odb::dbInst_create $::block $master ${name}_${level}_$index]
+      set buffer [odb::dbInst_create $::block $master ${name}_L${level}_$index]
       place_cell $buffer $x $y
-      set output [odb::dbNet_create $::block ${name}_${level}_${index}_net]
+      set output [odb::dbNet_create $::block ${name}_L${level}_${index}_net]
       $output setSigType CLOCK
       [$buffer findITerm X] connect $output
       foreach iterm $cluster {
@@ -207,8 +193,7 @@ proc build_tree {net name} {
 }
 
 # SCHEDULE
-set schedule [file join [file dirname [lindex $::env(SDC) 0]] clock_schedule.csv]
-set file [open $schedule]
+set file [open $::env(CLOCK_SCHEDULE)]
 gets $file
 set groups {}
 while {[gets $file line] > 0} {
@@ -226,18 +211,16 @@ dict for {group entry} $groups {
   }
 }
 
-# EARLY GROUPS
+# SRAM CLOCK PINS
 # These sinks come off the nets that the tree builder sees and get their own
 # branches once the trees are balanced. An SRAM has its two clock pins on
 # opposite edges, so each pin gets a branch.
 set detached {}
 dict for {group entry} $groups {
   lassign $entry planned pins
-  if {$planned >= $base_latency - $tolerance} {
-    continue
-  }
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
+    if {![[$iterm getInst] isBlock]} continue
     set source [driver_of [$iterm getNet]]
     set key [list $group [get_full_name $pin]]
     dict set detached $key source [list [[$source getInst] getName] [[$source getMTerm] getName]]
@@ -250,8 +233,6 @@ dict for {group entry} $groups {
 # CLOCK ROOTS
 # Every functional clock leaves its multiplexer at the south clock ports,
 # which is sized up because it drives several trunks.
-# Clock gates drive the trees of their own units, and the other sinks of a
-# domain are split into regions, each with a tap buffer at its centre.
 set roots {}
 foreach clock {clk_core clk_cfg clk_rx} {
   set mux [lindex [get_cells u_clkmux_[string map {clk_ ""} $clock].*] 0]
@@ -260,63 +241,64 @@ foreach clock {clk_core clk_cfg clk_rx} {
   dict set roots $clock [[$inst findITerm X] getNet]
 }
 
-# CLOCK GATES
-# A gate stands at the centre of its sinks and is fed by its own trunk.
+# Each tree hangs from a trunk that runs from its root to the centre of its
+# sinks, where the tree's top level stands.
 set leaves {}
+proc hang_tree {clock root sinks name} {
+  lassign [centroid $sinks] x y
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  set net [trunk $root $x $y $name]
+  foreach iterm $sinks {
+    $iterm connect $net
+  }
+  set last [[[driver_of $net] getInst] findITerm A]
+  dict set ::leaves [$net getName] [list $clock $x $y [lmap iterm $sinks {sta::db_to_sta_pin $iterm}] $last]
+}
+
+# CLOCK GATES
+# A gate stands beside its multiplexer, so that it gets a sharp edge and
+# drives only the first buffer of its trunk.
 set index 0
 foreach inst [$block getInsts] {
   if {![string match *dlclkp* [[$inst getMaster] getName]]} {
     continue
   }
   set gate_out [[$inst findITerm GCLK] getNet]
-  set sinks [sink_iterms $gate_out]
-  lassign [centroid $sinks] x y
+  lassign [centre [driver_of [[$inst findITerm CLK] getNet]]] x y
   place_cell $inst $x $y
-  set clock_in [$inst findITerm CLK]
-  set net [$clock_in getNet]
-  $clock_in disconnect
-  $clock_in connect [trunk $net $x $y gate_trunk_$index]
-  dict set leaves [$gate_out getName] [list clk_core $clock_in [lmap iterm $sinks {sta::db_to_sta_pin $iterm}]]
+  hang_tree clk_core $gate_out [sink_iterms $gate_out] gate_trunk_$index
   incr index
 }
 
-# REGION TAPS
-set tap_master [[ord::get_db] findMaster $trunk_master]
+# REGIONS
+# The other sinks of a domain are split into regions, each with its own trunk.
 dict for {clock root} $roots {
   set sinks [lmap iterm [sink_iterms $root] {
     if {[[$iterm getInst] isBlock] || [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} continue
-    if {[string match *_trunk_* [[$iterm getInst] getName]]} continue
     set iterm
   }]
   set count [expr {max(1, int(round([llength $sinks] / double($sinks_per_tap))))}]
   set index 0
   foreach region [regions $sinks $count] {
-    lassign [centroid $region] x y
-    set tap [odb::dbInst_create $block $tap_master ${clock}_tap_$index]
-    place_cell $tap $x $y
-    [$tap findITerm A] connect [trunk $root $x $y ${clock}_trunk_$index]
-    set net [odb::dbNet_create $block ${clock}_tap_${index}_net]
-    $net setSigType CLOCK
-    [$tap findITerm X] connect $net
-    foreach iterm $region {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    dict set leaves [$net getName] [list $clock [$tap findITerm A] [lmap iterm $region {sta::db_to_sta_pin $iterm}]]
+    hang_tree $clock $root $region ${clock}_trunk_$index
     incr index
   }
 }
 
 # TREES
+set index 0
 dict for {net entry} $leaves {
-  build_tree [$block findNet $net] ${net}_tree
+  lassign $entry clock x y
+  build_tree [$block findNet $net] ${clock}_tree$index $x $y
+  incr index
 }
-estimate_parasitics -placement
 
-# EARLY GROUP BRANCHES
-# Each SRAM clock pin gets a trunk from its old source. Pins on the
-# multiplexer share one root buffer beside it, so that they add a single
-# load there.
+# SRAM BRANCHES
+# Each SRAM clock pin gets a trunk from its old source, ending in a buffer of
+# its own at the pin. Pins on the multiplexer share one root buffer beside
+# it, so that they add a single load there.
 set sram_root {}
 set branches {}
 set index 0
@@ -326,7 +308,7 @@ dict for {key entry} $detached {
   set net [$source getNet]
   if {[string match u_clkmux_* $source_name]} {
     if {![dict exists $sram_root $source_name]} {
-      set buffer [odb::dbInst_create $block $tap_master sram_root_[dict size $sram_root]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] sram_root_[dict size $sram_root]]
       lassign [centre $source] x y
       place_cell $buffer $x $y
       [$buffer findITerm A] connect $net
@@ -340,10 +322,12 @@ dict for {key entry} $detached {
   lassign [dict get $entry sink] sink_name sink_pin
   set sink [[$block findInst $sink_name] findITerm $sink_pin]
   lassign [centre $sink] x y
-  $sink connect [trunk $net $x $y branch_$index]
-  lappend branches $index $sink [dict get $entry planned] [lindex $key 0] [lindex $key 1]
+  $sink connect [trunk $net $x $y branch_$index 1]
+  set end [[[driver_of [$sink getNet]] getInst] findITerm A]
+  lappend branches $index $end $sink [dict get $entry planned] [lindex $key 0] [lindex $key 1]
   incr index
 }
+source_hook clock_nets
 estimate_parasitics -placement
 
 # BALANCING
@@ -375,6 +359,8 @@ proc unpad {cell} {
   estimate_parasitics -placement
 }
 
+# The cells go ahead of a trunk's last buffer, so that a strong cell drives
+# the wire beyond them.
 proc pad {name input pins target} {
   set count 0
   set mean [mean_latency $pins]
@@ -405,7 +391,7 @@ proc pad {name input pins target} {
 
 set means {}
 dict for {net entry} $leaves {
-  lassign $entry clock input pins
+  lassign $entry clock x y pins input
   dict set means $net [mean_latency [unscheduled $pins]]
 }
 
@@ -417,11 +403,11 @@ dict for {net entry} $leaves {
     set slowest [expr {max($slowest, [dict get $means $net])}]
   }
 }
-set core_target [expr {$slowest - $pad_margin}]
+set core_target [expr {max($base_latency - $routing_allowance, $slowest - $pad_margin)}]
 
 set core_means {}
 dict for {net entry} $leaves {
-  lassign $entry clock input pins
+  lassign $entry clock x y pins input
   if {$clock eq "clk_core"} {
     set pins [unscheduled $pins]
     lappend core_means [llength $pins] [pad $net $input $pins $core_target]
@@ -435,23 +421,36 @@ foreach {count mean} $core_means {
 }
 set core_mean [expr {$weighted / $total}]
 
+# clk_rx follows as well, so that in shift, where scan_clk drives every
+# tree, its port registers do not arrive early at the scan ports.
 dict for {net entry} $leaves {
-  lassign $entry clock input pins
-  if {$clock eq "clk_cfg"} {
+  lassign $entry clock x y pins input
+  if {$clock in {clk_cfg clk_rx}} {
     pad $net $input $pins $core_mean
   }
 }
 
-# EARLY GROUP DELAYS
-foreach {index sink planned group name} $branches {
-  puts "branch_$index: $group $name"
-  pad branch_$index $sink [list [sta::db_to_sta_pin $sink]] $planned
+# SRAM BRANCH DELAYS
+# The read data's hold after the rising edge is not measured, so a read
+# port's clock pin comes no earlier than the latest register that captures
+# its data, with a margin for routing.
+source flow/cts/capture.tcl
+foreach {index end sink planned group name} $branches {
+  set target [expr {$planned - $routing_allowance}]
+  set port [string index [[$sink getMTerm] getName] end]
+  set flops [capture_flops [$sink getInst] $port]
+  if {$flops ne "unused" && [llength $flops]} {
+    set latest [tcl::mathfunc::max {*}[lmap flop $flops {latency [get_pins $flop/CLK]}]]
+    set target [expr {max($target, $latest + $capture_margin)}]
+  }
+  puts [format "branch_%d: %s %s target %.3f" $index $group $name $target]
+  pad branch_$index $end [list [sta::db_to_sta_pin $sink]] $target
 }
 
 # SHIFT CLOCK
 # scan_clk is no clock in func, so placement buffered its port as data. The
-# buffers between the port and the clock muxes are sized as a clock root.
-set root [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# port drives the three clock multiplexers beside it directly, which keeps
+# the shift tree as short as the functional one.
 set net [[$block findBTerm scan_clk] getNet]
 while {1} {
   set buffers [lmap iterm [sink_iterms $net] {
@@ -463,9 +462,15 @@ while {1} {
     break
   }
   set buffer [lindex $buffers 0]
-  $buffer swapMaster $root
-  set net [[$buffer findITerm X] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [sink_iterms $output] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
+puts "scan_clk drives [llength [sink_iterms $net]] pins"
 estimate_parasitics -placement
 
 # LATE GROUPS
@@ -477,6 +482,7 @@ dict for {group entry} $groups {
   }
   set late {}
   foreach pin $pins {
+    if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
     dict lappend late [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
   }
   dict for {leaf loads} $late {
@@ -491,8 +497,8 @@ dict for {group entry} $groups {
 }
 
 # Later repairs would resize or rebuild the hand-made cells.
-# The leaf nets below the taps stay free for repair.
-set_dont_touch [get_cells -quiet {*_trunk_* *_tap_* *_pad* branch_* sram_root_*}]
+# The leaf nets stay free for repair.
+set_dont_touch [get_cells -quiet {*_trunk_* *_tree* *_pad* branch_* sram_root_*}]
 set_dont_touch [get_nets -quiet {*_trunk_* *_pad* branch_* sram_root_*}]
 
 # LEGALIZATION

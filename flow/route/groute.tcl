@@ -3,6 +3,7 @@ read_db $::env(ROUTE_INPUT)
 set ::clock_tree_built 1
 read_constraints
 source_hook groute
+source_hook clock_nets
 
 set reports $::env(REPORTS)
 
