@@ -592,7 +592,7 @@ The three functional clocks leave their multiplexers beside the south clock port
 - Each clock gate stands beside its multiplexer, so that it gets a sharp edge and drives only the first buffer of its trunk. The gated estimator (6,319 registers) and trellis (1,086) trees hang from their own trunks.
 - The other sinks of each domain are split into regions of about 400 registers, each with a trunk from the multiplexer to the region's centre.
 - At the end of each trunk the tree's top level stands together, each of its buffers driving one wire into its part of the region, then up to 12 buffers a node within 500 um, then leaves of up to 20 registers within 200 um, which keeps every clock pin under 150 ps of slew at typical.
-- Trees are padded at the input of their trunk's last buffer with delay cells, so that a strong buffer always drives the wire beyond them, up to 0.1 ns below the slowest tree. ``clk_cfg`` and ``clk_rx`` follow the ``clk_core`` mean, so that in shift, where ``scan_clk`` drives every tree, no port register arrives early. The ``scan_clk`` port drives the three multiplexers directly.
+- Trees are padded at the input of their trunk's last buffer with delay cells, so that a strong buffer always drives the wire beyond them, up to 0.1 ns below the slowest tree. ``clk_cfg`` and ``clk_rx`` follow the ``clk_core`` mean, so that in shift, where ``scan_clk`` drives every tree, no port register arrives early. The ``scan_clk`` port's buffer, which the sign-off needs between a port and logic, is sized as a clock root, and adds about 0.2 ns in shift.
 - Each SRAM clock pin gets a branch of its own from its old source, ending in a buffer at the pin.
 - The pad cells are chosen on the placement's wire estimate, which runs about 0.1 ns short of the routed layout. The post-route ECO trims them on the extracted parasitics at ss: each chain's last pad cell, and each SRAM branch's end buffer, takes the master that brings its sinks closest to their target, and a branch that no choice can place between its capture bound and 0.1 ns past its target gets a second pad cell.
 

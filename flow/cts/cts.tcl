@@ -449,8 +449,8 @@ foreach {index end sink planned group name} $branches {
 
 # SHIFT CLOCK
 # scan_clk is no clock in func, so placement buffered its port as data. The
-# port drives the three clock multiplexers beside it directly, which keeps
-# the shift tree as short as the functional one.
+# buffers between the port and the clock muxes are sized as a clock root.
+set root [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set net [[$block findBTerm scan_clk] getNet]
 while {1} {
   set buffers [lmap iterm [sink_iterms $net] {
@@ -462,15 +462,9 @@ while {1} {
     break
   }
   set buffer [lindex $buffers 0]
-  set output [[$buffer findITerm X] getNet]
-  foreach iterm [sink_iterms $output] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+  $buffer swapMaster $root
+  set net [[$buffer findITerm X] getNet]
 }
-puts "scan_clk drives [llength [sink_iterms $net]] pins"
 estimate_parasitics -placement
 
 # LATE GROUPS
