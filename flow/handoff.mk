@@ -17,11 +17,15 @@ rules_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 STA = sta -no_init -no_splash -threads $(VIEW_THREADS) -exit
 HANDOFF_COMMIT = $(shell git describe --always --dirty --abbrev=7)
 
-# Port paths on which each timing model is held to the block's own timing,
-# and how far the two may differ (ns)
+# Port paths on which each timing model is held to the block's own timing in
+# OpenSTA, and how far it may stray (ns). The model follows the layout tool's
+# own timing, whose early delays on some paths are shorter than OpenSTA's, so
+# its hold checks came out up to 0.057 ns pessimistic. An optimistic model
+# would hide a miss at the chip, so that side is held much tighter.
 MODEL_PORTS = rx_valid:clk_rx rx_burst_start:clk_rx sb_ready:clk_core sb_valid:clk_core \
   cfg_wvalid:clk_cfg cfg_rvalid:clk_cfg
-MODEL_TOLERANCE = 0.03
+MODEL_OPTIMISTIC = 0.01
+MODEL_PESSIMISTIC = 0.10
 
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v \
   $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.lib) \
@@ -112,13 +116,14 @@ $(REPORTS)/handoff_crossings.rpt: $(VIEW_CORNERS:%=$(HANDOFF_WORK)/crossings_%.t
 	mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do sed "s/^/$$corner /" $(HANDOFF_WORK)/crossings_$$corner.txt; done | tee $@
 
+MODEL_LIMITS = --optimistic $(MODEL_OPTIMISTIC) --pessimistic $(MODEL_PESSIMISTIC)
 MODEL_CORNERS = $(foreach corner,$(VIEW_CORNERS),\
   --corner $(corner) $(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_WORK)/ports_$(corner).txt)
 
 $(REPORTS)/handoff_models.rpt: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.lib) \
   $(VIEW_CORNERS:%=$(HANDOFF_WORK)/ports_%.txt) flow/handoff/check_models.py
 	mkdir -p $(@D)
-	python3 flow/handoff/check_models.py --tolerance $(MODEL_TOLERANCE) $(MODEL_CORNERS) | tee $@
+	python3 flow/handoff/check_models.py $(MODEL_LIMITS) $(MODEL_CORNERS) | tee $@
 
 # CLOCK SCHEDULE
 # The clock report fails where a target is missed, and the schedule still
@@ -158,7 +163,7 @@ views-bad: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DE
 	  --libs $(libs_$(SLOW_VIEW)) --sta "$(STA)" --log $(BAD_DIR)/load_sdc.log > $(BAD_DIR)/sdc.log; test $$? -eq 1
 	grep -q '^FAIL .* reads no file outside itself' $(BAD_DIR)/sdc.log
 	grep -q '^FAIL .* loads on the netlist without warnings' $(BAD_DIR)/sdc.log
-	python3 flow/handoff/check_models.py --tolerance $(MODEL_TOLERANCE) --corner fast_against_slow \
+	python3 flow/handoff/check_models.py $(MODEL_LIMITS) --corner fast_against_slow \
 	  $(VIEWS_DIR)/$(DESIGN)_$(FAST_VIEW).lib $(HANDOFF_WORK)/ports_$(SLOW_VIEW).txt > $(BAD_DIR)/models.log; \
 	  test $$? -eq 1
 	grep -q ' FAIL$$' $(BAD_DIR)/models.log

@@ -4,12 +4,14 @@ import re
 import sys
 
 # Timing types of the model and the figure each stands for. Outputs carry an
-# early group (with an sdf_cond) and a late one.
+# early group (with an sdf_cond) and a late one. The sign turns a difference
+# into pessimism: a model is safe where its setup, hold and late output times
+# are larger than the block's, and its early output times smaller.
 KINDS = {
-    "setup": ("setup_rising", False, ("rise_constraint", "fall_constraint"), max),
-    "hold": ("hold_rising", False, ("rise_constraint", "fall_constraint"), max),
-    "max": ("rising_edge", False, ("cell_rise", "cell_fall"), max),
-    "min": ("rising_edge", True, ("cell_rise", "cell_fall"), min),
+    "setup": ("setup_rising", False, ("rise_constraint", "fall_constraint"), max, 1),
+    "hold": ("hold_rising", False, ("rise_constraint", "fall_constraint"), max, 1),
+    "max": ("rising_edge", False, ("cell_rise", "cell_fall"), max, 1),
+    "min": ("rising_edge", True, ("cell_rise", "cell_fall"), min, -1),
 }
 
 
@@ -102,7 +104,7 @@ def first_value(table, templates):
 
 
 def model_value(root, templates, port, clock, kind):
-    timing_type, early, tables, pick = KINDS[kind]
+    timing_type, early, tables, pick, _ = KINDS[kind]
     pin = find_pin(root, port)
     if pin is None:
         raise Unreadable(f"no pin {port} in the model")
@@ -148,11 +150,12 @@ def read_figures(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LIB", "FIGURES"))
-    parser.add_argument("--tolerance", type=float, required=True, help="ns")
+    parser.add_argument("--optimistic", type=float, required=True, help="ns the model may be optimistic by")
+    parser.add_argument("--pessimistic", type=float, required=True, help="ns the model may be pessimistic by")
     args = parser.parse_args()
 
     failed = False
-    print(f"{'corner':14s} {'port':16s} {'clock':9s} {'kind':6s} {'model':>9s} {'block':>9s} {'diff':>8s}")
+    print(f"{'corner':14s} {'port':16s} {'clock':9s} {'kind':6s} {'model':>9s} {'block':>9s} {'pessimism':>10s}")
     for name, lib, figures_path in args.corner:
         try:
             root = parse(lib)
@@ -164,11 +167,12 @@ def main():
             print(f"ERROR {name}: {error}")
             return 2
         for port, clock, kind, model, block in rows:
-            diff = model - block
-            ok = abs(diff) <= args.tolerance
+            pessimism = (model - block) * KINDS[kind][4]
+            ok = -args.optimistic <= pessimism <= args.pessimistic
             failed |= not ok
-            print(f"{name:14s} {port:16s} {clock:9s} {kind:6s} {model:9.4f} {block:9.4f} {diff:+8.4f} {'PASS' if ok else 'FAIL'}")
-    print(f"tolerance {args.tolerance} ns")
+            print(f"{name:14s} {port:16s} {clock:9s} {kind:6s} {model:9.4f} {block:9.4f} {pessimism:+10.4f} "
+                  f"{'PASS' if ok else 'FAIL'}")
+    print(f"allowed: {args.optimistic} ns optimistic, {args.pessimistic} ns pessimistic")
     return 1 if failed else 0
 
 
