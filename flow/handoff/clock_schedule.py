@@ -43,7 +43,7 @@ def read_report(path):
                 raise Unreadable(f"{path}:{number}: {len(row)} fields")
             group, sinks, planned, low, mean, high = row
             try:
-                rows[group] = (int(sinks), planned, float(low), float(mean), float(high))
+                rows[group] = (int(sinks), planned, float(low), float(mean), float(high), (low, mean, high))
             except ValueError:
                 raise Unreadable(f"{path}:{number}: unparsed figures {row}")
             if not float(low) <= float(mean) <= float(high) or int(sinks) < 1:
@@ -97,15 +97,14 @@ def main():
         for clock in clocks:
             members = [clock] + (list(schedule) if (mode, clock) == ("func", "clk_core") else [])
             for group in members:
-                out.append([mode, clock, group, slow[group][0], slow[group][1]] +
-                           [f"{v:.3f}" for v in slow[group][2:]] + [f"{v:.3f}" for v in fast[group][2:]])
+                out.append([mode, clock, group, slow[group][0], slow[group][1], *slow[group][5], *fast[group][5]])
             figures = []
             for rows in (slow, fast):
                 count = sum(rows[g][0] for g in members)
                 figures += [min(rows[g][2] for g in members),
                             sum(rows[g][3] * rows[g][0] for g in members) / count,
                             max(rows[g][4] for g in members)]
-            out.append([mode, clock, "all", sum(slow[g][0] for g in members), "-"] + [f"{v:.3f}" for v in figures])
+            out.append([mode, clock, "all", sum(slow[g][0] for g in members), "-"] + [f"{v:.4f}" for v in figures])
 
     if problems:
         for problem in problems:
