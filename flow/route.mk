@@ -81,11 +81,25 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 	$(PNR) flow/route/eco.tcl | tee $(LOGS)/eco.log
 
 # FILL AND RESULTS
-$(STAMPS)/finish: $(BUILD)/eco.odb flow/route/finish.tcl FORCE
+$(STAMPS)/finish: $(BUILD)/eco.odb flow/route/finish.tcl flow/route/opens.tcl flow/route/split_nets.py \
+  flow/route/reroute.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) FORCE
 	$(stamp)
+
+# The open extractor, as the sign-off uses it, reads the layout back from the
+# DEF and has left a net that is whole by metal in two parts. Such nets are
+# routed again once, and those that stay split are listed in
+# reports/split_nets.txt for the pending list.
+OPENS = OPENS_DEF=$(BUILD)/final.def OPENS_RULES=$(rules_ss_100C_1v60) OPENS_SPEF=$(BUILD)/opens.spef \
+  $(VIEWER) flow/route/opens.tcl > $(LOGS)/opens.log && python3 flow/route/split_nets.py $(BUILD)/opens.spef
 
 $(BUILD)/final.odb: $(STAMPS)/finish
 	$(PNR) flow/route/finish.tcl | tee $(LOGS)/finish.log
+	$(OPENS) > $(REPORTS)/split_nets.txt
+	if [ -s $(REPORTS)/split_nets.txt ]; then \
+	  SPLIT_NETS=$(REPORTS)/split_nets.txt $(PNR) flow/route/reroute.tcl | tee $(LOGS)/reroute.log && \
+	  $(OPENS) > $(REPORTS)/split_nets.txt; fi
+	if [ -s $(REPORTS)/split_nets.txt ]; then echo "split for the open extractor:" $$(cat $(REPORTS)/split_nets.txt); fi
+	rm -f $(BUILD)/opens.spef
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
@@ -122,3 +136,10 @@ signoff:
 	$(MAKE) gds views
 	status=0; signoff run signoff/$(DESIGN).toml || status=1; \
 	  $(MAKE) $(PROJECT_CHECKS) || status=1; exit $$status
+
+# The split net finder must list the one split net of its bad input.
+.PHONY: split-nets-bad
+split-nets-bad:
+	mkdir -p $(LOGS)
+	python3 flow/route/split_nets.py tests/cases/checks/split_net/final.spef --fail > $(LOGS)/split_nets_bad.log; test $$? -eq 1
+	test "$$(cat $(LOGS)/split_nets_bad.log)" = n2

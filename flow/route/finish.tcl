@@ -14,6 +14,7 @@ add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
 
 # CHECKS
+source_hook wiring
 check_antennas -report_file $reports/final_antenna.rpt
 report_design_area > $reports/final_area.rpt
 

@@ -76,6 +76,58 @@ def cases():
     info("async_flop", "A netlist with one flip-flop that has an asynchronous reset (u_unit.flag_q).\n"
          "The boundary flop check must fail on it and list that flop.")
 
+    # Two nets: n1 whole, n2 with its two loads on a wire that does not reach
+    # its driver.
+    spef = """*SPEF "IEEE 1481-1998"
+*DESIGN "split_net"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*NAME_MAP
+*1 n1
+*2 n2
+*3 g1
+*4 g2
+*5 g3
+
+*D_NET *1 0.002
+*CONN
+*I *3:Y O *D sky130_fd_sc_hd__nand2_1
+*I *4:A I *D sky130_fd_sc_hd__nand2_1
+*CAP
+1 *1:1 0.001
+2 *1:2 0.001
+*RES
+1 *3:Y *1:1 1.0
+2 *1:1 *1:2 2.0
+3 *1:2 *4:A 1.0
+*END
+
+*D_NET *2 0.003
+*CONN
+*I *4:Y O *D sky130_fd_sc_hd__nand2_1
+*I *3:A I *D sky130_fd_sc_hd__nand2_1
+*I *5:A I *D sky130_fd_sc_hd__nand2_1
+*CAP
+1 *2:1 0.001
+2 *2:2 0.001
+3 *2:3 0.001
+*RES
+1 *4:Y *2:1 1.0
+2 *2:2 *2:3 2.0
+3 *2:2 *3:A 1.0
+4 *2:3 *5:A 1.0
+*END
+"""
+    write("split_net", "final.spef", spef)
+    info("split_net", "Extracted parasitics of two nets, of which n2 has its loads on a wire that does not reach\n"
+         "its driver. The split net finder must list n2 alone and, with --fail, exit 1.")
+
 
 # PERTURBED COPIES
 def scan_enable(source, target, index):
