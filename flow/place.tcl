@@ -37,7 +37,10 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet *.u_macro] -filter "d
   $buffer setPlacementStatus PLACED
   lappend sram_drivers [$buffer getName]
 }
+# Hold repair would otherwise put its delay cells between a driver and its
+# pin, where they drive the pin with a slow edge.
 set_dont_touch [get_cells $sram_drivers]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $sram_drivers] -filter "direction==output"]]
 puts "SRAM input drivers: [llength $sram_drivers]"
 
 # LEGALIZATION
