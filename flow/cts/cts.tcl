@@ -467,29 +467,6 @@ while {1} {
 }
 estimate_parasitics -placement
 
-# LATE GROUPS
-# Delay cells ahead of the group's sinks on each leaf net, after the tree
-dict for {group entry} $groups {
-  lassign $entry planned pins
-  if {$planned <= $base_latency + $tolerance} {
-    continue
-  }
-  set late {}
-  foreach pin $pins {
-    if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
-    dict lappend late [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
-  }
-  dict for {leaf loads} $late {
-    set count 0
-    while {[mean_latency $loads] < $planned - $tolerance && $count < 8} {
-      insert_buffer -load_pins $loads -buffer_cell [lindex $pad_masters 0] \
-        -buffer_name ${group}_pad -net_name ${group}_padnet
-      estimate_parasitics -placement
-      incr count
-    }
-  }
-}
-
 # Later repairs would resize or rebuild the hand-made cells.
 # The leaf nets stay free for repair.
 set_dont_touch [get_cells -quiet {*_trunk_* *_tree* *_pad* branch_* sram_root_*}]
