@@ -32,6 +32,7 @@ VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(
   $(VIEW_SDCS) $(VIEWS_DIR)/$(DESIGN)_clock_schedule.csv
 VIEW_SDCS = $(foreach mode,$(MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_$(mode)_%.sdc))
 VIEW_CHECKS = $(REPORTS)/handoff_lef.rpt $(VIEW_SDCS:$(VIEWS_DIR)/$(DESIGN)_%.sdc=$(REPORTS)/handoff_sdc_%.rpt) \
+  $(VIEW_SDCS:$(VIEWS_DIR)/$(DESIGN)_%.sdc=$(REPORTS)/handoff_slack_%.rpt) \
   $(REPORTS)/handoff_models.rpt $(REPORTS)/handoff_crossings.rpt
 
 .PHONY: views views-check views-bad
@@ -92,6 +93,24 @@ $(REPORTS)/handoff_sdc_%.rpt: $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN
 	  --libs $(libs_$(call sdc_corner,$*)) \
 	  --sta "$(STA)" --log $(LOGS)/load_sdc_$*.log | tee $@
 
+# Each SDC must time the ports as the project's own SDC does at that corner.
+# The arrivals are written to the picosecond, so the two may differ by half
+# of one.
+SLACK_TOLERANCE = 0.001
+
+define port_slack
+	SLACK_LIBS="$(libs_$(3))" SLACK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v SLACK_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(3).spef \
+	  SLACK_SDC=$(1) SLACK_OUT=$(2) $(STA) flow/handoff/port_slack.tcl > $(2).log 2>&1
+endef
+
+$(REPORTS)/handoff_slack_%.rpt: $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN).v flow/handoff/port_slack.tcl \
+  flow/handoff/compare_slack.py
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call port_slack,constraints/$(firstword $(subst _, ,$*)).sdc,$(HANDOFF_WORK)/slack_project_$*.txt,$(call sdc_corner,$*))
+	$(call port_slack,$<,$(HANDOFF_WORK)/slack_delivered_$*.txt,$(call sdc_corner,$*))
+	python3 flow/handoff/compare_slack.py --name $* --project $(HANDOFF_WORK)/slack_project_$*.txt \
+	  --delivered $(HANDOFF_WORK)/slack_delivered_$*.txt --tolerance $(SLACK_TOLERANCE) | tee $@
+
 # TIMING MODELS
 # Written from the delivered func SDC of the corner without its driving
 # cells, which the model would otherwise count into every arc.
@@ -144,14 +163,15 @@ $(VIEWS_DIR)/$(DESIGN)_clock_schedule.csv: $(BUILD)/final.def constraints/clock_
 # CHECKS ON BAD INPUTS
 # Each hand-off check must fail on a spoilt copy of its input: the abstract
 # with met3 open and met5 blocked, the SDC with a source line and a unit the
-# netlist lacks, the fast model against the slow block, and a clock table
-# without a scheduled group.
+# netlist lacks, the SDC with one sample port delay 0.1 ns off, the fast
+# model against the slow block, and a clock table without a scheduled group.
 BAD_DIR = $(HANDOFF_WORK)/bad
 CHECK_LEF = python3 flow/handoff/check_lef.py --netlist $(VIEWS_DIR)/$(DESIGN).v --top $(DESIGN) \
   --power VDD --ground VSS
 
 views-bad: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_func_$(SLOW_VIEW).sdc \
-  $(VIEWS_DIR)/$(DESIGN)_$(FAST_VIEW).lib $(HANDOFF_WORK)/ports_$(SLOW_VIEW).txt
+  $(VIEWS_DIR)/$(DESIGN)_$(FAST_VIEW).lib $(HANDOFF_WORK)/ports_$(SLOW_VIEW).txt \
+  $(REPORTS)/handoff_slack_func_$(SLOW_VIEW).rpt
 	rm -rf $(BAD_DIR)
 	mkdir -p $(BAD_DIR)/tables
 	python3 flow/handoff/bad_inputs.py lef $(VIEWS_DIR)/$(DESIGN).lef $(BAD_DIR)/bad.lef
@@ -163,6 +183,11 @@ views-bad: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DE
 	  --libs $(libs_$(SLOW_VIEW)) --sta "$(STA)" --log $(BAD_DIR)/load_sdc.log > $(BAD_DIR)/sdc.log; test $$? -eq 1
 	grep -q '^FAIL .* reads no file outside itself' $(BAD_DIR)/sdc.log
 	grep -q '^FAIL .* loads on the netlist without warnings' $(BAD_DIR)/sdc.log
+	python3 flow/handoff/bad_inputs.py delay $(VIEWS_DIR)/$(DESIGN)_func_$(SLOW_VIEW).sdc $(BAD_DIR)/delay.sdc
+	$(call port_slack,$(BAD_DIR)/delay.sdc,$(BAD_DIR)/slack_delay.txt,$(SLOW_VIEW))
+	python3 flow/handoff/compare_slack.py --name bad --project $(HANDOFF_WORK)/slack_project_func_$(SLOW_VIEW).txt \
+	  --delivered $(BAD_DIR)/slack_delay.txt --tolerance $(SLACK_TOLERANCE) > $(BAD_DIR)/slack.log; test $$? -eq 1
+	grep -q '^FAIL bad clk_rx .*input_setup' $(BAD_DIR)/slack.log
 	python3 flow/handoff/check_models.py $(MODEL_LIMITS) --corner fast_against_slow \
 	  $(VIEWS_DIR)/$(DESIGN)_$(FAST_VIEW).lib $(HANDOFF_WORK)/ports_$(SLOW_VIEW).txt > $(BAD_DIR)/models.log; \
 	  test $$? -eq 1
@@ -173,4 +198,4 @@ views-bad: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DE
 	  $(CLOCK_TABLES:$(REPORTS)/%=--report $(BAD_DIR)/tables/%) --out $(BAD_DIR)/schedule.csv > $(BAD_DIR)/schedule.log; \
 	  test $$? -eq 1
 	grep -q '^FAIL func: group trellis_acs missing' $(BAD_DIR)/schedule.log
-	cat $(BAD_DIR)/lef.log $(BAD_DIR)/sdc.log $(BAD_DIR)/models.log $(BAD_DIR)/schedule.log
+	cat $(BAD_DIR)/lef.log $(BAD_DIR)/sdc.log $(BAD_DIR)/slack.log $(BAD_DIR)/models.log $(BAD_DIR)/schedule.log

@@ -39,6 +39,21 @@ def bad_sdc(source, out):
         f.write(text)
 
 
+def bad_delay(source, out):
+    """The SDC with the sample port's input budget 0.1 ns longer."""
+    with open(source) as f:
+        lines = f.read().splitlines()
+    for i, line in enumerate(lines):
+        match = re.match(r"^(set_input_delay -clock clk_rx -max )(\S+)( .*rx_data.*)$", line)
+        if match:
+            lines[i] = f"{match.group(1)}{float(match.group(2)) + 0.1:.3f}{match.group(3)}"
+            break
+    else:
+        raise SystemExit(f"{source}: no clk_rx input delay")
+    with open(out, "w") as f:
+        f.write("\n".join(lines) + "\n")
+
+
 def bad_table(source, out, group):
     """A clock table without one of its groups."""
     with open(source) as f:
@@ -49,7 +64,7 @@ def bad_table(source, out, group):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["lef", "sdc", "table"])
+    parser.add_argument("kind", choices=["lef", "sdc", "delay", "table"])
     parser.add_argument("source")
     parser.add_argument("out")
     parser.add_argument("--group", default="trellis_acs")
@@ -58,6 +73,8 @@ def main():
         bad_lef(args.source, args.out)
     elif args.kind == "sdc":
         bad_sdc(args.source, args.out)
+    elif args.kind == "delay":
+        bad_delay(args.source, args.out)
     else:
         bad_table(args.source, args.out, args.group)
 
