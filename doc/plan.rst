@@ -578,7 +578,7 @@ The estimator and the trellis take ``clk_core`` through clock gates (``u_cg_esti
 
 Every ``clk_core`` sink sees 2.0 to 3.2 ns of insertion delay at ss, unscheduled sinks stay within 0.6 ns of each other, and two sink groups are scheduled, each within 0.2 ns of its planned latency:
 
-- ``sram_clk``, the clock pins of all eight SRAMs, planned at 3.00 ns, 0.2 ns after the register mean. SRAM read data follows the falling edge and is registered at the next rising edge, and how long the macro holds it after that rising edge has not been measured. No register that captures read data may therefore be clocked later than its SRAM's own clock pin, and each read port's clock aims at its latest capture register plus 0.05 ns. The read paths keep about 0.7 ns at ss, and the writes into the macros are held by hold buffers at ff.
+- ``sram_clk``, the clock pins of all eight SRAMs, planned at 3.05 ns, about 0.3 ns after the register mean. SRAM read data follows the falling edge and is registered at the next rising edge, and how long the macro holds it after that rising edge has not been measured. No register that captures read data may therefore be clocked later than its SRAM's own clock pin, and each read port's clock aims at its latest capture register plus 0.05 ns. The read paths keep about 0.7 ns at ss, and the writes into the macros are held by hold buffers at ff.
 - ``trellis_acs``, the path-metric registers, planned at 2.90 ns. The add-compare-select loop runs from path metric to path metric and closes in one cycle within the group (run 07 gives its slack), so no offset is taken, and none could shorten the loop. The group stays where the trellis tree puts it, about 0.15 ns after the register mean, because that tree is the furthest from the clock root.
 
 The schedule is a committed table of group, instance pattern and planned latency at ss. ``clk_cfg``, ``clk_rx`` and ``scan_clk`` stay under 3.2 ns, and ``clk_cfg`` within 0.3 ns of the ``clk_core`` mean.
@@ -633,10 +633,44 @@ The placement follows the data flow from west to east:
    west  rx_front, ingest [S0..S3 column] | mac_array, estimator | trellis | formatter [soft buffer]  east
    south:            test pins, clocks   [residual_store]     (sequencer near the centre)
 
-- The four sample SRAMs stand in a column in R0 about 150 um from the west edge, with their port 0 pins facing the strip that holds ``u_rx_front`` and ``u_ingest`` beside the rx pins. Four macros 416.54 um high with a 60 um channel between each pair give a pitch of 476.5 um, and with 60 um to each core edge the column needs 1,966 um of the 2,083 um height.
-- The coefficient SRAM sits north of the multiplier array with its read port towards it.
-- The residual SRAM sits south, east of the clock ports (west edge near x = 1,450 um), between cancel and the trellis. No macro covers the strip north of the clock ports, so the clock trunk enters the centre directly.
-- The trellis sits east of the array with the survivor SRAM beside it, and the formatter and its buffer sit at the east edge near the ``sb_*`` pins.
+As built (release layout, commit 07b96e4), with the core fixed at 2,824.86 x 2,173.28 um and its origin at (10.12, 10.88) um on the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lower left (um)
+     - orientation
+   * - ``u_sample_store.u_bank0`` to ``u_bank3``
+     - (160.08, 163.86), (160.08, 646.86), (160.08, 1,129.86), (160.08, 1,612.86)
+     - N
+   * - ``u_coef_store``
+     - (1,083.30, 1,702.56)
+     - FS
+   * - ``u_trellis.u_survivor_store``
+     - (1,826.66, 1,721.60)
+     - FS
+   * - ``u_formatter.u_buffer``
+     - (2,294.94, 893.60)
+     - N
+   * - ``u_residual_store``
+     - (1,522.60, 74.16)
+     - N
+
+- The four sample SRAMs stand in a column 150 um from the west core edge, with their port 0 pins facing the strip that holds ``u_rx_front`` and ``u_ingest`` beside the rx pins. Their pitch is 483 um, which leaves 66.5 um channels, and every top edge lies 0.8 um above a multiple of 6.9 um, where the SRAM pins line up with the router's grid (other offsets overflowed).
+- The coefficient SRAM sits north of the multiplier array with its read port towards it, the survivor SRAM north-east beside the trellis.
+- The residual SRAM sits south, east of the clock ports, between cancel and the trellis. No macro covers the 180 um strip north of the clock ports, so the trunks leave the multiplexers directly.
+- The formatter and its buffer sit at the east edge near the ``sb_*`` pins.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails on every row (0.48 um), met4 straps of 1.6 um every 55.2 um, and met5 straps of 3.2 um every 82.8 um across the whole die. The met5 straps are the block's supply pins, and the chip's met5 straps join them at both ends. Each SRAM brings its own met4 ring, which the met5 straps cross and drop vias onto.
+
+- The requirements allow 3% of static drop per rail, 48 mV at ss. The block draws about 77 mA at tt (139 mW at 1.8 V in run 05, the SRAMs at the specification's 9 and 6 mW each).
+- The met5 pitch of 82.8 um is twelve times the SRAMs' 6.9 um placement grid, so the straps keep the same place over every macro. It gives 26 straps per net across the 2,195 um die height. Fed at both ends, each carries about 3 mA along half the die's width, which drops under 10 mV on a 3.2 um met5 strap.
+- The met4 pitch of 55.2 um is 60 met4 tracks, of which each strap takes about 4%, so that every row segment between two straps is at most 27.6 um from a via stack.
+- Run 05 measured 0.51% (VDD) and 0.62% (VSS) with the sign-off's static analysis fed at both ends of every met5 strap. The chip's own drop comes on top of this, since in a hierarchy the levels' drops add, so the block keeps most of the 3% free for the chip.
 
 Sizing
 ------

@@ -23,11 +23,12 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_HOLD_MARGIN = 0.02
 # The clock trim chooses among the tree's pad cells and a few more delay
-# cells, and sizes the last buffer before each SRAM clock pin.
+# cells, and sizes the last buffer before each SRAM clock pin. A clkbuf_1 there
+# gave the pin 154 ps of slew at typical, over the 150 ps limit.
 export CLOCK_TRIM_MASTERS = $(CLOCK_PAD_MASTERS) sky130_fd_sc_hd__clkdlybuf4s18_2 \
   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 export CLOCK_END_MASTERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
 export CUT_RESISTANCE_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 # GDS SETTINGS
