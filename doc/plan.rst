@@ -578,7 +578,7 @@ The estimator and the trellis take ``clk_core`` through clock gates (``u_cg_esti
 
 Every ``clk_core`` sink sees 2.0 to 3.2 ns of insertion delay at ss, unscheduled sinks stay within 0.6 ns of each other, and two sink groups are scheduled, each within 0.2 ns of its planned latency:
 
-- ``sram_clk``, the clock pins of all eight SRAMs, planned at 3.05 ns, about 0.3 ns after the register mean. SRAM read data follows the falling edge and is registered at the next rising edge, and how long the macro holds it after that rising edge has not been measured. No register that captures read data may therefore be clocked later than its SRAM's own clock pin, and each read port's clock aims at its latest capture register plus 0.05 ns. The read paths keep about 0.7 ns at ss, and the writes into the macros are held by hold buffers at ff.
+- ``sram_clk``, the clock pins of all eight SRAMs, planned at 3.05 ns, about 0.3 ns after the register mean. SRAM read data follows the falling edge and is registered at the next rising edge, and how long the macro holds it after that rising edge has not been measured. No register that captures read data may therefore be clocked later than its SRAM's own clock pin, and each read port's clock aims at its latest capture register plus 0.05 ns. The worst read path keeps about 1.0 ns at ss (run 07), and the writes into the macros are held by hold buffers at ff.
 - ``trellis_acs``, the path-metric registers, planned at 2.90 ns. The add-compare-select loop runs from path metric to path metric and closes in one cycle within the group (run 07 gives its slack), so no offset is taken, and none could shorten the loop. The group stays where the trellis tree puts it, about 0.15 ns after the register mean, because that tree is the furthest from the clock root.
 
 The schedule is a committed table of group, instance pattern and planned latency at ss. ``clk_cfg``, ``clk_rx`` and ``scan_clk`` stay under 3.2 ns, and ``clk_cfg`` within 0.3 ns of the ``clk_core`` mean.
