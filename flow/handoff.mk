@@ -93,9 +93,9 @@ $(REPORTS)/handoff_sdc_%.rpt: $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN
 	  --libs $(libs_$(call sdc_corner,$*)) \
 	  --sta "$(STA)" --log $(LOGS)/load_sdc_$*.log | tee $@
 
-# Each SDC must time the ports as the project's own SDC does at that corner.
-# The arrivals are written to the picosecond, so the two may differ by half
-# of one.
+# Each SDC must give every port the slack that the project's own SDC gives
+# it at that corner. The arrivals are written to the picosecond, so the two
+# may differ by half of one.
 SLACK_TOLERANCE = 0.001
 
 define port_slack
@@ -187,7 +187,7 @@ views-bad: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DE
 	$(call port_slack,$(BAD_DIR)/delay.sdc,$(BAD_DIR)/slack_delay.txt,$(SLOW_VIEW))
 	python3 flow/handoff/compare_slack.py --name bad --project $(HANDOFF_WORK)/slack_project_func_$(SLOW_VIEW).txt \
 	  --delivered $(BAD_DIR)/slack_delay.txt --tolerance $(SLACK_TOLERANCE) > $(BAD_DIR)/slack.log; test $$? -eq 1
-	grep -q '^FAIL bad clk_rx .*input_setup' $(BAD_DIR)/slack.log
+	grep -q '^FAIL bad rx_valid setup' $(BAD_DIR)/slack.log
 	python3 flow/handoff/check_models.py $(MODEL_LIMITS) --corner fast_against_slow \
 	  $(VIEWS_DIR)/$(DESIGN)_$(FAST_VIEW).lib $(HANDOFF_WORK)/ports_$(SLOW_VIEW).txt > $(BAD_DIR)/models.log; \
 	  test $$? -eq 1

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import sys
 
 
@@ -10,17 +11,17 @@ def read(path):
             words = line.split()
             if len(words) != 3:
                 raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
-            figures[(words[0], words[1])] = float(words[2])
+            figures[words[0]] = (float(words[1]), float(words[2]))
     if not figures:
-        raise ValueError(f"{path}: no figures")
+        raise ValueError(f"{path}: no ports")
     return figures
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--name", required=True)
-    parser.add_argument("--project", required=True, help="slacks under the project's SDC")
-    parser.add_argument("--delivered", required=True, help="slacks under the delivered SDC")
+    parser.add_argument("--project", required=True, help="port slacks under the project's SDC")
+    parser.add_argument("--delivered", required=True, help="port slacks under the delivered SDC")
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
     args = parser.parse_args()
 
@@ -31,17 +32,24 @@ def main():
         print(f"ERROR {error}")
         return 2
 
-    failed = False
-    for key in sorted(set(project) | set(delivered)):
-        if key not in project or key not in delivered:
-            print(f"FAIL {args.name} {key[0]} {key[1]}: timed under one SDC only")
-            failed = True
+    failed = 0
+    worst = 0.0
+    for port in sorted(set(project) | set(delivered)):
+        if port not in project or port not in delivered:
+            print(f"FAIL {args.name} {port}: timed under one SDC only")
+            failed += 1
             continue
-        diff = delivered[key] - project[key]
-        ok = abs(diff) <= args.tolerance
-        failed |= not ok
-        print(f"{'PASS' if ok else 'FAIL'} {args.name} {key[0]:9s} {key[1]:13s} "
-              f"{project[key]:9.4f} {delivered[key]:9.4f} {diff:+8.4f}")
+        for kind, old, new in zip(("setup", "hold"), project[port], delivered[port]):
+            if math.isinf(old) and old == new:
+                continue
+            diff = new - old
+            worst = max(worst, abs(diff))
+            if abs(diff) > args.tolerance:
+                print(f"FAIL {args.name} {port} {kind} {old:.4f} {new:.4f} {diff:+.4f}")
+                failed += 1
+    verdict = "FAIL" if failed else "PASS"
+    print(f"{verdict} {args.name}: {len(project)} ports, worst difference {worst:.4f} ns "
+          f"(tolerance {args.tolerance} ns), {failed} over")
     return 1 if failed else 0
 
 

@@ -293,7 +293,7 @@ foreach statement $statements {
   set written_names {}
   if {[catch {child eval $text} message]} {
     puts stderr "$sdc:$start: $message"
-    exit 1
+    exit 2
   }
   if {![llength $written]} {
     lappend pending {*}$own
