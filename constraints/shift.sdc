@@ -82,7 +82,9 @@ set_false_path -hold -from $resets
 # makes each scan flop take its scan input, so the D input of a synchroniser
 # or FIFO reader captures nothing. The clk_rx crossings keep the bound they
 # have in func, and their hold to D pins is no shift path. Hold into the
-# scan inputs, which carry the chains, stays timed.
+# scan inputs, which carry the chains, stays timed. The project's shift
+# capture check proves on the final netlist that every register is a scan
+# flop whose scan enable is scan_en through buffers and inverter pairs.
 set functional_d [get_pins -hierarchical */D]
 
 # Gray write pointer into the core side synchronisers, its D input unused in shift

@@ -15,7 +15,7 @@ SRAM_MODELS := $(MACROS:%=$(CHECKS_DIR)/models/%.v)
 # Cells added by the hold repair, by instance name
 HOLD_PATTERN ?= ^hold[0-9]+$$
 
-CHECK_TARGETS := check-scan-shift check-xprop check-hold-buffers check-outline check-boundary-flops
+CHECK_TARGETS := check-scan-shift check-xprop check-hold-buffers check-outline check-boundary-flops check-shift-capture
 
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(CHECK_TARGETS:%=%-bad)
 
@@ -103,3 +103,14 @@ check-boundary-flops: $(CHECK_SYNTH_NETLIST) $(CHECK_FINAL_NETLIST)
 
 check-boundary-flops-bad:
 	$(BOUNDARY_FLOPS) case=$(CHECK_CASES)/async_flop/netlist.v; test $$? -eq 1
+
+# SHIFT CAPTURE
+# The shift SDC lifts the functional D inputs of the clk_rx crossings, which
+# holds only where every register takes its scan input while scan_en is 1.
+SHIFT_CAPTURE = python3 $(CHECK_SCRIPTS)/shift_capture.py
+
+check-shift-capture: $(CHECK_FINAL_NETLIST)
+	$(SHIFT_CAPTURE) --netlist $(CHECK_FINAL_NETLIST) --top $(DESIGN)
+
+check-shift-capture-bad:
+	$(SHIFT_CAPTURE) --netlist $(CHECK_CASES)/shift_capture/netlist.v; test $$? -eq 1

@@ -31,8 +31,8 @@ def def_file(design, die, rows, components):
     return "\n".join(lines)
 
 
-def netlist(module, instances):
-    lines = [f"module {module} (clk, d, q);", "  input clk;", "  input d;", "  output q;"]
+def netlist(module, instances, inputs=("clk", "d")):
+    lines = [f"module {module} ({', '.join(inputs)}, q);"] + [f"  input {name};" for name in inputs] + ["  output q;"]
     for master, name, pins in instances:
         connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
         if not re.fullmatch(r"[A-Za-z_]\w*", name):
@@ -75,6 +75,21 @@ def cases():
     write("async_flop", "netlist.v", netlist("async_flop", instances))
     info("async_flop", "A netlist with one flip-flop that has an asynchronous reset (u_unit.flag_q).\n"
          "The boundary flop check must fail on it and list that flop.")
+
+    # Scan flops on a buffered and a twice inverted scan_en, one plain flop, and
+    # one scan flop whose enable is inverted once.
+    instances = [
+        (f"{CELL}buf_2", "b1", {"A": "scan_en", "X": "se_1"}),
+        (f"{CELL}inv_2", "i1", {"A": "scan_en", "Y": "se_n"}),
+        (f"{CELL}inv_2", "i2", {"A": "se_n", "Y": "se_2"}),
+        (f"{CELL}sdfxtp_1", "u_unit.a_q", {"CLK": "clk", "D": "d", "SCD": "si", "SCE": "se_1", "Q": "a"}),
+        (f"{CELL}sdfxtp_1", "u_unit.b_q", {"CLK": "clk", "D": "a", "SCD": "a", "SCE": "se_2", "Q": "b"}),
+        (f"{CELL}dfxtp_1", "u_unit.c_q", {"CLK": "clk", "D": "b", "Q": "c"}),
+        (f"{CELL}sdfxtp_1", "u_unit.d_q", {"CLK": "clk", "D": "c", "SCD": "b", "SCE": "se_n", "Q": "q"}),
+    ]
+    write("shift_capture", "netlist.v", netlist("shift_capture", instances, ("clk", "d", "si", "scan_en")))
+    info("shift_capture", "A netlist with a plain flop (u_unit.c_q) and a scan flop whose scan enable is scan_en\n"
+         "inverted (u_unit.d_q). The shift capture check must fail on both and pass the other two.")
 
     # Two nets: n1 whole, n2 with its two loads on a wire that does not reach
     # its driver.

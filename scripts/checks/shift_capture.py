@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+from netlist import Netlist, figure
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--top", default=None)
+parser.add_argument("--enable", default="scan_en", help="the scan enable port")
+args = parser.parse_args()
+
+design = Netlist(args.netlist, args.top)
+if args.enable not in design.ports:
+    print(f"{args.netlist}: no port {args.enable}", file=sys.stderr)
+    sys.exit(2)
+
+# SCAN ENABLE TREE
+# Each net with its polarity against the port, through buffers, inverters
+# and assigns.
+BUFFER = re.compile(r"__(clk)?buf_\d+$")
+INVERTER = re.compile(r"__(clk)?inv_\d+$")
+polarity = {args.enable: True}
+grown = True
+while grown:
+    grown = False
+    for cell, name, pins in design.instances:
+        source = pins.get("A")
+        if source not in polarity:
+            continue
+        if BUFFER.search(cell):
+            target, value = pins.get("X"), polarity[source]
+        elif INVERTER.search(cell):
+            target, value = pins.get("Y"), not polarity[source]
+        else:
+            continue
+        if target is not None and target not in polarity:
+            polarity[target] = value
+            grown = True
+    for left, right in design.assigns:
+        if right in polarity and left not in polarity:
+            polarity[left] = polarity[right]
+            grown = True
+tree = {net for net, same in polarity.items() if same}
+
+# REGISTERS
+# In shift the SDC holds scan_en at 1 and lifts the timing of the functional
+# D inputs. That holds only where every register with a D input is a scan
+# flop whose scan enable is scan_en itself.
+SCAN_FLOP = re.compile(r"__sdfx")
+scan_flops = 0
+faults = []
+for cell, name, pins in design.instances:
+    if "D" not in pins or "CLK" not in pins:
+        continue
+    if not SCAN_FLOP.search(cell):
+        faults.append(f"  {name} ({cell}) takes its D input in shift")
+    elif pins.get("SCE") not in tree:
+        faults.append(f"  {name} ({cell}) has its scan enable on {pins.get('SCE')}, not on {args.enable}")
+    else:
+        scan_flops += 1
+
+if scan_flops == 0 and not faults:
+    print(f"{args.netlist}: no register with a D input found", file=sys.stderr)
+    sys.exit(2)
+for fault in faults:
+    print(fault)
+print(f"scan flops on {args.enable}: {scan_flops}")
+ok = figure("shift_capture_faults", len(faults), 0, not faults)
+sys.exit(0 if ok else 1)
