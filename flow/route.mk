@@ -132,11 +132,12 @@ $(ROUTED_IMAGE): $(BUILD)/final.def flow/route/image.tcl
 # SIGN-OFF
 # Every stage is rebuilt from the sources, so nothing from an earlier run
 # reaches the verdict. The project's checks run even when the verdict fails.
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds views
-	status=0; signoff run signoff/$(DESIGN).toml || status=1; \
-	  $(MAKE) $(PROJECT_CHECKS) || status=1; exit $$status
+	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k $(PROJECT_CHECKS) || status=1; exit $$status
 
 # The split net finder must list the one split net of its bad input.
 .PHONY: split-nets-bad
