@@ -86,4 +86,38 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - 72,435
      - 0.75 (placed)
 
-Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off), run 05 (second whole sign-off, figures in runs/signoff.csv). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
+   * - 07
+     - 396bd03
+     - 10
+     - routed, ECO, clock report; sign-off slack, electrical and clocks only
+     - +0.69
+     - 0
+     - +0.036 (ff)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - 08
+     - d5d5278
+     - 10
+     - routed, ECO, sign-off but DRC (killed for memory)
+     - not recorded (slack passed)
+     - 0
+     - not recorded (slack passed)
+     - 0
+     - not run (killed)
+     - not recorded
+     - not recorded
+   * - 09
+     - 07b96e4
+     - 10
+     - routed, ECO, sign-off (SIGNOFF PASS)
+     - +1.05
+     - 0
+     - +0.033 (ff)
+     - 0
+     - 0, DRC and LVS clean
+     - 72,436
+     - 0.78 (placed)
+
+Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off), run 05 (second whole sign-off), run 06 (hand-off views), run 07 (clock trees, SRAM schedule and trellis paths), run 08 (sign-off of the new trees), run 09 (sign-off before the release), run 10 (the release run, figures in runs/signoff.csv). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
