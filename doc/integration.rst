@@ -1,0 +1,387 @@
+Camas-MUD integration notes
+===========================
+
+Camas-MUD is one hard block, ``camas_mud``, of 2,845.10 x 2,195.04 um in sky130hd with its eight SRAMs inside. Samples from the channelizer enter on the west edge, soft bits leave for the channel decoder on the east edge, and software reaches the registers over AXI4-Lite on the north edge. The clock, core reset and test pins stand together at the south centre. These notes are for the chip's integration and clock owners. What is seen at the ports is specified in the Camas-MUD interface document, and the design in the Camas-MUD plan.
+
+The block is not signed off yet (see Open items). The figures marked run 06 come from our own hand-off build, not from a release run. Run 06 names its commit and commands, and the same commands refresh every table below.
+
+Views
+-----
+
+``make views`` builds the package into ``build/camas_mud/handoff/`` from the final routed layout of ``make gds``, and ``make views-check`` checks it. No view is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``camas_mud.gds``
+     - the layout with the cell and SRAM layouts merged
+   * - ``camas_mud.lef``
+     - abstract: signal pins, VDD and VSS as their met5 straps, met1 to met4 blocked over the die
+   * - ``camas_mud.v``
+     - gate netlist without the fill and tap cells
+   * - ``camas_mud_physical.v``
+     - gate netlist with the fill and tap cells and every supply connection (the layout has no decap cells)
+   * - ``camas_mud_<corner>.spef``
+     - parasitics: ss with maximum RC, tt nominal, ff minimum RC, with the kit's via resistance
+   * - ``camas_mud_<corner>.lib``
+     - timing model in functional mode
+   * - ``camas_mud_<mode>_<corner>.sdc``
+     - constraints of the func and shift modes
+   * - ``camas_mud_clock_schedule.csv``
+     - planned and achieved latency of every sink group at ss and ff
+
+The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The SRAMs have a typical Liberty view only, which serves all three.
+
+Timing models
+^^^^^^^^^^^^^
+
+Each model was written with one corner loaded and without driving cells on the inputs. Its setup and hold checks contain the block's own 5% OCV, and its clock-to-output arcs are nominal, so the chip's derates apply to those arcs as to any cell. The models follow the layout tool's timing, whose hold checks can come out a little pessimistic against OpenSTA. On six port paths across the three functional clocks (run 06) no arc was more than 0.003 ns optimistic, and the largest pessimism was 0.025 ns, on the hold check of ``cfg_wvalid`` at ss.
+
+Constraints
+^^^^^^^^^^^
+
+There is one SDC for each mode and corner. Each file stands alone: it sources nothing, and the clock definitions, port budgets and exceptions are written out with their reasons as comments. Our own SDC counts every port budget from the clock arrival at the port register nearest the mean, which it measures when it is read. The delivered file carries that arrival as a number measured on the final layout at its own corner, the late arrival for ``-max`` and the early one for ``-min``, and lists it in its header. A file therefore holds only at its own corner. In run 06 the setup and hold slack of every port under a delivered file equalled the one under our own SDC within 0.0005 ns, in both modes at all three corners.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - port
+     - period
+     - source and relation
+   * - ``clk_core``
+     - 12.0 ns
+     - chip PLL
+   * - ``clk_cfg``
+     - 24.0 ns
+     - ``clk_core`` halved at the chip clock generator, rising edges aligned with ``clk_core`` at the ports
+   * - ``clk_rx``
+     - 19.23 ns
+     - channelizer clock, asynchronous to the other two
+   * - ``scan_clk``
+     - 40.0 ns
+     - tester clock, used only with ``test_mode`` high (shift)
+
+Each functional clock passes a multiplexer next to its port, which selects ``scan_clk`` while ``test_mode`` is high. Paths between ``clk_core`` and ``clk_cfg`` are timed as synchronous, with both clocks defined at their own ports from time 0. ``clk_rx`` crosses only through synchronizers and the sample FIFO.
+
+The achieved insertion, from each clock port to the clock pins of its sinks, comes from the delivered schedule of run 06 (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - sink group
+     - sinks
+     - planned at ss
+     - ss min
+     - ss mean
+     - ss max
+     - ff min
+     - ff mean
+     - ff max
+   * - ``clk_core``
+     - unscheduled registers
+     - 9,427
+     -
+     - 2.636
+     - 2.787
+     - 2.967
+     - 0.960
+     - 1.017
+     - 1.092
+   * - ``clk_core``
+     - ``sram_clk`` (SRAM clock pins)
+     - 16
+     - 3.05
+     - 2.999
+     - 3.075
+     - 3.176
+     - 1.104
+     - 1.139
+     - 1.173
+   * - ``clk_core``
+     - ``trellis_acs`` (path metrics)
+     - 384
+     - 2.90
+     - 2.787
+     - 2.864
+     - 2.921
+     - 1.016
+     - 1.043
+     - 1.064
+   * - ``clk_cfg``
+     - all
+     - 260
+     -
+     - 2.753
+     - 2.842
+     - 2.888
+     - 0.995
+     - 1.032
+     - 1.050
+   * - ``clk_rx``
+     - all
+     - 354
+     -
+     - 2.826
+     - 2.858
+     - 2.884
+     - 1.071
+     - 1.082
+     - 1.092
+   * - ``scan_clk``
+     - all, in shift
+     - 10,441
+     -
+     - 2.880
+     - 3.038
+     - 3.420
+     - 1.052
+     - 1.113
+     - 1.265
+
+The chip's tree treats each clock port as one sink and must balance it against these figures:
+
+- ``clk_core`` reaches the block's registers 2.79 ns after its port at ss (mean), within 2.0 to 3.2 ns at every sink, which is the window that the channelizer's and decoder's trees are built to. The port register that the budgets count from is listed in each SDC header (2.93 ns late and 2.65 ns early after the port at ss in run 06).
+- ``clk_cfg`` must reach its port edge-aligned with ``clk_core`` at its port. Inside the block its registers lie 0.055 ns after the ``clk_core`` mean at ss. The worst crossing slacks of run 06 let ``clk_cfg`` arrive up to 0.46 ns later or 0.22 ns earlier than ``clk_core`` at the ports, both set by hold at ff:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - crossing (ns)
+       - ss
+       - tt
+       - ff
+     * - ``clk_core`` to ``clk_cfg``, setup
+       - 2.509
+       - 3.629
+       - 4.126
+     * - ``clk_core`` to ``clk_cfg``, hold
+       - 1.612
+       - 0.782
+       - 0.464
+     * - ``clk_cfg`` to ``clk_core``, setup
+       - 2.327
+       - 7.043
+       - 8.930
+     * - ``clk_cfg`` to ``clk_core``, hold
+       - 0.853
+       - 0.402
+       - 0.225
+
+- ``clk_rx`` may have any phase. Its port budget counts from its own port register, 3.00 ns late and 2.71 ns early after the port at ss.
+- ``scan_clk`` drives every register through the multiplexers in shift. Its insertion of up to 3.42 ns at ss is over the 3.2 ns target (see Open items).
+
+Port budgets
+------------
+
+A budget is the time outside the block, counted from the clock arrival at the port registers. Minimum delays are 0 ns on every budgeted port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 35 12 11 11
+
+   * - mode
+     - interface
+     - ports
+     - clock
+     - input (ns)
+     - output (ns)
+   * - func
+     - samples, west
+     - ``rx_data``, ``rx_carrier``, ``rx_burst_start``, ``rx_valid``
+     - ``clk_rx``
+     - 8.7
+     -
+   * - func
+     - soft bits, east
+     - ``sb_ready`` in, ``sb_data`` and ``sb_valid`` out
+     - ``clk_core``
+     - 5.4
+     - 5.4
+   * - func
+     - AXI4-Lite, north
+     - every ``cfg_*`` port
+     - ``clk_cfg``
+     - 12.0
+     - 12.0
+   * - func
+     - scan chains 0 to 5
+     - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - ``clk_core``
+     - 6.0
+     - 6.0
+   * - func
+     - scan chain 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk_cfg``
+     - 12.0
+     - 12.0
+   * - func
+     - scan chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_rx``
+     - 9.615
+     - 9.615
+   * - shift
+     - every data port
+     - ``scan_in``, ``rx_*``, ``sb_*`` and ``cfg_*`` inputs, ``scan_out``, ``sb_*`` and ``cfg_*`` outputs
+     - ``scan_clk``
+     - 20.0
+     - 20.0
+
+In shift the tester holds the functional inputs steady and ignores the functional outputs, so only the scan ports carry data. Every input is assumed driven by a ``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF, in both modes, and transitions are held to 1.0 ns inside the block.
+
+The reset ports are asynchronous. Each enters the first stage of its own domain's synchronizer, and the wire from the port is bounded by one period of that domain (12.0, 24.0 and 19.23 ns in func, 40.0 ns in shift) with no hold requirement. ``test_mode`` and ``scan_en`` are held constant in each mode and carry no budget.
+
+Resets
+------
+
+Each reset may assert and release at any time, alone or with the others, and is synchronized on both edges inside its own domain. The interface document (Resets) gives the full behaviour. In short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 58
+
+   * - reset
+     - domain
+     - minimum low
+     - what it does alone
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 200 ns (16 cycles)
+     - The core returns to idle, the running burst and queue are dropped without records, the record buffer and sample FIFO are emptied, and ``sb_valid`` is low until the release. SRAM contents are kept, and AXI accesses to core resources complete with SLVERR.
+   * - ``rst_cfg_n``
+     - ``clk_cfg``
+     - 200 ns (8 cycles)
+     - The registers return to their reset values, every carrier and table is disabled, and the AXI ready outputs stay low. A running burst finishes on the settings it copied.
+   * - ``rst_rx_n``
+     - ``clk_rx``
+     - 200 ns (10 cycles)
+     - The sample FIFO is cleared and samples are ignored. Every open window is dropped with reason 3, and each carrier restarts at its next ``rx_burst_start``.
+
+No port accepts a transfer while the logic behind it is in reset, and each domain takes transfers again within four of its own cycles after its release.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The cells connect through VPWR and VPB, VGND and VNB, and the SRAMs through ``vccd1`` and ``vssd1``. The block's grid has 0.48 um met1 rails, vertical met4 straps of 1.6 um at a 55.2 um pitch, and horizontal met5 straps of 3.2 um at an 82.8 um pitch for each net. The met5 straps cross the whole die, from x = 0 to 2,845.10 um, and are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - met5 straps
+     - first centre (y, um)
+     - last centre (y, um)
+     - pitch (um)
+     - width (um)
+   * - ``VSS``
+     - 26
+     - 52.28
+     - 2,122.28
+     - 82.8
+     - 3.2
+   * - ``VDD``
+     - 26
+     - 93.68
+     - 2,163.68
+     - 82.8
+     - 3.2
+
+The chip's met5 straps must continue every block strap at the same height and width on both the west and the east edge. Our IR analysis fed each strap at both ends and took the chip's strap pitch to be ours, so a chip grid that joins the block at one edge only, or at another pitch, is not covered by it.
+
+The static drop of run 05 (an earlier layout, before the clock trees of run 07) was 9.2 mV (0.51%) on VDD and 11.1 mV (0.62%) on VSS at tt, against 3% on each rail. It counted 9 mW for each of the six 512x32 SRAMs and 6 mW for each of the two 256x32 SRAMs (66 mW), and the cells at the activity of the bench's workload run, 138.6 mW in all. The drops of the block and the chip add, so the chip's own drop to the strap ends comes on top of these. The drop was not run again on the layout of run 06.
+
+Test
+----
+
+Eight scan chains are stitched by location. Each holds the registers of one clock domain, so shift needs no lockup latch. Lengths are those of run 06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock in func
+     - registers
+   * - 0 to 4
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - ``clk_core``
+     - 1,635 each
+   * - 5
+     - ``scan_in[5]`` to ``scan_out[5]``
+     - ``clk_core``
+     - 1,636
+   * - 6
+     - ``scan_in[6]`` to ``scan_out[6]``
+     - ``clk_cfg``
+     - 260
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - ``clk_rx``
+     - 354
+
+``test_mode`` is static. When it is high, every register runs on ``scan_clk``, and the resets and SRAM selects are held inactive. ``scan_en`` high shifts the chains and opens the clock gates. Shift runs at 25 MHz (``scan_clk``, 40.0 ns). Shift is the only test mode that the constraints time, so capture cycles under ``test_mode`` carry no constraint of ours. In functional mode ``test_mode`` and ``scan_en`` must be held low, and ``scan_out`` follows the last register of each chain without meaning.
+
+Pins, layers and keep-outs
+--------------------------
+
+Every pin is 0.3 um wide and 1.0 um deep at the die edge, on the kit's track grid, six tracks apart. Positions are pin centres along the edge (run 06).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 53 28
+
+   * - edge
+     - layer
+     - ports, in order
+     - span (um)
+   * - west
+     - met3
+     - ``rst_rx_n``, ``rx_burst_start``, ``rx_carrier[2:0]``, ``rx_data[31:0]``, ``rx_valid``
+     - y = 1,021.70 to 1,172.66
+   * - east
+     - met3
+     - ``sb_data[39:0]``, ``sb_ready``, ``sb_valid``
+     - y = 1,013.54 to 1,181.50
+   * - north
+     - met2
+     - the 107 ``cfg_*`` ports from ``cfg_araddr[0]`` to ``cfg_wvalid``, then ``rst_cfg_n``
+     - x = 815.35 to 1,110.67
+   * - south
+     - met2
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``
+     - x = 1,315.83 to 1,362.75
+   * - south
+     - met2
+     - ``clk_rx``, ``clk_cfg``, ``clk_core``, ``rst_core_n``, ``scan_clk``, 20 um apart
+     - x = 1,382.53 to 1,462.57
+
+The block routes its signals on met1 to met4, and the abstract blocks these layers over the whole die, so the chip must not route through it on them. Over the block met5 holds only the supply straps and the SRAM grids' own met5 pieces, all part of the VDD and VSS pins. The chip may route met5 between the straps (38.2 um of free width between a VSS and a VDD strap) but must keep its own shapes off the pins. The block needs no keep-out outside its die, but the chip's wires must reach the pins on met2 and met3 at the edge.
+
+Estimates
+---------
+
+These figures rest on models that are not fully measured:
+
+- SRAM timing. The kit gives the SRAMs a typical view only (tt, 1.8 V, 25 C), which every corner uses with 10% derates on the SRAMs' own delays. Every path into or out of an SRAM, and every arc of our models that passes through one, is therefore an estimate.
+- SRAM input slews. The SRAM view is characterised up to 0.04 ns of input slew and limits the address and mask pins to that, which no kit cell can drive. The flow reads a copy without the limit, the SDC holds every pin to 1.0 ns, and the SRAM pins' setup and hold are read off the tables beyond their last point.
+- SRAM read-data hold (design review S3). How long an SRAM holds its read data after the rising edge has not been measured. The schedule therefore clocks every register that captures read data no later than its SRAM's own clock pin, so that no path relies on that hold.
+- SRAM power. The IR analysis counts the 9 mW and 6 mW of the limits, not a measured figure.
+
+Open items
+----------
+
+The pending list of the sign-off configuration holds what is still open, each with its figure:
+
+- ``clock_report``: in shift, ``scan_clk`` reaches 3.420 ns at ss in run 06, over the 3.2 ns target. Every func target passes at ss, tt and ff.
+- ``sram_read_hold``: the read-data hold above, still unmeasured.
+
+The hand-off checks of run 06 also leave one item. The shift SDC of every corner loads with 3,024 warnings, because its crossing exceptions name the D pins of every cell, gates included, and not only those of the registers. The exceptions still act on every register, so the timing is unchanged, but the file does not yet load clean.
