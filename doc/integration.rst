@@ -297,7 +297,7 @@ The supply nets are ``VDD`` and ``VSS``. The cells connect through VPWR and VPB,
 
 The chip's met5 straps must continue every block strap at the same height and width on both the west and the east edge. Our IR analysis fed each strap at both ends and took the chip's strap pitch to be ours, so a chip grid that joins the block at one edge only, or at another pitch, is not covered by it.
 
-The static drop of run 05 (an earlier layout, before the clock trees of run 07) was 9.2 mV (0.51%) on VDD and 11.1 mV (0.62%) on VSS at tt, against 3% on each rail. It counted 9 mW for each of the six 512x32 SRAMs and 6 mW for each of the two 256x32 SRAMs (66 mW), and the cells at the activity of the bench's workload run, 138.6 mW in all. The drops of the block and the chip add, so the chip's own drop to the strap ends comes on top of these. The drop was not run again on the layout of run 06.
+The static drop of run 05 (an earlier layout, before the clock trees of run 07) was 9.2 mV (0.51%) on VDD and 11.1 mV (0.62%) on VSS at tt, against 3% on each rail. It counted 9 mW for each of the six 512x32 SRAMs and 6 mW for each of the two 256x32 SRAMs (66 mW), and the cells at the activity of the bench's workload run, 138.6 mW in all. The sign-off of run 09 (on the trees of run 07, 144.6 mW) passed its drop check again, but its record gives no drop figure. The drops of the block and the chip add, so the chip's own drop to the strap ends comes on top of these. The drop was not run on the layout of run 06.
 
 Test
 ----
