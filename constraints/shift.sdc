@@ -85,7 +85,7 @@ set_false_path -hold -from $resets
 # scan inputs, which carry the chains, stays timed. The project's shift
 # capture check proves on the final netlist that every register is a scan
 # flop whose scan enable is scan_en through buffers and inverter pairs.
-set functional_d [get_pins -hierarchical */D]
+set functional_d [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == D"]
 
 # Gray write pointer into the core side synchronisers, its D input unused in shift
 set_max_delay -ignore_clock_latency 12.0 -from [get_cells u_rx_front.write_gray*] -to $functional_d

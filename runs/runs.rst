@@ -86,6 +86,17 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - 72,435
      - 0.75 (placed)
 
+   * - 06
+     - 5483828
+     - 10
+     - routed, ECO, hand-off views and their checks
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - not recorded
    * - 07
      - 396bd03
      - 10
