@@ -433,16 +433,19 @@ dict for {net entry} $leaves {
 # SRAM BRANCH DELAYS
 # The read data's hold after the rising edge is not measured, so a read
 # port's clock pin comes no earlier than the latest register that captures
-# its data, with a margin for routing.
+# its data, with a margin for routing. Branches aim low here, since the
+# post-route trim can add delay to a branch but not take a pad cell out.
 source flow/cts/capture.tcl
+set branch_allowance 0.2
 foreach {index end sink planned group name} $branches {
-  set target [expr {$planned - $routing_allowance}]
+  set target $planned
   set port [string index [[$sink getMTerm] getName] end]
   set flops [capture_flops [$sink getInst] $port]
   if {$flops ne "unused" && [llength $flops]} {
     set latest [tcl::mathfunc::max {*}[lmap flop $flops {latency [get_pins $flop/CLK]}]]
     set target [expr {max($target, $latest + $capture_margin)}]
   }
+  set target [expr {$target - $branch_allowance}]
   puts [format "branch_%d: %s %s target %.3f" $index $group $name $target]
   pad branch_$index $end [list [sta::db_to_sta_pin $sink]] $target
 }

@@ -144,15 +144,16 @@ foreach cell $chains {
   set before_mean [trim_mean $sinks]
   set best [trim_search $cell $end $end_masters $sinks $target $low [list $original $before_mean]]
 
-  # A branch that no choice brings from its lower bound to within 0.1 ns of
-  # its target gets a second pad cell. The first then takes the latest choice
-  # below the bound, and the second and the end buffer are chosen to close it.
+  # A branch that no choice brings to within 0.1 ns of its target, and above
+  # its lower bound, gets a second pad cell. The first then takes the latest
+  # choice below that floor, and the second and the end buffer close the gap.
+  set floor [expr {max($low, $target - 0.1)}]
   set under [list $original -Inf]
-  if {$end ne "" && ([lindex $best 1] < $low || [lindex $best 1] > $target + 0.1)} {
+  if {$end ne "" && ([lindex $best 1] < $floor || [lindex $best 1] > $target + 0.1)} {
     foreach master $trim_masters {
       $cell swapMaster [[ord::get_db] findMaster $master]
       set value [trim_mean $sinks]
-      if {$value < $low && $value > [lindex $under 1]} {
+      if {$value < $floor && $value > [lindex $under 1]} {
         set under [list $master $value]
       }
     }
