@@ -372,7 +372,7 @@ Estimates
 These figures rest on models that are not fully measured:
 
 - SRAM timing. The kit gives the SRAMs a typical view only (tt, 1.8 V, 25 C), which every corner uses with 10% derates on the SRAMs' own delays. Every path into or out of an SRAM, and every arc of our models that passes through one, is therefore an estimate.
-- SRAM input slews. The SRAM view is characterised up to 0.04 ns of input slew and limits the address and mask pins to that, which no kit cell can drive. The flow reads a copy without the limit, the SDC holds every pin to 1.0 ns, and the SRAM pins' setup and hold are read off the tables beyond their last point.
+- SRAM input slews. The SRAM view is characterised up to 0.04 ns of input slew and limits the address and mask pins to that, which no kit cell can drive. Each SRAM input is driven by a buffer of its own at the macro edge, which keeps every pin at or under 0.1 ns at ss (the clock report's table, run 07 and later), and the SDC holds them to 1.0 ns. The SRAM pins' setup and hold are still read off the tables beyond their last point.
 - SRAM read-data hold (design review S3). How long an SRAM holds its read data after the rising edge has not been measured. The schedule therefore clocks every register that captures read data no later than its SRAM's own clock pin, so that no path relies on that hold.
 - SRAM power. The IR analysis counts the 9 mW and 6 mW of the limits, not a measured figure.
 
@@ -384,4 +384,4 @@ The pending list of the sign-off configuration holds what is still open, each wi
 - ``clock_report``: in shift, ``scan_clk`` reaches 3.420 ns at ss in run 06, over the 3.2 ns target. Every func target passes at ss, tt and ff.
 - ``sram_read_hold``: the read-data hold above, still unmeasured.
 
-The hand-off checks of run 06 also leave one item. The shift SDC of every corner loads with 3,024 warnings, because its crossing exceptions name the D pins of every cell, gates included, and not only those of the registers. The exceptions still act on every register, so the timing is unchanged, but the file does not yet load clean.
+The hand-off checks of run 06 found the shift SDC loading with 3,024 warnings, because its crossing exceptions named the D pins of every cell, gates included. They now name the registers' D pins alone (commit b82c58f).
