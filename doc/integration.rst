@@ -3,7 +3,7 @@ Camas-MUD integration notes
 
 Camas-MUD is one hard block, ``camas_mud``, of 2,845.10 x 2,195.04 um in sky130hd with its eight SRAMs inside. Samples from the channelizer enter on the west edge, soft bits leave for the channel decoder on the east edge, and software reaches the registers over AXI4-Lite on the north edge. The clock, core reset and test pins stand together at the south centre. These notes are for the chip's integration and clock owners. What is seen at the ports is specified in the Camas-MUD interface document, and the design in the Camas-MUD plan.
 
-The block is not signed off yet (see Open items). The figures marked run 06 come from our own hand-off build, not from a release run. Run 06 names its commit and commands, and the same commands refresh every table below.
+The block is not signed off yet (see Open items). Release 1.0 (commit a67f735) passed the sign-off command in its release run, run 10, whose delivered clock schedule puts ``clk_core`` registers at 2.60 to 2.99 ns, ``sram_clk`` at 2.96 to 3.10 ns, ``trellis_acs`` at 2.81 to 2.99 ns and ``scan_clk`` in shift at 2.85 to 3.35 ns at ss. The tables below marked run 06 come from our own hand-off build before the release and differ from the release layout by a few tens of ps. Run 06 names its commit and commands, and the same commands refresh every table below.
 
 Views
 -----
