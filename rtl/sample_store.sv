@@ -122,8 +122,12 @@ module sample_store (
   );
 
   // READ DATA
+  // Each bank's data is registered at its own macro, since the view's read
+  // timing is typical only. The bank select follows the registers.
   logic       data_due;
   logic [1:0] data_bank;
+  logic [1:0] held_bank;
+  logic [31:0] bank_capture [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,10 +142,20 @@ module sample_store (
     data_bank[1] <= read_bank[2] | read_bank[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (data_due) begin
-      rd_data <= bank_data[data_bank];
+  for (genvar bank = 0; bank < 4; bank++) begin : g_capture
+    always_ff @(posedge clk) begin
+      if (data_due && data_bank == 2'(bank)) begin
+        bank_capture[bank] <= bank_data[bank];
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (data_due) begin
+      held_bank <= data_bank;
+    end
+  end
+
+  assign rd_data = bank_capture[held_bank];
 
 endmodule
