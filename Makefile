@@ -55,6 +55,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/route.mk
 include flow/handoff.mk
+include tb/bench.mk
 
 .PHONY: synth floorplan gplace place cts clock-report image check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow
 synth: $(NETLIST)

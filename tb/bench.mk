@@ -1,0 +1,61 @@
+# SRAM COLLISION RUNS
+# The sign-off bench may not reach inside the design, so the collision check is
+# bound to the SRAM macros in a build of its own. It runs every bench run of
+# design.json and fails on a collision at any of the eight SRAMs.
+BENCH_DIR := build/bench_checks
+BENCH_JOBS ?= 4
+BENCH_TOP := $(call design_list,[d["bench"]["top"]])
+BENCH_FILES = $(call design_list,d["bench"]["files"])
+BENCH_PERIOD := $(call design_list,[str(d["clocks"][0]["period_ns"])])
+BENCH_CELLS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
+BENCH_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --build-jobs $(BENCH_JOBS)
+COLLISION_CHECK := tb/sram_collision.sv
+
+.PHONY: bench-collision bench-collision-bad
+
+# Build into folder $(1) from the RTL list $(2)
+define bench_build
+	rm -rf $(1)/obj
+	mkdir -p $(1)
+	verilator $(BENCH_OPTIONS) --top-module $(BENCH_TOP) --Mdir $(1)/obj -o bench \
+	  $(SRAM_MODELS) $(BENCH_CELLS) $(2) $(BENCH_FILES) $(COLLISION_CHECK) \
+	  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 2; }
+endef
+
+# A run passes when it ends with BENCH PASS and shows no failure or error.
+bench-collision: $(BENCH_FILES) $(COLLISION_CHECK) $(RTL) $(SRAM_MODELS)
+	$(call bench_build,$(BENCH_DIR)/good,$(RTL))
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_DIR)/good/runs.txt
+	@runs=0; failed=0; \
+	while read -r arguments; do \
+	  runs=$$((runs + 1)); log=$(BENCH_DIR)/good/run$$runs.log; \
+	  $(BENCH_DIR)/good/obj/bench +verilator+seed+1 $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; rc=$$?; \
+	  if [ $$rc -eq 0 ] && [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q 'BENCH FAIL\|%Error\|SRAM collision' $$log; then echo "PASS $$arguments"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$arguments"; grep 'BENCH FAIL\|%Error' $$log | head -n 3; fi; \
+	done < $(BENCH_DIR)/good/runs.txt; \
+	echo "$$runs runs, $$failed failed"; \
+	test $$runs -gt 0 && test $$failed -eq 0
+
+# Cancel reports done when it writes sample 8 instead of sample 0, so the
+# weaker user's pass reads the residual SRAM while its last eight words are
+# still being written. The target passes only when the workload run fails on
+# a collision at that SRAM, seen by the check and by the kit's model.
+COLLISION_BAD_DIR := $(BENCH_DIR)/collision_bad
+COLLISION_PATCH := tests/cases/bench/cancel_done_early.patch
+
+bench-collision-bad: $(BENCH_FILES) $(COLLISION_CHECK) $(RTL) $(SRAM_MODELS) $(COLLISION_PATCH)
+	rm -rf $(COLLISION_BAD_DIR)
+	mkdir -p $(COLLISION_BAD_DIR)/rtl
+	cp rtl/cancel.sv $(COLLISION_BAD_DIR)/rtl/cancel.sv
+	patch --no-backup-if-mismatch $(COLLISION_BAD_DIR)/rtl/cancel.sv $(COLLISION_PATCH)
+	$(call bench_build,$(COLLISION_BAD_DIR),$(subst rtl/cancel.sv,$(COLLISION_BAD_DIR)/rtl/cancel.sv,$(RTL)))
+	$(COLLISION_BAD_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=$(BENCH_PERIOD) \
+	  > $(COLLISION_BAD_DIR)/run.log 2>&1; echo "exit $$?" >> $(COLLISION_BAD_DIR)/run.log
+	grep 'BENCH\|SRAM collision\|WARNING\|^exit' $(COLLISION_BAD_DIR)/run.log
+	! grep -q '^BENCH PASS' $(COLLISION_BAD_DIR)/run.log
+	grep -q '^BENCH FAIL SRAM collision at $(BENCH_TOP).dut.u_residual_store.u_ram.u_macro.u_collision ' $(COLLISION_BAD_DIR)/run.log
+	grep -q 'Error.*SRAM collision: port 0 writes word' $(COLLISION_BAD_DIR)/run.log
+	grep -q 'WARNING: Writing and reading' $(COLLISION_BAD_DIR)/run.log
