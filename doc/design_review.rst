@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A table reload during traffic overlaps an estimate and mixes coefficients; a same-word write and read is undefined.
      - medium
      - Per-table enable copied at burst start; writes to an enabled or used table complete with SLVERR; a burst on a disabled table is dropped.
-     - A bench run reloading a table during traffic, expecting SLVERR, model-exact records after re-enable.
+     - A bench run reloading a table during traffic, expecting SLVERR, model-exact records after re-enable. ``make bench-collision`` runs every bench run with a check bound to all eight SRAMs (the sign-off bench may not reach inside the design) and fails on a same-word write and read, which the kit's model only reports as a warning. ``make bench-collision-bad`` shows it failing at the residual SRAM when cancel reports done eight words early.
    * - R9
      - The FIFO storage read is timed as a synchronous path at a 0.03 ns requirement, or left unbounded under clock groups.
      - medium
