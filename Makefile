@@ -49,7 +49,7 @@ endef
 FORCE:
 
 # The project's own checks after the sign-off command, on the final layout
-PROJECT_CHECKS := checks power-sources clock-report views-check CLOCK_DEF=$(BUILD)/final.def
+PROJECT_CHECKS := checks power-sources clock-report sram-reads views-check CLOCK_DEF=$(BUILD)/final.def
 
 include tools/tools.mk
 include scripts/checks.mk

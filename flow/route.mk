@@ -42,7 +42,7 @@ ROUTED_IMAGE := doc/images/routed.png
 ROUTED_IMAGE_WIDTH = 800
 PROJECT_CHECKS ?= checks
 
-.PHONY: route gds timing-routed image-routed signoff
+.PHONY: route gds timing-routed sram-reads sram-reads-bad image-routed signoff
 
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -123,6 +123,27 @@ $(REPORTS)/final_func_%.rpt: $(VIEWS_DIR)/$(DESIGN)_%.lib flow/route/timing.tcl
 $(REPORTS)/final_shift_%.rpt: $(VIEWS_DIR)/$(DESIGN)_%.lib flow/route/timing.tcl
 	MODE=shift MODE_SDC=constraints/shift.sdc VIEW_CORNER=$* VIEW_LIBS="$(libs_$*)" \
 	  $(PNR) flow/route/timing.tcl | tee $(LOGS)/timing_shift_$*.log
+
+# SRAM READS
+# Setup slack of every SRAM read port in func at ss, on the hand-off
+# parasitics of the slow corner. Fails where a port keeps under 3.0 ns.
+SRAM_READS_SPEF = $(BUILD)/handoff/$(DESIGN)_ss_100C_1v60.spef
+SRAM_READS = VIEW_SPEF=$(SRAM_READS_SPEF) VIEW_CORNER=ss_100C_1v60 MODE_SDC=constraints/func.sdc \
+  $(PNR) flow/route/sram_reads.tcl
+
+sram-reads: $(BUILD)/final.odb $(SRAM_READS_SPEF) $(SLOW_LIBS) flow/route/sram_reads.tcl flow/cts/capture.tcl
+	mkdir -p $(LOGS) $(REPORTS)
+	$(SRAM_READS) | tee $(LOGS)/sram_reads.log
+
+# The same table with one capture register of the first sample SRAM moved to
+# the far corner of the core, on placement estimates, must fail on that port.
+SRAM_READS_BAD_PORT = u_sample_store.u_bank0.u_macro/dout1
+sram-reads-bad: $(BUILD)/final.odb $(SLOW_LIBS) flow/route/sram_reads.tcl flow/cts/capture.tcl
+	mkdir -p $(LOGS) $(REPORTS)/bad
+	SRAM_READS_BAD=$(SRAM_READS_BAD_PORT) REPORTS=$(REPORTS)/bad $(SRAM_READS) > $(LOGS)/sram_reads_bad.log 2>&1; \
+	  status=$$?; grep "^FAIL\|^bad input" $(LOGS)/sram_reads_bad.log; \
+	  test $$status -ne 0 && grep -q "^bad input: " $(LOGS)/sram_reads_bad.log && \
+	  grep -q "^FAIL $(SRAM_READS_BAD_PORT):" $(LOGS)/sram_reads_bad.log
 
 # PICTURE
 $(ROUTED_IMAGE): $(BUILD)/final.def flow/route/image.tcl

@@ -51,6 +51,7 @@ Figures from run 10, the release run (a clean clone at commit a67f735, see runs/
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own checks (`SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv) |
 | `make views`, `make views-check` | the hand-off package in build/camas_mud/handoff/ (GDS, abstract LEF, netlists, SPEF, timing models, SDC, clock schedule) and its checks; see doc/integration.rst |
 | `make clock-report CLOCK_DEF=build/camas_mud/final.def` | insertion, spread, schedule, clock-pin slew, the read-capture relation and SRAM input slew on the routed layout, both modes, ss, tt and ff |
+| `make sram-reads`, `make sram-reads-bad` | setup slack of every SRAM read port in func at ss on the routed layout, with the largest SRAM clock-to-output that each port tolerates (reports/sram_reads.csv), failing under 3.0 ns, and the same with one capture register moved across the die, which must fail |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset check, hold-buffer area, outline, boundary flops, shift capture) and each one failing on its bad input |
 | `python3 -m model.ber`, `python3 -m model.schedule` | bit error rates of the fixed-point model and the float reference, and the cycle budget |
 
