@@ -319,12 +319,20 @@ module cfg_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == COEF_READ) begin
-      cfg_rdata <= coef_rdata;
-    end else if (read_go) begin
-      cfg_rdata <= (read_known && !read_refused) ? read_value : 32'd0;
+  // The coefficient word arrives from the SRAM half a cycle before this edge,
+  // so it meets a single multiplexer in front of the register.
+  logic [31:0] register_rdata;
+
+  always_comb begin
+    if (read_go) begin
+      register_rdata = (read_known && !read_refused) ? read_value : 32'd0;
+    end else begin
+      register_rdata = cfg_rdata;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_rdata <= (state == COEF_READ) ? coef_rdata : register_rdata;
   end
 
   always_ff @(posedge clk) begin
