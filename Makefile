@@ -57,7 +57,7 @@ include flow/route.mk
 include flow/handoff.mk
 include tb/bench.mk
 
-.PHONY: synth floorplan gplace place cts clock-report image check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow
+.PHONY: synth floorplan gplace place cts clock-report clock-report-bad image check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 gplace: $(BUILD)/gplace.odb
@@ -103,7 +103,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(PNR) flow/floorplan.tcl | tee $(LOGS)/floorplan.log
 
 # PLACEMENT
-$(STAMPS)/gplace: $(BUILD)/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.mk FORCE
+$(STAMPS)/gplace: $(BUILD)/floorplan.odb flow/gplace.tcl flow/cts/capture.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.mk FORCE
 	$(stamp)
 
 $(BUILD)/gplace.odb: $(STAMPS)/gplace
@@ -147,6 +147,17 @@ clock-report: $(CLOCK_DEF)
 	  CLOCK_RULES_SLOW=$(rules_ss_100C_1v60) CLOCK_RULES_FAST=$(rules_ff_n40C_1v95) CLOCK_RULES_TYPICAL=$(rules_tt_025C_1v80) \
 	  $(PNR) flow/cts/clock_report.tcl | tee $(LOGS)/clock_$${mode}_$${corner}.log || status=1; done; done; exit $$status
 
+# The same report with one capture register clocked through a delay cell
+# from its SRAM's clock pin must fail on the read-capture relation.
+clock-report-bad: $(CLOCK_DEF)
+	mkdir -p $(LOGS) $(REPORTS)/bad
+	CLOCK_REPORT_BAD_CAPTURE=1 CLOCK_SCHEDULE=constraints/clock_schedule.csv CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/func.sdc \
+	  CLOCK_CORNER=slow CLOCK_CSV=$(REPORTS)/bad/clock_func_slow.csv REPORTS=$(REPORTS)/bad \
+	  CLOCK_RULES_SLOW=$(rules_ss_100C_1v60) CLOCK_RULES_TYPICAL=$(rules_tt_025C_1v80) \
+	  $(PNR) flow/cts/clock_report.tcl > $(LOGS)/clock_report_bad.log 2>&1; \
+	  status=$$?; grep "^FAIL\|^bad input" $(LOGS)/clock_report_bad.log; \
+	  test $$status -ne 0 && grep -q "too late for a read with no output hold" $(LOGS)/clock_report_bad.log
+
 # CHECKS
 # The sign-off configuration's feed points must lie on the final layout's straps.
 power-sources: $(BUILD)/final.def
@@ -181,7 +192,7 @@ ci-flow: $(BUILD)/gplace.odb
 
 # CI
 # Every step runs, each is reported, and the target fails if any failed.
-CI_STEPS := ci-function ci-model ci-flow ci-floorplan ci-floorplan-bad ci-equivalence ci-early
+CI_STEPS := ci-function bench-collision bench-collision-bad ci-model ci-flow ci-floorplan ci-floorplan-bad ci-equivalence ci-early
 CI_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: $(CI_STEPS)
 

@@ -42,7 +42,7 @@ if {$tree_built} {
     unset_clock_latency $sinks
   }
 } else {
-  set_clock_latency 2.80 [get_clocks {clk_core clk_cfg clk_rx}]
+  set_clock_latency 2.55 [get_clocks {clk_core clk_cfg clk_rx}]
   foreach {latency sinks} $scheduled {
     set_clock_latency $latency $sinks
   }

@@ -33,7 +33,7 @@ if {$tree_built} {
     unset_clock_latency $sinks
   }
 } else {
-  set_clock_latency 2.80 [get_clocks scan_clk]
+  set_clock_latency 2.55 [get_clocks scan_clk]
   foreach {latency sinks} $scheduled {
     set_clock_latency $latency $sinks
   }

@@ -2,7 +2,9 @@
 ROUTE_INPUT ?= $(BUILD)/cts.odb
 export ROUTE_INPUT
 export MIN_CLOCK_LAYER = met3
-export ROUTE_LAYER_ADJUSTMENTS = met1:0.15 met2:0 met3:0 met4:0
+# met1 keeps a tenth of its tracks for the detailed router. With 0.15 the
+# global route overflowed by one track in the dense logic south of the array.
+export ROUTE_LAYER_ADJUSTMENTS = met1:0.10 met2:0 met3:0 met4:0
 export ROUTE_HOLD_MARGIN = 0.15
 export ROUTE_THREADS = 6
 export ROUTE_ITERATIONS = 64

@@ -84,8 +84,10 @@ export OR_SEED = 1
 export CLOCK_LONG_NETS = *_trunk_* branch_* sram_root_* *_L1_* *_L2_* *_L3_*
 export CTS_EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export CLOCK_SCHEDULE = constraints/clock_schedule.csv
-export CLOCK_BASE_LATENCY = 2.75
-export CLOCK_CAPTURE_MARGIN = 0.05
+export CLOCK_BASE_LATENCY = 2.50
+export CLOCK_CAPTURE_MARGIN = 0.20
+# Read-back registers of clk_cfg stand this far ahead of the register target.
+export CLOCK_OTHER_CAPTURE_LEAD = 0.20
 export CLOCK_PAD_MASTERS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 \
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkdlybuf4s15_2 \
   sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2

@@ -54,7 +54,6 @@ set other_max 3.2
 set spread_max 0.6
 set schedule_error_max 0.2
 set cfg_offset_max 0.3
-set capture_margin 0.0
 set sram_input_slew_max 0.3
 set sink_slew_max 0.150
 
@@ -177,6 +176,70 @@ dict for {name values} $latencies {
   }
 }
 
+# LATEST SINKS
+# The clock path of the latest sink of each group is listed stage by stage,
+# back to its port, with the arrival at each cell's output and input.
+# A clock multiplexer passes scan_clk on A1 in shift and the functional
+# clock on A0 otherwise.
+proc clock_input {inst} {
+  set mux_input [expr {"scan_clk" in $::clocks ? "A1" : "A0"}]
+  foreach name [list A $mux_input CLK] {
+    set pin [get_pins -quiet [get_full_name $inst]/$name]
+    if {[llength $pin]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc clock_stages {pin} {
+  set stages {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} {
+      set port [get_ports -quiet -of_objects $net]
+      lappend stages [list [get_full_name $port] port 0.0]
+      break
+    }
+    set inst [get_cells -of_objects $driver]
+    lappend stages [list [get_full_name $driver] [get_property $inst ref_name] [latency $driver]]
+    set pin [clock_input $inst]
+    if {$pin eq ""} break
+  }
+  return $stages
+}
+
+set sink_pins {}
+foreach clock $clocks {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    set group [expr {[dict exists $scheduled $name] ? [dict get $scheduled $name] : $clock}]
+    dict lappend sink_pins $group [list [latency $pin] $name]
+  }
+}
+dict for {group items} $sink_pins {
+  set items [lsort -real -decreasing -index 0 $items]
+  puts "latest sinks of $group at $corner:"
+  foreach item [lrange $items 0 4] {
+    puts [format "  %8.3f  %s" {*}$item]
+  }
+  # Where an SRAM pin is latest, the latest register follows it.
+  set shown [list [lindex $items 0 1]]
+  set register [lsearch -inline -not -glob -index 1 $items *u_macro/*]
+  if {[llength $register] && [lindex $register 1] ni $shown} {
+    lappend shown [lindex $register 1]
+  }
+  foreach sink $shown {
+    puts "  clock path of $sink, from the sink back to the port:"
+    foreach stage [clock_stages [get_pins $sink]] {
+      lassign $stage name cell arrival
+      puts [format "  %8.3f  %-36s %s" $arrival $cell $name]
+    }
+  }
+}
+
 # clk_cfg paths to and from clk_core are timed as synchronous, so its mean
 # follows the clk_core mean at both corners.
 if {[dict exists $means clk_cfg] && [dict exists $means clk_core]} {
@@ -186,34 +249,95 @@ if {[dict exists $means clk_cfg] && [dict exists $means clk_core]} {
 }
 
 # READ CAPTURE
-# The SRAM read data is held after the rising edge for a time that is not
-# measured, so no register that captures it may be clocked later than its
-# SRAM's own clock pin. Capture registers are found by walking the read data
-# through logic to the first flops.
+# The SRAM read data's hold after the rising edge is not measured, so every
+# register that captures it must take its edge before the SRAM starts the
+# next access, even if the data changed at once. Each capture register's
+# latest clock arrival, plus its hold requirement and the hold uncertainty,
+# must come no later than its SRAM pin's earliest arrival. Arrivals carry the
+# SDC's derates, and the common part of the two clock paths is credited.
+# Capture registers are found by walking the read data through logic to the
+# first flops.
 source flow/cts/capture.tcl
+set hold_uncertainty 0.05
+
+proc hold_requirement {flop} {
+  with_output_to_variable text {report_checks -path_delay min -to [get_pins $flop/D] -format full -digits 4}
+  if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+library hold time} $text -> value]} {
+    error "no hold requirement found for $flop/D"
+  }
+  return $value
+}
+
+# Credit for the common part of two clock paths, at the last shared cell
+proc common_credit {sram_stages flop_stages} {
+  set flop_pins [lmap stage $flop_stages {lindex $stage 0}]
+  foreach stage $sram_stages {
+    set name [lindex $stage 0]
+    if {$name in $flop_pins && [lindex $stage 1] ne "port"} {
+      set pin [get_pins $name]
+      return [list $name [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]]
+    }
+  }
+  return {- 0.0}
+}
+
+# A bad input for this check: one capture register clocked through a delay
+# cell from its SRAM's own clock pin.
+if {[info exists ::env(CLOCK_REPORT_BAD_CAPTURE)] && "clk_core" in $clocks} {
+  set block [ord::get_db_block]
+  set macro [$block findInst u_residual_store.u_ram.u_macro]
+  set flop [lindex [capture_flops $macro 1] 0]
+  set clock_pin [[$block findInst $flop] findITerm CLK]
+  set sram_net [[$macro findITerm clk1] getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1] bad_capture_delay]
+  lassign [$clock_pin getAvgXY] found x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  [$delay findITerm A] connect $sram_net
+  set delay_net [odb::dbNet_create $block bad_capture_net]
+  [$delay findITerm X] connect $delay_net
+  $clock_pin disconnect
+  $clock_pin connect $delay_net
+  puts "bad input: $flop clocked from [$macro getName]/clk1 through a delay cell"
+}
 
 set captures {}
 if {"clk_core" in $clocks} {
-  puts [format "%-52s %4s %6s %8s %8s %8s" macro port flops sram latest margin]
+  puts [format "%-42s %4s %5s %8s %8s %8s %8s %8s %8s  %s" macro port flops sram latest lead hold credit slack "worst register"]
   foreach macro [[ord::get_db_block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     foreach port {0 1} {
       set name [$macro getName]
       set flops [capture_flops $macro $port]
       if {$flops eq "unused"} {
-        puts [format "%-52s %4s unused" $name $port]
+        puts [format "%-42s %4s unused" $name $port]
         continue
       }
       if {![llength $flops]} {
         check 0 "$name dout$port reaches no register"
         continue
       }
-      set sram [latency [get_pins $name/clk$port]]
+      set sram_pin [get_pins $name/clk$port]
+      set sram_early [get_property $sram_pin arrival_min_rise]
+      set sram_stages [clock_stages $sram_pin]
+      set worst {}
+      foreach flop $flops {
+        set clock_pin [get_pins $flop/CLK]
+        set late [get_property $clock_pin arrival_max_rise]
+        set hold [hold_requirement $flop]
+        lassign [common_credit $sram_stages [clock_stages $clock_pin]] common credit
+        set slack [expr {$sram_early - $late - $hold - $hold_uncertainty + $credit}]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+          set worst [list $slack $flop $late $hold $credit]
+        }
+      }
       set latest [tcl::mathfunc::max {*}[lmap flop $flops {latency [get_pins $flop/CLK]}]]
-      set margin [expr {$sram - $latest}]
-      puts [format "%-52s %4s %6d %8.3f %8.3f %8.3f" $name $port [llength $flops] $sram $latest $margin]
-      check [expr {$margin >= $capture_margin}] \
-        "$name dout$port is captured [format %.3f [expr {-$margin}]] ns after its clock pin"
+      lassign $worst slack flop late hold credit
+      set lead [expr {[latency $sram_pin] - $latest}]
+      puts [format "%-42s %4s %5d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $name $port [llength $flops] \
+        [latency $sram_pin] $latest $lead $hold $credit $slack $flop]
+      check [expr {$slack >= 0.0}] \
+        "$name dout$port: $flop takes its edge [format %.3f [expr {-$slack}]] ns too late for a read with no output hold"
     }
   }
 }

@@ -15,10 +15,10 @@ set slow_scene [lindex $::env(CORNERS) 0]
 set base_latency $::env(CLOCK_BASE_LATENCY)
 set routing_allowance 0.08
 set tolerance 0.05
-set pad_margin 0.1
+set pad_margin 0.25
 set capture_margin $::env(CLOCK_CAPTURE_MARGIN)
 set trunk_master sky130_fd_sc_hd__clkbuf_16
-set trunk_span 1200.0
+set trunk_span 2200.0
 set sinks_per_tap 400
 set leaf_fanout 20
 set leaf_span 200.0
@@ -215,17 +215,38 @@ dict for {group entry} $groups {
 # These sinks come off the nets that the tree builder sees and get their own
 # branches once the trees are balanced. An SRAM has its two clock pins on
 # opposite edges, so each pin gets a branch.
+# The registers that capture a port's read data stand at the macro edge and
+# hang from the same branch, where they share the clock, so only the end of
+# the branch lies between them and the SRAM pin.
+source flow/cts/capture.tcl
 set detached {}
+set other_captures {}
 dict for {group entry} $groups {
   lassign $entry planned pins
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
-    if {![[$iterm getInst] isBlock]} continue
-    set source [driver_of [$iterm getNet]]
+    set macro [$iterm getInst]
+    if {![$macro isBlock]} continue
+    set net [$iterm getNet]
+    set source [driver_of $net]
     set key [list $group [get_full_name $pin]]
     dict set detached $key source [list [[$source getInst] getName] [[$source getMTerm] getName]]
     dict set detached $key planned $planned
-    dict set detached $key sink [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    dict set detached $key sink [list [$macro getName] [[$iterm getMTerm] getName]]
+    set captures {}
+    set flops [capture_flops $macro [string index [[$iterm getMTerm] getName] end]]
+    if {$flops ne "unused"} {
+      foreach flop $flops {
+        set clock_pin [[$block findInst $flop] findITerm CLK]
+        if {[$clock_pin getNet] ne $net} {
+          lappend other_captures $clock_pin
+          continue
+        }
+        $clock_pin disconnect
+        lappend captures $flop
+      }
+    }
+    dict set detached $key captures $captures
     $iterm disconnect
   }
 }
@@ -272,11 +293,31 @@ foreach inst [$block getInsts] {
   incr index
 }
 
+# CAPTURE OF ANOTHER CLOCK
+# Registers of another clock that capture an SRAM's read data (the register
+# port's read-back on clk_cfg) share no clock path with the SRAM pin, so no
+# common part is credited between them. They get a trunk of their own and
+# stand a fixed lead ahead of their domain, so that the SRAM pin can follow
+# them closely enough at ss and still trail them by their hold at ff.
+set capture_lead $::env(CLOCK_OTHER_CAPTURE_LEAD)
+set index 0
+dict for {clock root} $roots {
+  set sinks [lmap iterm $other_captures {
+    if {[$iterm getNet] ne $root} continue
+    set iterm
+  }]
+  if {[llength $sinks]} {
+    hang_tree $clock $root $sinks capture_trunk_$index
+    incr index
+  }
+}
+
 # REGIONS
 # The other sinks of a domain are split into regions, each with its own trunk.
 dict for {clock root} $roots {
   set sinks [lmap iterm [sink_iterms $root] {
-    if {[[$iterm getInst] isBlock] || [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} continue
+    set inst [$iterm getInst]
+    if {[$inst isBlock] || [string match *dlclkp* [[$inst getMaster] getName]] || [string match capture_trunk_* [$inst getName]]} continue
     set iterm
   }]
   set count [expr {max(1, int(round([llength $sinks] / double($sinks_per_tap))))}]
@@ -324,7 +365,21 @@ dict for {key entry} $detached {
   lassign [centre $sink] x y
   $sink connect [trunk $net $x $y branch_$index 1]
   set end [[[driver_of [$sink getNet]] getInst] findITerm A]
-  lappend branches $index $end $sink [dict get $entry planned] [lindex $key 0] [lindex $key 1]
+  set captures [lmap flop [dict get $entry captures] {[$block findInst $flop] findITerm CLK}]
+  set leaf 0
+  foreach cluster [expr {[llength $captures] ? [bisect $captures $leaf_fanout $leaf_span] : {}}] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] branch_${index}_capture_$leaf]
+    place_cell $buffer {*}[centroid $cluster]
+    [$buffer findITerm A] connect [$end getNet]
+    set output [odb::dbNet_create $block branch_${index}_capture_${leaf}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach iterm $cluster {
+      $iterm connect $output
+    }
+    incr leaf
+  }
+  lappend branches $index $end $sink [dict get $entry planned] [lindex $key 0] [lindex $key 1] $captures
   incr index
 }
 source_hook clock_nets
@@ -361,10 +416,11 @@ proc unpad {cell} {
 
 # The cells go ahead of a trunk's last buffer, so that a strong cell drives
 # the wire beyond them.
-proc pad {name input pins target} {
+proc pad {name input pins target {minimum 0}} {
   set count 0
   set mean [mean_latency $pins]
-  while {$mean < $target - $::tolerance && $count < 8} {
+  set built $mean
+  while {($mean < $target - $::tolerance || $count < $minimum) && $count < 8} {
     set cell [insert_buffer -load_pins [list [sta::db_to_sta_pin $input]] \
       -buffer_cell [lindex $::pad_masters 0] -buffer_name ${name}_pad -net_name ${name}_padnet]
     set best {}
@@ -376,7 +432,7 @@ proc pad {name input pins target} {
         set best [list $master $value]
       }
     }
-    if {abs([lindex $best 1] - $target) >= abs($mean - $target)} {
+    if {$count >= $minimum && abs([lindex $best 1] - $target) >= abs($mean - $target)} {
       unpad $cell
       break
     }
@@ -385,7 +441,7 @@ proc pad {name input pins target} {
     set mean [lindex $best 1]
     incr count
   }
-  puts [format "%s: %d pad cells, mean %.3f ns" $name $count $mean]
+  puts [format "%s: %d pad cells, mean %.3f ns, %.3f ns as built" $name $count $mean $built]
   return $mean
 }
 
@@ -396,7 +452,9 @@ dict for {net entry} $leaves {
 }
 
 # Trees are padded to a little below the slowest one, which is left as
-# built, so the domain mean is not lifted to the slowest tree.
+# built, so the domain mean is not lifted to the slowest tree. Pad cells come
+# out about 0.15 ns slower on the routed layout than on the placement
+# estimate, so the margin is wide, and the post-route trim sizes them again.
 set slowest 0.0
 dict for {net entry} $leaves {
   if {[lindex $entry 0] eq "clk_core"} {
@@ -425,19 +483,27 @@ set core_mean [expr {$weighted / $total}]
 # tree, its port registers do not arrive early at the scan ports.
 dict for {net entry} $leaves {
   lassign $entry clock x y pins input
-  if {$clock in {clk_cfg clk_rx}} {
+  if {$clock in {clk_cfg clk_rx} && [string match capture_trunk_* $net]} {
+    pad $net $input $pins [expr {$core_mean - $capture_lead}]
+  } elseif {$clock in {clk_cfg clk_rx}} {
     pad $net $input $pins $core_mean
   }
 }
 
 # SRAM BRANCH DELAYS
-# The read data's hold after the rising edge is not measured, so a read
-# port's clock pin comes no earlier than the latest register that captures
-# its data, with a margin for routing. Branches aim low here, since the
-# post-route trim can add delay to a branch but not take a pad cell out.
-source flow/cts/capture.tcl
+# Capture registers on a branch are padded to the register target ahead of
+# the branch's last repeater, which delays the SRAM pin with them. The read
+# data's hold after the rising edge is not measured, so the SRAM pin then
+# comes no earlier than the latest register that captures its data, with a
+# margin for routing and hold. Branches aim low here, since the post-route
+# trim can add delay to a branch but not take a pad cell out, and every
+# branch keeps one pad cell for the trim to size.
 set branch_allowance 0.2
-foreach {index end sink planned group name} $branches {
+foreach {index end sink planned group name captures} $branches {
+  if {[llength $captures]} {
+    set repeater [[driver_of [$end getNet]] getInst]
+    pad branch_${index}_capture [$repeater findITerm A] [lmap iterm $captures {sta::db_to_sta_pin $iterm}] $core_target
+  }
   set target $planned
   set port [string index [[$sink getMTerm] getName] end]
   set flops [capture_flops [$sink getInst] $port]
@@ -447,13 +513,15 @@ foreach {index end sink planned group name} $branches {
   }
   set target [expr {$target - $branch_allowance}]
   puts [format "branch_%d: %s %s target %.3f" $index $group $name $target]
-  pad branch_$index $end [list [sta::db_to_sta_pin $sink]] $target
+  pad branch_$index $end [list [sta::db_to_sta_pin $sink]] $target 1
 }
 
 # SHIFT CLOCK
 # scan_clk is no clock in func, so placement buffered its port as data. The
-# buffers between the port and the clock muxes are sized as a clock root.
-set root [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# buffers between the port and the clock muxes are sized for the earliest
+# arrival at the muxes, which in shift adds to every sink. Of the kit's
+# buffers, buf_12 gives it (0.04 ns before clkbuf_16 at ss).
+set root [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12]
 set net [[$block findBTerm scan_clk] getNet]
 while {1} {
   set buffers [lmap iterm [sink_iterms $net] {

@@ -104,6 +104,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Register chains go first, so that an SRAM pin is trimmed against the final
+# latency of the registers that capture its read data.
+set register_chains {}
+set sram_chains {}
+foreach cell $chains {
+  set sinks [clock_sinks $cell]
+  if {[llength $sinks] == 1 && [dict exists $planned_sram [get_full_name [lindex $sinks 0]]]} {
+    lappend sram_chains $cell
+  } else {
+    lappend register_chains $cell
+  }
+}
+set chains [concat $register_chains $sram_chains]
+
 # An SRAM branch also trims its end buffer, which drives only the SRAM pin,
 # in smaller steps than the pad cells give.
 set trim_log {}
@@ -136,13 +150,45 @@ foreach cell $chains {
       set pin
     }]
     set target $trim_base
+    if {[string match capture_trunk_* [$cell getName]]} {
+      set target [expr {$trim_base - $::env(CLOCK_OTHER_CAPTURE_LEAD)}]
+    }
   }
   foreach inst $ends {
     $inst setDoNotTouch 0
   }
   set original [lmap inst $ends {[$inst getMaster] getName}]
   set before_mean [trim_mean $sinks]
-  set best [trim_search $cell $end $end_masters $sinks $target $low [list $original $before_mean]]
+
+  # Earlier pads of the chain take their masters first, one at a time with
+  # the others held, so that a chain of two or more can shrink as a whole.
+  set earlier {}
+  while {1} {
+    set previous {}
+    foreach iterm [[[[lindex [concat $earlier $cell] 0] findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match *_pad* [[$iterm getInst] getName]]} {
+        set previous [$iterm getInst]
+      }
+    }
+    if {$previous eq ""} break
+    set earlier [concat [list $previous] $earlier]
+  }
+  foreach pad $earlier {
+    $pad setDoNotTouch 0
+    set choice [list [[$pad getMaster] getName] [trim_mean $sinks]]
+    foreach master $trim_masters {
+      $pad swapMaster [[ord::get_db] findMaster $master]
+      set value [trim_mean $sinks]
+      if {($value >= $low || [lindex $choice 1] < $low) && abs($value - $target) < abs([lindex $choice 1] - $target)} {
+        set choice [list $master $value]
+      }
+    }
+    $pad swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
+    $pad setDoNotTouch 1
+    lappend trim_log [format "%-36s earlier pad %s: %s" [$cell getName] [$pad getName] [lindex $choice 0]]
+  }
+
+  set best [trim_search $cell $end $end_masters $sinks $target $low [list $original [trim_mean $sinks]]]
 
   # A branch that no choice brings to within 0.1 ns of its target, and above
   # its lower bound, gets a second pad cell. The first then takes the latest
