@@ -85,8 +85,8 @@ The plan was reviewed against the requirements before design work, by working co
    * - S3
      - SRAM clocks scheduled early make the capture register sample after the next rising edge has started to remove the read data, a hold race that the macro's Liberty (falling-edge output arc only) hides.
      - medium
-     - The schedule rests on no unmeasured hold: no register that captures read data is clocked later than its SRAM's clock pin, so the SRAM group sits about 0.3 ns after the register mean. The tree builder and the post-route clock trim aim every read port's clock at its latest capture register plus 0.05 ns, and the clock report fails on any capture register later than its SRAM pin at ss, tt or ff.
-     - The clock report's capture table on the routed layout (run 07). The output hold itself stays unmeasured: two transistor-level attempts (the run record on SRAM read-data hold) either did not finish or gave a deck whose clock-to-output disagrees with the macro's Liberty by four to five times, so its hold figures (0.94 to 1.77 ns) are not used. The item stays on the sign-off pending list.
+     - Closed by design. Every read port's data is registered at once in registers at the macro's edge, clocked from the SRAM's own branch ahead of its last delay cells (the register port's ``clk_cfg`` read-back registers from a trunk of their own, 0.2 ns ahead). Each capture register's latest clock, plus its hold requirement and the 0.05 ns hold uncertainty, comes no later than its SRAM pin's earliest clock at ss, tt and ff with the 5% derates, crediting only the common clock path, so a read whose data changes at the SRAM's next rising edge still meets hold.
+     - The clock report's read-capture table on the routed layout, at ss, tt and ff (runs 11 and 12), which ``make clock-report-bad`` shows failing when one capture register is clocked through a delay cell from its SRAM pin. The output hold itself stays unmeasured: two transistor-level attempts (the run record on SRAM read-data hold) either did not finish or gave a deck whose clock-to-output disagrees with the macro's Liberty by four to five times, and the design no longer depends on it.
    * - S4
      - With ``sb_ready`` low for four slots the buffer fills with records and drop headers, and the first drop of slot four has no word for its header.
      - medium

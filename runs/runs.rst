@@ -28,7 +28,7 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - not run
      - not run
      - 71,677
-     - not read
+     - not recorded
    * - 01b
      - 6d920a5
      - 12
@@ -39,7 +39,7 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - not run
      - not run
      - 76,250
-     - not read
+     - not recorded
    * - 03
      - d9711b7
      - 10
@@ -61,7 +61,7 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - 0
      - 0 (router)
      - 84,816 nets
-     - not read
+     - not recorded
    * - 04b
      - b716b73
      - 10
@@ -71,8 +71,8 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - +0.12 (ff), +0.13 shift
      - 0
      - 0 (router)
-     - not read
-     - not read
+     - not recorded
+     - not recorded
 
    * - 05
      - f09b695
@@ -130,7 +130,6 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - 0, DRC and LVS clean
      - 72,436
      - 0.78 (placed)
-
    * - 10
      - a67f735
      - 10

@@ -42,6 +42,16 @@ Figures from run 10, the release run (a clean clone at commit a67f735, see runs/
 | scan chains, four-state reset, hold buffers, outline, shift capture | own checks | 8 chains shift clean, no unknown control output, hold buffers 0.17% of cell area (8% allowed), outline 1.30 at 45.0%, all 10,425 registers scan flops on scan_en | run 10 |
 | hand-off views | own checks | abstract, SDC (stand alone, load clean, port slacks equal the project's SDC) and timing models against the block at ss, tt and ff pass | run 10 |
 
+## Releases
+
+A release is one commit, and it is checked in three steps:
+
+1. A recorded run. `make signoff SIGNOFF_ARGS=--record` on a clean checkout builds the layout, runs the sign-off command and the project's checks, and writes the sign-off figures to runs/signoff.csv, which is then committed. That commit is the release candidate.
+2. The release run. `make signoff` on a clean checkout of exactly that commit, without `--record`. It must end SIGNOFF PASS with the `record` check passing, so that the committed figures are those of this build, and every project check must pass.
+3. `signoff run signoff/camas_mud.toml --release` on the build of step 2.
+
+Both runs are recorded under runs/. The README names the commit as the release, and no later commit changes a file that the build reads. Later commits touch only documents and run records.
+
 ## Using it
 
 | command | what it does |
