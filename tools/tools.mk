@@ -6,6 +6,13 @@ PNR := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 FOUR_STATE_SIM = poppy sim -f $(1) --top $(2) --seed 1 --threads $(TOOL_THREADS)
 VIEWER := openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
+# The collision check ends the bench with $finish and then raises $error in
+# the same time step, so the rest of that step must still run for the error
+# and the SRAM model's warning to be printed. Errors are reported in
+# Verilator's wording (%Error), which the collision targets search for.
+BENCH_SIM = poppy sim -f $(1) --top $(2) --seed 1 --threads $(TOOL_THREADS) \
+  --finish-step verilator --messages verilator
+
 # SYNTHESIS
 export SYNTH_THREADS := $(TOOL_THREADS)
 export SYNTH_NETLIST := $(NETLIST)
