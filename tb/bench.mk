@@ -1,37 +1,36 @@
 # SRAM COLLISION RUNS
 # The sign-off bench may not reach inside the design, so the collision check is
 # bound to the SRAM macros in a build of its own. It runs every bench run of
-# design.json and fails on a collision at any of the eight SRAMs.
+# design.json and fails on a collision at any of the eight SRAMs. The simulator
+# command comes from the tools include as a function of the file list and the
+# top.
 BENCH_DIR := build/bench_checks
-BENCH_JOBS ?= 4
 BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 BENCH_FILES = $(call design_list,d["bench"]["files"])
 BENCH_PERIOD := $(call design_list,[str(d["clocks"][0]["period_ns"])])
 BENCH_CELLS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
-BENCH_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --build-jobs $(BENCH_JOBS)
 COLLISION_CHECK := tb/sram_collision.sv
 
 .PHONY: bench-collision bench-collision-bad
 
-# Build into folder $(1) from the RTL list $(2)
-define bench_build
-	rm -rf $(1)/obj
+# File list in folder $(1) from the RTL list $(2). The SRAM models come first
+# and set no time unit, so the defines file sets it for them.
+define bench_sources
+	test -n "$(call BENCH_SIM,list,top)" || { echo "BENCH_SIM is not defined"; exit 2; }
 	mkdir -p $(1)
-	verilator $(BENCH_OPTIONS) --top-module $(BENCH_TOP) --Mdir $(1)/obj -o bench \
-	  $(SRAM_MODELS) $(BENCH_CELLS) $(2) $(BENCH_FILES) $(COLLISION_CHECK) \
-	  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 2; }
+	printf '`timescale 1ns/1ps\n`define FUNCTIONAL\n`define UNIT_DELAY\n' > $(1)/defines.v
+	printf '%s\n' $(1)/defines.v $(SRAM_MODELS) $(BENCH_CELLS) $(2) $(BENCH_FILES) $(COLLISION_CHECK) > $(1)/sources.f
 endef
 
 # A run passes when it ends with BENCH PASS and shows no failure or error.
 bench-collision: $(BENCH_FILES) $(COLLISION_CHECK) $(RTL) $(SRAM_MODELS)
-	$(call bench_build,$(BENCH_DIR)/good,$(RTL))
+	$(call bench_sources,$(BENCH_DIR)/good,$(RTL))
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	  > $(BENCH_DIR)/good/runs.txt
 	@runs=0; failed=0; \
 	while read -r arguments; do \
 	  runs=$$((runs + 1)); log=$(BENCH_DIR)/good/run$$runs.log; \
-	  $(BENCH_DIR)/good/obj/bench +verilator+seed+1 $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; rc=$$?; \
+	  $(call BENCH_SIM,$(BENCH_DIR)/good/sources.f,$(BENCH_TOP)) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; rc=$$?; \
 	  if [ $$rc -eq 0 ] && [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] \
 	    && ! grep -q 'BENCH FAIL\|%Error\|SRAM collision' $$log; then echo "PASS $$arguments"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$arguments"; grep 'BENCH FAIL\|%Error' $$log | head -n 3; fi; \
@@ -51,8 +50,8 @@ bench-collision-bad: $(BENCH_FILES) $(COLLISION_CHECK) $(RTL) $(SRAM_MODELS) $(C
 	mkdir -p $(COLLISION_BAD_DIR)/rtl
 	cp rtl/cancel.sv $(COLLISION_BAD_DIR)/rtl/cancel.sv
 	patch --no-backup-if-mismatch $(COLLISION_BAD_DIR)/rtl/cancel.sv $(COLLISION_PATCH)
-	$(call bench_build,$(COLLISION_BAD_DIR),$(subst rtl/cancel.sv,$(COLLISION_BAD_DIR)/rtl/cancel.sv,$(RTL)))
-	$(COLLISION_BAD_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=$(BENCH_PERIOD) \
+	$(call bench_sources,$(COLLISION_BAD_DIR),$(subst rtl/cancel.sv,$(COLLISION_BAD_DIR)/rtl/cancel.sv,$(RTL)))
+	$(call BENCH_SIM,$(COLLISION_BAD_DIR)/sources.f,$(BENCH_TOP)) +test=workload +period_ns=$(BENCH_PERIOD) \
 	  > $(COLLISION_BAD_DIR)/run.log 2>&1; echo "exit $$?" >> $(COLLISION_BAD_DIR)/run.log
 	grep 'BENCH\|SRAM collision\|WARNING\|^exit' $(COLLISION_BAD_DIR)/run.log
 	! grep -q '^BENCH PASS' $(COLLISION_BAD_DIR)/run.log
