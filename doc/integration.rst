@@ -3,7 +3,7 @@ Camas-MUD integration notes
 
 Camas-MUD is one hard block, ``camas_mud``, of 2,845.10 x 2,195.04 um in sky130hd with its eight SRAMs inside. Samples from the channelizer enter on the west edge, soft bits leave for the channel decoder on the east edge, and software reaches the registers over AXI4-Lite on the north edge. The clock, core reset and test pins stand together at the south centre. These notes are for the chip's integration and clock owners. What is seen at the ports is specified in the Camas-MUD interface document, and the design in the Camas-MUD plan.
 
-The block is not signed off yet (see Open items).
+The block is signed off at release 1.1, commit 46fc505: its release run (run 12) rebuilt a clean clone and ended SIGNOFF PASS with every project check passing, and ``signoff run --release`` passed on that build. Run 12 gave the same figures as run 11 to the last digit.
 
 The figures below come from run 11, the recorded run of commit 90da275. It built a clean clone with ``make signoff SIGNOFF_ARGS=--record``, which ended SIGNOFF PASS and passed every project check. Its delivered clock schedule puts ``clk_core`` registers at 2.35 to 2.86 ns, ``sram_clk`` at 2.68 to 2.80 ns, ``trellis_acs`` at 2.59 to 2.73 ns and ``scan_clk`` in shift at 2.50 to 3.07 ns at ss. The same command refreshes every table below.
 

@@ -122,6 +122,26 @@ The working layout at a51037f (the same files as 90da275), ss unless given:
      - 1.04 to 2.33 ns
      - 3.54 to 4.41 ns, register port read-back 2.61 ns
 
+The latest sink in shift is now a register of the gated estimator tree, the
+slowest tree, which has no pad cell (mid-point latencies at each output, ss):
+
+.. code-block:: text
+
+   latest sinks of scan_clk at slow:
+        3.070  u_estimator.u_solver.v_im[4][23]$_DFFE_PP_/CLK
+     clock path of u_estimator.u_solver.v_im[4][23]$_DFFE_PP_/CLK, from the sink back to the port:
+        3.066  sky130_fd_sc_hd__clkbuf_16           clk_core_tree0_L0_269/X
+        2.682  sky130_fd_sc_hd__clkbuf_16           clk_core_tree0_L1_33/X
+        2.173  sky130_fd_sc_hd__clkbuf_16           clk_core_tree0_L2_8/X
+        1.499  sky130_fd_sc_hd__clkbuf_16           gate_trunk_0_1/X
+        0.984  sky130_fd_sc_hd__sdlclkp_4           u_cg_estimator.u_cell/GCLK
+        0.622  sky130_fd_sc_hd__mux2_8              u_clkmux_core.u_cell/X
+        0.235  sky130_fd_sc_hd__buf_12              input12785/X
+        0.000  port                                 scan_clk
+
+Lowering it further needs a shallower estimator tree (6,319 registers under
+one gate), which none of the shapes tried above gave.
+
 The register port's read-back keeps 2.61 ns, under the 3.0 ns aim. Its
 registers stand at the macro, but the path crosses the multiplexer that also
 returns the other registers (two cells after synthesis, 0.86 ns), and its

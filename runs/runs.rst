@@ -152,5 +152,16 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - 0, DRC and LVS clean
      - 72,874
      - 0.77 (placed)
+   * - 12
+     - 46fc505
+     - 10
+     - routed, ECO, sign-off (SIGNOFF PASS, record passed), release run, every project check passed, --release passed
+     - +1.01
+     - 0
+     - +0.100 (ff)
+     - 0
+     - 0, DRC and LVS clean
+     - 72,874
+     - 0.77 (placed)
 
-Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off), run 05 (second whole sign-off), run 06 (hand-off views), run 07 (clock trees, SRAM schedule and trellis paths), run 08 (sign-off of the new trees), run 09 (sign-off before the release), run 10 (the release run of release 1.0), run 11 (read capture at the SRAMs, the lower clock tree and the recorded run of release 1.1, figures in runs/signoff.csv). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
+Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off), run 05 (second whole sign-off), run 06 (hand-off views), run 07 (clock trees, SRAM schedule and trellis paths), run 08 (sign-off of the new trees), run 09 (sign-off before the release), run 10 (the release run of release 1.0), run 11 (read capture at the SRAMs, the lower clock tree and the recorded run of release 1.1, figures in runs/signoff.csv), run 12 (the release run of release 1.1). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
