@@ -117,12 +117,15 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 
 # ROUTED TIMING
 # Each mode and corner in a session of its own, on the full SDC and the
-# corner's own parasitics.
-$(REPORTS)/final_func_%.rpt: $(VIEWS_DIR)/$(DESIGN)_%.lib flow/route/timing.tcl
+# corner's own parasitics. The hand-off folder is set in flow/handoff.mk,
+# which make reads after this file, so these prerequisites are expanded a
+# second time. Expanded once, they named a library at the file system root.
+.SECONDEXPANSION:
+$(REPORTS)/final_func_%.rpt: $$(VIEWS_DIR)/$(DESIGN)_%.spef $(BUILD)/final.odb constraints/func.sdc flow/route/timing.tcl
 	MODE=func MODE_SDC=constraints/func.sdc VIEW_CORNER=$* VIEW_LIBS="$(libs_$*)" \
 	  $(PNR) flow/route/timing.tcl | tee $(LOGS)/timing_func_$*.log
 
-$(REPORTS)/final_shift_%.rpt: $(VIEWS_DIR)/$(DESIGN)_%.lib flow/route/timing.tcl
+$(REPORTS)/final_shift_%.rpt: $$(VIEWS_DIR)/$(DESIGN)_%.spef $(BUILD)/final.odb constraints/shift.sdc flow/route/timing.tcl
 	MODE=shift MODE_SDC=constraints/shift.sdc VIEW_CORNER=$* VIEW_LIBS="$(libs_$*)" \
 	  $(PNR) flow/route/timing.tcl | tee $(LOGS)/timing_shift_$*.log
 
