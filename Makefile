@@ -109,7 +109,26 @@ $(STAMPS)/gplace: $(BUILD)/floorplan.odb flow/gplace.tcl flow/cts/capture.tcl fl
 $(BUILD)/gplace.odb: $(STAMPS)/gplace
 	$(PNR) flow/gplace.tcl | tee $(LOGS)/gplace.log
 
-$(STAMPS)/place: $(BUILD)/gplace.odb flow/place.tcl flow/common.tcl flow/settings.mk FORCE
+# Cell kinds of the control logic, from which the spare mix is chosen
+.PHONY: spare-mix
+spare-mix: $(NETLIST)
+	python3 flow/spare_mix.py --netlist $(NETLIST) --units u_cfg_regs u_formatter u_ingest u_rx_front u_sequencer \
+	  --control-of u_estimator u_trellis
+
+# Spare groups are placed from the globally placed layout.
+SPARE_GROUPS := $(BUILD)/spare_groups.txt
+export SPARE_GROUPS
+
+$(STAMPS)/spare_groups: $(BUILD)/gplace.odb $(FLOORPLAN_JSON) flow/spares.py flow/settings.mk FORCE
+	$(stamp)
+
+$(SPARE_GROUPS): $(STAMPS)/spare_groups
+	python3 flow/spares.py --def $(BUILD)/gplace.def --floorplan $(FLOORPLAN_JSON) --tap $(TAP_CELL_NAME) \
+	  --gates $(SPARE_GATES) --cover-um $(SPARE_COVER_UM) --flop-cover-um $(SPARE_FLOP_COVER_UM) \
+	  --keepout-um $(SPARE_READ_KEEPOUT_UM) --control-cover-um $(SPARE_CONTROL_COVER_UM) --control $(SPARE_CONTROL) \
+	  --control-groups $(SPARE_CONTROL_GROUPS) --out $@ | tee $(LOGS)/spares.log
+
+$(STAMPS)/place: $(BUILD)/gplace.odb $(SPARE_GROUPS) flow/place.tcl flow/common.tcl flow/settings.mk FORCE
 	$(stamp)
 
 $(BUILD)/place.odb: $(STAMPS)/place

@@ -43,6 +43,66 @@ set_dont_touch [get_cells $sram_drivers]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $sram_drivers] -filter "direction==output"]]
 puts "SRAM input drivers: [llength $sram_drivers]"
 
+# SPARE CELLS
+# Each group is set down as a block of two rows at its place, and
+# legalization spreads it. The cells, their tie cells and the tie nets are
+# kept from every later repair, so the groups reach the final layout whole.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set gates {}
+foreach gate $::env(SPARE_GATES) {
+  lassign [split $gate :] kind master count
+  lappend gates $kind $master $count
+}
+set spare_count 0
+set groups [open $::env(SPARE_GROUPS)]
+while {[gets $groups line] >= 0} {
+  lassign $line group x y has_flop
+  set cells {}
+  foreach {kind master count} $gates {
+    for {set i 0} {$i < $count} {incr i} {
+      lappend cells ${kind}_$i $master
+    }
+  }
+  if {$has_flop} {
+    lappend cells flop_0 $::env(SPARE_FLOP)
+  }
+  set tie [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE)] spare_${group}_tie]
+  set low [odb::dbNet_create $block spare_${group}_lo]
+  [$tie findITerm LO] connect $low
+  set row 0
+  set left [expr {int(($x - 12.0) * $dbu)}]
+  set cursor $left
+  set base [expr {int($y * $dbu)}]
+  foreach {name master} [concat [list tie $::env(SPARE_TIE)] $cells] {
+    if {$name eq "tie"} {
+      set inst $tie
+    } else {
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_$name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+    }
+    $inst setLocation $cursor [expr {$base + $row * $row_height}]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    incr cursor [[$inst getMaster] getWidth]
+    if {$cursor - $left > 24.0 * $dbu && $row == 0} {
+      set row 1
+      set cursor $left
+    }
+    incr spare_count
+  }
+  $low setDoNotTouch 1
+}
+close $groups
+puts "spare cells with their tie cells: $spare_count"
+
 # LEGALIZATION
 # A tie cell that abuts some cells breaks the kit's npc.2 rule.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

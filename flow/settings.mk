@@ -95,6 +95,28 @@ export CLOCK_PAD_MASTERS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 \
 # PLACEMENT REPAIR
 export SRAM_INPUT_DRIVER = sky130_fd_sc_hd__buf_4
 
+# SPARE CELLS
+# Each group holds the gates below, by kind, and a tie cell whose low output
+# holds every spare input. Some groups also hold a flop. The mix and the
+# reach are derived in the plan.
+export SPARE_GATES = inv:sky130_fd_sc_hd__inv_2:2 nand2:sky130_fd_sc_hd__nand2_2:1 \
+  nor2:sky130_fd_sc_hd__nor2_2:1 and2:sky130_fd_sc_hd__and2_2:1 or2:sky130_fd_sc_hd__or2_2:1 \
+  xor2:sky130_fd_sc_hd__xor2_2:1 mux2:sky130_fd_sc_hd__mux2_2:1 aoi21:sky130_fd_sc_hd__a21oi_2:1 \
+  oai21:sky130_fd_sc_hd__o21ai_2:1 buf:sky130_fd_sc_hd__buf_4:1
+export SPARE_FLOP = sky130_fd_sc_hd__sdfxtp_1
+export SPARE_TIE = sky130_fd_sc_hd__conb_1
+export SPARE_KINDS = $(foreach gate,$(SPARE_GATES),$(firstword $(subst :, ,$(gate)))) flop
+export SPARE_REACH_UM = 150
+export SPARE_FLOP_REACH_UM = 300
+# Groups are placed for a smaller reach than the limit, since legalization
+# spreads a group's cells over about 10 um.
+export SPARE_COVER_UM = 140
+export SPARE_FLOP_COVER_UM = 270
+export SPARE_READ_KEEPOUT_UM = 20
+export SPARE_CONTROL = u_cfg_regs u_formatter u_ingest u_sequencer
+export SPARE_CONTROL_GROUPS = 1
+export SPARE_CONTROL_COVER_UM = 60
+
 # REPAIR
 export SETUP_SLACK_MARGIN = 0.0
 export SLEW_MARGIN = 20
