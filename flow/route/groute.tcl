@@ -125,4 +125,45 @@ report_checks -path_delay max -corner slow -group_path_count 5 > $reports/groute
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/groute_hold.rpt
 report_design_area > $reports/groute_area.rpt
 
+# GCELL USAGE
+# Capacity and usage of every GCell on the signal layers as the global router
+# left them, which the spare-cell check reads. A missing grid leaves no file,
+# so that the check fails rather than this stage.
+set block [ord::get_db_block]
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  puts "no GCell grid in the database, $reports/groute_gcells.txt not written"
+} else {
+  set tech [ord::get_db_tech]
+  set low [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= $low && $level <= $high} {
+      lappend layers $layer
+    }
+  }
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set die [$block getDieArea]
+  set file [open $reports/groute_gcells.txt w]
+  puts $file "units [$block getDefUnits]"
+  puts $file "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+  puts $file "layers [lmap layer $layers {$layer getName}]"
+  puts $file "grid_x $grid_x"
+  puts $file "grid_y $grid_y"
+  for {set i 0} {$i < [llength $grid_x]} {incr i} {
+    for {set j 0} {$j < [llength $grid_y]} {incr j} {
+      set line "gcell $i $j"
+      foreach layer $layers {
+        append line [format " %d %d" [expr {int([$grid getCapacity $layer $i $j])}] [expr {int([$grid getUsage $layer $i $j])}]]
+      }
+      puts $file $line
+    }
+  }
+  puts $file "end [expr {[llength $grid_x] * [llength $grid_y]}]"
+  close $file
+}
+
 write_db $::env(BUILD_DIR)/groute.odb
