@@ -15,7 +15,8 @@ SRAM_MODELS := $(MACROS:%=$(CHECKS_DIR)/models/%.v)
 # Cells added by the hold repair, by instance name
 HOLD_PATTERN ?= ^hold[0-9]+$$
 
-CHECK_TARGETS := check-scan-shift check-xprop check-hold-buffers check-outline check-boundary-flops check-shift-capture
+CHECK_TARGETS := check-scan-shift check-xprop check-hold-buffers check-outline check-boundary-flops check-shift-capture \
+  check-spare-reach
 
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(CHECK_TARGETS:%=%-bad)
 
@@ -46,6 +47,10 @@ check-scan-shift-bad: $(CHECK_FINAL_NETLIST) $(SRAM_MODELS)
 	$(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad/scan_enable.v --out $(CHECKS_DIR)/bad/scan_shift \
 	  > $(CHECKS_DIR)/bad/scan_shift.log 2>&1; rc=$$?; cat $(CHECKS_DIR)/bad/scan_shift.log; \
 	  test $$rc -eq 1 && grep -q '^scan_chain[0-9]*_shift_errors [1-9][0-9]* 0 FAIL$$' $(CHECKS_DIR)/bad/scan_shift.log
+	python3 $(CHECK_CASES)/generate.py unchain-flop $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/bad/unchained.v
+	$(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad/unchained.v --out $(CHECKS_DIR)/bad/scan_unchained \
+	  > $(CHECKS_DIR)/bad/scan_unchained.log 2>&1; rc=$$?; grep -v ': spare flop, held' $(CHECKS_DIR)/bad/scan_unchained.log; \
+	  test $$rc -eq 1 && grep -q '^scan_flops_outside_chains 1 0 FAIL$$' $(CHECKS_DIR)/bad/scan_unchained.log
 
 # FOUR-STATE RUN
 # The simulator command comes from the tools include as a function of the
@@ -85,6 +90,7 @@ check-hold-buffers: $(CHECK_FINAL_DEF) $(MACRO_LEFS)
 
 check-hold-buffers-bad: $(MACRO_LEFS)
 	$(HOLD_BUFFERS) --def $(CHECK_CASES)/hold_over/final.def; test $$? -eq 1
+	$(HOLD_BUFFERS) --def $(CHECK_CASES)/hold_spare/final.def; test $$? -eq 1
 
 # OUTLINE
 OUTLINE = python3 $(CHECK_SCRIPTS)/outline.py --lef $(CHECK_LEFS) --scan-swap '$(strip $(SCAN_SWAP))'
@@ -113,4 +119,34 @@ check-shift-capture: $(CHECK_FINAL_NETLIST)
 	$(SHIFT_CAPTURE) --netlist $(CHECK_FINAL_NETLIST) --top $(DESIGN)
 
 check-shift-capture-bad:
+	mkdir -p $(CHECKS_DIR)/bad
 	$(SHIFT_CAPTURE) --netlist $(CHECK_CASES)/shift_capture/netlist.v; test $$? -eq 1
+	$(SHIFT_CAPTURE) --netlist $(CHECK_CASES)/shift_capture_spare/netlist.v > $(CHECKS_DIR)/bad/shift_capture_spare.log; \
+	  rc=$$?; cat $(CHECKS_DIR)/bad/shift_capture_spare.log; test $$rc -eq 1 && \
+	  grep -q '^  spare_0_flop_0 .*: spare flop, left out' $(CHECKS_DIR)/bad/shift_capture_spare.log && \
+	  grep -q '^shift_capture_faults 2 0 FAIL$$' $(CHECKS_DIR)/bad/shift_capture_spare.log
+
+# SPARE REACH
+# Reach is measured on the routed layout, and the free tracks around each
+# group come from the global router's own GCell figures of the same layout.
+CHECK_GCELLS ?= $(REPORTS)/groute_gcells.txt
+SPARE_LIMITS = --lef $(CHECK_LEFS) --kinds $(SPARE_KINDS) --reach $(SPARE_REACH_UM) --flop-reach $(SPARE_FLOP_REACH_UM)
+SPARE_REACH = python3 $(CHECK_SCRIPTS)/spare_reach.py $(SPARE_LIMITS)
+
+check-spare-reach: $(CHECK_FINAL_DEF) $(MACRO_LEFS)
+	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --gcells $(CHECK_GCELLS)
+
+# The first copy lacks the group that alone reaches the most logic cells, the
+# second has met2 full in every GCell, and the third run has no GCell figures.
+check-spare-reach-bad: $(CHECK_FINAL_DEF) $(MACRO_LEFS)
+	mkdir -p $(CHECKS_DIR)/bad
+	python3 $(CHECK_CASES)/generate.py drop-spare-group $(CHECK_FINAL_DEF) $(CHECKS_DIR)/bad/spare_reach.def $(SPARE_LIMITS)
+	$(SPARE_REACH) --def $(CHECKS_DIR)/bad/spare_reach.def --gcells $(CHECK_GCELLS) > $(CHECKS_DIR)/bad/spare_reach.log; \
+	  rc=$$?; grep -v '^  group' $(CHECKS_DIR)/bad/spare_reach.log; \
+	  test $$rc -eq 1 && grep -q '^spare_reach_[a-z0-9]*_um [0-9.]* [0-9.]* FAIL$$' $(CHECKS_DIR)/bad/spare_reach.log
+	python3 $(CHECK_CASES)/generate.py fill-gcells $(CHECK_GCELLS) $(CHECKS_DIR)/bad/groute_gcells.txt met2
+	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --gcells $(CHECKS_DIR)/bad/groute_gcells.txt > $(CHECKS_DIR)/bad/spare_tracks.log; \
+	  rc=$$?; grep '^spare_free_tracks' $(CHECKS_DIR)/bad/spare_tracks.log; \
+	  test $$rc -eq 1 && grep -q '^spare_free_tracks_met2_min 0 1 FAIL$$' $(CHECKS_DIR)/bad/spare_tracks.log
+	rm -f $(CHECKS_DIR)/bad/no_gcells.txt
+	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --gcells $(CHECKS_DIR)/bad/no_gcells.txt; test $$? -eq 2

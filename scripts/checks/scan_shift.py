@@ -7,10 +7,12 @@ import sys
 from collections import defaultdict
 
 from netlist import Netlist, fail, figure
+from spare_reach import loose_pins, low_nets, spare_of
 
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv)\w*_\d+$")
 SCAN_FLOP = re.compile(r"__sdf\w*_\d+$")
+REGISTER = re.compile(r"__(sdf|df|edf|sedf|dlx|dlr)\w*_\d+$")
 SCAN_PERIOD_NS = 40
 
 parser = argparse.ArgumentParser()
@@ -75,6 +77,7 @@ def trace(chain):
         if item in visited:
             return None, None, f"loop at {netlist.instances[item][1]}"
         visited.add(item)
+        chained.add(item)
         length += 1
         net = netlist.instances[item][2].get("Q")
         if net is None:
@@ -92,6 +95,7 @@ if args.report:
 results = []
 lengths = []
 inversions = []
+chained = set()
 for chain in range(args.chains):
     length, inverted, problem = trace(chain)
     if problem:
@@ -104,6 +108,28 @@ for chain in range(args.chains):
     inversions.append((chain, inverted))
 if len(lengths) != args.chains:
     sys.exit(1)
+
+# REGISTERS OUTSIDE THE CHAINS
+# Spare flops stay out of the chains with clock, data and scan enable tied
+# low. Any other register outside them is a fault.
+low = low_nets(netlist)
+spares = 0
+outside = 0
+for index, (cell, name, pins) in enumerate(netlist.instances):
+    if index in chained or not REGISTER.search(cell):
+        continue
+    loose = loose_pins(cell, pins, low)
+    if spare_of(name) and not loose:
+        print(f"  {name} ({cell}): spare flop, held out of the chains with clock, data and scan enable tied low")
+        spares += 1
+    elif spare_of(name):
+        print(f"  {name} ({cell}): spare outside the chains with {', '.join(loose)} not tied low")
+        outside += 1
+    else:
+        print(f"  {name} ({cell}): outside the chains and not a spare")
+        outside += 1
+print(f"spare flops held out of the chains: {spares}")
+results.append(figure("scan_flops_outside_chains", outside, 0, outside == 0))
 
 # HARNESS
 # Shift mode with every reset port asserted, so that test_mode alone keeps

@@ -4,6 +4,7 @@ import re
 import sys
 
 from netlist import Netlist, figure
+from spare_reach import loose_pins, low_nets, spare_of
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
@@ -48,13 +49,20 @@ tree = {net for net, same in polarity.items() if same}
 # In shift the SDC holds scan_en at 1 and lifts the timing of the functional
 # D inputs. That holds only where every register with a D input is a scan
 # flop whose scan enable is scan_en itself.
+# Spare flops are left out by name only where clock, data and scan enable
+# are tied low, since they then capture nothing in either mode.
 SCAN_FLOP = re.compile(r"__sdfx")
+low = low_nets(design)
 scan_flops = 0
+spares = 0
 faults = []
 for cell, name, pins in design.instances:
     if "D" not in pins or "CLK" not in pins:
         continue
-    if not SCAN_FLOP.search(cell):
+    if spare_of(name) and not loose_pins(cell, pins, low):
+        print(f"  {name} ({cell}): spare flop, left out since clock, data and scan enable are tied low")
+        spares += 1
+    elif not SCAN_FLOP.search(cell):
         faults.append(f"  {name} ({cell}) takes its D input in shift")
     elif pins.get("SCE") not in tree:
         faults.append(f"  {name} ({cell}) has its scan enable on {pins.get('SCE')}, not on {args.enable}")
@@ -66,6 +74,6 @@ if scan_flops == 0 and not faults:
     sys.exit(2)
 for fault in faults:
     print(fault)
-print(f"scan flops on {args.enable}: {scan_flops}")
+print(f"scan flops on {args.enable}: {scan_flops}, spare flops left out: {spares}")
 ok = figure("shift_capture_faults", len(faults), 0, not faults)
 sys.exit(0 if ok else 1)

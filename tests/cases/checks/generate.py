@@ -91,6 +91,39 @@ def cases():
     info("shift_capture", "A netlist with a plain flop (u_unit.c_q) and a scan flop whose scan enable is scan_en\n"
          "inverted (u_unit.d_q). The shift capture check must fail on both and pass the other two.")
 
+    # A spare flop held low, a spare flop on a live clock, and an ordinary flop
+    # held low like a spare. Only the first may be left out.
+    instances = [
+        (f"{CELL}conb_1", "spare_0_tie", {"LO": "spare_0_lo"}),
+        (f"{CELL}sdfxtp_1", "spare_0_flop_0", {"CLK": "spare_0_lo", "D": "spare_0_lo", "SCD": "spare_0_lo",
+                                                "SCE": "spare_0_lo"}),
+        (f"{CELL}sdfxtp_1", "spare_1_flop_0", {"CLK": "clk", "D": "spare_0_lo", "SCD": "spare_0_lo",
+                                                "SCE": "spare_0_lo"}),
+        (f"{CELL}sdfxtp_1", "u_unit.a_q", {"CLK": "clk", "D": "d", "SCD": "si", "SCE": "scan_en", "Q": "q"}),
+        (f"{CELL}sdfxtp_1", "u_unit.e_q", {"CLK": "spare_0_lo", "D": "spare_0_lo", "SCD": "spare_0_lo",
+                                           "SCE": "spare_0_lo"}),
+    ]
+    write("shift_capture_spare", "netlist.v", netlist("shift_capture_spare", instances, ("clk", "d", "si", "scan_en")))
+    info("shift_capture_spare", "A netlist with a spare flop whose clock, data and scan inputs are tied low\n"
+         "(spare_0_flop_0), a spare flop on a live clock (spare_1_flop_0) and an ordinary flop tied like a\n"
+         "spare (u_unit.e_q). The shift capture check must leave out the first, fail on the other two and\n"
+         "pass u_unit.a_q.")
+
+    # 10 dfxtp_1 and 6 nand2_1 (223 um2) with two dlygate4sd3_1 from the hold
+    # repair (20 um2) give 8.25% of hold cells. The spare group (75 um2) would
+    # bring that to 6.30% if its cells counted.
+    components = [(f"u_unit.state_q\\[{i}\\]", f"{CELL}dfxtp_1") for i in range(10)]
+    components += [(f"_{100 + i}_", f"{CELL}nand2_1") for i in range(6)]
+    components += [(f"hold{i + 1}", f"{CELL}dlygate4sd3_1") for i in range(2)]
+    components += [("spare_0_tie", f"{CELL}conb_1"), ("spare_0_inv_0", f"{CELL}inv_2"),
+                   ("spare_0_nand2_0", f"{CELL}nand2_2"), ("spare_0_xor2_0", f"{CELL}xor2_2"),
+                   ("spare_0_mux2_0", f"{CELL}mux2_2"), ("spare_0_buf_0", f"{CELL}buf_4"),
+                   ("spare_0_flop_0", f"{CELL}sdfxtp_1")]
+    components += [("TAP_1", f"{CELL}tapvpwrvgnd_1"), ("FILLER_1", f"{CELL}fill_8")]
+    write("hold_spare", "final.def", def_file("hold_spare", (100000, 100000), [(10120, 10880, 100)], components))
+    info("hold_spare", "A placed design whose hold repair cells take 8.25% of the standard-cell area without its\n"
+         "spare group, and 6.30% with it. The hold buffer check must leave the spare cells out and fail.")
+
     # Two nets: n1 whole, n2 with its two loads on a wire that does not reach
     # its driver.
     spef = """*SPEF "IEEE 1481-1998"
@@ -177,6 +210,99 @@ def drop_reset(source, target, signal):
     sys.exit(f"{source} assigns no {signal}")
 
 
+def unchain_flop(source, target, index):
+    # One scan flop leaves its chain: the next flop takes the scan input that
+    # it had, and its own scan input is tied low. Every chain still shifts,
+    # one flop shorter.
+    with open(source) as f:
+        text = f.read()
+    flops = []
+    for match in re.finditer(r"sky130_fd_sc_hd__sdfx\w+\s+(\S+)\s*\((.*?)\);", text, re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(2))}
+        flops.append((match, pins))
+    followers = {}
+    for position, (_, pins) in enumerate(flops):
+        followers.setdefault(pins.get("SCD"), []).append(position)
+    candidates = [position for position, (match, pins) in enumerate(flops)
+                  if len(followers.get(pins.get("Q"), [])) == 1 and pins.get("SCD") not in (None, "1'b0")
+                  and not match.group(1).startswith("spare_")]
+    if len(candidates) <= index:
+        sys.exit(f"{source} has only {len(candidates)} scan flops that feed the next flop of a chain directly")
+    flop, _ = flops[candidates[index]]
+    follower, _ = flops[followers[flops[candidates[index]][1]["Q"]][0]]
+    scan_input = re.search(r"\.SCD\(([^()]*)\)", flop.group(2)).group(1)
+    edits = [(flop, "1'b0"), (follower, scan_input)]
+    for match, net in sorted(edits, key=lambda edit: -edit[0].start(2)):
+        body = re.sub(r"\.SCD\([^()]*\)", lambda _: f".SCD({net})", match.group(2), count=1)
+        text = text[:match.start(2)] + body + text[match.end(2):]
+    with open(target, "w") as f:
+        f.write(text)
+    print(f"took {flop.group(1)} out of its chain, {follower.group(1)} follows its predecessor")
+
+
+def drop_spare_group(source, target, lefs, kinds, reach, flop_reach):
+    # Every cell of the group that alone reaches the most logic cells is
+    # removed, with its tie net, so the reach check must miss.
+    sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "scripts", "checks"))
+    import numpy as np
+    from spare_reach import read_layout, sole_cover
+
+    _, _, logic, spares, _ = read_layout(source, lefs)
+    groups = sorted({spare["group"] for spare in spares})
+    if not groups:
+        sys.exit(f"{source} has no spare group")
+    limits = {kind: flop_reach if kind == "flop" else reach for kind in kinds}
+    alone = sole_cover(np.array([(x, y) for _, x, y in logic]), spares, kinds, limits, groups)
+    group = max(groups, key=lambda number: (alone[number], -number))
+    if alone[group] == 0:
+        sys.exit(f"{source}: every logic cell has two groups in reach, so no single group can be dropped to fail")
+    prefix = f"spare_{group}_"
+    lines = []
+    section = None
+    skipping = False
+    removed = {"COMPONENTS": 0, "NETS": 0}
+    with open(source) as f:
+        for line in f:
+            words = line.split()
+            if words and words[0] in removed and len(words) == 3:
+                section = words[0]
+            elif words and words[0] == "END":
+                section = None
+            if section and not skipping and len(words) > 1 and words[0] == "-" and words[1].startswith(prefix):
+                skipping = True
+                removed[section] += 1
+            if skipping:
+                skipping = not line.rstrip().endswith(";")
+                continue
+            lines.append(line)
+    text = "".join(lines)
+    for section, count in removed.items():
+        text = re.sub(rf"^{section} (\d+) ;", lambda match: f"{section} {int(match.group(1)) - count} ;", text,
+                      count=1, flags=re.M)
+    with open(target, "w") as f:
+        f.write(text)
+    print(f"removed group {group} ({removed['COMPONENTS']} cells, {removed['NETS']} net), "
+          f"the only group in reach of {alone[group]} logic cells")
+
+
+def fill_gcells(source, target, layer):
+    # Usage is raised to capacity on one layer in every GCell.
+    with open(source) as f:
+        lines = f.read().splitlines()
+    layers = next((line.split()[1:] for line in lines if line.startswith("layers ")), [])
+    if layer not in layers:
+        sys.exit(f"{source} lists no layer {layer}")
+    column = 3 + 2 * layers.index(layer)
+    with open(target, "w") as f:
+        for line in lines:
+            words = line.split()
+            if words and words[0] == "gcell":
+                words[column + 1] = words[column]
+                line = " ".join(words)
+            f.write(line + "\n")
+    print(f"filled {layer} in every GCell")
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 commands.add_parser("cases")
@@ -188,11 +314,32 @@ command = commands.add_parser("drop-reset")
 command.add_argument("source")
 command.add_argument("target")
 command.add_argument("signal")
+command = commands.add_parser("unchain-flop")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--index", type=int, default=100)
+command = commands.add_parser("drop-spare-group")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--lef", nargs="+", required=True)
+command.add_argument("--kinds", nargs="+", required=True)
+command.add_argument("--reach", type=float, required=True)
+command.add_argument("--flop-reach", type=float, required=True)
+command = commands.add_parser("fill-gcells")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("layer")
 args = parser.parse_args()
 
 if args.command == "cases":
     cases()
 elif args.command == "scan-enable":
     scan_enable(args.source, args.target, args.index)
+elif args.command == "unchain-flop":
+    unchain_flop(args.source, args.target, args.index)
+elif args.command == "drop-spare-group":
+    drop_spare_group(args.source, args.target, args.lef, args.kinds, args.reach, args.flop_reach)
+elif args.command == "fill-gcells":
+    fill_gcells(args.source, args.target, args.layer)
 else:
     drop_reset(args.source, args.target, args.signal)

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import sys
+
+from netlist import fail
+from spare_reach import natural, read_placement, spare_of
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_path", required=True)
+parser.add_argument("--kinds", nargs="+", required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+units, _, components = read_placement(args.def_path)
+
+# SPARE CELLS
+rows = []
+unknown = []
+for name, master, x, y, orient in components:
+    spare = spare_of(name)
+    if spare is None:
+        if name.startswith("spare_"):
+            unknown.append(name)
+        continue
+    group, kind = spare
+    if kind not in args.kinds + ["tie"]:
+        unknown.append(name)
+        continue
+    rows.append((group, natural(name), [name, kind, master, group, f"{x / units:.3f}", f"{y / units:.3f}", orient]))
+for name in unknown:
+    print(f"  {name}: not a spare of a known kind", file=sys.stderr)
+if unknown:
+    sys.exit(1)
+if not rows:
+    fail(f"{args.def_path}: no spare cell")
+
+# LIST
+# Places are the cells' DEF origins, which with the orientation are what an
+# ECO placement takes.
+rows.sort(key=lambda row: (row[0], row[1]))
+with open(args.out, "w", newline="") as f:
+    writer = csv.writer(f)
+    writer.writerow(["instance", "kind", "master", "group", "x_um", "y_um", "orient"])
+    writer.writerows(row[2] for row in rows)
+groups = len({row[0] for row in rows})
+print(f"{args.out}: {len(rows)} spare cells in {groups} groups")
