@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+import netlist as nl
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    sys.exit(1)
+
+
+def tie_nets(base):
+    """Group -> the net on its tie cell's low output."""
+    ties = {}
+    for name, instance in base.instances.items():
+        match = nl.SPARE_TIE.match(name)
+        if match:
+            low = [net for pin, net in instance.pins.items() if pin == "LO" and net]
+            if len(low) != 1:
+                fail(f"tie cell {name} has no net on LO")
+            ties[int(match.group(1))] = low[0]
+    return ties
+
+
+def signal_pins(library, master):
+    return [pin for pin, (_, use) in library.pins[master].items() if use in ("SIGNAL", "CLOCK")]
+
+
+def anchors(target, new_cells):
+    """New cell -> the existing cells that it joins, through other new cells and new nets."""
+    nets = target.nets()
+    reach = {}
+    for cell in new_cells:
+        seen_cells = {cell}
+        seen_nets = set()
+        pending = [cell]
+        existing = set()
+        while pending:
+            current = pending.pop()
+            for net in target.instances[current].pins.values():
+                if not net or net in nl.CONSTANTS or net in seen_nets:
+                    continue
+                seen_nets.add(net)
+                for name, _ in nets.get(net, []):
+                    if name in new_cells:
+                        if name not in seen_cells:
+                            seen_cells.add(name)
+                            pending.append(name)
+                    else:
+                        existing.add(name)
+        reach[cell] = sorted(existing)
+    return reach
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="netlist of the routed layout")
+    parser.add_argument("--target", required=True, help="netlist that the ECO must give")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed layout")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reach", type=float, required=True, help="um from a new gate to its spare")
+    parser.add_argument("--flop-reach", type=float, required=True, help="um from a new flop to its spare")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    base = nl.Netlist(args.base)
+    target = nl.Netlist(args.target)
+    placement = nl.Placement(args.def_file)
+    library = nl.Library(args.lef)
+
+    # CELLS
+    removed = sorted(set(base.instances) - set(target.instances))
+    if removed:
+        fail(f"{len(removed)} cells removed, which a metal-only change cannot do: {' '.join(removed[:10])}")
+    for name, instance in base.instances.items():
+        if target.instances[name].master != instance.master:
+            fail(f"{name} changes from {instance.master} to {target.instances[name].master}")
+    new_cells = [name for name in target.order if name not in base.instances]
+    kinds = nl.spare_masters(base)
+    ties = tie_nets(base)
+    free = {}
+    for kind, cells in nl.spares(base).items():
+        for name, group in cells:
+            instance = base.instances[name]
+            if target.instances[name].pins != instance.pins:
+                continue
+            inputs_tied = all(net == ties.get(group) for pin, net in instance.pins.items()
+                              if library.direction(instance.master, pin) == "INPUT")
+            outputs_open = all(not net for pin, net in instance.pins.items()
+                               if library.direction(instance.master, pin) == "OUTPUT")
+            if inputs_tied and outputs_open:
+                free.setdefault(kind, []).append((name, group))
+
+    # SPARE CHOICE
+    # Each new cell takes the nearest unused spare of its kind, measured from
+    # the middle of the existing cells that it joins.
+    lines = []
+    mapping = {}
+    joined = anchors(target, set(new_cells))
+    for cell in new_cells:
+        master = target.instances[cell].master
+        kind = kinds.get(master)
+        if kind is None:
+            fail(f"{cell}: no spare of {master}")
+        if not joined[cell]:
+            fail(f"{cell} joins no existing cell")
+        points = [placement.location[name] for name in joined[cell]]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        options = sorted((nl.manhattan(placement.location[name], middle), name, group)
+                         for name, group in free.get(kind, []) if name not in mapping.values())
+        if not options:
+            fail(f"{cell}: every spare {kind} is used")
+        distance, spare, group = options[0]
+        limit = args.flop_reach if kind == "flop" else args.reach
+        if distance > limit:
+            fail(f"{cell}: nearest spare {kind} {spare} lies {distance:.1f} um away, over {limit:g} um")
+        mapping[cell] = spare
+        lines.append(f"# {cell} on {spare}, {kind} of group {group}, {distance:.0f} um from the cells it joins")
+
+    # NETS
+    base_nets = base.nets()
+    target_nets = target.nets()
+    created = sorted(set(target_nets) - set(base_nets) - base.port_nets())
+    for net in created:
+        lines.append(f"net {net}")
+
+    # CONNECTIONS
+    moves = []
+    for name in target.order:
+        if name in mapping:
+            continue
+        old = base.instances[name].pins
+        new = target.instances[name].pins
+        for pin in sorted(set(old) | set(new)):
+            before, after = old.get(pin, ""), new.get(pin, "")
+            if before == after:
+                continue
+            if after in nl.CONSTANTS:
+                fail(f"{name}/{pin}: an existing pin cannot be tied to {after}")
+            if not after and library.direction(base.instances[name].master, pin) == "INPUT":
+                fail(f"{name}/{pin}: an input left open")
+            moves.append((name, pin, before, after))
+    for cell, spare in mapping.items():
+        group = int(nl.SPARE.match(spare).group(1))
+        # Unconnected pins are not written in a netlist.
+        master = base.instances[spare].master
+        old = {pin: base.instances[spare].pins.get(pin, "") for pin in signal_pins(library, master)}
+        new = target.instances[cell].pins
+        if set(new) - set(old):
+            fail(f"{cell}: pins {' '.join(sorted(set(new) - set(old)))} missing on {spare}")
+        for pin in old:
+            wanted = new.get(pin, "")
+            if wanted == "1'b0":
+                if old[pin] != ties[group]:
+                    fail(f"{cell}/{pin} is low, but {spare}/{pin} is not on its tie")
+                continue
+            if wanted == "1'b1":
+                fail(f"{cell}/{pin}: a high input needs the tie's HI output, which this patch does not connect")
+            if not wanted and library.direction(master, pin) == "INPUT":
+                fail(f"{cell}/{pin}: an input left open")
+            if wanted != old[pin]:
+                moves.append((spare, pin, old[pin], wanted))
+    for name, pin, old, new in moves:
+        lines.append(f"move {name} {pin} {old or '-'} {new or '-'}")
+
+    # DRIVERS
+    # Every net that the patch touches keeps exactly one driver and at least
+    # one other pin.
+    ports = base.port_nets()
+    patched = {name: dict(instance.pins) for name, instance in base.instances.items()}
+    for name, pin, _, new in moves:
+        patched[name][pin] = new
+    touched = {net for _, _, old, new in moves for net in (old, new) if net}
+    pins_of = {net: [] for net in touched}
+    for name, pins in patched.items():
+        for pin, net in pins.items():
+            if net in pins_of:
+                pins_of[net].append((name, pin))
+    for net in sorted(touched - ports):
+        drivers = [(name, pin) for name, pin in pins_of[net]
+                   if library.direction(base.instances[name].master, pin) == "OUTPUT"]
+        if len(drivers) != 1:
+            fail(f"net {net} would have {len(drivers)} drivers")
+        if len(pins_of[net]) < 2:
+            fail(f"net {net} would be left with {len(pins_of[net])} pins")
+
+    with open(args.out, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    print(f"patch: {len(mapping)} spares, {len(created)} new nets, {len(moves)} pin moves, "
+          f"{len(touched)} nets touched, written to {args.out}")
+    for line in lines:
+        if line.startswith("#"):
+            print(f"patch: {line[2:]}")
+
+
+if __name__ == "__main__":
+    main()
