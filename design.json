@@ -87,7 +87,8 @@
       "+test=reset_alone",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cases +cases=levels,payload,lastbit,offsets,fallback",
-      "+test=settings"
+      "+test=settings",
+      "+test=rx_timing"
     ]
   },
   "spec": "doc/plan.rst",

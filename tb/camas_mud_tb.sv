@@ -44,6 +44,7 @@ module camas_mud_tb;
 
   // CONSTANTS
   localparam real RX_PERIOD = 19.23;
+  localparam real RX_INPUT_DELAY = 8.7;
   localparam real RESET_MIN_NS = 200.0;
   localparam int WINDOW = 160;
   localparam int RECORD_WORDS = 59;
@@ -117,10 +118,12 @@ module camas_mud_tb;
     end
   end
 
+  real rx_high_ns = RX_PERIOD / 2.0;
+
   initial begin
     #3.7;
     forever begin
-      #(RX_PERIOD / 2.0);
+      #(clk_rx ? rx_high_ns : RX_PERIOD - rx_high_ns);
       if (clocks_on) clk_rx = ~clk_rx;
     end
   end
@@ -164,9 +167,12 @@ module camas_mud_tb;
     #1;
   endtask
 
+  // With rx_late the rx inputs settle only when the input delay has passed.
+  bit rx_late = 0;
+
   task automatic rx_edge(input int n = 1);
     repeat (n) @(posedge clk_rx);
-    #1;
+    #(rx_late ? RX_INPUT_DELAY : 1.0);
   endtask
 
   // WATCHDOG
@@ -182,6 +188,7 @@ module camas_mud_tb;
       "reset_alone": watchdog_ms = 7.0;
       "reset_min": watchdog_ms = 5.0;
       "settings": watchdog_ms = 16.0;
+      "rx_timing": watchdog_ms = 3.0;
       default: watchdog_ms = 12.0;
     endcase
     void'($value$plusargs("watchdog_ms=%f", watchdog_ms));
@@ -1128,6 +1135,7 @@ module camas_mud_tb;
       "reset_min": run_reset_min();
       "cases": run_cases();
       "settings": run_settings();
+      "rx_timing": run_rx_timing();
       default: fail({"unknown test ", test_name});
     endcase
     pass();
@@ -1799,6 +1807,37 @@ module camas_mud_tb;
     reg_write(CTRL_ADDR, ctrl_value & ~32'hFF);
     drain();
     check_accounts();
+  endtask
+
+  // RX INPUTS AT THE LIMITS OF THEIR TIMING
+  // The interface gives clk_rx no duty cycle and lets the rx inputs change up to 8.7 ns after
+  // the rising edge, so this run keeps clk_rx high for 40% of its period and holds the inputs
+  // at random values until 8.7 ns. A receive side that took them at another time sees those.
+
+  // Values before the inputs settle
+  // This process stands last, so that the random draws of the processes above stay as they were.
+  initial begin
+    forever begin
+      @(posedge clk_rx);
+      #0.5;
+      if (rx_late) begin
+        rx_valid = 1'($urandom);
+        rx_burst_start = 1'($urandom);
+        rx_carrier = 3'($urandom);
+        rx_data = $urandom;
+      end
+    end
+  end
+
+  task automatic run_rx_timing();
+    rx_high_ns = 0.4 * RX_PERIOD;
+    rx_late = 1;
+    bring_up("workload");
+    phase = "rx inputs settling at the input delay, clk_rx high for 40% of its period";
+    finish_at_slot(1);
+    drain();
+    check_accounts();
+    if (records_total == 0) fail("no records");
   endtask
 
 endmodule
