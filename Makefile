@@ -56,6 +56,7 @@ include scripts/checks.mk
 include flow/route.mk
 include flow/handoff.mk
 include tb/bench.mk
+include tests/mutants/mutants.mk
 
 .PHONY: synth floorplan gplace place cts clock-report clock-report-bad image check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow
 synth: $(NETLIST)
@@ -115,20 +116,7 @@ spare-mix: $(NETLIST)
 	python3 flow/spare_mix.py --netlist $(NETLIST) --units u_cfg_regs u_formatter u_ingest u_rx_front u_sequencer \
 	  --control-of u_estimator u_trellis
 
-# Spare groups are placed from the globally placed layout.
-SPARE_GROUPS := $(BUILD)/spare_groups.txt
-export SPARE_GROUPS
-
-$(STAMPS)/spare_groups: $(BUILD)/gplace.odb $(FLOORPLAN_JSON) flow/spares.py flow/settings.mk FORCE
-	$(stamp)
-
-$(SPARE_GROUPS): $(STAMPS)/spare_groups
-	python3 flow/spares.py --def $(BUILD)/gplace.def --floorplan $(FLOORPLAN_JSON) --tap $(TAP_CELL_NAME) \
-	  --gates $(SPARE_GATES) --cover-um $(SPARE_COVER_UM) --flop-cover-um $(SPARE_FLOP_COVER_UM) \
-	  --keepout-um $(SPARE_READ_KEEPOUT_UM) --control-cover-um $(SPARE_CONTROL_COVER_UM) --control $(SPARE_CONTROL) \
-	  --control-groups $(SPARE_CONTROL_GROUPS) --out $@ | tee $(LOGS)/spares.log
-
-$(STAMPS)/place: $(BUILD)/gplace.odb $(SPARE_GROUPS) flow/place.tcl flow/common.tcl flow/settings.mk FORCE
+$(STAMPS)/place: $(BUILD)/gplace.odb $(FLOORPLAN_JSON) flow/place.tcl flow/spares.py flow/common.tcl flow/settings.mk FORCE
 	$(stamp)
 
 $(BUILD)/place.odb: $(STAMPS)/place
@@ -211,7 +199,7 @@ ci-flow: $(BUILD)/gplace.odb
 
 # CI
 # Every step runs, each is reported, and the target fails if any failed.
-CI_STEPS := ci-function bench-collision bench-collision-bad ci-model ci-flow ci-floorplan ci-floorplan-bad ci-equivalence ci-early
+CI_STEPS := ci-function bench-collision bench-collision-bad bench-rx-timing-bad ci-model ci-flow ci-floorplan ci-floorplan-bad ci-equivalence ci-early
 CI_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: $(CI_STEPS)
 

@@ -25,7 +25,7 @@ Ports
    * - ``clk_rx``
      - in
      -
-     - 52 MHz (19.23 ns) channelizer clock, asynchronous to the others
+     - 52 MHz (19.23 ns) channelizer clock, asynchronous to the others; only its rising edge is used, at a duty cycle of 40% to 60%
    * - ``scan_clk``
      - in
      -

@@ -29,7 +29,7 @@ MODEL_PESSIMISTIC = 0.10
 
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v \
   $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.lib) \
-  $(VIEW_SDCS) $(VIEWS_DIR)/$(DESIGN)_clock_schedule.csv
+  $(VIEW_SDCS) $(VIEWS_DIR)/$(DESIGN)_clock_schedule.csv $(VIEWS_DIR)/$(DESIGN)_spares.csv
 VIEW_SDCS = $(foreach mode,$(MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_$(mode)_%.sdc))
 VIEW_CHECKS = $(REPORTS)/handoff_lef.rpt $(VIEW_SDCS:$(VIEWS_DIR)/$(DESIGN)_%.sdc=$(REPORTS)/handoff_sdc_%.rpt) \
   $(VIEW_SDCS:$(VIEWS_DIR)/$(DESIGN)_%.sdc=$(REPORTS)/handoff_slack_%.rpt) \
@@ -159,6 +159,13 @@ $(VIEWS_DIR)/$(DESIGN)_clock_schedule.csv: $(BUILD)/final.def constraints/clock_
 	  echo "clock report: a target is missed, see $(LOGS)/clock_*.log"
 	python3 flow/handoff/clock_schedule.py --schedule constraints/clock_schedule.csv \
 	  $(CLOCK_TABLES:%=--report %) --out $@
+
+# SPARE CELLS
+# Instance, kind, master, group, placement origin and orientation of every
+# spare cell and tie cell, for a metal-only change.
+$(VIEWS_DIR)/$(DESIGN)_spares.csv: $(BUILD)/final.def scripts/checks/spare_list.py scripts/checks/spare_reach.py
+	mkdir -p $(@D)
+	python3 scripts/checks/spare_list.py --def $< --kinds $(SPARE_KINDS) --out $@
 
 # CHECKS ON BAD INPUTS
 # Each hand-off check must fail on a spoilt copy of its input: the abstract

@@ -43,12 +43,34 @@ set_dont_touch [get_cells $sram_drivers]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $sram_drivers] -filter "direction==output"]]
 puts "SRAM input drivers: [llength $sram_drivers]"
 
+# LEGALIZATION
+# A tie cell that abuts some cells breaks the kit's npc.2 rule.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
 # SPARE CELLS
-# Each group is set down as a block of two rows at its place, and
-# legalization spreads it. The cells, their tie cells and the tie nets are
-# kept from every later repair, so the groups reach the final layout whole.
+# Groups are placed once the SRAM input drivers and the repair buffers
+# stand, so that they are within reach too. Each group is set down as a
+# block of three rows centred on its place, and legalization spreads it.
+# The cells, their tie cells and the tie nets are kept from every later
+# repair, so the groups reach the final layout whole.
 set db [ord::get_db]
 set block [ord::get_db_block]
+set spare_def $::env(BUILD_DIR)/spare_input.def
+set spare_groups $::env(BUILD_DIR)/spare_groups.txt
+write_def $spare_def
+puts [exec python3 flow/spares.py --def $spare_def --floorplan $::env(FLOORPLAN_JSON) --tap $::env(TAP_CELL_NAME) \
+  --gates {*}$::env(SPARE_GATES) --cover-um $::env(SPARE_COVER_UM) --patch-um $::env(SPARE_PATCH_UM) \
+  --flop-cover-um $::env(SPARE_FLOP_COVER_UM) --keepout-um $::env(SPARE_READ_KEEPOUT_UM) \
+  --corridor-um $::env(SPARE_CORRIDOR_UM) \
+  --control-cover-um $::env(SPARE_CONTROL_COVER_UM) --control {*}$::env(SPARE_CONTROL) \
+  --control-groups $::env(SPARE_CONTROL_GROUPS) --out $spare_groups]
+file delete $spare_def
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
@@ -58,7 +80,7 @@ foreach gate $::env(SPARE_GATES) {
   lappend gates $kind $master $count
 }
 set spare_count 0
-set groups [open $::env(SPARE_GROUPS)]
+set groups [open $spare_groups]
 while {[gets $groups line] >= 0} {
   lassign $line group x y has_flop
   set cells {}
@@ -74,9 +96,9 @@ while {[gets $groups line] >= 0} {
   set low [odb::dbNet_create $block spare_${group}_lo]
   [$tie findITerm LO] connect $low
   set row 0
-  set left [expr {int(($x - 12.0) * $dbu)}]
+  set left [expr {int(($x - 8.0) * $dbu)}]
   set cursor $left
-  set base [expr {int($y * $dbu)}]
+  set base [expr {int($y * $dbu) - $row_height}]
   foreach {name master} [concat [list tie $::env(SPARE_TIE)] $cells] {
     if {$name eq "tie"} {
       set inst $tie
@@ -92,8 +114,8 @@ while {[gets $groups line] >= 0} {
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
     incr cursor [[$inst getMaster] getWidth]
-    if {$cursor - $left > 24.0 * $dbu && $row == 0} {
-      set row 1
+    if {$cursor - $left > 16.0 * $dbu && $row < 2} {
+      incr row
       set cursor $left
     }
     incr spare_count
@@ -103,15 +125,7 @@ while {[gets $groups line] >= 0} {
 close $groups
 puts "spare cells with their tie cells: $spare_count"
 
-# LEGALIZATION
-# A tie cell that abuts some cells breaks the kit's npc.2 rule.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-optimize_mirroring
-
-# TIMING REPAIR
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# LEGALIZATION OF REPAIRS AND SPARES
 detailed_placement
 check_placement -verbose
 

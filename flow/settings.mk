@@ -109,10 +109,15 @@ export SPARE_KINDS = $(foreach gate,$(SPARE_GATES),$(firstword $(subst :, ,$(gat
 export SPARE_REACH_UM = 150
 export SPARE_FLOP_REACH_UM = 300
 # Groups are placed for a smaller reach than the limit, since legalization
-# spreads a group's cells over about 10 um.
-export SPARE_COVER_UM = 140
+# spreads a group's cells over about 10 um. Cells that the lattice leaves
+# beyond the patch reach get groups of their own.
+export SPARE_COVER_UM = 134
+export SPARE_PATCH_UM = 138
 export SPARE_FLOP_COVER_UM = 270
 export SPARE_READ_KEEPOUT_UM = 20
+# The clock multiplexers, gates and trunk buffers stand in the first 300 um
+# of the strip north of the clock ports.
+export SPARE_CORRIDOR_UM = 300
 export SPARE_CONTROL = u_cfg_regs u_formatter u_ingest u_sequencer
 export SPARE_CONTROL_GROUPS = 1
 export SPARE_CONTROL_COVER_UM = 60

@@ -18,6 +18,7 @@ def read_def(path, macro_names):
     """Placed cells, and the cells that read an SRAM's data outputs."""
     units = 1000.0
     cells = []
+    pins_placed = []
     readers = set()
     section = None
     component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -27,7 +28,7 @@ def read_def(path, macro_names):
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
-            elif line.startswith(("COMPONENTS", "NETS")):
+            elif line.startswith(("COMPONENTS", "NETS", "PINS")):
                 section = line.split()[0]
             elif line.startswith("END "):
                 section = None
@@ -36,13 +37,17 @@ def read_def(path, macro_names):
                 if match:
                     name, master, x, y = match.groups()
                     cells.append((name.replace("\\", ""), master, int(x) / units, int(y) / units))
+            elif section == "PINS":
+                match = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    pins_placed.append((int(match.group(1)) / units, int(match.group(2)) / units))
             elif section == "NETS":
                 net = line if line.lstrip().startswith("-") else net + line
                 if line.rstrip().endswith(";"):
                     pins = [(i.replace("\\", ""), p) for i, p in connection.findall(net)]
                     if any(i in macro_names and p.startswith("dout") for i, p in pins):
                         readers.update(i for i, _ in pins if i not in macro_names)
-    return cells, readers
+    return cells, pins_placed, readers
 
 
 def diamond(radius_bins):
@@ -88,9 +93,11 @@ def main():
     parser.add_argument("--tap", required=True)
     parser.add_argument("--gates", nargs="+", required=True, help="KIND:MASTER:COUNT of each group")
     parser.add_argument("--cover-um", type=float, required=True)
+    parser.add_argument("--patch-um", type=float, required=True, help="reach below which no cell is patched")
     parser.add_argument("--flop-cover-um", type=float, required=True)
     parser.add_argument("--keepout-um", type=float, required=True)
     parser.add_argument("--control-cover-um", type=float, required=True)
+    parser.add_argument("--corridor-um", type=float, required=True, help="height of the clock corridor")
     parser.add_argument("--control", nargs="+", required=True)
     parser.add_argument("--control-groups", type=int, required=True)
     parser.add_argument("--out", required=True)
@@ -101,13 +108,21 @@ def main():
     core = floorplan["core"]
     macros = [(m["x"], m["y"], m["x"] + m["width"], m["y"] + m["height"]) for m in floorplan["macros"]]
     macro_names = {m["name"] for m in floorplan["macros"]}
-    cells, readers = read_def(args.def_file, macro_names)
+    cells, pins, readers = read_def(args.def_file, macro_names)
     # Timing-driven placement leaves a few buffers over the macros, which
-    # legalization moves out later, so they are left out of the cover.
+    # legalization moves out later, so they are left out of the cover. The
+    # SRAM input drivers stand on the pins, just inside the macro edge.
+    inset = 5.0
+
     def over_macro(x, y):
-        return any(x0 < x < x1 and y0 < y < y1 for x0, y0, x1, y1 in macros)
+        return any(x0 + inset < x < x1 - inset and y0 + inset < y < y1 - inset for x0, y0, x1, y1 in macros)
 
     logic = [c for c in cells if c[1] != args.tap and c[0] not in macro_names and not over_macro(c[2], c[3])]
+
+    # Repair buffers each port later, so every pin counts as a cell.
+    if not pins:
+        raise SystemExit("no placed pin found")
+    demand = logic + [("pin", "", x, y) for x, y in pins]
 
     # BINS
     cols = int(math.ceil((core[2] - core[0]) / BIN_UM))
@@ -120,16 +135,17 @@ def main():
         return (core[0] + (col + 0.5) * BIN_UM, core[1] + (row + 0.5) * BIN_UM)
 
     counts = np.zeros((rows, cols))
-    for _, _, x, y in logic:
+    for _, _, x, y in demand:
         counts[to_bin(x, y)] += 1
 
     # ALLOWED CENTRES
     # Clear of the core edge, the macros, the cells that read SRAM data and
-    # the corridor north of the clock ports.
+    # the corridor north of the clock ports, where the multiplexers, gates
+    # and trunk buffers stand.
     centre_x, centre_y = (np.indices((rows, cols))[::-1] + 0.5) * BIN_UM
     centre_x += core[0]
     centre_y += core[1]
-    margin = 15.0
+    margin = 8.0
     allowed = (centre_x > core[0] + margin) & (centre_x < core[2] - margin) & \
               (centre_y > core[1] + margin) & (centre_y < core[3] - margin)
     for x0, y0, x1, y1 in macros:
@@ -145,16 +161,17 @@ def main():
         raise SystemExit("no cell reads an SRAM data output")
     print(f"cells reading SRAM data kept clear of: {reader_count}")
     strip = floorplan["clock_strip"]
-    allowed &= ~((centre_x > strip[0]) & (centre_x < strip[2]) & (centre_y > strip[1]) & (centre_y < strip[3]))
+    corridor_top = strip[1] + args.corridor_um
+    allowed &= ~((centre_x > strip[0]) & (centre_x < strip[2]) & (centre_y > strip[1]) & (centre_y < corridor_top))
 
     # COVER OF THE LOGIC
     # A square lattice turned by 45 degrees covers the plane with diamonds of
     # the reach, at one group to twice the reach squared. Its offset is the
     # one that needs the fewest groups over the logic. A lattice point in a
-    # keep-out moves to the nearest allowed bin, and cells that are then out
-    # of reach get groups of their own.
+    # keep-out moves to the nearest allowed bin, and cells that are then
+    # farther than the patch reach get groups of their own.
     reach = args.cover_um
-    xy = np.array([(x, y) for _, _, x, y in logic])
+    xy = np.array([(x, y) for _, _, x, y in demand])
     best = None
     for offset_x in np.arange(0.0, reach, BIN_UM):
         for offset_y in np.arange(0.0, 2 * reach, BIN_UM):
@@ -178,9 +195,9 @@ def main():
     centres = np.array([to_um(row, col) for row, col in groups])
     out_of_reach = np.zeros((rows, cols))
     for x, y in xy:
-        if np.min(np.abs(centres[:, 0] - x) + np.abs(centres[:, 1] - y)) > reach:
+        if np.min(np.abs(centres[:, 0] - x) + np.abs(centres[:, 1] - y)) > args.patch_um:
             out_of_reach[to_bin(x, y)] += 1
-    radius = int(reach // BIN_UM)
+    radius = int(args.patch_um // BIN_UM)
     patch, uncovered = cover(out_of_reach, allowed, radius)
     print(f"spare groups for reach {reach:.0f} um: {len(groups)} on the lattice, {len(patch)} more, "
           f"logic cells left over: {uncovered}")
