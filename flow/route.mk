@@ -16,12 +16,14 @@ export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \
   sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
 # ECO SETTINGS
-# Repair on the extracted layout keeps a smaller margin than at global route,
-# since its parasitics are the ones that sign-off reads.
+# Repair on the extracted layout keeps a smaller capacitance margin than at
+# global route, since its parasitics are the ones that sign-off reads. Slew
+# keeps the full margin: sign-off read 1.002 ns on a 620 um scan_en net to
+# the sample capture registers, where this repair had seen it under 0.9 ns.
 ECO_DIR := $(BUILD)/eco
 export ECO_SPEF_SLOW := $(ECO_DIR)/ss_100C_1v60.spef
 export ECO_SPEF_FAST := $(ECO_DIR)/ff_n40C_1v95.spef
-export ECO_SLEW_MARGIN = 10
+export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
 export ECO_HOLD_MARGIN = 0.02
 # The clock trim chooses among the tree's pad cells and a few more delay
