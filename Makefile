@@ -55,6 +55,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/route.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tb/bench.mk
 include tests/mutants/mutants.mk
 

@@ -70,7 +70,7 @@ def render(table):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--toml", default="signoff/camas_mud.toml")
+    parser.add_argument("--toml", default="signoff/camas_mud.common.toml")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--write", action="store_true")
     args = parser.parse_args()
