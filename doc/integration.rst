@@ -332,6 +332,20 @@ Eight scan chains are stitched by location. Each holds the registers of one cloc
 
 ``test_mode`` is static. When it is high, every register runs on ``scan_clk``, and the resets and SRAM selects are held inactive. ``scan_en`` high shifts the chains and opens the clock gates. Shift runs at 25 MHz (``scan_clk``, 40.0 ns). Shift is the only test mode that the constraints time, so capture cycles under ``test_mode`` carry no constraint of ours. In functional mode ``test_mode`` and ``scan_en`` must be held low, and ``scan_out`` follows the last register of each chain without meaning.
 
+Spare cells
+-----------
+
+The base layers carry groups of spare cells for a change in the metal layers alone. Each group has two ``inv_2``, one each of ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``, ``xor2_2``, ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``, and a ``conb_1`` tie cell. Some groups also have an ``sdfxtp_1``. Every spare input, including the flop's clock, data, scan data and scan enable, is on the low output of the group's tie cell (net ``spare_G_lo``), and every spare output is open. Instances are named ``spare_G_KIND_I`` and ``spare_G_tie``. Every logic cell lies within 150 um (Manhattan) of a spare of each gate kind and within 300 um of a spare flop, and ``make check-spare-reach`` measures that on the final layout together with the free routing tracks around each group.
+
+The hand-off package (build/camas_mud/handoff/) holds ``camas_mud_spares.csv``: instance, kind, master, group, placement origin (um) and orientation of every spare and tie cell. An ECO owner uses it as follows:
+
+- Take the nearest unused spare of the needed kind for each new gate (the CSV's place is the cell's lower left corner, as in the DEF).
+- Disconnect the used inputs from the tie net, connect them and the output as the change needs, and leave unused inputs on the tie net.
+- A spare flop goes on a clock leaf net of its domain, and gets its scan enable and scan data from the chain it joins, or stays tied low and off the chains. A flop outside the chains must be named in the scan check.
+- Reroute only the touched nets, and keep every cell, fill included, where it is.
+
+``make eco-trial`` is such a change, scripted on the routed layout of this release. The hand-off notes of a metal-only release name the spares used.
+
 Pins, layers and keep-outs
 --------------------------
 

@@ -673,6 +673,53 @@ The grid has met1 rails on every row (0.48 um), met4 straps of 1.6 um every 55.2
 - The met4 pitch of 55.2 um is 60 met4 tracks, of which each strap takes about 4%, so that every row segment between two straps is at most 27.6 um from a via stack.
 - Run 05 measured 0.51% (VDD) and 0.62% (VSS) with the sign-off's static analysis fed at both ends of every met5 strap. The chip's own drop comes on top of this, since in a hierarchy the levels' drops add, so the block keeps most of the 3% free for the chip.
 
+Spare cells
+~~~~~~~~~~~
+
+A late functional fix must be possible in the metal layers alone, so the base layers carry groups of spare cells. Each group holds the gates below and one tie cell, whose low output holds every spare input. Outputs are left open. About a third of the groups also hold a scan flop, with its clock, data, scan data and scan enable on the same tie net, so it is off the clock tree and out of the chains.
+
+The mix follows the control logic, where late fixes are most likely. ``make spare-mix`` counts the cell kinds of ``u_cfg_regs``, ``u_formatter``, ``u_ingest``, ``u_rx_front`` and ``u_sequencer``, and of the estimator and trellis registers that sequence them, each gate counted with the unit of the registers that it feeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind in the control logic
+     - share
+     - spare, per group
+   * - flops (``dfxtp``, scan-swapped later)
+     - 26.1%
+     - ``sdfxtp_1`` in the groups that the flop reach needs
+   * - AND-OR and AND-OR-invert (``a22o``, ``a22oi``, ``a21oi``)
+     - 24.2%
+     - ``mux2_2`` and ``a21oi_2``
+   * - ``nand2``
+     - 11.2%
+     - ``nand2_2``
+   * - ``inv``
+     - 7.0%
+     - two ``inv_2``, which also make an inverting pair
+   * - OR-AND-invert (``o21ai``, ``o22ai``)
+     - 9.6%
+     - ``o21ai_2``
+   * - ``nor2``
+     - 4.3%
+     - ``nor2_2``
+   * - ``and2``, ``or2``
+     - 2.3%
+     - ``and2_2`` and ``or2_2``
+   * - ``xor2``, ``xnor2``
+     - 1.5%
+     - ``xor2_2``, which an inverter turns into XNOR
+   * - buffers for long nets
+     - (none in RTL)
+     - ``buf_4``, which drives about 0.1 pF (some 500 um of met3) at the slow corner
+
+Every gate kind is in every group, because a fix needs its kinds near the logic that it changes, and the two-input kinds build the rest. The design has no asynchronously reset flop (every flop is reset synchronously), so the spare flop is the scan flop that every register uses. The gates have drive 2, one step above most of the logic, so that a spare can drive a net of a few hundred microns.
+
+Reach sets the number of groups. Every logic cell must lie within 150 um (Manhattan) of a spare of each gate kind and within 300 um of a spare flop. A square lattice turned by 45 degrees covers the plane with diamonds of its reach, at one point to twice the reach squared, so at 134 um (16 um less than the limit, for the spread of a group's cells in legalization) it needs 133 groups over the logic area. Lattice points that fall in a keep-out move to the nearest free place, and cells that are then beyond 138 um get groups of their own (23 more). A lattice at 136 um with groups beyond 140 um left three cells up to 153.5 um from a spare. Groups keep 8 um from the macros, 20 um from the cells that read SRAM data, and out of the first 300 um of the strip north of the clock ports, where the multiplexers, gates and trunk buffers stand. Each control unit gets one more group where it covers the most of its registers. The groups are placed after timing repair in the placement stage, once the SRAM input drivers and repair buffers stand, and the ports count as cells, since later repair buffers them.
+
+In run 13 the fabric has 160 groups, 52 of them with a flop: 1,972 cells with their tie cells, 2.3% of the 86,867 placed cells and 15,780 um2, 2.0% of the cell area. That is more than the 1.5% first aimed at, because no sparser lattice keeps every cell within 150 um of each kind. Every logic cell lies within 144.5 um of each gate kind and 275.2 um of a flop. The placed design, macros included, fills 48.0% of the core (45.1% at the start). The spares, their tie cells and tie nets are marked as not to be touched, so no repair sizes, removes or buffers them, and the final layout holds exactly the cells inserted. The hand-off package lists every spare and tie cell with its kind, group, place and orientation.
+
 Sizing
 ------
 
