@@ -3,9 +3,9 @@ Camas-MUD integration notes
 
 Camas-MUD is one hard block, ``camas_mud``, of 2,845.10 x 2,195.04 um in sky130hd with its eight SRAMs inside. Samples from the channelizer enter on the west edge, soft bits leave for the channel decoder on the east edge, and software reaches the registers over AXI4-Lite on the north edge. The clock, core reset and test pins stand together at the south centre. These notes are for the chip's integration and clock owners. What is seen at the ports is specified in the Camas-MUD interface document, and the design in the Camas-MUD plan.
 
-The block is signed off at release 1.1, commit 46fc505: its release run (run 12) rebuilt a clean clone and ended SIGNOFF PASS with every project check passing, and ``signoff run --release`` passed on that build. Run 12 gave the same figures as run 11 to the last digit.
+Release 1.1 (commit 46fc505) was signed off by its release run (run 12), which ended SIGNOFF PASS with every project check passing, and ``signoff run --release`` passed on that build. Release 1.2 is the same design with 1,972 spare cells in the base layers (Spare cells, below) and a 20% slew margin in the repair after routing.
 
-The figures below come from run 11, the recorded run of commit 90da275. It built a clean clone with ``make signoff SIGNOFF_ARGS=--record``, which ended SIGNOFF PASS and passed every project check. Its delivered clock schedule puts ``clk_core`` registers at 2.35 to 2.86 ns, ``sram_clk`` at 2.68 to 2.80 ns, ``trellis_acs`` at 2.59 to 2.73 ns and ``scan_clk`` in shift at 2.50 to 3.07 ns at ss. The same command refreshes every table below.
+The figures below come from run 13, the recorded run of release 1.2 at commit c5f8d99. It built a clean clone with ``make signoff SIGNOFF_ARGS=--record``, which ended SIGNOFF PASS and passed every project check. Its delivered clock schedule puts ``clk_core`` registers at 2.33 to 2.87 ns, ``sram_clk`` at 2.68 to 2.82 ns, ``trellis_acs`` at 2.57 to 2.72 ns and ``scan_clk`` in shift at 2.48 to 3.07 ns at ss. The same command refreshes every table below.
 
 Views
 -----
@@ -40,12 +40,12 @@ The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The SRA
 Timing models
 ^^^^^^^^^^^^^
 
-Each model was written with one corner loaded and without driving cells on the inputs. Its setup and hold checks contain the block's own 5% OCV, and its clock-to-output arcs are nominal, so the chip's derates apply to those arcs as to any cell. The models follow the layout tool's timing, whose hold checks can come out a little pessimistic against OpenSTA. On six port paths across the three functional clocks (run 11) no arc was more than 0.0034 ns optimistic, and the largest pessimism was 0.025 ns, on the hold check of ``cfg_wvalid`` at ss.
+Each model was written with one corner loaded and without driving cells on the inputs. Its setup and hold checks contain the block's own 5% OCV, and its clock-to-output arcs are nominal, so the chip's derates apply to those arcs as to any cell. The models follow the layout tool's timing, whose hold checks can come out a little pessimistic against OpenSTA. On six port paths across the three functional clocks (run 13) no arc was more than 0.0034 ns optimistic, and the largest pessimism was 0.0245 ns, on the hold check of ``cfg_wvalid`` at ss.
 
 Constraints
 ^^^^^^^^^^^
 
-There is one SDC for each mode and corner. Each file stands alone: it sources nothing, and the clock definitions, port budgets and exceptions are written out with their reasons as comments. Our own SDC counts every port budget from the clock arrival at the port register nearest the mean, which it measures when it is read. The delivered file carries that arrival as a number measured on the final layout at its own corner, the late arrival for ``-max`` and the early one for ``-min``, and lists it in its header. A file therefore holds only at its own corner. In run 11 the setup and hold slack of every port under a delivered file equalled the one under our own SDC within 0.0005 ns, in both modes at all three corners, and every delivered file loaded without warnings.
+There is one SDC for each mode and corner. Each file stands alone: it sources nothing, and the clock definitions, port budgets and exceptions are written out with their reasons as comments. Our own SDC counts every port budget from the clock arrival at the port register nearest the mean, which it measures when it is read. The delivered file carries that arrival as a number measured on the final layout at its own corner, the late arrival for ``-max`` and the early one for ``-min``, and lists it in its header. A file therefore holds only at its own corner. In run 13 the setup and hold slack of every port under a delivered file equalled the one under our own SDC within 0.0005 ns, in both modes at all three corners, and every delivered file loaded without warnings.
 
 Clocks
 ------
@@ -72,7 +72,7 @@ Clocks
 
 Each functional clock passes a multiplexer next to its port, which selects ``scan_clk`` while ``test_mode`` is high. Paths between ``clk_core`` and ``clk_cfg`` are timed as synchronous, with both clocks defined at their own ports from time 0. ``clk_rx`` crosses only through synchronizers and the sample FIFO.
 
-The achieved insertion, from each clock port to the clock pins of its sinks, comes from the delivered schedule of run 11 (ns):
+The achieved insertion, from each clock port to the clock pins of its sinks, comes from the delivered schedule of run 13 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -91,67 +91,67 @@ The achieved insertion, from each clock port to the clock pins of its sinks, com
      - unscheduled registers
      - 9,525
      -
-     - 2.349
-     - 2.648
-     - 2.863
-     - 0.851
-     - 0.964
+     - 2.330
+     - 2.647
+     - 2.865
+     - 0.845
+     - 0.963
      - 1.034
    * - ``clk_core``
      - ``sram_clk`` (SRAM clock pins)
      - 16
      - 2.75
-     - 2.682
-     - 2.762
-     - 2.800
-     - 0.958
-     - 1.011
-     - 1.067
+     - 2.683
+     - 2.781
+     - 2.818
+     - 0.965
+     - 1.021
+     - 1.073
    * - ``clk_core``
      - ``trellis_acs`` (path metrics)
      - 384
      - 2.60
-     - 2.588
-     - 2.663
-     - 2.733
-     - 0.922
-     - 0.949
-     - 0.975
+     - 2.571
+     - 2.650
+     - 2.721
+     - 0.917
+     - 0.945
+     - 0.972
    * - ``clk_cfg``
      - all
      - 260
      -
-     - 2.292
-     - 2.519
-     - 2.592
-     - 0.828
-     - 0.930
-     - 0.956
+     - 2.268
+     - 2.543
+     - 2.629
+     - 0.820
+     - 0.925
+     - 0.954
    * - ``clk_rx``
      - all
      - 354
      -
-     - 2.505
-     - 2.533
-     - 2.565
-     - 0.943
-     - 0.953
-     - 0.965
+     - 2.496
+     - 2.523
+     - 2.554
+     - 0.939
+     - 0.950
+     - 0.961
    * - ``scan_clk``
      - all, in shift
      - 10,539
      -
-     - 2.501
-     - 2.848
-     - 3.070
-     - 0.907
-     - 1.040
-     - 1.145
+     - 2.477
+     - 2.847
+     - 3.072
+     - 0.899
+     - 1.039
+     - 1.150
 
 The chip's tree treats each clock port as one sink and must balance it against these figures:
 
-- ``clk_core`` reaches the block's registers 2.65 ns after its port at ss (mean), within 2.0 to 3.2 ns at every sink, which is the window that the channelizer's and decoder's trees are built to. The port register that the budgets count from is listed in each SDC header (2.78 ns late and 2.51 ns early after the port at ss in run 11).
-- ``clk_cfg`` must reach its port edge-aligned with ``clk_core`` at its port. Inside the block its registers lie 0.13 ns before the ``clk_core`` mean at ss (0.05 ns at tt, 0.03 ns at ff). The mean includes the registers that read back the coefficient SRAM, which hang from a trunk of their own about 0.2 ns ahead of the others. The worst crossing slacks of run 11 let ``clk_cfg`` arrive up to 0.50 ns later or 0.15 ns earlier than ``clk_core`` at the ports, both set by hold at ff:
+- ``clk_core`` reaches the block's registers 2.65 ns after its port at ss (mean), within 2.0 to 3.2 ns at every sink, which is the window that the channelizer's and decoder's trees are built to. The port register that the budgets count from is listed in each SDC header (2.78 ns late and 2.51 ns early after the port at ss in run 13).
+- ``clk_cfg`` must reach its port edge-aligned with ``clk_core`` at its port. Inside the block its registers lie 0.10 ns before the ``clk_core`` mean at ss (0.05 ns at tt, 0.04 ns at ff). The mean includes the registers that read back the coefficient SRAM, which hang from a trunk of their own about 0.2 ns ahead of the others. The worst crossing slacks of run 13 let ``clk_cfg`` arrive up to 0.517 ns later or 0.155 ns earlier than ``clk_core`` at the ports, both set by hold at ff:
 
   .. list-table::
      :header-rows: 1
@@ -161,24 +161,24 @@ The chip's tree treats each clock port as one sink and must balance it against t
        - tt
        - ff
      * - ``clk_core`` to ``clk_cfg``, setup
-       - 2.604
-       - 3.694
-       - 4.147
+       - 2.580
+       - 3.680
+       - 4.143
      * - ``clk_core`` to ``clk_cfg``, hold
-       - 1.921
-       - 0.874
-       - 0.503
+       - 1.914
+       - 0.894
+       - 0.517
      * - ``clk_cfg`` to ``clk_core``, setup
-       - 2.205
-       - 6.973
-       - 8.899
+       - 2.355
+       - 7.055
+       - 8.931
      * - ``clk_cfg`` to ``clk_core``, hold
-       - 0.442
-       - 0.229
-       - 0.146
+       - 0.529
+       - 0.248
+       - 0.155
 
-- ``clk_rx`` may have any phase. Its port budget counts from its own port register, 2.66 ns late and 2.40 ns early after the port at ss.
-- ``scan_clk`` drives every register through the multiplexers in shift, with the port's own buffer in front. Its insertion is 2.50 to 3.07 ns at ss, under the 3.2 ns target, and its port register lies 2.99 ns late and 2.70 ns early after the port at ss.
+- ``clk_rx`` may have any phase. Its port budget counts from its own port register, 2.65 ns late and 2.39 ns early after the port at ss.
+- ``scan_clk`` drives every register through the multiplexers in shift, with the port's own buffer in front. Its insertion is 2.48 to 3.07 ns at ss, under the 3.2 ns target, and its port register lies 2.99 ns late and 2.70 ns early after the port at ss.
 
 Port budgets
 ------------
@@ -299,12 +299,12 @@ The supply nets are ``VDD`` and ``VSS``. The cells connect through VPWR and VPB,
 
 The chip's met5 straps must continue every block strap at the same height and width on both the west and the east edge. Our IR analysis fed each strap at both ends and took the chip's strap pitch to be ours, so a chip grid that joins the block at one edge only, or at another pitch, is not covered by it.
 
-The sign-off's static drop in run 11 was 9.55 mV (0.53%) on VDD and 11.4 mV (0.64%) on VSS at tt, against 3% on each rail, both worst at the coefficient SRAM. The analysis fed every met5 strap at both ends (52 points per net) and took 144.4 mW at tt on the activity of the bench's workload run. Of this, 97.8 mW is in the SRAMs, which is their Liberty power plus 9 mW for each of the six 512x32 SRAMs and 6 mW for each of the two 256x32 SRAMs (66 mW). The drops of the block and the chip add, so the chip's own drop to the strap ends comes on top of these.
+The sign-off's static drop in run 13 was 9.55 mV (0.53%) on VDD and 11.4 mV (0.64%) on VSS at tt, against 3% on each rail, both worst at the coefficient SRAM. The analysis fed every met5 strap at both ends (52 points per net) and took 144.5 mW at tt on the activity of the bench's workload run. Of this, 97.8 mW is in the SRAMs, which is their Liberty power plus 9 mW for each of the six 512x32 SRAMs and 6 mW for each of the two 256x32 SRAMs (66 mW). The drops of the block and the chip add, so the chip's own drop to the strap ends comes on top of these.
 
 Test
 ----
 
-Eight scan chains are stitched by location. Each holds the registers of one clock domain, so shift needs no lockup latch. Lengths are those of run 11, where all eight shifted clean in simulation of the final netlist.
+Eight scan chains are stitched by location. Each holds the registers of one clock domain, so shift needs no lockup latch. Lengths are those of run 13, where all eight shifted clean in simulation of the final netlist. The 52 spare flops stand outside the chains with clock, data, scan data and scan enable tied low, and the scan check lists them.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +349,7 @@ The hand-off package (build/camas_mud/handoff/) holds ``camas_mud_spares.csv``: 
 Pins, layers and keep-outs
 --------------------------
 
-Every pin is 0.3 um wide and 1.0 um deep at the die edge, on the kit's track grid, six tracks apart. Positions are pin centres along the edge in run 11, unchanged since run 06.
+Every pin is 0.3 um wide and 1.0 um deep at the die edge, on the kit's track grid, six tracks apart. Positions are pin centres along the edge in run 13, unchanged since run 06.
 
 .. list-table::
    :header-rows: 1
@@ -388,14 +388,14 @@ Estimates
 These figures rest on models that are not fully measured:
 
 - SRAM timing. The kit gives the SRAMs a typical view only (tt, 1.8 V, 25 C), which every corner uses with 10% derates on the SRAMs' own delays. Every path into or out of an SRAM, and every arc of our models that passes through one, is therefore an estimate. The read paths are listed below.
-- SRAM input slews. The SRAM view is characterised up to 0.04 ns of input slew and limits the address and mask pins to that, which no kit cell can drive. Each SRAM input is driven by a buffer of its own at the macro edge, which keeps every pin at or under 0.1 ns at ss (0.096 ns at most in the clock report of run 11), and the SDC holds them to 1.0 ns. The SRAM pins' setup and hold are still read off the tables beyond their last point.
-- SRAM read-data hold (design review S3, closed by design). How long an SRAM holds its read data after the rising edge is still not measured, and the design no longer depends on it. Every register that captures read data stands at its macro and takes its clock edge before the SRAM pin by at least its hold requirement plus the 0.05 ns hold uncertainty, at ss, tt and ff. A read whose data changed at once after the edge would therefore still meet hold. The read-capture table of the clock report checks this for every read port. In run 11 the smallest lead over that bound was 0.250 ns at ss, 0.080 ns at tt and 0.024 ns at ff, each on the read port of the record buffer.
+- SRAM input slews. The SRAM view is characterised up to 0.04 ns of input slew and limits the address and mask pins to that, which no kit cell can drive. Each SRAM input is driven by a buffer of its own at the macro edge, which keeps every pin at or under 0.1 ns at ss (0.097 ns at most in the clock report of run 13), and the SDC holds them to 1.0 ns. The SRAM pins' setup and hold are still read off the tables beyond their last point.
+- SRAM read-data hold (design review S3, closed by design). How long an SRAM holds its read data after the rising edge is still not measured, and the design no longer depends on it. Every register that captures read data stands at its macro and takes its clock edge before the SRAM pin by at least its hold requirement plus the 0.05 ns hold uncertainty, at ss, tt and ff. A read whose data changed at once after the edge would therefore still meet hold. The read-capture table of the clock report checks this for every read port. In run 13 the smallest lead over that bound was 0.238 ns at ss, 0.086 ns at tt and 0.029 ns at ff, each on the array read port (port 1) of the coefficient SRAM.
 - SRAM power. The IR analysis counts the 9 mW and 6 mW of the limits on top of the SRAMs' Liberty power, not a measured figure.
 
 SRAM reads
 ^^^^^^^^^^
 
-Read data leaves an SRAM after the falling edge and is registered at the next rising edge, so each read has half a cycle. ``make sram-reads`` times every read port in func at ss on the routed layout and the hand-off parasitics, and requires 3.0 ns of setup slack. The last column is the view's clock-to-output at which the path's slack would reach zero, with the SDC's 10% SRAM derate applied on top. Figures from run 11 (ns):
+Read data leaves an SRAM after the falling edge and is registered at the next rising edge, so each read has half a cycle. ``make sram-reads`` times every read port in func at ss on the routed layout and the hand-off parasitics, and requires 3.0 ns of setup slack. The last column is the view's clock-to-output at which the path's slack would reach zero, with the SDC's 10% SRAM derate applied on top. Figures from run 13 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -408,57 +408,57 @@ Read data leaves an SRAM after the falling edge and is registered at the next ri
      - largest clock-to-output tolerated
    * - ``u_sample_store.u_bank0.u_macro``
      - port 1
-     - 3.537
-     - 0.392
-     - 3.607
+     - 3.531
+     - 0.391
+     - 3.602
    * - ``u_sample_store.u_bank1.u_macro``
      - port 1
-     - 3.876
-     - 0.441
-     - 3.964
+     - 3.782
+     - 0.438
+     - 3.877
    * - ``u_sample_store.u_bank2.u_macro``
      - port 1
-     - 3.723
+     - 3.732
      - 0.392
-     - 3.777
+     - 3.785
    * - ``u_sample_store.u_bank3.u_macro``
      - port 1
-     - 3.998
-     - 0.404
-     - 4.038
+     - 4.002
+     - 0.403
+     - 4.041
    * - ``u_coef_store.u_table.u_macro``
      - port 1 (array)
-     - 3.923
+     - 4.057
      - 0.400
-     - 3.966
+     - 4.088
    * - ``u_coef_store.u_table.u_macro``
      - port 0 (register read-back)
-     - 2.614
+     - 2.591
      - 0.418
-     - 2.795
+     - 2.774
    * - ``u_trellis.u_survivor_store.u_ram.u_macro``
      - port 1
-     - 4.072
-     - 0.360
-     - 4.062
+     - 4.071
+     - 0.362
+     - 4.063
    * - ``u_residual_store.u_ram.u_macro``
      - port 1
-     - 4.024
-     - 0.404
-     - 4.062
+     - 4.027
+     - 0.407
+     - 4.068
    * - ``u_formatter.u_buffer.u_macro``
      - port 1
-     - 4.410
+     - 4.351
      - 0.357
-     - 4.366
+     - 4.312
 
 Port 0 of the other SRAMs is written only. The register port's read-back is excepted from the 3.0 ns aim and held to positive slack. Its path crosses the multiplexer that also returns the other registers to ``cfg_rdata``, and its ``clk_cfg`` capture registers must lead the SRAM pin by 0.45 ns, since the two clocks share no path to credit. A register without logic in front of that multiplexer would add a ``clk_cfg`` cycle to every coefficient read over AXI.
 
-Our own transistor-level cut of the macros (SRAM read-data hold record) gave 1.7 to 2.1 ns of clock-to-output at tt and 2.5 to 3.2 ns at ss, where the Liberty gives 0.34 to 0.38 ns at tt. These figures are not used. We required the cut to match the Liberty's clock-to-output within 20% at tt before its figures could be trusted, and it was four to five times higher, from a kit netlist that carries no wiring. With the bit cells' wiring added, no read in the cut finished within half a cycle at ss, which would be a larger risk than the hold if that wiring estimate held. Were the cut's netlist figures right, every read port but the register read-back would still keep positive setup slack at ss, and the read-back would fail above 2.80 ns, inside the cut's 2.7 to 3.2 ns for its macro.
+Our own transistor-level cut of the macros (SRAM read-data hold record) gave 1.7 to 2.1 ns of clock-to-output at tt and 2.5 to 3.2 ns at ss, where the Liberty gives 0.34 to 0.38 ns at tt. These figures are not used. We required the cut to match the Liberty's clock-to-output within 20% at tt before its figures could be trusted, and it was four to five times higher, from a kit netlist that carries no wiring. With the bit cells' wiring added, no read in the cut finished within half a cycle at ss, which would be a larger risk than the hold if that wiring estimate held. Were the cut's netlist figures right, every read port but the register read-back would still keep positive setup slack at ss, and the read-back would fail above 2.77 ns, inside the cut's 2.7 to 3.2 ns for its macro.
 
 Open items
 ----------
 
-The pending list of the sign-off configuration is empty as of run 11, and every project check of that run passed: scan shift on all eight chains, the four-state reset check, hold-buffer area (0.15%), outline, boundary flops, shift capture (10,523 scan flops on ``scan_en``), power sources, the clock report in both modes at ss, tt and ff, the SRAM read table and the hand-off view checks.
+The pending list of the sign-off configuration is empty as of run 13, and every project check of that run passed: scan shift on all eight chains, the four-state reset check, hold-buffer area (0.15%), outline, boundary flops, shift capture (10,523 scan flops on ``scan_en``, the 52 spare flops left out), spare reach (144.5 um to a gate kind and 275.2 um to a flop at worst), power sources, the clock report in both modes at ss, tt and ff, the SRAM read table and the hand-off view checks.
 
 The hand-off checks of run 06 found the shift SDC loading with 3,024 warnings, because its crossing exceptions named the D pins of every cell, gates included. They now name the registers' D pins alone (commit b82c58f).
