@@ -34,6 +34,8 @@ Views
      - constraints of the func and shift modes
    * - ``camas_mud_clock_schedule.csv``
      - planned and achieved latency of every sink group at ss and ff
+   * - ``camas_mud_spares.csv``
+     - every spare and tie cell with its kind, master, group, placement origin and orientation (see Spare cells)
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The SRAMs have a typical Liberty view only, which serves all three.
 
