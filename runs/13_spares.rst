@@ -144,3 +144,37 @@ met3 tracks within 30 um of every group on the global route.
 The clone's disk filled for a moment after the verdict (another build ran
 out of space at 23:41). The run's log shows no failed write, and the
 release run rebuilt everything from its own clean clone.
+
+Release run
+-----------
+
+Release 1.2 is commit d21b1fd: the design files of the recorded run
+(c5f8d99), the shared sign-off settings, the make include of the ECO stage,
+the tool notes (none of which changes a layout input) and run 13's record in
+runs/signoff.csv. A clean clone of d21b1fd with an empty HOME ran
+``make signoff SIGNOFF_ARGS=--release``, which checks the release bars in the
+same run as the record (about 50 minutes to the verdict, then the project
+checks). Every sign-off figure equals the recorded run's to the last digit,
+``record`` passed, nothing was open or left out (the report gives
+``release: true`` and nothing not run):
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1777 s
+   PASS  drc          3 of 3 items passed, 2743 s
+   PASS  rtl          7 of 7 items passed, 2970 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS camas_mud: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every project check then passed on the same build (``make -k checks
+power-sources clock-report sram-reads views-check``), with the recorded run's
+figures: the eight chains shift clean with the 52 spare flops listed outside
+them, no unknown control output after reset, hold buffers 0.15% of the cell
+area, the outline, no asynchronous flop, no shift capture fault, the spare
+reach (144.5 um and 275.2 um), the power feed points, the clock report in
+both modes at ss, tt and ff, the SRAM read table and the hand-off views. The
+whole run took 82 minutes.
+
+The block is signed off at d21b1fd. Later commits change only documents and
+run records.
