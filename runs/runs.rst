@@ -164,4 +164,37 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - 72,874
      - 0.77 (placed)
 
-Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off), run 05 (second whole sign-off), run 06 (hand-off views), run 07 (clock trees, SRAM schedule and trellis paths), run 08 (sign-off of the new trees), run 09 (sign-off before the release), run 10 (the release run of release 1.0), run 11 (read capture at the SRAMs, the lower clock tree and the recorded run of release 1.1, figures in runs/signoff.csv), run 12 (the release run of release 1.1). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
+   * - 13
+     - c5f8d99
+     - 10
+     - spare cells, routed, ECO, sign-off (SIGNOFF PASS), recorded run, every project check passed
+     - +0.95
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0, DRC and LVS clean
+     - 72,874
+     - 0.79 (placed)
+   * - 13 (release)
+     - d21b1fd
+     - 10
+     - spare cells, routed, ECO, sign-off (SIGNOFF PASS, record passed, release bars passed), release run, every project check passed
+     - +0.95
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0, DRC and LVS clean
+     - 72,874
+     - 0.79 (placed)
+   * - 14
+     - d21b1fd
+     - 10
+     - metal-only ECO on the release layout, sign-off (30 checks passed, record failed: no recorded figures yet)
+     - +0.95
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0, DRC and LVS clean
+     - 72,874
+     - 0.79 (placed)
+Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off), run 05 (second whole sign-off), run 06 (hand-off views), run 07 (clock trees, SRAM schedule and trellis paths), run 08 (sign-off of the new trees), run 09 (sign-off before the release), run 10 (the release run of release 1.0), run 11 (read capture at the SRAMs, the lower clock tree and the recorded run of release 1.1), run 12 (the release run of release 1.1), run 13 (the spare-cell fabric, the recorded run and the release run of release 1.2, figures in runs/signoff.csv), run 14 (the metal-only ECO trial on the release 1.2 layout). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
