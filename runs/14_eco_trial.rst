@@ -111,9 +111,24 @@ Frozen found no change on the base layers, pins or outline and none on the
 signal layers outside the listed nets (cells_added, cells_removed,
 cells_resized and cells_moved 0, nets_rerouted 16). Equivalence with the
 synthesized netlist and the RTL passed with the spare gates in the paths,
-and the sign-off figures equal the release run's (setup +0.948 ns, hold
-+0.099 ns, 144.47 mW, wire 4.3391e6 um), so the 16 nets moved no worst path.
+and the sign-off figures are the release run's within 0.01% (setup
++0.948 ns and hold +0.099 ns unchanged, 144.473 mW against 144.469 mW, wire
+4.3391e6 um in both), so the 16 nets moved no worst path.
 The ``record`` check needs figures of its own for a new configuration, and
 the run was started without ``--record``.
 
-A second run with ``--record`` on the same layout was started to write them.
+A second run with ``--record`` (about 53 minutes, default jobs) on the same
+layout wrote those figures and passed every check:
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed, 670 s
+   PASS  drc          3 of 3 items passed, 2951 s
+   PASS  rtl          7 of 7 items passed, 3103 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS camas_mud_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures are the rows of ``camas_mud_eco`` in runs/signoff.csv. The rows of
+the block (``camas_mud``) did not change, so the release's own ``record``
+check reads the same figures as at d21b1fd.

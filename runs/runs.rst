@@ -189,7 +189,7 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
    * - 14
      - d21b1fd
      - 10
-     - metal-only ECO on the release layout, sign-off (30 checks passed, record failed: no recorded figures yet)
+     - metal-only ECO on the release layout, sign-off (SIGNOFF PASS with [frozen], recorded)
      - +0.95
      - 0
      - +0.099 (ff)

@@ -10,7 +10,7 @@ The routed layout of run 13 (`make image-routed`): the four sample SRAMs in the 
 
 Release 1.2 is commit d21b1fd. It adds a fabric of spare cells to the base layers, so that a late functional fix can go in through the metal layers alone, and a scripted metal-only ECO stage (`make eco-trial`), tried on this layout. The RTL did not change. camas_mud is **signed off** at d21b1fd by the README's release procedure (Releases, below). The recorded run (run 13, runs/13_spares.rst) built a clean clone of the same design files at c5f8d99, ended SIGNOFF PASS with every project check passing, and its figures were committed as d21b1fd. The release run built a clean clone of d21b1fd with `make signoff SIGNOFF_ARGS=--release`: **SIGNOFF PASS**, 30 checks with `record` passing, `release: true` with nothing open, and every project check passing, with run 13's figures to the last digit.
 
-The spare fabric has 160 groups of eleven gates (two inverters, NAND2, NOR2, AND2, OR2, XOR2, MUX2, AOI21, OAI21 and a 4x buffer) and a tie cell, 52 of them with a scan flop: 1,972 cells, 2.3% of the placed cells. Every logic cell lies within 144.5 um of a spare of each gate kind (150 um required) and within 275.2 um of a spare flop (300 um required), which `make check-spare-reach` measures on the routed layout. The hand-off package lists every spare (doc/integration.rst, Spare cells). The metal-only ECO stage was tried on the release layout (run 14, runs/14_eco_trial.rst): two inverter pairs, a buffer and a mux2 taken from spares into four nets with slack, and a spare flop put on a `clk_core` leaf, 16 nets rerouted and no cell added, removed, resized or moved. Its sign-off (signoff/camas_mud_eco.toml, with a `[frozen]` table against the release layout) passed 30 checks, frozen, equivalence, RTL, DRC and LVS among them, and failed only `record`, which needs figures recorded for a new configuration; a run with `--record` is in progress. The trial is not a release, and the release layout is unchanged.
+The spare fabric has 160 groups of eleven gates (two inverters, NAND2, NOR2, AND2, OR2, XOR2, MUX2, AOI21, OAI21 and a 4x buffer) and a tie cell, 52 of them with a scan flop: 1,972 cells, 2.3% of the placed cells. Every logic cell lies within 144.5 um of a spare of each gate kind (150 um required) and within 275.2 um of a spare flop (300 um required), which `make check-spare-reach` measures on the routed layout. The hand-off package lists every spare (doc/integration.rst, Spare cells). The metal-only ECO stage was tried on the release layout (run 14, runs/14_eco_trial.rst): two inverter pairs, a buffer and a mux2 taken from spares into four nets with slack, and a spare flop put on a `clk_core` leaf, 16 nets rerouted and no cell added, removed, resized or moved. Its sign-off configuration (signoff/camas_mud_eco.toml, the same limits with a `[frozen]` table against the release layout) ended SIGNOFF PASS in a run with `--record`, whose figures are the rows of camas_mud_eco in runs/signoff.csv. The trial is not a release, and the release layout is unchanged.
 
 Still open, with the figures of run 13: the register port's read-back from the coefficient SRAM keeps 2.59 ns of setup slack at ss, under the 3.0 ns that the other eight read ports keep (3.53 to 4.35 ns), because a register without logic in front of it would add a `clk_cfg` cycle to every coefficient read. The read-capture margin is thin at ff: the worst capture register leads its SRAM pin by its hold requirement plus 0.029 ns (coefficient SRAM, port 1). Three mutants of the drawn thirty survive the bench (the bars of 85% and 70% are met at 90% and 100%): tests/mutants/README.rst gives the reasons and the equivalence checker's outcome, which proves none of them.
 
@@ -43,7 +43,7 @@ Figures from run 13 (the recorded run, a clean clone at c5f8d99, see runs/13_spa
 | bench, coverage, gate simulation, equivalence, RTL match | pass | all pass (9 bench runs, 98.7% of lines, 96.4% of branches) | run 13 |
 | SRAM collisions (review R8) | a same-word write and read fails the bench | 9 runs clean; the bad copy of cancel fails at the residual SRAM | make bench-collision, bench-collision-bad |
 | spare cells | every logic cell within 150 um of a spare of each gate kind and 300 um of a spare flop | 144.5 um and 275.2 um; at least 463 free met2 and 159 free met3 tracks round every group | make check-spare-reach, run 13 |
-| metal-only ECO | base layers, pins and outline unchanged, touched nets only | base layers, pins and outline unchanged, 0 cells added, removed, resized or moved, 16 nets rerouted; 30 sign-off checks passed, record not yet written (run 14) | make eco-trial, run 14 |
+| metal-only ECO | base layers, pins and outline unchanged, touched nets only | base layers, pins and outline unchanged, 0 cells added, removed, resized or moved, 16 nets rerouted; SIGNOFF PASS with `[frozen]` | make eco-trial, run 14 |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% of control | run 13 |
 | scan chains, four-state reset, hold buffers, outline, shift capture | own checks | 8 chains shift clean, no unknown control output, hold buffers 0.15% of cell area (8% allowed, spares left out), outline 1.30 at 45.1%, all 10,523 registers scan flops on scan_en, 52 spare flops tied off and listed | run 13 |
 | hand-off views | own checks | abstract, SDC (stand alone, load clean, port slacks equal the project's SDC) and timing models against the block at ss, tt and ff pass | run 13 |
