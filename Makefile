@@ -58,6 +58,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include tb/bench.mk
 include tests/mutants/mutants.mk
+include tests/mutants/proofs/proofs.mk
 
 .PHONY: synth floorplan gplace place cts clock-report clock-report-bad image check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow
 synth: $(NETLIST)
@@ -200,7 +201,7 @@ ci-flow: $(BUILD)/gplace.odb
 
 # CI
 # Every step runs, each is reported, and the target fails if any failed.
-CI_STEPS := ci-function bench-collision bench-collision-bad bench-rx-timing-bad ci-model ci-flow ci-floorplan ci-floorplan-bad ci-equivalence ci-early
+CI_STEPS := ci-function bench-collision bench-collision-bad bench-rx-timing-bad ci-proofs ci-model ci-flow ci-floorplan ci-floorplan-bad ci-equivalence ci-early
 CI_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: $(CI_STEPS)
 

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 missing=()
-for tool in python3 make verilator openroad yosys klayout magic netgen ngspice signoff; do
+for tool in python3 make verilator openroad yosys yosys-abc sby yices-smt2 patch klayout magic netgen ngspice signoff; do
   command -v "$tool" >/dev/null || missing+=("$tool")
 done
 if ! python3 -c "import numpy" 2>/dev/null; then

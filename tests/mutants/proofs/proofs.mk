@@ -1,0 +1,25 @@
+# MUTANT PROOFS
+# Each proof must end PROVED, and each bad case REFUTED; an undecided or
+# crashed run fails the target. They run side by side under make -j.
+PROOF_DIR := build/proofs
+PROOF_SCRIPT := tests/mutants/proofs/prove.py
+PROOF_JOBS ?= 8
+MUTANT_PROOFS := array results issue-idle issue-solver issue-row issue-error issue-other gate core
+MUTANT_PROOFS_BAD := array-bad results-bad issue-false gate-bad core-bad
+
+.PHONY: mutant-proofs mutant-proofs-bad ci-proofs $(MUTANT_PROOFS:%=proof-%) $(MUTANT_PROOFS_BAD:%=proof-%)
+
+mutant-proofs:
+	$(MAKE) --no-print-directory -j $(PROOF_JOBS) $(MUTANT_PROOFS:%=proof-%)
+
+mutant-proofs-bad:
+	$(MAKE) --no-print-directory -j $(PROOF_JOBS) $(MUTANT_PROOFS_BAD:%=proof-%)
+
+ci-proofs:
+	$(MAKE) --no-print-directory -j 14 $(MUTANT_PROOFS:%=proof-%) $(MUTANT_PROOFS_BAD:%=proof-%)
+
+$(MUTANT_PROOFS:%=proof-%): proof-%:
+	python3 $(PROOF_SCRIPT) $* --out $(PROOF_DIR)/$* --expect PROVED
+
+$(MUTANT_PROOFS_BAD:%=proof-%): proof-%:
+	python3 $(PROOF_SCRIPT) $* --out $(PROOF_DIR)/$* --expect REFUTED

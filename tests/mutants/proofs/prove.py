@@ -1,0 +1,369 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+HERE = Path(__file__).resolve().parent
+CASES = ROOT / 'tests/cases/mutants'
+ESTIMATOR_RTL = ['camas_pkg.sv', 'mac_array.sv', 'reciprocal.sv', 'ldl_solver.sv', 'estimator.sv']
+ESTIMATOR_IN = ['clk', 'rst_n', 'cmd_valid', 'cmd_op', 'cmd_user', 'cmd_source', 'burst_base', 'burst_table',
+                'burst_offset0', 'burst_offset1', 'burst_gain', 'sample_rd_data', 'coef_rd_data',
+                'residual_rd_data', 'dec0', 'dec1']
+ESTIMATOR_OUT = ['cmd_done', 'strong_user', 'fallback', 'noise_exp', 'taps', 'ss_bus', 'soft_shift',
+                 'sample_rd_en', 'sample_rd_index', 'coef_rd_en', 'coef_rd_addr', 'residual_rd_en',
+                 'residual_rd_index', 'mf_valid', 'mf_z']
+ISSUE_REGS = ['mac_valid', 'mac_a', 'mac_b', 'mac_group', 'mac_first', 'mac_init_a', 'mac_init_b',
+              'mac_shift_a', 'mac_shift_b', 'mac_negate', 'mac_tag']
+ARRAY_OUT = ['acc_a', 'acc_b', 'acc_valid', 'acc_tag', 'product', 'product_valid', 'product_tag']
+
+
+def rtl(names):
+    return ' '.join(str(ROOT / 'rtl' / n) for n in names)
+
+
+def run(cmd, log, timeout):
+    with open(log, 'w') as out:
+        try:
+            result = subprocess.run(cmd, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            sys.exit(f'{cmd[0]} ran out of its {timeout} s: {log}')
+    if result.returncode != 0:
+        sys.exit(f'{cmd[0]} exited with {result.returncode}: {log}')
+    return Path(log).read_text()
+
+
+def yosys(out, name, script, timeout=1800):
+    path = out / f'{name}.ys'
+    path.write_text(script)
+    run(['yosys', '-q', '-l', str(out / f'{name}.log'), str(path)], out / f'{name}.out', timeout)
+
+
+AIGER_TAIL = """async2sync
+dffunmap
+setundef -undriven -zero
+setundef -init -zero
+opt -fast
+techmap
+opt -fast
+dffunmap
+setundef -zero
+aigmap
+opt_clean
+write_aiger -zinit {aig}
+"""
+
+
+def pdr(out, aig, seconds):
+    text = run(['yosys-abc', '-c', f'read_aiger {aig}; fold; strash; scleanup; &get; &scl; &lcorr; &scorr; '
+                f'&put; print_stats; pdr -T {seconds}'], out / 'pdr.log', seconds + 300)
+    if re.search(r'^Property proved\.', text, re.M):
+        return 'PROVED'
+    if re.search(r'was asserted in frame \d+', text):
+        return 'REFUTED'
+    sys.exit(f'no answer from the property search: {out / "pdr.log"}')
+
+
+def sat(out, aig, terms):
+    # each compared term on its own cone, so that no term waits on another
+    def one(i):
+        log = out / f'sat_{i}.log'
+        text = run(['yosys-abc', '-c', f'read_aiger {aig}; cone -O {i}; strash; dc2; dsat'], log, 1800)
+        if re.search(r'^UNSATISFIABLE', text, re.M):
+            return 'PROVED'
+        if re.search(r'^SATISFIABLE', text, re.M):
+            return 'REFUTED'
+        sys.exit(f'no answer from the solver: {log}')
+    with ThreadPoolExecutor(8) as pool:
+        verdicts = list(pool.map(one, range(terms)))
+    return 'REFUTED' if 'REFUTED' in verdicts else 'PROVED'
+
+
+def sby(out, name, mode, depth, engine, script, files):
+    path = out / f'{name}.sby'
+    path.write_text(f'[options]\nmode {mode}\ndepth {depth}\n\n[engines]\n{engine}\n\n[script]\n{script}\n'
+                    '[files]\n' + '\n'.join(str(f) for f in files) + '\n')
+    shutil.rmtree(out / name, ignore_errors=True)
+    with open(out / f'{name}.out', 'w') as log:
+        try:
+            subprocess.run(['sby', '-f', str(path)], cwd=out, stdout=log, stderr=subprocess.STDOUT, timeout=3600)
+        except subprocess.TimeoutExpired:
+            sys.exit(f'sby ran out of time: {out / name}.out')
+    text = (out / f'{name}.out').read_text()
+    if mode == 'prove' and re.search(r'DONE \(PASS, rc=0\)', text):
+        return 'PROVED'
+    if re.search(r'DONE \(FAIL, rc=2\)', text):
+        return 'REFUTED'
+    sys.exit(f'sby gave no answer: {out / name}.out')
+
+
+# MULTIPLIER ARRAY OF MUTANT 9
+def array(out, patch, seconds):
+    mutant = out / 'mac_array_mutant.sv'
+    shutil.copy(ROOT / 'rtl/mac_array.sv', mutant)
+    run(['patch', '--no-backup-if-mismatch', str(mutant), str(CASES / patch)], out / 'patch.log', 60)
+    text = mutant.read_text()
+    if not re.search(r'^module mac_array$', text, re.M):
+        sys.exit('the patched copy lost its module line')
+    mutant.write_text(re.sub(r'^module mac_array$', 'module mac_array_mutant', text, flags=re.M))
+    yosys(out, 'array', f"""read_slang {rtl(['camas_pkg.sv', 'mac_array.sv'])} {mutant} {HERE / 'array_miter.sv'} --top array_miter
+prep -top array_miter -flatten
+memory_map
+opt -fast
+""" + AIGER_TAIL.format(aig=out / 'array.aig'))
+    return pdr(out, out / 'array.aig', seconds)
+
+
+# BIT-LEVEL INDUCTIVE STEP
+# Two copies of the estimator's next-state logic share every state bit but the
+# listed free ones, which must be equal wherever their guard holds.
+def expose(out, cut):
+    cuts = ' '.join(f'estimator/w:u_mac_array.{n}' for n in ARRAY_OUT)
+    lines = ['proc', 'memory_map', 'opt -fast']
+    if cut:
+        lines += [f'expose -cut {cuts}', 'expose ' + ' '.join(f'estimator/w:{n}' for n in ISSUE_REGS)]
+    lines += ['opt -fast', 'dffunmap', 'opt_clean', 'expose -evert-dff', 'opt_clean', f'write_json {out / "comb.json"}']
+    yosys(out, 'comb', f'read_slang {rtl(ESTIMATOR_RTL)} --top estimator\n' + '\n'.join(lines) + '\n')
+    return json.loads((out / 'comb.json').read_text())['modules']['estimator']['ports']
+
+
+def read_list(name):
+    lines = [line.split('#')[0].strip() for line in (HERE / name).read_text().splitlines()]
+    return [line for line in lines if line]
+
+
+def step(out, mode, free, quiet, relation):
+    ports = expose(out, mode == 'results')
+    regs = [n[:-2] for n in ports if n.endswith('.d')]
+    index = {}
+    for r in regs:
+        for b in ports[r + '.d']['bits']:
+            if not isinstance(b, int):
+                sys.exit(f'constant bit in the next state of {r}')
+            index.setdefault(b, len(index))
+    width = len(index)
+    bits = {r: [index[b] for b in ports[r + '.d']['bits']] for r in regs}
+    for r in list(free) + [q for q in re.findall(r'R\(([^)]*)\)', ' '.join(free.values()) + ' ' + ' '.join(quiet))]:
+        if r not in bits:
+            sys.exit(f'no register {r} in the estimator')
+    free_bits = {i for r in free for i in bits[r]}
+
+    def vec(name, r):
+        return '{' + ', '.join(f'{name}[{i}]' for i in reversed(bits[r])) + '}'
+
+    def sub(expr, name):
+        return re.sub(r'R\(([^)]*)\)', lambda m: vec(name, m.group(1)), expr)
+
+    inputs = ESTIMATOR_IN + (['u_mac_array.product.i', 'u_mac_array.product_valid.i', 'u_mac_array.product_tag.i']
+                             if mode == 'results' else [])
+    compared = ESTIMATOR_OUT + (ISSUE_REGS if mode == 'results' else [])
+
+    def port(n):
+        return 'p_' + re.sub(r'\W', '_', n)
+
+    v = ['module step (']
+    decl = [f'  input [{len(ports[n]["bits"]) - 1}:0] {port(n)}' for n in inputs]
+    decl += [f'  input [{width - 1}:0] s', f'  input [{width - 1}:0] s_alt']
+    if mode == 'results':
+        decl += ['  input acc_valid', '  input [11:0] acc_tag', '  input [47:0] acc_a', '  input [47:0] acc_b',
+                 '  input idle_valid', '  input [11:0] idle_tag', '  input [47:0] idle_a', '  input [47:0] idle_b']
+    else:
+        decl += ['  input enable']
+    v.append(',\n'.join(decl))
+    v.append(');')
+    v.append(f'  wire [{width - 1}:0] sm, dg, dm, ng;')
+    for i in range(width):
+        v.append(f'  assign sm[{i}] = {"s_alt" if i in free_bits else "s"}[{i}];')
+    if mode == 'results':
+        # with no result in the original, the other copy sees none or one of tag 0
+        tag = "idle_tag" if relation == 'keep' else "(idle_valid ? 12'd0 : idle_tag)"
+        v.append('  wire m_acc_valid = acc_valid | idle_valid;')
+        v.append(f'  wire [11:0] m_acc_tag = acc_valid ? acc_tag : {tag};')
+        v.append('  wire [47:0] m_acc_a = acc_valid ? acc_a : idle_a;')
+        v.append('  wire [47:0] m_acc_b = acc_valid ? acc_b : idle_b;')
+    for side, state, nxt in (('g', 's', 'dg'), ('m', 'sm', 'dm')):
+        conn = [f'.\\{n} ({port(n)})' for n in inputs]
+        if mode == 'results':
+            prefix = '' if side == 'g' else 'm_'
+            conn += [f'.\\u_mac_array.{n}.i ({prefix}{n})' for n in ['acc_valid', 'acc_tag', 'acc_a', 'acc_b']]
+        for n in compared:
+            v.append(f'  wire [{len(ports[n]["bits"]) - 1}:0] {side}_{n};')
+            conn.append(f'.{n} ({side}_{n})')
+        driven = set()
+        for k, r in enumerate(regs):
+            conn.append(f'.\\{r}.q ({vec(state, r)})')
+            v.append(f'  wire [{len(bits[r]) - 1}:0] {side}_d{k};')
+            conn.append(f'.\\{r}.d ({side}_d{k})')
+            for j, i in enumerate(bits[r]):
+                if i not in driven:
+                    driven.add(i)
+                    v.append(f'  assign {nxt}[{i}] = {side}_d{k}[{j}];')
+        v.append(f'  estimator {side}_copy (' + ', '.join(conn) + ');')
+    if mode == 'results':
+        v.append('  assign ng = dg;')
+    else:
+        # the gated copy keeps its state while its clock is stopped
+        v.append('  assign ng = enable ? dg : s;')
+    pre = [f'(!({sub(g, "s")}) || {vec("s", r)} == {vec("sm", r)})' for r, g in free.items()]
+    if mode == 'enable':
+        pre.append(f'(enable || ({port("rst_n")} && !{port("cmd_valid")}'
+                   + ''.join(f' && ({sub(q, "s")})' for q in quiet) + '))')
+    post = []
+    guards = {'sample_rd_index': 'sample_rd_en', 'coef_rd_addr': 'coef_rd_en', 'residual_rd_index': 'residual_rd_en'}
+    for n in compared:
+        if mode == 'enable' and n in guards:
+            post.append(f'(!g_{guards[n]} || g_{n} == m_{n})')
+        else:
+            post.append(f'g_{n} == m_{n}')
+    for r in regs:
+        if mode == 'results' and r.startswith('u_mac_array.'):
+            continue
+        if r in free:
+            post.append(f'(!({sub(free[r], "ng")}) || {vec("ng", r)} == {vec("dm", r)})')
+        elif not set(bits[r]) & free_bits:
+            post.append(f'{vec("ng", r)} == {vec("dm", r)}')
+    v.append('  wire pre = ' + ' && '.join(pre or ['1\'b1']) + ';')
+    for i, term in enumerate(post):
+        v.append(f'  wire post_{i} = {term};')
+    v.append('  always @* if (pre) begin')
+    v += [f'    assert (post_{i});' for i in range(len(post))]
+    v.append('  end')
+    v.append('endmodule')
+    (out / 'step.v').write_text('\n'.join(v) + '\n')
+    (out / 'step.txt').write_text(f'{width} state bits, {len(free_bits)} free, {len(post)} compared terms\n')
+    yosys(out, 'step', f"""read_json {out / 'comb.json'}
+read_verilog -formal {out / 'step.v'}
+hierarchy -top step
+proc
+chformal -lower
+flatten
+opt_clean
+setundef -undriven -zero
+opt -fast
+techmap
+opt -fast
+aigmap
+opt_clean
+write_aiger {out / 'step.aig'}
+""")
+    return sat(out, out / 'step.aig', len(post))
+
+
+# ISSUE STREAM OF THE ESTIMATOR
+ISSUE_PROOFS = {
+    'idle': ('IDLE_ISSUES', 'prove', 4, 'smtbmc yices'),
+    'solver': ('SOLVER_SUMS', 'prove', 1, 'abc pdr'),
+    'row': ('ROW_SUMS', 'prove', 1, 'abc pdr'),
+    'error': ('ERROR_SUMS PROTOCOL', 'prove', 24, 'smtbmc yices'),
+    'other': ('OTHER_SUMS', 'prove', 1, 'abc pdr'),
+    'false': ('FALSE_CLAIM', 'bmc', 60, 'smtbmc yices'),
+}
+
+
+def issue(out, which):
+    defines, mode, depth, engine = ISSUE_PROOFS[which]
+    probes = ISSUE_REGS[:1] + ['mac_first', 'mac_a', 'mac_init_a', 'mac_init_b', 'mac_negate', 'mac_tag', 'state']
+    files = [ROOT / 'rtl' / n for n in ESTIMATOR_RTL] + [HERE / 'estimator_issue.v']
+    script = f"""read_slang {' '.join(n for n in ESTIMATOR_RTL)} --top estimator
+proc
+rename estimator estimator_probe
+expose {' '.join(f'estimator_probe/w:{n}' for n in probes)}
+cutpoint estimator_probe/w:u_mac_array.acc_a estimator_probe/w:u_mac_array.acc_b estimator_probe/w:u_mac_array.product
+read_verilog -formal {' '.join('-D' + d for d in defines.split())} estimator_issue.v
+hierarchy -top estimator_issue
+proc
+flatten
+memory_map
+opt -fast
+setundef -undriven -zero
+setundef -init -zero
+"""
+    return sby(out, 'issue', mode, depth, engine, script, files)
+
+
+# SEQUENCER AND ESTIMATOR
+def gate_enable(src, dst, clock, enable):
+    # The estimator's flops take the core clock with the gate's enable, which
+    # is what a latch-based gate passes: an edge only after an enabled low phase.
+    text = src.read_text()
+    moved = 0
+    blocks = re.split(r'(?m)^(?=  cell )', text)
+    for k, block in enumerate(blocks):
+        clocked = re.search(r'^    connect \\CLK \\' + re.escape(clock) + r'$', block, re.M)
+        if not clocked:
+            continue
+        if not block.startswith('  cell $dff ') or '    parameter \\CLK_POLARITY 1\n' not in block:
+            sys.exit('a cell on the gated clock that is not a plain flop: ' + block.splitlines()[0])
+        block = block.replace('  cell $dff ', '  cell $dffe ', 1)
+        block = block.replace('    parameter \\CLK_POLARITY 1\n', '    parameter \\CLK_POLARITY 1\n    parameter \\EN_POLARITY 1\n', 1)
+        block = block.replace(clocked.group(0), f'    connect \\CLK \\clk\n    connect \\EN \\{enable}', 1)
+        blocks[k] = block
+        moved += 1
+    if moved == 0:
+        sys.exit('no flop on the gated clock')
+    dst.write_text(''.join(blocks))
+    return moved
+
+
+def core(out, defines):
+    files = ESTIMATOR_RTL + ['sequencer.sv']
+    yosys(out, 'core', f"""read_slang {rtl(files)} {HERE / 'core_model.sv'} --top core_model {' '.join('-D ' + d for d in defines)}
+proc
+memory_map
+opt_clean
+write_rtlil {out / 'core_raw.il'}
+""")
+    moved = gate_enable(out / 'core_raw.il', out / 'core.il', 'est_clk', 'gate_enable')
+    (out / 'core.txt').write_text(f'{moved} flop cells of the estimator on the gate enable\n')
+    script = """read_rtlil core.il
+hierarchy -top core_model
+cutpoint core_model/w:u_estimator.u_mac_array.acc_a core_model/w:u_estimator.u_mac_array.acc_b core_model/w:u_estimator.u_mac_array.product
+setundef -undriven -zero
+setundef -init -zero
+"""
+    return sby(out, 'core', 'prove', 30 if defines else 12, 'smtbmc yices', script, [out / 'core.il'])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('proof')
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--expect', choices=['PROVED', 'REFUTED'], default='PROVED')
+    parser.add_argument('--seconds', type=int, default=1200)
+    args = parser.parse_args()
+    out = Path(args.out).resolve()
+    shutil.rmtree(out, ignore_errors=True)
+    out.mkdir(parents=True)
+    name = args.proof
+    if name == 'array':
+        verdict = array(out, 'mac_valid_stuck.patch', args.seconds)
+    elif name == 'array-bad':
+        verdict = array(out, 'mac_result_early.patch', args.seconds)
+    elif name in ('results', 'results-bad'):
+        free = {'u_solver.tap_index': 'R(u_solver.tap_write)', 'u_solver.tap_value': 'R(u_solver.tap_write)'}
+        verdict = step(out, 'results', free, [], 'keep' if name.endswith('bad') else 'zero')
+    elif name.startswith('issue-'):
+        verdict = issue(out, name[len('issue-'):])
+    elif name in ('gate', 'gate-bad'):
+        free = dict(line.split(None, 1) for line in read_list('gate_free.txt'))
+        quiet = read_list('gate_quiet.txt')
+        if name == 'gate-bad':
+            quiet = [q for q in quiet if q != 'R(state) == 0']
+        verdict = step(out, 'enable', free, quiet, None)
+    elif name in ('core', 'core-bad'):
+        verdict = core(out, ['FALSE_CLAIM'] if name == 'core-bad' else [])
+    else:
+        sys.exit(f'unknown proof {name}')
+    (out / 'verdict.txt').write_text(verdict + '\n')
+    print(f'{name}: {verdict}')
+    if verdict != args.expect:
+        sys.exit(f'{name}: expected {args.expect}')
+
+
+if __name__ == '__main__':
+    main()
