@@ -4,8 +4,8 @@
 PROOF_DIR := build/proofs
 PROOF_SCRIPT := tests/mutants/proofs/prove.py
 PROOF_JOBS ?= 8
-MUTANT_PROOFS := array results issue-idle issue-solver issue-row issue-error issue-other gate core
-MUTANT_PROOFS_BAD := array-bad results-bad issue-false gate-bad core-bad
+MUTANT_PROOFS := array results issue-idle issue-solver issue-row issue-error issue-other gate core solver solver-rows
+MUTANT_PROOFS_BAD := array-bad results-bad issue-false gate-bad core-bad solver-bad solver-rows-bad
 
 .PHONY: mutant-proofs mutant-proofs-bad ci-proofs $(MUTANT_PROOFS:%=proof-%) $(MUTANT_PROOFS_BAD:%=proof-%)
 
@@ -16,7 +16,7 @@ mutant-proofs-bad:
 	$(MAKE) --no-print-directory -j $(PROOF_JOBS) $(MUTANT_PROOFS_BAD:%=proof-%)
 
 ci-proofs:
-	$(MAKE) --no-print-directory -j 14 $(MUTANT_PROOFS:%=proof-%) $(MUTANT_PROOFS_BAD:%=proof-%)
+	$(MAKE) --no-print-directory -j 18 $(MUTANT_PROOFS:%=proof-%) $(MUTANT_PROOFS_BAD:%=proof-%)
 
 $(MUTANT_PROOFS:%=proof-%): proof-%:
 	python3 $(PROOF_SCRIPT) $* --out $(PROOF_DIR)/$* --expect PROVED

@@ -122,14 +122,33 @@ opt -fast
 # BIT-LEVEL INDUCTIVE STEP
 # Two copies of the estimator's next-state logic share every state bit but the
 # listed free ones, which must be equal wherever their guard holds.
-def expose(out, cut):
-    cuts = ' '.join(f'estimator/w:u_mac_array.{n}' for n in ARRAY_OUT)
+def expose(out, cut, name='comb', files=None, top='estimator'):
+    cuts = ' '.join(f'{top}/w:u_mac_array.{n}' for n in ARRAY_OUT)
     lines = ['proc', 'memory_map', 'opt -fast']
     if cut:
-        lines += [f'expose -cut {cuts}', 'expose ' + ' '.join(f'estimator/w:{n}' for n in ISSUE_REGS)]
-    lines += ['opt -fast', 'dffunmap', 'opt_clean', 'expose -evert-dff', 'opt_clean', f'write_json {out / "comb.json"}']
-    yosys(out, 'comb', f'read_slang {rtl(ESTIMATOR_RTL)} --top estimator\n' + '\n'.join(lines) + '\n')
-    return json.loads((out / 'comb.json').read_text())['modules']['estimator']['ports']
+        lines += [f'expose -cut {cuts}', 'expose ' + ' '.join(f'{top}/w:{n}' for n in ISSUE_REGS)]
+    lines += ['opt -fast', 'dffunmap', 'opt_clean', 'expose -evert-dff', 'opt_clean', f'write_json {out / (name + ".json")}']
+    yosys(out, name, f'read_slang {files or rtl(ESTIMATOR_RTL)} --top {top}\n' + '\n'.join(lines) + '\n')
+    return json.loads((out / f'{name}.json').read_text())['modules'][top]['ports']
+
+
+def solver_mutant(out, patch):
+    # the solver's mutant in a copy of the estimator that instantiates it
+    solver = out / 'ldl_solver_mutant.sv'
+    shutil.copy(ROOT / 'rtl/ldl_solver.sv', solver)
+    run(['patch', '--no-backup-if-mismatch', str(solver), str(CASES / patch)], out / 'patch.log', 60)
+    text = solver.read_text()
+    if not re.search(r'^module ldl_solver$', text, re.M):
+        sys.exit('the patched copy lost its module line')
+    solver.write_text(re.sub(r'^module ldl_solver$', 'module ldl_solver_mutant', text, flags=re.M))
+    estimator = out / 'estimator_mutant.sv'
+    text = (ROOT / 'rtl/estimator.sv').read_text()
+    if len(re.findall(r'^module estimator$', text, re.M)) != 1 or len(re.findall(r'^  ldl_solver #\($', text, re.M)) != 1:
+        sys.exit('the estimator has changed its module or solver lines')
+    text = re.sub(r'^module estimator$', 'module estimator_mutant', text, flags=re.M)
+    estimator.write_text(re.sub(r'^  ldl_solver #\($', '  ldl_solver_mutant #(', text, flags=re.M))
+    files = rtl(['camas_pkg.sv', 'mac_array.sv', 'reciprocal.sv']) + f' {solver} {estimator}'
+    return expose(out, False, 'comb_mutant', files, 'estimator_mutant')
 
 
 def read_list(name):
@@ -139,6 +158,11 @@ def read_list(name):
 
 def step(out, mode, free, quiet, relation):
     ports = expose(out, mode == 'results')
+    gate_ports, gate_top = ports, 'estimator'
+    if mode == 'solver':
+        gate_ports, gate_top = solver_mutant(out, 'solver_w_store_unqualified.patch'), 'estimator_mutant'
+        if sorted(n for n in gate_ports if n.endswith('.d')) != sorted(n for n in ports if n.endswith('.d')):
+            sys.exit('the mutant has other registers than the original')
     regs = [n[:-2] for n in ports if n.endswith('.d')]
     index = {}
     for r in regs:
@@ -148,6 +172,11 @@ def step(out, mode, free, quiet, relation):
             index.setdefault(b, len(index))
     width = len(index)
     bits = {r: [index[b] for b in ports[r + '.d']['bits']] for r in regs}
+    mapped = {}
+    for r in regs:
+        for b, i in zip(gate_ports[r + '.d']['bits'], bits[r]):
+            if mapped.setdefault(b, i) != i:
+                sys.exit(f'{r} joins other state bits in the mutant')
     for r in list(free) + [q for q in re.findall(r'R\(([^)]*)\)', ' '.join(free.values()) + ' ' + ' '.join(quiet))]:
         if r not in bits:
             sys.exit(f'no register {r} in the estimator')
@@ -172,7 +201,7 @@ def step(out, mode, free, quiet, relation):
     if mode == 'results':
         decl += ['  input acc_valid', '  input [11:0] acc_tag', '  input [47:0] acc_a', '  input [47:0] acc_b',
                  '  input idle_valid', '  input [11:0] idle_tag', '  input [47:0] idle_a', '  input [47:0] idle_b']
-    else:
+    elif mode == 'enable':
         decl += ['  input enable']
     v.append(',\n'.join(decl))
     v.append(');')
@@ -186,6 +215,12 @@ def step(out, mode, free, quiet, relation):
         v.append(f'  wire [11:0] m_acc_tag = acc_valid ? acc_tag : {tag};')
         v.append('  wire [47:0] m_acc_a = acc_valid ? acc_a : idle_a;')
         v.append('  wire [47:0] m_acc_b = acc_valid ? acc_b : idle_b;')
+    if mode == 'solver':
+        v.append(f"  wire signed [47:0] held_acc = {vec('s', 'u_mac_array.acc_a')};")
+        v.append(f"  wire [11:0] held_tag = {vec('s', 'u_mac_array.acc_tag')};")
+        v.append("  wire signed [47:0] held_rounded = (held_acc + 48'sd2048) >>> 12;")
+        v.append("  wire [15:0] held_short = held_rounded > 48'sd32767 ? 16'h7fff : "
+                 "held_rounded < -48'sd32768 ? 16'h8000 : held_rounded[15:0];")
     for side, state, nxt in (('g', 's', 'dg'), ('m', 'sm', 'dm')):
         conn = [f'.\\{n} ({port(n)})' for n in inputs]
         if mode == 'results':
@@ -203,8 +238,8 @@ def step(out, mode, free, quiet, relation):
                 if i not in driven:
                     driven.add(i)
                     v.append(f'  assign {nxt}[{i}] = {side}_d{k}[{j}];')
-        v.append(f'  estimator {side}_copy (' + ', '.join(conn) + ');')
-    if mode == 'results':
+        v.append(f'  {"estimator" if side == "g" else gate_top} {side}_copy (' + ', '.join(conn) + ');')
+    if mode in ('results', 'solver'):
         v.append('  assign ng = dg;')
     else:
         # the gated copy keeps its state while its clock is stopped
@@ -213,6 +248,8 @@ def step(out, mode, free, quiet, relation):
     if mode == 'enable':
         pre.append(f'(enable || ({port("rst_n")} && !{port("cmd_valid")}'
                    + ''.join(f' && ({sub(q, "s")})' for q in quiet) + '))')
+    if mode == 'solver':
+        pre += [sub(q, 's') for q in quiet]
     post = []
     guards = {'sample_rd_index': 'sample_rd_en', 'coef_rd_addr': 'coef_rd_en', 'residual_rd_index': 'residual_rd_en'}
     for n in compared:
@@ -237,6 +274,7 @@ def step(out, mode, free, quiet, relation):
     (out / 'step.v').write_text('\n'.join(v) + '\n')
     (out / 'step.txt').write_text(f'{width} state bits, {len(free_bits)} free, {len(post)} compared terms\n')
     yosys(out, 'step', f"""read_json {out / 'comb.json'}
+{f"read_json {out / 'comb_mutant.json'}" if mode == 'solver' else ''}
 read_verilog -formal {out / 'step.v'}
 hierarchy -top step
 proc
@@ -284,6 +322,34 @@ setundef -undriven -zero
 setundef -init -zero
 """
     return sby(out, 'issue', mode, depth, engine, script, files)
+
+
+# SOLVER ROWS
+def rows(out, defines):
+    files = [ROOT / 'rtl' / n for n in ESTIMATOR_RTL] + [HERE / 'solver_rows.sv']
+    script = f"""read_slang {' '.join(n for n in ESTIMATOR_RTL)} solver_rows.sv --top solver_rows {' '.join('-D ' + d for d in defines)}
+prep -top solver_rows
+cutpoint solver_rows/w:u_estimator.u_mac_array.product
+setundef -undriven -zero
+setundef -init -zero
+"""
+    return sby(out, 'rows', 'prove', 24 if defines else 8, 'smtbmc yices', script, files)
+
+
+def solver_facts(with_held):
+    # what the solver's step assumes of the original's state
+    facts = ["(!((R(u_solver.state) == 0 && R(solver_start)) || R(u_solver.state) == 4'd1 || "
+             "R(u_solver.state) == 4'd2) || held_tag[10:8] != 3'd1)",
+             "(R(u_solver.state) != 0 || (!R(u_solver.row_valid_q1) && !R(u_solver.row_valid_q2) && "
+             "!R(u_solver.row_valid_q3) && !R(u_solver.row_valid_q4)))",
+             "(!R(u_solver.row_valid_q4) || R(u_solver.state) == 4'd1 || R(u_solver.state) == 4'd2)"]
+    if with_held:
+        held = "R(u_solver.state) != 0 && held_tag[10:8] == 3'd1 && !(R(u_mac_array.acc_valid) && held_tag[11] && held_tag[0])"
+        for i in range(1, 10):
+            for j in range(i):
+                facts.append(f"(!({held} && held_tag[7:4] == 4'd{i} && R(u_solver.column) == 4'd{j}) || "
+                             f"R(u_solver.w_store[{i * (i - 1) // 2 + j}]) == held_short)")
+    return facts
 
 
 # SEQUENCER AND ESTIMATOR
@@ -355,6 +421,11 @@ def main():
         if name == 'gate-bad':
             quiet = [q for q in quiet if q != 'R(state) == 0']
         verdict = step(out, 'enable', free, quiet, None)
+    elif name in ('solver', 'solver-bad'):
+        free = {f'u_solver.w_store[{p}]': 'R(u_solver.state) != 0' for p in range(45)}
+        verdict = step(out, 'solver', free, solver_facts(name == 'solver'), None)
+    elif name in ('solver-rows', 'solver-rows-bad'):
+        verdict = rows(out, ['FALSE_CLAIM'] if name.endswith('bad') else [])
     elif name in ('core', 'core-bad'):
         verdict = core(out, ['FALSE_CLAIM'] if name == 'core-bad' else [])
     else:
