@@ -88,8 +88,10 @@ module core_model (
   logic [7:0] base_q;
   logic [1:0] table_q, offset0_q, offset1_q;
   logic [2:0] gain_q;
+  logic       done_since_reset;
 
   initial begin
+    done_since_reset = 1'b0;
     started = 1'b0;
     reset_edges = '0;
     last_rst_n = 1'b0;
@@ -100,6 +102,7 @@ module core_model (
     started <= 1'b1;
     last_rst_n <= rst_n;
     reset_edges <= rst_n ? 5'd0 : (reset_edges == 5'd31 ? reset_edges : reset_edges + 5'd1);
+    done_since_reset <= rst_n && (done_since_reset || u_estimator.cmd_done);
     if (gate_enable) begin
       busy <= rst_n && ((busy && !cmd_done) || cmd_valid);
       base_q <= burst_base;
@@ -132,6 +135,11 @@ module core_model (
     if (started && rst_n && seq_state == 3'd6 && busy) assert (u_estimator.op == 2'd2 && (est_state == 3'd0 || est_state == 3'd2 || est_state == 3'd4 || est_state == 3'd6));
     if (started && rst_n && seq_state == 3'd4 && busy) assert (u_estimator.op == 2'd1 && (est_state == 3'd0 || est_state == 3'd5));
     if (started && rst_n && cmd_valid) assert (cmd_op == (seq_state == 3'd3 ? 2'd0 : seq_state == 3'd4 ? 2'd1 : 2'd2));
+
+    // a solve only after a command has ended since the last reset (the command
+    // proofs show that an ended command leaves no estimate row in the accumulators)
+    if (started && rst_n && seq_state >= 3'd4) assert (done_since_reset);
+    if (started && rst_n && cmd_valid && cmd_op == 2'd2) assert (done_since_reset);
 
     // commands only into an open gate and an idle estimator, parameters held while busy
     if (started) begin

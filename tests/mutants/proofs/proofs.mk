@@ -4,8 +4,10 @@
 PROOF_DIR := build/proofs
 PROOF_SCRIPT := tests/mutants/proofs/prove.py
 PROOF_JOBS ?= 8
-MUTANT_PROOFS := array results issue-idle issue-solver issue-row issue-error issue-other gate core solver solver-rows
-MUTANT_PROOFS_BAD := array-bad results-bad issue-false gate-bad core-bad solver-bad solver-rows-bad
+MUTANT_PROOFS := command-solve array results issue-idle issue-solver issue-row issue-error issue-other gate core \
+	solver solver-rows solver-held command-estimate command-filter idle-drain idle-reset idle-step
+MUTANT_PROOFS_BAD := command-bad array-bad results-bad issue-false gate-bad core-bad solver-bad solver-rows-bad \
+	solver-held-bad idle-drain-bad idle-reset-bad idle-false
 
 .PHONY: mutant-proofs mutant-proofs-bad ci-proofs $(MUTANT_PROOFS:%=proof-%) $(MUTANT_PROOFS_BAD:%=proof-%)
 
@@ -16,7 +18,7 @@ mutant-proofs-bad:
 	$(MAKE) --no-print-directory -j $(PROOF_JOBS) $(MUTANT_PROOFS_BAD:%=proof-%)
 
 ci-proofs:
-	$(MAKE) --no-print-directory -j 18 $(MUTANT_PROOFS:%=proof-%) $(MUTANT_PROOFS_BAD:%=proof-%)
+	$(MAKE) --no-print-directory -j 30 $(MUTANT_PROOFS:%=proof-%) $(MUTANT_PROOFS_BAD:%=proof-%)
 
 $(MUTANT_PROOFS:%=proof-%): proof-%:
 	python3 $(PROOF_SCRIPT) $* --out $(PROOF_DIR)/$* --expect PROVED

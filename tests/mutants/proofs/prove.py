@@ -84,7 +84,9 @@ def sat(out, aig, terms):
     return 'REFUTED' if 'REFUTED' in verdicts else 'PROVED'
 
 
-def sby(out, name, mode, depth, engine, script, files):
+def sby(out, name, mode, depth, engine, script, files, bounded=False):
+    # bounded: the claim itself ends within the depth, so a search that finds
+    # no failure up to it proves the claim
     path = out / f'{name}.sby'
     path.write_text(f'[options]\nmode {mode}\ndepth {depth}\n\n[engines]\n{engine}\n\n[script]\n{script}\n'
                     '[files]\n' + '\n'.join(str(f) for f in files) + '\n')
@@ -95,7 +97,7 @@ def sby(out, name, mode, depth, engine, script, files):
         except subprocess.TimeoutExpired:
             sys.exit(f'sby ran out of time: {out / name}.out')
     text = (out / f'{name}.out').read_text()
-    if mode == 'prove' and re.search(r'DONE \(PASS, rc=0\)', text):
+    if (mode == 'prove' or bounded) and re.search(r'DONE \(PASS, rc=0\)', text):
         return 'PROVED'
     if re.search(r'DONE \(FAIL, rc=2\)', text):
         return 'REFUTED'
@@ -352,6 +354,164 @@ def solver_facts(with_held):
     return facts
 
 
+def held_facts(suffix):
+    # the fourth fact of the solver's step, on one state vector
+    held = (f"R(u_solver.state) != 0 && held_tag{suffix}[10:8] == 3'd1 && "
+            f"!(R(u_mac_array.acc_valid) && held_tag{suffix}[11] && held_tag{suffix}[0])")
+    facts = []
+    for i in range(1, 10):
+        for j in range(i):
+            facts.append(f"(!({held} && held_tag{suffix}[7:4] == 4'd{i} && R(u_solver.column) == 4'd{j}) || "
+                         f"R(u_solver.w_store[{i * (i - 1) // 2 + j}]) == held_short{suffix})")
+    return facts
+
+
+def held_step(out, column_fact):
+    # One step of the original estimator: a held W result equals its W store
+    # entry at the next edge if it does now, given the facts that the command
+    # proofs and solver-rows show.
+    ports = expose(out, False)
+    regs = [n[:-2] for n in ports if n.endswith('.d')]
+    index = {}
+    for r in regs:
+        for b in ports[r + '.d']['bits']:
+            if not isinstance(b, int):
+                sys.exit(f'constant bit in the next state of {r}')
+            index.setdefault(b, len(index))
+    width = len(index)
+    bits = {r: [index[b] for b in ports[r + '.d']['bits']] for r in regs}
+    for r in ['u_solver.state', 'u_solver.column', 'u_solver.row_valid_q4', 'solver_start', 'u_mac_array.acc_a',
+              'u_mac_array.acc_tag', 'u_mac_array.acc_valid', 'u_mac_array.valid_q4'] + [f'u_solver.w_store[{p}]' for p in range(45)]:
+        if r not in bits:
+            sys.exit(f'no register {r} in the estimator')
+
+    def vec(name, r):
+        return '{' + ', '.join(f'{name}[{i}]' for i in reversed(bits[r])) + '}'
+
+    def sub(expr, name):
+        return re.sub(r'R\(([^)]*)\)', lambda m: vec(name, m.group(1)), expr)
+
+    def port(n):
+        return 'p_' + re.sub(r'\W', '_', n)
+
+    v = ['module held_step (']
+    decl = [f'  input [{len(ports[n]["bits"]) - 1}:0] {port(n)}' for n in ESTIMATOR_IN]
+    decl += [f'  input [{width - 1}:0] s']
+    v.append(',\n'.join(decl))
+    v.append(');')
+    v.append(f'  wire [{width - 1}:0] dg;')
+    conn = [f'.\\{n} ({port(n)})' for n in ESTIMATOR_IN]
+    driven = set()
+    for k, r in enumerate(regs):
+        conn.append(f'.\\{r}.q ({vec("s", r)})')
+        v.append(f'  wire [{len(bits[r]) - 1}:0] g_d{k};')
+        conn.append(f'.\\{r}.d (g_d{k})')
+        for j, i in enumerate(bits[r]):
+            if i not in driven:
+                driven.add(i)
+                v.append(f'  assign dg[{i}] = g_d{k}[{j}];')
+    v.append('  estimator g_copy (' + ', '.join(conn) + ');')
+    for name, suffix in (('s', ''), ('dg', '_next')):
+        v.append(f"  wire signed [47:0] held_acc{suffix} = {vec(name, 'u_mac_array.acc_a')};")
+        v.append(f"  wire [11:0] held_tag{suffix} = {vec(name, 'u_mac_array.acc_tag')};")
+        v.append(f"  wire signed [47:0] held_rounded{suffix} = (held_acc{suffix} + 48'sd2048) >>> 12;")
+        v.append(f"  wire [15:0] held_short{suffix} = held_rounded{suffix} > 48'sd32767 ? 16'h7fff : "
+                 f"held_rounded{suffix} < -48'sd32768 ? 16'h8000 : held_rounded{suffix}[15:0];")
+    pre = [sub(q, 's') for q in held_facts('')]
+    pre += [sub(q, 's') for q in solver_facts(False)]
+    # a valid result of the W kind while the solver runs is its own and taken
+    pre.append(sub("(!(R(u_mac_array.acc_valid) && held_tag_next[10:8] == 3'd1 && R(u_solver.state) != 0) || "
+                   "(held_tag_next[11] && held_tag_next[0]))", 'dg'))
+    if column_fact:
+        # the column stays while the accumulators keep a W result, at an edge
+        # without reset (a reset edge ends the solve, so no W result is held after it)
+        pre.append(f"(!({port('rst_n')} && !{vec('s', 'u_mac_array.valid_q4')} && held_tag[10:8] == 3'd1 && "
+                   f"{vec('s', 'u_solver.state')} != 0) || {vec('dg', 'u_solver.column')} == {vec('s', 'u_solver.column')})")
+    post = [sub(q, 'dg') for q in held_facts('_next')]
+    v.append('  wire pre = ' + ' && '.join(pre) + ';')
+    for i, term in enumerate(post):
+        v.append(f'  wire post_{i} = {term};')
+    v.append('  always @* if (pre) begin')
+    v += [f'    assert (post_{i});' for i in range(len(post))]
+    v.append('  end')
+    v.append('endmodule')
+    (out / 'step.v').write_text('\n'.join(v) + '\n')
+    (out / 'step.txt').write_text(f'{width} state bits, {len(post)} compared terms\n')
+    yosys(out, 'step', f"""read_json {out / 'comb.json'}
+read_verilog -formal {out / 'step.v'}
+hierarchy -top held_step
+proc
+chformal -lower
+flatten
+opt_clean
+setundef -undriven -zero
+opt -fast
+techmap
+opt -fast
+aigmap
+opt_clean
+write_aiger {out / 'step.aig'}
+""")
+    return sat(out, out / 'step.aig', len(post))
+
+
+# IDLE SET OF THE ESTIMATOR
+# The idle set of gate_quiet.txt, written as SystemVerilog conditions on the
+# estimator's registers: all of it, the registers outside the array and its
+# issue registers, those of the array, and the start of a command (outside
+# the array, with the array's valid flags and tags).
+IDLE_ARRAY = re.compile(r'^(mac_|u_mac_array\.)')
+IDLE_FLOW = re.compile(r'^(mac_valid|mac_tag|u_mac_array\.(valid_q\d|acc_valid|tag_q\d))$')
+IDLE_UNPACKED = {'u_mac_array.partial_a_q': 3, 'u_mac_array.partial_b_q': 3}
+
+
+def quiet_terms(out):
+    terms = []
+    for line in read_list('gate_quiet.txt'):
+        m = re.fullmatch(r'R\(([\w.\[\]]+)\)\s*==\s*(\d+)', line)
+        if not m:
+            sys.exit(f'an idle-set line that the proofs cannot read: {line}')
+        terms.append(m.groups())
+
+    def cond(keep):
+        parts = []
+        for n, value in terms:
+            if keep(n):
+                names = [f'{n}[{k}]' for k in range(IDLE_UNPACKED[n])] if n in IDLE_UNPACKED else [n]
+                parts += [f'(u_estimator.{name} == {value})' for name in names]
+        if not parts:
+            sys.exit('an empty part of the idle set')
+        return ' && '.join(parts)
+
+    sets = {'QUIET_ALL': lambda n: True,
+            'QUIET_CONTROL': lambda n: not IDLE_ARRAY.match(n),
+            'QUIET_ARRAY': lambda n: bool(IDLE_ARRAY.match(n)),
+            'QUIET_START': lambda n: not IDLE_ARRAY.match(n) or bool(IDLE_FLOW.match(n))}
+    (out / 'quiet_terms.svh').write_text(''.join(f'`define {k} {cond(keep)}\n' for k, keep in sets.items()))
+
+
+def lemma(out, top, defines, mode, depth, engine, cuts=(), bounded=False):
+    quiet_terms(out)
+    files = [ROOT / 'rtl' / n for n in ESTIMATOR_RTL] + [HERE / f'{top}.sv', out / 'quiet_terms.svh']
+    cut = ' '.join(f'{top}/w:u_estimator.u_mac_array.{c}' for c in cuts)
+    script = f"""read_slang {' '.join(ESTIMATOR_RTL)} {top}.sv --top {top} -I . {' '.join('-D ' + d for d in defines)}
+prep -top {top}
+memory_map
+opt_clean
+{'cutpoint ' + cut if cut else ''}
+setundef -undriven -zero
+"""
+    return sby(out, top, mode, depth, engine, script, files, bounded)
+
+
+# one command of each kind: its define and the search depth, past the
+# harness's limit for the command and the edge after cmd_done
+COMMANDS = {'estimate': ('OP=0', 275), 'filter': ('OP=1', 195), 'solve': ('OP=2', 525), 'bad': ('OP=2 SHORT_LIMIT', 525)}
+IDLE_LEMMAS = {'drain': ('DRAIN=6', 'bmc', 7, 'abc bmc3'), 'drain-bad': ('DRAIN=5', 'bmc', 6, 'abc bmc3'),
+               'reset': ('RESET=16', 'bmc', 17, 'abc bmc3'), 'reset-bad': ('RESET=2', 'bmc', 3, 'abc bmc3'),
+               'step': ('IDLE_STEP', 'prove', 1, 'smtbmc yices'), 'false': ('FALSE_CLAIM', 'bmc', 40, 'smtbmc yices')}
+
+
 # SEQUENCER AND ESTIMATOR
 def gate_enable(src, dst, clock, enable):
     # The estimator's flops take the core clock with the gate's enable, which
@@ -424,6 +584,19 @@ def main():
     elif name in ('solver', 'solver-bad'):
         free = {f'u_solver.w_store[{p}]': 'R(u_solver.state) != 0' for p in range(45)}
         verdict = step(out, 'solver', free, solver_facts(name == 'solver'), None)
+    elif name.startswith('command-'):
+        if name[len('command-'):] not in COMMANDS:
+            sys.exit(f'unknown proof {name}')
+        defines, depth = COMMANDS[name[len('command-'):]]
+        verdict = lemma(out, 'command_run', defines.split(), 'bmc', depth, 'abc bmc3',
+                        ['product', 'acc_a', 'acc_b'], True)
+    elif name.startswith('idle-'):
+        if name[len('idle-'):] not in IDLE_LEMMAS:
+            sys.exit(f'unknown proof {name}')
+        define, mode, depth, engine = IDLE_LEMMAS[name[len('idle-'):]]
+        verdict = lemma(out, 'idle_lemmas', [define], mode, depth, engine, bounded=True)
+    elif name in ('solver-held', 'solver-held-bad'):
+        verdict = held_step(out, name == 'solver-held')
     elif name in ('solver-rows', 'solver-rows-bad'):
         verdict = rows(out, ['FALSE_CLAIM'] if name.endswith('bad') else [])
     elif name in ('core', 'core-bad'):
