@@ -12,7 +12,9 @@ Release 1.2 is commit d21b1fd. It adds a fabric of spare cells to the base layer
 
 The spare fabric has 160 groups of eleven gates (two inverters, NAND2, NOR2, AND2, OR2, XOR2, MUX2, AOI21, OAI21 and a 4x buffer) and a tie cell, 52 of them with a scan flop: 1,972 cells, 2.3% of the placed cells. Every logic cell lies within 144.5 um of a spare of each gate kind (150 um required) and within 275.2 um of a spare flop (300 um required), which `make check-spare-reach` measures on the routed layout. The hand-off package lists every spare (doc/integration.rst, Spare cells). The metal-only ECO stage was tried on the release layout (run 14, runs/14_eco_trial.rst): two inverter pairs, a buffer and a mux2 taken from spares into four nets with slack, and a spare flop put on a `clk_core` leaf, 16 nets rerouted and no cell added, removed, resized or moved. Its sign-off configuration (signoff/camas_mud_eco.toml, the same limits with a `[frozen]` table against the release layout) ended SIGNOFF PASS in a run with `--record`, whose figures are the rows of camas_mud_eco in runs/signoff.csv. The trial is not a release, and the release layout is unchanged.
 
-Still open, with the figures of run 13: the register port's read-back from the coefficient SRAM keeps 2.59 ns of setup slack at ss, under the 3.0 ns that the other eight read ports keep (3.53 to 4.35 ns), because a register without logic in front of it would add a `clk_cfg` cycle to every coefficient read. The read-capture margin is thin at ff: the worst capture register leads its SRAM pin by its hold requirement plus 0.029 ns (coefficient SRAM, port 1). Three mutants of the drawn thirty survive the bench (the bars of 85% and 70% are met at 90% and 100%), and tests/mutants/README.rst gives the reasons. One of them (mutant 9, the multiplier array's `valid_q4` stuck at 1) is now proved equivalent under the interface's reset rule by the proofs of `make mutant-proofs`, which run in CI. Mutants 25 (the estimator's clock gate open in functional mode) and 27 (the solver's W store written on held results) remain unproved. For each, the step from the original to the mutant is proved under facts of the original design, and some of those facts are not: for 25 that the estimator is idle whenever its gate is closed, and for 27 that no W result is held when a solve starts and that a held W result equals its store entry. The sign-off's mutant check counts all three as survivors, since it judges from free inputs.
+Still open, with the figures of run 13: the register port's read-back from the coefficient SRAM keeps 2.59 ns of setup slack at ss, under the 3.0 ns that the other eight read ports keep (3.53 to 4.35 ns), because a register without logic in front of it would add a `clk_cfg` cycle to every coefficient read. The read-capture margin is thin at ff: the worst capture register leads its SRAM pin by its hold requirement plus 0.029 ns (coefficient SRAM, port 1).
+
+Three mutants of the drawn thirty survive the bench (the bars of 85% and 70% are met at 90% and 100%), and tests/mutants/README.rst gives the reasons. All three (mutant 9, the multiplier array's `valid_q4` stuck at 1; mutant 25, the estimator's clock gate open in functional mode; mutant 27, the solver's W store written on held results) are proved equivalent under the interface's reset rule by the proofs of `make mutant-proofs`, which run in CI. Each proof is mechanized; their composition into the equivalence is an argument written in tests/mutants/README.rst, not one model, and the reset rule (at least 16 core clock edges) and power-up at zero are assumed. The sign-off's mutant check counts all three as survivors, since it judges from free inputs.
 
 The RTL is complete at full size (doc/plan.rst, RTL freeze). It passes its bench against the bit-exact model and goes from a clean checkout through synthesis, floorplan, scan, placement with the spare cells, clock trees, routing, a post-route ECO and the hand-off views in about 15 minutes. The hand-off package for the chip's integration and clock owners is described in doc/integration.rst.
 
@@ -73,7 +75,7 @@ Both runs are recorded under runs/. The README names the commit as the release, 
 | `make spare-mix` | the cell kinds of the control logic in the synthesized netlist, from which the spare mix was chosen |
 | `make eco-trial`, `make eco-trial-bad` | the trial metal-only ECO on the routed layout in build/camas_mud_eco/ (target netlist, patch on spare cells, rerouted nets, fill, extraction, GDS), checked with `signoff run signoff/camas_mud_eco.toml`; and its checks each failing on a moved, resized or removed cell, a bad patch and a moved component |
 | `make bench-rx-timing-bad` | the rx timing run on a copy of the top that takes the rx inputs at the falling edge, which must fail |
-| `make mutant-proofs`, `make mutant-proofs-bad` | the proofs behind the surviving mutants (tests/mutants/README.rst, Proofs) in build/proofs/, and seven bad cases, each of which must be refuted |
+| `make mutant-proofs`, `make mutant-proofs-bad` | the eighteen proofs behind the surviving mutants (tests/mutants/README.rst, Proofs) in build/proofs/, and twelve bad cases, each of which must be refuted |
 | `python3 -m model.ber`, `python3 -m model.schedule` | bit error rates of the fixed-point model and the float reference, and the cycle budget |
 
 The project needs the machine's tools: synthesis, place and route, the simulator and the equivalence checker (see tools/README.rst for their versions and which step each runs), OpenROAD, Yosys with SymbiYosys, ABC and Yices, Verilator, KLayout, Magic and Netgen, the sky130A kit with sky130_sram_macros under `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. `scripts/install_deps.sh` checks them. Build outputs go to build/, which may be a link to a cache folder.
