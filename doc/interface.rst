@@ -69,7 +69,7 @@ Ports
    * - ``cfg_irq``
      - out
      - ``clk_cfg``
-     - interrupt, high while an enabled status bit is set
+     - level interrupt, high while ``IRQ_ENABLE`` bit 31 is set and a status bit is set with its enable (see Interrupt)
    * - ``test_mode``
      - in
      - static
@@ -99,7 +99,7 @@ Each reset may assert and release at any time, alone or with the others. The blo
    * - ``rst_core_n``
      - The core returns to idle. The running burst and the carrier queue are abandoned without records. The record buffer is emptied; a record that was being sent stops where it is, so the decoder sees a record without its last word and discards it. ``sb_valid`` is low from two edges after the assertion until the release. Window sequence numbers, drop and record counters and the core-side status bits return to zero. The sample FIFO is cleared, samples arriving during the reset are lost, and after the release each carrier starts again at its next ``rx_burst_start``. SRAM contents, including the coefficient tables, are kept. Register accesses to core-side resources (see the register table) complete with SLVERR while the core is in reset; the ``clk_cfg`` registers keep their values.
    * - ``rst_cfg_n``
-     - All registers of the ``clk_cfg`` domain return to their reset values, so every carrier and every table is disabled and the interrupt is low. An AXI transaction in progress is abandoned without a response; the ready outputs are low until the release. A coefficient write is either completed or not started, never partial. The running burst uses the settings it copied at its start and finishes normally; later windows of disabled carriers are ignored. The coefficient tables keep their contents.
+     - All registers of the ``clk_cfg`` domain return to their reset values, so every carrier, every table and every interrupt enable is disabled (``IRQ_ENABLE`` reads 0x8000_0000) and the interrupt is low. ``IRQ_STATUS`` belongs to the core and keeps its bits. An AXI transaction in progress is abandoned without a response; the ready outputs are low until the release. A coefficient write is either completed or not started, never partial. The running burst uses the settings it copied at its start and finishes normally; later windows of disabled carriers are ignored. The coefficient tables keep their contents.
    * - ``rst_rx_n``
      - The sample FIFO is cleared and samples are ignored until the release. The core marks every open window (one whose 160 samples are not all written) as having lost samples and drops it with reason 3. Each carrier starts again at its next ``rx_burst_start``. Windows already complete are not affected.
 
@@ -211,7 +211,7 @@ AXI4-Lite on ``clk_cfg``. Write address and write data may arrive in either orde
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D55_4401
+     - 0x4D55_4402. [7:0] is the revision of the register interface (see Revisions)
    * - 0x004
      - ``CTRL``
      - RW
@@ -231,7 +231,7 @@ AXI4-Lite on ``clk_cfg``. Write address and write data may arrive in either orde
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
-     - the same bits; ``cfg_irq`` is high while any bit is set in both. Reset 0
+     - [16:0] enable of each ``IRQ_STATUS`` bit, [31] master enable of ``cfg_irq``, written with ``cfg_wstrb[3]``. [30:17] read 0. Reset 0x8000_0000
    * - 0x040 + 4c
      - ``CARRIER_CFG`` c
      - RW
@@ -253,10 +253,39 @@ Writes to read-only registers (``ID``, ``STATUS``, ``RECORD_COUNT``) are ignored
 
 A write to ``COEF`` completes with SLVERR and changes nothing when the table's ``TABLE_EN`` bit is set or the running burst uses the table. Reads of ``COEF`` are always allowed outside a core reset. So the detector never reads a table word that software is writing.
 
+Interrupt
+^^^^^^^^^
+
+``cfg_irq`` is driven by one ``clk_cfg`` register. After every ``clk_cfg`` edge it holds the value that ``IRQ_ENABLE[31] & |(IRQ_STATUS[16:0] & IRQ_ENABLE[16:0])`` had just before that edge. Bit 31, the other enables and the status bits therefore reach the port through the same register:
+
+- After a write to ``IRQ_ENABLE`` (bit 31 or any enable) or a clear of ``IRQ_STATUS``, ``cfg_irq`` takes the new value at the ``clk_cfg`` edge after the one that raises the write's ``cfg_bvalid``.
+- A status event sets its bit at a ``clk_core`` edge, and ``cfg_irq`` follows at the next ``clk_cfg`` edge (12 or 24 ns later).
+
+Bit 31 masks the whole block. The chip's interrupt controller shares one line between several blocks, so software must be able to silence this block in one write. Clearing bit 31 with ``cfg_wstrb`` = 1000 does that and keeps the seventeen per-event enables. Masking by writing the enables to zero would need a read-modify-write to restore them later, and that races the event handler, because an enable that the handler changes between the read and the write back is lost. Events that arrive while the block is masked set their status bits as usual and raise ``cfg_irq`` when bit 31 is set again, with the latency above.
+
+Bit 31 resets to 1, so that software written for revision 0x01, which has no master enable, finds the interrupt enabled as before and works unchanged. Note that this holds only for software that writes ``IRQ_ENABLE`` with ``cfg_wstrb[3]`` low or with bit 31 set. A write of the enables with all four strobes and bit 31 at 0 (0x0001_FFFF with strobes 1111, for example) clears bit 31 and masks the block. Revision 0x01 reads bit 31 as 0 and ignores writes to it, so software that sets bit 31 in every enable write works with both revisions.
+
+Revisions
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - revision
+     - ``ID``
+     - change
+   * - 0x01
+     - 0x4D55_4401
+     - first revision, in release 1.2 and earlier
+   * - 0x02
+     - 0x4D55_4402
+     - ``IRQ_ENABLE`` bit 31, the master enable of ``cfg_irq``. Everything else is as in 0x01
+
 Coefficient tables
 ^^^^^^^^^^^^^^^^^^
 
-Each of the four tables has 128 words. Words 0 to 109 hold the pseudo-inverse P for the carrier's pair of training sequences and arrival offsets: ten rows (row r = user x 5 + tap) by 22 columns (column j is sample n0 + j of the window, with n0 = 65 + max(d0, d1)), signed 16-bit values with 15 fraction bits. Word r x 11 + j/2 holds column 2(j/2) in [15:0] and column 2(j/2) + 1 in [31:16]. Columns whose sample is not inside both users' training sequences, the last |d0 - d1| ones, must be zero. Word 120 holds user 0's 26 training symbols and word 121 user 1's, bit i for symbol 61 + i, 1 for -1. Other words are not read.
+Each of the four tables has 128 words. Words 0 to 109 hold the pseudo-inverse P for the carrier's pair of training sequences and arrival offsets: ten rows (row r = user x 5 + tap) by 22 columns (column j is sample n0 + j of the window, with n0 = 65 + max(d0, d1)), signed 16-bit values with 15 fraction bits. Word r x 11 + j/2 holds column 2(j/2) in [15:0] and column 2(j/2) + 1 in [31:16]. Columns whose sample is not inside both users' training sequences, the last ``|d0 - d1|`` ones, must be zero. Word 120 holds user 0's 26 training symbols and word 121 user 1's, bit i for symbol 61 + i, 1 for -1. Other words are not read.
 
 When requests meet
 ------------------
@@ -275,6 +304,12 @@ When requests meet
      - the drop is counted after the clear (the count reads 1)
    * - an ``IRQ_STATUS`` clear and a new event of that bit in the same cycle
      - the bit stays set
+   * - a write of ``IRQ_ENABLE`` bit 31 and an ``IRQ_STATUS`` event set at the ``clk_core`` edge that raises the write's ``cfg_bvalid`` or at the one 12 ns before it
+     - the status bit is set either way, and from the next ``clk_cfg`` edge ``cfg_irq`` follows the written bit 31. An event at the earlier edge meets the old bit 31 at the write's edge, so a mask written then can leave ``cfg_irq`` high for that one ``clk_cfg`` cycle
+   * - a write of ``IRQ_ENABLE`` bit 31 and a clear of ``IRQ_STATUS`` issued together
+     - the port takes one write at a time, so they take effect in the order in which the port accepts them, each reaching ``cfg_irq`` at the next ``clk_cfg`` edge, and the outcome is that of the two writes in that order
+   * - a write of ``IRQ_ENABLE`` and a ``clk_cfg`` reset
+     - ``IRQ_ENABLE`` reads 0x8000_0000 after the release whether or not the write took effect. ``cfg_irq`` is low from the edge at which the reset acts and stays low until an enable is set. Software that keeps the block masked must clear bit 31 again before it sets an enable
    * - a ``COEF`` write and the start of a burst on the same table
      - cannot collide: a burst starts only on an enabled table, and writes to an enabled table are refused
    * - a write to ``CARRIER_CFG``, ``CTRL`` or ``TABLE_EN`` during a burst

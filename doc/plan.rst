@@ -3,7 +3,7 @@ Camas-MUD plan
 
 Camas-MUD detects the two GMSK users that share an uplink timeslot on paired training sequences (VAMOS). One instance serves the eight carriers of the chip. For every paired burst it estimates both users' channels jointly, equalizes the stronger user, subtracts it, equalizes the weaker user on the residual, and then refines both channels from the decisions in up to two more passes. The soft values of the last pass leave on the east port as one 59-word record per burst.
 
-The block is one flat level, ``camas_mud``, in sky130hd at 83.33 MHz (``clk_core``, 12.0 ns), with eight SRAMs and about 37,000 cells. This document is the specification. Ports, registers, records, resets and collision outcomes are in the Camas-MUD interface document, and the reference model in model/ follows this document bit for bit.
+The block is one flat level, ``camas_mud``, in sky130hd at 83.33 MHz (``clk_core``, 12.0 ns), with eight SRAMs and about 37,000 cells. This document is the specification. Ports, registers (interface revision 0x02), records, resets and collision outcomes are in the Camas-MUD interface document, and the reference model in model/ follows this document bit for bit.
 
 Data flow
 ---------
@@ -39,7 +39,7 @@ Samples arrive on ``clk_rx`` through an 8-entry asynchronous FIFO. Ingest derota
    * - ``u_sequencer``
      - carrier queue, admission, phase order, clock-gate enables, drops
    * - ``u_cfg_regs``
-     - AXI4-Lite registers and coefficient access (``clk_cfg``)
+     - AXI4-Lite registers, coefficient access and the interrupt output (``clk_cfg``)
 
 Each user u of a carrier has an arrival offset d_u of 0 to 3 symbols (``CARRIER_CFG``), so the two handsets may arrive at different timing advances. The sequencer copies both offsets, the carrier's table number, the pass count and the soft gain at burst start and holds them for the burst. The estimate window, the matched filter, cancel and re-estimation all apply the offsets, and software builds each pseudo-inverse table for one pair of training sequences and one pair of offsets. Carriers may share a table only when they share both.
 
@@ -570,7 +570,7 @@ Clocking
      - test, shift only
      - every register in shift mode
 
-Each functional clock passes a ``clock_mux`` at the root (``u_clkmux_core``, ``u_clkmux_cfg``, ``u_clkmux_rx``), which selects ``scan_clk`` when ``test_mode`` is high. The modes are func and shift. Crossings between ``clk_cfg`` and ``clk_core`` are timed as synchronous, since both come from one PLL with aligned edges, so ``clk_cfg`` is balanced to within 0.3 ns of the ``clk_core`` mean. Commands from ``clk_cfg`` are levels held for at least one of its cycles, and events from the core are held in sticky bits until ``clk_cfg`` clears them.
+Each functional clock passes a ``clock_mux`` at the root (``u_clkmux_core``, ``u_clkmux_cfg``, ``u_clkmux_rx``), which selects ``scan_clk`` when ``test_mode`` is high. The modes are func and shift. Crossings between ``clk_cfg`` and ``clk_core`` are timed as synchronous, since both come from one PLL with aligned edges, so ``clk_cfg`` is balanced to within 0.3 ns of the ``clk_core`` mean. Commands from ``clk_cfg`` are levels held for at least one of its cycles, and events from the core are held in sticky bits until ``clk_cfg`` clears them. ``cfg_irq`` is a single ``clk_cfg`` register fed from those bits and from the enables and master enable of ``IRQ_ENABLE``, so the status bits reach it on timed ``clk_core`` to ``clk_cfg`` paths.
 
 The estimator and the trellis take ``clk_core`` through clock gates (``u_cg_estimator``, ``u_cg_trellis``) that the sequencer enables. The estimator clock runs from the admission of a burst until its record closes, except while the sequencer waits for cancel to finish after the stronger user's detection. The trellis clock runs from the start of each detection until its matched filter and traceback are done. Between bursts both clocks are stopped. Both run while the core is in reset, so that the synchronous reset reaches the gated registers, and ``scan_en`` opens both gates for shift.
 
