@@ -162,10 +162,13 @@ $(VIEWS_DIR)/$(DESIGN)_clock_schedule.csv: $(BUILD)/final.def constraints/clock_
 
 # SPARE CELLS
 # Instance, kind, master, group, placement origin and orientation of every
-# spare cell and tie cell, for a metal-only change.
-$(VIEWS_DIR)/$(DESIGN)_spares.csv: $(BUILD)/final.def scripts/checks/spare_list.py scripts/checks/spare_reach.py
+# spare cell and tie cell, for a metal-only change, and whether the final
+# netlist already uses it.
+$(VIEWS_DIR)/$(DESIGN)_spares.csv: $(BUILD)/final.def $(BUILD)/final.v scripts/checks/spare_list.py \
+  scripts/checks/spare_reach.py
 	mkdir -p $(@D)
-	python3 scripts/checks/spare_list.py --def $< --kinds $(SPARE_KINDS) --out $@
+	python3 scripts/checks/spare_list.py --def $< --netlist $(BUILD)/final.v --lef $(CELL_LEF) --kinds $(SPARE_KINDS) \
+	  --out $@
 
 # CHECKS ON BAD INPUTS
 # Each hand-off check must fail on a spoilt copy of its input: the abstract

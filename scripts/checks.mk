@@ -37,20 +37,36 @@ $(CHECKS_DIR)/models/%.v: $(SRAM_DIR)/verilog/%.v
 # SCAN SHIFT
 SCAN_SHIFT = python3 $(CHECK_SCRIPTS)/scan_shift.py --top $(DESIGN) --chains $(SCAN_CHAINS) \
   --threads $(CHECK_THREADS) --models $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODELS)
+SCAN_LEFT_OUT = $(if $(CHECK_LEFT_OUT),--left-out $(CHECK_LEFT_OUT))
 
-check-scan-shift: $(CHECK_FINAL_NETLIST) $(CHECK_CHAINS) $(SRAM_MODELS)
-	$(SCAN_SHIFT) --netlist $(CHECK_FINAL_NETLIST) --report $(CHECK_CHAINS) --out $(CHECKS_DIR)/scan_shift
+# A register name that no netlist has
+SCAN_ABSENT_REGISTER = u_cfg_regs.absent_q
 
-check-scan-shift-bad: $(CHECK_FINAL_NETLIST) $(SRAM_MODELS)
+check-scan-shift: $(CHECK_FINAL_NETLIST) $(CHECK_CHAINS) $(SRAM_MODELS) $(CHECK_LEFT_OUT)
+	$(SCAN_SHIFT) --netlist $(CHECK_FINAL_NETLIST) --report $(CHECK_CHAINS) --out $(CHECKS_DIR)/scan_shift $(SCAN_LEFT_OUT)
+
+# Each bad netlist gets the list of registers left out of the chains, so that
+# it fails for its own fault alone: a scan enable tied low, a plain flop taken
+# out of its chain, and a list that names a register the netlist lacks.
+check-scan-shift-bad: $(CHECK_FINAL_NETLIST) $(SRAM_MODELS) $(CHECK_LEFT_OUT)
 	mkdir -p $(CHECKS_DIR)/bad
 	python3 $(CHECK_CASES)/generate.py scan-enable $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/bad/scan_enable.v
-	$(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad/scan_enable.v --out $(CHECKS_DIR)/bad/scan_shift \
+	$(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad/scan_enable.v --out $(CHECKS_DIR)/bad/scan_shift $(SCAN_LEFT_OUT) \
 	  > $(CHECKS_DIR)/bad/scan_shift.log 2>&1; rc=$$?; cat $(CHECKS_DIR)/bad/scan_shift.log; \
 	  test $$rc -eq 1 && grep -q '^scan_chain[0-9]*_shift_errors [1-9][0-9]* 0 FAIL$$' $(CHECKS_DIR)/bad/scan_shift.log
-	python3 $(CHECK_CASES)/generate.py unchain-flop $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/bad/unchained.v
-	$(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad/unchained.v --out $(CHECKS_DIR)/bad/scan_unchained \
+	python3 $(CHECK_CASES)/generate.py unchain-flop $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/bad/unchained.v \
+	  | tee $(CHECKS_DIR)/bad/unchained.txt
+	$(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad/unchained.v --out $(CHECKS_DIR)/bad/scan_unchained $(SCAN_LEFT_OUT) \
 	  > $(CHECKS_DIR)/bad/scan_unchained.log 2>&1; rc=$$?; grep -v ': spare flop, held' $(CHECKS_DIR)/bad/scan_unchained.log; \
-	  test $$rc -eq 1 && grep -q '^scan_flops_outside_chains 1 0 FAIL$$' $(CHECKS_DIR)/bad/scan_unchained.log
+	  flop=$$(sed -n 's/^took \([^ ]*\) out of its chain.*/\1/p' $(CHECKS_DIR)/bad/unchained.txt); flop=$${flop#\\}; \
+	  test $$rc -eq 1 && test -n "$$flop" && grep -q '^scan_flops_outside_chains 1 0 FAIL$$' $(CHECKS_DIR)/bad/scan_unchained.log && \
+	  grep -F "  $$flop (" $(CHECKS_DIR)/bad/scan_unchained.log | grep -q ': outside the chains and not a spare$$'
+	{ $(if $(CHECK_LEFT_OUT),cat $(CHECK_LEFT_OUT);) echo "$(SCAN_ABSENT_REGISTER) a register that is not there"; } \
+	  > $(CHECKS_DIR)/bad/left_out.txt
+	$(SCAN_SHIFT) --netlist $(CHECK_FINAL_NETLIST) --out $(CHECKS_DIR)/bad/scan_left_out --left-out $(CHECKS_DIR)/bad/left_out.txt \
+	  > $(CHECKS_DIR)/bad/scan_left_out.log 2>&1; rc=$$?; grep -v ': spare flop, held' $(CHECKS_DIR)/bad/scan_left_out.log; \
+	  test $$rc -eq 1 && grep -q '^scan_flops_outside_chains 1 0 FAIL$$' $(CHECKS_DIR)/bad/scan_left_out.log && \
+	  grep -q '^  $(SCAN_ABSENT_REGISTER): listed as left out of the chains' $(CHECKS_DIR)/bad/scan_left_out.log
 
 # FOUR-STATE RUN
 # The simulator command comes from the tools include as a function of the
@@ -127,26 +143,50 @@ check-shift-capture-bad:
 	  grep -q '^shift_capture_faults 2 0 FAIL$$' $(CHECKS_DIR)/bad/shift_capture_spare.log
 
 # SPARE REACH
-# Reach is measured on the routed layout, and the free tracks around each
-# group come from the global router's own GCell figures of the same layout.
+# Reach is measured on the routed layout to the spares that the final netlist
+# leaves free, and the free tracks around each group come from the global
+# router's own GCell figures of the same layout.
 CHECK_GCELLS ?= $(REPORTS)/groute_gcells.txt
 SPARE_LIMITS = --lef $(CHECK_LEFS) --kinds $(SPARE_KINDS) --reach $(SPARE_REACH_UM) --flop-reach $(SPARE_FLOP_REACH_UM)
 SPARE_REACH = python3 $(CHECK_SCRIPTS)/spare_reach.py $(SPARE_LIMITS)
+SPARE_LIST = python3 $(CHECK_SCRIPTS)/spare_list.py --lef $(CELL_LEF) --kinds $(SPARE_KINDS)
 
-check-spare-reach: $(CHECK_FINAL_DEF) $(MACRO_LEFS)
-	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --gcells $(CHECK_GCELLS)
+# The kind whose spares the bad netlist puts to use, and the cell that the
+# other bad netlist lacks
+SPARE_BAD_KIND = xor2
+SPARE_BAD_CELL = spare_0_inv_0
 
-# The first copy lacks the group that alone reaches the most logic cells, the
-# second has met2 full in every GCell, and the third run has no GCell figures.
-check-spare-reach-bad: $(CHECK_FINAL_DEF) $(MACRO_LEFS)
+check-spare-reach: $(CHECK_FINAL_DEF) $(CHECK_FINAL_NETLIST) $(MACRO_LEFS)
+	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECK_FINAL_NETLIST) --gcells $(CHECK_GCELLS)
+
+# The first copy of the layout lacks the group that alone reaches the most
+# logic cells, the second has met2 full in every GCell, and the third run has
+# no GCell figures. The first copy of the netlist wires every spare of one
+# kind near the middle of the die into the design, and the second lacks a
+# spare, which the spare list must refuse as well as a missing netlist.
+check-spare-reach-bad: $(CHECK_FINAL_DEF) $(CHECK_FINAL_NETLIST) $(MACRO_LEFS)
 	mkdir -p $(CHECKS_DIR)/bad
 	python3 $(CHECK_CASES)/generate.py drop-spare-group $(CHECK_FINAL_DEF) $(CHECKS_DIR)/bad/spare_reach.def $(SPARE_LIMITS)
-	$(SPARE_REACH) --def $(CHECKS_DIR)/bad/spare_reach.def --gcells $(CHECK_GCELLS) > $(CHECKS_DIR)/bad/spare_reach.log; \
-	  rc=$$?; grep -v '^  group' $(CHECKS_DIR)/bad/spare_reach.log; \
+	$(SPARE_REACH) --def $(CHECKS_DIR)/bad/spare_reach.def --netlist $(CHECK_FINAL_NETLIST) --gcells $(CHECK_GCELLS) \
+	  > $(CHECKS_DIR)/bad/spare_reach.log; rc=$$?; grep -v '^  group' $(CHECKS_DIR)/bad/spare_reach.log; \
 	  test $$rc -eq 1 && grep -q '^spare_reach_[a-z0-9]*_um [0-9.]* [0-9.]* FAIL$$' $(CHECKS_DIR)/bad/spare_reach.log
 	python3 $(CHECK_CASES)/generate.py fill-gcells $(CHECK_GCELLS) $(CHECKS_DIR)/bad/groute_gcells.txt met2
-	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --gcells $(CHECKS_DIR)/bad/groute_gcells.txt > $(CHECKS_DIR)/bad/spare_tracks.log; \
-	  rc=$$?; grep '^spare_free_tracks' $(CHECKS_DIR)/bad/spare_tracks.log; \
+	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECK_FINAL_NETLIST) --gcells $(CHECKS_DIR)/bad/groute_gcells.txt \
+	  > $(CHECKS_DIR)/bad/spare_tracks.log; rc=$$?; grep '^spare_free_tracks' $(CHECKS_DIR)/bad/spare_tracks.log; \
 	  test $$rc -eq 1 && grep -q '^spare_free_tracks_met2_min 0 1 FAIL$$' $(CHECKS_DIR)/bad/spare_tracks.log
 	rm -f $(CHECKS_DIR)/bad/no_gcells.txt
-	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --gcells $(CHECKS_DIR)/bad/no_gcells.txt; test $$? -eq 2
+	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECK_FINAL_NETLIST) --gcells $(CHECKS_DIR)/bad/no_gcells.txt; \
+	  test $$? -eq 2
+	python3 $(CHECK_CASES)/generate.py use-spares $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/bad/spares_used.v \
+	  --def $(CHECK_FINAL_DEF) --lef $(CHECK_LEFS) --kind $(SPARE_BAD_KIND) --reach $(SPARE_REACH_UM)
+	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECKS_DIR)/bad/spares_used.v --gcells $(CHECK_GCELLS) \
+	  > $(CHECKS_DIR)/bad/spares_used.log; rc=$$?; grep '^spare_reach_$(SPARE_BAD_KIND)_um' $(CHECKS_DIR)/bad/spares_used.log; \
+	  test $$rc -eq 1 && grep -q '^spare_reach_$(SPARE_BAD_KIND)_um [0-9.]* $(SPARE_REACH_UM) FAIL$$' $(CHECKS_DIR)/bad/spares_used.log
+	python3 $(CHECK_CASES)/generate.py drop-cell $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/bad/spare_missing.v $(SPARE_BAD_CELL)
+	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECKS_DIR)/bad/spare_missing.v --gcells $(CHECK_GCELLS); \
+	  test $$? -eq 2
+	$(SPARE_LIST) --def $(CHECK_FINAL_DEF) --netlist $(CHECKS_DIR)/bad/spare_missing.v --out $(CHECKS_DIR)/bad/spares.csv; \
+	  test $$? -eq 2
+	rm -f $(CHECKS_DIR)/bad/no_netlist.v
+	$(SPARE_LIST) --def $(CHECK_FINAL_DEF) --netlist $(CHECKS_DIR)/bad/no_netlist.v --out $(CHECKS_DIR)/bad/spares.csv; \
+	  test $$? -eq 2

@@ -23,7 +23,25 @@ parser.add_argument("--report", help="the flow's chain report, whose lengths mus
 parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", type=int, default=2)
+parser.add_argument("--left-out", help="registers that a metal-only change put outside the chains, a name and "
+                    "its reason on each line")
 args = parser.parse_args()
+
+# Registers that a metal-only change added from spare flops cannot join a chain
+# without moving a cell, so they are named with their reason.
+left_out = {}
+if args.left_out:
+    try:
+        with open(args.left_out) as file:
+            for line in file:
+                if not line.strip() or line.startswith("#"):
+                    continue
+                words = line.split(None, 1)
+                if len(words) != 2:
+                    fail(f"{args.left_out}: no reason on the line for {words[0]}")
+                left_out[words[0]] = words[1].strip()
+    except OSError as error:
+        fail(f"cannot read {args.left_out}: {error}")
 
 netlist = Netlist(args.netlist, args.top)
 loads = defaultdict(list)
@@ -119,7 +137,9 @@ for index, (cell, name, pins) in enumerate(netlist.instances):
     if index in chained or not REGISTER.search(cell):
         continue
     loose = loose_pins(cell, pins, low)
-    if spare_of(name) and not loose:
+    if name in left_out:
+        print(f"  {name} ({cell}): left out of the chains, {left_out.pop(name)}")
+    elif spare_of(name) and not loose:
         print(f"  {name} ({cell}): spare flop, held out of the chains with clock, data and scan enable tied low")
         spares += 1
     elif spare_of(name):
@@ -129,6 +149,9 @@ for index, (cell, name, pins) in enumerate(netlist.instances):
         print(f"  {name} ({cell}): outside the chains and not a spare")
         outside += 1
 print(f"spare flops held out of the chains: {spares}")
+for name in sorted(left_out):
+    print(f"  {name}: listed as left out of the chains, but no register of that name is outside them")
+    outside += 1
 results.append(figure("scan_flops_outside_chains", outside, 0, outside == 0))
 
 # HARNESS

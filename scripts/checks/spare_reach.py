@@ -6,7 +6,7 @@ from collections import defaultdict
 
 import numpy as np
 
-from netlist import fail, figure, is_logic, name_of, read_lef
+from netlist import Netlist, fail, figure, is_logic, name_of, read_lef
 
 SPARE = re.compile(r"^spare_(\d+)_(?:(tie)|([a-z]+\d*)_(\d+))$")
 TRACK_LAYERS = ("met2", "met3")
@@ -19,6 +19,11 @@ def spare_of(name):
     if not match:
         return None
     return int(match.group(1)), match.group(2) or match.group(3)
+
+
+def group_member(name, group):
+    spare = spare_of(name)
+    return spare is not None and spare[0] == group
 
 
 def natural(name):
@@ -46,6 +51,91 @@ def loose_pins(cell, pins, low):
     """Clock, data and scan pins of a flop that are not held low."""
     names = ["CLK", "D"] + (["SCD", "SCE"] if "__sdf" in cell else [])
     return [name for name in names if pins.get(name) not in low]
+
+
+# USE
+def read_pins(paths, masters):
+    """Signal pins of the given masters with their LEF directions."""
+    pins = {}
+    for path in paths:
+        try:
+            with open(path) as f:
+                text = f.read()
+        except OSError as error:
+            fail(f"{path}: {error}")
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            if macro.group(1) not in masters:
+                continue
+            pins[macro.group(1)] = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", macro.group(2), re.S | re.M):
+                if re.search(r"\bUSE\s+(POWER|GROUND)\b", pin.group(2)):
+                    continue
+                direction = re.search(r"\bDIRECTION\s+(\w+)", pin.group(2))
+                if direction is None:
+                    fail(f"{path}: pin {pin.group(1)} of {macro.group(1)} has no direction")
+                pins[macro.group(1)][pin.group(1)] = direction.group(1)
+    for master in sorted(set(masters) - set(pins)):
+        fail(f"{master} is in no LEF given, so the direction of its pins is unknown")
+    return pins
+
+
+def spare_use(path, spares, pins):
+    """For each spare and tie cell, the connections that make it used, none where it is free.
+
+    A gate or flop is used when an input is on a net other than its group's
+    tie net or its output drives anything, a tie cell when anything outside
+    its group hangs on it.
+    """
+    try:
+        design = Netlist(path)
+    except OSError as error:
+        fail(f"{path}: {error}")
+    except (IndexError, ValueError) as error:
+        fail(f"{path}: unparsable netlist ({error})")
+    cells = {name: (cell, connections) for cell, name, connections in design.instances}
+    users = defaultdict(list)
+    for _, name, connections in design.instances:
+        for net in connections.values():
+            users[net].append(name)
+    for left, right in design.assigns:
+        users[left].append("an assign")
+        users[right].append("an assign")
+    for net in list(users):
+        if net.split("[")[0] in design.ports:
+            users[net].append("a port")
+
+    # SAME CELLS
+    missing = [spare["name"] for spare in spares if spare["name"] not in cells]
+    if missing:
+        fail(f"{path}: the netlist lacks {len(missing)} spare cells of the layout "
+             f"({', '.join(sorted(missing, key=natural)[:5])}), so it belongs to another layout")
+    changed = [spare["name"] for spare in spares if cells[spare["name"]][0] != spare["master"]]
+    if changed:
+        fail(f"{path}: {len(changed)} spare cells have other masters than in the layout "
+             f"({', '.join(sorted(changed, key=natural)[:5])}), so it belongs to another layout")
+
+    ties = {}
+    for spare in spares:
+        if spare["kind"] == "tie":
+            ties[spare["group"]] = cells[spare["name"]][1].get("LO")
+    use = {}
+    for spare in spares:
+        _, connections = cells[spare["name"]]
+        reasons = []
+        for pin, direction in sorted(pins[spare["master"]].items()):
+            net = connections.get(pin) or None
+            if direction == "OUTPUT" or spare["kind"] == "tie":
+                if net is None:
+                    continue
+                others = [user for user in users[net] if user != spare["name"]]
+                if spare["kind"] == "tie":
+                    others = [user for user in others if not group_member(user, spare["group"])]
+                if others:
+                    reasons.append(f"{pin} drives {net}")
+            elif net is None or net != ties.get(spare["group"]):
+                reasons.append(f"{pin} on {net or 'no net'}")
+        use[spare["name"]] = reasons
+    return use
 
 
 # PLACEMENT
@@ -209,6 +299,7 @@ def free_tracks(grid, box, margin):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--netlist", required=True, help="the final netlist, which tells used spares from free ones")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gcells", required=True, help="the global router's GCell capacity and usage")
     parser.add_argument("--kinds", nargs="+", required=True)
@@ -221,6 +312,7 @@ def main():
     grid = read_gcells(args.gcells, units, die)
     if not logic:
         fail(f"{args.def_path}: no logic cell")
+    use = spare_use(args.netlist, spares, read_pins(args.lef, {spare["master"] for spare in spares}))
     cells = np.array([(x, y) for _, x, y in logic])
     limits = {kind: args.flop_reach if kind == "flop" else args.reach for kind in args.kinds}
     results = []
@@ -231,19 +323,32 @@ def main():
         print(f"  {name}: not a spare of a known kind")
     results.append(figure("spare_unknown_names", len(unknown), 0, not unknown))
 
+    # USED SPARES
+    # A spare that a metal-only change has wired into the design is no longer
+    # at hand for the next one, so reach counts free spares only.
+    used = sorted((spare for spare in spares if use[spare["name"]] and spare["kind"] != "tie"),
+                  key=lambda spare: natural(spare["name"]))
+    free = [spare for spare in spares if not use[spare["name"]] and spare["kind"] != "tie"]
+    print(f"used spares left out of the reach: {len(used)}")
+    for spare in used:
+        print(f"  {spare['name']} ({spare['kind']}, group {spare['group']}): {', '.join(use[spare['name']])}")
+    for spare in spares:
+        if spare["kind"] == "tie" and use[spare["name"]]:
+            print(f"  {spare['name']} also holds cells outside its group: {', '.join(use[spare['name']])}")
+
     # REACH PER KIND
     for kind in args.kinds:
-        members = [spare for spare in spares if spare["kind"] == kind]
+        members = [spare for spare in free if spare["kind"] == kind]
         if not members:
             results.append(figure(f"spare_reach_{kind}_um", "none", f"{limits[kind]:g}", False))
-            print(f"  no spare {kind}, so all {len(logic)} logic cells are out of reach")
+            print(f"  no free spare {kind}, so all {len(logic)} logic cells are out of reach")
             continue
         distance, index = nearest(cells, np.array([centre(spare["box"]) for spare in members]))
         worst = int(np.argmax(distance))
         over = int((distance > limits[kind]).sum())
         results.append(figure(f"spare_reach_{kind}_um", f"{distance[worst]:.1f}", f"{limits[kind]:g}", over == 0))
         name, x, y = logic[worst]
-        print(f"  {len(members)} spares, {over} of {len(logic)} logic cells over, worst {name} "
+        print(f"  {len(members)} free spares, {over} of {len(logic)} logic cells over, worst {name} "
               f"at ({x:.1f}, {y:.1f}) um, nearest {members[index[worst]]['name']}")
 
     # GROUPS
@@ -253,7 +358,7 @@ def main():
     for spare in spares:
         by_group[spare["group"]].append(spare)
     groups = sorted(by_group)
-    alone = sole_cover(cells, spares, args.kinds, limits, groups)
+    alone = sole_cover(cells, free, args.kinds, limits, groups)
     layers = grid[0]
     lowest = {name: None for name in TRACK_LAYERS}
     starved = []
@@ -263,6 +368,11 @@ def main():
         counts[spare["kind"]] += 1
     print(f"spare groups: {len(groups)}, spare cells: {len(spares)}, logic cells: {len(logic)}")
     print("  spare cells by kind: " + ", ".join(f"{kind} {counts[kind]}" for kind in args.kinds + ["tie"]))
+    if used:
+        left = defaultdict(int)
+        for spare in free:
+            left[spare["kind"]] += 1
+        print("  free spares by kind: " + ", ".join(f"{kind} {left[kind]}" for kind in args.kinds))
     for group in groups:
         members = sorted(by_group[group], key=lambda spare: natural(spare["name"]))
         boxes = np.array([spare["box"] for spare in members])
@@ -276,9 +386,12 @@ def main():
         if "tie" not in kinds:
             untied.append(group)
         listed = ", ".join(kind if count == 1 else f"{kind} {count}" for kind, count in kinds.items())
-        free = " ".join(f"{name} {tracks[name]}" for name in layers)
+        taken = [spare["name"] for spare in members if use[spare["name"]] and spare["kind"] != "tie"]
+        if taken:
+            listed += f", {len(taken)} used"
+        track_list = " ".join(f"{name} {tracks[name]}" for name in layers)
         print(f"  group {group} at ({x:.1f}, {y:.1f}) um: {len(members)} cells ({listed}), "
-              f"only group in reach of {alone[group]} logic cells, free tracks {free} in {gcells} GCells")
+              f"only group in reach of {alone[group]} logic cells, free tracks {track_list} in {gcells} GCells")
         for name in TRACK_LAYERS:
             if lowest[name] is None or tracks[name] < lowest[name][0]:
                 lowest[name] = (tracks[name], group)

@@ -285,6 +285,60 @@ def drop_spare_group(source, target, lefs, kinds, reach, flop_reach):
           f"the only group in reach of {alone[group]} logic cells")
 
 
+def use_spares(source, target, def_path, lefs, kind, reach):
+    # Every spare of one kind whose centre lies within the reach of the logic
+    # cell nearest the middle of the die, in x and in y, takes that cell's
+    # output net on its inputs. No free spare of the kind is then left within
+    # the reach of that cell.
+    sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "scripts", "checks"))
+    from netlist import Netlist
+    from spare_reach import centre, read_layout, read_pins
+
+    units, die, logic, spares, _ = read_layout(def_path, lefs)
+    middle_x, middle_y = (die[0] + die[2]) / 2 / units, (die[1] + die[3]) / 2 / units
+    name, x, y = min(logic, key=lambda cell: abs(cell[1] - middle_x) + abs(cell[2] - middle_y))
+    taken = [spare for spare in spares if spare["kind"] == kind
+             and max(abs(centre(spare["box"])[0] - x), abs(centre(spare["box"])[1] - y)) <= reach]
+    if not taken:
+        sys.exit(f"{def_path}: no spare {kind} within {reach:g} um of {name}")
+
+    design = Netlist(source)
+    cell, pins = next(((cell, pins) for cell, instance, pins in design.instances if instance == name), (None, None))
+    if cell is None:
+        sys.exit(f"{source} has no cell {name}")
+    outputs = [pin for pin, direction in read_pins(lefs, {cell})[cell].items() if direction == "OUTPUT"]
+    net = next((pins[pin] for pin in sorted(outputs) if pins.get(pin)), None)
+    if net is None:
+        sys.exit(f"{name} drives no net")
+    if not re.fullmatch(r"[A-Za-z_]\w*", net):
+        net = f"\\{net} "
+
+    with open(source) as f:
+        text = f.read()
+    for spare in taken:
+        match = re.search(rf"\b{CELL}\w+\s+{re.escape(spare['name'])}\s*\((.*?)\);", text, re.S)
+        if match is None:
+            sys.exit(f"{source} has no cell {spare['name']}")
+        body = re.sub(r"\(\s*spare_\d+_lo\s*\)", lambda _: f"({net})", match.group(1))
+        text = text[:match.start(1)] + body + text[match.end(1):]
+    with open(target, "w") as f:
+        f.write(text)
+    print(f"{len(taken)} spare {kind} cells within {reach:g} um of {name} at ({x:.1f}, {y:.1f}) um take net "
+          f"{net.strip()}: {', '.join(spare['name'] for spare in taken)}")
+
+
+def drop_cell(source, target, name):
+    # One cell is removed from a netlist.
+    with open(source) as f:
+        text = f.read()
+    match = re.search(rf"^\s*{CELL}\w+\s+{re.escape(name)}\s*\(.*?\);\n", text, re.S | re.M)
+    if match is None:
+        sys.exit(f"{source} has no cell {name}")
+    with open(target, "w") as f:
+        f.write(text[:match.start()] + text[match.end():])
+    print(f"removed {name}")
+
+
 def fill_gcells(source, target, layer):
     # Usage is raised to capacity on one layer in every GCell.
     with open(source) as f:
@@ -325,6 +379,17 @@ command.add_argument("--lef", nargs="+", required=True)
 command.add_argument("--kinds", nargs="+", required=True)
 command.add_argument("--reach", type=float, required=True)
 command.add_argument("--flop-reach", type=float, required=True)
+command = commands.add_parser("use-spares")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--def", dest="def_path", required=True)
+command.add_argument("--lef", nargs="+", required=True)
+command.add_argument("--kind", required=True)
+command.add_argument("--reach", type=float, required=True)
+command = commands.add_parser("drop-cell")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("name")
 command = commands.add_parser("fill-gcells")
 command.add_argument("source")
 command.add_argument("target")
@@ -339,6 +404,10 @@ elif args.command == "unchain-flop":
     unchain_flop(args.source, args.target, args.index)
 elif args.command == "drop-spare-group":
     drop_spare_group(args.source, args.target, args.lef, args.kinds, args.reach, args.flop_reach)
+elif args.command == "use-spares":
+    use_spares(args.source, args.target, args.def_path, args.lef, args.kind, args.reach)
+elif args.command == "drop-cell":
+    drop_cell(args.source, args.target, args.name)
 elif args.command == "fill-gcells":
     fill_gcells(args.source, args.target, args.layer)
 else:
