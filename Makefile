@@ -48,8 +48,22 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# RELEASE LAYOUT
+# The release layout is that of release 1.2, rebuilt from its own commit, with
+# the metal-only patch of register revision 0x02 (LAYOUT = eco). LAYOUT = full
+# takes this RTL through the whole flow instead, as CI does up to placement.
+LAYOUT ?= eco
+include flow/base.mk
+ifeq ($(LAYOUT),eco)
+CHECK_CHAINS := $(BASE_BUILD)/scan_chains.txt
+CHECK_FLOORPLAN_DEF := $(BASE_BUILD)/floorplan.def
+CHECK_LEFT_OUT := build/$(DESIGN)_eco/left_out.txt
+CHECK_GCELLS := $(BASE_BUILD)/reports/groute_gcells.txt
+ECO_CHECKS := eco-reports
+endif
+
 # The project's own checks after the sign-off command, on the final layout
-PROJECT_CHECKS := checks power-sources clock-report sram-reads views-check CLOCK_DEF=$(BUILD)/final.def
+PROJECT_CHECKS := checks power-sources clock-report sram-reads views-check $(ECO_CHECKS) CLOCK_DEF=$(BUILD)/final.def
 
 include tools/tools.mk
 include scripts/checks.mk

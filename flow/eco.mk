@@ -1,11 +1,12 @@
 # ECO SETTINGS
-# A metal-only change on the routed layout that make builds from the frozen
-# design. New cells of the target netlist become spare cells, and only the
-# nets that the patch touches are routed again.
+# Release 1.3 is the layout of release 1.2 with a metal-only patch. The base
+# is rebuilt from the release commit (flow/base.mk), the patch's cells are
+# spare cells of that layout, and only the nets that it touches are routed
+# again.
 ECO_BUILD := build/$(DESIGN)_eco
-ECO_BASE ?= $(BUILD)
-ECO_BASE_SPEF_DIR ?= $(VIEWS_DIR)
-ECO_TARGET ?= eco/trial.py
+ECO_BASE ?= $(BASE_BUILD)
+ECO_BASE_SPEF_DIR ?= $(BASE_BUILD)/handoff
+ECO_TARGET ?= eco/rev02.py
 ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_LOGS = $(ECO_BUILD)/logs
 ECO_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -14,15 +15,25 @@ ECO_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 ECO_REACH_UM ?= $(SPARE_REACH_UM)
 ECO_FLOP_REACH_UM ?= $(SPARE_FLOP_REACH_UM)
 
-# The trial picks nets with room for an inverter pair and its wire at ss,
-# and spares within 100 um, so the added wire stays short. A clock leaf
-# gains one clock pin, which moves its latency by a few picoseconds.
-ECO_TRIAL_SETUP_MARGIN = 2.0
-ECO_TRIAL_HOLD_MARGIN = 0.1
-ECO_TRIAL_CLOCK_MARGIN = 0.1
-ECO_TRIAL_REACH_UM = 100
+.PHONY: eco eco-reports eco-bad
 
-.PHONY: eco-trial eco-trial-bad
+# BASE FILES
+# make base-digest builds the base and holds it to its digest first, and
+# make signoff does so before anything else. Content stamps keep a rebuilt
+# base that is equal to the last from redoing the patch.
+ECO_STAMPS = $(ECO_BUILD)/stamps
+$(BASE_BUILD)/%:
+	@echo "FAIL $@ is missing: make base-digest builds the release 1.2 base"; exit 1
+
+$(ECO_STAMPS)/target: $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(ECO_TARGET) scripts/eco/netlist.py $(MACRO_LEFS) FORCE
+	$(stamp)
+
+$(ECO_STAMPS)/patch: $(ECO_BUILD)/target.v $(ECO_BASE)/final.v $(ECO_BASE)/final.def scripts/eco/patch.py \
+  scripts/eco/netlist.py FORCE
+	$(stamp)
+
+$(ECO_STAMPS)/apply: $(ECO_BUILD)/eco.patch $(ECO_BASE)/final.odb flow/eco/apply.tcl flow/eco/cells.tcl flow/route.mk FORCE
+	$(stamp)
 
 # NET SLACK
 # Worst slack through every driven net, each mode and corner in a session of
@@ -51,29 +62,38 @@ $(ECO_BUILD)/slack/eco_shift_%.txt: $(ECO_BUILD)/final.odb $(ECO_BUILD)/parasiti
   flow/eco/slack.tcl
 	$(call eco_slack,shift,$*,$(ECO_BUILD)/final.odb,$(ECO_BUILD)/parasitics/$*.spef)
 
-# TARGET NETLIST
-ECO_TRIAL_OPTIONS = --setup-margin $(ECO_TRIAL_SETUP_MARGIN) --hold-margin $(ECO_TRIAL_HOLD_MARGIN) \
-  --clock-margin $(ECO_TRIAL_CLOCK_MARGIN) --reach $(ECO_TRIAL_REACH_UM) --flop-reach $(ECO_TRIAL_REACH_UM)
+# RELEASE LAYOUT
+# With LAYOUT = eco the block's final layout is this stage's.
+ifeq ($(LAYOUT),eco)
+$(BUILD)/final.%: $(ECO_BUILD)/final.%
+	mkdir -p $(@D)
+	cp $< $@
+endif
 
-$(ECO_BUILD)/target.v: $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(call ECO_SLACK_TABLES,base) $(ECO_TARGET) \
-  scripts/eco/netlist.py $(MACRO_LEFS)
+# TARGET NETLIST
+$(ECO_BUILD)/target.v: $(ECO_STAMPS)/target
 	mkdir -p $(ECO_LOGS)
 	python3 $(ECO_TARGET) --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --lef $(ECO_LEFS) \
-	  --slack $(call ECO_SLACK_TABLES,base) $(ECO_TRIAL_OPTIONS) --out $@ | tee $(ECO_LOGS)/target.log
+	  --out $@ | tee $(ECO_LOGS)/target.log
 
 # PATCH
 ECO_PATCH_WRITER = python3 scripts/eco/patch.py --base $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def \
   --lef $(ECO_LEFS) --flop-reach $(ECO_FLOP_REACH_UM)
 
-$(ECO_BUILD)/eco.patch: $(ECO_BUILD)/target.v $(ECO_BASE)/final.v $(ECO_BASE)/final.def scripts/eco/patch.py \
-  scripts/eco/netlist.py
-	$(ECO_PATCH_WRITER) --reach $(ECO_REACH_UM) --target $< --out $@ | tee $(ECO_LOGS)/patch.log
+$(ECO_BUILD)/eco.patch: $(ECO_STAMPS)/patch
+	$(ECO_PATCH_WRITER) --reach $(ECO_REACH_UM) --target $(ECO_BUILD)/target.v --out $@ | tee $(ECO_LOGS)/patch.log
+
+# The spare flops that the patch puts to use stay outside the scan chains.
+ECO_LEFT_OUT_REASON = a spare flop joined by metal only, whose scan pins stay on its tie, since a chain through it \
+  would need a cell moved
+$(ECO_BUILD)/left_out.txt: $(ECO_BUILD)/eco.patch
+	sed -n 's/^# \([^ ]*\) on \(spare_[0-9]*_flop_[0-9]*\),.*/\2 \1, $(ECO_LEFT_OUT_REASON)/p' $< > $@.new
+	mv $@.new $@
 
 # LAYOUT
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.patch $(ECO_BASE)/final.odb flow/eco/apply.tcl flow/eco/cells.tcl \
-  flow/route.mk
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/apply
 	mkdir -p $(ECO_REPORTS)
-	ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_PATCH=$< ECO_BUILD=$(ECO_BUILD) ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_PATCH=$(ECO_BUILD)/eco.patch ECO_BUILD=$(ECO_BUILD) ECO_REPORTS=$(ECO_REPORTS) \
 	  $(PNR) flow/eco/apply.tcl | tee $(ECO_LOGS)/apply.log
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/droute.odb: $(ECO_BUILD)/final.odb
@@ -114,7 +134,9 @@ $(ECO_REPORTS)/timing.txt: $(call ECO_SLACK_TABLES,base) $(call ECO_SLACK_TABLES
 	  --eco $(call ECO_SLACK_TABLES,eco) > $@.new
 	mv $@.new $@
 
-eco-trial: $(ECO_BUILD)/final.gds $(ECO_REPORTS)/routing.txt $(ECO_REPORTS)/split_nets.txt $(ECO_REPORTS)/timing.txt
+eco: $(ECO_BUILD)/final.gds
+
+eco-reports: $(ECO_BUILD)/final.gds $(ECO_REPORTS)/routing.txt $(ECO_REPORTS)/split_nets.txt $(ECO_REPORTS)/timing.txt
 	@grep "^eco: " $(ECO_LOGS)/apply.log
 	@grep "^rerouted: \|^changed layers: " $(ECO_REPORTS)/routing.txt
 	@cat $(ECO_REPORTS)/timing.txt
@@ -123,10 +145,10 @@ eco-trial: $(ECO_BUILD)/final.gds $(ECO_REPORTS)/routing.txt $(ECO_REPORTS)/spli
 # The cell check must name a moved, a resized and a removed cell. The patch
 # writer must refuse a target without one of the base cells and a spare
 # beyond its reach. The wiring comparison must refuse a base whose cells
-# differ.
+# differ, and a net moved that the patch does not touch.
 ECO_BAD = $(ECO_BUILD)/bad
 
-eco-trial-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
+eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	rm -rf $(ECO_BAD)
 	mkdir -p $(ECO_BAD)
 	ECO_BASE_DB=$(ECO_BASE)/final.odb $(PNR) flow/eco/cells_bad.tcl > $(ECO_BAD)/cells.log 2>&1; test $$? -ne 0
@@ -134,8 +156,8 @@ eco-trial-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	grep -q "^FAIL cell .* removed" $(ECO_BAD)/cells.log
 	grep -q "^FAIL cell .* changed from sky130_fd_sc_hd__inv_2 to sky130_fd_sc_hd__inv_4" $(ECO_BAD)/cells.log
 	grep -q "^FAIL cell .* moved from" $(ECO_BAD)/cells.log
-	python3 eco/trial.py --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --lef $(ECO_LEFS) \
-	  --slack $(call ECO_SLACK_TABLES,base) $(ECO_TRIAL_OPTIONS) --drop-cell --out $(ECO_BAD)/target.v > $(ECO_BAD)/target.log
+	python3 $(ECO_TARGET) --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --lef $(ECO_LEFS) \
+	  --drop-cell --out $(ECO_BAD)/target.v > $(ECO_BAD)/target.log
 	$(ECO_PATCH_WRITER) --reach $(ECO_REACH_UM) --target $(ECO_BAD)/target.v --out $(ECO_BAD)/removed.patch \
 	  > $(ECO_BAD)/removed.log; test $$? -eq 1
 	grep -q "^FAIL 1 cells removed" $(ECO_BAD)/removed.log
@@ -147,4 +169,10 @@ eco-trial-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	python3 scripts/eco/routing_diff.py --base $(ECO_BAD)/moved.def --eco $(ECO_BUILD)/final.def --lef $(TECH_LEF) \
 	  --patch $(ECO_BUILD)/eco.patch > $(ECO_BAD)/routing.log; test $$? -eq 1
 	grep -q "^FAIL components differ" $(ECO_BAD)/routing.log
-	grep -h "^FAIL" $(ECO_BAD)/cells.log $(ECO_BAD)/removed.log $(ECO_BAD)/reach.log $(ECO_BAD)/routing.log
+	awk '/^    - net6571 / { held = 1 } held && /^      \+ ROUTED met1 / { sub(/met1 \( [0-9]+/, "met1 ( 1000"); held = 0 } \
+	  { print }' $(ECO_BUILD)/final.def > $(ECO_BAD)/held.def
+	python3 scripts/eco/routing_diff.py --base $(ECO_BASE)/final.def --eco $(ECO_BAD)/held.def --lef $(TECH_LEF) \
+	  --patch $(ECO_BUILD)/eco.patch > $(ECO_BAD)/held.log; test $$? -eq 1
+	grep -q "^FAIL net6571 was moved" $(ECO_BAD)/held.log
+	grep -h "^FAIL" $(ECO_BAD)/cells.log $(ECO_BAD)/removed.log $(ECO_BAD)/reach.log $(ECO_BAD)/routing.log \
+	  $(ECO_BAD)/held.log

@@ -97,6 +97,7 @@ $(STAMPS)/finish: $(BUILD)/eco.odb flow/route/finish.tcl flow/route/opens.tcl fl
 OPENS = OPENS_DEF=$(BUILD)/final.def OPENS_RULES=$(rules_ss_100C_1v60) OPENS_SPEF=$(BUILD)/opens.spef \
   $(VIEWER) flow/route/opens.tcl > $(LOGS)/opens.log && python3 flow/route/split_nets.py $(BUILD)/opens.spef
 
+ifeq ($(LAYOUT),full)
 $(BUILD)/final.odb: $(STAMPS)/finish
 	$(PNR) flow/route/finish.tcl | tee $(LOGS)/finish.log
 	$(OPENS) > $(REPORTS)/split_nets.txt
@@ -116,6 +117,8 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 	python3 flow/route/gds.py --def $(BUILD)/final.def --top $(DESIGN) --technology $(KLAYOUT_TECH) \
 	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) \
 	  --gds $(CELL_GDS) $(MACRO_GDS) --out $@ | tee $(LOGS)/gds.log
+
+endif
 
 # ROUTED TIMING
 # Each mode and corner in a session of its own, on the full SDC and the
@@ -161,9 +164,16 @@ $(ROUTED_IMAGE): $(BUILD)/final.def flow/route/image.tcl
 # Every stage is rebuilt from the sources, so nothing from an earlier run
 # reaches the verdict. The project's checks run even when the verdict fails.
 SIGNOFF_ARGS ?=
+ifeq ($(LAYOUT),full)
+SIGNOFF_CLEAN = $(BUILD)
+else
+SIGNOFF_CLEAN = $(BUILD) $(ECO_BUILD) $(BASE_DIR)
+endif
+
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) gds views
+	rm -rf $(SIGNOFF_CLEAN)
+	$(if $(filter eco,$(LAYOUT)),$(MAKE) base-digest)
+	$(MAKE) synth gds views
 	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k $(PROJECT_CHECKS) || status=1; exit $$status
 

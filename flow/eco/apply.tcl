@@ -44,7 +44,6 @@ proc find_net {block name} {
 
 set held {}
 set touched [dict create]
-global_route -start_incremental
 set file [open $::env(ECO_PATCH)]
 foreach line [split [read $file] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} {
@@ -108,31 +107,63 @@ foreach object $held {
 }
 puts "eco: [dict size $touched] nets to route, $wires wires removed"
 
-# ROUTE
-# The detailed router cures antenna violations by routing other nets again,
-# hundreds of them for a handful of changed nets, but it leaves dont_touch
-# nets alone. Every net that the patch leaves alone is held so while the
-# routers run. The router may still push a neighbour aside to make way.
-set untouched {}
+# HELD NETS
+# The detailed router moves sound wires to make way, dont_touch or not. For
+# the route, every net that the patch leaves alone becomes special, with a
+# copy of its wire as special shapes that the routers take as fixed, and its
+# own wire set aside. The copies go afterwards, and the net is a signal net
+# again with its own wire.
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held_nets {}
+set shapes 0
 foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} {
+  if {[dict exists $touched [$net getName]] || [$net isSpecial]} {
     continue
   }
-  $net setDoNotTouch 1
-  lappend untouched $net
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      set box [$shape getBox]
+      odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+    }
+    incr shapes
+  }
+  $wire detach
+  $net setSpecial
+  lappend held_nets $net $wire
 }
-global_route -end_incremental -congestion_report_file $reports/eco_trial_congestion.rpt
-detailed_route -output_drc $reports/eco_trial_drc.rpt \
+puts "eco: [expr {[llength $held_nets] / 2}] nets held with $shapes shapes"
+
+# ROUTE
+global_route -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed $::env(ROUTE_SEED) -verbose 1
-foreach net $untouched {
-  $net setDoNotTouch 0
+foreach {net wire} $held_nets {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
 }
 
 # A diode would be a new cell, so an antenna fault stops the change here.
-set violations [check_antennas -report_file $reports/eco_trial_antenna.rpt]
+set violations [check_antennas -report_file $reports/eco_antenna.rpt]
 if {$violations > 0} {
-  error "$violations antenna violations after rerouting, see $reports/eco_trial_antenna.rpt"
+  error "$violations antenna violations after rerouting, see $reports/eco_antenna.rpt"
 }
 source_hook wiring
 write_db $::env(ECO_BUILD)/droute.odb

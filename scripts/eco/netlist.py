@@ -21,7 +21,7 @@ PLAIN = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*(\[\d+\])?$")
 
 def verilog_name(name):
     """The Verilog spelling of a database name."""
-    if PLAIN.match(name):
+    if PLAIN.match(name) or name in CONSTANTS:
         return name
     return "\\" + name.replace("\\", "") + " "
 

@@ -27,30 +27,72 @@ def signal_pins(library, master):
     return [pin for pin, (_, use) in library.pins[master].items() if use in ("SIGNAL", "CLOCK")]
 
 
-def anchors(target, new_cells):
-    """New cell -> the existing cells that it joins, through other new cells and new nets."""
+def anchors(target, base, library, new_cells):
+    """New cell -> the existing cells that fix where it should go: the driver of each existing net on one of
+    its inputs, and the existing cells on the nets that it creates. A cell between new cells only takes
+    those of its new neighbours."""
     nets = target.nets()
+    base_nets = base.nets()
+    direct = {}
+    for cell in new_cells:
+        instance = target.instances[cell]
+        found = set()
+        for pin, net in instance.pins.items():
+            if not net or net in nl.CONSTANTS:
+                continue
+            if net in base_nets:
+                if library.direction(instance.master, pin) == "OUTPUT":
+                    continue
+                found.update(name for name, other in nets.get(net, []) if name not in new_cells
+                             and library.direction(target.instances[name].master, other) == "OUTPUT")
+            else:
+                found.update(name for name, _ in nets.get(net, []) if name not in new_cells)
+        direct[cell] = found
     reach = {}
     for cell in new_cells:
-        seen_cells = {cell}
-        seen_nets = set()
-        pending = [cell]
-        existing = set()
-        while pending:
-            current = pending.pop()
-            for net in target.instances[current].pins.values():
-                if not net or net in nl.CONSTANTS or net in seen_nets:
+        found = set(direct[cell])
+        if not found:
+            # A buffer or inverter between new cells stands by the cell that
+            # drives it, so that a long wire hangs on the stronger cell.
+            instance = target.instances[cell]
+            for pin, net in instance.pins.items():
+                if library.direction(instance.master, pin) != "INPUT":
                     continue
-                seen_nets.add(net)
+                for name, other in nets.get(net, []):
+                    if name in new_cells and name != cell and \
+                            library.direction(target.instances[name].master, other) == "OUTPUT":
+                        found |= direct[name]
+        if not found:
+            for net in target.instances[cell].pins.values():
                 for name, _ in nets.get(net, []):
-                    if name in new_cells:
-                        if name not in seen_cells:
-                            seen_cells.add(name)
-                            pending.append(name)
-                    else:
-                        existing.add(name)
-        reach[cell] = sorted(existing)
+                    if name in new_cells and name != cell:
+                        found |= direct[name]
+        reach[cell] = sorted(found)
     return reach
+
+
+def assign(cells, options, limit):
+    """Cells of one kind onto distinct spares, with the largest distance as small as it can be and then the
+    sum. options: cell -> sorted [(distance, spare, group)]."""
+    best = None
+
+    def search(index, used, chosen, worst, total):
+        nonlocal best
+        if best is not None and (worst, total) >= best[0]:
+            return
+        if index == len(cells):
+            best = ((worst, total), dict(chosen))
+            return
+        cell = cells[index]
+        for distance, spare, group in options[cell][:limit]:
+            if spare in used:
+                continue
+            chosen[cell] = (distance, spare, group)
+            search(index + 1, used | {spare}, chosen, max(worst, distance), total + distance)
+            del chosen[cell]
+
+    search(0, frozenset(), {}, 0.0, 0.0)
+    return best[1] if best else None
 
 
 def main():
@@ -93,11 +135,14 @@ def main():
                 free.setdefault(kind, []).append((name, group))
 
     # SPARE CHOICE
-    # Each new cell takes the nearest unused spare of its kind, measured from
-    # the middle of the existing cells that it joins.
+    # Each new cell takes an unused spare of its kind near the middle of the
+    # existing cells that fix its place. Cells of one kind are assigned
+    # together, so that the farthest of them lies as near as it can.
     lines = []
     mapping = {}
-    joined = anchors(target, set(new_cells))
+    joined = anchors(target, base, library, set(new_cells))
+    by_kind = {}
+    options = {}
     for cell in new_cells:
         master = target.instances[cell].master
         kind = kinds.get(master)
@@ -107,15 +152,22 @@ def main():
             fail(f"{cell} joins no existing cell")
         points = [placement.location[name] for name in joined[cell]]
         middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        options = sorted((nl.manhattan(placement.location[name], middle), name, group)
-                         for name, group in free.get(kind, []) if name not in mapping.values())
-        if not options:
-            fail(f"{cell}: every spare {kind} is used")
-        distance, spare, group = options[0]
+        options[cell] = sorted((nl.manhattan(placement.location[name], middle), name, group)
+                               for name, group in free.get(kind, []))
+        by_kind.setdefault(kind, []).append(cell)
+    for kind, cells in by_kind.items():
+        chosen = assign(cells, options, len(cells) + 8)
+        if chosen is None:
+            fail(f"{' '.join(cells)}: not enough unused spares of kind {kind}")
         limit = args.flop_reach if kind == "flop" else args.reach
-        if distance > limit:
-            fail(f"{cell}: nearest spare {kind} {spare} lies {distance:.1f} um away, over {limit:g} um")
-        mapping[cell] = spare
+        for cell in cells:
+            distance, spare, group = chosen[cell]
+            if distance > limit:
+                fail(f"{cell}: spare {kind} {spare} lies {distance:.1f} um away, over {limit:g} um")
+            mapping[cell] = spare
+    for cell in new_cells:
+        distance, spare, group = next(option for option in options[cell] if option[1] == mapping[cell])
+        kind = kinds[target.instances[cell].master]
         lines.append(f"# {cell} on {spare}, {kind} of group {group}, {distance:.0f} um from the cells it joins")
 
     # NETS

@@ -87,6 +87,9 @@ def wiring(lines, vias):
     return shapes
 
 
+ALLOWED_LAYERS = {"li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
@@ -133,6 +136,15 @@ def main():
     for net, differ in rerouted.items():
         origin = "patch" if net in touched else "router"
         print(f"rerouted {net} ({origin}): {' '.join(differ)}")
+    # Every net that the patch leaves alone is held, and the change stays on
+    # li1 to met4 and their vias.
+    for net in others:
+        print(f"FAIL {net} was moved, but the patch does not touch it")
+        failed = True
+    outside = sorted(layers - ALLOWED_LAYERS)
+    if outside:
+        print(f"FAIL wiring changed on {' '.join(outside)}")
+        failed = True
     print(f"rerouted: {len(rerouted)} nets, {len(rerouted) - len(others)} touched by the patch, "
           f"{len(others)} moved by the router")
     print(f"changed layers: {' '.join(sorted(layers)) or 'none'}")
