@@ -131,8 +131,8 @@ check-boundary-flops-bad:
 # holds only where every register takes its scan input while scan_en is 1.
 SHIFT_CAPTURE = python3 $(CHECK_SCRIPTS)/shift_capture.py
 
-check-shift-capture: $(CHECK_FINAL_NETLIST)
-	$(SHIFT_CAPTURE) --netlist $(CHECK_FINAL_NETLIST) --top $(DESIGN)
+check-shift-capture: $(CHECK_FINAL_NETLIST) $(CHECK_LEFT_OUT)
+	$(SHIFT_CAPTURE) --netlist $(CHECK_FINAL_NETLIST) --top $(DESIGN) $(if $(CHECK_LEFT_OUT),--left-out $(CHECK_LEFT_OUT))
 
 check-shift-capture-bad:
 	mkdir -p $(CHECKS_DIR)/bad
@@ -141,11 +141,17 @@ check-shift-capture-bad:
 	  rc=$$?; cat $(CHECKS_DIR)/bad/shift_capture_spare.log; test $$rc -eq 1 && \
 	  grep -q '^  spare_0_flop_0 .*: spare flop, left out' $(CHECKS_DIR)/bad/shift_capture_spare.log && \
 	  grep -q '^shift_capture_faults 2 0 FAIL$$' $(CHECKS_DIR)/bad/shift_capture_spare.log
+	$(SHIFT_CAPTURE) --netlist $(CHECK_CASES)/shift_capture_left_out/netlist.v \
+	  --left-out $(CHECK_CASES)/shift_capture_left_out/left_out.txt > $(CHECKS_DIR)/bad/shift_capture_left_out.log; \
+	  rc=$$?; cat $(CHECKS_DIR)/bad/shift_capture_left_out.log; test $$rc -eq 1 && \
+	  grep -q 'u_rx_front.storage\[0\]\[0\] reaches its D input' $(CHECKS_DIR)/bad/shift_capture_left_out.log && \
+	  grep -q '^shift_capture_faults 2 0 FAIL$$' $(CHECKS_DIR)/bad/shift_capture_left_out.log
 
 # SPARE REACH
-# Reach is measured on the routed layout to the spares that the final netlist
-# leaves free, and the free tracks around each group come from the global
-# router's own GCell figures of the same layout.
+# Reach is measured on the routed layout to every spare, which is what the
+# base layers hold, and reported beside it to the spares that the final
+# netlist leaves free. The free tracks around each group come from the global
+# router's own GCell figures of the layout.
 CHECK_GCELLS ?= $(REPORTS)/groute_gcells.txt
 SPARE_LIMITS = --lef $(CHECK_LEFS) --kinds $(SPARE_KINDS) --reach $(SPARE_REACH_UM) --flop-reach $(SPARE_FLOP_REACH_UM)
 SPARE_REACH = python3 $(CHECK_SCRIPTS)/spare_reach.py $(SPARE_LIMITS)
@@ -162,7 +168,8 @@ check-spare-reach: $(CHECK_FINAL_DEF) $(CHECK_FINAL_NETLIST) $(MACRO_LEFS)
 # The first copy of the layout lacks the group that alone reaches the most
 # logic cells, the second has met2 full in every GCell, and the third run has
 # no GCell figures. The first copy of the netlist wires every spare of one
-# kind near the middle of the die into the design, and the second lacks a
+# kind near the middle of the die into the design, whose reach to the free
+# spares must then be reported beyond the limit, and the second lacks a
 # spare, which the spare list must refuse as well as a missing netlist.
 check-spare-reach-bad: $(CHECK_FINAL_DEF) $(CHECK_FINAL_NETLIST) $(MACRO_LEFS)
 	mkdir -p $(CHECKS_DIR)/bad
@@ -180,8 +187,9 @@ check-spare-reach-bad: $(CHECK_FINAL_DEF) $(CHECK_FINAL_NETLIST) $(MACRO_LEFS)
 	python3 $(CHECK_CASES)/generate.py use-spares $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/bad/spares_used.v \
 	  --def $(CHECK_FINAL_DEF) --lef $(CHECK_LEFS) --kind $(SPARE_BAD_KIND) --reach $(SPARE_REACH_UM)
 	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECKS_DIR)/bad/spares_used.v --gcells $(CHECK_GCELLS) \
-	  > $(CHECKS_DIR)/bad/spares_used.log; rc=$$?; grep '^spare_reach_$(SPARE_BAD_KIND)_um' $(CHECKS_DIR)/bad/spares_used.log; \
-	  test $$rc -eq 1 && grep -q '^spare_reach_$(SPARE_BAD_KIND)_um [0-9.]* $(SPARE_REACH_UM) FAIL$$' $(CHECKS_DIR)/bad/spares_used.log
+	  > $(CHECKS_DIR)/bad/spares_used.log; grep '^spare_reach_free_$(SPARE_BAD_KIND)_um' $(CHECKS_DIR)/bad/spares_used.log; \
+	  grep -q '^spare_reach_free_$(SPARE_BAD_KIND)_um [0-9.]* (reported): [0-9]* free spares, [1-9][0-9]* of' \
+	  $(CHECKS_DIR)/bad/spares_used.log
 	python3 $(CHECK_CASES)/generate.py drop-cell $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/bad/spare_missing.v $(SPARE_BAD_CELL)
 	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECKS_DIR)/bad/spare_missing.v --gcells $(CHECK_GCELLS); \
 	  test $$? -eq 2

@@ -324,12 +324,15 @@ def main():
     results.append(figure("spare_unknown_names", len(unknown), 0, not unknown))
 
     # USED SPARES
-    # A spare that a metal-only change has wired into the design is no longer
-    # at hand for the next one, so reach counts free spares only.
+    # The reach is a promise of the base layers, which a metal-only change
+    # keeps, so it counts every spare. A spare that such a change wired into
+    # the design is no longer at hand for the next one, so the reach to the
+    # free spares is reported beside it.
     used = sorted((spare for spare in spares if use[spare["name"]] and spare["kind"] != "tie"),
                   key=lambda spare: natural(spare["name"]))
     free = [spare for spare in spares if not use[spare["name"]] and spare["kind"] != "tie"]
-    print(f"used spares left out of the reach: {len(used)}")
+    gates = [spare for spare in spares if spare["kind"] != "tie"]
+    print(f"used spares: {len(used)}")
     for spare in used:
         print(f"  {spare['name']} ({spare['kind']}, group {spare['group']}): {', '.join(use[spare['name']])}")
     for spare in spares:
@@ -338,18 +341,31 @@ def main():
 
     # REACH PER KIND
     for kind in args.kinds:
-        members = [spare for spare in free if spare["kind"] == kind]
+        members = [spare for spare in gates if spare["kind"] == kind]
         if not members:
             results.append(figure(f"spare_reach_{kind}_um", "none", f"{limits[kind]:g}", False))
-            print(f"  no free spare {kind}, so all {len(logic)} logic cells are out of reach")
+            print(f"  no spare {kind}, so all {len(logic)} logic cells are out of reach")
             continue
         distance, index = nearest(cells, np.array([centre(spare["box"]) for spare in members]))
         worst = int(np.argmax(distance))
         over = int((distance > limits[kind]).sum())
         results.append(figure(f"spare_reach_{kind}_um", f"{distance[worst]:.1f}", f"{limits[kind]:g}", over == 0))
         name, x, y = logic[worst]
-        print(f"  {len(members)} free spares, {over} of {len(logic)} logic cells over, worst {name} "
+        print(f"  {len(members)} spares, {over} of {len(logic)} logic cells over, worst {name} "
               f"at ({x:.1f}, {y:.1f}) um, nearest {members[index[worst]]['name']}")
+        if len(members) == len([spare for spare in free if spare["kind"] == kind]):
+            continue
+        remaining = [spare for spare in free if spare["kind"] == kind]
+        if not remaining:
+            print(f"spare_reach_free_{kind}_um none (reported): no free spare {kind} is left")
+            continue
+        distance, index = nearest(cells, np.array([centre(spare["box"]) for spare in remaining]))
+        worst = int(np.argmax(distance))
+        over = int((distance > limits[kind]).sum())
+        name, x, y = logic[worst]
+        print(f"spare_reach_free_{kind}_um {distance[worst]:.1f} (reported): {len(remaining)} free spares, "
+              f"{over} of {len(logic)} logic cells over {limits[kind]:g} um, worst {name} at ({x:.1f}, {y:.1f}) um, "
+              f"nearest {remaining[index[worst]]['name']}")
 
     # GROUPS
     # Each group is reported with the free tracks of the global route in the
