@@ -84,8 +84,8 @@ $(ECO_BUILD)/eco.patch: $(ECO_STAMPS)/patch
 	$(ECO_PATCH_WRITER) --reach $(ECO_REACH_UM) --target $(ECO_BUILD)/target.v --out $@ | tee $(ECO_LOGS)/patch.log
 
 # The spare flops that the patch puts to use stay outside the scan chains.
-ECO_LEFT_OUT_REASON = a spare flop joined by metal only, whose scan pins stay on its tie, since a chain through it \
-  would need a cell moved
+ECO_LEFT_OUT_REASON = a spare flop joined by metal only, with its scan pins on its tie, so that the chains keep \
+  the order and lengths of release 1.2
 $(ECO_BUILD)/left_out.txt: $(ECO_BUILD)/eco.patch
 	sed -n 's/^# \([^ ]*\) on \(spare_[0-9]*_flop_[0-9]*\),.*/\2 \1, $(ECO_LEFT_OUT_REASON)/p' $< > $@.new
 	mv $@.new $@
@@ -127,6 +127,20 @@ $(ECO_REPORTS)/split_nets.txt: $(ECO_BUILD)/final.def flow/route/opens.tcl flow/
 	mv $@.new $@
 	rm -f $(ECO_BUILD)/opens.spef
 
+# MASK LIST
+# Layers of the changed layout that differ from the base, from the two GDS
+# files. Only li1, mcon, met1 to met4 and the vias between them may change.
+ECO_MASK_LAYERS = 67/20 67/44 68/20 68/44 69/20 69/44 70/20 70/44 71/20
+ECO_MASK_LIST = python3 scripts/eco/mask_list.py --top $(DESIGN) --may-change $(ECO_MASK_LAYERS)
+
+$(ECO_REPORTS)/mask_list.txt: $(BASE_BUILD)/final.gds $(ECO_BUILD)/final.gds scripts/eco/mask_list.py \
+  scripts/eco/base_digest.py
+	mkdir -p $(@D)
+	$(ECO_MASK_LIST) --base $(BASE_BUILD)/final.gds --eco $(ECO_BUILD)/final.gds > $@.new || \
+	  { grep "^FAIL" $@.new; exit 1; }
+	mv $@.new $@
+	@grep "^changed: " $@
+
 # Slack before and after, worst and on every net that the patch touches
 $(ECO_REPORTS)/timing.txt: $(call ECO_SLACK_TABLES,base) $(call ECO_SLACK_TABLES,eco) $(ECO_BUILD)/eco.patch \
   scripts/eco/timing.py
@@ -136,16 +150,19 @@ $(ECO_REPORTS)/timing.txt: $(call ECO_SLACK_TABLES,base) $(call ECO_SLACK_TABLES
 
 eco: $(ECO_BUILD)/final.gds
 
-eco-reports: $(ECO_BUILD)/final.gds $(ECO_REPORTS)/routing.txt $(ECO_REPORTS)/split_nets.txt $(ECO_REPORTS)/timing.txt
+eco-reports: $(ECO_BUILD)/final.gds $(ECO_REPORTS)/routing.txt $(ECO_REPORTS)/split_nets.txt $(ECO_REPORTS)/timing.txt \
+  $(ECO_REPORTS)/mask_list.txt
 	@grep "^eco: " $(ECO_LOGS)/apply.log
 	@grep "^rerouted: \|^changed layers: " $(ECO_REPORTS)/routing.txt
 	@cat $(ECO_REPORTS)/timing.txt
+	@grep "^changed: " $(ECO_REPORTS)/mask_list.txt
 
 # BAD INPUTS
 # The cell check must name a moved, a resized and a removed cell. The patch
 # writer must refuse a target without one of the base cells and a spare
 # beyond its reach. The wiring comparison must refuse a base whose cells
-# differ, and a net moved that the patch does not touch.
+# differ, and a net moved that the patch does not touch. The mask list must
+# refuse a met5 shape moved by 5 nm.
 ECO_BAD = $(ECO_BUILD)/bad
 
 eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
@@ -163,7 +180,7 @@ eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	grep -q "^FAIL 1 cells removed" $(ECO_BAD)/removed.log
 	$(ECO_PATCH_WRITER) --reach 1 --target $(ECO_BUILD)/target.v --out $(ECO_BAD)/reach.patch > $(ECO_BAD)/reach.log; \
 	  test $$? -eq 1
-	grep -q "^FAIL .* over 1 um" $(ECO_BAD)/reach.log
+	grep -q "^FAIL .* within 1 um" $(ECO_BAD)/reach.log
 	sed -E '0,/ sky130_fd_sc_hd__buf_4 \+ PLACED \( ([0-9]+) /s// sky130_fd_sc_hd__buf_4 + PLACED ( 1\1 /' \
 	  $(ECO_BASE)/final.def > $(ECO_BAD)/moved.def
 	python3 scripts/eco/routing_diff.py --base $(ECO_BAD)/moved.def --eco $(ECO_BUILD)/final.def --lef $(TECH_LEF) \
@@ -174,5 +191,10 @@ eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	python3 scripts/eco/routing_diff.py --base $(ECO_BASE)/final.def --eco $(ECO_BAD)/held.def --lef $(TECH_LEF) \
 	  --patch $(ECO_BUILD)/eco.patch > $(ECO_BAD)/held.log; test $$? -eq 1
 	grep -q "^FAIL net6571 was moved" $(ECO_BAD)/held.log
+	python3 scripts/eco/base_bad_inputs.py gds --master $(DESIGN) --layer 72/20 --source $(ECO_BUILD)/final.gds \
+	  --out $(ECO_BAD)/met5.gds > $(ECO_BAD)/met5.names
+	$(ECO_MASK_LIST) --base $(BASE_BUILD)/final.gds --eco $(ECO_BAD)/met5.gds > $(ECO_BAD)/masks.log; test $$? -eq 1
+	test $$(grep -c "^FAIL" $(ECO_BAD)/masks.log) -eq 1
+	grep -q "^FAIL layer 72/20 met5.drawing changed" $(ECO_BAD)/masks.log
 	grep -h "^FAIL" $(ECO_BAD)/cells.log $(ECO_BAD)/removed.log $(ECO_BAD)/reach.log $(ECO_BAD)/routing.log \
-	  $(ECO_BAD)/held.log
+	  $(ECO_BAD)/held.log $(ECO_BAD)/masks.log

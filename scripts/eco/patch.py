@@ -1,8 +1,20 @@
 #!/usr/bin/env python3
 import argparse
 import sys
+from pathlib import Path
+
+import numpy as np
 
 import netlist as nl
+
+# The reach check's own module of the same name stands in for this folder's
+# netlist reader while it loads.
+CHECKS = str(Path(__file__).resolve().parents[1] / "checks")
+sys.modules["eco_netlist"] = sys.modules.pop("netlist")
+sys.path.insert(0, CHECKS)
+import spare_reach  # noqa: E402
+sys.path.remove(CHECKS)
+sys.modules["netlist"] = sys.modules.pop("eco_netlist")
 
 
 def fail(message):
@@ -71,20 +83,62 @@ def anchors(target, base, library, new_cells):
     return reach
 
 
-def assign(cells, options, limit):
-    """Cells of one kind onto distinct spares, with the largest distance as small as it can be and then the
-    sum. options: cell -> sorted [(distance, spare, group)]."""
+class Coverage:
+    """How far each logic cell is from the nearest free spare of a kind, once some spares are used."""
+
+    NEAREST = 12
+
+    def __init__(self, def_file, lefs, free):
+        _, _, logic, spares, _ = spare_reach.read_layout(def_file, lefs)
+        self.cells = np.array([(x, y) for _, x, y in logic])
+        self.centre = {spare["name"]: spare_reach.centre(spare["box"]) for spare in spares}
+        self.tables = {}
+        for kind, members in free.items():
+            names = [name for name, _ in members]
+            points = np.array([self.centre[name] for name in names])
+            count = min(self.NEAREST, len(names))
+            order = np.empty((len(self.cells), count), dtype=int)
+            distance = np.empty((len(self.cells), count))
+            for start in range(0, len(self.cells), spare_reach.CHUNK):
+                block = self.cells[start:start + spare_reach.CHUNK]
+                span = np.abs(block[:, None, 0] - points[None, :, 0]) + np.abs(block[:, None, 1] - points[None, :, 1])
+                nearest = np.argsort(span, axis=1)[:, :count]
+                order[start:start + len(block)] = nearest
+                distance[start:start + len(block)] = np.take_along_axis(span, nearest, axis=1)
+            self.tables[kind] = (names, order, distance)
+
+    def reach(self, kind, used):
+        """The largest distance from a logic cell to a free spare of this kind once the spares named are used."""
+        names, order, distance = self.tables[kind]
+        taken = np.isin(order, [names.index(name) for name in used])
+        first = np.argmax(~taken, axis=1)
+        if (~taken).sum(axis=1).min() == 0:
+            return float("inf")
+        return float(distance[np.arange(len(order)), first].max())
+
+
+def assign(cells, options, limit, coverage=None, kind=None, reach_limit=None):
+    """Cells of one kind onto distinct spares within the limit. Where the coverage is given, the assignment
+    that leaves every logic cell within reach of a free spare of the kind comes first; then the farthest cell
+    lies as near as it can, and then the sum. options: cell -> sorted [(distance, spare, group)]."""
     best = None
 
     def search(index, used, chosen, worst, total):
         nonlocal best
-        if best is not None and (worst, total) >= best[0]:
-            return
         if index == len(cells):
-            best = ((worst, total), dict(chosen))
+            excess = 0.0
+            if coverage is not None:
+                excess = max(0.0, coverage.reach(kind, [spare for _, spare, _ in chosen.values()]) - reach_limit)
+            key = (round(excess, 3), worst, total)
+            if best is None or key < best[0]:
+                best = (key, dict(chosen))
+            return
+        if coverage is None and best is not None and (0.0, worst, total) >= best[0]:
             return
         cell = cells[index]
-        for distance, spare, group in options[cell][:limit]:
+        for distance, spare, group in options[cell]:
+            if distance > limit:
+                break
             if spare in used:
                 continue
             chosen[cell] = (distance, spare, group)
@@ -92,7 +146,7 @@ def assign(cells, options, limit):
             del chosen[cell]
 
     search(0, frozenset(), {}, 0.0, 0.0)
-    return best[1] if best else None
+    return (best[1], best[0][0]) if best else (None, None)
 
 
 def main():
@@ -103,6 +157,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reach", type=float, required=True, help="um from a new gate to its spare")
     parser.add_argument("--flop-reach", type=float, required=True, help="um from a new flop to its spare")
+    parser.add_argument("--keep-reach", type=float, help="um from every logic cell to a free spare of each gate kind "
+                        "that the choice keeps where it can; the flop figure is --keep-flop-reach")
+    parser.add_argument("--keep-flop-reach", type=float)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -155,16 +212,23 @@ def main():
         options[cell] = sorted((nl.manhattan(placement.location[name], middle), name, group)
                                for name, group in free.get(kind, []))
         by_kind.setdefault(kind, []).append(cell)
+    # Each kind's cells take the spares that keep every logic cell within
+    # reach of a free spare of that kind, where such a choice exists, so that
+    # the next change finds the fabric as the base promised it.
+    coverage = Coverage(args.def_file, args.lef, free)
     for kind, cells in by_kind.items():
-        chosen = assign(cells, options, len(cells) + 8)
-        if chosen is None:
-            fail(f"{' '.join(cells)}: not enough unused spares of kind {kind}")
         limit = args.flop_reach if kind == "flop" else args.reach
+        keep = (args.keep_flop_reach if kind == "flop" else args.keep_reach) or limit
+        chosen, excess = assign(cells, options, limit, coverage, kind, keep)
+        if chosen is None:
+            nearest = min(options[cell][0][0] for cell in cells if options[cell])
+            fail(f"{' '.join(cells)}: no unused spare {kind} within {limit:g} um for each (nearest {nearest:.1f} um)")
+        used = [spare for _, spare, _ in chosen.values()]
+        remaining = coverage.reach(kind, used)
+        note = "within" if excess == 0 else "beyond"
+        lines.append(f"# reach of the free {kind} spares afterwards: {remaining:.1f} um, {note} {keep:g} um")
         for cell in cells:
-            distance, spare, group = chosen[cell]
-            if distance > limit:
-                fail(f"{cell}: spare {kind} {spare} lies {distance:.1f} um away, over {limit:g} um")
-            mapping[cell] = spare
+            mapping[cell] = chosen[cell][1]
     for cell in new_cells:
         distance, spare, group = next(option for option in options[cell] if option[1] == mapping[cell])
         kind = kinds[target.instances[cell].master]
