@@ -305,7 +305,7 @@ When requests meet
    * - an ``IRQ_STATUS`` clear and a new event of that bit in the same cycle
      - the bit stays set
    * - a write of ``IRQ_ENABLE`` bit 31 and an ``IRQ_STATUS`` event set at the ``clk_core`` edge that raises the write's ``cfg_bvalid`` or at the one 12 ns before it
-     - the status bit is set either way, and from the next ``clk_cfg`` edge ``cfg_irq`` follows the written bit 31. An event at the earlier edge meets the old bit 31 at the write's edge, so a mask written then can leave ``cfg_irq`` high for that one ``clk_cfg`` cycle
+     - the status bit is set either way, and from the next ``clk_cfg`` edge ``cfg_irq`` follows the written bit 31. An event at the earlier edge meets the old bit 31 at the write's edge, so a mask written then leaves ``cfg_irq`` high for that one ``clk_cfg`` cycle
    * - a write of ``IRQ_ENABLE`` bit 31 and a clear of ``IRQ_STATUS`` issued together
      - the port takes one write at a time, so they take effect in the order in which the port accepts them, each reaching ``cfg_irq`` at the next ``clk_cfg`` edge, and the outcome is that of the two writes in that order
    * - a write of ``IRQ_ENABLE`` and a ``clk_cfg`` reset
