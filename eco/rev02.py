@@ -13,12 +13,18 @@ import netlist as nl  # noqa: E402
 # ports. The patch stops if either differs, since the net would then mean
 # something else.
 BASE_NETS = {
-    "read_go_n": ("_000820_", "_064714_", "sky130_fd_sc_hd__nand2_1", "8fd237a3d172dc1a"),        # ~(state == IDLE & ar_held)
-    "read_low_n": ("_000779_", "_064671_", "sky130_fd_sc_hd__inv_1", "4acb9927b9057e1f"),         # ~read_low
-    "index_zero_n": ("_000756_", "_064645_", "sky130_fd_sc_hd__nand2_1", "4d0cef93f4981a35"),     # ~(ar_word[2:0] == 0)
-    "read_irq_enable": ("net4565", "rebuffer4565", "sky130_fd_sc_hd__inv_2", "5e4a3d811f393c39"),  # read_low & ar_word[2:0] == 5
-    "write_irq_enable": ("net6571", "rebuffer6571", "sky130_fd_sc_hd__inv_2", "44b2e3e09e195f9b"),  # reset | IRQ_ENABLE write
-    "reset": ("_011843_", "_075326_", "sky130_fd_sc_hd__inv_4", "de385be27e9b4ac5"),              # clk_cfg reset, active high
+    # ~(state == IDLE & ar_held)
+    "read_go_n": ("_000820_", "_064714_", "sky130_fd_sc_hd__nand2_1", "8fd237a3d172dc1a"),
+    # ~read_low
+    "read_low_n": ("_000779_", "_064671_", "sky130_fd_sc_hd__inv_1", "4acb9927b9057e1f"),
+    # ~(ar_word[2:0] == 0)
+    "index_zero_n": ("_000756_", "_064645_", "sky130_fd_sc_hd__nand2_1", "4d0cef93f4981a35"),
+    # read_low & ar_word[2:0] == 5
+    "read_irq_enable": ("net4565", "rebuffer4565", "sky130_fd_sc_hd__inv_2", "5e4a3d811f393c39"),
+    # clk_cfg reset or an IRQ_ENABLE write
+    "write_irq_enable": ("net6571", "rebuffer6571", "sky130_fd_sc_hd__inv_2", "44b2e3e09e195f9b"),
+    # clk_cfg reset, active high
+    "reset": ("_011843_", "_075326_", "sky130_fd_sc_hd__inv_4", "de385be27e9b4ac5"),
 }
 
 REGISTERS = {

@@ -91,12 +91,10 @@ $(ECO_BUILD)/left_out.txt: $(ECO_BUILD)/eco.patch
 	mv $@.new $@
 
 # LAYOUT
-$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/apply
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/droute.odb &: $(ECO_STAMPS)/apply
 	mkdir -p $(ECO_REPORTS)
 	ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_PATCH=$(ECO_BUILD)/eco.patch ECO_BUILD=$(ECO_BUILD) ECO_REPORTS=$(ECO_REPORTS) \
 	  $(PNR) flow/eco/apply.tcl | tee $(ECO_LOGS)/apply.log
-
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/droute.odb: $(ECO_BUILD)/final.odb
 
 # PARASITICS
 .SECONDARY: $(TIMING_CORNERS:%=$(ECO_BUILD)/parasitics/%.spef)
