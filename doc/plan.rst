@@ -720,6 +720,44 @@ Reach sets the number of groups. Every logic cell must lie within 150 um (Manhat
 
 In run 13 the fabric has 160 groups, 52 of them with a flop: 1,972 cells with their tie cells, 2.3% of the 86,867 placed cells and 15,780 um2, 2.0% of the cell area. That is more than the 1.5% first aimed at, because no sparser lattice keeps every cell within 150 um of each kind. Every logic cell lies within 144.5 um of each gate kind and 275.2 um of a flop. The placed design, macros included, fills 48.0% of the core (45.1% at the start). The spares, their tie cells and tie nets are marked as not to be touched, so no repair sizes, removes or buffers them, and the final layout holds exactly the cells inserted. The hand-off package lists every spare and tie cell with its kind, group, place and orientation.
 
+Revision 0x02 in metal
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 takes interface revision 0x02 into the layout of release 1.2 through the metal layers alone. The base is rebuilt from the release commit's own files and must match a committed digest of its cells, pins, outline and GDS layers up to licon before anything else runs. ``eco/rev02.py`` writes the target netlist on that base, and ``make eco`` maps each new cell onto an unused spare, cuts the spare's inputs from its tie and routes only the nets that change.
+
+The patch keeps every changed register's base cone and adds the difference between the two revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next state in revision 0x02
+     - spare gates
+   * - ``irq_master`` (new)
+     - 1 in a clk_cfg reset, ``w_data[31]`` on an IRQ_ENABLE write with strobe 3, else held
+     - ``and2``, ``mux2``, ``or2`` and the flop
+   * - ``cfg_irq``
+     - the base's next state and ``irq_master``
+     - ``and2``
+   * - ``cfg_rdata[31]``
+     - the base's next state, or 1 when an IRQ_ENABLE read starts with ``irq_master`` set
+     - ``nand2``, ``nor2``, ``buf`` for the 700 um to the register, ``or2``, ``mux2``
+   * - ``cfg_rdata[1]``, ``cfg_rdata[0]``
+     - the base's next state, set (bit 1) or cleared (bit 0) when an ID read starts
+     - ``nor2``, ``mux2``, ``inv``; ``and2`` for bit 1; ``nand2`` and ``or2`` for bit 0
+
+The read data registers also capture the coefficient word, half a clk_cfg cycle after the SRAM's clock edge, and that read-back is the tightest read path of the block. A read start is never a hold or a coefficient read, so the new terms enter each register's last cell through the inputs that carry the hold select and the held value, and the coefficient word meets no new gate. A first patch that ORed the terms after those cells cut the read-back slack at ss from 2.59 to 1.86 ns.
+
+The read and write selects come from nets that the base already has (the low register space decode, the register index, the read start, the read data load and the IRQ_ENABLE write select). ``eco/rev02.py`` names each with its driver and a digest of its fan-in cone, and stops if either differs. The gate kinds are spread so that nearby groups can supply them, and the patch writer assigns the cells of one kind together: first so that the free spares of that kind still reach every logic cell where that can be had, then so that the farthest cell lies as near as it can. All sixteen come from five groups, each within 150 um of the cells that it joins.
+
+Taking a spare leaves the cells that it alone covered farther from a free spare of its kind. The fabric has one gate of a kind per group on a lattice sized for the reach, with no second cover near ``u_cfg_regs``, so no choice of spares there keeps 150 um. After the patch the reach to the free spares near ``u_cfg_regs`` is 196.8 to 252.5 um for six gate kinds (``and2``, ``or2``, ``nand2``, ``nor2``, ``mux2`` and ``buf``) and 406.2 um for flops, while the other four kinds keep 139.1 to 142.3 um. The spare reach check holds every spare, used or free, to 150 um and 300 um, since the base layers keep that promise, and reports the reach to the free spares beside it, so that the owner of a later change near the register block knows to draw on groups farther out.
+
+Every register of the design is reset synchronously through its data logic, and the spare flop is the same ``sdfxtp_1`` without a reset pin. The master enable therefore keeps the RTL's polarity: the clk_cfg reset is ORed into its next state, which sets it to 1 at the first clk_cfg edge of a reset, as the RTL does. Its output net takes the RTL register's name, ``u_cfg_regs.irq_master``, so that the equivalence checks pair the two. Its clock comes from the clk_cfg leaf nearest to the registers that it talks to (``clk_cfg_tree9_L0_14_net``, 14 sinks before the change).
+
+The spare flop stays out of the scan chains, with its scan data and enable on the tie. Stitching it in by metal would lengthen one chain by a register and change the chain report and the test patterns of release 1.2 for one register, so the eight chains keep their order and lengths. The scan shift check names the flop with this reason and still fails on any other register outside the chains. In shift mode the flop clocks on ``scan_clk`` like its neighbours and takes whatever its inputs show. Its own three gates and its state are not tested by the chains; what it drives is seen through ``cfg_irq`` and ``cfg_rdata[31]``, which are in the chains.
+
+The router routes the changed nets alone. It moves sound wires to make way, whatever their type or flags, so for the route every other net is made a special net with a copy of its wire as fixed shapes, and its own wire set aside. Afterwards the copies go and each net gets its own wire back, so that no wire outside the patch changes. The comparison with the base names every changed net and fails on any that the patch does not touch.
+
 Sizing
 ------
 

@@ -25,6 +25,8 @@ BASE_NETS = {
     "write_irq_enable": ("net6571", "rebuffer6571", "sky130_fd_sc_hd__inv_2", "44b2e3e09e195f9b"),
     # clk_cfg reset, active high
     "reset": ("_011843_", "_075326_", "sky130_fd_sc_hd__inv_4", "de385be27e9b4ac5"),
+    # a read start or a coefficient read: the read data registers take a new value
+    "load": ("net13382", "load_slew13382", "sky130_fd_sc_hd__buf_6", "619730175376baa2"),
 }
 
 REGISTERS = {
@@ -34,6 +36,15 @@ REGISTERS = {
     "rdata31": r"u_cfg_regs.cfg_rdata\[31\]$_DFFE_PP_",
     "wdata31": r"u_cfg_regs.w_data\[31\]$_DFFE_PP_",
     "wstrb3": r"u_cfg_regs.w_strb\[3\]$_DFFE_PP_",
+}
+
+# The cells that drive the read data registers' D inputs. Their inputs that
+# carry the held value, and not the coefficient word, take the correction, so
+# that the coefficient read-back meets no new gate.
+READ_CELLS = {
+    "rdata31": ("_065118_", "sky130_fd_sc_hd__a22o_1"),   # hold & q | coef & coef_read
+    "rdata1": ("_064876_", "sky130_fd_sc_hd__o21ai_1"),   # ~((hold | coef term) & ~(hold & q))
+    "rdata0": ("_089033_", "sky130_fd_sc_hd__o21ai_1"),
 }
 
 SPARE_MASTERS = {
@@ -114,9 +125,20 @@ def main():
         register[key] = instance
     for key in ("wdata31", "wstrb3"):
         signal[key] = register[key].pins["Q"]
-    for key in ("irq", "rdata0", "rdata1", "rdata31"):
-        signal[f"{key}_d"] = register[key].pins["D"]
-
+    signal["irq_d"] = register["irq"].pins["D"]
+    read_cell = {}
+    for key, (name, master) in READ_CELLS.items():
+        instance = netlist.instances.get(name)
+        if instance is None or instance.master != master:
+            fail(f"{name} is not a {master} in the base netlist")
+        output = "X" if "X" in instance.pins else "Y"
+        if instance.pins[output] != register[key].pins["D"]:
+            fail(f"{name} does not drive the D input of {register[key].name}")
+        read_cell[key] = instance
+        for pin, net in instance.pins.items():
+            signal[f"{key}_{pin}"] = net
+    if signal["rdata31_A2"] != register["rdata31"].pins["Q"]:
+        fail(f"{READ_CELLS['rdata31'][0]}/A2 is not the register's own output")
     # CLOCK LEAF
     # The master enable joins the clk_cfg leaf nearest to the registers that
     # it talks to, so its clock arrives with theirs.
@@ -145,7 +167,13 @@ def main():
     #   rdata31' = rdata31 | (read_go & read_irq_enable & master)
     #   rdata0'  = rdata0 & ~(read_go & read_id)         ID bit 0 becomes 0
     #   rdata1'  = rdata1 | (read_go & read_id)          ID bit 1 becomes 1
-    # The kinds are spread, since a group holds one gate of most kinds. The
+    # A read start is never a hold or a coefficient read, so the terms enter
+    # the read data cells through their held-value inputs: for bit 31 both
+    # inputs of its hold term, for bit 0 the hold select and the held value of
+    # its o21ai, and for bit 1 the held value alone.
+    # The kinds are spread, since a group holds one gate of most kinds: an OR
+    # whose one input also selects a mux2 takes that mux2 (s ? s : t), and bit
+    # 0's hold select is a NAND of the load and the inverted term. The
     # bit 31 read term crosses some 700 um to the read data register, so a
     # spare buffer drives that wire.
     # The master enable's output net takes the register's name in the RTL,
@@ -163,13 +191,26 @@ def main():
         ("nor2", "read_master_go", {"A": signal["read_go_n"], "B": f"{PREFIX}_read_master_n",
                                     "Y": f"{PREFIX}_read_master_near"}),
         ("buf", "read_master", {"A": f"{PREFIX}_read_master_near", "X": f"{PREFIX}_read_master"}),
-        ("or2", "rdata31", {"A": signal["rdata31_d"], "B": f"{PREFIX}_read_master", "X": f"{PREFIX}_rdata31_d"}),
+        ("or2", "rdata31_hold", {"A": signal["rdata31_A1"], "B": f"{PREFIX}_read_master",
+                                 "X": f"{PREFIX}_rdata31_hold"}),
+        ("mux2", "rdata31_held", {"S": signal["rdata31_A2"], "A0": f"{PREFIX}_read_master",
+                                  "A1": signal["rdata31_A2"], "X": f"{PREFIX}_rdata31_held"}),
         ("nor2", "read_id", {"A": signal["read_low_n"], "B": signal["index_zero_n"], "Y": f"{PREFIX}_read_id"}),
         ("mux2", "read_id_go", {"S": signal["read_go_n"], "A0": f"{PREFIX}_read_id", "A1": "1'b0",
                                 "X": f"{PREFIX}_read_id_go"}),
         ("inv", "read_id_go", {"A": f"{PREFIX}_read_id_go", "Y": f"{PREFIX}_read_id_go_n"}),
-        ("and2", "rdata0", {"A": signal["rdata0_d"], "B": f"{PREFIX}_read_id_go_n", "X": f"{PREFIX}_rdata0_d"}),
-        ("or2", "rdata1", {"A": signal["rdata1_d"], "B": f"{PREFIX}_read_id_go", "X": f"{PREFIX}_rdata1_d"}),
+        ("nand2", "rdata0_hold", {"A": signal["load"], "B": f"{PREFIX}_read_id_go_n", "Y": f"{PREFIX}_rdata0_hold"}),
+        ("or2", "rdata0_held", {"A": signal["rdata0_B1"], "B": f"{PREFIX}_read_id_go", "X": f"{PREFIX}_rdata0_held"}),
+        ("and2", "rdata1_held", {"A": signal["rdata1_B1"], "B": f"{PREFIX}_read_id_go_n",
+                                 "X": f"{PREFIX}_rdata1_held"}),
+    ]
+    moves = [
+        (register["irq"], "D", f"{PREFIX}_irq_d"),
+        (read_cell["rdata31"], "A1", f"{PREFIX}_rdata31_hold"),
+        (read_cell["rdata31"], "A2", f"{PREFIX}_rdata31_held"),
+        (read_cell["rdata0"], "A1", f"{PREFIX}_rdata0_hold"),
+        (read_cell["rdata0"], "B1", f"{PREFIX}_rdata0_held"),
+        (read_cell["rdata1"], "B1", f"{PREFIX}_rdata1_held"),
     ]
     new_wires = []
     changed = set()
@@ -186,9 +227,9 @@ def main():
         netlist.order.append(name)
         changed.add(name)
 
-    for key in ("irq", "rdata0", "rdata1", "rdata31"):
-        register[key].pins["D"] = f"{PREFIX}_{key}_d"
-        changed.add(register[key].name)
+    for instance, pin, net in moves:
+        instance.pins[pin] = net
+        changed.add(instance.name)
 
     if args.drop_cell:
         driver = BASE_NETS["read_go_n"][1]
@@ -198,7 +239,7 @@ def main():
 
     netlist.write(args.out, new_wires=new_wires, changed=changed)
     print(f"rev02: {len(cells)} cells ({', '.join(sorted(set(kind for kind, _, _ in cells)))}), "
-          f"{len(new_wires)} new nets, 4 register inputs moved, written to {args.out}")
+          f"{len(new_wires)} new nets, {len(moves)} inputs of base cells moved, written to {args.out}")
 
 
 if __name__ == "__main__":
