@@ -12,7 +12,7 @@ BASE_DIGEST_TOOL = python3 scripts/eco/base_digest.py
 # Files of the base that the change reads, as paths inside the copy
 BASE_CORNERS = ss_100C_1v60 ff_n40C_1v95
 BASE_TARGETS = build/$(DESIGN)/final.odb build/$(DESIGN)/final.gds \
-  $(BASE_CORNERS:%=build/$(DESIGN)/handoff/$(DESIGN)_%.spef)
+  $(BASE_CORNERS:%=build/$(DESIGN)/handoff/$(DESIGN)_%.spef) build/$(DESIGN)/handoff/$(DESIGN).lef
 
 # The copy builds in an environment of its own, so that nothing this
 # Makefile exports (RTL, SDC, BUILD_DIR and the flow settings) reaches it,

@@ -139,6 +139,17 @@ $(ECO_REPORTS)/mask_list.txt: $(BASE_BUILD)/final.gds $(ECO_BUILD)/final.gds scr
 	mv $@.new $@
 	@grep "^changed: " $@
 
+# ABSTRACT
+# Pins, outline, blockages and supply straps are frozen, so the block's
+# abstract must be the base's, line for line.
+ECO_ABSTRACT = compare() { diff "$$1" "$$2" > "$$3.diff" || \
+  { echo "FAIL the abstract $$2 differs from $$1"; head -20 "$$3.diff"; return 1; }; \
+  echo "abstract: $$2 equals $$1" > "$$3"; }; compare
+
+$(ECO_REPORTS)/abstract.txt: $(BASE_BUILD)/handoff/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef
+	mkdir -p $(@D)
+	$(ECO_ABSTRACT) $^ $@
+
 # Slack before and after, worst and on every net that the patch touches
 $(ECO_REPORTS)/timing.txt: $(call ECO_SLACK_TABLES,base) $(call ECO_SLACK_TABLES,eco) $(ECO_BUILD)/eco.patch \
   scripts/eco/timing.py
@@ -149,18 +160,20 @@ $(ECO_REPORTS)/timing.txt: $(call ECO_SLACK_TABLES,base) $(call ECO_SLACK_TABLES
 eco: $(ECO_BUILD)/final.gds
 
 eco-reports: $(ECO_BUILD)/final.gds $(ECO_REPORTS)/routing.txt $(ECO_REPORTS)/split_nets.txt $(ECO_REPORTS)/timing.txt \
-  $(ECO_REPORTS)/mask_list.txt
+  $(ECO_REPORTS)/mask_list.txt $(ECO_REPORTS)/abstract.txt
 	@grep "^eco: " $(ECO_LOGS)/apply.log
 	@grep "^rerouted: \|^changed layers: " $(ECO_REPORTS)/routing.txt
 	@cat $(ECO_REPORTS)/timing.txt
 	@grep "^changed: " $(ECO_REPORTS)/mask_list.txt
+	@cat $(ECO_REPORTS)/abstract.txt
 
 # BAD INPUTS
 # The cell check must name a moved, a resized and a removed cell. The patch
 # writer must refuse a target without one of the base cells and a spare
 # beyond its reach. The wiring comparison must refuse a base whose cells
 # differ, and a net moved that the patch does not touch. The mask list must
-# refuse a met5 shape moved by 5 nm.
+# refuse a met5 shape moved by 5 nm, and the abstract comparison a pin with
+# one more shape.
 ECO_BAD = $(ECO_BUILD)/bad
 
 eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
@@ -194,5 +207,9 @@ eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	$(ECO_MASK_LIST) --base $(BASE_BUILD)/final.gds --eco $(ECO_BAD)/met5.gds > $(ECO_BAD)/masks.log; test $$? -eq 1
 	test $$(grep -c "^FAIL" $(ECO_BAD)/masks.log) -eq 1
 	grep -q "^FAIL layer 72/20 met5.drawing changed" $(ECO_BAD)/masks.log
+	sed -E '0,/^    PORT$$/s//    PORT\n      LAYER met2 ;\n        RECT 0 0 1 1 ;/' $(VIEWS_DIR)/$(DESIGN).lef > $(ECO_BAD)/abstract.lef
+	$(ECO_ABSTRACT) $(BASE_BUILD)/handoff/$(DESIGN).lef $(ECO_BAD)/abstract.lef $(ECO_BAD)/abstract.txt \
+	  > $(ECO_BAD)/abstract.log; test $$? -eq 1
+	grep -q "^FAIL the abstract" $(ECO_BAD)/abstract.log
 	grep -h "^FAIL" $(ECO_BAD)/cells.log $(ECO_BAD)/removed.log $(ECO_BAD)/reach.log $(ECO_BAD)/routing.log \
-	  $(ECO_BAD)/held.log $(ECO_BAD)/masks.log
+	  $(ECO_BAD)/held.log $(ECO_BAD)/masks.log $(ECO_BAD)/abstract.log
