@@ -35,7 +35,7 @@ Views
    * - ``camas_mud_clock_schedule.csv``
      - planned and achieved latency of every sink group at ss and ff
    * - ``camas_mud_spares.csv``
-     - every spare and tie cell with its kind, master, group, placement origin and orientation (see Spare cells)
+     - every spare and tie cell with its kind, master, group, placement origin, orientation and use (see Spare cells)
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The SRAMs have a typical Liberty view only, which serves all three.
 
@@ -306,7 +306,7 @@ The sign-off's static drop in run 13 was 9.55 mV (0.53%) on VDD and 11.4 mV (0.6
 Test
 ----
 
-Eight scan chains are stitched by location. Each holds the registers of one clock domain, so shift needs no lockup latch. Lengths are those of run 13, where all eight shifted clean in simulation of the final netlist. The 52 spare flops stand outside the chains with clock, data, scan data and scan enable tied low, and the scan check lists them.
+Eight scan chains are stitched by location. Each holds the registers of one clock domain, so shift needs no lockup latch. Lengths are those of release 1.2, which release 1.3 keeps, and all eight shifted clean in simulation of the final netlist. The 51 free spare flops stand outside the chains with clock, data, scan data and scan enable tied low, and the scan check lists them. Release 1.3's master enable (``spare_51_flop_0``) is also outside the chains, with its scan data and enable on its tie, and the scan and shift capture checks name it with that reason.
 
 .. list-table::
    :header-rows: 1
@@ -339,14 +339,74 @@ Spare cells
 
 The base layers carry groups of spare cells for a change in the metal layers alone. Each group has two ``inv_2``, one each of ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``, ``xor2_2``, ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``, and a ``conb_1`` tie cell. Some groups also have an ``sdfxtp_1``. Every spare input, including the flop's clock, data, scan data and scan enable, is on the low output of the group's tie cell (net ``spare_G_lo``), and every spare output is open. Instances are named ``spare_G_KIND_I`` and ``spare_G_tie``. Every logic cell lies within 150 um (Manhattan) of a spare of each gate kind and within 300 um of a spare flop, and ``make check-spare-reach`` measures that on the final layout together with the free routing tracks around each group.
 
-The hand-off package (build/camas_mud/handoff/) holds ``camas_mud_spares.csv``: instance, kind, master, group, placement origin (um) and orientation of every spare and tie cell. An ECO owner uses it as follows:
+The hand-off package (build/camas_mud/handoff/) holds ``camas_mud_spares.csv``: instance, kind, master, group, placement origin (um), orientation and use (``used`` or ``free``) of every spare and tie cell. An ECO owner uses it as follows:
 
 - Take the nearest unused spare of the needed kind for each new gate (the CSV's place is the cell's lower left corner, as in the DEF).
 - Disconnect the used inputs from the tie net, connect them and the output as the change needs, and leave unused inputs on the tie net.
 - A spare flop goes on a clock leaf net of its domain, and gets its scan enable and scan data from the chain it joins, or stays tied low and off the chains. A flop outside the chains must be named in the scan check.
 - Reroute only the touched nets, and keep every cell, fill included, where it is.
 
-``make eco-trial`` is such a change, scripted on the routed layout of this release. The hand-off notes of a metal-only release name the spares used.
+Release 1.3 took sixteen spares, listed below, and the ``use`` column of ``camas_mud_spares.csv`` marks them ``used`` (every other spare is ``free``). ``make check-spare-reach`` holds every spare, used or free, to the reach above, as the base layers still promise, and reports the reach to the free spares beside it. Near ``u_cfg_regs`` a later change finds free ``and2``, ``or2``, ``nand2``, ``nor2``, ``mux2`` and ``buf`` spares only within 196.8 to 252.5 um, and a free flop within 406.2 um, because each group holds one gate of a kind and the groups there have given theirs up.
+
+Release 1.3 in metal
+--------------------
+
+Release 1.3 is interface revision 0x02 (IRQ_ENABLE bit 31 as a master enable of ``cfg_irq``, and ID 0x4D55_4402, see the interface document) on the layout of release 1.2. The build rebuilds release 1.2 from its own commit, holds it to the committed digest of its cells, pins, outline and GDS layers up to licon (``make base-digest``), and changes only interconnect: no cell is added, removed, resized or moved, and the sign-off's frozen check compares the layout with the rebuilt release 1.2.
+
+Masks
+~~~~~
+
+``make eco-reports`` writes the mask list (reports/mask_list.txt of the ECO stage) from the two GDS files, layer by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - against release 1.2
+   * - li1 (67/20), mcon (67/44), met1 (68/20), via (68/44), met2 (69/20), via2 (69/44), met3 (70/20), via3 (70/44), met4 (71/20)
+     - changed: new wires and vias of the nets below
+   * - via4 (71/44), met5 (72/20), every pin and label purpose
+     - unchanged
+   * - licon and every layer below it (diffusion, tap, wells, poly, implants and the rest)
+     - unchanged, as the base digest also shows
+
+The li1 and mcon changes are the vias from met1 down to the spare cells' pins, so a mask set of release 1.2 needs new li1, mcon and met1 to met4 masks with their vias, and nothing below li1.
+
+The change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+     - spares (group)
+   * - ``u_cfg_regs.irq_master`` (new, net of the same name)
+     - ``spare_51_flop_0`` on the ``clk_cfg`` leaf ``clk_cfg_tree9_L0_14_net``; next state 1 in a ``clk_cfg`` reset, ``w_data[31]`` on an IRQ_ENABLE write with strobe 3, else held
+     - ``spare_51_flop_0``, ``spare_51_and2_0``, ``spare_59_mux2_0``, ``spare_51_or2_0``
+   * - ``u_cfg_regs.cfg_irq``
+     - its next state ANDed with the master enable
+     - ``spare_50_and2_0``
+   * - ``u_cfg_regs.cfg_rdata[31]``
+     - an IRQ_ENABLE read with the master enable set enters the hold select and held value of its AND-OR cell
+     - ``spare_50_nand2_0``, ``spare_51_nor2_0``, ``spare_51_buf_0``, ``spare_74_or2_0``, ``spare_89_mux2_0``
+   * - ``u_cfg_regs.cfg_rdata[1]``, ``cfg_rdata[0]``
+     - an ID read sets bit 1 and clears bit 0 through the held value and hold select of their o21ai cells
+     - ``spare_50_nor2_0``, ``spare_51_mux2_0``, ``spare_51_inv_1``, ``spare_59_and2_0``, ``spare_59_nand2_0``, ``spare_59_or2_0``
+
+Thirty-seven nets carry the change, each named with its reason in the frozen exceptions of the sign-off configuration; every other net keeps its wire. The master enable's flop is not in a scan chain (the scan check names it, with its reason), so the chains keep the lengths above, and its three gates and its state are not covered by scan. The coefficient read-back meets no new gate.
+
+The next functional change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage is scripted, and a later change goes the same way:
+
+1. Write the new RTL, specification and tests, and synthesize it (``make synth``); the sign-off's equivalence and RTL checks compare the changed layout with that netlist and RTL.
+2. Write a target netlist writer like ``eco/rev02.py``: it reads the base netlist and adds cells of spare kinds and rewiring for each changed register, on base nets checked by their driver and a digest of their fan-in cone, and names the clock leaf of any new flop. Set ``ECO_TARGET`` in flow/eco.mk.
+3. ``make eco`` picks the spares (``scripts/eco/patch.py``: within 150 um of the cells that each new cell joins, 300 um for a flop, keeping the reach to the free spares where it can), cuts their ties, connects them and routes the touched nets alone, with every other net held. It stops on a moved or resized cell, on a net that the patch does not touch but the router moved, and on an antenna fault, since a diode would be a new cell.
+4. ``make eco-reports`` compares the wiring and the masks with the base and gives the slack on every touched net; list the touched nets as frozen exceptions in the sign-off configuration, and any spare flop left out of the chains is named in the scan and shift capture checks by the ECO stage.
+
+The base of the next change is release 1.3, not 1.2. ``flow/base.mk`` extracts the base commit with ``git archive``, which carries no history, while release 1.3's own build needs release 1.2's commit. A change on release 1.3 therefore needs the base step to take the release 1.3 commit from a clone of the repository, and a new digest (``make base-digest-update``) taken on that rebuild and committed.
 
 Pins, layers and keep-outs
 --------------------------
