@@ -15,7 +15,7 @@ ECO_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 ECO_REACH_UM ?= $(SPARE_REACH_UM)
 ECO_FLOP_REACH_UM ?= $(SPARE_FLOP_REACH_UM)
 
-.PHONY: eco eco-reports eco-bad
+.PHONY: eco eco-reports eco-bad image-eco
 
 # BASE FILES
 # make base-digest builds the base and holds it to its digest first, and
@@ -166,6 +166,18 @@ eco-reports: $(ECO_BUILD)/final.gds $(ECO_REPORTS)/routing.txt $(ECO_REPORTS)/sp
 	@cat $(ECO_REPORTS)/timing.txt
 	@grep "^changed: " $(ECO_REPORTS)/mask_list.txt
 	@cat $(ECO_REPORTS)/abstract.txt
+
+# PICTURE
+# The wires of the nets that the patch touches, tie nets and the clock leaf
+# aside, with the spares put to use outlined
+ECO_IMAGE := doc/images/eco_rev02.png
+image-eco: $(ECO_IMAGE)
+
+$(ECO_IMAGE): $(ECO_BUILD)/final.def $(ECO_REPORTS)/routing.txt $(ECO_BUILD)/eco.patch scripts/eco/picture.py
+	mkdir -p $(@D)
+	python3 scripts/eco/picture.py --def $(ECO_BUILD)/final.def \
+	  --nets $$(grep "^rerouted .* (patch)" $(ECO_REPORTS)/routing.txt | awk '{print $$2}' | grep -v "^spare_\|^clk_") \
+	  --cells $$(grep "^# .* on spare_" $(ECO_BUILD)/eco.patch | awk '{print $$4}' | tr -d ,) --out $@
 
 # BAD INPUTS
 # The cell check must name a moved, a resized and a removed cell. The patch
