@@ -3,9 +3,9 @@ Camas-MUD integration notes
 
 Camas-MUD is one hard block, ``camas_mud``, of 2,845.10 x 2,195.04 um in sky130hd with its eight SRAMs inside. Samples from the channelizer enter on the west edge, soft bits leave for the channel decoder on the east edge, and software reaches the registers over AXI4-Lite on the north edge. The clock, core reset and test pins stand together at the south centre. These notes are for the chip's integration and clock owners. What is seen at the ports is specified in the Camas-MUD interface document, and the design in the Camas-MUD plan.
 
-Release 1.1 (commit 46fc505) was signed off by its release run (run 12), which ended SIGNOFF PASS with every project check passing, and ``signoff run --release`` passed on that build. Release 1.2 is the same design with 1,972 spare cells in the base layers (Spare cells, below) and a 20% slew margin in the repair after routing.
+Release 1.1 (commit 46fc505) was signed off by its release run (run 12), which ended SIGNOFF PASS with every project check passing, and ``signoff run --release`` passed on that build. Release 1.2 (commit d21b1fd) is the same design with 1,972 spare cells in the base layers (Spare cells, below) and a 20% slew margin in the repair after routing, and was signed off in the same way by its release run (run 13). Release 1.3 is interface revision 0x02 of the registers (IRQ_ENABLE bit 31 as a master enable of ``cfg_irq``, and ID 0x4D55_4402), built as a metal-only change on the layout of release 1.2 (Release 1.3 in metal, below). Its ports, pins, abstract and scan chains are those of release 1.2.
 
-The figures below come from run 13, the recorded run of release 1.2 at commit c5f8d99. It built a clean clone with ``make signoff SIGNOFF_ARGS=--record``, which ended SIGNOFF PASS and passed every project check. Its delivered clock schedule puts ``clk_core`` registers at 2.33 to 2.87 ns, ``sram_clk`` at 2.68 to 2.82 ns, ``trellis_acs`` at 2.57 to 2.72 ns and ``scan_clk`` in shift at 2.48 to 3.07 ns at ss. The same command refreshes every table below.
+The figures below come from run 15, the recorded run of release 1.3 at commit 14f5f2d, where no other run is named. It built a clean clone with ``make signoff SIGNOFF_ARGS=--record``, which rebuilt release 1.2 from its own commit, found it equal to the committed digest, applied the change, ended SIGNOFF PASS and passed every project check. Its delivered clock schedule puts ``clk_core`` registers at 2.33 to 2.87 ns, ``sram_clk`` at 2.68 to 2.82 ns, ``trellis_acs`` at 2.57 to 2.72 ns and ``scan_clk`` in shift at 2.48 to 3.07 ns at ss, as in release 1.2. The same command refreshes every table below.
 
 Views
 -----
@@ -42,12 +42,12 @@ The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The SRA
 Timing models
 ^^^^^^^^^^^^^
 
-Each model was written with one corner loaded and without driving cells on the inputs. Its setup and hold checks contain the block's own 5% OCV, and its clock-to-output arcs are nominal, so the chip's derates apply to those arcs as to any cell. The models follow the layout tool's timing, whose hold checks can come out a little pessimistic against OpenSTA. On six port paths across the three functional clocks (run 13) no arc was more than 0.0034 ns optimistic, and the largest pessimism was 0.0245 ns, on the hold check of ``cfg_wvalid`` at ss.
+Each model was written with one corner loaded and without driving cells on the inputs. Its setup and hold checks contain the block's own 5% OCV, and its clock-to-output arcs are nominal, so the chip's derates apply to those arcs as to any cell. The models follow the layout tool's timing, whose hold checks can come out a little pessimistic against OpenSTA. On six port paths across the three functional clocks (run 15) no arc was more than 0.0034 ns optimistic, and the largest pessimism was 0.0245 ns, on the hold check of ``cfg_wvalid`` at ss.
 
 Constraints
 ^^^^^^^^^^^
 
-There is one SDC for each mode and corner. Each file stands alone: it sources nothing, and the clock definitions, port budgets and exceptions are written out with their reasons as comments. Our own SDC counts every port budget from the clock arrival at the port register nearest the mean, which it measures when it is read. The delivered file carries that arrival as a number measured on the final layout at its own corner, the late arrival for ``-max`` and the early one for ``-min``, and lists it in its header. A file therefore holds only at its own corner. In run 13 the setup and hold slack of every port under a delivered file equalled the one under our own SDC within 0.0005 ns, in both modes at all three corners, and every delivered file loaded without warnings.
+There is one SDC for each mode and corner. Each file stands alone: it sources nothing, and the clock definitions, port budgets and exceptions are written out with their reasons as comments. Our own SDC counts every port budget from the clock arrival at the port register nearest the mean, which it measures when it is read. The delivered file carries that arrival as a number measured on the final layout at its own corner, the late arrival for ``-max`` and the early one for ``-min``, and lists it in its header. A file therefore holds only at its own corner. In run 15 the setup and hold slack of every port under a delivered file equalled the one under our own SDC within 0.0005 ns, in both modes at all three corners, and every delivered file loaded without warnings.
 
 Clocks
 ------
@@ -74,7 +74,7 @@ Clocks
 
 Each functional clock passes a multiplexer next to its port, which selects ``scan_clk`` while ``test_mode`` is high. Paths between ``clk_core`` and ``clk_cfg`` are timed as synchronous, with both clocks defined at their own ports from time 0. ``clk_rx`` crosses only through synchronizers and the sample FIFO.
 
-The achieved insertion, from each clock port to the clock pins of its sinks, comes from the delivered schedule of run 13 (ns):
+The achieved insertion, from each clock port to the clock pins of its sinks, comes from the delivered schedule of run 15 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -121,13 +121,13 @@ The achieved insertion, from each clock port to the clock pins of its sinks, com
      - 0.972
    * - ``clk_cfg``
      - all
-     - 260
+     - 261
      -
-     - 2.268
-     - 2.543
+     - 2.269
+     - 2.545
      - 2.629
      - 0.820
-     - 0.925
+     - 0.926
      - 0.954
    * - ``clk_rx``
      - all
@@ -141,10 +141,10 @@ The achieved insertion, from each clock port to the clock pins of its sinks, com
      - 0.961
    * - ``scan_clk``
      - all, in shift
-     - 10,539
+     - 10,540
      -
-     - 2.477
-     - 2.847
+     - 2.478
+     - 2.848
      - 3.072
      - 0.899
      - 1.039
@@ -152,8 +152,8 @@ The achieved insertion, from each clock port to the clock pins of its sinks, com
 
 The chip's tree treats each clock port as one sink and must balance it against these figures:
 
-- ``clk_core`` reaches the block's registers 2.65 ns after its port at ss (mean), within 2.0 to 3.2 ns at every sink, which is the window that the channelizer's and decoder's trees are built to. The port register that the budgets count from is listed in each SDC header (2.78 ns late and 2.51 ns early after the port at ss in run 13).
-- ``clk_cfg`` must reach its port edge-aligned with ``clk_core`` at its port. Inside the block its registers lie 0.10 ns before the ``clk_core`` mean at ss (0.05 ns at tt, 0.04 ns at ff). The mean includes the registers that read back the coefficient SRAM, which hang from a trunk of their own about 0.2 ns ahead of the others. The worst crossing slacks of run 13 let ``clk_cfg`` arrive up to 0.517 ns later or 0.155 ns earlier than ``clk_core`` at the ports, both set by hold at ff:
+- ``clk_core`` reaches the block's registers 2.65 ns after its port at ss (mean), within 2.0 to 3.2 ns at every sink, which is the window that the channelizer's and decoder's trees are built to. The port register that the budgets count from is listed in each SDC header (2.78 ns late and 2.51 ns early after the port at ss in run 15).
+- ``clk_cfg`` must reach its port edge-aligned with ``clk_core`` at its port. Inside the block its registers lie 0.10 ns before the ``clk_core`` mean at ss (0.05 ns at tt, 0.04 ns at ff). The mean includes the registers that read back the coefficient SRAM, which hang from a trunk of their own about 0.2 ns ahead of the others. The worst crossing slacks of run 15 let ``clk_cfg`` arrive up to 0.575 ns later or 0.155 ns earlier than ``clk_core`` at the ports, both set by hold at ff:
 
   .. list-table::
      :header-rows: 1
@@ -163,21 +163,23 @@ The chip's tree treats each clock port as one sink and must balance it against t
        - tt
        - ff
      * - ``clk_core`` to ``clk_cfg``, setup
-       - 2.580
-       - 3.680
+       - 1.879
+       - 3.681
        - 4.143
      * - ``clk_core`` to ``clk_cfg``, hold
-       - 1.914
-       - 0.894
-       - 0.517
+       - 2.090
+       - 0.987
+       - 0.575
      * - ``clk_cfg`` to ``clk_core``, setup
        - 2.355
        - 7.055
        - 8.931
      * - ``clk_cfg`` to ``clk_core``, hold
-       - 0.529
+       - 0.530
        - 0.248
        - 0.155
+
+  Two rows moved by more than 0.01 ns with release 1.3, and we timed run 15's hand-off views again to find the paths. The worst ``clk_core`` to ``clk_cfg`` setup path at ss now ends at the master enable's flop. It starts at the sequencer's table-in-use flags and passes the IRQ_ENABLE write select and three of the new spares. Release 1.2 had 2.580 ns there, at a coefficient read-back register. The hold figures of release 1.2 (0.517 ns at ff) were set by ``cfg_irq``, whose path now passes one more gate, and ``cfg_bresp[1]`` sets them instead.
 
 - ``clk_rx`` may have any phase. Its port budget counts from its own port register, 2.65 ns late and 2.39 ns early after the port at ss.
 - ``scan_clk`` drives every register through the multiplexers in shift, with the port's own buffer in front. Its insertion is 2.48 to 3.07 ns at ss, under the 3.2 ns target, and its port register lies 2.99 ns late and 2.70 ns early after the port at ss.
@@ -301,7 +303,7 @@ The supply nets are ``VDD`` and ``VSS``. The cells connect through VPWR and VPB,
 
 The chip's met5 straps must continue every block strap at the same height and width on both the west and the east edge. Our IR analysis fed each strap at both ends and took the chip's strap pitch to be ours, so a chip grid that joins the block at one edge only, or at another pitch, is not covered by it.
 
-The sign-off's static drop in run 13 was 9.55 mV (0.53%) on VDD and 11.4 mV (0.64%) on VSS at tt, against 3% on each rail, both worst at the coefficient SRAM. The analysis fed every met5 strap at both ends (52 points per net) and took 144.5 mW at tt on the activity of the bench's workload run. Of this, 97.8 mW is in the SRAMs, which is their Liberty power plus 9 mW for each of the six 512x32 SRAMs and 6 mW for each of the two 256x32 SRAMs (66 mW). The drops of the block and the chip add, so the chip's own drop to the strap ends comes on top of these.
+The sign-off's static drop in run 15 was 9.55 mV (0.53%) on VDD and 11.4 mV (0.64%) on VSS at tt, against 3% on each rail, both worst at the coefficient SRAM. The analysis fed every met5 strap at both ends (52 points per net) and took 144.5 mW at tt on the activity of the bench's workload run. Of this, 97.8 mW is in the SRAMs, which is their Liberty power plus 9 mW for each of the six 512x32 SRAMs and 6 mW for each of the two 256x32 SRAMs (66 mW). The drops of the block and the chip add, so the chip's own drop to the strap ends comes on top of these.
 
 Test
 ----
@@ -354,7 +356,7 @@ Release 1.3 in metal
 Release 1.3 is interface revision 0x02 (IRQ_ENABLE bit 31 as a master enable of ``cfg_irq``, and ID 0x4D55_4402, see the interface document) on the layout of release 1.2. The build rebuilds release 1.2 from its own commit, holds it to the committed digest of its cells, pins, outline and GDS layers up to licon (``make base-digest``), and changes only interconnect: no cell is added, removed, resized or moved, and the sign-off's frozen check compares the layout with the rebuilt release 1.2.
 
 Masks
-~~~~~
+^^^^^
 
 ``make eco-reports`` writes the mask list (reports/mask_list.txt of the ECO stage) from the two GDS files, layer by layer:
 
@@ -373,7 +375,7 @@ Masks
 The li1 and mcon changes are the vias from met1 down to the spare cells' pins, so a mask set of release 1.2 needs new li1, mcon and met1 to met4 masks with their vias, and nothing below li1.
 
 The change
-~~~~~~~~~~
+^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +399,7 @@ The change
 Thirty-seven nets carry the change, each named with its reason in the frozen exceptions of the sign-off configuration; every other net keeps its wire. The master enable's flop is not in a scan chain (the scan check names it, with its reason), so the chains keep the lengths above, and its three gates and its state are not covered by scan. The coefficient read-back meets no new gate.
 
 The next functional change
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The ECO stage is scripted, and a later change goes the same way:
 
@@ -411,7 +413,7 @@ The base of the next change is release 1.3, not 1.2. ``flow/base.mk`` extracts t
 Pins, layers and keep-outs
 --------------------------
 
-Every pin is 0.3 um wide and 1.0 um deep at the die edge, on the kit's track grid, six tracks apart. Positions are pin centres along the edge in run 13, unchanged since run 06.
+Every pin is 0.3 um wide and 1.0 um deep at the die edge, on the kit's track grid, six tracks apart. Positions are pin centres along the edge in run 15, unchanged since run 06 (the abstract of release 1.3 equals that of release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -450,14 +452,14 @@ Estimates
 These figures rest on models that are not fully measured:
 
 - SRAM timing. The kit gives the SRAMs a typical view only (tt, 1.8 V, 25 C), which every corner uses with 10% derates on the SRAMs' own delays. Every path into or out of an SRAM, and every arc of our models that passes through one, is therefore an estimate. The read paths are listed below.
-- SRAM input slews. The SRAM view is characterised up to 0.04 ns of input slew and limits the address and mask pins to that, which no kit cell can drive. Each SRAM input is driven by a buffer of its own at the macro edge, which keeps every pin at or under 0.1 ns at ss (0.097 ns at most in the clock report of run 13), and the SDC holds them to 1.0 ns. The SRAM pins' setup and hold are still read off the tables beyond their last point.
-- SRAM read-data hold (design review S3, closed by design). How long an SRAM holds its read data after the rising edge is still not measured, and the design no longer depends on it. Every register that captures read data stands at its macro and takes its clock edge before the SRAM pin by at least its hold requirement plus the 0.05 ns hold uncertainty, at ss, tt and ff. A read whose data changed at once after the edge would therefore still meet hold. The read-capture table of the clock report checks this for every read port. In run 13 the smallest lead over that bound was 0.238 ns at ss, 0.086 ns at tt and 0.029 ns at ff, each on the array read port (port 1) of the coefficient SRAM.
+- SRAM input slews. The SRAM view is characterised up to 0.04 ns of input slew and limits the address and mask pins to that, which no kit cell can drive. Each SRAM input is driven by a buffer of its own at the macro edge, which keeps every pin at or under 0.1 ns at ss (0.097 ns at most in the clock report of run 15), and the SDC holds them to 1.0 ns. The SRAM pins' setup and hold are still read off the tables beyond their last point.
+- SRAM read-data hold (design review S3, closed by design). How long an SRAM holds its read data after the rising edge is still not measured, and the design no longer depends on it. Every register that captures read data stands at its macro and takes its clock edge before the SRAM pin by at least its hold requirement plus the 0.05 ns hold uncertainty, at ss, tt and ff. A read whose data changed at once after the edge would therefore still meet hold. The read-capture table of the clock report checks this for every read port. In run 15 the smallest lead over that bound was 0.238 ns at ss, 0.086 ns at tt and 0.029 ns at ff, each on the array read port (port 1) of the coefficient SRAM.
 - SRAM power. The IR analysis counts the 9 mW and 6 mW of the limits on top of the SRAMs' Liberty power, not a measured figure.
 
 SRAM reads
 ^^^^^^^^^^
 
-Read data leaves an SRAM after the falling edge and is registered at the next rising edge, so each read has half a cycle. ``make sram-reads`` times every read port in func at ss on the routed layout and the hand-off parasitics, and requires 3.0 ns of setup slack. The last column is the view's clock-to-output at which the path's slack would reach zero, with the SDC's 10% SRAM derate applied on top. Figures from run 13 (ns):
+Read data leaves an SRAM after the falling edge and is registered at the next rising edge, so each read has half a cycle. ``make sram-reads`` times every read port in func at ss on the routed layout and the hand-off parasitics, and requires 3.0 ns of setup slack. The last column is the view's clock-to-output at which the path's slack would reach zero, with the SDC's 10% SRAM derate applied on top. Figures from run 15 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -495,9 +497,9 @@ Read data leaves an SRAM after the falling edge and is registered at the next ri
      - 4.088
    * - ``u_coef_store.u_table.u_macro``
      - port 0 (register read-back)
-     - 2.591
-     - 0.418
-     - 2.774
+     - 2.593
+     - 0.419
+     - 2.776
    * - ``u_trellis.u_survivor_store.u_ram.u_macro``
      - port 1
      - 4.071
@@ -516,11 +518,11 @@ Read data leaves an SRAM after the falling edge and is registered at the next ri
 
 Port 0 of the other SRAMs is written only. The register port's read-back is excepted from the 3.0 ns aim and held to positive slack. Its path crosses the multiplexer that also returns the other registers to ``cfg_rdata``, and its ``clk_cfg`` capture registers must lead the SRAM pin by 0.45 ns, since the two clocks share no path to credit. A register without logic in front of that multiplexer would add a ``clk_cfg`` cycle to every coefficient read over AXI.
 
-Our own transistor-level cut of the macros (SRAM read-data hold record) gave 1.7 to 2.1 ns of clock-to-output at tt and 2.5 to 3.2 ns at ss, where the Liberty gives 0.34 to 0.38 ns at tt. These figures are not used. We required the cut to match the Liberty's clock-to-output within 20% at tt before its figures could be trusted, and it was four to five times higher, from a kit netlist that carries no wiring. With the bit cells' wiring added, no read in the cut finished within half a cycle at ss, which would be a larger risk than the hold if that wiring estimate held. Were the cut's netlist figures right, every read port but the register read-back would still keep positive setup slack at ss, and the read-back would fail above 2.77 ns, inside the cut's 2.7 to 3.2 ns for its macro.
+Our own transistor-level cut of the macros (SRAM read-data hold record) gave 1.7 to 2.1 ns of clock-to-output at tt and 2.5 to 3.2 ns at ss, where the Liberty gives 0.34 to 0.38 ns at tt. These figures are not used. We required the cut to match the Liberty's clock-to-output within 20% at tt before its figures could be trusted, and it was four to five times higher, from a kit netlist that carries no wiring. With the bit cells' wiring added, no read in the cut finished within half a cycle at ss, which would be a larger risk than the hold if that wiring estimate held. Were the cut's netlist figures right, every read port but the register read-back would still keep positive setup slack at ss, and the read-back would fail above 2.78 ns, inside the cut's 2.7 to 3.2 ns for its macro.
 
 Open items
 ----------
 
-The pending list of the sign-off configuration is empty as of run 13, and every project check of that run passed: scan shift on all eight chains, the four-state reset check, hold-buffer area (0.15%), outline, boundary flops, shift capture (10,523 scan flops on ``scan_en``, the 52 spare flops left out), spare reach (144.5 um to a gate kind and 275.2 um to a flop at worst), power sources, the clock report in both modes at ss, tt and ff, the SRAM read table and the hand-off view checks.
+The pending list of the sign-off configuration is empty as of run 15, and every project check of that run passed: scan shift on all eight chains, the four-state reset check, hold-buffer area (0.15%), outline, boundary flops, shift capture (10,523 scan flops on ``scan_en``, the 51 free spare flops and the master enable's flop left out), spare reach (144.5 um to a gate kind and 275.2 um to a flop at worst), power sources, the clock report in both modes at ss, tt and ff, the SRAM read table, the hand-off view checks and the ECO reports (wiring, split nets, slack of the touched nets and the mask list against release 1.2).
 
 The hand-off checks of run 06 found the shift SDC loading with 3,024 warnings, because its crossing exceptions named the D pins of every cell, gates included. They now name the registers' D pins alone (commit b82c58f).
