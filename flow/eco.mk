@@ -187,6 +187,7 @@ $(ECO_IMAGE): $(ECO_BUILD)/final.def $(ECO_REPORTS)/routing.txt $(ECO_BUILD)/eco
 # refuse a met5 shape moved by 5 nm, and the abstract comparison a pin with
 # one more shape.
 ECO_BAD = $(ECO_BUILD)/bad
+ECO_BAD_HELD_NET = net5238
 
 eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	rm -rf $(ECO_BAD)
@@ -209,11 +210,11 @@ eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	python3 scripts/eco/routing_diff.py --base $(ECO_BAD)/moved.def --eco $(ECO_BUILD)/final.def --lef $(TECH_LEF) \
 	  --patch $(ECO_BUILD)/eco.patch > $(ECO_BAD)/routing.log; test $$? -eq 1
 	grep -q "^FAIL components differ" $(ECO_BAD)/routing.log
-	awk '/^    - net6571 / { held = 1 } held && /^      \+ ROUTED met1 / { sub(/met1 \( [0-9]+/, "met1 ( 1000"); held = 0 } \
+	awk '/^    - $(ECO_BAD_HELD_NET) / { held = 1 } held && /^      \+ ROUTED / { sub(/\( [0-9]+ /, "( 1000 "); held = 0 } \
 	  { print }' $(ECO_BUILD)/final.def > $(ECO_BAD)/held.def
 	python3 scripts/eco/routing_diff.py --base $(ECO_BASE)/final.def --eco $(ECO_BAD)/held.def --lef $(TECH_LEF) \
 	  --patch $(ECO_BUILD)/eco.patch > $(ECO_BAD)/held.log; test $$? -eq 1
-	grep -q "^FAIL net6571 was moved" $(ECO_BAD)/held.log
+	grep -q "^FAIL $(ECO_BAD_HELD_NET) was moved" $(ECO_BAD)/held.log
 	python3 scripts/eco/base_bad_inputs.py gds --master $(DESIGN) --layer 72/20 --source $(ECO_BUILD)/final.gds \
 	  --out $(ECO_BAD)/met5.gds > $(ECO_BAD)/met5.names
 	$(ECO_MASK_LIST) --base $(BASE_BUILD)/final.gds --eco $(ECO_BAD)/met5.gds > $(ECO_BAD)/masks.log; test $$? -eq 1
