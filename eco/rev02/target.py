@@ -4,7 +4,7 @@ import hashlib
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scripts" / "eco"))
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts" / "eco"))
 import netlist as nl  # noqa: E402
 
 # BASE SIGNALS
