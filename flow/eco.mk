@@ -1,29 +1,80 @@
 # ECO SETTINGS
-# Release 1.3 is the layout of release 1.2 with a metal-only patch. The base
-# is rebuilt from the release commit (flow/base.mk), the patch's cells are
-# spare cells of that layout, and only the nets that it touches are routed
-# again.
-ECO_BUILD := build/$(DESIGN)_eco
-ECO_BASE ?= $(BASE_BUILD)
-ECO_BASE_SPEF_DIR ?= $(BASE_BUILD)/handoff
-ECO_TARGET ?= eco/rev02.py
+# Every register revision after the frozen design is a metal-only change on
+# the layout of the one before it. eco/REVISION/ holds the revision's RTL and
+# bench patch and its target netlist writer, make ECO_REV=REVISION runs one
+# step of the chain in build/camas_mud_REVISION, and eco-chain runs them all
+# in order on the frozen layout.
+ECO_REV ?= $(ECO_NEWEST)
+$(foreach rev,$(ECO_REVISIONS),$(eval ECO_PREVIOUS_$(rev) := $(ECO_LAST))$(eval ECO_LAST := $(rev)))
+ECO_PREVIOUS = $(ECO_PREVIOUS_$(ECO_REV))
+ECO_BUILD = build/$(DESIGN)_$(ECO_REV)
+ECO_BASE = $(if $(ECO_PREVIOUS),build/$(DESIGN)_$(ECO_PREVIOUS),$(FROZEN_BUILD))
+ECO_TARGET = eco/$(ECO_REV)/target.py
+ECO_DIGEST = $(wildcard eco/$(ECO_REV)/release_*.digest)
 ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_LOGS = $(ECO_BUILD)/logs
 ECO_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# Parasitics of the base layout at a corner: the frozen layout's hand-off
+# files, or the extraction of the step before
+eco_base_spef = $(if $(ECO_PREVIOUS),$(ECO_BASE)/parasitics/$(1).spef,$(ECO_BASE)/handoff/$(DESIGN)_$(1).spef)
 
 # A new cell may take a spare as far away as the spare groups promise.
 ECO_REACH_UM ?= $(SPARE_REACH_UM)
 ECO_FLOP_REACH_UM ?= $(SPARE_FLOP_REACH_UM)
 
-.PHONY: eco eco-reports eco-bad image-eco
+.PHONY: eco eco-step eco-chain eco-digest eco-digest-update eco-chain-reports eco-reports eco-bad eco-source eco-source-bad \
+  eco-bench-bad image-eco release-1.3
+
+# SOURCE COPIES
+# A revision's copy is the copy of the revision before it, or rtl/, tb/ and
+# tests/unit/ of the frozen design, with the revision's patch applied. A
+# hunk that does not apply exactly fails the build.
+FROZEN_SOURCES = design.json $(wildcard rtl/*.sv tb/*.sv tests/unit/*/*)
+ECO_PATCH_APPLY = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch
+
+define eco_source_rule
+$(ECO_SOURCE_DIR)/$(1)/done: $(if $(2),$(ECO_SOURCE_DIR)/$(2)/done,$(FROZEN_SOURCES)) eco/$(1)/rtl.patch \
+  scripts/eco/source_design.py
+	rm -rf $(ECO_SOURCE_DIR)/$(1)
+	mkdir -p $(ECO_SOURCE_DIR)/$(1)/tests
+	$(if $(2),cp -r $(ECO_SOURCE_DIR)/$(2)/rtl $(ECO_SOURCE_DIR)/$(2)/tb $(ECO_SOURCE_DIR)/$(2)/tests $(ECO_SOURCE_DIR)/$(1)/,\
+	  cp -r rtl tb $(ECO_SOURCE_DIR)/$(1)/ && cp -r tests/unit $(ECO_SOURCE_DIR)/$(1)/tests/)
+	$(ECO_PATCH_APPLY) -d $(ECO_SOURCE_DIR)/$(1) < eco/$(1)/rtl.patch
+	python3 scripts/eco/source_design.py --design design.json --source $(ECO_SOURCE_DIR)/$(1) \
+	  --out $(ECO_SOURCE_DIR)/$(1)/design.json
+	touch $$@
+endef
+$(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_source_rule,$(rev),$(ECO_PREVIOUS_$(rev)))))
+
+eco-source: $(ECO_SOURCE_DIR)/$(ECO_NEWEST)/done
+
+# The newest copy's RTL, which LAYOUT = eco synthesizes
+$(filter $(ECO_SOURCE_DIR)/%,$(RTL)): $(ECO_SOURCE_DIR)/$(ECO_NEWEST)/done ;
+
+# The newest revision's patch on the frozen sources, without the revisions
+# before it, must not apply.
+ECO_SOURCE_BAD = $(ECO_SOURCE_DIR)/bad
+eco-source-bad:
+	rm -rf $(ECO_SOURCE_BAD)
+	mkdir -p $(ECO_SOURCE_BAD)/tests
+	cp -r rtl tb $(ECO_SOURCE_BAD)/ && cp -r tests/unit $(ECO_SOURCE_BAD)/tests/
+	$(ECO_PATCH_APPLY) -d $(ECO_SOURCE_BAD) < eco/$(ECO_NEWEST)/rtl.patch > $(ECO_SOURCE_BAD).log 2>&1; \
+	  status=$$?; cat $(ECO_SOURCE_BAD).log; test $$status -ne 0 && grep -q "FAILED" $(ECO_SOURCE_BAD).log
 
 # BASE FILES
-# make base-digest builds the base and holds it to its digest first, and
-# make signoff does so before anything else. Content stamps keep a rebuilt
-# base that is equal to the last from redoing the patch.
+# eco-chain builds the frozen layout, holds it to its digest, and runs every
+# step in order. Content stamps keep a rebuilt base that is equal to the last
+# from redoing a step.
 ECO_STAMPS = $(ECO_BUILD)/stamps
-$(BASE_BUILD)/%:
-	@echo "FAIL $@ is missing: make base-digest builds the release 1.2 base"; exit 1
+ifneq ($(LAYOUT),full)
+$(FROZEN_BUILD)/%:
+	@echo "FAIL $@ is missing: make base-digest builds the frozen layout"; exit 1
+endif
+ifneq ($(ECO_PREVIOUS),)
+$(ECO_BASE)/%:
+	@echo "FAIL $@ is missing: make eco-chain builds the steps in order"; exit 1
+endif
 
 $(ECO_STAMPS)/target: $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(ECO_TARGET) scripts/eco/netlist.py $(MACRO_LEFS) FORCE
 	$(stamp)
@@ -46,13 +97,13 @@ endef
 
 ECO_SLACK_TABLES = $(foreach mode,$(MODES),$(TIMING_CORNERS:%=$(ECO_BUILD)/slack/$(1)_$(mode)_%.txt))
 
-$(ECO_BUILD)/slack/base_func_%.txt: $(ECO_BASE)/final.odb $(ECO_BASE_SPEF_DIR)/$(DESIGN)_%.spef constraints/func.sdc \
+$(ECO_BUILD)/slack/base_func_%.txt: $(ECO_BASE)/final.odb $(call eco_base_spef,%) constraints/func.sdc \
   flow/eco/slack.tcl $(MACRO_LIBS)
-	$(call eco_slack,func,$*,$(ECO_BASE)/final.odb,$(ECO_BASE_SPEF_DIR)/$(DESIGN)_$*.spef)
+	$(call eco_slack,func,$*,$(ECO_BASE)/final.odb,$(call eco_base_spef,$*))
 
-$(ECO_BUILD)/slack/base_shift_%.txt: $(ECO_BASE)/final.odb $(ECO_BASE_SPEF_DIR)/$(DESIGN)_%.spef constraints/shift.sdc \
+$(ECO_BUILD)/slack/base_shift_%.txt: $(ECO_BASE)/final.odb $(call eco_base_spef,%) constraints/shift.sdc \
   flow/eco/slack.tcl $(MACRO_LIBS)
-	$(call eco_slack,shift,$*,$(ECO_BASE)/final.odb,$(ECO_BASE_SPEF_DIR)/$(DESIGN)_$*.spef)
+	$(call eco_slack,shift,$*,$(ECO_BASE)/final.odb,$(call eco_base_spef,$*))
 
 $(ECO_BUILD)/slack/eco_func_%.txt: $(ECO_BUILD)/final.odb $(ECO_BUILD)/parasitics/%.spef constraints/func.sdc \
   flow/eco/slack.tcl
@@ -62,10 +113,16 @@ $(ECO_BUILD)/slack/eco_shift_%.txt: $(ECO_BUILD)/final.odb $(ECO_BUILD)/parasiti
   flow/eco/slack.tcl
 	$(call eco_slack,shift,$*,$(ECO_BUILD)/final.odb,$(ECO_BUILD)/parasitics/$*.spef)
 
-# RELEASE LAYOUT
-# With LAYOUT = eco the block's final layout is this stage's.
+# NEWEST LAYOUT
+# With LAYOUT = eco the block's final layout, and the registers left outside
+# the chains, are those of the last step.
 ifeq ($(LAYOUT),eco)
-$(BUILD)/final.%: $(ECO_BUILD)/final.%
+ECO_NEWEST_BUILD = build/$(DESIGN)_$(ECO_NEWEST)
+$(BUILD)/final.%: $(ECO_NEWEST_BUILD)/final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/left_out.txt: $(ECO_NEWEST_BUILD)/left_out.txt
 	mkdir -p $(@D)
 	cp $< $@
 endif
@@ -83,11 +140,15 @@ ECO_PATCH_WRITER = python3 scripts/eco/patch.py --base $(ECO_BASE)/final.v --def
 $(ECO_BUILD)/eco.patch: $(ECO_STAMPS)/patch
 	$(ECO_PATCH_WRITER) --reach $(ECO_REACH_UM) --target $(ECO_BUILD)/target.v --out $@ | tee $(ECO_LOGS)/patch.log
 
-# The spare flops that the patch puts to use stay outside the scan chains.
+# The spare flops that any step puts to use stay outside the scan chains, so
+# the list holds those of the step before and those of this patch.
 ECO_LEFT_OUT_REASON = a spare flop joined by metal only, with its scan pins on its tie, so that the chains keep \
   the order and lengths of release 1.2
-$(ECO_BUILD)/left_out.txt: $(ECO_BUILD)/eco.patch
-	sed -n 's/^# \([^ ]*\) on \(spare_[0-9]*_flop_[0-9]*\),.*/\2 \1, $(ECO_LEFT_OUT_REASON)/p' $< > $@.new
+ECO_LEFT_OUT_BEFORE = $(if $(ECO_PREVIOUS),$(ECO_BASE)/left_out.txt)
+$(ECO_BUILD)/left_out.txt: $(ECO_BUILD)/eco.patch $(ECO_LEFT_OUT_BEFORE)
+	{ $(if $(ECO_LEFT_OUT_BEFORE),cat $(ECO_LEFT_OUT_BEFORE);) \
+	  sed -n 's/^# \([^ ]*\) on \(spare_[0-9]*_flop_[0-9]*\),.*/\2 \1, $(ECO_LEFT_OUT_REASON) ($(ECO_REV))/p' $<; } | \
+	  sort -u -k1,1 > $@.new
 	mv $@.new $@
 
 # LAYOUT
@@ -131,13 +192,21 @@ $(ECO_REPORTS)/split_nets.txt: $(ECO_BUILD)/final.def flow/route/opens.tcl flow/
 ECO_MASK_LAYERS = 67/20 67/44 68/20 68/44 69/20 69/44 70/20 70/44 71/20
 ECO_MASK_LIST = python3 scripts/eco/mask_list.py --top $(DESIGN) --may-change $(ECO_MASK_LAYERS)
 
-$(ECO_REPORTS)/mask_list.txt: $(BASE_BUILD)/final.gds $(ECO_BUILD)/final.gds scripts/eco/mask_list.py \
-  scripts/eco/base_digest.py
+# The list is made against the step before and against the frozen layout.
+define eco_mask_list
 	mkdir -p $(@D)
-	$(ECO_MASK_LIST) --base $(BASE_BUILD)/final.gds --eco $(ECO_BUILD)/final.gds > $@.new || \
-	  { grep "^FAIL" $@.new; exit 1; }
+	$(ECO_MASK_LIST) --base $(1) --eco $(ECO_BUILD)/final.gds > $@.new || { grep "^FAIL" $@.new; exit 1; }
 	mv $@.new $@
 	@grep "^changed: " $@
+endef
+
+$(ECO_REPORTS)/mask_list.txt: $(ECO_BASE)/final.gds $(ECO_BUILD)/final.gds scripts/eco/mask_list.py \
+  scripts/eco/base_digest.py
+	$(call eco_mask_list,$(ECO_BASE)/final.gds)
+
+$(ECO_REPORTS)/mask_list_frozen.txt: $(FROZEN_BUILD)/final.gds $(ECO_BUILD)/final.gds scripts/eco/mask_list.py \
+  scripts/eco/base_digest.py
+	$(call eco_mask_list,$(FROZEN_BUILD)/final.gds)
 
 # ABSTRACT
 # Pins, outline, blockages and supply straps are frozen, so the block's
@@ -146,7 +215,7 @@ ECO_ABSTRACT = compare() { diff "$$1" "$$2" > "$$3.diff" || \
   { echo "FAIL the abstract $$2 differs from $$1"; head -20 "$$3.diff"; return 1; }; \
   echo "abstract: $$2 equals $$1" > "$$3"; }; compare
 
-$(ECO_REPORTS)/abstract.txt: $(BASE_BUILD)/handoff/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef
+$(ECO_REPORTS)/abstract.txt: $(FROZEN_BUILD)/handoff/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef
 	mkdir -p $(@D)
 	$(ECO_ABSTRACT) $^ $@
 
@@ -159,18 +228,50 @@ $(ECO_REPORTS)/timing.txt: $(call ECO_SLACK_TABLES,base) $(call ECO_SLACK_TABLES
 
 eco: $(ECO_BUILD)/final.gds
 
+# DIGEST
+# A step that a later revision starts from is held to a committed digest of
+# its layout with every net's wires and vias.
+eco-digest: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+	$(if $(ECO_DIGEST),$(BASE_DIGEST_TOOL) --metal --top $(DESIGN) --against $(ECO_DIGEST) \
+	  --def $(ECO_BUILD)/final.def --gds $(ECO_BUILD)/final.gds --out $(ECO_BUILD)/layout.digest,\
+	  @echo "$(ECO_REV): no committed digest, the newest step")
+
+eco-digest-update: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+	$(BASE_DIGEST_TOOL) --metal --top $(DESIGN) --def $(ECO_BUILD)/final.def --gds $(ECO_BUILD)/final.gds \
+	  --out eco/$(ECO_REV)/release_$(ECO_RELEASE_$(ECO_REV)).digest
+
+# CHAIN
+# One step: the layout, its parasitics and registers left out, and the
+# digest where a later step starts from it.
+ECO_RELEASE_rev02 = 1.3
+ECO_RELEASE_rev03 = 1.4
+eco-step: $(ECO_BUILD)/final.gds $(TIMING_CORNERS:%=$(ECO_BUILD)/parasitics/%.spef) $(ECO_BUILD)/left_out.txt
+	$(MAKE) --no-print-directory LAYOUT=$(LAYOUT) ECO_REV=$(ECO_REV) eco-digest
+
+eco-chain: base-digest
+	for rev in $(ECO_REVISIONS); do $(MAKE) --no-print-directory LAYOUT=eco ECO_REV=$$rev eco-step || exit 1; done
+
+release-1.3: base-digest
+	$(MAKE) --no-print-directory LAYOUT=eco ECO_REV=rev02 eco-step
+
+# Each step with a digest is held to it again on the signed-off build.
+eco-chain-reports:
+	status=0; for rev in $(ECO_REVISIONS); do \
+	  $(MAKE) --no-print-directory LAYOUT=eco ECO_REV=$$rev eco-digest || status=1; done; exit $$status
+
 eco-reports: $(ECO_BUILD)/final.gds $(ECO_REPORTS)/routing.txt $(ECO_REPORTS)/split_nets.txt $(ECO_REPORTS)/timing.txt \
-  $(ECO_REPORTS)/mask_list.txt $(ECO_REPORTS)/abstract.txt
+  $(ECO_REPORTS)/mask_list.txt $(ECO_REPORTS)/mask_list_frozen.txt $(ECO_REPORTS)/abstract.txt
 	@grep "^eco: " $(ECO_LOGS)/apply.log
 	@grep "^rerouted: \|^changed layers: " $(ECO_REPORTS)/routing.txt
 	@cat $(ECO_REPORTS)/timing.txt
-	@grep "^changed: " $(ECO_REPORTS)/mask_list.txt
+	@echo "masks against $(ECO_BASE):"; grep "^changed: " $(ECO_REPORTS)/mask_list.txt
+	@echo "masks against $(FROZEN_BUILD):"; grep "^changed: " $(ECO_REPORTS)/mask_list_frozen.txt
 	@cat $(ECO_REPORTS)/abstract.txt
 
 # PICTURE
 # The wires of the nets that the patch touches, tie nets and the clock leaf
 # aside, with the spares put to use outlined
-ECO_IMAGE := doc/images/eco_rev02.png
+ECO_IMAGE = doc/images/eco_$(ECO_REV).png
 image-eco: $(ECO_IMAGE)
 
 $(ECO_IMAGE): $(ECO_BUILD)/final.def $(ECO_REPORTS)/routing.txt $(ECO_BUILD)/eco.patch scripts/eco/picture.py
@@ -217,12 +318,33 @@ eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	grep -q "^FAIL $(ECO_BAD_HELD_NET) was moved" $(ECO_BAD)/held.log
 	python3 scripts/eco/base_bad_inputs.py gds --master $(DESIGN) --layer 72/20 --source $(ECO_BUILD)/final.gds \
 	  --out $(ECO_BAD)/met5.gds > $(ECO_BAD)/met5.names
-	$(ECO_MASK_LIST) --base $(BASE_BUILD)/final.gds --eco $(ECO_BAD)/met5.gds > $(ECO_BAD)/masks.log; test $$? -eq 1
+	$(ECO_MASK_LIST) --base $(ECO_BASE)/final.gds --eco $(ECO_BAD)/met5.gds > $(ECO_BAD)/masks.log; test $$? -eq 1
 	test $$(grep -c "^FAIL" $(ECO_BAD)/masks.log) -eq 1
 	grep -q "^FAIL layer 72/20 met5.drawing changed" $(ECO_BAD)/masks.log
 	sed -E '0,/^    PORT$$/s//    PORT\n      LAYER met2 ;\n        RECT 0 0 1 1 ;/' $(VIEWS_DIR)/$(DESIGN).lef > $(ECO_BAD)/abstract.lef
-	$(ECO_ABSTRACT) $(BASE_BUILD)/handoff/$(DESIGN).lef $(ECO_BAD)/abstract.lef $(ECO_BAD)/abstract.txt \
+	$(ECO_ABSTRACT) $(FROZEN_BUILD)/handoff/$(DESIGN).lef $(ECO_BAD)/abstract.lef $(ECO_BAD)/abstract.txt \
 	  > $(ECO_BAD)/abstract.log; test $$? -eq 1
 	grep -q "^FAIL the abstract" $(ECO_BAD)/abstract.log
 	grep -h "^FAIL" $(ECO_BAD)/cells.log $(ECO_BAD)/removed.log $(ECO_BAD)/reach.log $(ECO_BAD)/routing.log \
 	  $(ECO_BAD)/held.log $(ECO_BAD)/masks.log $(ECO_BAD)/abstract.log
+
+# BENCH ON A BAD REVISION
+# The newest revision's patch with IRQ_ENABLE bit 31 written uninverted, on
+# the copy of the revision before it. The bench must fail on it.
+ECO_BENCH_BAD = $(ECO_SOURCE_DIR)/uninverted
+ECO_BENCH_BAD_PATCH = tests/cases/eco/$(ECO_NEWEST)_uninverted.patch
+ECO_BENCH_BAD_BEFORE = $(ECO_SOURCE_DIR)/$(ECO_PREVIOUS_$(ECO_NEWEST))
+ECO_BENCH_BAD_TEST = +test=settings
+ECO_BENCH_BAD_MESSAGE = BENCH FAIL
+
+eco-bench-bad: $(ECO_BENCH_BAD_BEFORE)/done $(ECO_BENCH_BAD_PATCH) $(SRAM_MODELS)
+	rm -rf $(ECO_BENCH_BAD)
+	mkdir -p $(ECO_BENCH_BAD)/source
+	cp -r $(ECO_BENCH_BAD_BEFORE)/rtl $(ECO_BENCH_BAD_BEFORE)/tb $(ECO_BENCH_BAD_BEFORE)/tests $(ECO_BENCH_BAD)/source/
+	$(ECO_PATCH_APPLY) -d $(ECO_BENCH_BAD)/source < $(ECO_BENCH_BAD_PATCH)
+	$(MAKE) --no-print-directory -s bench-sources-list SOURCE_PREFIX=$(ECO_BENCH_BAD)/source/ BENCH_LIST_DIR=$(ECO_BENCH_BAD)
+	$(call BENCH_SIM,$(ECO_BENCH_BAD)/sources.f,$(BENCH_TOP)) $(ECO_BENCH_BAD_TEST) +period_ns=$(BENCH_PERIOD) \
+	  > $(ECO_BENCH_BAD)/run.log 2>&1; echo "exit $$?" >> $(ECO_BENCH_BAD)/run.log
+	grep '^BENCH\|^exit' $(ECO_BENCH_BAD)/run.log
+	! grep -q '^BENCH PASS' $(ECO_BENCH_BAD)/run.log
+	grep -q '^$(ECO_BENCH_BAD_MESSAGE)' $(ECO_BENCH_BAD)/run.log

@@ -15,7 +15,10 @@ rules_ss_100C_1v60 = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 rules_tt_025C_1v80 = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 rules_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 STA = sta -no_init -no_splash -threads $(VIEW_THREADS) -exit
-HANDOFF_COMMIT = $(shell git describe --always --dirty --abbrev=7)
+# In an export of a commit without .git, git archive writes the commit into
+# flow/handoff/commit.txt.
+HANDOFF_COMMIT = $(or $(shell git describe --always --dirty --abbrev=7 2>/dev/null),$(shell grep -v Format \
+  flow/handoff/commit.txt),unknown)
 
 # Port paths on which each timing model is held to the block's own timing in
 # OpenSTA, and how far it may stray (ns). The model follows the layout tool's

@@ -46,7 +46,7 @@ ROUTED_IMAGE := doc/images/routed.png
 ROUTED_IMAGE_WIDTH = 800
 PROJECT_CHECKS ?= checks
 
-.PHONY: route gds timing-routed sram-reads sram-reads-bad image-routed signoff
+.PHONY: route gds timing-routed sram-reads sram-reads-bad image-routed signoff project-checks
 
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -162,20 +162,33 @@ $(ROUTED_IMAGE): $(BUILD)/final.def flow/route/image.tcl
 
 # SIGN-OFF
 # Every stage is rebuilt from the sources, so nothing from an earlier run
-# reaches the verdict. The project's checks run even when the verdict fails.
+# reaches the verdict: the frozen design, held to its digest, then each
+# revision's step in order, and the newest revision's copy synthesized. The
+# frozen design and the newest revision are judged side by side, each by
+# its own configuration, and the project's checks run on both layouts even
+# when a verdict fails.
 SIGNOFF_ARGS ?=
-ifeq ($(LAYOUT),full)
-SIGNOFF_CLEAN = $(BUILD)
-else
-SIGNOFF_CLEAN = $(BUILD) $(ECO_BUILD) $(BASE_DIR)
-endif
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco
+SIGNOFF_LOGS = build/signoff_logs
 
 signoff:
-	rm -rf $(SIGNOFF_CLEAN)
-	$(if $(filter eco,$(LAYOUT)),$(MAKE) base-digest)
-	$(MAKE) synth gds views
-	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k $(PROJECT_CHECKS) || status=1; exit $$status
+	rm -rf $(FROZEN_BUILD) build/$(DESIGN)_eco $(ECO_REVISIONS:%=build/$(DESIGN)_%) $(ECO_SOURCE_DIR) $(SIGNOFF_LOGS)
+	$(MAKE) LAYOUT=full synth gds views
+	$(MAKE) eco-chain
+	$(MAKE) LAYOUT=eco synth gds views
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	  done; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  cat $(SIGNOFF_CONFIGS:%=$(SIGNOFF_LOGS)/%.log); \
+	  $(MAKE) LAYOUT=full project-checks > $(SIGNOFF_LOGS)/checks_full.log 2>&1 & \
+	  $(MAKE) LAYOUT=eco project-checks > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 & \
+	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  cat $(SIGNOFF_LOGS)/checks_full.log $(SIGNOFF_LOGS)/checks_eco.log; exit $$status
+
+# The project's own checks after the sign-off command, on this layout
+project-checks:
+	$(MAKE) -k $(PROJECT_CHECKS)
 
 # The split net finder must list the one split net of its bad input.
 .PHONY: split-nets-bad

@@ -1,5 +1,3 @@
-design = "design.json"
-
 # About 80,000 cells with scan, so every tool gets three times its time-out
 patience = 3
 
