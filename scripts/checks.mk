@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 2
 CHECK_SYNTH_NETLIST ?= $(NETLIST)
 CHECK_FINAL_NETLIST ?= $(BUILD)/final.v
@@ -91,10 +91,11 @@ check-xprop: $(CHECK_SCRIPTS)/xprop_tb.sv $(RTL) $(SRAM_MODELS)
 	! grep -q ' FAIL$$' $(XPROP_DIR)/good.log
 
 # The bad copy leaves the write address flag of the AXI port without its reset.
+XPROP_BAD_SOURCE = $(filter %/cfg_regs.sv,$(RTL))
 check-xprop-bad: $(CHECK_SCRIPTS)/xprop_tb.sv $(RTL) $(SRAM_MODELS)
 	mkdir -p $(CHECKS_DIR)/bad
-	python3 $(CHECK_CASES)/generate.py drop-reset rtl/cfg_regs.sv $(CHECKS_DIR)/bad/cfg_regs.sv aw_held
-	$(call xprop_run,bad,$(subst rtl/cfg_regs.sv,$(CHECKS_DIR)/bad/cfg_regs.sv,$(RTL)))
+	python3 $(CHECK_CASES)/generate.py drop-reset $(XPROP_BAD_SOURCE) $(CHECKS_DIR)/bad/cfg_regs.sv aw_held
+	$(call xprop_run,bad,$(patsubst $(XPROP_BAD_SOURCE),$(CHECKS_DIR)/bad/cfg_regs.sv,$(RTL)))
 	grep -q '^exit 1$$' $(XPROP_DIR)/bad.log
 	grep -q '^xprop_unknown_control_edges [1-9][0-9]* 0 FAIL$$' $(XPROP_DIR)/bad.log
 

@@ -14,11 +14,12 @@ def = "build/camas_mud_eco/final.def"
 gds = "build/camas_mud_eco/final.gds"
 
 # FROZEN LAYOUT
-# Every cell, fill included, stays where release 1.2 has it, and the pins,
-# the outline and the met5 grid do not change. On li1 to met4 only the nets
-# of the patch differ, as reports/routing.txt of the ECO stage lists them.
+# Against release 1.3, the layout that the newest step starts from: every
+# cell, fill included, stays where it is, and the pins, the outline and the
+# met5 grid do not change. On li1 to met4 only the nets of the newest patch
+# differ, as reports/routing.txt of its step lists them.
 [frozen]
-start = "build/base/source/build/camas_mud/final.def"
+start = "build/camas_mud_rev02/final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
 except = [
