@@ -1,7 +1,7 @@
 Camas-MUD interface
 ===================
 
-Camas-MUD takes the derotated-to-be samples of eight GSM carriers from the channelizer, detects both users of every paired (VAMOS) burst, and sends their soft values to the channel decoder. Software loads the pseudo-inverse tables and the per-carrier settings over AXI4-Lite. This page gives what is seen at the ports and registers, fully enough to verify the block from it. The arithmetic that produces the soft values is in the specification (Camas-MUD plan, sections on numeric formats and phases), and the reference model follows it bit for bit.
+Camas-MUD takes the derotated-to-be samples of eight GSM carriers from the channelizer, detects both users of every paired (VAMOS) burst, and sends their soft values to the channel decoder. Software loads the pseudo-inverse tables and the per-carrier settings over AXI4-Lite. This page gives what is seen at the ports and registers, fully enough to verify the block from it. It describes register revision 0x03, which ships in release 1.4 (see Revisions). The arithmetic that produces the soft values is in the specification (Camas-MUD plan, sections on numeric formats and phases), and the reference model follows it bit for bit.
 
 Ports
 -----
@@ -69,7 +69,7 @@ Ports
    * - ``cfg_irq``
      - out
      - ``clk_cfg``
-     - level interrupt, high while ``IRQ_ENABLE`` bit 31 is set and a status bit is set with its enable (see Interrupt)
+     - level interrupt, high while ``IRQ_ENABLE`` bit 31 is clear and a status bit is set with its enable (see Interrupt)
    * - ``test_mode``
      - in
      - static
@@ -99,7 +99,7 @@ Each reset may assert and release at any time, alone or with the others. The blo
    * - ``rst_core_n``
      - The core returns to idle. The running burst and the carrier queue are abandoned without records. The record buffer is emptied; a record that was being sent stops where it is, so the decoder sees a record without its last word and discards it. ``sb_valid`` is low from two edges after the assertion until the release. Window sequence numbers, drop and record counters and the core-side status bits return to zero. The sample FIFO is cleared, samples arriving during the reset are lost, and after the release each carrier starts again at its next ``rx_burst_start``. SRAM contents, including the coefficient tables, are kept. Register accesses to core-side resources (see the register table) complete with SLVERR while the core is in reset; the ``clk_cfg`` registers keep their values.
    * - ``rst_cfg_n``
-     - All registers of the ``clk_cfg`` domain return to their reset values, so every carrier, every table and every interrupt enable is disabled (``IRQ_ENABLE`` reads 0x8000_0000) and the interrupt is low. ``IRQ_STATUS`` belongs to the core and keeps its bits. An AXI transaction in progress is abandoned without a response; the ready outputs are low until the release. A coefficient write is either completed or not started, never partial. The running burst uses the settings it copied at its start and finishes normally; later windows of disabled carriers are ignored. The coefficient tables keep their contents.
+     - All registers of the ``clk_cfg`` domain return to their reset values, so every carrier, every table and every interrupt enable is disabled, the interrupt mask is clear (``IRQ_ENABLE`` reads 0) and the interrupt is low. ``IRQ_STATUS`` belongs to the core and keeps its bits. An AXI transaction in progress is abandoned without a response; the ready outputs are low until the release. A coefficient write is either completed or not started, never partial. The running burst uses the settings it copied at its start and finishes normally; later windows of disabled carriers are ignored. The coefficient tables keep their contents.
    * - ``rst_rx_n``
      - The sample FIFO is cleared and samples are ignored until the release. The core marks every open window (one whose 160 samples are not all written) as having lost samples and drops it with reason 3. Each carrier starts again at its next ``rx_burst_start``. Windows already complete are not affected.
 
@@ -200,6 +200,8 @@ Registers
 
 AXI4-Lite on ``clk_cfg``. Write address and write data may arrive in either order or together; the block accepts one write and one read at a time, and a response waits for its ready. Address bits [1:0] are ignored. ``cfg_wstrb`` selects the bytes written: a register byte with strobe 0 keeps its value, and a coefficient word is written byte by byte. Responses are OKAY (00), SLVERR (10) for a refused access, and DECERR (11) for an address that is not in the table below (reads then return 0). A read that is refused returns 0.
 
+Bits marked reserved read 0 and must be written 0. A later revision that gives a reserved bit a meaning chooses it so that a 0 written there keeps the older behaviour.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 16 12 58
@@ -211,39 +213,39 @@ AXI4-Lite on ``clk_cfg``. Write address and write data may arrive in either orde
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D55_4402. [7:0] is the revision of the register interface (see Revisions)
+     - 0x4D55_4403. [7:0] is the revision of the register interface (see Revisions)
    * - 0x004
      - ``CTRL``
      - RW
-     - [7:0] carrier enable, [9:8] re-estimation passes (0 to 2, 3 acts as 2), [12:10] soft gain g. Reset 0x0000_0200
+     - [7:0] carrier enable, [9:8] re-estimation passes (0 to 2, 3 acts as 2), [12:10] soft gain g, [31:13] reserved, written 0. Reset 0x0000_0200
    * - 0x008
      - ``TABLE_EN``
      - RW
-     - [3:0] coefficient table enable. Reset 0
+     - [3:0] coefficient table enable, [31:4] reserved, written 0. Reset 0
    * - 0x00C
      - ``STATUS``
      - RO, core
-     - [3:0] table used by the running burst (one-hot), [4] a burst is running. [5] core in reset and [6] receive side in reset are readable during a core reset
+     - [3:0] table used by the running burst (one-hot), [4] a burst is running, [31:7] reserved, written 0. [5] core in reset and [6] receive side in reset are readable during a core reset
    * - 0x010
      - ``IRQ_STATUS``
      - W1C, core
-     - [7:0] a drop on carrier c, [15:8] a record sent for carrier c, [16] a re-estimation pass kept its previous taps. Reset 0
+     - [7:0] a drop on carrier c, [15:8] a record sent for carrier c, [16] a re-estimation pass kept its previous taps, [31:17] reserved, written 0. Reset 0
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
-     - [16:0] enable of each ``IRQ_STATUS`` bit, [31] master enable of ``cfg_irq``, written with ``cfg_wstrb[3]``. [30:17] read 0. Reset 0x8000_0000
+     - [16:0] enable of each ``IRQ_STATUS`` bit, [31] mask of ``cfg_irq`` (1 masks), written with ``cfg_wstrb[3]``, [30:17] reserved, written 0. Reset 0
    * - 0x040 + 4c
      - ``CARRIER_CFG`` c
      - RW
-     - [1:0] table, [3:2] arrival offset of user 0 in symbols, [5:4] arrival offset of user 1. Reset 0
+     - [1:0] table, [3:2] arrival offset of user 0 in symbols, [5:4] arrival offset of user 1, [31:6] reserved, written 0. Reset 0
    * - 0x080 + 4c
      - ``DROP_COUNT`` c
      - RO, write clears, core
-     - [7:0] drops since the last clear (saturating at 255), [10:8] reason of the last drop; a write clears both fields
+     - [7:0] drops since the last clear (saturating at 255), [10:8] reason of the last drop, [31:11] reserved, written 0. A write clears both fields
    * - 0x0C0 + 4c
      - ``RECORD_COUNT`` c
      - RO, core
-     - [15:0] burst records sent (wraps)
+     - [15:0] burst records sent (wraps), [31:16] reserved, written 0
    * - 0x800 to 0xFFC
      - ``COEF``
      - RW, core
@@ -256,31 +258,44 @@ A write to ``COEF`` completes with SLVERR and changes nothing when the table's `
 Interrupt
 ^^^^^^^^^
 
-``cfg_irq`` is driven by one ``clk_cfg`` register. After every ``clk_cfg`` edge it holds the value that ``IRQ_ENABLE[31] & |(IRQ_STATUS[16:0] & IRQ_ENABLE[16:0])`` had just before that edge. Bit 31, the other enables and the status bits therefore reach the port through the same register:
+``cfg_irq`` is driven by one ``clk_cfg`` register. After every ``clk_cfg`` edge it holds the value that ``~IRQ_ENABLE[31] & |(IRQ_STATUS[16:0] & IRQ_ENABLE[16:0])`` had just before that edge. Bit 31, the other enables and the status bits therefore reach the port through the same register:
 
 - After a write to ``IRQ_ENABLE`` (bit 31 or any enable) or a clear of ``IRQ_STATUS``, ``cfg_irq`` takes the new value at the ``clk_cfg`` edge after the one that raises the write's ``cfg_bvalid``.
 - A status event sets its bit at a ``clk_core`` edge, and ``cfg_irq`` follows at the next ``clk_cfg`` edge (12 or 24 ns later).
 
-Bit 31 masks the whole block. The chip's interrupt controller shares one line between several blocks, so software must be able to silence this block in one write. Clearing bit 31 with ``cfg_wstrb`` = 1000 does that and keeps the seventeen per-event enables. Masking by writing the enables to zero would need a read-modify-write to restore them later, and that races the event handler, because an enable that the handler changes between the read and the write back is lost. Events that arrive while the block is masked set their status bits as usual and raise ``cfg_irq`` when bit 31 is set again, with the latency above.
+Bit 31 masks the whole block. The chip's interrupt controller shares one line between several blocks, so software must be able to silence this block in one write. Setting bit 31 with ``cfg_wstrb`` = 1000 does that and keeps the seventeen per-event enables. Masking by writing the enables to zero would need a read-modify-write to restore them later, and that races the event handler, because an enable that the handler changes between the read and the write back is lost. Events that arrive while the block is masked set their status bits as usual and raise ``cfg_irq`` when bit 31 is cleared, with the latency above.
 
-Bit 31 resets to 1, so that software written for revision 0x01, which has no master enable, finds the interrupt enabled as before and works unchanged. Note that this holds only for software that writes ``IRQ_ENABLE`` with ``cfg_wstrb[3]`` low or with bit 31 set. A write of the enables with all four strobes and bit 31 at 0 (0x0001_FFFF with strobes 1111, for example) clears bit 31 and masks the block. Revision 0x01 reads bit 31 as 0 and ignores writes to it, so software that sets bit 31 in every enable write works with both revisions.
+Bit 31 reads 0 after every ``clk_cfg`` reset, so the block starts unmasked. Revision 0x01 had bits 31 to 17 reserved, and software written for it that writes them as 0 works unchanged, whatever its strobes. A driver that writes the seventeen enables as one word (0x0001_FFFF with strobes 1111) leaves the block unmasked, as under 0x01.
+
+Software that writes ones into the reserved bits does not keep that behaviour. A write of 0xFFFF_FFFF, meant to enable every event, sets the seventeen enables and the mask at the same edge, so ``cfg_irq`` stays low and ``IRQ_ENABLE`` reads back 0x8001_FFFF. A register test that walks a one through bits 31 to 17 masks the block in the same way. Such software must write bit 31 as 0 again before it relies on the interrupt.
+
+Revision 0x02 gave bit 31 the opposite meaning, a master enable that reset to 1. A driver for 0x01 that writes the enables as one word writes bit 31 as 0, which under 0x02 masks the block, and such a driver never sets the bit again. Revision 0x03 inverts the bit so that a 0 in it gives the behaviour of 0x01, as the rule for reserved bits requires. Software written for 0x02 that writes bit 31 as 1 to unmask must read ``ID`` first. Where ``ID`` reads 0x4D55_4403 bit 31 is a mask and is written 0 to unmask, and where it reads 0x4D55_4402 bit 31 is an enable and is written 1 to unmask. Revision 0x01 (0x4D55_4401) reads bit 31 as 0 and ignores writes to it.
 
 Revisions
 ^^^^^^^^^
 
+The revision in ``ID[7:0]`` changes whenever a register changes. Release 1.2 is the frozen design, and its RTL in rtl/ is revision 0x01. Each later revision is a change in metal on the layout of the revision before it, and its RTL and bench changes are a patch in eco/ that applies to a copy of the previous revision's sources.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 68
+   :widths: 12 18 12 58
 
    * - revision
      - ``ID``
+     - release
      - change
    * - 0x01
      - 0x4D55_4401
+     - 1.2
      - first revision, in release 1.2 and earlier
    * - 0x02
      - 0x4D55_4402
-     - ``IRQ_ENABLE`` bit 31, the master enable of ``cfg_irq``. Everything else is as in 0x01
+     - 1.3
+     - ``IRQ_ENABLE`` bit 31, a master enable of ``cfg_irq`` (reset 1, written 0 masks the block)
+   * - 0x03
+     - 0x4D55_4403
+     - 1.4
+     - ``IRQ_ENABLE`` bit 31 becomes a mask of ``cfg_irq`` (reset 0, written 1 masks the block). Everything else is as in 0x01
 
 Coefficient tables
 ^^^^^^^^^^^^^^^^^^
@@ -305,11 +320,13 @@ When requests meet
    * - an ``IRQ_STATUS`` clear and a new event of that bit in the same cycle
      - the bit stays set
    * - a write of ``IRQ_ENABLE`` bit 31 and an ``IRQ_STATUS`` event set at the ``clk_core`` edge that raises the write's ``cfg_bvalid`` or at the one 12 ns before it
-     - the status bit is set either way, and from the next ``clk_cfg`` edge ``cfg_irq`` follows the written bit 31. An event at the earlier edge meets the old bit 31 at the write's edge, so a mask written then leaves ``cfg_irq`` high for that one ``clk_cfg`` cycle
+     - the status bit is set either way, and from the next ``clk_cfg`` edge ``cfg_irq`` follows the new bit 31. An event at the earlier edge meets the old bit 31 at the write's edge, so a mask written then leaves ``cfg_irq`` high for that one ``clk_cfg`` cycle
    * - a write of ``IRQ_ENABLE`` bit 31 and a clear of ``IRQ_STATUS`` issued together
      - the port takes one write at a time, so they take effect in the order in which the port accepts them, each reaching ``cfg_irq`` at the next ``clk_cfg`` edge, and the outcome is that of the two writes in that order
+   * - a write of bit 31 and of enables in one word (0xFFFF_FFFF or 0x8001_FFFF, for example)
+     - both take effect at the same edge, so a set bit 31 keeps ``cfg_irq`` low and a clear one lets it follow the new enables from the next ``clk_cfg`` edge
    * - a write of ``IRQ_ENABLE`` and a ``clk_cfg`` reset
-     - ``IRQ_ENABLE`` reads 0x8000_0000 after the release whether or not the write took effect. ``cfg_irq`` is low from the edge at which the reset acts and stays low until an enable is set. Software that keeps the block masked must clear bit 31 again before it sets an enable
+     - ``IRQ_ENABLE`` reads 0 after the release whether or not the write took effect, so the mask is clear. ``cfg_irq`` is low from the edge at which the reset acts and stays low until an enable is set. Software that keeps the block masked must set bit 31 again before, or in the same write as, the first enable
    * - a ``COEF`` write and the start of a burst on the same table
      - cannot collide: a burst starts only on an enabled table, and writes to an enabled table are refused
    * - a write to ``CARRIER_CFG``, ``CTRL`` or ``TABLE_EN`` during a burst
