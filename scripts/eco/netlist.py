@@ -139,9 +139,38 @@ class Netlist:
                 if any("[" in pin for pin in instance.pins):
                     raise ValueError(f"{name}: a changed bus connection cannot be written")
                 connections = ",\n    ".join(
-                    f".{pin}({verilog_name(net)})" for pin, net in instance.pins.items())
+                    f".{pin}({verilog_name(net) if net else ''})" for pin, net in instance.pins.items())
                 file.write(f" {instance.master} {verilog_name(name)} ({connections});\n")
             file.write("endmodule\n")
+
+
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO"}
+
+
+def drivers(netlist):
+    """Net -> (instance, pin) of the cell output that drives it."""
+    table = {}
+    for name, instance in netlist.instances.items():
+        for pin, net in instance.pins.items():
+            if pin in OUTPUT_PINS and net:
+                table[net] = (name, pin)
+    return table
+
+
+def cone(netlist, driver_of, net, seen=None):
+    """The fan-in cone of a net as text: masters and pins down to registers and ports."""
+    seen = set() if seen is None else seen
+    driver = driver_of.get(net)
+    if driver is None:
+        return f"<{net}>"
+    name, _ = driver
+    instance = netlist.instances[name]
+    if "__sdf" in instance.master or "__df" in instance.master or name in seen:
+        return f"[{name}]"
+    seen.add(name)
+    inputs = ",".join(f"{pin}={cone(netlist, driver_of, other, seen)}"
+                      for pin, other in sorted(instance.pins.items()) if pin not in OUTPUT_PINS)
+    return f"{instance.master}({inputs})"
 
 
 class Placement:

@@ -35,6 +35,18 @@ def tie_nets(base):
     return ties
 
 
+def tied(pins, tie):
+    """Pins with a low constant on the group's tie net, as the layout holds it."""
+    return {pin: tie if net == "1'b0" else net for pin, net in pins.items()}
+
+
+def is_free(library, master, pins, tie):
+    """A spare is free when every input is on its group's tie net and no output drives a net."""
+    inputs_tied = all(net == tie for pin, net in pins.items() if library.direction(master, pin) == "INPUT")
+    outputs_open = all(not net for pin, net in pins.items() if library.direction(master, pin) == "OUTPUT")
+    return inputs_tied and outputs_open
+
+
 def signal_pins(library, master):
     return [pin for pin, (_, use) in library.pins[master].items() if use in ("SIGNAL", "CLOCK")]
 
@@ -179,16 +191,21 @@ def main():
     kinds = nl.spare_masters(base)
     ties = tie_nets(base)
     free = {}
+    freed = {}
     for kind, cells in nl.spares(base).items():
         for name, group in cells:
             instance = base.instances[name]
             if target.instances[name].pins != instance.pins:
+                wanted = tied(target.instances[name].pins, ties.get(group))
+                if is_free(library, instance.master, instance.pins, ties.get(group)):
+                    continue
+                if is_free(library, instance.master, wanted, ties.get(group)):
+                    freed.setdefault(kind, []).append((name, group))
+                elif all(not net for pin, net in wanted.items()
+                         if library.direction(instance.master, pin) == "OUTPUT"):
+                    fail(f"{name}: its output is opened, but not every input goes back to its tie net")
                 continue
-            inputs_tied = all(net == ties.get(group) for pin, net in instance.pins.items()
-                              if library.direction(instance.master, pin) == "INPUT")
-            outputs_open = all(not net for pin, net in instance.pins.items()
-                               if library.direction(instance.master, pin) == "OUTPUT")
-            if inputs_tied and outputs_open:
+            if is_free(library, instance.master, instance.pins, ties.get(group)):
                 free.setdefault(kind, []).append((name, group))
 
     # SPARE CHOICE
@@ -215,7 +232,10 @@ def main():
     # Each kind's cells take the spares that keep every logic cell within
     # reach of a free spare of that kind, where such a choice exists, so that
     # the next change finds the fabric as the base promised it.
-    coverage = Coverage(args.def_file, args.lef, free)
+    # The spares that the patch frees count as free for the reach. No new cell
+    # takes one, since its pins would then move twice in one patch.
+    coverage = Coverage(args.def_file, args.lef,
+                        {kind: free.get(kind, []) + freed.get(kind, []) for kind in sorted(set(free) | set(freed))})
     for kind, cells in by_kind.items():
         limit = args.flop_reach if kind == "flop" else args.reach
         keep = (args.keep_flop_reach if kind == "flop" else args.keep_reach) or limit
@@ -229,15 +249,25 @@ def main():
         lines.append(f"# reach of the free {kind} spares afterwards: {remaining:.1f} um, {note} {keep:g} um")
         for cell in cells:
             mapping[cell] = chosen[cell][1]
+    for kind in sorted(set(freed) - set(by_kind)):
+        keep = (args.keep_flop_reach if kind == "flop" else args.keep_reach) or \
+            (args.flop_reach if kind == "flop" else args.reach)
+        remaining = coverage.reach(kind, [])
+        note = "within" if remaining <= keep else "beyond"
+        lines.append(f"# reach of the free {kind} spares afterwards: {remaining:.1f} um, {note} {keep:g} um")
     for cell in new_cells:
         distance, spare, group = next(option for option in options[cell] if option[1] == mapping[cell])
         kind = kinds[target.instances[cell].master]
         lines.append(f"# {cell} on {spare}, {kind} of group {group}, {distance:.0f} um from the cells it joins")
+    for kind, cells in sorted(freed.items()):
+        for spare, group in cells:
+            lines.append(f"# {spare} freed, {kind} of group {group}")
 
     # NETS
     base_nets = base.nets()
     target_nets = target.nets()
     created = sorted(set(target_nets) - set(base_nets) - base.port_nets())
+    deleted = sorted(set(base_nets) - set(target_nets) - base.port_nets())
     for net in created:
         lines.append(f"net {net}")
 
@@ -248,14 +278,23 @@ def main():
             continue
         old = base.instances[name].pins
         new = target.instances[name].pins
+        spare = nl.SPARE.match(name)
         for pin in sorted(set(old) | set(new)):
             before, after = old.get(pin, ""), new.get(pin, "")
             if before == after:
                 continue
+            direction = library.direction(base.instances[name].master, pin)
+            # A spare that the target ties low goes back to its group's tie net.
+            if after == "1'b0" and spare and direction == "INPUT":
+                after = ties[int(spare.group(1))]
+                if before == after:
+                    continue
             if after in nl.CONSTANTS:
                 fail(f"{name}/{pin}: an existing pin cannot be tied to {after}")
-            if not after and library.direction(base.instances[name].master, pin) == "INPUT":
+            if not after and direction == "INPUT":
                 fail(f"{name}/{pin}: an input left open")
+            if not after and not spare:
+                fail(f"{name}/{pin}: an output opened, which only a spare's may be")
             moves.append((name, pin, before, after))
     for cell, spare in mapping.items():
         group = int(nl.SPARE.match(spare).group(1))
@@ -279,10 +318,12 @@ def main():
                 moves.append((spare, pin, old[pin], wanted))
     for name, pin, old, new in moves:
         lines.append(f"move {name} {pin} {old or '-'} {new or '-'}")
+    for net in deleted:
+        lines.append(f"delete {net}")
 
     # DRIVERS
     # Every net that the patch touches keeps exactly one driver and at least
-    # one other pin.
+    # one other pin, unless the target no longer has it.
     ports = base.port_nets()
     patched = {name: dict(instance.pins) for name, instance in base.instances.items()}
     for name, pin, _, new in moves:
@@ -293,7 +334,7 @@ def main():
         for pin, net in pins.items():
             if net in pins_of:
                 pins_of[net].append((name, pin))
-    for net in sorted(touched - ports):
+    for net in sorted(touched - ports - set(deleted)):
         drivers = [(name, pin) for name, pin in pins_of[net]
                    if library.direction(base.instances[name].master, pin) == "OUTPUT"]
         if len(drivers) != 1:
@@ -305,6 +346,8 @@ def main():
         file.write("\n".join(lines) + "\n")
     print(f"patch: {len(mapping)} spares, {len(created)} new nets, {len(moves)} pin moves, "
           f"{len(touched)} nets touched, written to {args.out}")
+    if freed or deleted:
+        print(f"patch: {sum(len(cells) for cells in freed.values())} spares freed, {len(deleted)} nets deleted")
     for line in lines:
         if line.startswith("#"):
             print(f"patch: {line[2:]}")
