@@ -22,7 +22,8 @@ foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # Spares, their tie nets and the clock nets are dont_touch, which the
 # database enforces on every connection. The flag is lifted for the edit and
 # set again after it. A dont_touch cell other than a spare keeps its pins,
-# and a dont_touch net other than a tie net loses none.
+# and a dont_touch net other than a tie net loses none. A net that the
+# target no longer has goes with its wire once the moves leave it no pin.
 proc release {object {gains 0}} {
   if {![$object isDoNotTouch]} {
     return
@@ -44,6 +45,8 @@ proc find_net {block name} {
 
 set held {}
 set touched [dict create]
+set deleted 0
+set edited {}
 set file [open $::env(ECO_PATCH)]
 foreach line [split [read $file] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} {
@@ -74,6 +77,7 @@ foreach line [split [read $file] \n] {
         error "patch expects $inst_name/$pin on $from, the layout has it on $current"
       }
       release $inst
+      lappend edited $inst
       if {$net ne "NULL"} {
         release $net
         dict set touched $from $net
@@ -86,12 +90,34 @@ foreach line [split [read $file] \n] {
         dict set touched $to $net
       }
     }
+    delete {
+      set name [lindex $words 1]
+      set net [find_net $block $name]
+      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      if {$pins > 0} {
+        error "patch deletes net $name, which still has $pins pins"
+      }
+      if {[$net isDoNotTouch] || $net in $held} {
+        error "patch deletes net $name, which is dont_touch"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict unset touched $name
+      odb::dbNet_destroy $net
+      incr deleted
+    }
     default {
       error "patch line not understood: $line"
     }
   }
 }
 close $file
+set floating [open_inputs $edited]
+if {$floating ne ""} {
+  error "patch leaves inputs open: [join $floating {, }]"
+}
 
 # TOUCHED NETS
 set wires 0
@@ -106,6 +132,9 @@ foreach object $held {
   $object setDoNotTouch 1
 }
 puts "eco: [dict size $touched] nets to route, $wires wires removed"
+if {$deleted > 0} {
+  puts "eco: $deleted nets deleted with their wires"
+}
 
 # HELD NETS
 # The detailed router moves sound wires to make way, dont_touch or not. For

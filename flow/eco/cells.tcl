@@ -41,3 +41,17 @@ proc compare_cells {before after} {
   }
   return $faults
 }
+
+# Signal inputs of the given instances that are on no net, as cell/pin
+proc open_inputs {insts} {
+  set open {}
+  foreach inst [lsort -unique $insts] {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[$mterm getName]"
+      }
+    }
+  }
+  return $open
+}
