@@ -98,6 +98,59 @@ def moved_pin(lines):
     raise SystemExit("no placed signal pin")
 
 
+def track_pitch(lines, layer, axis):
+    for line in lines:
+        words = line.split()
+        if words[:2] == ["TRACKS", axis] and "LAYER" in words and layer in words[words.index("LAYER") + 1:]:
+            return int(words[words.index("STEP") + 1])
+    raise SystemExit(f"no {axis} tracks on {layer} in the DEF")
+
+
+def net_lines(lines):
+    """Line number, net name and text of every line of the NETS section."""
+    inside = False
+    name = None
+    for index, line in enumerate(lines):
+        if line.startswith("NETS"):
+            inside = True
+        elif line.startswith("END NETS"):
+            return
+        elif inside:
+            words = line.split()
+            if words[:1] == ["-"]:
+                name = words[1]
+            yield index, name, line
+
+
+def moved_wire(lines, layer):
+    """The first straight two-point wire on the layer moved across by one track pitch."""
+    wire = re.compile(rf"^(\s*NEW {re.escape(layer)} \( )(-?\d+) (-?\d+)( \) \( )(\*|-?\d+) (\*|-?\d+)( \).*)$")
+    for index, name, line in net_lines(lines):
+        match = wire.match(line)
+        if not match or match.group(7).strip() not in (")", ") ;"):
+            continue
+        start, x, y, middle, end_x, end_y, rest = match.groups()
+        if end_x == "*" and end_y != "*":
+            x = int(x) + track_pitch(lines, layer, "X")
+        elif end_y == "*" and end_x != "*":
+            y = int(y) + track_pitch(lines, layer, "Y")
+        else:
+            continue
+        lines[index] = f"{start}{x} {y}{middle}{end_x} {end_y}{rest}"
+        return [name]
+    raise SystemExit(f"no straight wire on {layer} in NETS")
+
+
+def removed_via(lines, via):
+    """The first line of NETS that holds the via alone, removed."""
+    for index, name, line in net_lines(lines):
+        words = line.split()
+        if len(words) == 7 and words[0] == "NEW" and words[2] == "(" and words[5] == ")" and words[6] == via:
+            del lines[index]
+            return [name]
+    raise SystemExit(f"no via {via} on a NEW line of its own in NETS")
+
+
 def changed_shape(source, out, cell_name, layer, datatype):
     """One shape of the cell on the layer moved by 5 nm."""
     layout = db.Layout()
@@ -116,17 +169,18 @@ def changed_shape(source, out, cell_name, layer, datatype):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["cell", "fill", "pin", "gds"])
+    parser.add_argument("case", choices=["cell", "fill", "pin", "gds", "wire", "via"])
     parser.add_argument("--source", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--master", help="master of the moved cell, or cell of the changed shape")
-    parser.add_argument("--layer", default="65/20")
+    parser.add_argument("--layer", help="GDS layer of the changed shape (65/20), or routing layer of the wire (met2)")
+    parser.add_argument("--via", default="M1M2_PR", help="via of which one is removed")
     args = parser.parse_args()
     if args.case in ("cell", "gds") and not args.master:
         parser.error(f"{args.case} needs --master")
 
     if args.case == "gds":
-        layer, datatype = (int(word) for word in args.layer.split("/"))
+        layer, datatype = (int(word) for word in (args.layer or "65/20").split("/"))
         names = changed_shape(args.source, args.out, args.master, layer, datatype)
     else:
         lines = read_lines(args.source)
@@ -134,8 +188,12 @@ def main():
             names = moved(lines, args.master)
         elif args.case == "fill":
             names = swapped_fill(lines)
-        else:
+        elif args.case == "pin":
             names = moved_pin(lines)
+        elif args.case == "wire":
+            names = moved_wire(lines, args.layer or "met2")
+        else:
+            names = removed_via(lines, args.via)
         write_lines(args.out, lines)
     print("\n".join(names))
 
