@@ -24,7 +24,7 @@ ECO_REACH_UM ?= $(SPARE_REACH_UM)
 ECO_FLOP_REACH_UM ?= $(SPARE_FLOP_REACH_UM)
 
 .PHONY: eco eco-step eco-chain eco-digest eco-digest-update eco-chain-reports eco-reports eco-bad eco-source eco-source-bad \
-  eco-bench-bad image-eco release-1.3
+  eco-bench-bad eco-digest-bad image-eco release-1.3
 
 # SOURCE COPIES
 # A revision's copy is the copy of the revision before it, or rtl/, tb/ and
@@ -236,6 +236,34 @@ eco-digest: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 	  --def $(ECO_BUILD)/final.def --gds $(ECO_BUILD)/final.gds --out $(ECO_BUILD)/layout.digest,\
 	  @echo "$(ECO_REV): no committed digest, the newest step")
 
+# Copies of the step's layout with one met2 wire moved by a track, one via
+# removed, and the DEF cut off inside its nets. Each must be refused, and
+# the first two must name the net.
+ECO_DIGEST_BAD = $(ECO_BUILD)/digest_bad
+ECO_DIGEST_COMPARE = $(BASE_DIGEST_TOOL) --metal --top $(DESIGN) --against $(ECO_DIGEST)
+
+eco-digest-bad: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+	test -n "$(ECO_DIGEST)" || { echo "FAIL $(ECO_REV) has no committed digest"; exit 1; }
+	rm -rf $(ECO_DIGEST_BAD)
+	mkdir -p $(ECO_DIGEST_BAD)
+	python3 scripts/eco/base_bad_inputs.py wire --layer met2 --source $(ECO_BUILD)/final.def \
+	  --out $(ECO_DIGEST_BAD)/wire.def > $(ECO_DIGEST_BAD)/wire.names
+	$(ECO_DIGEST_COMPARE) --def $(ECO_DIGEST_BAD)/wire.def --gds $(ECO_BUILD)/final.gds \
+	  --out $(ECO_DIGEST_BAD)/wire.digest > $(ECO_DIGEST_BAD)/wire.log; test $$? -eq 1
+	grep -qF "FAIL net $$(cat $(ECO_DIGEST_BAD)/wire.names) differs" $(ECO_DIGEST_BAD)/wire.log
+	grep -q "^FAIL wiring met2 differs" $(ECO_DIGEST_BAD)/wire.log
+	python3 scripts/eco/base_bad_inputs.py via --via M1M2_PR --source $(ECO_BUILD)/final.def \
+	  --out $(ECO_DIGEST_BAD)/via.def > $(ECO_DIGEST_BAD)/via.names
+	$(ECO_DIGEST_COMPARE) --def $(ECO_DIGEST_BAD)/via.def --gds $(ECO_BUILD)/final.gds \
+	  --out $(ECO_DIGEST_BAD)/via.digest > $(ECO_DIGEST_BAD)/via.log; test $$? -eq 1
+	grep -qF "FAIL net $$(cat $(ECO_DIGEST_BAD)/via.names) differs" $(ECO_DIGEST_BAD)/via.log
+	grep -q "^FAIL wiring via differs" $(ECO_DIGEST_BAD)/via.log
+	head -n 1500000 $(ECO_BUILD)/final.def > $(ECO_DIGEST_BAD)/cut.def
+	$(ECO_DIGEST_COMPARE) --def $(ECO_DIGEST_BAD)/cut.def --gds $(ECO_BUILD)/final.gds \
+	  --out $(ECO_DIGEST_BAD)/cut.digest > $(ECO_DIGEST_BAD)/cut.log; test $$? -eq 2
+	grep -q "^FAIL metal digest can't be made: no END NETS" $(ECO_DIGEST_BAD)/cut.log
+	grep -h "^FAIL" $(ECO_DIGEST_BAD)/*.log
+
 eco-digest-update: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 	$(BASE_DIGEST_TOOL) --metal --top $(DESIGN) --def $(ECO_BUILD)/final.def --gds $(ECO_BUILD)/final.gds \
 	  --out eco/$(ECO_REV)/release_$(ECO_RELEASE_$(ECO_REV)).digest
@@ -254,10 +282,13 @@ eco-chain: base-digest
 release-1.3: base-digest
 	$(MAKE) --no-print-directory LAYOUT=eco ECO_REV=rev02 eco-step
 
-# Each step with a digest is held to it again on the signed-off build.
+# Each step with a digest is held to it again on the signed-off build, and
+# the comparison refuses the bad copies of each.
 eco-chain-reports:
 	status=0; for rev in $(ECO_REVISIONS); do \
-	  $(MAKE) --no-print-directory LAYOUT=eco ECO_REV=$$rev eco-digest || status=1; done; exit $$status
+	  $(MAKE) --no-print-directory LAYOUT=eco ECO_REV=$$rev eco-digest || status=1; \
+	  if ls eco/$$rev/release_*.digest > /dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory LAYOUT=eco ECO_REV=$$rev eco-digest-bad || status=1; fi; done; exit $$status
 
 eco-reports: $(ECO_BUILD)/final.gds $(ECO_REPORTS)/routing.txt $(ECO_REPORTS)/split_nets.txt $(ECO_REPORTS)/timing.txt \
   $(ECO_REPORTS)/mask_list.txt $(ECO_REPORTS)/mask_list_frozen.txt $(ECO_REPORTS)/abstract.txt
@@ -282,8 +313,10 @@ $(ECO_IMAGE): $(ECO_BUILD)/final.def $(ECO_REPORTS)/routing.txt $(ECO_BUILD)/eco
 
 # BAD INPUTS
 # The cell check must name a moved, a resized and a removed cell. The patch
-# writer must refuse a target without one of the base cells and a spare
-# beyond its reach. The wiring comparison must refuse a base whose cells
+# writer must refuse a target without one of the base cells, a spare beyond
+# its reach, a logic cell's output opened and a spare opened with an input
+# left on a logic net. The ECO stage must refuse a deleted net that keeps a
+# pin and a spare input left open. The wiring comparison must refuse a base whose cells
 # differ, and a net moved that the patch does not touch. The mask list must
 # refuse a met5 shape moved by 5 nm, and the abstract comparison a pin with
 # one more shape.
@@ -306,6 +339,26 @@ eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	$(ECO_PATCH_WRITER) --reach 1 --target $(ECO_BUILD)/target.v --out $(ECO_BAD)/reach.patch > $(ECO_BAD)/reach.log; \
 	  test $$? -eq 1
 	grep -q "^FAIL .* within 1 um" $(ECO_BAD)/reach.log
+	python3 $(ECO_TARGET) --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --lef $(ECO_LEFS) \
+	  --open-logic --out $(ECO_BAD)/open_logic.v > $(ECO_BAD)/open_logic_target.log
+	$(ECO_PATCH_WRITER) --reach $(ECO_REACH_UM) --target $(ECO_BAD)/open_logic.v --out $(ECO_BAD)/open_logic.patch \
+	  > $(ECO_BAD)/open_logic.log; test $$? -eq 1
+	grep -q "^FAIL .*: an output opened, which only a spare's may be" $(ECO_BAD)/open_logic.log
+	python3 $(ECO_TARGET) --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --lef $(ECO_LEFS) \
+	  --half-freed --out $(ECO_BAD)/half_freed.v > $(ECO_BAD)/half_freed_target.log
+	$(ECO_PATCH_WRITER) --reach $(ECO_REACH_UM) --target $(ECO_BAD)/half_freed.v --out $(ECO_BAD)/half_freed.patch \
+	  > $(ECO_BAD)/half_freed.log; test $$? -eq 1
+	grep -q "^FAIL .*: its output is opened, but not every input goes back to its tie net" $(ECO_BAD)/half_freed.log
+	awk '!done && /^move [^ ]+ [XY] [^ ]+ -$$/ { done = 1; next } { print }' $(ECO_BUILD)/eco.patch \
+	  > $(ECO_BAD)/pins_left.patch
+	ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_PATCH=$(ECO_BAD)/pins_left.patch ECO_BUILD=$(ECO_BAD)/pins_left \
+	  ECO_REPORTS=$(ECO_BAD)/pins_left $(PNR) flow/eco/apply.tcl > $(ECO_BAD)/pins_left.log 2>&1; test $$? -ne 0
+	grep -q "patch deletes net .*, which still has [0-9]* pins" $(ECO_BAD)/pins_left.log
+	sed -E '0,/^(move spare_[^ ]+ [A-Z0-9]+ [^ ]+) spare_[0-9]+_lo$$/s//\1 -/' $(ECO_BUILD)/eco.patch \
+	  > $(ECO_BAD)/open_input.patch
+	ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_PATCH=$(ECO_BAD)/open_input.patch ECO_BUILD=$(ECO_BAD)/open_input \
+	  ECO_REPORTS=$(ECO_BAD)/open_input $(PNR) flow/eco/apply.tcl > $(ECO_BAD)/open_input.log 2>&1; test $$? -ne 0
+	grep -q "patch leaves inputs open: " $(ECO_BAD)/open_input.log
 	sed -E '0,/ sky130_fd_sc_hd__buf_4 \+ PLACED \( ([0-9]+) /s// sky130_fd_sc_hd__buf_4 + PLACED ( 1\1 /' \
 	  $(ECO_BASE)/final.def > $(ECO_BAD)/moved.def
 	python3 scripts/eco/routing_diff.py --base $(ECO_BAD)/moved.def --eco $(ECO_BUILD)/final.def --lef $(TECH_LEF) \
@@ -325,26 +378,14 @@ eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	$(ECO_ABSTRACT) $(FROZEN_BUILD)/handoff/$(DESIGN).lef $(ECO_BAD)/abstract.lef $(ECO_BAD)/abstract.txt \
 	  > $(ECO_BAD)/abstract.log; test $$? -eq 1
 	grep -q "^FAIL the abstract" $(ECO_BAD)/abstract.log
-	grep -h "^FAIL" $(ECO_BAD)/cells.log $(ECO_BAD)/removed.log $(ECO_BAD)/reach.log $(ECO_BAD)/routing.log \
-	  $(ECO_BAD)/held.log $(ECO_BAD)/masks.log $(ECO_BAD)/abstract.log
+	grep -h "^FAIL" $(ECO_BAD)/cells.log $(ECO_BAD)/removed.log $(ECO_BAD)/reach.log $(ECO_BAD)/open_logic.log \
+	  $(ECO_BAD)/half_freed.log $(ECO_BAD)/routing.log $(ECO_BAD)/held.log $(ECO_BAD)/masks.log $(ECO_BAD)/abstract.log
+	grep -h "patch deletes\|patch leaves" $(ECO_BAD)/pins_left.log $(ECO_BAD)/open_input.log
 
-# BENCH ON A BAD REVISION
-# The newest revision's patch with IRQ_ENABLE bit 31 written uninverted, on
-# the copy of the revision before it. The bench must fail on it.
-ECO_BENCH_BAD = $(ECO_SOURCE_DIR)/uninverted
-ECO_BENCH_BAD_PATCH = tests/cases/eco/$(ECO_NEWEST)_uninverted.patch
-ECO_BENCH_BAD_BEFORE = $(ECO_SOURCE_DIR)/$(ECO_PREVIOUS_$(ECO_NEWEST))
-ECO_BENCH_BAD_TEST = +test=settings
-ECO_BENCH_BAD_MESSAGE = BENCH FAIL
-
-eco-bench-bad: $(ECO_BENCH_BAD_BEFORE)/done $(ECO_BENCH_BAD_PATCH) $(SRAM_MODELS)
-	rm -rf $(ECO_BENCH_BAD)
-	mkdir -p $(ECO_BENCH_BAD)/source
-	cp -r $(ECO_BENCH_BAD_BEFORE)/rtl $(ECO_BENCH_BAD_BEFORE)/tb $(ECO_BENCH_BAD_BEFORE)/tests $(ECO_BENCH_BAD)/source/
-	$(ECO_PATCH_APPLY) -d $(ECO_BENCH_BAD)/source < $(ECO_BENCH_BAD_PATCH)
-	$(MAKE) --no-print-directory -s bench-sources-list SOURCE_PREFIX=$(ECO_BENCH_BAD)/source/ BENCH_LIST_DIR=$(ECO_BENCH_BAD)
-	$(call BENCH_SIM,$(ECO_BENCH_BAD)/sources.f,$(BENCH_TOP)) $(ECO_BENCH_BAD_TEST) +period_ns=$(BENCH_PERIOD) \
-	  > $(ECO_BENCH_BAD)/run.log 2>&1; echo "exit $$?" >> $(ECO_BENCH_BAD)/run.log
-	grep '^BENCH\|^exit' $(ECO_BENCH_BAD)/run.log
-	! grep -q '^BENCH PASS' $(ECO_BENCH_BAD)/run.log
-	grep -q '^$(ECO_BENCH_BAD_MESSAGE)' $(ECO_BENCH_BAD)/run.log
+# BENCH ON BAD COPIES
+# The newest revision's bench on the RTL of the revision before it, and the
+# newest revision with IRQ_ENABLE bit 31 written uninverted: both must fail,
+# on the cases that the script names.
+eco-bench-bad:
+	bash tests/eco/$(ECO_NEWEST)_bench.sh uninverted
+	bash tests/eco/$(ECO_NEWEST)_bench.sh old_rtl

@@ -111,6 +111,7 @@ def main():
         failed = True
 
     touched = set()
+    deleted = set()
     with open(args.patch) as file:
         for line in file:
             words = line.split()
@@ -118,6 +119,9 @@ def main():
                 touched.update(net for net in words[3:5] if net != "-")
             elif words and words[0] == "net":
                 touched.add(words[1])
+            elif words and words[0] == "delete":
+                deleted.add(words[1])
+    touched |= deleted
 
     rerouted = {}
     layers = set()
@@ -129,12 +133,20 @@ def main():
             rerouted[net] = differ
             layers.update(differ)
     others = sorted(set(rerouted) - touched)
-    missing = sorted(touched - set(eco_nets))
+    missing = sorted(touched - deleted - set(eco_nets))
     for net in missing:
         print(f"FAIL touched net {net} is not in {args.eco}")
         failed = True
+    # A deleted net must be in the base and gone, wire and all, from the change.
+    for net in sorted(deleted):
+        if net not in base_nets:
+            print(f"FAIL deleted net {net} is not in {args.base}")
+            failed = True
+        if net in eco_nets:
+            print(f"FAIL deleted net {net} is still in {args.eco}")
+            failed = True
     for net, differ in rerouted.items():
-        origin = "patch" if net in touched else "router"
+        origin = "deleted" if net in deleted else "patch" if net in touched else "router"
         print(f"rerouted {net} ({origin}): {' '.join(differ)}")
     # Every net that the patch leaves alone is held, and the change stays on
     # li1 to met4 and their vias.

@@ -57,13 +57,16 @@ def main():
     nets = []
     known = before_tables[(modes[0], args.slow)]
     with open(args.patch) as file:
-        for line in file:
-            words = line.split()
-            if not words or words[0] != "move":
-                continue
-            for net in words[3:5]:
-                if net in known and not net.startswith("spare_") and net not in nets:
-                    nets.append(net)
+        lines = [line.split() for line in file]
+    # A deleted net has no slack after the change; its old loads are timed
+    # through the nets that now drive them.
+    deleted = {words[1] for words in lines if words and words[0] == "delete"}
+    for words in lines:
+        if not words or words[0] != "move":
+            continue
+        for net in words[3:5]:
+            if net in known and not net.startswith("spare_") and net not in nets and net not in deleted:
+                nets.append(net)
 
     print(f"{'mode':6} {'corner':14} {'setup before':>12} {'setup after':>12} {'hold before':>12} {'hold after':>12}")
     for key in sorted(base):
@@ -81,6 +84,8 @@ def main():
             old_hold = before_tables[fast].get(net, (float("nan"),) * 2)[1]
             new_hold = after_tables[fast].get(net, (float("nan"),) * 2)[1]
             print(f"{net:40} {mode:6} {old_setup:12.3f} {new_setup:12.3f} {old_hold:12.3f} {new_hold:12.3f}")
+    for net in sorted(deleted):
+        print(f"{net:40} deleted")
     print(f"setup at {args.slow}, hold at {args.fast}")
 
 
