@@ -75,6 +75,7 @@ CHECK_FLOORPLAN_DEF := $(FROZEN_BUILD)/floorplan.def
 CHECK_LEFT_OUT := $(BUILD)/left_out.txt
 CHECK_GCELLS := $(FROZEN_BUILD)/reports/groute_gcells.txt
 ECO_CHECKS := eco-reports eco-chain-reports
+SPARE_BEFORE := $(foreach rev,$(filter-out $(ECO_NEWEST),$(ECO_REVISIONS)),build/$(DESIGN)_$(rev)/final.v)
 endif
 
 # The project's own checks after the sign-off command, on the final layout

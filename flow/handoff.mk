@@ -166,12 +166,12 @@ $(VIEWS_DIR)/$(DESIGN)_clock_schedule.csv: $(BUILD)/final.def constraints/clock_
 # SPARE CELLS
 # Instance, kind, master, group, placement origin and orientation of every
 # spare cell and tie cell, for a metal-only change, and whether the final
-# netlist already uses it.
+# netlist uses it, or an earlier revision used it and this one freed it.
 $(VIEWS_DIR)/$(DESIGN)_spares.csv: $(BUILD)/final.def $(BUILD)/final.v scripts/checks/spare_list.py \
-  scripts/checks/spare_reach.py
+  scripts/checks/spare_reach.py $(SPARE_BEFORE)
 	mkdir -p $(@D)
 	python3 scripts/checks/spare_list.py --def $< --netlist $(BUILD)/final.v --lef $(CELL_LEF) --kinds $(SPARE_KINDS) \
-	  --out $@
+	  $(if $(SPARE_BEFORE),--before $(SPARE_BEFORE)) --out $@
 
 # CHECKS ON BAD INPUTS
 # Each hand-off check must fail on a spoilt copy of its input: the abstract

@@ -11,6 +11,8 @@ parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--netlist", required=True, help="the final netlist, which tells used spares from free ones")
 parser.add_argument("--lef", nargs="+", required=True, help="cell LEF, for the direction of the spares' pins")
 parser.add_argument("--kinds", nargs="+", required=True)
+parser.add_argument("--before", nargs="*", default=[],
+                    help="netlists of earlier revisions, which tell freed spares from ones never used")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -40,9 +42,17 @@ if not rows:
     fail(f"{args.def_path}: no spare cell")
 
 # USE
-use = spare_use(args.netlist, spares, read_pins(args.lef, {spare["master"] for spare in spares}))
+pins = read_pins(args.lef, {spare["master"] for spare in spares})
+use = spare_use(args.netlist, spares, pins)
+earlier = [spare_use(path, spares, pins) for path in args.before]
 for row in rows:
-    row[2].append("used" if use[row[2][0]] else "free")
+    name = row[2][0]
+    if use[name]:
+        row[2].append("used")
+    elif any(before[name] for before in earlier):
+        row[2].append("freed")
+    else:
+        row[2].append("free")
 
 # LIST
 # Places are the cells' DEF origins, which with the orientation are what an
@@ -54,4 +64,5 @@ with open(args.out, "w", newline="") as f:
     writer.writerows(row[2] for row in rows)
 groups = len({row[0] for row in rows})
 used = sum(1 for row in rows if row[2][-1] == "used")
-print(f"{args.out}: {len(rows)} spare cells in {groups} groups, {used} of them used")
+freed = sum(1 for row in rows if row[2][-1] == "freed")
+print(f"{args.out}: {len(rows)} spare cells in {groups} groups, {used} of them used, {freed} freed")
