@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. A second reading of the plan added four cases (S1 to S4). Each row gives the failing case, its severity, the fix and the test or run that covers it. The status column says what has been run so far; runs/ holds the records.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second reading of the plan added four cases (S1 to S4). The plan's section on revisions in metal was reviewed in the same way before revision 0x03 was built, against the release 1.3 interface, RTL, patch writer and sign-off configuration, by hand and without a flow run, which added five cases (E1 to E5). Each row gives the failing case, its severity, the fix and the test or run that covers it. runs/ holds the records of the runs.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,28 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - One pending drop per carrier outside the buffer; a header is written only when a word is free; later drops merge into its count.
      - Bench backpressure run for ten slots; drop header counts against ``DROP_COUNT``.
+   * - E1
+     - The release 1.2 interface never said that ``IRQ_ENABLE[31:17]`` must be written 0. A driver that writes 0xFFFF_FFFF to enable every event sets bit 31, which under revision 0x03 masks the block, and the read-back gives 0x8001_FFFF.
+     - medium
+     - Compatibility with revision 0x01 is claimed only for software that writes reserved bits as 0. The interface gives that rule for every reserved field, and the outcome of a write of ones into ``IRQ_ENABLE``.
+     - The register unit bench (``all ones mask the block``, ``all ones read back``) and the top bench's interrupt check (``all ones written``), both on the revision 0x03 copy of the sources.
+   * - E2
+     - With the RTL register a mask that resets to 0 and the spare flop an enable that resets to 1 under the same name, equivalence pairs the two and fails on ``cfg_irq`` and ``cfg_rdata[31]``. Renaming the register leaves the flop unpaired.
+     - medium
+     - The revision 0x03 RTL keeps ``irq_master`` as the stored enable with reset 1, writes it with the inverse of ``w_data[31]`` and reads it back inverted, so RTL, netlist and spare flop hold one register of one polarity.
+     - ``equiv`` and ``rtl`` in the sign-off run of signoff/camas_mud_eco.toml, in the recorded run of release 1.4.
+   * - E3
+     - Both sign-off configurations read one design description, which lists rtl/ and the frozen bench. The ECO's sign-off would judge the 0x03 layout against the 0x01 RTL, and CI would never simulate revision 0x03.
+     - medium
+     - The ECO configuration reads the design description of the patched copy (build/source/rev03/design.json). CI runs the bench, coverage and mutants on the newest revision's copy.
+     - CI's ``ci-function`` on the revision 0x03 copy, and ``eco-bench-bad``, which must fail both on the 0x03 bench run on the 0x02 RTL and on a 0x03 patch that writes bit 31 uninverted (tests/cases/eco/rev03_uninverted.patch).
+   * - E4
+     - The list of registers left outside the scan chains was cut from the current patch alone, so on the 0x03 layout the 0x02 master enable's flop would count as a scan fault.
+     - low
+     - The list is the union over every applied revision. Each step copies the list of the step before and adds the spare flops of its own patch.
+     - The scan shift and shift capture checks on the 0x03 layout, which must name ``spare_51_flop_0`` as left out with its reason. Their bad inputs still fail on a plain flop taken out of its chain, on a listed name that the netlist lacks and on a left-out flop fed from the sample FIFO storage.
+   * - E5
+     - The patch writer refused a net left without a load or a driver, so revision 0x02's terms of ID bit 0 could not be taken out.
+     - low
+     - The patch writer may open a spare's output, tie its inputs back to its group's tie net and delete a net that the target no longer has. The ECO stage then removes the net's wire, and the 0x02 step must stay equal to the release 1.3 digest.
+     - The patch writer's delete and free lines in the 0x03 patch and its bad inputs (a logic output opened, a spare opened with an input left on a logic net), the 0x02 step's digest check in the chain (``eco-digest`` against eco/rev02/release_1.3.digest), and the spare checks, which count ``spare_59_nand2_0`` and ``spare_59_or2_0`` free again.
