@@ -720,12 +720,60 @@ Reach sets the number of groups. Every logic cell must lie within 150 um (Manhat
 
 In run 13 the fabric has 160 groups, 52 of them with a flop: 1,972 cells with their tie cells, 2.3% of the 86,867 placed cells and 15,780 um2, 2.0% of the cell area. That is more than the 1.5% first aimed at, because no sparser lattice keeps every cell within 150 um of each kind. Every logic cell lies within 144.5 um of each gate kind and 275.2 um of a flop. The placed design, macros included, fills 48.0% of the core (45.1% at the start). The spares, their tie cells and tie nets are marked as not to be touched, so no repair sizes, removes or buffers them, and the final layout holds exactly the cells inserted. The hand-off package lists every spare and tie cell with its kind, group, place and orientation.
 
-Revision 0x02 in metal
-~~~~~~~~~~~~~~~~~~~~~~
+Revisions in metal
+^^^^^^^^^^^^^^^^^^
 
-Release 1.3 takes interface revision 0x02 into the layout of release 1.2 through the metal layers alone. The base is rebuilt from the release commit's own files and must match a committed digest of its cells, pins, outline and GDS layers up to licon before anything else runs. ``eco/rev02.py`` writes the target netlist on that base, and ``make eco`` maps each new cell onto an unused spare, cuts the spare's inputs from its tie and routes only the nets that change.
+Release 1.2 is the frozen design. Its RTL in rtl/, its benches in tb/ and tests/unit/, the constraints and the flow stay as they are, and ``make``, whose default goal runs ``base-digest``, builds its layout from this checkout in build/camas_mud. The build fails unless that layout equals eco/base_1.2.digest, a committed digest of its cells, pins, outline and GDS layers up to licon. No step reads the repository's history, so an export of a commit without .git builds in the same way as a clone.
 
-The patch keeps every changed register's base cone and adds the difference between the two revisions:
+Every later change of function is a revision in metal on the layout of the revision before it. The files of a revision stand in a folder of its own under eco/:
+
+- ``rtl.patch`` holds the revision's RTL and bench changes. Make copies the sources of the revision before (rtl/, tb/ and tests/unit/ for the first one) to build/source/REVISION, applies the patch with ``patch -p1 --fuzz=0`` and writes the copy's own design description beside it. A hunk that does not apply exactly stops the build.
+- ``target.py`` writes the target netlist on the netlist of the layout that the revision starts from. It names every base net that it reads or rewires with its driver and a digest of its fan-in cone, and stops if either differs.
+- ``release_N.digest`` holds the revision's layout with the wires and vias of every net, once a later revision starts from it (eco/rev02/release_1.3.digest).
+
+The ECO stage (flow/eco/) maps each new cell of the target onto a free spare of its kind within reach and cuts the spare's inputs from its group's tie net. It also frees the spares and deletes the nets that the target no longer has. It then routes the touched nets alone while every other net is held. No cell is added, removed, resized or moved.
+
+``make eco-chain`` builds the frozen layout and holds it to its digest, then runs the revisions of ``ECO_REVISIONS`` (Makefile) in order. Each is one step, ``make LAYOUT=eco ECO_REV=REVISION eco-step``, in build/camas_mud_REVISION on the layout of the step before. A step with a committed digest is held to it, so a change to the patch writer or the ECO stage that moves a wire of an earlier release stops the chain at that step. ``make release-1.2`` and ``make release-1.3`` rebuild those two releases. The spare flops that a step puts to use stay outside the scan chains, and the list that the scan checks read is the union over every step so far.
+
+``LAYOUT=eco`` judges the newest revision in build/camas_mud_eco. Its copy's RTL is synthesized, and its layout is that of the last step. The sign-off configurations are:
+
+- signoff/camas_mud.toml, the frozen design with the frozen RTL and bench.
+- signoff/camas_mud_eco.toml, the newest revision with the design description of its copy and the same locked limits. Its ``[frozen]`` table compares the layout with the one that the newest step starts from, and its ``except`` list names exactly the nets of the newest patch. Its own goals allow no cell to be added, removed, resized or moved.
+
+``make signoff`` rebuilds everything from a clean checkout, runs the two configurations side by side and runs the project's checks on both layouts. CI runs the bench, coverage and mutants on the newest copy, whose function is the one that ships, and the flow through global placement with its equivalence on the frozen RTL, whose layout every revision starts from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - release
+     - starts from
+     - change
+     - in metal
+   * - 0x01
+     - 0x4D55_4401
+     - 1.2
+     - the frozen design
+     - none (the spare cells are in the base layers)
+     - none
+   * - 0x02
+     - 0x4D55_4402
+     - 1.3
+     - the layout of release 1.2
+     - ``IRQ_ENABLE[31]`` becomes a master enable of ``cfg_irq``, reset 1
+     - 16 spares taken, 37 nets rerouted (run 15)
+   * - 0x03
+     - 0x4D55_4403
+     - 1.4
+     - the layout of release 1.3
+     - ``IRQ_ENABLE[31]`` becomes a mask of ``cfg_irq``, reset 0
+     - 2 spares taken and 2 freed, 11 nets rerouted and 2 deleted (the 0x03 step's reports)
+
+Revision 0x02
+"""""""""""""
+
+Release 1.3 takes interface revision 0x02 into the layout of release 1.2 through the metal layers alone. eco/rev02/target.py writes the target netlist, which keeps every changed register's base cone and adds the difference between the two revisions:
 
 .. list-table::
    :header-rows: 1
@@ -748,15 +796,44 @@ The patch keeps every changed register's base cone and adds the difference betwe
 
 The read data registers also capture the coefficient word, half a clk_cfg cycle after the SRAM's clock edge, and that read-back is the tightest read path of the block. A read start is never a hold or a coefficient read, so the new terms enter each register's last cell through the inputs that carry the hold select and the held value, and the coefficient word meets no new gate. A first patch that ORed the terms after those cells cut the read-back slack at ss from 2.59 to 1.86 ns.
 
-The read and write selects come from nets that the base already has (the low register space decode, the register index, the read start, the read data load and the IRQ_ENABLE write select). ``eco/rev02.py`` names each with its driver and a digest of its fan-in cone, and stops if either differs. The gate kinds are spread so that nearby groups can supply them, and the patch writer assigns the cells of one kind together: first so that the free spares of that kind still reach every logic cell where that can be had, then so that the farthest cell lies as near as it can. All sixteen come from five groups, each within 150 um of the cells that it joins.
+The read and write selects come from nets that the base already has (the low register space decode, the register index, the read start, the read data load and the IRQ_ENABLE write select). The gate kinds are spread so that nearby groups can supply them, and the patch writer assigns the cells of one kind together: first so that the free spares of that kind still reach every logic cell where that can be had, then so that the farthest cell lies as near as it can. All sixteen come from five groups, each within 150 um of the cells that it joins.
 
 Taking a spare leaves the cells that it alone covered farther from a free spare of its kind. The fabric has one gate of a kind per group on a lattice sized for the reach, with no second cover near ``u_cfg_regs``, so no choice of spares there keeps 150 um. After the patch the reach to the free spares near ``u_cfg_regs`` is 196.8 to 252.5 um for six gate kinds (``and2``, ``or2``, ``nand2``, ``nor2``, ``mux2`` and ``buf``) and 406.2 um for flops, while the other four kinds keep 139.1 to 142.3 um. The spare reach check holds every spare, used or free, to 150 um and 300 um, since the base layers keep that promise, and reports the reach to the free spares beside it, so that the owner of a later change near the register block knows to draw on groups farther out.
 
 Every register of the design is reset synchronously through its data logic, and the spare flop is the same ``sdfxtp_1`` without a reset pin. The master enable therefore keeps the RTL's polarity: the clk_cfg reset is ORed into its next state, which sets it to 1 at the first clk_cfg edge of a reset, as the RTL does. Its output net takes the RTL register's name, ``u_cfg_regs.irq_master``, so that the equivalence checks pair the two. Its clock comes from the clk_cfg leaf nearest to the registers that it talks to (``clk_cfg_tree9_L0_14_net``, 14 sinks before the change).
 
-The spare flop stays out of the scan chains, with its scan data and enable on the tie. Stitching it in by metal would lengthen one chain by a register and change the chain report and the test patterns of release 1.2 for one register, so the eight chains keep their order and lengths. The scan shift check names the flop with this reason and still fails on any other register outside the chains. In shift mode the flop clocks on ``scan_clk`` like its neighbours and takes whatever its inputs show. Its own three gates and its state are not tested by the chains; what it drives is seen through ``cfg_irq`` and ``cfg_rdata[31]``, which are in the chains.
+The spare flop stays out of the scan chains, with its scan data and enable on the tie. Stitching it in by metal would lengthen one chain by a register and change the chain report and the test patterns of release 1.2 for one register, so the eight chains keep their order and lengths. The scan shift check names the flop with this reason and still fails on any other register outside the chains. In shift mode the flop clocks on ``scan_clk`` like its neighbours and takes whatever its inputs show. Its own three gates and its state are not tested by the chains. What it drives is seen through ``cfg_irq`` and ``cfg_rdata[31]``, which are in the chains.
 
 The router routes the changed nets alone. It moves sound wires to make way, whatever their type or flags, so for the route every other net is made a special net with a copy of its wire as fixed shapes, and its own wire set aside. Afterwards the copies go and each net gets its own wire back, so that no wire outside the patch changes. The comparison with the base names every changed net and fails on any that the patch does not touch.
+
+Revision 0x03
+"""""""""""""
+
+Revision 0x02 broke software written for 0x01. ``IRQ_ENABLE[31:17]`` were reserved and read as zero, so a driver that writes the seventeen enables as one 32-bit word writes bit 31 as 0. Under 0x02 that masks the block, and such a driver never sets the bit again. A bit that takes over a reserved field must give the old behaviour when it is written 0, so revision 0x03 makes bit 31 a mask as software sees it. It reads 0 after reset, is written through byte strobe 3, and ``cfg_irq`` is high while bit 31 reads 0 and a status bit is set together with its enable. Software that writes ones into bits 31 to 17 masks the block, which the interface states and the benches check (design review, E1).
+
+The register keeps its 0x02 name and polarity in the RTL as well as in the layout. ``irq_master`` still stores the enable and resets to 1. It is written with the inverse of ``w_data[31]``, and bit 31 reads its inverse. The RTL, the synthesized netlist and the spare flop thus hold one register of one polarity, which the equivalence checks pair by name (E2). A mask register that reset to 0 under the same name would be paired with the flop and fail on ``cfg_irq`` and ``cfg_rdata[31]``.
+
+In metal, only the written value of bit 31 and its read term are inverted. The flop's reset and ``cfg_irq``'s gate stay as they are. ID bit 0 returns to 1, which is release 1.2's own read value, so the two terms that 0x02 added to clear it come out. eco/rev03/target.py writes this on the netlist of release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - change in revision 0x03
+   * - ``spare_50_inv_1`` (taken)
+     - inverts ``u_cfg_regs.irq_master`` (net ``eco_rev03_master_n``) into ``spare_50_nand2_0``, the NAND of bit 31's read term
+   * - ``spare_59_inv_1`` (taken)
+     - inverts ``u_cfg_regs.w_data[31]`` (net ``eco_rev03_wdata31_n``) into ``spare_59_mux2_0``, the master enable's mux
+   * - ``_089033_``, the ``o21ai`` cell of read data bit 0
+     - takes back release 1.2's hold select (``net13420``) and held value (``_000887_``)
+   * - ``spare_59_nand2_0`` and ``spare_59_or2_0`` (freed)
+     - inputs back on ``spare_59_lo`` and outputs open, their nets ``eco_rev02_rdata0_hold`` and ``eco_rev02_rdata0_held`` deleted
+
+To take a term out, the patch writer opens a spare's output only where the target ties every input of that spare back to its group's tie net, and refuses an opened output of a logic cell. It writes a delete line for a net that the target no longer has, once the moves leave that net no pin. The ECO stage removes the wire of a deleted net. It refuses a deleted net that still holds a pin, and a spare input that the patch leaves open (E5). Freed spares count as free again in the spare checks and the spare list.
+
+Masks are counted against release 1.3, whose layout is the base, and a change that touches fewer layers needs fewer new masks. Here every mapping changes the same layers, because the deleted wires of bit 0 run on met3 and the ID read start loses a met4 branch, so li1, mcon and met1 to met4 with their vias change whichever cells carry the inversions. We therefore chose the mapping with the fewest nets. The freed NAND with both inputs on ``w_data[31]`` could invert the written value too, but it touches as many nets as a spare inverter and leaves one spare fewer free.
+
+In the 0x03 step's reports of the development build the patch touches 13 nets: 11 are rerouted and 2 are deleted, the router moves no other net, and every one of the 565,890 cells keeps its master, place and orientation. The changed masks are li1, mcon, met1 to met4 and the vias between them, against release 1.3 and against release 1.2 alike, and the abstract equals release 1.2's. Against the 0x02 step, freeing the two spares brings the reach to a free ``nand2`` near ``u_cfg_regs`` from 229.9 to 159.7 um and to a free ``or2`` from 246.9 to 200.7 um. The two inverters leave the reach to a free ``inv`` at 142.0 um. Revision 0x03 adds no flop, so ``spare_51_flop_0`` stays the only spare flop in use, left outside the chains by the 0x02 step and still listed after 0x03 (E4).
 
 Sizing
 ------
