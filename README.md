@@ -70,17 +70,23 @@ Both runs are recorded under runs/. The README names the commit as the release, 
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing check: the bench on the RTL with coverage and mutants, the mutant proofs and their bad cases, the flow through global placement with its constraint and supply checks, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off run |
+| `make ci` | the landing check: the bench with coverage and mutants on the newest revision's patched copy, the newest patch refused on the frozen sources (`eco-source-bad`), the bad copies of the newest bench (`eco-bench-bad`), the mutant proofs and their bad cases, and on the frozen design the flow through global placement with its constraint and supply checks, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow by stage; each saves a database in build/camas_mud/ |
-| `make signoff` | from a clean checkout, release 1.2's layout rebuilt and held to its digest, the revision 0x02 RTL synthesized, the metal-only change, GDS and the hand-off views, then the sign-off command and the project's own checks (`SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv); `LAYOUT=full` takes the RTL through the whole flow instead, which no release uses |
-| `make views`, `make views-check` | the hand-off package in build/camas_mud/handoff/ (GDS, abstract LEF, netlists, SPEF, timing models, SDC, clock schedule) and its checks; see doc/integration.rst |
+| `make signoff` | from a clean checkout, the frozen layout built and held to its digest, the revision chain, the newest revision's copy synthesized, GDS and the hand-off views of both layouts, then the two sign-off configurations side by side (signoff/camas_mud.toml on the frozen design, signoff/camas_mud_eco.toml on the newest revision) and the project's own checks on both layouts (`SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv) |
+| `make views`, `make views-check` | the hand-off package (GDS, abstract LEF, netlists, SPEF, timing models, SDC, clock schedule, spare list) and its checks, in build/camas_mud/handoff/ for the frozen design and, with `LAYOUT=eco`, in build/camas_mud_eco/handoff/ for the newest release, described in doc/integration.rst |
 | `make clock-report CLOCK_DEF=build/camas_mud/final.def` | insertion, spread, schedule, clock-pin slew, the read-capture relation with hold and SRAM input slew on the routed layout, both modes, ss, tt and ff, with the latest sinks of each group and the clock path of the latest; `make clock-report-bad` clocks one capture register behind its SRAM, which must fail |
 | `make bench-collision`, `make bench-collision-bad` | every bench run with a check at each SRAM that fails on a write and a read of one word at the same edge (review case R8), and the same with cancel reporting done eight words early, which must fail |
 | `make sram-reads`, `make sram-reads-bad` | setup slack of every SRAM read port in func at ss on the routed layout, with the largest SRAM clock-to-output that each port tolerates (reports/sram_reads.csv), failing under 3.0 ns (the register port's read-back is held to positive slack, see Status), and the same with one capture register moved across the die, which must fail |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset check, hold-buffer area, outline, boundary flops, shift capture, spare reach with the free tracks round each group) and each one failing on its bad input |
 | `make spare-mix` | the cell kinds of the control logic in the synthesized netlist, from which the spare mix was chosen |
-| `make base-digest`, `make base-digest-bad` | release 1.2 rebuilt from its own commit (d21b1fd, by `git archive` and that commit's Makefile) into build/base/, held to eco/base_1.2.digest, and the comparison refusing a moved cell, exchanged fill, a moved pin, a changed diffusion shape and a cut DEF; it fails where the commit can't be read |
-| `make eco`, `make eco-reports`, `make eco-bad` | the metal-only change of revision 0x02 on that base in build/camas_mud_eco/ (target netlist from eco/rev02.py, patch on spare cells, the touched nets routed with every other net held, fill, GDS), which `make signoff` takes as the block's layout; its reports (rerouted nets against the base, split nets, slack on every touched net, the mask list and the abstract against release 1.2); and its checks each failing on a moved, resized or removed cell, a bad patch, a moved component, a moved untouched net, a changed met5 shape and a changed abstract |
+| `make`, `make base-digest`, `make base-digest-bad` | the frozen design, release 1.2, built from this checkout in build/camas_mud/ and held to eco/base_1.2.digest (the default goal), and the comparison refusing a moved cell, exchanged fill, a moved pin, a changed diffusion shape and a cut DEF |
+| `make eco-chain` | the frozen layout and its digest, then each revision in order on the layout before it: 0x02 in build/camas_mud_rev02/, held to eco/rev02/release_1.3.digest with every net's wires and vias, then 0x03 in build/camas_mud_rev03/. `make LAYOUT=eco ECO_REV=REVISION eco-step` runs one step once the steps before it are built |
+| `make release-1.2`, `make release-1.3` | the layout of that release rebuilt from this checkout and held to its committed digest |
+| `make LAYOUT=eco TARGET` | a stage, view or check (`synth`, `gds`, `views`, `checks` and the others) for the newest revision in build/camas_mud_eco/: the RTL of its copy in build/source/ synthesized, and the layout of the last step of the chain |
+| `make LAYOUT=eco eco-reports`, `make LAYOUT=eco eco-bad` | the reports of the newest step (rerouted and deleted nets against the layout that it starts from, split nets, slack on every touched net, the mask list against that layout and against the frozen one, the abstract against the frozen design's), and its checks each failing on a moved, resized or removed cell, a target without a base cell, a spare beyond its reach, an opened logic output, a spare opened with an input left on a logic net, a deleted net that keeps a pin, an open spare input, a moved component, a moved untouched net, a changed met5 shape and a changed abstract |
+| `make eco-bench-bad` | the newest bench on the RTL of the revision before it, and the newest revision with `IRQ_ENABLE` bit 31 written uninverted (tests/eco/rev03_bench.sh), each of which must fail on the cases that it names |
+| `make LAYOUT=eco ECO_REV=rev02 eco-digest-bad` | copies of the 0x02 step's layout with a met2 wire moved by a track, a via removed and the DEF cut inside its nets, each refused by the comparison with release 1.3's digest. `make eco-chain-reports` repeats the digest check and these bad copies for every step that has a digest |
+| `make eco-source-bad` | the newest revision's patch applied to the frozen sources without the patches before it, which must not apply |
 | `make bench-rx-timing-bad` | the rx timing run on a copy of the top that takes the rx inputs at the falling edge, which must fail |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the eighteen proofs behind the surviving mutants (tests/mutants/README.rst, Proofs) in build/proofs/, and twelve bad cases, each of which must be refuted |
 | `python3 -m model.ber`, `python3 -m model.schedule` | bit error rates of the fixed-point model and the float reference, and the cycle budget |
@@ -91,15 +97,15 @@ The project needs the machine's tools: synthesis, place and route, the simulator
 
 | folder | contents |
 | --- | --- |
-| rtl/ | the SystemVerilog, one module per file; kit cells and SRAMs behind wrappers |
-| tb/ | the self-checking top-level testbench |
+| rtl/ | the SystemVerilog of the frozen design (release 1.2), one module per file; kit cells and SRAMs behind wrappers |
+| tb/ | the self-checking top-level testbench of the frozen design |
 | model/ | the bit-exact reference model, the float reference, the channel and the case generator |
-| tests/ | cases written by the generators, unit benches, bad inputs for the project's own checks |
+| tests/ | cases written by the generators, unit benches, bad inputs for the project's own checks, and the bad copies of the newest revision's bench (tests/eco/) |
 | constraints/ | one SDC per mode (func, shift) and the clock schedule |
 | flow/ | the implementation stages (Tcl for the layout tool, Python for floorplan, pins, spare placement and checks) and the ECO stage (flow/eco/) |
-| eco/ | the target netlist writer of the revision 0x02 change and the digest of the release 1.2 base |
+| eco/ | one folder per register revision after the frozen design (rev02/, rev03/) with its RTL and bench patch, its target netlist writer and, once a later revision starts from it, the digest of its layout with every wire (release_1.3.digest), and the digest of the frozen design (base_1.2.digest). make applies the patches to copies of rtl/, tb/ and tests/unit/ under build/source/ |
 | tools/ | everything that names a tool, with its versions |
-| signoff/ | the block's sign-off configuration (with its frozen table against release 1.2), its shared settings and the specification's locked limits |
+| signoff/ | the sign-off configurations of the frozen design and of the newest revision (with its frozen table against release 1.3), their shared settings and the specification's locked limits |
 | scripts/ | the project's own checks and the dependency check |
 | doc/ | the plan (specification), the interface, unit notes and the design review |
 | runs/ | the table of runs and a record of each run that decided something |
