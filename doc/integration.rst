@@ -341,7 +341,7 @@ Spare cells
 
 The base layers carry groups of spare cells for a change in the metal layers alone. Each group has two ``inv_2``, one each of ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``, ``xor2_2``, ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``, and a ``conb_1`` tie cell. Some groups also have an ``sdfxtp_1``. Every spare input, including the flop's clock, data, scan data and scan enable, is on the low output of the group's tie cell (net ``spare_G_lo``), and every spare output is open. Instances are named ``spare_G_KIND_I`` and ``spare_G_tie``. Every logic cell lies within 150 um (Manhattan) of a spare of each gate kind and within 300 um of a spare flop, and ``make check-spare-reach`` measures that on the final layout together with the free routing tracks around each group.
 
-The hand-off package (build/camas_mud_eco/handoff/ for release 1.4) holds ``camas_mud_spares.csv``: instance, kind, master, group, placement origin (um), orientation and use (``used`` or ``free``) of every spare and tie cell. An ECO owner uses it as follows:
+The hand-off package (build/camas_mud_eco/handoff/ for release 1.4) holds ``camas_mud_spares.csv``: instance, kind, master, group, placement origin (um), orientation and use of every spare and tie cell. The use is ``used`` where the final netlist wires the cell in, ``freed`` where an earlier revision used it and a later one gave it up, and ``free`` otherwise. A freed spare is back on its tie net with its output open and can be taken again. An ECO owner uses it as follows:
 
 - Take the nearest unused spare of the needed kind for each new gate (the CSV's place is the cell's lower left corner, as in the DEF).
 - Disconnect the used inputs from the tie net, connect them and the output as the change needs, and leave unused inputs on the tie net.
@@ -518,9 +518,9 @@ These are the spares that the two revisions have wired into release 1.4, and the
    * - ``spare_59_nand2_0``, ``spare_59_or2_0``
      - 0x02, freed by 0x03
      - none (inputs on ``spare_59_lo``, outputs open)
-     - free
+     - freed
 
-The ``use`` column of ``camas_mud_spares.csv`` comes from the final netlist alone, so a freed spare reads ``free`` there, like a spare that was never taken, and only the table above says which spares were freed. On the development build the list of the 0x03 layout marks 16 spares used and the rest free.
+With ``LAYOUT=eco`` the spare list also reads the netlists of the earlier steps, which is how it tells a freed spare from one never taken. On the 0x03 step of the development build it lists 1,972 spare and tie cells, 16 of them used and 2 freed.
 
 Release 1.3 in metal
 --------------------

@@ -829,7 +829,7 @@ In metal, only the written value of bit 31 and its read term are inverted. The f
    * - ``spare_59_nand2_0`` and ``spare_59_or2_0`` (freed)
      - inputs back on ``spare_59_lo`` and outputs open, their nets ``eco_rev02_rdata0_hold`` and ``eco_rev02_rdata0_held`` deleted
 
-To take a term out, the patch writer opens a spare's output only where the target ties every input of that spare back to its group's tie net, and refuses an opened output of a logic cell. It writes a delete line for a net that the target no longer has, once the moves leave that net no pin. The ECO stage removes the wire of a deleted net. It refuses a deleted net that still holds a pin, and a spare input that the patch leaves open (E5). Freed spares count as free again in the spare checks and the spare list.
+To take a term out, the patch writer opens a spare's output only where the target ties every input of that spare back to its group's tie net, and refuses an opened output of a logic cell. It writes a delete line for a net that the target no longer has, once the moves leave that net no pin. The ECO stage removes the wire of a deleted net. It refuses a deleted net that still holds a pin, and a spare input that the patch leaves open (E5). Freed spares count as free again in the spare checks, and the hand-off spare list marks them freed.
 
 Masks are counted against release 1.3, whose layout is the base, and a change that touches fewer layers needs fewer new masks. Here every mapping changes the same layers, because the deleted wires of bit 0 run on met3 and the ID read start loses a met4 branch, so li1, mcon and met1 to met4 with their vias change whichever cells carry the inversions. We therefore chose the mapping with the fewest nets. The freed NAND with both inputs on ``w_data[31]`` could invert the written value too, but it touches as many nets as a spare inverter and leaves one spare fewer free.
 
