@@ -584,7 +584,7 @@ Every ``clk_core`` sink sees 2.0 to 3.2 ns of insertion delay at ss, unscheduled
 The schedule is a committed table of group, instance pattern and planned latency at ss. ``clk_cfg``, ``clk_rx`` and ``scan_clk`` stay under 3.2 ns, and ``clk_cfg`` within 0.3 ns of the ``clk_core`` mean.
 
 Clock tree
-~~~~~~~~~~
+^^^^^^^^^^
 
 The three functional clocks leave their multiplexers beside the south clock ports, about 1,000 um from the centre of the core and up to 2,200 um from the furthest register. We build the trees ourselves, because the stock builder balances gated and free branches coarsely and spends two or three stages more on its H-tree at ss. The structure follows from the slow corner's figures for a ``clkbuf_16``:
 
@@ -664,7 +664,7 @@ As built (release layout, commit 07b96e4), with the core fixed at 2,824.86 x 2,1
 - The formatter and its buffer sit at the east edge near the ``sb_*`` pins.
 
 Power grid
-~~~~~~~~~~
+^^^^^^^^^^
 
 The grid has met1 rails on every row (0.48 um), met4 straps of 1.6 um every 55.2 um, and met5 straps of 3.2 um every 82.8 um across the whole die. The met5 straps are the block's supply pins, and the chip's met5 straps join them at both ends. Each SRAM brings its own met4 ring, which the met5 straps cross and drop vias onto.
 
@@ -674,7 +674,7 @@ The grid has met1 rails on every row (0.48 um), met4 straps of 1.6 um every 55.2
 - Run 05 measured 0.51% (VDD) and 0.62% (VSS) with the sign-off's static analysis fed at both ends of every met5 strap. The chip's own drop comes on top of this, since in a hierarchy the levels' drops add, so the block keeps most of the 3% free for the chip.
 
 Spare cells
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 A late functional fix must be possible in the metal layers alone, so the base layers carry groups of spare cells. Each group holds the gates below and one tie cell, whose low output holds every spare input. Outputs are left open. About a third of the groups also hold a scan flop, with its clock, data, scan data and scan enable on the same tie net, so it is off the clock tree and out of the chains.
 
@@ -721,7 +721,7 @@ Reach sets the number of groups. Every logic cell must lie within 150 um (Manhat
 In run 13 the fabric has 160 groups, 52 of them with a flop: 1,972 cells with their tie cells, 2.3% of the 86,867 placed cells and 15,780 um2, 2.0% of the cell area. That is more than the 1.5% first aimed at, because no sparser lattice keeps every cell within 150 um of each kind. Every logic cell lies within 144.5 um of each gate kind and 275.2 um of a flop. The placed design, macros included, fills 48.0% of the core (45.1% at the start). The spares, their tie cells and tie nets are marked as not to be touched, so no repair sizes, removes or buffers them, and the final layout holds exactly the cells inserted. The hand-off package lists every spare and tie cell with its kind, group, place and orientation.
 
 Revisions in metal
-^^^^^^^^^^^^^^^^^^
+------------------
 
 Release 1.2 is the frozen design. Its RTL in rtl/, its benches in tb/ and tests/unit/, the constraints and the flow stay as they are, and ``make``, whose default goal runs ``base-digest``, builds its layout from this checkout in build/camas_mud. The build fails unless that layout equals eco/base_1.2.digest, a committed digest of its cells, pins, outline and GDS layers up to licon. No step reads the repository's history, so an export of a commit without .git builds in the same way as a clone.
 
@@ -771,7 +771,7 @@ The ECO stage (flow/eco/) maps each new cell of the target onto a free spare of 
      - 2 spares taken and 2 freed, 11 nets rerouted and 2 deleted (the 0x03 step's reports)
 
 Revision 0x02
-"""""""""""""
+^^^^^^^^^^^^^
 
 Release 1.3 takes interface revision 0x02 into the layout of release 1.2 through the metal layers alone. eco/rev02/target.py writes the target netlist, which keeps every changed register's base cone and adds the difference between the two revisions:
 
@@ -807,7 +807,7 @@ The spare flop stays out of the scan chains, with its scan data and enable on th
 The router routes the changed nets alone. It moves sound wires to make way, whatever their type or flags, so for the route every other net is made a special net with a copy of its wire as fixed shapes, and its own wire set aside. Afterwards the copies go and each net gets its own wire back, so that no wire outside the patch changes. The comparison with the base names every changed net and fails on any that the patch does not touch.
 
 Revision 0x03
-"""""""""""""
+^^^^^^^^^^^^^
 
 Revision 0x02 broke software written for 0x01. ``IRQ_ENABLE[31:17]`` were reserved and read as zero, so a driver that writes the seventeen enables as one 32-bit word writes bit 31 as 0. Under 0x02 that masks the block, and such a driver never sets the bit again. A bit that takes over a reserved field must give the old behaviour when it is written 0, so revision 0x03 makes bit 31 a mask as software sees it. It reads 0 after reset, is written through byte strobe 3, and ``cfg_irq`` is high while bit 31 reads 0 and a status bit is set together with its enable. Software that writes ones into bits 31 to 17 masks the block, which the interface states and the benches check (design review, E1).
 

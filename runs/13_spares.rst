@@ -1,5 +1,5 @@
 Run 13: spare cells in the base layers and the recorded run of release 1.2
-=========================================================================
+==========================================================================
 
 Release 1.1 had no spare cells, so any functional change after hand-off
 needed new base layers. This run covers the spare-cell fabric, judged on
