@@ -26,9 +26,11 @@ include flow/settings.mk
 
 # SOURCES
 design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))' 2>/dev/null)
-# With LAYOUT = eco the RTL and bench are the newest revision's copy.
+# With LAYOUT = eco the RTL and bench are the newest revision's copy. RTL is
+# exported, so a make of one layout called from the other must set it again
+# rather than take it from the environment.
 SOURCE_PREFIX := $(if $(filter eco,$(LAYOUT)),$(ECO_SOURCE_DIR)/$(ECO_NEWEST)/)
-RTL ?= $(addprefix $(SOURCE_PREFIX),$(call design_list,d["files"]))
+RTL := $(addprefix $(SOURCE_PREFIX),$(call design_list,d["files"]))
 SDC ?= $(call design_list,d["flow"]["sdc"])
 
 # VIEWS

@@ -175,7 +175,7 @@ signoff:
 	rm -rf $(FROZEN_BUILD) build/$(DESIGN)_eco $(ECO_REVISIONS:%=build/$(DESIGN)_%) $(ECO_SOURCE_DIR) $(SIGNOFF_LOGS)
 	$(MAKE) LAYOUT=full synth gds views
 	$(MAKE) eco-chain
-	$(MAKE) LAYOUT=eco synth gds views
+	$(MAKE) LAYOUT=eco eco-source synth gds views
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
