@@ -833,7 +833,7 @@ To take a term out, the patch writer opens a spare's output only where the targe
 
 Masks are counted against release 1.3, whose layout is the base, and a change that touches fewer layers needs fewer new masks. Here every mapping changes the same layers, because the deleted wires of bit 0 run on met3 and the ID read start loses a met4 branch, so li1, mcon and met1 to met4 with their vias change whichever cells carry the inversions. We therefore chose the mapping with the fewest nets. The freed NAND with both inputs on ``w_data[31]`` could invert the written value too, but it touches as many nets as a spare inverter and leaves one spare fewer free.
 
-In the 0x03 step's reports of the development build the patch touches 13 nets: 11 are rerouted and 2 are deleted, the router moves no other net, and every one of the 565,890 cells keeps its master, place and orientation. The changed masks are li1, mcon, met1 to met4 and the vias between them, against release 1.3 and against release 1.2 alike, and the abstract equals release 1.2's. Against the 0x02 step, freeing the two spares brings the reach to a free ``nand2`` near ``u_cfg_regs`` from 229.9 to 159.7 um and to a free ``or2`` from 246.9 to 200.7 um. The two inverters leave the reach to a free ``inv`` at 142.0 um. Revision 0x03 adds no flop, so ``spare_51_flop_0`` stays the only spare flop in use, left outside the chains by the 0x02 step and still listed after 0x03 (E4).
+In run 18, the recorded run of release 1.4, the patch touches 13 nets: 11 are rerouted and 2 are deleted, the router moves no other net, and every one of the 565,890 cells keeps its master, place and orientation. The changed masks are li1, mcon, met1 to met4 and the vias between them, against release 1.3 and against release 1.2 alike, and the abstract equals release 1.2's. Against the 0x02 step, freeing the two spares brings the reach to a free ``nand2`` near ``u_cfg_regs`` from 229.9 to 159.7 um and to a free ``or2`` from 246.9 to 200.7 um. The two inverters leave the reach to a free ``inv`` at 142.0 um. Revision 0x03 adds no flop, so ``spare_51_flop_0`` stays the only spare flop in use, left outside the chains by the 0x02 step and still listed after 0x03 (E4).
 
 Sizing
 ------
