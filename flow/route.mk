@@ -164,26 +164,28 @@ $(ROUTED_IMAGE): $(BUILD)/final.def flow/route/image.tcl
 # Every stage is rebuilt from the sources, so nothing from an earlier run
 # reaches the verdict: the frozen design, held to its digest, then each
 # revision's step in order, and the newest revision's copy synthesized. The
-# frozen design and the newest revision are judged side by side, each by
-# its own configuration, and the project's checks run on both layouts even
-# when a verdict fails.
+# frozen design and the newest revision are each judged by their own
+# configuration, and the project's checks run on both layouts even when a
+# verdict fails. The two sign-off runs go one after the other, since two side
+# by side outgrew the machine's 47 GB and the kernel ended one of them; the
+# frozen design's run overlaps the revision chain instead.
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco
 SIGNOFF_LOGS = build/signoff_logs
 
 signoff:
 	rm -rf $(FROZEN_BUILD) build/$(DESIGN)_eco $(ECO_REVISIONS:%=build/$(DESIGN)_%) $(ECO_SOURCE_DIR) $(SIGNOFF_LOGS)
 	$(MAKE) LAYOUT=full synth gds views
-	$(MAKE) eco-chain
-	$(MAKE) LAYOUT=eco eco-source synth gds views
 	mkdir -p $(SIGNOFF_LOGS)
-	status=0; for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
-	  done; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	  cat $(SIGNOFF_CONFIGS:%=$(SIGNOFF_LOGS)/%.log); \
-	  $(MAKE) LAYOUT=full project-checks > $(SIGNOFF_LOGS)/checks_full.log 2>&1 & \
-	  $(MAKE) LAYOUT=eco project-checks > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 & \
-	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	status=0; \
+	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & frozen=$$!; \
+	  $(MAKE) eco-chain && $(MAKE) LAYOUT=eco eco-source synth gds views; built=$$?; \
+	  wait $$frozen || status=1; cat $(SIGNOFF_LOGS)/$(DESIGN).log; \
+	  if [ $$built -ne 0 ]; then echo "FAIL the revision chain did not build"; exit 1; fi; \
+	  signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(DESIGN)_eco.log 2>&1 || status=1; \
+	  cat $(SIGNOFF_LOGS)/$(DESIGN)_eco.log; \
+	  $(MAKE) LAYOUT=full project-checks > $(SIGNOFF_LOGS)/checks_full.log 2>&1 & full=$$!; \
+	  $(MAKE) LAYOUT=eco project-checks > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 || status=1; \
+	  wait $$full || status=1; \
 	  cat $(SIGNOFF_LOGS)/checks_full.log $(SIGNOFF_LOGS)/checks_eco.log; exit $$status
 
 # The project's own checks after the sign-off command, on this layout
