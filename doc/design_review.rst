@@ -101,7 +101,7 @@ The plan was reviewed against the requirements before design work, by working co
      - With the RTL register a mask that resets to 0 and the spare flop an enable that resets to 1 under the same name, equivalence pairs the two and fails on ``cfg_irq`` and ``cfg_rdata[31]``. Renaming the register leaves the flop unpaired.
      - medium
      - The revision 0x03 RTL keeps ``irq_master`` as the stored enable with reset 1, writes it with the inverse of ``w_data[31]`` and reads it back inverted, so RTL, netlist and spare flop hold one register of one polarity.
-     - ``equiv`` and ``rtl`` in the sign-off run of signoff/camas_mud_eco.toml, in the recorded run of release 1.4.
+     - ``equiv`` and ``rtl`` in the sign-off run of signoff/camas_mud_eco.toml, in run 18, the recorded run of release 1.4.
    * - E3
      - Both sign-off configurations read one design description, which lists rtl/ and the frozen bench. The ECO's sign-off would judge the 0x03 layout against the 0x01 RTL, and CI would never simulate revision 0x03.
      - medium
