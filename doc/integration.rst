@@ -5,7 +5,7 @@ Camas-MUD is one hard block, ``camas_mud``, of 2,845.10 x 2,195.04 um in sky130h
 
 Release 1.1 (commit 46fc505) was signed off by its release run (run 12), which ended SIGNOFF PASS with every project check passing, and ``signoff run --release`` passed on that build. Release 1.2 (commit d21b1fd) is the same design with 1,972 spare cells in the base layers (Spare cells, below) and a 20% slew margin in the repair after routing, and was signed off in the same way by its release run (run 13). Release 1.2 is the frozen design, and every later release changes the metal layers alone. Release 1.3 is register revision 0x02 (IRQ_ENABLE bit 31 as a master enable of ``cfg_irq``, and ID 0x4D55_4402) on the layout of release 1.2. Release 1.4 is register revision 0x03 (IRQ_ENABLE bit 31 as a mask of ``cfg_irq``, and ID 0x4D55_4403) on the layout of release 1.3 (Release 1.4 in metal, below). Both keep the ports, pins, abstract and scan chains of release 1.2.
 
-The figures below come from run 15, the recorded run of release 1.3 at commit 14f5f2d, where no other run is named. It built a clean clone with ``make signoff SIGNOFF_ARGS=--record``, which rebuilt release 1.2 from its own commit, found it equal to the committed digest, applied the change, ended SIGNOFF PASS and passed every project check. Its delivered clock schedule puts ``clk_core`` registers at 2.33 to 2.87 ns, ``sram_clk`` at 2.68 to 2.82 ns, ``trellis_acs`` at 2.57 to 2.72 ns and ``scan_clk`` in shift at 2.48 to 3.07 ns at ss, as in release 1.2. The same command refreshes every table below.
+The figures below come from run 18, the recorded run of release 1.4 at commit 4f2cff7, where no other run is named. It ran ``make signoff SIGNOFF_ARGS=--record`` on an export of that commit, which built release 1.2 and found it equal to its committed digest, applied revision 0x02 and found the result equal to release 1.3's digest, and applied revision 0x03. Both sign-off configurations ended SIGNOFF PASS, and every project check passed on both layouts. The delivered clock schedule of release 1.4 puts ``clk_core`` registers at 2.33 to 2.87 ns, ``sram_clk`` at 2.68 to 2.82 ns, ``trellis_acs`` at 2.57 to 2.72 ns and ``scan_clk`` in shift at 2.48 to 3.07 ns at ss, as in release 1.2. The same command refreshes every table below.
 
 Views
 -----
@@ -42,12 +42,12 @@ The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The SRA
 Timing models
 ^^^^^^^^^^^^^
 
-Each model was written with one corner loaded and without driving cells on the inputs. Its setup and hold checks contain the block's own 5% OCV, and its clock-to-output arcs are nominal, so the chip's derates apply to those arcs as to any cell. The models follow the layout tool's timing, whose hold checks can come out a little pessimistic against OpenSTA. On six port paths across the three functional clocks (run 15) no arc was more than 0.0034 ns optimistic, and the largest pessimism was 0.0245 ns, on the hold check of ``cfg_wvalid`` at ss.
+Each model was written with one corner loaded and without driving cells on the inputs. Its setup and hold checks contain the block's own 5% OCV, and its clock-to-output arcs are nominal, so the chip's derates apply to those arcs as to any cell. The models follow the layout tool's timing, whose hold checks can come out a little pessimistic against OpenSTA. On six port paths across the three functional clocks (run 18) no arc was more than 0.0034 ns optimistic, and the largest pessimism was 0.0245 ns, on the hold check of ``cfg_wvalid`` at ss.
 
 Constraints
 ^^^^^^^^^^^
 
-There is one SDC for each mode and corner. Each file stands alone: it sources nothing, and the clock definitions, port budgets and exceptions are written out with their reasons as comments. Our own SDC counts every port budget from the clock arrival at the port register nearest the mean, which it measures when it is read. The delivered file carries that arrival as a number measured on the final layout at its own corner, the late arrival for ``-max`` and the early one for ``-min``, and lists it in its header. A file therefore holds only at its own corner. In run 15 the setup and hold slack of every port under a delivered file equalled the one under our own SDC within 0.0005 ns, in both modes at all three corners, and every delivered file loaded without warnings.
+There is one SDC for each mode and corner. Each file stands alone: it sources nothing, and the clock definitions, port budgets and exceptions are written out with their reasons as comments. Our own SDC counts every port budget from the clock arrival at the port register nearest the mean, which it measures when it is read. The delivered file carries that arrival as a number measured on the final layout at its own corner, the late arrival for ``-max`` and the early one for ``-min``, and lists it in its header. A file therefore holds only at its own corner. In run 18 the setup and hold slack of every port under a delivered file equalled the one under our own SDC within 0.0005 ns, in both modes at all three corners, and every delivered file loaded without warnings.
 
 Clocks
 ------
@@ -74,7 +74,7 @@ Clocks
 
 Each functional clock passes a multiplexer next to its port, which selects ``scan_clk`` while ``test_mode`` is high. Paths between ``clk_core`` and ``clk_cfg`` are timed as synchronous, with both clocks defined at their own ports from time 0. ``clk_rx`` crosses only through synchronizers and the sample FIFO.
 
-The achieved insertion, from each clock port to the clock pins of its sinks, comes from the delivered schedule of run 15 (ns):
+The achieved insertion, from each clock port to the clock pins of its sinks, comes from the delivered schedule of run 18 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ The achieved insertion, from each clock port to the clock pins of its sinks, com
      - all, in shift
      - 10,540
      -
-     - 2.478
+     - 2.477
      - 2.848
      - 3.072
      - 0.899
@@ -152,8 +152,8 @@ The achieved insertion, from each clock port to the clock pins of its sinks, com
 
 The chip's tree treats each clock port as one sink and must balance it against these figures:
 
-- ``clk_core`` reaches the block's registers 2.65 ns after its port at ss (mean), within 2.0 to 3.2 ns at every sink, which is the window that the channelizer's and decoder's trees are built to. The port register that the budgets count from is listed in each SDC header (2.78 ns late and 2.51 ns early after the port at ss in run 15).
-- ``clk_cfg`` must reach its port edge-aligned with ``clk_core`` at its port. Inside the block its registers lie 0.10 ns before the ``clk_core`` mean at ss (0.05 ns at tt, 0.04 ns at ff). The mean includes the registers that read back the coefficient SRAM, which hang from a trunk of their own about 0.2 ns ahead of the others. The worst crossing slacks of run 15 let ``clk_cfg`` arrive up to 0.575 ns later or 0.155 ns earlier than ``clk_core`` at the ports, both set by hold at ff:
+- ``clk_core`` reaches the block's registers 2.65 ns after its port at ss (mean), within 2.0 to 3.2 ns at every sink, which is the window that the channelizer's and decoder's trees are built to. The port register that the budgets count from is listed in each SDC header (2.78 ns late and 2.51 ns early after the port at ss in run 18).
+- ``clk_cfg`` must reach its port edge-aligned with ``clk_core`` at its port. Inside the block its registers lie 0.10 ns before the ``clk_core`` mean at ss (0.05 ns at tt, 0.04 ns at ff). The mean includes the registers that read back the coefficient SRAM, which hang from a trunk of their own about 0.2 ns ahead of the others. The worst crossing slacks of run 18 let ``clk_cfg`` arrive up to 0.575 ns later or 0.155 ns earlier than ``clk_core`` at the ports, both set by hold at ff:
 
   .. list-table::
      :header-rows: 1
@@ -163,7 +163,7 @@ The chip's tree treats each clock port as one sink and must balance it against t
        - tt
        - ff
      * - ``clk_core`` to ``clk_cfg``, setup
-       - 1.879
+       - 1.881
        - 3.681
        - 4.143
      * - ``clk_core`` to ``clk_cfg``, hold
@@ -303,7 +303,7 @@ The supply nets are ``VDD`` and ``VSS``. The cells connect through VPWR and VPB,
 
 The chip's met5 straps must continue every block strap at the same height and width on both the west and the east edge. Our IR analysis fed each strap at both ends and took the chip's strap pitch to be ours, so a chip grid that joins the block at one edge only, or at another pitch, is not covered by it.
 
-The sign-off's static drop in run 15 was 9.55 mV (0.53%) on VDD and 11.4 mV (0.64%) on VSS at tt, against 3% on each rail, both worst at the coefficient SRAM. The analysis fed every met5 strap at both ends (52 points per net) and took 144.5 mW at tt on the activity of the bench's workload run. Of this, 97.8 mW is in the SRAMs, which is their Liberty power plus 9 mW for each of the six 512x32 SRAMs and 6 mW for each of the two 256x32 SRAMs (66 mW). The drops of the block and the chip add, so the chip's own drop to the strap ends comes on top of these.
+The sign-off's static drop in run 18 was 9.55 mV (0.53%) on VDD and 11.4 mV (0.64%) on VSS at tt, against 3% on each rail, both worst at the coefficient SRAM. The analysis fed every met5 strap at both ends (52 points per net) and took 144.5 mW at tt on the activity of the bench's workload run. Of this, 97.8 mW is in the SRAMs, which is their Liberty power plus 9 mW for each of the six 512x32 SRAMs and 6 mW for each of the two 256x32 SRAMs (66 mW). The drops of the block and the chip add, so the chip's own drop to the strap ends comes on top of these.
 
 Test
 ----
@@ -348,7 +348,7 @@ The hand-off package (build/camas_mud_eco/handoff/ for release 1.4) holds ``cama
 - A spare flop goes on a clock leaf net of its domain, and gets its scan enable and scan data from the chain it joins, or stays tied low and off the chains. A flop outside the chains must be named in the scan check.
 - Reroute only the touched nets, and keep every cell, fill included, where it is.
 
-Release 1.4 uses sixteen spares, fourteen taken by release 1.3 and two by itself, and frees two that release 1.3 had taken (Release 1.4 in metal, Spares). ``make check-spare-reach`` holds every spare, used or free, to the reach above, as the base layers still promise, and reports the reach to the free spares beside it. On the layout of release 1.4 (the spare reach check on the 0x03 step's layout of the development build) a later change near ``u_cfg_regs`` finds a free ``nand2`` within 159.7 um, ``buf`` within 196.8 um, ``or2`` within 200.7 um, ``nor2`` within 201.1 um, ``mux2`` within 241.5 um and ``and2`` within 252.5 um, and a free flop within 406.2 um, because each group holds one gate of a kind and the groups there have given theirs up.
+Release 1.4 uses sixteen spares, fourteen taken by release 1.3 and two by itself, and frees two that release 1.3 had taken (Release 1.4 in metal, Spares). ``make check-spare-reach`` holds every spare, used or free, to the reach above, as the base layers still promise, and reports the reach to the free spares beside it. On the layout of release 1.4 (the spare reach check in run 18, the recorded run of release 1.4) a later change near ``u_cfg_regs`` finds a free ``nand2`` within 159.7 um, ``buf`` within 196.8 um, ``or2`` within 200.7 um, ``nor2`` within 201.1 um, ``mux2`` within 241.5 um and ``and2`` within 252.5 um, and a free flop within 406.2 um, because each group holds one gate of a kind and the groups there have given theirs up.
 
 Release 1.4 in metal
 --------------------
@@ -358,7 +358,7 @@ Release 1.4 is register revision 0x03 (``IRQ_ENABLE`` bit 31 as a mask of ``cfg_
 Masks
 ^^^^^
 
-``make LAYOUT=eco eco-reports`` writes the mask list of the 0x03 step from the GDS files, layer by layer, against release 1.3 (reports/mask_list.txt) and against release 1.2 (reports/mask_list_frozen.txt). In the 0x03 step's reports of the development build:
+``make LAYOUT=eco eco-reports`` writes the mask list of the 0x03 step from the GDS files, layer by layer, against release 1.3 (reports/mask_list.txt) and against release 1.2 (reports/mask_list_frozen.txt). In the 0x03 step's reports of run 18, the recorded run of release 1.4:
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +420,7 @@ The patch touches thirteen nets, each named with its reason in the frozen except
    * - ``eco_rev02_rdata0_hold``, ``eco_rev02_rdata0_held``
      - deleted with their wires
 
-In the 0x03 step's reports of the development build the router moved no other net, every one of the 565,890 cells kept its master, place and orientation, and the abstract equalled release 1.2's. The stage's own timing gave the same worst setup and hold slack in each mode and corner as on release 1.3. Revision 0x03 adds no flop, so the registers left outside the chains are still the master enable's flop and the free spare flops, and the chains keep release 1.2's lengths.
+In the 0x03 step's reports of run 18 the router moved no other net, every one of the 565,890 cells kept its master, place and orientation, and the abstract equalled release 1.2's. The stage's own timing gave the same worst setup and hold slack in each mode and corner as on release 1.3. Revision 0x03 adds no flop, so the registers left outside the chains are still the master enable's flop and the free spare flops, and the chains keep release 1.2's lengths.
 
 Software
 ^^^^^^^^
@@ -520,7 +520,7 @@ These are the spares that the two revisions have wired into release 1.4, and the
      - none (inputs on ``spare_59_lo``, outputs open)
      - freed
 
-With ``LAYOUT=eco`` the spare list also reads the netlists of the earlier steps, which is how it tells a freed spare from one never taken. On the 0x03 step of the development build it lists 1,972 spare and tie cells, 16 of them used and 2 freed.
+With ``LAYOUT=eco`` the spare list also reads the netlists of the earlier steps, which is how it tells a freed spare from one never taken. In run 18, the recorded run of release 1.4, it lists 1,972 spare and tie cells, 16 of them used and 2 freed.
 
 Release 1.3 in metal
 --------------------
@@ -543,7 +543,7 @@ The interface document describes the new revision, and its revision table gains 
 Pins, layers and keep-outs
 --------------------------
 
-Every pin is 0.3 um wide and 1.0 um deep at the die edge, on the kit's track grid, six tracks apart. Positions are pin centres along the edge in run 15, unchanged since run 06 (the abstract of release 1.3 equals that of release 1.2).
+Every pin is 0.3 um wide and 1.0 um deep at the die edge, on the kit's track grid, six tracks apart. Positions are pin centres along the edge in run 18, unchanged since run 06 (the abstract of release 1.4 equals that of release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -582,14 +582,14 @@ Estimates
 These figures rest on models that are not fully measured:
 
 - SRAM timing. The kit gives the SRAMs a typical view only (tt, 1.8 V, 25 C), which every corner uses with 10% derates on the SRAMs' own delays. Every path into or out of an SRAM, and every arc of our models that passes through one, is therefore an estimate. The read paths are listed below.
-- SRAM input slews. The SRAM view is characterised up to 0.04 ns of input slew and limits the address and mask pins to that, which no kit cell can drive. Each SRAM input is driven by a buffer of its own at the macro edge, which keeps every pin at or under 0.1 ns at ss (0.097 ns at most in the clock report of run 15), and the SDC holds them to 1.0 ns. The SRAM pins' setup and hold are still read off the tables beyond their last point.
-- SRAM read-data hold (design review S3, closed by design). How long an SRAM holds its read data after the rising edge is still not measured, and the design no longer depends on it. Every register that captures read data stands at its macro and takes its clock edge before the SRAM pin by at least its hold requirement plus the 0.05 ns hold uncertainty, at ss, tt and ff. A read whose data changed at once after the edge would therefore still meet hold. The read-capture table of the clock report checks this for every read port. In run 15 the smallest lead over that bound was 0.238 ns at ss, 0.086 ns at tt and 0.029 ns at ff, each on the array read port (port 1) of the coefficient SRAM.
+- SRAM input slews. The SRAM view is characterised up to 0.04 ns of input slew and limits the address and mask pins to that, which no kit cell can drive. Each SRAM input is driven by a buffer of its own at the macro edge, which keeps every pin at or under 0.1 ns at ss (0.097 ns at most in the clock report of run 18), and the SDC holds them to 1.0 ns. The SRAM pins' setup and hold are still read off the tables beyond their last point.
+- SRAM read-data hold (design review S3, closed by design). How long an SRAM holds its read data after the rising edge is still not measured, and the design no longer depends on it. Every register that captures read data stands at its macro and takes its clock edge before the SRAM pin by at least its hold requirement plus the 0.05 ns hold uncertainty, at ss, tt and ff. A read whose data changed at once after the edge would therefore still meet hold. The read-capture table of the clock report checks this for every read port. In run 18 the smallest lead over that bound was 0.238 ns at ss, 0.086 ns at tt and 0.029 ns at ff, each on the array read port (port 1) of the coefficient SRAM.
 - SRAM power. The IR analysis counts the 9 mW and 6 mW of the limits on top of the SRAMs' Liberty power, not a measured figure.
 
 SRAM reads
 ^^^^^^^^^^
 
-Read data leaves an SRAM after the falling edge and is registered at the next rising edge, so each read has half a cycle. ``make sram-reads`` times every read port in func at ss on the routed layout and the hand-off parasitics, and requires 3.0 ns of setup slack. The last column is the view's clock-to-output at which the path's slack would reach zero, with the SDC's 10% SRAM derate applied on top. Figures from run 15 (ns):
+Read data leaves an SRAM after the falling edge and is registered at the next rising edge, so each read has half a cycle. ``make sram-reads`` times every read port in func at ss on the routed layout and the hand-off parasitics, and requires 3.0 ns of setup slack. The last column is the view's clock-to-output at which the path's slack would reach zero, with the SDC's 10% SRAM derate applied on top. Figures from run 18 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -628,8 +628,8 @@ Read data leaves an SRAM after the falling edge and is registered at the next ri
    * - ``u_coef_store.u_table.u_macro``
      - port 0 (register read-back)
      - 2.593
-     - 0.419
-     - 2.776
+     - 0.418
+     - 2.775
    * - ``u_trellis.u_survivor_store.u_ram.u_macro``
      - port 1
      - 4.071
@@ -653,6 +653,6 @@ Our own transistor-level cut of the macros (SRAM read-data hold record) gave 1.7
 Open items
 ----------
 
-The pending list of the sign-off configuration is empty as of run 15, and every project check of that run passed: scan shift on all eight chains, the four-state reset check, hold-buffer area (0.15%), outline, boundary flops, shift capture (10,523 scan flops on ``scan_en``, the 51 free spare flops and the master enable's flop left out), spare reach (144.5 um to a gate kind and 275.2 um to a flop at worst), power sources, the clock report in both modes at ss, tt and ff, the SRAM read table, the hand-off view checks and the ECO reports (wiring, split nets, slack of the touched nets and the mask list against release 1.2).
+Neither sign-off configuration has a pending item as of run 18, and every project check of that run passed on both layouts: scan shift on all eight chains, the four-state reset check, hold-buffer area (0.15%), outline, boundary flops, shift capture, spare reach (144.5 um to a gate kind and 275.2 um to a flop at worst), power sources, the clock report in both modes at ss, tt and ff, the SRAM read table and the hand-off view checks. On the layout of release 1.4 the shift capture check found 10,523 scan flops on ``scan_en`` and left out the 51 free spare flops and the master enable's flop. The ECO reports passed there as well (wiring, split nets, slack of the touched nets, the mask lists against releases 1.3 and 1.2 and the abstract against release 1.2), and so did the check of the 0x02 step against release 1.3's digest with its bad inputs.
 
 The hand-off checks of run 06 found the shift SDC loading with 3,024 warnings, because its crossing exceptions named the D pins of every cell, gates included. They now name the registers' D pins alone (commit b82c58f).
