@@ -740,7 +740,7 @@ The ECO stage (flow/eco/) maps each new cell of the target onto a free spare of 
 - signoff/camas_mud.toml, the frozen design with the frozen RTL and bench.
 - signoff/camas_mud_eco.toml, the newest revision with the design description of its copy and the same locked limits. Its ``[frozen]`` table compares the layout with the one that the newest step starts from, and its ``except`` list names exactly the nets of the newest patch. Its own goals allow no cell to be added, removed, resized or moved.
 
-``make signoff`` rebuilds everything from a clean checkout, runs the two configurations side by side and runs the project's checks on both layouts. CI runs the bench, coverage and mutants on the newest copy, whose function is the one that ships, and the flow through global placement with its equivalence on the frozen RTL, whose layout every revision starts from.
+``make signoff`` rebuilds everything from a clean checkout, runs the two configurations one after the other (the frozen design's beside the revision chain, since two sign-off runs side by side outgrow the machine's memory) and runs the project's checks on both layouts. CI runs the bench, coverage and mutants on the newest copy, whose function is the one that ships, and the flow through global placement with its equivalence on the frozen RTL, whose layout every revision starts from.
 
 .. list-table::
    :header-rows: 1
