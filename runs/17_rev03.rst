@@ -219,3 +219,21 @@ ports), the worst read-capture lead is +0.029 ns at ff, the spare reach is
 flop. The 0x03 step's reports repeated those of the development build, and
 its digest and bad inputs, the 0x02 step's digest and its bad copies, the
 abstract comparison with release 1.2's and both mask lists passed.
+
+Run 19: the release run
+-----------------------
+
+An export of 30ea48b, the release commit, ran ``make signoff
+SIGNOFF_ARGS=--release`` with an empty home folder in 95 minutes. The
+release commit adds to 4f2cff7 the figures of run 18 and documents. Both
+configurations repeated run 18: every input of both reports has the hash it
+had in run 18 except the two GDS files, and every recorded figure repeated.
+
+::
+
+   SIGNOFF PASS camas_mud: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS camas_mud_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed for both (17 of 17 items each), and both reports
+give ``release: true`` with nothing open or not run. Every project check
+passed again on both layouts.

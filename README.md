@@ -4,65 +4,65 @@ Camas-MUD is the VAMOS paired-user uplink detector of a GSM base-station transce
 
 ![routed layout](doc/images/routed.png)
 
-The routed layout of run 15 (`make image-routed`), release 1.2's with the metal-only change: the four sample SRAMs in the west column, the coefficient and survivor SRAMs north, the record buffer east beside the soft-bit pins, the residual SRAM south and east of the clock ports, and the logic in the middle.
+The routed layout of release 1.4 (`make LAYOUT=eco image-routed`), release 1.2's with the metal of revisions 0x02 and 0x03: the four sample SRAMs in the west column, the coefficient and survivor SRAMs north, the record buffer east beside the soft-bit pins, the residual SRAM south and east of the clock ports, and the logic in the middle.
 
-![metal-only change](doc/images/eco_rev02.png)
+![revision 0x03 in metal](doc/images/eco_rev03.png)
 
-The wires of the 31 signal nets that release 1.3's metal-only change routes again, around the register block in the north of the die (`make image-eco`, drawn to the extent of those wires): met1 blue, met2 red, met3 green, met4 orange, with the sixteen spare cells put to use in black.
+The wires of the nine signal nets that revision 0x03 routes again, around the register block in the north of the die (`make LAYOUT=eco image-eco`, drawn to the extent of those wires): met1 blue, met2 red, met3 green, met4 orange, with its two spare inverters in black. The picture of revision 0x02 is doc/images/eco_rev02.png.
 
 ## Status
 
-Release 1.3 is commit 283a573. It carries interface revision 0x02 (IRQ_ENABLE bit 31 as a master enable of `cfg_irq`, reset 1, written through byte strobe 3, and ID 0x4D55_4402; see the Camas-MUD interface document) and is built as a metal-only change on the layout of release 1.2. `make signoff` rebuilds release 1.2 from its own commit, d21b1fd, holds it to a committed digest of its cells, pins, outline and GDS layers up to licon (eco/base_1.2.digest), and takes the new function in through sixteen spare cells and 37 rerouted nets: no cell is added, removed, resized or moved, and no other wire changes. Only li1, mcon, met1 to met4 and the vias between them differ from release 1.2 (the mask list in the integration notes, Release 1.3 in metal); every layer below li1, via4, met5, the pins, the outline and the abstract are release 1.2's. camas_mud is **signed off** at 283a573 by the README's release procedure (Releases, below). The recorded run (run 15, its record under runs/) built a clean clone of 14f5f2d and ended SIGNOFF PASS, with `frozen`, `equiv` and `rtl` passing and every project check passing, and its figures were committed as 0aca80c. The release commit, 283a573, differs from 14f5f2d only in checks, pictures and documents (the abstract comparison with the base's own abstract, a bad input of the ECO stage, the picture of the change), none of which changes the layout. The release run (run 16) built a clean clone of 283a573 with `make signoff SIGNOFF_ARGS=--release` in 62 minutes: **SIGNOFF PASS**, 31 checks with `record` passing, `release: true` with nothing open, every project check passing (the abstract comparison included), and run 15's layout and figures to the last digit.
+Release 1.4 is commit 30ea48b. It carries interface revision 0x03: IRQ_ENABLE bit 31 is a mask of `cfg_irq` (reset 0, written through byte strobe 3, 1 masks the block) and ID reads 0x4D55_4403, so that software written for revision 0x01 which writes reserved bits as 0 works unchanged (Camas-MUD interface, Interrupt). The repository is in the requirements' ECO form. rtl/, tb/, the constraints and the flow hold the frozen design, release 1.2 (revision 0x01), and `make` builds its layout from this checkout and holds it to eco/base_1.2.digest. Each later revision is a patch of RTL and bench and a target netlist writer in eco/REVISION/, applied as a metal-only step on the layout before it: revision 0x02 on release 1.2 gives release 1.3, held to eco/rev02/release_1.3.digest with every net's wires and vias, and revision 0x03 on release 1.3 gives release 1.4. No step reads git history, so an export of a commit without .git builds as a clone does. `make release-1.2` and `make release-1.3` rebuild those two releases from this checkout.
 
-Release 1.2 (d21b1fd) stays buildable from its own commit, which is what the release 1.3 build does first. Release 1.3's registers differ from release 1.2's only in IRQ_ENABLE bit 31 and the ID. Software written for revision 0x01 keeps working if it never writes IRQ_ENABLE through byte strobe 3, or writes bit 31 as 1; a full-word write of the enables with bit 31 at 0 masks the block (Camas-MUD interface, Interrupt).
+signoff/camas_mud.toml judges the frozen design with its own RTL and bench; signoff/camas_mud_eco.toml judges release 1.4 with the patched copy's RTL and bench, the same locked limits, a `[frozen]` table against release 1.3's layout naming the thirteen nets of revision 0x03, and its own targets (no cell added, removed, resized or moved). Both are **signed off** at 30ea48b by the README's release procedure (Releases, below). The recorded run (run 18, its record under runs/) ran `make signoff SIGNOFF_ARGS=--record` on an export of 4f2cff7 without .git and with an empty home folder in 96 minutes. It rebuilt release 1.2 equal to its digest and release 1.3 equal to its digest (the same DEF and netlist as runs 15 and 16), applied revision 0x03, and ended SIGNOFF PASS for camas_mud (29 checks passing; `frozen` has nothing to judge there) and for camas_mud_eco (30 checks passing, `frozen`, `equiv` and `rtl` among them), with every project check passing on both layouts. Its figures were committed as 30ea48b, which differs from 4f2cff7 only in that file and in documents. The release run (run 19) ran `make signoff SIGNOFF_ARGS=--release` on an export of 30ea48b without .git and with an empty home folder: **SIGNOFF PASS** for camas_mud (30 checks) and camas_mud_eco (31 checks), `record` passing for both, `release: true` with nothing open, every project check passing on both layouts, the same DEF and netlist hashes as run 18 in both reports, and run 18's figures.
 
-The master enable is a spare flop on a `clk_cfg` leaf beside the registers that it serves, reset to 1 through its data logic as every register of the design is. It stays out of the scan chains, which keep release 1.2's order and lengths; the scan and shift capture checks name it with that reason. The coefficient read-back meets no new gate, since the read terms enter the read data cells through their hold inputs. The ECO stage (`make eco`) picks the spares, cuts their ties, routes the touched nets alone with every other net held, and its reports compare the wiring, masks and abstract with release 1.2 (Camas-MUD plan, Revision 0x02 in metal; integration notes, The next functional change).
+Revision 0x03 changes li1, mcon, met1 to met4 and the vias between them, against release 1.3 and against release 1.2 alike; every layer below li1, via4, met5, the pins, the outline and the abstract are release 1.2's (integration notes, Release 1.4 in metal). Two spare inverters carry the inversions of bit 31's written value and read term, and the two spares that cleared ID bit 0 in release 1.3 are freed, with their nets deleted; 13 nets change and the router moves no other. The master enable's spare flop of release 1.3 keeps its name and polarity (it stores the enable, reset 1), and stays out of the scan chains, which keep release 1.2's order and lengths; the scan checks name it with its reason (Camas-MUD plan, Revisions in metal).
 
-Still open, with the figures of run 15: the register port's read-back from the coefficient SRAM keeps 2.59 ns of setup slack at ss, under the 3.0 ns that the other eight read ports keep (3.53 to 4.35 ns), because a register without logic in front of it would add a `clk_cfg` cycle to every coefficient read. The read-capture margin is thin at ff: the worst capture register leads its SRAM pin by its hold requirement plus 0.029 ns (coefficient SRAM, port 1). The spares that release 1.3 took leave the cells around `u_cfg_regs` 196.8 to 252.5 um from a free spare of six gate kinds and 406.2 um from a free flop, against the 150 um and 300 um that the fabric was built for; every spare, used or free, still lies within 144.5 um and 275.2 um, and no choice of spares near the register block could have kept the free reach (run 15's record).
+Still open, with the figures of run 18: the register port's read-back from the coefficient SRAM keeps 2.59 ns of setup slack at ss, under the 3.0 ns that the other eight read ports keep (3.53 to 4.35 ns), because a register without logic in front of it would add a `clk_cfg` cycle to every coefficient read. The read-capture margin is thin at ff: the worst capture register leads its SRAM pin by its hold requirement plus 0.029 ns (coefficient SRAM, port 1). Near `u_cfg_regs` a free spare of six gate kinds lies 159.7 to 252.5 um away (nand2 159.7, buf 196.8, or2 200.7, nor2 201.1, mux2 241.5, and2 252.5 um) and a free flop 406.2 um, against the 150 um and 300 um that the fabric was built for; every spare, used or free, still lies within 144.5 um and 275.2 um, and revision 0x03's freed spares brought the nand2 and or2 figures down from 229.9 and 246.9 um. The synthesis of the revision 0x03 copy, which serves only as the reference of the equivalence checks, gives 74,169 cells (73,435 without buffers and ties, which the sign-off's size check counts against its own bar), over the 74,000-cell ceiling of the targets; the layout keeps the frozen design's cells, 72,874 after synthesis.
 
-Three mutants of the drawn thirty survive the bench on the revision 0x02 RTL, the same three as before (the bars of 85% and 70% are met at 90% and 100%), and tests/mutants/README.rst gives the reasons. All three (mutant 9, the multiplier array's `valid_q4` stuck at 1; mutant 25, the estimator's clock gate open in functional mode; mutant 27, the solver's W store written on held results) are proved equivalent under the interface's reset rule by the proofs of `make mutant-proofs`, which run in CI. Each proof is mechanized; their composition into the equivalence is an argument written in tests/mutants/README.rst, not one model, and the reset rule (at least 16 core clock edges) and power-up at zero are assumed. The sign-off's mutant check counts all three as survivors, since it judges from free inputs.
+Three mutants of the drawn thirty survive the bench, on the frozen RTL and on revision 0x03's copy alike (the bars of 85% and 70% are met at 90% and 100%), and tests/mutants/README.rst gives the reasons. All three (mutant 9, the multiplier array's `valid_q4` stuck at 1; mutant 25, the estimator's clock gate open in functional mode; mutant 27, the solver's W store written on held results) are proved equivalent under the interface's reset rule by the proofs of `make mutant-proofs`, which run in CI. Each proof is mechanized; their composition into the equivalence is an argument written in tests/mutants/README.rst, not one model, and the reset rule (at least 16 core clock edges) and power-up at zero are assumed. The sign-off's mutant check counts all three as survivors, since it judges from free inputs.
 
-The RTL is complete at full size (doc/plan.rst, RTL freeze). It passes its bench against the bit-exact model. A clean checkout rebuilds release 1.2 through synthesis, floorplan, scan, placement with the spare cells, clock trees, routing and a post-route ECO in about 7 minutes, then synthesizes the revision 0x02 RTL, applies the metal-only patch and writes the hand-off views. The hand-off package for the chip's integration and clock owners is described in doc/integration.rst.
+The RTL is complete at full size (doc/plan.rst, RTL freeze). It passes its bench against the bit-exact model, and each revision's copy passes its own. A clean checkout builds release 1.2 through synthesis, floorplan, scan, placement with the spare cells, clock trees, routing and a post-route ECO, then the two metal-only steps, synthesizes the newest revision's copy and writes the hand-off views of both layouts; in run 18 the frozen design took about 10 minutes to its hand-off views, and its sign-off run started then, beside the revision chain. The hand-off package of release 1.4 (build/camas_mud_eco/handoff/) is described in doc/integration.rst.
 
 ## Targets and results
 
-Figures from run 15 (the recorded run of release 1.3, a clean clone at 14f5f2d), from the bench's workload run and from the project's own checks. The release run (run 16) repeated them to the last digit on the same layout. Slow corner ss 1.60 V 100 C, fast ff 1.95 V -40 C, 5% OCV, parasitics extracted by the sign-off command; the clock report extracts the layout itself at each corner. SRAM paths rest on the SRAMs' typical-only views, so their slacks are estimates.
+Figures of release 1.4 (signoff/camas_mud_eco.toml on the layout of revision 0x03) from run 18, the recorded run, on an export of 4f2cff7, from the bench's workload run and from the project's own checks. The release run (run 19) repeated them. The frozen design (signoff/camas_mud.toml, release 1.2's layout) gave release 1.2's figures in the same run, and where they differ both are given. Slow corner ss 1.60 V 100 C, fast ff 1.95 V -40 C, 5% OCV, parasitics extracted by the sign-off command; the clock report extracts the layout itself at each corner. SRAM paths rest on the SRAMs' typical-only views, so their slacks are estimates.
 
 | target | required | measured | where |
 | --- | --- | --- | --- |
-| clock, func | 83.33 MHz (12.0 ns), setup met at ss | +0.95 ns at ss, +4.14 ns at ff | run 15 |
-| shift | 25 MHz (40.0 ns) | +5.94 ns at ss | run 15 |
-| hold, func and shift | met at ss, tt and ff | +0.099 ns (func) and +0.109 ns (shift), worst at ff, without a new cell | run 15 |
+| clock, func | 83.33 MHz (12.0 ns), setup met at ss | +0.95 ns at ss, +4.14 ns at ff | run 18 |
+| shift | 25 MHz (40.0 ns) | +5.94 ns at ss | run 18 |
+| hold, func and shift | met at ss, tt and ff | +0.100 ns (func) and +0.109 ns (shift), worst at ff, without a new cell (frozen design +0.099 ns in func) | run 18 |
 | burst | at most 3,600 cycles | 3,265 | bench workload run |
 | slot | at most 29,538 cycles | 25,280 | bench workload run |
-| cells | about 37,000 estimated, 74,000 ceiling | 73,398 after synthesis of the revision 0x02 RTL at 10 multipliers; the layout keeps release 1.2's 86,867 placed cells (1,972 of them spare and tie cells, 16 of which now in use) | run 15 |
-| outline, utilization | 1.3 to 1, 45% at start, die at most 6,246,000 um2 | core 2,824.86 x 2,173.28 um, die 6,245,108 um2, 45.2% at start, 48.0% placed with the spares (release 1.2's floorplan) | run 15 |
-| insertion delay, clk_core | 2.0 to 3.2 ns at ss, every sink | registers 2.33 to 2.87 ns, sram_clk 2.68 to 2.82 ns, trellis_acs 2.57 to 2.72 ns | own clock report, run 15 |
-| skew, unscheduled sinks | within 0.6 ns per domain | clk_core 0.54 ns, clk_cfg 0.36 ns with the master enable's flop (261 sinks), clk_rx 0.06 ns | own clock report, run 15 |
-| schedule error | within 0.2 ns | sram_clk 0.07 ns (plan 2.75), trellis_acs 0.12 ns (plan 2.60) | own clock report, run 15 |
-| other clocks | under 3.2 ns at ss | clk_cfg 2.27 to 2.63 ns, clk_rx 2.55 ns, scan_clk 3.07 ns in shift | own clock report, run 15 |
-| SRAM read capture | capture register ahead of its SRAM pin by its hold requirement | met at ss, tt and ff, worst +0.029 ns at ff | own clock report, run 15 |
-| SRAM read setup | 3.0 ns at ss on the view (our own aim) | 3.53 to 4.35 ns, register port read-back 2.59 ns (excepted, see Status) | make sram-reads, run 15 |
-| slew, capacitance, fanout, clocks | Liberty and SDC limits, port skew | all pass | run 15 |
-| routing | signals on met1 to met4, no violation | met1 to met4, 0 router violations in the patch's route | run 15 |
-| DRC, LVS | clean | 0 DRC violations (the kit's KLayout deck), LVS clean (Magic and Netgen, SRAMs as black boxes) | run 15 |
-| static IR drop | within 3% per rail | 0.64% (11.45 mV) on the worse rail, fed at both ends of every met5 strap | run 15 |
-| power | reported | 144.5 mW at tt on the workload's activity | run 15 |
-| bench, coverage, gate simulation, equivalence, RTL match | pass | all pass on the revision 0x02 RTL and the changed layout (9 bench runs, 98.7% of lines, 96.5% of branches) | run 15 |
+| cells | about 37,000 estimated, 74,000 ceiling | 72,874 after synthesis of the frozen RTL at 10 multipliers, which the layout holds (86,867 placed cells, 1,972 of them spare and tie cells, 16 of which in use in release 1.4 and 2 freed). The revision 0x03 copy, synthesized only as the reference of the equivalence checks, gives 74,169 cells, 73,435 without buffers and ties, which the sign-off's size check counts (see Status) | run 18 |
+| outline, utilization | 1.3 to 1, 45% at start, die at most 6,246,000 um2 | core 2,824.86 x 2,173.28 um, die 6,245,108 um2, 45.2% at start, 48.0% placed with the spares (release 1.2's floorplan) | run 18 |
+| insertion delay, clk_core | 2.0 to 3.2 ns at ss, every sink | registers 2.33 to 2.87 ns, sram_clk 2.68 to 2.82 ns, trellis_acs 2.57 to 2.72 ns | own clock report, run 18 |
+| skew, unscheduled sinks | within 0.6 ns per domain | clk_core 0.54 ns, clk_cfg 0.36 ns with the master enable's flop (261 sinks), clk_rx 0.06 ns | own clock report, run 18 |
+| schedule error | within 0.2 ns | sram_clk 0.07 ns (plan 2.75), trellis_acs 0.12 ns (plan 2.60) | own clock report, run 18 |
+| other clocks | under 3.2 ns at ss | clk_cfg 2.27 to 2.63 ns, clk_rx 2.55 ns, scan_clk 3.07 ns in shift | own clock report, run 18 |
+| SRAM read capture | capture register ahead of its SRAM pin by its hold requirement | met at ss, tt and ff, worst +0.029 ns at ff | own clock report, run 18 |
+| SRAM read setup | 3.0 ns at ss on the view (our own aim) | 3.53 to 4.35 ns, register port read-back 2.59 ns (excepted, see Status) | make sram-reads, run 18 |
+| slew, capacitance, fanout, clocks | Liberty and SDC limits, port skew | all pass | run 18 |
+| routing | signals on met1 to met4, no violation | met1 to met4, 0 router violations in the patch's route | run 18 |
+| DRC, LVS | clean | 0 DRC violations (the kit's KLayout deck), LVS clean (Magic and Netgen, SRAMs as black boxes) | run 18 |
+| static IR drop | within 3% per rail | 0.64% (11.45 mV) on the worse rail, fed at both ends of every met5 strap | run 18 |
+| power | reported | 144.5 mW at tt on the workload's activity | run 18 |
+| bench, coverage, gate simulation, equivalence, RTL match | pass | all pass on the frozen RTL and layout, and on the revision 0x03 copy and its layout (9 bench runs, 98.7% of lines, 96.5% of branches) | run 18 |
 | SRAM collisions (review R8) | a same-word write and read fails the bench | 9 runs clean; the bad copy of cancel fails at the residual SRAM | make bench-collision, bench-collision-bad |
-| spare cells | every logic cell within 150 um of a spare of each gate kind and 300 um of a spare flop | every spare: 144.5 um and 275.2 um; the free spares: 196.8 to 252.5 um for six kinds and 406.2 um for flops near `u_cfg_regs`, see Status; at least 463 free met2 and 159 free met3 tracks round every group (release 1.2's global route) | make check-spare-reach, run 15 |
-| metal-only change | base layers, pins and outline unchanged, touched nets only | release 1.2 rebuilt equal to its digest; base layers, pins, outline and met5 unchanged, 0 cells added, removed, resized or moved, 37 nets rerouted and none moved; `frozen`, `equiv` and `rtl` pass; changed masks li1 to met4 and their vias only | make base-digest, make eco-reports, run 15 |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% of control | run 15 |
-| scan chains, four-state reset, hold buffers, outline, shift capture | own checks | 8 chains shift clean with release 1.2's lengths, no unknown control output, hold buffers 0.15% of cell area (8% allowed, spares left out), outline 1.30 at 45.2%, all 10,523 registers scan flops on scan_en, 51 spare flops tied off and listed, the master enable's flop left out with its reason | run 15 |
-| hand-off views | own checks | abstract (equal to release 1.2's), SDC (stand alone, load clean, port slacks equal the project's SDC) and timing models against the block at ss, tt and ff pass | run 15, the abstract comparison in run 16 |
+| spare cells | every logic cell within 150 um of a spare of each gate kind and 300 um of a spare flop | every spare: 144.5 um and 275.2 um; the free spares: 159.7 to 252.5 um for six kinds and 406.2 um for flops near `u_cfg_regs`, see Status; at least 463 free met2 and 159 free met3 tracks round every group (release 1.2's global route) | make check-spare-reach, run 18 |
+| metal-only change | base layers, pins and outline unchanged, touched nets only | release 1.2 rebuilt equal to its digest and release 1.3 equal to its metal digest; against release 1.3, base layers, pins, outline and met5 unchanged, 0 cells added, removed, resized or moved, 13 nets changed (11 rerouted, 2 deleted) and none moved; `frozen`, `equiv` and `rtl` pass; changed masks li1 to met4 and their vias only, against release 1.3 and against release 1.2 | make eco-chain, make LAYOUT=eco eco-reports, run 18 |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% of control, on the frozen RTL and on the revision 0x03 copy | run 18 |
+| scan chains, four-state reset, hold buffers, outline, shift capture | own checks | 8 chains shift clean with release 1.2's lengths, no unknown control output, hold buffers 0.15% of cell area (8% allowed, spares left out), outline 1.30 at 45.2%, all 10,523 registers of the frozen design scan flops on scan_en, 51 spare flops tied off and listed, the master enable's flop of revision 0x02 left out with its reason on the revision 0x03 layout | run 18 |
+| hand-off views | own checks | abstract (equal to release 1.2's), SDC (stand alone, load clean, port slacks equal the project's SDC) and timing models against the block at ss, tt and ff pass | run 18 |
 
 ## Releases
 
 A release is one commit, and it is checked in three steps:
 
-1. A recorded run. `make signoff SIGNOFF_ARGS=--record` on a clean checkout builds the layout, runs the sign-off command and the project's checks, and writes the sign-off figures to runs/signoff.csv, which is then committed. That commit is the release candidate.
-2. The release run. `make signoff` on a clean checkout of exactly that commit, without `--record`. It must end SIGNOFF PASS with the `record` check passing, so that the committed figures are those of this build, and every project check must pass.
-3. The release bars, nothing open, on the build of step 2: `signoff run signoff/camas_mud.toml --release`, or `make signoff SIGNOFF_ARGS=--release` as step 2, which checks both in one run.
+1. A recorded run. `make signoff SIGNOFF_ARGS=--record` on a clean checkout, or an export of the commit without .git, builds the frozen layout and every revision's step, runs the sign-off command on both configurations and the project's checks on both layouts, and writes both configurations' figures to runs/signoff.csv, which is then committed. That commit is the release candidate.
+2. The release run. `make signoff` on a clean checkout or export of exactly that commit, without `--record`. Both configurations must end SIGNOFF PASS with the `record` check passing, so that the committed figures are those of this build, and every project check must pass on both layouts.
+3. The release bars, nothing open, on the build of step 2: `signoff run signoff/camas_mud.toml --release` and `signoff run signoff/camas_mud_eco.toml --release`, or `make signoff SIGNOFF_ARGS=--release` as step 2, which checks both in one run.
 
 Both runs are recorded under runs/. The README names the commit as the release, and no later commit changes a file that the build reads. Later commits touch only documents and run records.
 
@@ -72,7 +72,7 @@ Both runs are recorded under runs/. The README names the commit as the release, 
 | --- | --- |
 | `make ci` | the landing check: the bench with coverage and mutants on the newest revision's patched copy, the newest patch refused on the frozen sources (`eco-source-bad`), the bad copies of the newest bench (`eco-bench-bad`), the mutant proofs and their bad cases, and on the frozen design the flow through global placement with its constraint and supply checks, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow by stage; each saves a database in build/camas_mud/ |
-| `make signoff` | from a clean checkout, the frozen layout built and held to its digest, the revision chain, the newest revision's copy synthesized, GDS and the hand-off views of both layouts, then the two sign-off configurations side by side (signoff/camas_mud.toml on the frozen design, signoff/camas_mud_eco.toml on the newest revision) and the project's own checks on both layouts (`SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv) |
+| `make signoff` | from a clean checkout, the frozen layout built and held to its digest, the revision chain, the newest revision's copy synthesized, GDS and the hand-off views of both layouts, then the two sign-off configurations, one after the other (signoff/camas_mud.toml on the frozen design, beside the revision chain, and signoff/camas_mud_eco.toml on the newest revision) and the project's own checks on both layouts (`SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv) |
 | `make views`, `make views-check` | the hand-off package (GDS, abstract LEF, netlists, SPEF, timing models, SDC, clock schedule, spare list) and its checks, in build/camas_mud/handoff/ for the frozen design and, with `LAYOUT=eco`, in build/camas_mud_eco/handoff/ for the newest release, described in doc/integration.rst |
 | `make clock-report CLOCK_DEF=build/camas_mud/final.def` | insertion, spread, schedule, clock-pin slew, the read-capture relation with hold and SRAM input slew on the routed layout, both modes, ss, tt and ff, with the latest sinks of each group and the clock path of the latest; `make clock-report-bad` clocks one capture register behind its SRAM, which must fail |
 | `make bench-collision`, `make bench-collision-bad` | every bench run with a check at each SRAM that fails on a write and a read of one word at the same edge (review case R8), and the same with cancel reporting done eight words early, which must fail |
