@@ -1,19 +1,8 @@
 DESIGN := camas_mud
 
-# LAYOUTS
-# LAYOUT = full builds the frozen design, release 1.2, through the whole
-# flow. LAYOUT = eco judges the newest register revision: its RTL and bench
-# are a patched copy of rtl/ and tb/, and its layout is that of the last
-# metal-only change in the chain of flow/eco.mk.
-LAYOUT ?= full
-ECO_REVISIONS := rev02 rev03
-ECO_NEWEST := $(lastword $(ECO_REVISIONS))
-ECO_SOURCE_DIR := build/source
-ifeq ($(LAYOUT),eco)
-BUILD := build/$(DESIGN)_eco
-else
-BUILD := build/$(DESIGN)
-endif
+# The build folder can be set on the command line, so that several layouts
+# of this checkout can be built side by side.
+BUILD ?= build/$(DESIGN)
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -26,11 +15,7 @@ include flow/settings.mk
 
 # SOURCES
 design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))' 2>/dev/null)
-# With LAYOUT = eco the RTL and bench are the newest revision's copy. RTL is
-# exported, so a make of one layout called from the other must set it again
-# rather than take it from the environment.
-SOURCE_PREFIX := $(if $(filter eco,$(LAYOUT)),$(ECO_SOURCE_DIR)/$(ECO_NEWEST)/)
-RTL := $(addprefix $(SOURCE_PREFIX),$(call design_list,d["files"]))
+RTL := $(call design_list,d["files"])
 SDC ?= $(call design_list,d["flow"]["sdc"])
 
 # VIEWS
@@ -69,19 +54,8 @@ FORCE:
 .DEFAULT_GOAL := all
 include flow/base.mk
 
-# The newest revision's checks read the chains, floorplan and global route
-# of the frozen layout, and leave out the registers of every revision.
-ifeq ($(LAYOUT),eco)
-CHECK_CHAINS := $(FROZEN_BUILD)/scan_chains.txt
-CHECK_FLOORPLAN_DEF := $(FROZEN_BUILD)/floorplan.def
-CHECK_LEFT_OUT := $(BUILD)/left_out.txt
-CHECK_GCELLS := $(FROZEN_BUILD)/reports/groute_gcells.txt
-ECO_CHECKS := eco-reports eco-chain-reports
-SPARE_BEFORE := $(foreach rev,$(filter-out $(ECO_NEWEST),$(ECO_REVISIONS)),build/$(DESIGN)_$(rev)/final.v)
-endif
-
 # The project's own checks after the sign-off command, on the final layout
-PROJECT_CHECKS := checks power-sources clock-report sram-reads views-check $(ECO_CHECKS) CLOCK_DEF=$(BUILD)/final.def
+PROJECT_CHECKS := checks power-sources clock-report sram-reads views-check CLOCK_DEF=$(BUILD)/final.def
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -233,7 +207,7 @@ ci-flow: $(BUILD)/gplace.odb
 
 # CI
 # Every step runs, each is reported, and the target fails if any failed.
-CI_STEPS := ci-function ci-eco-source-bad ci-eco-bench-bad bench-collision bench-collision-bad bench-rx-timing-bad ci-proofs \
+CI_STEPS := ci-function bench-collision bench-collision-bad bench-rx-timing-bad ci-proofs \
   ci-model ci-flow ci-floorplan ci-floorplan-bad ci-equivalence ci-early
 CI_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: $(CI_STEPS)
@@ -247,15 +221,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The bench, coverage and mutants run on the newest revision's copy, whose
-# function is the one that ships. The flow and its equivalence run on the
-# frozen design, whose layout every revision starts from.
-ci-function: eco-source
-	signoff run signoff/$(DESIGN)_eco.toml --only $(CI_CHECKS)
-
-ci-eco-source-bad: eco-source-bad
-
-ci-eco-bench-bad: eco-bench-bad
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
 
 # The committed cases must equal what their generator writes now.
 ci-model:

@@ -1,39 +1,32 @@
-# FROZEN DESIGN
-# Release 1.2 is the frozen design. rtl/, the constraints and the flow build
-# its layout from this checkout, and the result must equal a committed digest
-# of its cells, pins, outline and base layers before any revision is applied.
-FROZEN_BUILD := build/$(DESIGN)
-BASE_DIGEST := eco/base_1.2.digest
+# BASE LAYOUT
+# The layout that this checkout builds is the base of any later revision in
+# metal. Once a release has committed its digest of cells, pins, outline and
+# base layers, the default goal holds every rebuild to it.
+FROZEN_BUILD := $(BUILD)
+BASE_RELEASE := 2.0
+BASE_DIGEST := eco/base_$(BASE_RELEASE).digest
 BASE_DIGEST_TOOL = python3 scripts/eco/base_digest.py
 BASE_WORK = $(FROZEN_BUILD)/digest
 
-# Files of the frozen layout that the revisions read
+# Files of the base layout that a revision reads
 BASE_CORNERS = ss_100C_1v60 ff_n40C_1v95
 BASE_FILES = $(FROZEN_BUILD)/final.odb $(FROZEN_BUILD)/final.def $(FROZEN_BUILD)/final.v $(FROZEN_BUILD)/final.gds \
   $(BASE_CORNERS:%=$(FROZEN_BUILD)/handoff/$(DESIGN)_%.spef) $(FROZEN_BUILD)/handoff/$(DESIGN).lef
 
-.PHONY: all base base-digest base-digest-update base-digest-bad release-1.2
+.PHONY: all base base-digest base-digest-update base-digest-bad
 
-all: base-digest
+all: $(if $(wildcard $(BASE_DIGEST)),base-digest,base)
 
-# The frozen layout is built by this Makefile with LAYOUT = full, so the
-# revisions' make calls it for the base.
-ifeq ($(LAYOUT),full)
 base: $(BASE_FILES)
-else
-base:
-	$(MAKE) LAYOUT=full base
-endif
 
 # DIGEST
-# base-digest-update writes the committed digest from a rebuilt base.
+# base-digest-update writes the committed digest from the recorded run's layout.
 BASE_COMPARE = $(BASE_DIGEST_TOOL) --top $(DESIGN) --against $(BASE_DIGEST)
 
 base-digest: base
+	test -f $(BASE_DIGEST) || { echo "FAIL $(BASE_DIGEST) is missing"; exit 1; }
 	mkdir -p $(BASE_WORK)
 	$(BASE_COMPARE) --def $(FROZEN_BUILD)/final.def --gds $(FROZEN_BUILD)/final.gds --out $(BASE_WORK)/base.digest
-
-release-1.2: base-digest
 
 base-digest-update: base
 	$(BASE_DIGEST_TOOL) --top $(DESIGN) --def $(FROZEN_BUILD)/final.def --gds $(FROZEN_BUILD)/final.gds --out $(BASE_DIGEST)
@@ -48,6 +41,7 @@ BASE_BAD_INPUT = python3 scripts/eco/base_bad_inputs.py
 BASE_BAD_MASTER = sky130_fd_sc_hd__inv_2
 
 base-digest-bad: base
+	test -f $(BASE_DIGEST) || { echo "FAIL $(BASE_DIGEST) is missing"; exit 1; }
 	rm -rf $(BASE_BAD)
 	mkdir -p $(BASE_BAD)
 	$(BASE_BAD_INPUT) cell --master $(BASE_BAD_MASTER) --source $(FROZEN_BUILD)/final.def --out $(BASE_BAD)/cell.def \

@@ -1,9 +1,12 @@
 # ECO SETTINGS
-# Every register revision after the frozen design is a metal-only change on
-# the layout of the one before it. eco/REVISION/ holds the revision's RTL and
-# bench patch and its target netlist writer, make ECO_REV=REVISION runs one
-# step of the chain in build/camas_mud_REVISION, and eco-chain runs them all
-# in order on the frozen layout.
+# A register revision after a release is a metal-only change on the layout
+# of the one before it. eco/REVISION/ holds the revision's RTL and bench
+# patch and its target netlist writer, make ECO_REV=REVISION runs one step of
+# the chain in build/camas_mud_REVISION, and eco-chain runs them all in order
+# on the base layout. Release 2.0 has no revision yet.
+ECO_REVISIONS :=
+ECO_NEWEST := $(lastword $(ECO_REVISIONS))
+ECO_SOURCE_DIR := build/source
 ECO_REV ?= $(ECO_NEWEST)
 $(foreach rev,$(ECO_REVISIONS),$(eval ECO_PREVIOUS_$(rev) := $(ECO_LAST))$(eval ECO_LAST := $(rev)))
 ECO_PREVIOUS = $(ECO_PREVIOUS_$(ECO_REV))
@@ -15,7 +18,7 @@ ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_LOGS = $(ECO_BUILD)/logs
 ECO_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-# Parasitics of the base layout at a corner: the frozen layout's hand-off
+# Parasitics of the base layout at a corner: the base layout's hand-off
 # files, or the extraction of the step before
 eco_base_spef = $(if $(ECO_PREVIOUS),$(ECO_BASE)/parasitics/$(1).spef,$(ECO_BASE)/handoff/$(DESIGN)_$(1).spef)
 
@@ -23,12 +26,12 @@ eco_base_spef = $(if $(ECO_PREVIOUS),$(ECO_BASE)/parasitics/$(1).spef,$(ECO_BASE
 ECO_REACH_UM ?= $(SPARE_REACH_UM)
 ECO_FLOP_REACH_UM ?= $(SPARE_FLOP_REACH_UM)
 
-.PHONY: eco eco-step eco-chain eco-digest eco-digest-update eco-chain-reports eco-reports eco-bad eco-source eco-source-bad \
-  eco-bench-bad eco-digest-bad image-eco release-1.3
+.PHONY: eco eco-step eco-chain eco-digest eco-digest-update eco-chain-reports eco-reports eco-bad eco-source \
+  eco-digest-bad image-eco
 
 # SOURCE COPIES
 # A revision's copy is the copy of the revision before it, or rtl/, tb/ and
-# tests/unit/ of the frozen design, with the revision's patch applied. A
+# tests/unit/ of the base layout, with the revision's patch applied. A
 # hunk that does not apply exactly fails the build.
 FROZEN_SOURCES = design.json $(wildcard rtl/*.sv tb/*.sv tests/unit/*/*)
 ECO_PATCH_APPLY = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch
@@ -47,30 +50,13 @@ $(ECO_SOURCE_DIR)/$(1)/done: $(if $(2),$(ECO_SOURCE_DIR)/$(2)/done,$(FROZEN_SOUR
 endef
 $(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_source_rule,$(rev),$(ECO_PREVIOUS_$(rev)))))
 
-eco-source: $(ECO_SOURCE_DIR)/$(ECO_NEWEST)/done
-
-# The newest copy's RTL, which LAYOUT = eco synthesizes
-$(filter $(ECO_SOURCE_DIR)/%,$(RTL)): $(ECO_SOURCE_DIR)/$(ECO_NEWEST)/done ;
-
-# The newest revision's patch on the frozen sources, without the revisions
-# before it, must not apply.
-ECO_SOURCE_BAD = $(ECO_SOURCE_DIR)/bad
-eco-source-bad:
-	rm -rf $(ECO_SOURCE_BAD)
-	mkdir -p $(ECO_SOURCE_BAD)/tests
-	cp -r rtl tb $(ECO_SOURCE_BAD)/ && cp -r tests/unit $(ECO_SOURCE_BAD)/tests/
-	$(ECO_PATCH_APPLY) -d $(ECO_SOURCE_BAD) < eco/$(ECO_NEWEST)/rtl.patch > $(ECO_SOURCE_BAD).log 2>&1; \
-	  status=$$?; cat $(ECO_SOURCE_BAD).log; test $$status -ne 0 && grep -q "FAILED" $(ECO_SOURCE_BAD).log
+eco-source: $(if $(ECO_NEWEST),$(ECO_SOURCE_DIR)/$(ECO_NEWEST)/done)
 
 # BASE FILES
-# eco-chain builds the frozen layout, holds it to its digest, and runs every
+# eco-chain builds the base layout, holds it to its digest, and runs every
 # step in order. Content stamps keep a rebuilt base that is equal to the last
 # from redoing a step.
 ECO_STAMPS = $(ECO_BUILD)/stamps
-ifneq ($(LAYOUT),full)
-$(FROZEN_BUILD)/%:
-	@echo "FAIL $@ is missing: make base-digest builds the frozen layout"; exit 1
-endif
 ifneq ($(ECO_PREVIOUS),)
 $(ECO_BASE)/%:
 	@echo "FAIL $@ is missing: make eco-chain builds the steps in order"; exit 1
@@ -113,20 +99,6 @@ $(ECO_BUILD)/slack/eco_shift_%.txt: $(ECO_BUILD)/final.odb $(ECO_BUILD)/parasiti
   flow/eco/slack.tcl
 	$(call eco_slack,shift,$*,$(ECO_BUILD)/final.odb,$(ECO_BUILD)/parasitics/$*.spef)
 
-# NEWEST LAYOUT
-# With LAYOUT = eco the block's final layout, and the registers left outside
-# the chains, are those of the last step.
-ifeq ($(LAYOUT),eco)
-ECO_NEWEST_BUILD = build/$(DESIGN)_$(ECO_NEWEST)
-$(BUILD)/final.%: $(ECO_NEWEST_BUILD)/final.%
-	mkdir -p $(@D)
-	cp $< $@
-
-$(BUILD)/left_out.txt: $(ECO_NEWEST_BUILD)/left_out.txt
-	mkdir -p $(@D)
-	cp $< $@
-endif
-
 # TARGET NETLIST
 $(ECO_BUILD)/target.v: $(ECO_STAMPS)/target
 	mkdir -p $(ECO_LOGS)
@@ -143,7 +115,7 @@ $(ECO_BUILD)/eco.patch: $(ECO_STAMPS)/patch
 # The spare flops that any step puts to use stay outside the scan chains, so
 # the list holds those of the step before and those of this patch.
 ECO_LEFT_OUT_REASON = a spare flop joined by metal only, with its scan pins on its tie, so that the chains keep \
-  the order and lengths of release 1.2
+  the order and lengths of the base layout
 ECO_LEFT_OUT_BEFORE = $(if $(ECO_PREVIOUS),$(ECO_BASE)/left_out.txt)
 $(ECO_BUILD)/left_out.txt: $(ECO_BUILD)/eco.patch $(ECO_LEFT_OUT_BEFORE)
 	{ $(if $(ECO_LEFT_OUT_BEFORE),cat $(ECO_LEFT_OUT_BEFORE);) \
@@ -192,7 +164,7 @@ $(ECO_REPORTS)/split_nets.txt: $(ECO_BUILD)/final.def flow/route/opens.tcl flow/
 ECO_MASK_LAYERS = 67/20 67/44 68/20 68/44 69/20 69/44 70/20 70/44 71/20
 ECO_MASK_LIST = python3 scripts/eco/mask_list.py --top $(DESIGN) --may-change $(ECO_MASK_LAYERS)
 
-# The list is made against the step before and against the frozen layout.
+# The list is made against the step before and against the base layout.
 define eco_mask_list
 	mkdir -p $(@D)
 	$(ECO_MASK_LIST) --base $(1) --eco $(ECO_BUILD)/final.gds > $@.new || { grep "^FAIL" $@.new; exit 1; }
@@ -264,31 +236,28 @@ eco-digest-bad: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 	grep -q "^FAIL metal digest can't be made: no END NETS" $(ECO_DIGEST_BAD)/cut.log
 	grep -h "^FAIL" $(ECO_DIGEST_BAD)/*.log
 
+# ECO_RELEASE names the release that the step gives, such as 2.1.
 eco-digest-update: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+	test -n "$(ECO_RELEASE)" || { echo "FAIL ECO_RELEASE is not set"; exit 1; }
 	$(BASE_DIGEST_TOOL) --metal --top $(DESIGN) --def $(ECO_BUILD)/final.def --gds $(ECO_BUILD)/final.gds \
-	  --out eco/$(ECO_REV)/release_$(ECO_RELEASE_$(ECO_REV)).digest
+	  --out eco/$(ECO_REV)/release_$(ECO_RELEASE).digest
 
 # CHAIN
 # One step: the layout, its parasitics and registers left out, and the
 # digest where a later step starts from it.
-ECO_RELEASE_rev02 = 1.3
-ECO_RELEASE_rev03 = 1.4
 eco-step: $(ECO_BUILD)/final.gds $(TIMING_CORNERS:%=$(ECO_BUILD)/parasitics/%.spef) $(ECO_BUILD)/left_out.txt
-	$(MAKE) --no-print-directory LAYOUT=$(LAYOUT) ECO_REV=$(ECO_REV) eco-digest
+	$(MAKE) --no-print-directory ECO_REV=$(ECO_REV) eco-digest
 
 eco-chain: base-digest
-	for rev in $(ECO_REVISIONS); do $(MAKE) --no-print-directory LAYOUT=eco ECO_REV=$$rev eco-step || exit 1; done
-
-release-1.3: base-digest
-	$(MAKE) --no-print-directory LAYOUT=eco ECO_REV=rev02 eco-step
+	for rev in $(ECO_REVISIONS); do $(MAKE) --no-print-directory ECO_REV=$$rev eco-step || exit 1; done
 
 # Each step with a digest is held to it again on the signed-off build, and
 # the comparison refuses the bad copies of each.
 eco-chain-reports:
 	status=0; for rev in $(ECO_REVISIONS); do \
-	  $(MAKE) --no-print-directory LAYOUT=eco ECO_REV=$$rev eco-digest || status=1; \
+	  $(MAKE) --no-print-directory ECO_REV=$$rev eco-digest || status=1; \
 	  if ls eco/$$rev/release_*.digest > /dev/null 2>&1; then \
-	  $(MAKE) --no-print-directory LAYOUT=eco ECO_REV=$$rev eco-digest-bad || status=1; fi; done; exit $$status
+	  $(MAKE) --no-print-directory ECO_REV=$$rev eco-digest-bad || status=1; fi; done; exit $$status
 
 eco-reports: $(ECO_BUILD)/final.gds $(ECO_REPORTS)/routing.txt $(ECO_REPORTS)/split_nets.txt $(ECO_REPORTS)/timing.txt \
   $(ECO_REPORTS)/mask_list.txt $(ECO_REPORTS)/mask_list_frozen.txt $(ECO_REPORTS)/abstract.txt
@@ -381,11 +350,3 @@ eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
 	grep -h "^FAIL" $(ECO_BAD)/cells.log $(ECO_BAD)/removed.log $(ECO_BAD)/reach.log $(ECO_BAD)/open_logic.log \
 	  $(ECO_BAD)/half_freed.log $(ECO_BAD)/routing.log $(ECO_BAD)/held.log $(ECO_BAD)/masks.log $(ECO_BAD)/abstract.log
 	grep -h "patch deletes\|patch leaves" $(ECO_BAD)/pins_left.log $(ECO_BAD)/open_input.log
-
-# BENCH ON BAD COPIES
-# The newest revision's bench on the RTL of the revision before it, and the
-# newest revision with IRQ_ENABLE bit 31 written uninverted: both must fail,
-# on the cases that the script names.
-eco-bench-bad:
-	bash tests/eco/$(ECO_NEWEST)_bench.sh uninverted
-	bash tests/eco/$(ECO_NEWEST)_bench.sh old_rtl

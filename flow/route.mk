@@ -97,7 +97,6 @@ $(STAMPS)/finish: $(BUILD)/eco.odb flow/route/finish.tcl flow/route/opens.tcl fl
 OPENS = OPENS_DEF=$(BUILD)/final.def OPENS_RULES=$(rules_ss_100C_1v60) OPENS_SPEF=$(BUILD)/opens.spef \
   $(VIEWER) flow/route/opens.tcl > $(LOGS)/opens.log && python3 flow/route/split_nets.py $(BUILD)/opens.spef
 
-ifeq ($(LAYOUT),full)
 $(BUILD)/final.odb: $(STAMPS)/finish
 	$(PNR) flow/route/finish.tcl | tee $(LOGS)/finish.log
 	$(OPENS) > $(REPORTS)/split_nets.txt
@@ -118,7 +117,6 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) \
 	  --gds $(CELL_GDS) $(MACRO_GDS) --out $@ | tee $(LOGS)/gds.log
 
-endif
 
 # ROUTED TIMING
 # Each mode and corner in a session of its own, on the full SDC and the
@@ -162,31 +160,21 @@ $(ROUTED_IMAGE): $(BUILD)/final.def flow/route/image.tcl
 
 # SIGN-OFF
 # Every stage is rebuilt from the sources, so nothing from an earlier run
-# reaches the verdict: the frozen design, held to its digest, then each
-# revision's step in order, and the newest revision's copy synthesized. The
-# frozen design and the newest revision are each judged by their own
-# configuration, and the project's checks run on both layouts even when a
-# verdict fails. The two sign-off runs go one after the other, since two side
-# by side outgrew the machine's 47 GB and the kernel ended one of them; the
-# frozen design's run overlaps the revision chain instead.
+# reaches the verdict. The default goal holds the layout to the base digest
+# where a release has committed one. The project's checks run even when the
+# verdict fails.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff_logs
 
 signoff:
-	rm -rf $(FROZEN_BUILD) build/$(DESIGN)_eco $(ECO_REVISIONS:%=build/$(DESIGN)_%) $(ECO_SOURCE_DIR) $(SIGNOFF_LOGS)
-	$(MAKE) LAYOUT=full synth gds views
+	rm -rf $(BUILD) $(ECO_SOURCE_DIR) $(SIGNOFF_LOGS)
+	$(MAKE) synth all views
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & frozen=$$!; \
-	  $(MAKE) eco-chain && $(MAKE) LAYOUT=eco eco-source synth gds views; built=$$?; \
-	  wait $$frozen || status=1; cat $(SIGNOFF_LOGS)/$(DESIGN).log; \
-	  if [ $$built -ne 0 ]; then echo "FAIL the revision chain did not build"; exit 1; fi; \
-	  signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(DESIGN)_eco.log 2>&1 || status=1; \
-	  cat $(SIGNOFF_LOGS)/$(DESIGN)_eco.log; \
-	  $(MAKE) LAYOUT=full project-checks > $(SIGNOFF_LOGS)/checks_full.log 2>&1 & full=$$!; \
-	  $(MAKE) LAYOUT=eco project-checks > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 || status=1; \
-	  wait $$full || status=1; \
-	  cat $(SIGNOFF_LOGS)/checks_full.log $(SIGNOFF_LOGS)/checks_eco.log; exit $$status
+	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 || status=1; \
+	  cat $(SIGNOFF_LOGS)/$(DESIGN).log; \
+	  $(MAKE) project-checks > $(SIGNOFF_LOGS)/checks.log 2>&1 || status=1; \
+	  cat $(SIGNOFF_LOGS)/checks.log; exit $$status
 
 # The project's own checks after the sign-off command, on this layout
 project-checks:

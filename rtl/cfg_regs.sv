@@ -54,7 +54,7 @@ module cfg_regs (
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
-  localparam logic [31:0] ID_VALUE = 32'h4D55_4401;
+  localparam logic [31:0] ID_VALUE = 32'h4D55_4403;
 
   // REQUEST HOLDING
   logic        aw_held;
@@ -66,6 +66,7 @@ module cfg_regs (
   logic [9:0]  ar_word;
   logic [1:0]  reestimate_passes_written;
   logic [16:0] irq_enable;
+  logic        irq_master;            // IRQ_ENABLE[31] inverted
   logic        bvalid_q;
   logic        rvalid_q;
 
@@ -164,7 +165,7 @@ module cfg_regs (
         3'd2: read_value = {28'd0, table_enable};
         3'd3: read_value = core_in_reset_cfg ? {25'd0, rx_in_reset_cfg, 6'b100000} : {25'd0, rx_in_reset_cfg, 1'b0, burst_running, table_in_use};
         3'd4: read_value = {15'd0, irq_status};
-        default: read_value = {15'd0, irq_enable};
+        default: read_value = {~irq_master, 14'd0, irq_enable};
       endcase
     end else if (read_carrier) begin
       read_value = {26'd0, carrier_cfg[6*read_index +: 6]};
@@ -348,11 +349,24 @@ module cfg_regs (
   end
 
   // INTERRUPT
+  // IRQ_ENABLE bit 31 masks the line without touching the per-event enables.
+  // It reads 0 after reset, so software that writes it as 0 keeps the
+  // behaviour of revision 0x01. The flop keeps the enable of revision 0x02
+  // (reset 1) and is written and read inverted, so that it stays one register
+  // of one polarity with the spare flop that holds it in the layout.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq_master <= 1'b1;
+    end else if (write_apply && write_low && (aw_word[2:0] == 3'd5) && w_strb[3]) begin
+      irq_master <= ~w_data[31];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_irq <= 1'b0;
     end else begin
-      cfg_irq <= |(irq_status & irq_enable);
+      cfg_irq <= irq_master & (|(irq_status & irq_enable));
     end
   end
 

@@ -1,8 +1,7 @@
 include = ["signoff/camas_mud.limits.toml", "signoff/camas_mud.common.toml"]
 design = "design.json"
 
-# The frozen design, release 1.2: rtl/ and the bench of tb/ through the
-# whole flow
+# rtl/ and the bench of tb/ through the whole flow
 [files]
 synth = "build/camas_mud/synth.v"
 def = "build/camas_mud/final.def"

@@ -6,7 +6,7 @@
 # top.
 BENCH_DIR := build/bench_checks
 BENCH_TOP := $(call design_list,[d["bench"]["top"]])
-BENCH_FILES = $(addprefix $(SOURCE_PREFIX),$(call design_list,d["bench"]["files"]))
+BENCH_FILES = $(call design_list,d["bench"]["files"])
 BENCH_PERIOD := $(call design_list,[str(d["clocks"][0]["period_ns"])])
 BENCH_CELLS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 COLLISION_CHECK := tb/sram_collision.sv
@@ -21,11 +21,6 @@ define bench_sources
 	printf '`timescale 1ns/1ps\n`define FUNCTIONAL\n`define UNIT_DELAY\n' > $(1)/defines.v
 	printf '%s\n' $(1)/defines.v $(SRAM_MODELS) $(BENCH_CELLS) $(2) $(BENCH_FILES) $(COLLISION_CHECK) > $(1)/sources.f
 endef
-
-# File list of the RTL and bench under SOURCE_PREFIX, for a bad copy
-.PHONY: bench-sources-list
-bench-sources-list:
-	$(call bench_sources,$(BENCH_LIST_DIR),$(RTL))
 
 # A run passes when it ends with BENCH PASS and shows no failure or error.
 bench-collision: $(BENCH_FILES) $(COLLISION_CHECK) $(RTL) $(SRAM_MODELS)

@@ -62,7 +62,10 @@ module camas_mud_tb;
   localparam logic [11:0] DROP_COUNT_ADDR = 12'h080;
   localparam logic [11:0] RECORD_COUNT_ADDR = 12'h0C0;
   localparam logic [11:0] COEF_ADDR = 12'h800;
-  localparam logic [31:0] ID_VALUE = 32'h4D55_4401;
+  localparam logic [31:0] ID_VALUE = 32'h4D55_4403;
+  localparam logic [31:0] IRQ_ENABLE_RESET = 32'h0000_0000;
+  localparam logic [31:0] IRQ_MASK = 32'h8000_0000;
+  localparam logic [31:0] IRQ_ENABLE_BITS = 32'h8001_FFFF;
 
   localparam int OKAY = 0;
   localparam int SLVERR = 2;
@@ -304,7 +307,7 @@ module camas_mud_tb;
   task automatic reset_register_view();
     ctrl_value = 32'h0000_0200;
     table_en_value = 0;
-    irq_enable_value = 0;
+    irq_enable_value = IRQ_ENABLE_RESET;
     foreach (carrier_cfg_value[c]) carrier_cfg_value[c] = 0;
   endtask
 
@@ -687,6 +690,12 @@ module camas_mud_tb;
   bit r_held = 0;
   logic [1:0] b_held_resp;
   logic [33:0] r_held_value;
+  bit irq_masked = 0;              // IRQ_ENABLE bit 31 is set, so cfg_irq must stay low
+  bit bvalid_before = 0;
+  logic irq_before = 0;
+  longint bvalid_rise_edge = 0;    // clk_cfg edge that raised cfg_bvalid
+  longint irq_change_edge = 0;     // clk_cfg edge that last moved cfg_irq
+  int irq_changes = 0;
 
   initial begin
     forever begin
@@ -708,10 +717,18 @@ module camas_mud_tb;
         end
         if (cfg_bvalid && $isunknown(cfg_bresp)) fail("cfg_bresp unknown");
         if (cfg_rvalid && $isunknown({cfg_rresp, cfg_rdata})) fail("read response unknown");
+        if (irq_masked && cfg_irq !== 1'b0) fail("cfg_irq high while IRQ_ENABLE bit 31 is set");
         b_held = cfg_bvalid && !cfg_bready;
         b_held_resp = cfg_bresp;
         r_held = cfg_rvalid && !cfg_rready;
         r_held_value = {cfg_rresp, cfg_rdata};
+        if (cfg_bvalid && !bvalid_before) bvalid_rise_edge = cfg_cycle;
+        if (cfg_irq !== irq_before) begin
+          irq_change_edge = cfg_cycle;
+          irq_changes++;
+        end
+        bvalid_before = cfg_bvalid;
+        irq_before = cfg_irq;
       end
     end
   end
@@ -965,7 +982,7 @@ module camas_mud_tb;
     end else if (a == TABLE_EN_ADDR) begin
       table_en_value = merge_bytes(table_en_value, data, strb) & 32'h0000_000F;
     end else if (a == IRQ_ENABLE_ADDR) begin
-      irq_enable_value = merge_bytes(irq_enable_value, data, strb) & 32'h0001_FFFF;
+      irq_enable_value = merge_bytes(irq_enable_value, data, strb) & IRQ_ENABLE_BITS;
     end else if (a >= CARRIER_CFG_ADDR && a < CARRIER_CFG_ADDR + 32) begin
       carrier_cfg_value[(a - CARRIER_CFG_ADDR) / 4] = merge_bytes(carrier_cfg_value[(a - CARRIER_CFG_ADDR) / 4], data, strb) & 32'h3F;
     end else if (a >= COEF_ADDR) begin
@@ -1011,7 +1028,7 @@ module camas_mud_tb;
     reg_expect(ID_ADDR, ID_VALUE);
     reg_expect(CTRL_ADDR, 32'h0000_0200);
     reg_expect(TABLE_EN_ADDR, 0);
-    reg_expect(IRQ_ENABLE_ADDR, 0);
+    reg_expect(IRQ_ENABLE_ADDR, IRQ_ENABLE_RESET);
     if (idle) reg_expect(STATUS_ADDR, 0, 32'h0000_007F);
     for (int c = 0; c < 8; c++) reg_expect(CARRIER_CFG_ADDR + 12'(4 * c), 0);
   endtask
@@ -1098,17 +1115,63 @@ module camas_mud_tb;
   endtask
 
   // Interrupt output
+  // With IRQ_STATUS steady, a write of IRQ_ENABLE or an IRQ_STATUS clear moves cfg_irq at the
+  // clk_cfg edge after the one that raises cfg_bvalid.
+  task automatic interrupt_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb, input logic want,
+                                 input string what);
+    logic level;
+    int changes;
+    level = cfg_irq;
+    changes = irq_changes;
+    reg_write(addr, data, OKAY, strb);
+    cfg_edge(2);
+    if (cfg_irq !== want) fail($sformatf("%s: cfg_irq %0d after writing %08h with strobes %04b", what, cfg_irq, data, strb));
+    if (want === level && irq_changes != changes) fail({what, ": cfg_irq moved and came back"});
+    if (want !== level && (irq_changes != changes + 1 || irq_change_edge != bvalid_rise_edge + 1))
+      fail($sformatf("%s: cfg_irq moved %0d times, last %0d clk_cfg edges after the write response rose, expected once after 1",
+                     what, irq_changes - changes, irq_change_edge - bvalid_rise_edge));
+  endtask
+
   task automatic check_interrupt();
     logic [31:0] irq;
+    logic [31:0] lowest;
+    irq_masked = 0;
     reg_read(IRQ_STATUS_ADDR, irq);
-    reg_write(IRQ_ENABLE_ADDR, 32'h0001_FFFF);
-    cfg_edge(2);
+    if (irq == 0) fail("IRQ_STATUS is empty, so cfg_irq cannot be checked");
+    lowest = irq & -irq;
+
+    // Per-event enables as a revision 0x01 driver writes them
+    interrupt_write(IRQ_ENABLE_ADDR, 0, 4'hF, 0, "IRQ_ENABLE cleared by a full word");
+    interrupt_write(IRQ_ENABLE_ADDR, 32'h0001_FFFF, 4'hF, 1, "0x01 driver: seventeen enables in one full word");
     if (cfg_irq !== (irq != 0)) fail($sformatf("cfg_irq %0d with IRQ_STATUS %08h fully enabled", cfg_irq, irq));
-    reg_write(IRQ_ENABLE_ADDR, 0);
-    cfg_edge(2);
+    reg_expect(IRQ_ENABLE_ADDR, 32'h0001_FFFF);
+    interrupt_write(IRQ_ENABLE_ADDR, ~irq, 4'b0111, 0, "only the enables of clear status bits");
+    interrupt_write(IRQ_ENABLE_ADDR, lowest, 4'b0111, 1, $sformatf("only the enable of status bit %0d", $clog2(lowest)));
+
+    // Mask with status set
+    interrupt_write(IRQ_ENABLE_ADDR, IRQ_MASK, 4'b1000, 0, "mask set by strobe 3 with status set");
+    reg_expect(IRQ_ENABLE_ADDR, IRQ_MASK | lowest);
+    irq_masked = 1;
+    interrupt_write(IRQ_ENABLE_ADDR, 32'h0001_FFFF, 4'b0111, 0, "enables written under the mask");
+    reg_expect(IRQ_ENABLE_ADDR, IRQ_ENABLE_BITS);
+    irq_masked = 0;
+    interrupt_write(IRQ_ENABLE_ADDR, 32'h7FFF_FFFF, 4'b1000, 1, "mask cleared by strobe 3");
+    reg_expect(IRQ_ENABLE_ADDR, 32'h0001_FFFF);
+
+    // A write of all ones sets the mask with every enable
+    interrupt_write(IRQ_ENABLE_ADDR, 32'hFFFF_FFFF, 4'hF, 0, "all ones written");
+    reg_expect(IRQ_ENABLE_ADDR, IRQ_ENABLE_BITS);
+    irq_masked = 1;
+    interrupt_write(IRQ_ENABLE_ADDR, 32'h0000_0000, 4'b0111, 0, "enables cleared under the mask");
+    irq_masked = 0;
+    interrupt_write(IRQ_ENABLE_ADDR, 32'h0001_FFFF, 4'hF, 1, "mask cleared by a full word of enables");
+
+    interrupt_write(IRQ_ENABLE_ADDR, 0, 4'hF, 0, "IRQ_ENABLE cleared");
     if (cfg_irq !== 1'b0) fail("cfg_irq high with IRQ_ENABLE clear");
-    reg_write(IRQ_STATUS_ADDR, irq);
+    interrupt_write(IRQ_ENABLE_ADDR, 32'h0001_FFFF, 4'hF, 1, "every enable");
+    interrupt_write(IRQ_STATUS_ADDR, irq, 4'hF, 0, "IRQ_STATUS cleared");
     reg_expect(IRQ_STATUS_ADDR, 0, irq);
+    interrupt_write(IRQ_ENABLE_ADDR, 0, 4'hF, 0, "IRQ_ENABLE cleared with IRQ_STATUS empty");
   endtask
 
   // RUNS
@@ -1216,12 +1279,17 @@ module camas_mud_tb;
     string name;
     if (!$value$plusargs("case=%s", name)) name = "workload";
     bring_up(name);
-    reg_write(IRQ_ENABLE_ADDR, 32'h0000_FF00);
+
+    // Record events arrive while the interrupt is masked
+    reg_write(IRQ_ENABLE_ADDR, IRQ_MASK | 32'h0000_FF00);
+    irq_masked = 1;
     phase = "workload";
     play_until(2 * body_length + COMPLETION_LINES);
     drain();
     check_accounts();
     if (records_total == 0) fail("no records");
+    irq_masked = 0;
+    interrupt_write(IRQ_ENABLE_ADDR, 32'h0000_0000, 4'b1000, 1, "mask cleared after records arrived masked");
 
     slot_cycles_max = 0;
     for (int w = 0; w < 256; w++) begin
@@ -1454,10 +1522,30 @@ module camas_mud_tb;
         reg_read(holes[i], data, DECERR);
       end
     end
-    reg_write(IRQ_ENABLE_ADDR, 32'h0001_FFFF, OKAY, 4'b0001);
+    reg_expect(IRQ_ENABLE_ADDR, IRQ_ENABLE_RESET);
+    reg_write(IRQ_ENABLE_ADDR, 32'h8001_FFFF, OKAY, 4'b0001);
     reg_expect(IRQ_ENABLE_ADDR, 32'h0000_00FF);
-    reg_write(IRQ_ENABLE_ADDR, 32'h0001_0000, OKAY, 4'b0100);
+    reg_write(IRQ_ENABLE_ADDR, 32'h8001_0000, OKAY, 4'b0100);
     reg_expect(IRQ_ENABLE_ADDR, 32'h0001_00FF);
+    reg_write(IRQ_ENABLE_ADDR, 32'h8000_0000, OKAY, 4'b1000);
+    reg_expect(IRQ_ENABLE_ADDR, 32'h8001_00FF);
+    reg_write(IRQ_ENABLE_ADDR, 32'h0001_FFFF, OKAY, 4'b0111);
+    reg_expect(IRQ_ENABLE_ADDR, 32'h8001_FFFF);
+    reg_write(IRQ_ENABLE_ADDR, 32'h7FFF_FFFF, OKAY, 4'b1000);
+    reg_expect(IRQ_ENABLE_ADDR, 32'h0001_FFFF);
+    reg_write(IRQ_ENABLE_ADDR, 32'hFFFF_FFFF);
+    reg_expect(IRQ_ENABLE_ADDR, 32'h8001_FFFF);
+    reg_write(IRQ_ENABLE_ADDR, 32'h0000_0000, OKAY, 4'b0011);
+    reg_expect(IRQ_ENABLE_ADDR, 32'h8001_0000);
+
+    // Writes elsewhere with bit 31 at 0 leave the mask set. Their data comes
+    // first, while the held address is still that of IRQ_ENABLE.
+    axi_write(IRQ_STATUS_ADDR, 32'h0000_0000, 4'hF, resp, 1);
+    if (resp != OKAY) fail($sformatf("IRQ_STATUS write of zero: %s", resp_text(resp)));
+    axi_write(CARRIER_CFG_ADDR + 12'd20, carrier_cfg_value[5], 4'hF, resp, 1);
+    if (resp != OKAY) fail($sformatf("CARRIER_CFG 5 rewritten: %s", resp_text(resp)));
+    reg_expect(IRQ_ENABLE_ADDR, 32'h8001_0000);
+
     reg_write(IRQ_ENABLE_ADDR + 12'd2, 32'h0000_0000);
     reg_expect(IRQ_ENABLE_ADDR + 12'd3, 32'h0000_0000);
     reg_expect(CTRL_ADDR + 12'd1, ctrl_value);
@@ -1472,7 +1560,7 @@ module camas_mud_tb;
       longint write_cycle;
       longint read_cycle;
       old_value = irq_enable_value;
-      new_value = old_value ^ 32'h0000_0F0F;
+      new_value = old_value ^ 32'h8000_0F0F;
       fork
         begin
           axi_write(IRQ_ENABLE_ADDR, new_value, 4'hF, resp, i % 3);
@@ -1558,6 +1646,8 @@ module camas_mud_tb;
     restore_config();
 
     phase = "cfg reset during a burst, second clk_core edge";
+    reg_write(IRQ_ENABLE_ADDR, IRQ_MASK, OKAY, 4'b1000);
+    reg_expect(IRQ_ENABLE_ADDR, IRQ_MASK);
     wait_burst_running();
     reset_at_edge(3'b010, 1, 1000.0, release_cycle);
     access_after_cfg_release(release_cycle);
@@ -1597,9 +1687,29 @@ module camas_mud_tb;
     check_interrupt();
 
     // The windows opened by slot 6 are still open, and a cfg reset disables
-    // every carrier, which drops them with reason 3.
-    phase = "resets during coefficient writes";
+    // every carrier, which drops them with reason 3. The drops then raise
+    // cfg_irq through the per-event enables alone, since the reset clears
+    // the mask.
+    phase = "interrupt mask across a cfg reset";
     for (int c = 0; c < 8; c++) allow_reasons(c, 8'b0000_1000);
+    reg_expect(IRQ_ENABLE_ADDR, 0);
+    reg_write(IRQ_ENABLE_ADDR, IRQ_MASK | 32'h0000_00FF);
+    reg_expect(IRQ_ENABLE_ADDR, IRQ_MASK | 32'h0000_00FF);
+    pulse_resets(3'b010, RESET_MIN_NS, release_cycle);
+    access_after_cfg_release(release_cycle);
+    check_reset_values(0);
+    drain();
+    begin
+      logic [31:0] irq;
+      reg_read(IRQ_STATUS_ADDR, irq);
+      if (irq[7:0] == 0) fail("no drop after the cfg reset");
+      interrupt_write(IRQ_ENABLE_ADDR, 32'h0000_00FF, 4'b0001, 1, "drop enables after a cfg reset");
+      interrupt_write(IRQ_ENABLE_ADDR, 0, 4'hF, 0, "IRQ_ENABLE cleared");
+      reg_write(IRQ_STATUS_ADDR, irq);
+      reg_expect(IRQ_STATUS_ADDR, 0, irq);
+    end
+
+    phase = "resets during coefficient writes";
     reg_write(TABLE_EN_ADDR, 0);
     coefficient_write_resets(3'b010, 1000.0);
     coefficient_write_resets(3'b100, 1000.0);

@@ -162,6 +162,32 @@ module registers_tb;
     end
   endtask
 
+  // INTERRUPT EDGES
+  // The response and the interrupt are sampled in the middle of each clk_cfg
+  // cycle and stamped with the number of the edge that set them.
+  longint cfg_edges = 0;
+  longint bvalid_edge = 0;
+  longint irq_edge = 0;
+  int     irq_changes = 0;
+  logic   bvalid_seen = 1'b0;
+  logic   irq_seen = 1'b0;
+
+  always @(posedge clk_cfg) begin
+    cfg_edges++;
+  end
+
+  always @(negedge clk_cfg) begin
+    if (bvalid && !bvalid_seen) begin
+      bvalid_edge = cfg_edges;
+    end
+    if (irq !== irq_seen) begin
+      irq_edge = cfg_edges;
+      irq_changes++;
+    end
+    bvalid_seen = bvalid;
+    irq_seen = irq;
+  end
+
   // CORE SIDE STAND-IN
   // Sticky events and counters as the sequencer keeps them, cleared once per
   // command on the rising edge of each clear.
@@ -308,6 +334,26 @@ module registers_tb;
     check(response == want_response, $sformatf("%s: response %0d want %0d", what, response, want_response));
   endtask
 
+  // The register is written at the edge that raises the response, and the
+  // interrupt must follow at the next edge, whichever bit of IRQ_ENABLE moved.
+  // A status clear reaches the port at the same edge.
+  task automatic irq_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, input logic want,
+                           input string what);
+    logic level;
+    int   changes;
+    level = irq;
+    changes = irq_changes;
+    expect_write(address, data, strobe, 2'b00, what);
+    cycles(2);
+    check(irq === want, $sformatf("%s: interrupt %b want %b", what, irq, want));
+    if (want === level) begin
+      check(irq_changes == changes, $sformatf("%s: interrupt moved", what));
+    end else begin
+      check(irq_changes == changes + 1 && irq_edge == bvalid_edge + 1,
+            $sformatf("%s: interrupt moved %0d times, last %0d edges after the response", what, irq_changes - changes, irq_edge - bvalid_edge));
+    end
+  endtask
+
   // ESTIMATOR PORT
   task automatic estimator_read(input logic [8:0] address, output logic [31:0] data);
     @(negedge clk_core);
@@ -341,6 +387,7 @@ module registers_tb;
   logic [31:0] data;
   logic [1:0]  response;
   logic [31:0] value;
+  int          changes;
 
   initial begin
     #250;
@@ -349,13 +396,13 @@ module registers_tb;
     cycles(6);
 
     // RESET VALUES
-    expect_read(12'h000, 32'h4D55_4401, 2'b00, "ID");
+    expect_read(12'h000, 32'h4D55_4403, 2'b00, "ID");
     expect_read(12'h004, 32'h0000_0200, 2'b00, "CTRL reset");
     expect_read(12'h008, 32'h0, 2'b00, "TABLE_EN reset");
     expect_read(12'h014, 32'h0, 2'b00, "IRQ_ENABLE reset");
     expect_read(12'h05C, 32'h0, 2'b00, "CARRIER_CFG 7 reset");
     expect_read(12'h0C4, 32'd1007, 2'b00, "RECORD_COUNT 1");
-    expect_read(12'h003, 32'h4D55_4401, 2'b00, "address bits 1:0 ignored");
+    expect_read(12'h003, 32'h4D55_4403, 2'b00, "address bits 1:0 ignored");
 
     // THREE ORDERS AND STROBES
     for (int order = 0; order < 3; order++) begin
@@ -379,7 +426,7 @@ module registers_tb;
     expect_write(12'h014, 32'hFFFF_FFFF, 4'b0100, 2'b00, "IRQ_ENABLE byte 2");
     expect_read(12'h014, 32'h0001_0000, 2'b00, "IRQ_ENABLE bit 16 alone");
     expect_write(12'h000, 32'h0, 4'hF, 2'b00, "ID write ignored");
-    expect_read(12'h000, 32'h4D55_4401, 2'b00, "ID unchanged");
+    expect_read(12'h000, 32'h4D55_4403, 2'b00, "ID unchanged");
 
     // UNMAPPED ADDRESSES
     expect_read(12'h018, 32'h0, 2'b11, "0x018");
@@ -463,6 +510,126 @@ module registers_tb;
     foreach (clear_widths[i]) begin
       check(clear_widths[i] == 2, $sformatf("clear %0d lasted %0d core edges", i, clear_widths[i]));
     end
+
+    // INTERRUPT MASK
+    // An event that arrives while bit 31 is set is kept and raises the
+    // interrupt when bit 31 is cleared.
+    irq_write(12'h014, 32'h8000_0008, 4'hF, 1'b0, "bit 3 enabled under the mask");
+    expect_read(12'h014, 32'h8000_0008, 2'b00, "IRQ_ENABLE with the mask set");
+    changes = irq_changes;
+    @(negedge clk_core);
+    event_pulse <= 17'h0_0008;
+    @(negedge clk_core);
+    event_pulse <= '0;
+    cycles(6);
+    expect_read(12'h010, 32'h0000_0008, 2'b00, "event taken while masked");
+    expect_write(12'h010, 32'h0000_0000, 4'hF, 2'b00, "IRQ_STATUS written with zero under the mask");
+    expect_write(12'h054, 32'h0000_0000, 4'hF, 2'b00, "CARRIER_CFG 5 written under the mask");
+    expect_write(12'h000, 32'h0000_0000, 4'hF, 2'b00, "ID written under the mask");
+    expect_read(12'h014, 32'h8000_0008, 2'b00, "mask kept over writes to other registers");
+    check(irq === 1'b0 && irq_changes == changes, "interrupt stays low while masked");
+    irq_write(12'h014, 32'h0000_0000, 4'b1000, 1'b1, "mask cleared over a waiting event");
+    expect_read(12'h014, 32'h0000_0008, 2'b00, "mask cleared, event enable kept");
+
+    irq_write(12'h014, 32'h0000_0000, 4'b0001, 1'b0, "event enable cleared");
+    irq_write(12'h014, 32'h0000_0008, 4'b0001, 1'b1, "event enable set");
+    irq_write(12'h014, 32'h8000_0000, 4'b1000, 1'b0, "mask set through strobe 3 with the event enabled");
+    expect_read(12'h014, 32'h8000_0008, 2'b00, "event enables kept under the mask");
+    expect_read(12'h010, 32'h0000_0008, 2'b00, "event kept under the mask");
+    irq_write(12'h014, 32'h0000_0000, 4'b0111, 1'b0, "strobes 2 to 0 leave the mask set");
+    expect_read(12'h014, 32'h8000_0000, 2'b00, "mask alone");
+    irq_write(12'h014, 32'hFFFF_FFFF, 4'b0111, 1'b0, "event enables written under the mask");
+    expect_read(12'h014, 32'h8001_FFFF, 2'b00, "event enables and mask");
+    irq_write(12'h014, 32'h7FFF_FFFF, 4'b1000, 1'b1, "mask cleared through strobe 3");
+    expect_read(12'h014, 32'h0001_FFFF, 2'b00, "bits 30 to 17 read zero");
+    irq_write(12'h014, 32'hFFFF_FFFF, 4'b0111, 1'b1, "strobes 2 to 0 leave the mask clear");
+    expect_read(12'h014, 32'h0001_FFFF, 2'b00, "mask still clear");
+
+    // Software for revision 0x01 writes the enables as one word with bit 31
+    // at 0, and a write of all ones masks the block.
+    irq_write(12'h014, 32'h0000_0000, 4'hF, 1'b0, "IRQ_ENABLE cleared by a full word");
+    irq_write(12'h014, 32'h0001_FFFF, 4'hF, 1'b1, "0x01 driver: seventeen enables in one full word");
+    expect_read(12'h014, 32'h0001_FFFF, 2'b00, "0x01 driver read-back");
+    irq_write(12'h014, 32'hFFFF_FFFF, 4'hF, 1'b0, "all ones mask the block");
+    expect_read(12'h014, 32'h8001_FFFF, 2'b00, "all ones read back");
+    irq_write(12'h014, 32'h0001_FFFF, 4'hF, 1'b1, "full word with bit 31 at 0 unmasks");
+    irq_write(12'h014, 32'h8000_0008, 4'hF, 1'b0, "mask and event enable in one write");
+    irq_write(12'h014, 32'h0000_0008, 4'hF, 1'b1, "unmask and event enable in one write");
+    irq_write(12'h010, 32'h0000_0008, 4'hF, 1'b0, "W1C bit 3");
+    expect_read(12'h010, 32'h0, 2'b00, "IRQ_STATUS empty again");
+
+    // An event set at either clk_core edge of a clk_cfg cycle reaches the
+    // port at the next clk_cfg edge, 12 or 24 ns later.
+    irq_write(12'h014, 32'h0000_0010, 4'hF, 1'b0, "bit 4 enabled");
+    for (int at_cfg_edge = 0; at_cfg_edge < 2; at_cfg_edge++) begin
+      realtime status_time;
+      realtime irq_time;
+      string   place;
+      place = at_cfg_edge ? "at a clk_cfg edge" : "between clk_cfg edges";
+      @(posedge clk_cfg);
+      repeat (at_cfg_edge + 1) @(negedge clk_core);
+      event_pulse <= 17'h0_0010;
+      fork
+        begin
+          @(posedge irq_status[4]);
+          status_time = $realtime;
+        end
+        begin
+          @(posedge irq);
+          irq_time = $realtime;
+        end
+        begin
+          @(negedge clk_core);
+          event_pulse <= '0;
+        end
+      join
+      check(irq_time - status_time == (at_cfg_edge ? 24.0 : 12.0),
+            $sformatf("event set %s reached the port %0.1f ns later", place, irq_time - status_time));
+      cycles(2);
+      irq_write(12'h010, 32'h0000_0010, 4'hF, 1'b0, "W1C bit 4");
+    end
+
+    // MASK AGAINST AN EVENT
+    // The event sets its bit at the clk_core edge that writes bit 31 or at
+    // the one 12 ns before. The port follows the written bit from the next
+    // clk_cfg edge, and the bit stays set. An event 12 ns before a mask meets
+    // the old bit 31 at the write edge, so the interrupt is high for that one
+    // cycle.
+    for (int n = 0; n < 4; n++) begin
+      logic   mask;
+      longint accepted;
+      int     moves;
+      mask = n[1];
+      moves = mask ? (n[0] ? 0 : 2) : 1;
+      irq_write(12'h014, {~mask, 31'h20}, 4'hF, 1'b0, "bit 5 enabled");
+      changes = irq_changes;
+      @(negedge clk_cfg);
+      awvalid <= 1'b1;
+      awaddr <= 12'h014;
+      wvalid <= 1'b1;
+      wdata <= {mask, 31'h20};
+      wstrb <= 4'hF;
+      bready <= 1'b1;
+      @(posedge clk_cfg);
+      @(negedge clk_core);
+      accepted = cfg_edges;
+      event_pulse <= n[0] ? 17'h0 : 17'h0_0020;
+      @(negedge clk_core);
+      awvalid <= 1'b0;
+      wvalid <= 1'b0;
+      event_pulse <= n[0] ? 17'h0_0020 : 17'h0;
+      @(negedge clk_core);
+      event_pulse <= '0;
+      cycles(4);
+      bready <= 1'b0;
+      check(bvalid_edge == accepted + 1, "write taken at the edge after its acceptance");
+      check(irq === !mask && irq_changes - changes == moves && (moves == 0 || irq_edge == bvalid_edge + 1),
+            $sformatf("bit 31 written %b with an event %0d ns before: interrupt %b, moved %0d times, last %0d edges after the response",
+                      mask, n[0] ? 0 : 12, irq, irq_changes - changes, irq_edge - bvalid_edge));
+      expect_read(12'h010, 32'h0000_0020, 2'b00, "event set against a write of bit 31");
+      irq_write(12'h010, 32'h0000_0020, 4'hF, 1'b0, "W1C bit 5");
+    end
+    expect_write(12'h014, 32'h0000_0000, 4'hF, 2'b00, "IRQ_ENABLE cleared");
 
     // BACK-PRESSURE
     fork
@@ -564,7 +731,7 @@ module registers_tb;
     awvalid <= 1'b1;
     awaddr <= 12'h014;
     wvalid <= 1'b1;
-    wdata <= 32'h0;
+    wdata <= 32'h8000_0000;
     wstrb <= 4'hF;
     bready <= 1'b0;
     repeat (2) @(negedge clk_cfg);
@@ -578,7 +745,8 @@ module registers_tb;
     rst_cfg_port_n = 1'b1;
     repeat (4) @(negedge clk_cfg);
     check(!bvalid && !rvalid, "responses dropped by a cfg reset");
-    expect_read(12'h000, 32'h4D55_4401, 2'b00, "ID after a cfg reset with responses waiting");
+    expect_read(12'h000, 32'h4D55_4403, 2'b00, "ID after a cfg reset with responses waiting");
+    expect_read(12'h014, 32'h0, 2'b00, "mask cleared by a cfg reset after it was written 1");
 
     // CFG RESET DURING A WRITE
     // The reset is asserted at each clk_core edge of a coefficient write. The
@@ -630,6 +798,24 @@ module registers_tb;
     end
     expect_read(12'h004, 32'h0000_0200, 2'b00, "CTRL back to its reset value");
     expect_read(12'h044, 32'h0, 2'b00, "CARRIER_CFG back to zero");
+    expect_read(12'h014, 32'h0, 2'b00, "IRQ_ENABLE back to its reset value");
+
+    // MASK THROUGH A CFG RESET
+    @(negedge clk_core);
+    event_pulse <= 17'h0_0100;
+    @(negedge clk_core);
+    event_pulse <= '0;
+    irq_write(12'h014, 32'h8000_0100, 4'hF, 1'b0, "record enable under the mask");
+    expect_read(12'h014, 32'h8000_0100, 2'b00, "mask set before a cfg reset");
+    rst_cfg_port_n = 1'b0;
+    repeat (10) @(negedge clk_cfg);
+    check(irq == 1'b0, "interrupt low in a cfg reset");
+    rst_cfg_port_n = 1'b1;
+    repeat (4) @(negedge clk_cfg);
+    expect_read(12'h014, 32'h0, 2'b00, "mask cleared by a cfg reset");
+    expect_read(12'h010, 32'h0000_0100, 2'b00, "event kept over a cfg reset");
+    check(irq == 1'b0, "interrupt low with the event enables at reset");
+    irq_write(12'h014, 32'h0000_0100, 4'b0010, 1'b1, "record enable alone after a cfg reset");
 
     if (failures == 0) begin
       $display("BENCH PASS registers");
