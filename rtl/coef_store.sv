@@ -3,6 +3,7 @@ module coef_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // REGISTER PORT
   input  logic        cs,
@@ -26,6 +27,7 @@ module coef_store (
   sram_512x32 u_table (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (cs),
     .we0       (we),
     .wmask0    (wmask),

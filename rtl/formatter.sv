@@ -5,6 +5,7 @@ module formatter
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // RECORDS FROM SEQUENCER
   input  logic        rec_open,
@@ -163,6 +164,7 @@ module formatter
   sram_256x32 u_buffer (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (write_cs),
     .we0       (1'b1),
     .wmask0    (write_mask),

@@ -3,6 +3,7 @@ module residual_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // WRITE
   input  logic        wr_en,
@@ -23,6 +24,7 @@ module residual_store (
   sram_512x32 u_ram (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (wr_en),
     .we0       (wr_en),
     .wmask0    (4'hF),

@@ -3,6 +3,7 @@ module sample_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // WRITE FROM INGEST
   input  logic        wr_en,
@@ -68,6 +69,7 @@ module sample_store (
   sram_512x32 u_bank0 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (write_select[0]),
     .we0       (1'b1),
     .wmask0    (4'hF),
@@ -82,6 +84,7 @@ module sample_store (
   sram_512x32 u_bank1 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (write_select[1]),
     .we0       (1'b1),
     .wmask0    (4'hF),
@@ -96,6 +99,7 @@ module sample_store (
   sram_512x32 u_bank2 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (write_select[2]),
     .we0       (1'b1),
     .wmask0    (4'hF),
@@ -110,6 +114,7 @@ module sample_store (
   sram_512x32 u_bank3 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (write_select[3]),
     .we0       (1'b1),
     .wmask0    (4'hF),

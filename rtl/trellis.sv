@@ -3,6 +3,7 @@ module trellis (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // DETECTION COMMAND
   input  logic        det_start,
@@ -199,6 +200,7 @@ module trellis (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .wr_en      (acs_valid),
     .wr_addr    (acs_index),
     .wr_data    ({acs_z, acs_decision}),

@@ -1,12 +1,13 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/control
+BUILD ?= $(ROOT)/build/control
 MACROS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 SRAM_MODELS := $(MACROS)/sky130_sram_1kbyte_1rw1r_32x256_8.v $(MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-FORMATTER_FILES := $(ROOT)/rtl/camas_pkg.sv $(ROOT)/rtl/sram_256x32.sv $(ROOT)/rtl/formatter.sv $(SRAM_MODELS) formatter_tb.sv
+FORMATTER_FILES := $(ROOT)/rtl/camas_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/sram_256x32.sv $(ROOT)/rtl/formatter.sv $(SRAM_MODELS) \
+  -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v formatter_tb.sv
 SEQUENCER_FILES := $(ROOT)/rtl/camas_pkg.sv $(ROOT)/rtl/sequencer.sv sequencer_tb.sv
 SMOKE_FILES := $(ROOT)/rtl/camas_pkg.sv $(filter-out %/camas_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)) $(SRAM_MODELS) \
   -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v smoke_tb.sv

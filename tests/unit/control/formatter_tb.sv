@@ -32,6 +32,7 @@ module formatter_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (1'b0),
+    .scan_en      (1'b0),
     .rec_open     (rec_open),
     .rec_close    (rec_close),
     .rec_carrier  (rec_carrier),

@@ -12,8 +12,9 @@ sys.path.insert(0, str(ROOT / "model"))
 import equalizer  # noqa: E402
 
 BENCH = pathlib.Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "equalizer" / "unit"
+BUILD = pathlib.Path(os.environ.get("UNIT_BUILD", ROOT / "build" / "equalizer" / "unit"))
 SOURCES = [
+    "rtl/clock_gate.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_512x32.sv",
     "rtl/acs_unit.sv",
@@ -30,6 +31,10 @@ BENCH_MACROS = ["tests/unit/equalizer/macro_models.sv"]
 KIT_MACROS = [
     "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v",
     "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+]
+KIT_CELLS = [
+    "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v",
+    "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v",
 ]
 HEADER = 12
 CASE_WORDS = HEADER + 4 + 148 + 5 + 160 + 148 + 116 + 160
@@ -201,14 +206,16 @@ def check_clean(case):
 
 # BUILD AND RUN
 def build(kit_models):
+    if "PDK_ROOT" not in os.environ:
+        print("PDK_ROOT is not set")
+        return False
     BUILD.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "-Wno-fatal", "-Wno-lint",
-               "-Wno-MULTIDRIVEN", "--top-module", "tb_equalizer", "-Mdir", str(BUILD / "obj")]
+               "-Wno-MULTIDRIVEN", "--top-module", "tb_equalizer", "-Mdir", str(BUILD / "obj"),
+               "-DFUNCTIONAL", "-DUNIT_DELAY="]
+    command += [os.path.expandvars(source) for source in KIT_CELLS]
     command += [str(ROOT / source) for source in SOURCES]
     if kit_models:
-        if "PDK_ROOT" not in os.environ:
-            print("PDK_ROOT is not set")
-            return False
         command += [os.path.expandvars(source) for source in KIT_MACROS]
     else:
         command += [str(ROOT / source) for source in BENCH_MACROS]

@@ -142,6 +142,7 @@ module registers_tb;
     .clk       (clk_core),
     .rst_n     (core_rst_n),
     .test_mode (1'b0),
+    .scan_en   (1'b0),
     .cs        (coef_cs),
     .we        (coef_we),
     .wmask     (coef_wmask),

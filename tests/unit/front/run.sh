@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
-out=$root/build/front
+out=${OUT_DIR:-$root/build/front}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 jobs=${JOBS:-2}
@@ -16,8 +16,8 @@ done
 
 declare -A units=(
   [wrappers_tb]="sram_512x32 sram_256x32 clock_gate clock_mux sync_2ff reset_sync"
-  [sample_path_tb]="sram_512x32 sync_2ff reset_sync rx_front ingest sample_store"
-  [registers_tb]="sram_512x32 sync_2ff reset_sync cfg_regs coef_store"
+  [sample_path_tb]="sram_512x32 clock_gate sync_2ff reset_sync rx_front ingest sample_store"
+  [registers_tb]="sram_512x32 clock_gate sync_2ff reset_sync cfg_regs coef_store"
 )
 
 benches=("$@")

@@ -110,6 +110,7 @@ module sample_path_tb;
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .test_mode  (1'b0),
+    .scan_en    (1'b0),
     .wr_en      (wr_en),
     .wr_carrier (wr_carrier),
     .wr_index   (wr_index),

@@ -4,6 +4,7 @@ module wrappers_tb;
   logic clk = 1'b0;
   logic slow_clk = 1'b0;
   logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   int failures = 0;
 
   always #6 clk = ~clk;
@@ -25,6 +26,7 @@ module wrappers_tb;
   sram_512x32 u_large (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (cs0),
     .we0       (we0),
     .wmask0    (wmask0),
@@ -39,6 +41,7 @@ module wrappers_tb;
   sram_256x32 u_small (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .cs0       (cs0),
     .we0       (we0),
     .wmask0    (wmask0),
@@ -92,8 +95,16 @@ module wrappers_tb;
   int gated_edges = 0;
   int mux_edges = 0;
 
+  int port_edges [4] = '{0, 0, 0, 0};
+  int selected_edges = 0;
+
   always @(posedge gclk) gated_edges <= gated_edges + 1;
   always @(posedge mux_clk) mux_edges <= mux_edges + 1;
+  always @(posedge u_large.u_macro.clk0) port_edges[0] <= port_edges[0] + 1;
+  always @(posedge u_large.u_macro.clk1) port_edges[1] <= port_edges[1] + 1;
+  always @(posedge u_small.u_macro.clk0) port_edges[2] <= port_edges[2] + 1;
+  always @(posedge u_small.u_macro.clk1) port_edges[3] <= port_edges[3] + 1;
+  always @(posedge clk) selected_edges <= selected_edges + int'(cs0) + int'(cs1);
 
   task automatic check(input bit ok, input string what);
     if (!ok) begin
@@ -155,6 +166,78 @@ module wrappers_tb;
     test_mode <= 1'b0;
     read_both(9'd5, word0, word1);
     check(word0 == 32'h12AA_56BB, "test mode holds the array");
+
+    // PORT CLOCK GATES
+    // Every port clocks on exactly the edges that select it.
+    @(negedge clk);
+    start_count = port_edges.sum() - 2 * selected_edges;
+    repeat (6) @(negedge clk);
+    check(port_edges.sum() - 2 * selected_edges == start_count, "ports idle without a select");
+    write_word(9'd7, 4'hF, 32'h0BAD_F00D);
+    read_both(9'd7, word0, word1);
+    check(port_edges.sum() - 2 * selected_edges == start_count, "each access clocks its port once");
+
+    // Back-to-back accesses on both ports lose none.
+    for (int i = 0; i < 8; i++) begin
+      write_word(9'(40 + i), 4'hF, 32'hA5A5_0000 + 32'(i));
+    end
+    @(negedge clk);
+    cs0 <= 1'b1;
+    we0 <= 1'b0;
+    cs1 <= 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      addr0 <= 9'(40 + i);
+      addr1 <= 9'(47 - i);
+      @(posedge clk);
+      if (i > 0) begin
+        check(rdata0 == 32'hA5A5_0000 + 32'(i - 1) && rdata1 == 32'hA5A5_0000 + 32'(8 - i), "back-to-back reads");
+      end
+      @(negedge clk);
+    end
+    cs0 <= 1'b0;
+    cs1 <= 1'b0;
+    @(posedge clk);
+    check(rdata0 == 32'hA5A5_0007 && rdata1 == 32'hA5A5_0000, "last back-to-back read");
+
+    // A stopped port keeps its last read word.
+    repeat (5) begin
+      @(posedge clk);
+      check(rdata0 == 32'hA5A5_0007 && rdata1 == 32'hA5A5_0000, "read data held while the port is stopped");
+      check(small_rdata0 == 32'hA5A5_0007 && small_rdata1 == 32'hA5A5_0000, "small memory holds read data");
+    end
+
+    // A write right after a read of the other port, and a read of that word at the next edge.
+    @(negedge clk);
+    cs1 <= 1'b1;
+    addr1 <= 9'd41;
+    @(negedge clk);
+    cs1 <= 1'b0;
+    cs0 <= 1'b1;
+    we0 <= 1'b1;
+    wmask0 <= 4'hF;
+    addr0 <= 9'd41;
+    wdata0 <= 32'h5555_AAAA;
+    @(negedge clk);
+    cs0 <= 1'b0;
+    we0 <= 1'b0;
+    cs1 <= 1'b1;
+    @(negedge clk);
+    cs1 <= 1'b0;
+    @(posedge clk);
+    check(rdata1 == 32'h5555_AAAA, "read after a write on the other port");
+
+    // Shift opens both port clocks and the held selects keep the array.
+    @(negedge clk);
+    test_mode <= 1'b1;
+    scan_en <= 1'b1;
+    start_count = port_edges.sum();
+    repeat (4) @(negedge clk);
+    check(port_edges.sum() == start_count + 16, "scan enable opens every port clock");
+    write_word(9'd41, 4'hF, 32'hDEAD_DEAD);
+    test_mode <= 1'b0;
+    scan_en <= 1'b0;
+    read_both(9'd41, word0, word1);
+    check(word0 == 32'h5555_AAAA, "shift holds the array");
 
     // CLOCK GATE
     @(negedge clk);
