@@ -447,6 +447,7 @@ module camas_mud (
   cancel u_cancel (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .start       (cancel_start),
     .done        (cancel_done),
     .strong_user (strong_user),

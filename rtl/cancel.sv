@@ -2,6 +2,7 @@
 module cancel (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   output logic         done,
 
@@ -43,10 +44,55 @@ module cancel (
     return value[15:0];
   endfunction
 
+  // BANK CLOCKS
+  // Each bank clocks only in the cycles that load it.
+  logic running;
+  logic regen_valid;
+  logic residual_valid;
+  logic count_clk;
+  logic read_clk;
+  logic window_clk;
+  logic regen_clk;
+  logic write_clk;
+
+  clock_gate u_cg_count (
+    .clk         (clk),
+    .enable      (start | running),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  clock_gate u_cg_window (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  clock_gate u_cg_regen (
+    .clk         (clk),
+    .enable      (regen_valid),
+    .test_enable (scan_en),
+    .gclk        (regen_clk)
+  );
+
+  clock_gate u_cg_write (
+    .clk         (clk),
+    .enable      (residual_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
   // SAMPLE ORDER
   // Samples go from n = 159 down to 0, the order in which traceback writes the
   // decisions, so cancel may start together with the traceback.
-  logic        running;
   logic        user;
   logic [7:0]  sample;
   logic [8:0]  oldest;                     // n - d - 4, signed
@@ -67,11 +113,6 @@ module cancel (
   always_ff @(posedge clk) begin
     if (start) begin
       user <= strong_user;
-      sample <= LAST_SAMPLE;
-      oldest <= 9'(LAST_SAMPLE) - 9'd4 - {7'd0, offset};
-    end else if (running) begin
-      sample <= sample - 8'd1;
-      oldest <= oldest - 9'd1;
     end
   end
 
@@ -95,11 +136,20 @@ module cancel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (start) begin
+      sample <= LAST_SAMPLE;
+      oldest <= 9'(LAST_SAMPLE) - 9'd4 - {7'd0, offset};
       window_present <= 5'b00000;
-    end else if (running) begin
+    end else begin
+      sample <= sample - 8'd1;
+      oldest <= oldest - 9'd1;
       window_present <= {oldest_present, window_present[4:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running && !start) begin
       window_bit <= {oldest_bit, window_bit[4:1]};
     end
   end
@@ -112,17 +162,9 @@ module cancel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (running) begin
-      rd_index <= base + sample;
-    end
-  end
-
   // REGENERATION
   // The sample arrives two cycles after its read, so the window is delayed by
   // one cycle and the regenerated value by another.
-  logic         regen_valid;
-  logic         residual_valid;
   logic [7:0]   read_sample;
   logic [7:0]   regen_sample;
   logic [7:0]   residual_sample;
@@ -144,34 +186,29 @@ module cancel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (running) begin
-      read_sample <= sample;
-    end
+  always_ff @(posedge read_clk) begin
+    rd_index <= base + sample;
+    read_sample <= sample;
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_en) begin
-      regen_sample <= read_sample;
-      delayed_present <= window_present;
-      delayed_bit <= window_bit;
-    end
+  always_ff @(posedge window_clk) begin
+    regen_sample <= read_sample;
+    delayed_present <= window_present;
+    delayed_bit <= window_bit;
   end
 
-  always_ff @(posedge clk) begin
-    if (regen_valid) begin
-      residual_sample <= regen_sample;
-      regen_re <= weighted(delayed_present[0], delayed_bit[0], user_taps[31:16])
-                + weighted(delayed_present[1], delayed_bit[1], user_taps[63:48])
-                + weighted(delayed_present[2], delayed_bit[2], user_taps[95:80])
-                + weighted(delayed_present[3], delayed_bit[3], user_taps[127:112])
-                + weighted(delayed_present[4], delayed_bit[4], user_taps[159:144]);
-      regen_im <= weighted(delayed_present[0], delayed_bit[0], user_taps[15:0])
-                + weighted(delayed_present[1], delayed_bit[1], user_taps[47:32])
-                + weighted(delayed_present[2], delayed_bit[2], user_taps[79:64])
-                + weighted(delayed_present[3], delayed_bit[3], user_taps[111:96])
-                + weighted(delayed_present[4], delayed_bit[4], user_taps[143:128]);
-    end
+  always_ff @(posedge regen_clk) begin
+    residual_sample <= regen_sample;
+    regen_re <= weighted(delayed_present[0], delayed_bit[0], user_taps[31:16])
+              + weighted(delayed_present[1], delayed_bit[1], user_taps[63:48])
+              + weighted(delayed_present[2], delayed_bit[2], user_taps[95:80])
+              + weighted(delayed_present[3], delayed_bit[3], user_taps[127:112])
+              + weighted(delayed_present[4], delayed_bit[4], user_taps[159:144]);
+    regen_im <= weighted(delayed_present[0], delayed_bit[0], user_taps[15:0])
+              + weighted(delayed_present[1], delayed_bit[1], user_taps[47:32])
+              + weighted(delayed_present[2], delayed_bit[2], user_taps[79:64])
+              + weighted(delayed_present[3], delayed_bit[3], user_taps[111:96])
+              + weighted(delayed_present[4], delayed_bit[4], user_taps[143:128]);
   end
 
   // RESIDUAL
@@ -191,11 +228,9 @@ module cancel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (residual_valid) begin
-      wr_index <= residual_sample;
-      wr_data <= {saturate(residual_re), saturate(residual_im)};
-    end
+  always_ff @(posedge write_clk) begin
+    wr_index <= residual_sample;
+    wr_data <= {saturate(residual_re), saturate(residual_im)};
   end
 
 endmodule

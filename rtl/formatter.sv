@@ -109,14 +109,35 @@ module formatter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rec_open) begin
-      record_base <= alloc_ptr[7:0];
-    end
+  // HEADER STAGING
+  // The record base and the header have clocks of their own, which run only
+  // when a record opens, and when it closes or a drop header is due.
+  logic base_clk;
+  logic header_clk;
+
+  clock_gate u_cg_base (
+    .clk         (clk),
+    .enable      (rec_open),
+    .test_enable (scan_en),
+    .gclk        (base_clk)
+  );
+
+  clock_gate u_cg_header (
+    .clk         (clk),
+    .enable      ((rec_close && record_open) || drop_valid),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    record_base <= alloc_ptr[7:0];
+  end
+
+  always_ff @(posedge header_clk) begin
     if (rec_close && record_open) begin
       ctl_addr <= record_base;
       ctl_data <= {2'b01, rec_carrier, rec_strong, rec_passes, rec_fallback, 1'b0, rec_noise, rec_seq, 8'h00};
-    end else if (drop_valid) begin
+    end else begin
       ctl_addr <= alloc_ptr[7:0];
       ctl_data <= {2'b10, drop_carrier, drop_reason, drop_merged, drop_seq, 8'h00};
     end
@@ -247,9 +268,19 @@ module formatter
   logic [2:0]  fifo_read;
   logic [2:0]  fifo_count;
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_data[fifo_write] <= capture_word;
+  // Each entry has a clock of its own, which runs only when it is written.
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    logic entry_clk;
+
+    clock_gate u_cg_fifo (
+      .clk         (clk),
+      .enable      (fifo_push && fifo_write == 3'(entry)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data[entry] <= capture_word;
     end
   end
 

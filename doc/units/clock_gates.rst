@@ -3,7 +3,7 @@ Clock gates
 
 Every clock gate of the block is an instance of the ``clock_gate`` wrapper, the kit's latch-based scan gate (``sdlclkp``). The latch is open while the clock is low, so the enable must settle before the rising edge at the gate's clock pin, and a pulse is either passed whole or not at all. The test enable of every gate is ``scan_en``, so every gate is open in shift.
 
-The sequencer's two gates stop whole units between bursts (``u_cg_estimator`` and ``u_cg_trellis``, described in the plan, section Clocking). The gates below stop the clock of one SRAM port between its accesses.
+The sequencer's two gates stop whole units between bursts (``u_cg_estimator`` and ``u_cg_trellis``, described in the plan, section Clocking). The gates below stop the clock of one SRAM port between its accesses, or of one register bank between its loads.
 
 SRAM port gates
 ---------------
@@ -72,7 +72,62 @@ A port's select is also its gate's enable, and the gate's clock pin leads the SR
      - ``read_cs``
      - register in ``formatter``
 
-Verification
-^^^^^^^^^^^^
+Port verification
+^^^^^^^^^^^^^^^^^
 
 The wrappers' unit bench (``tests/unit/front/run.sh wrappers_tb``) counts the rising edges at every port clock pin of both wrappers against the selected cycles. It checks that an idle port sees no edge, that back-to-back reads on both ports lose none, that a stopped port holds its last read word, that a read follows a write of the other port, and that ``scan_en`` opens all four port clocks while test mode keeps the array. With the wrappers of release 1.4 it fails on the first of these. The top-level bench, in both simulators, and the collision check bound to every macro pass unchanged.
+
+Register bank gates
+-------------------
+
+A bank of registers that loads in few cycles gets a gate of its own, placed in the bank's module and named ``u_cg_<bank>``. Its flops load on the gated clock, so the hold multiplexer in front of each flop goes, while a choice between load values stays. The enable is the union of every condition that loaded the bank before, so every register takes the same values at the same edges as with its hold path. ``~rst_n`` joins the enable only where the bank has a reset value. None of the banks below has one.
+
+No gate stands in front of a synchronizer, a register of a clock crossing, a port register or an SRAM read-capture register, the trellis keeps its one gate, and the multiplier array's operands are not held. Each enable is a register or a decode of a few registers, since it must be set up at the gate's clock pin, which leads the bank's flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 13
+
+   * - gate
+     - flops
+     - enable
+     - load duty
+   * - ``u_cancel.u_cg_count``
+     - 22
+     - ``start | running`` (``sample``, ``oldest``, ``window_present``)
+     - 6.75%
+   * - ``u_cancel.u_cg_read``
+     - 16
+     - ``running`` (``rd_index``, ``read_sample``)
+     - 6.71%
+   * - ``u_cancel.u_cg_window``
+     - 18
+     - ``rd_en`` (``regen_sample``, ``delayed_present``, ``delayed_bit``)
+     - 6.71%
+   * - ``u_cancel.u_cg_regen``
+     - 46
+     - ``regen_valid`` (``residual_sample``, ``regen_re``, ``regen_im``)
+     - 6.71%
+   * - ``u_cancel.u_cg_write``
+     - 40
+     - ``residual_valid`` (``wr_index``, ``wr_data``)
+     - 6.71%
+   * - ``u_formatter.g_fifo[k].u_cg_fifo``
+     - 5 x 40
+     - ``fifo_push && fifo_write == k``
+     - 0.17% each
+   * - ``u_formatter.u_cg_header``
+     - 40
+     - ``(rec_close && record_open) || drop_valid`` (``ctl_addr``, ``ctl_data``)
+     - 0.014%
+   * - ``u_formatter.u_cg_base``
+     - 8
+     - ``rec_open`` (``record_base``)
+     - 0.014%
+
+The load duty is the share of ``clk_core`` cycles in which the enable is true, counted on the bench's workload run (228,829 cycles after the first reset) by a probe bound to the units. In the same run the estimator's clock ran in 43.7% of the cycles. Two registers of ``cancel`` stay on ``clk_core`` with their hold paths (``user`` loads only at ``start`` and ``window_bit`` only while running without a start), since a bank clock would need them held in some of its cycles.
+
+Bank verification
+^^^^^^^^^^^^^^^^^
+
+The synthesized netlist of the gated RTL is proved equal by the equivalence checker to the RTL before the gates, which holds each bank with its multiplexer (``make equivalence`` with ``RTL`` set to the earlier copy and ``EQ_NETLIST`` to the new netlist, in a build folder of its own). The same check refuted a netlist whose ``u_cg_write`` was enabled one cycle early (a difference at the residual SRAM's address pins). The top-level bench passes in both simulators.

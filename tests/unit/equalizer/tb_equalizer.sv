@@ -106,6 +106,7 @@ module tb_equalizer;
   cancel u_cancel (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .start       (cancel_start),
     .done        (cancel_done),
     .strong_user (strong_user),
