@@ -55,6 +55,10 @@ set_load 0.010 [all_outputs]
 # The flow reads their view without it, and this limit holds them instead.
 set_max_transition 1.0 [current_design]
 
+# Clock edges are held sharper than data, at every pin of the trees, where
+# a slow edge costs short-circuit power in every cell that it reaches.
+set_max_transition -clock_path 0.9 [all_clocks]
+
 source /opt/signoff/sdc.tcl
 
 # PORTS (scan_clk)

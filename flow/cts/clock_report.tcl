@@ -43,6 +43,15 @@ if {$routed} {
   read_spef $spef
   file delete $spef
 } else {
+  # A placed layout is judged on the estimate that the tree was balanced on,
+  # with the corner's own extraction rules.
+  set ::env(CTS_EXTRACTION_RULES) $::env(CLOCK_RULES_[string toupper $corner])
+  foreach hook {cts clock_nets} {
+    set file [file join $::env(FLOW_HOOKS) $hook.tcl]
+    if {[file exists $file]} {
+      source $file
+    }
+  }
   estimate_parasitics -placement
 }
 puts "parasitics: [expr {$routed ? "extracted" : "placement estimate"}]"
@@ -56,6 +65,66 @@ set schedule_error_max 0.2
 set cfg_offset_max 0.3
 set sram_input_slew_max 0.3
 set sink_slew_max 0.150
+
+set failures {}
+proc check {ok text} {
+  if {!$ok} {
+    lappend ::failures $text
+  }
+}
+
+# The SDC limits the slew on clock paths once, and every pin of the tree is
+# held to that limit in each corner and mode.
+set file [open $::env(CLOCK_SDC)]
+set matches [regexp -all -inline -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s} [read $file]]
+close $file
+set tree_slew_max [lindex $matches 1]
+check [expr {[llength $matches] == 2}] "$::env(CLOCK_SDC) sets no single clock path slew limit"
+
+# BAD INPUT
+# Faults that the checks below must name: a capture register clocked through
+# a delay cell from its SRAM's own clock pin, a node of the clk_core tree
+# that drives its wire with the weakest buffer, a bank gate moved below the
+# estimator's gate, and the trellis gate's enable left untimed.
+source flow/cts/capture.tcl
+if {[info exists ::env(CLOCK_REPORT_BAD_CAPTURE)] && [llength [get_clocks -quiet clk_core]]} {
+  set block [ord::get_db_block]
+  set macro [$block findInst u_residual_store.u_ram.u_macro]
+  set flop [lindex [capture_flops $macro 1] 0]
+  set clock_pin [[$block findInst $flop] findITerm CLK]
+  set sram_net [[$macro findITerm clk1] getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1] bad_capture_delay]
+  lassign [$clock_pin getAvgXY] found x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  [$delay findITerm A] connect $sram_net
+  set delay_net [odb::dbNet_create $block bad_capture_net]
+  [$delay findITerm X] connect $delay_net
+  $clock_pin disconnect
+  $clock_pin connect $delay_net
+  puts "bad input: $flop clocked from [$macro getName]/clk1 through a delay cell"
+
+  set node [lindex [lsort [lmap inst [$block getInsts] {
+    if {![string match clk_core_tree*_L1_* [$inst getName]]} continue
+    $inst getName
+  }]] 0]
+  [$block findInst $node] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+  puts "bad input: $node is a clkbuf_1"
+
+  set root_net [[[$block findInst u_cg_estimator.u_cell] findITerm GCLK] getNet]
+  foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]] || [regexp {^[^.]+\.u_cell$} [$inst getName]]} continue
+    if {[string match *.u_cg_port?.u_cell [$inst getName]]} continue
+    set gate_pin [$inst findITerm CLK]
+    $gate_pin disconnect
+    $gate_pin connect $root_net
+    puts "bad input: [$inst getName] clocked from u_cg_estimator"
+    break
+  }
+
+  set_false_path -to [get_pins u_cg_trellis.u_cell/GATE]
+  puts "bad input: u_cg_trellis.u_cell enable untimed"
+}
 
 # SINKS
 # The latency of a sink is taken midway between its early and late arrival.
@@ -112,13 +181,6 @@ if {"clk_core" in $clocks} {
 }
 
 # REPORT
-set failures {}
-proc check {ok text} {
-  if {!$ok} {
-    lappend ::failures $text
-  }
-}
-
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
@@ -221,6 +283,10 @@ foreach clock $clocks {
 }
 dict for {group items} $sink_pins {
   set items [lsort -real -decreasing -index 0 $items]
+  puts "earliest sinks of $group at $corner:"
+  foreach item [lrange $items end-2 end] {
+    puts [format "  %8.3f  %s" {*}$item]
+  }
   puts "latest sinks of $group at $corner:"
   foreach item [lrange $items 0 4] {
     puts [format "  %8.3f  %s" {*}$item]
@@ -236,6 +302,151 @@ dict for {group items} $sink_pins {
     foreach stage [clock_stages [get_pins $sink]] {
       lassign $stage name cell arrival
       puts [format "  %8.3f  %-36s %s" $arrival $cell $name]
+    }
+  }
+}
+
+# CLOCK TREE SLEW
+# Every pin that a clock reaches from its port: buffers, delay cells,
+# multiplexers, gates and the clock pins at the end. A gate passes the clock
+# from CLK to GCLK, and registers and SRAMs end the tree.
+proc is_gate {inst} {
+  string match *dlclkp* [[$inst getMaster] getName]
+}
+
+proc tree_pins {clock} {
+  set block [ord::get_db_block]
+  set front [lmap source [get_property $clock sources] {[$block findBTerm [get_full_name $source]] getNet}]
+  set seen {}
+  set pins {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set pin [sta::db_to_sta_pin $iterm]
+        lappend pins $pin
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst isBlock] || [get_property $pin is_register_clock]} continue
+        if {[is_gate $inst]} {
+          if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend next [[$inst findITerm GCLK] getNet]
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+if {$tree_slew_max ne ""} {
+  puts [format "%-12s %6s %8s %8s  %s" clock pins limit slew "worst pin"]
+  foreach clock $clocks {
+    set pins [tree_pins [get_clocks $clock]]
+    set worst {0.0 -}
+    set over 0
+    foreach pin $pins {
+      set value [slew $pin]
+      if {$value > [lindex $worst 0]} {
+        set worst [list $value [get_full_name $pin]]
+      }
+      if {$value > $tree_slew_max} {
+        incr over
+      }
+    }
+    puts [format "%-12s %6d %8.3f %8.3f  %s" $clock [llength $pins] $tree_slew_max {*}$worst]
+    check [expr {[llength $pins] > 1}] "$clock reaches no clock tree from its port"
+    check [expr {!$over}] \
+      "$clock has $over clock tree pins over [format %.3f $tree_slew_max] ns, worst [format %.3f [lindex $worst 0]] ns at [lindex $worst 1]"
+  }
+}
+
+# CLOCK GATES
+# Root gates stand at the top level beside their multiplexer, SRAM port
+# gates drive a single SRAM clock pin, and bank gates the registers of one
+# bank. A bank gate hangs from the ungated tree, because the root gates'
+# trees have no delay left for a gate and its subtree. Each gate's enable
+# must be timed by the cell's own clock-gating check.
+proc gate_kind {inst} {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isBlock]} {
+      return port
+    }
+  }
+  if {[regexp {^[^.]+\.u_cell$} [$inst getName]]} {
+    return root
+  }
+  return bank
+}
+
+# Clock pins below a gate, through buffers, up to the next gate
+proc gate_sinks {inst} {
+  set pins {}
+  set front [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set pin [sta::db_to_sta_pin $iterm]
+        if {[$load isBlock] || [get_property $pin is_register_clock]} {
+          lappend pins $pin
+        } elseif {![is_gate $load]} {
+          lappend next {*}[lmap output [$load getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            $output getNet
+          }]
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+proc slack_text {value} {
+  expr {abs($value) > 1e20 ? "none" : [format %.3f $value]}
+}
+
+set gates [lsort [lmap inst [[ord::get_db_block] getInsts] {
+  if {![is_gate $inst]} continue
+  $inst getName
+}]]
+puts [format "%-48s %-5s %6s %6s %6s %6s %6s %6s %7s %7s" gate kind clk gclk sinks min max spread setup hold]
+foreach name $gates {
+  set inst [[ord::get_db_block] findInst $name]
+  set kind [gate_kind $inst]
+  set clk [latency [get_pins $name/CLK]]
+  set gclk [latency [get_pins $name/GCLK]]
+  set sinks [gate_sinks $inst]
+  set values [lmap pin $sinks {latency $pin}]
+  set setup [get_property [get_pins $name/GATE] slack_max]
+  set hold [get_property [get_pins $name/GATE] slack_min]
+  if {[llength $values]} {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "%-48s %-5s %6.3f %6.3f %6d %6.3f %6.3f %6.3f %7s %7s" $name $kind $clk $gclk [llength $values] \
+      $low $high [expr {$high - $low}] [slack_text $setup] [slack_text $hold]]
+  } else {
+    puts [format "%-48s %-5s %6.3f %6.3f %6d %6s %6s %6s %7s %7s" $name $kind $clk $gclk 0 - - - \
+      [slack_text $setup] [slack_text $hold]]
+  }
+  check [expr {[llength $values] > 0}] "$name drives no clock pin"
+  check [expr {abs($setup) < 1e20 && abs($hold) < 1e20}] "$name enable is not timed by a clock-gating check"
+  if {$kind eq "bank"} {
+    foreach stage [lrange [clock_stages [get_pins $name/CLK]] 0 end-1] {
+      set driver [get_cells -of_objects [get_pins [lindex $stage 0]]]
+      check [expr {![string match *dlclkp* [get_property $driver ref_name]]}] \
+        "$name hangs below the gate [get_full_name $driver]"
     }
   }
 }
@@ -257,7 +468,6 @@ if {[dict exists $means clk_cfg] && [dict exists $means clk_core]} {
 # SDC's derates, and the common part of the two clock paths is credited.
 # Capture registers are found by walking the read data through logic to the
 # first flops.
-source flow/cts/capture.tcl
 set hold_uncertainty 0.05
 
 proc hold_requirement {flop} {
@@ -281,29 +491,9 @@ proc common_credit {sram_stages flop_stages} {
   return {- 0.0}
 }
 
-# A bad input for this check: one capture register clocked through a delay
-# cell from its SRAM's own clock pin.
-if {[info exists ::env(CLOCK_REPORT_BAD_CAPTURE)] && "clk_core" in $clocks} {
-  set block [ord::get_db_block]
-  set macro [$block findInst u_residual_store.u_ram.u_macro]
-  set flop [lindex [capture_flops $macro 1] 0]
-  set clock_pin [[$block findInst $flop] findITerm CLK]
-  set sram_net [[$macro findITerm clk1] getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1] bad_capture_delay]
-  lassign [$clock_pin getAvgXY] found x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  [$delay findITerm A] connect $sram_net
-  set delay_net [odb::dbNet_create $block bad_capture_net]
-  [$delay findITerm X] connect $delay_net
-  $clock_pin disconnect
-  $clock_pin connect $delay_net
-  puts "bad input: $flop clocked from [$macro getName]/clk1 through a delay cell"
-}
-
 set captures {}
 if {"clk_core" in $clocks} {
-  puts [format "%-42s %4s %5s %8s %8s %8s %8s %8s %8s  %s" macro port flops sram latest lead hold credit slack "worst register"]
+  puts [format "%-42s %4s %5s %8s %8s %8s %8s %8s %8s %8s  %s" macro port flops sram gate latest lead hold credit slack "worst register"]
   foreach macro [[ord::get_db_block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     foreach port {0 1} {
@@ -334,8 +524,15 @@ if {"clk_core" in $clocks} {
       set latest [tcl::mathfunc::max {*}[lmap flop $flops {latency [get_pins $flop/CLK]}]]
       lassign $worst slack flop late hold credit
       set lead [expr {[latency $sram_pin] - $latest}]
-      puts [format "%-42s %4s %5d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $name $port [llength $flops] \
-        [latency $sram_pin] $latest $lead $hold $credit $slack $flop]
+
+      # A port gate's delay, from its CLK to the SRAM pin
+      set gate -
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $sram_pin] -filter "direction==output"]]
+      if {[string match *dlclkp* [get_property $driver ref_name]]} {
+        set gate [format %.3f [expr {[latency $sram_pin] - [latency [get_pins [get_full_name $driver]/CLK]]}]]
+      }
+      puts [format "%-42s %4s %5d %8.3f %8s %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $name $port [llength $flops] \
+        [latency $sram_pin] $gate $latest $lead $hold $credit $slack $flop]
       check [expr {$slack >= 0.0}] \
         "$name dout$port: $flop takes its edge [format %.3f [expr {-$slack}]] ns too late for a read with no output hold"
     }
@@ -393,4 +590,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "PASS $corner: insertion, spread, schedule and clock-pin slew within limits"
+puts "PASS $corner: insertion, spread, schedule, read capture, clock slew and gates within limits"
