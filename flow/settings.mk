@@ -86,6 +86,10 @@ export CTS_EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openr
 export CLOCK_SCHEDULE = constraints/clock_schedule.csv
 export CLOCK_BASE_LATENCY = 2.50
 export CLOCK_CAPTURE_MARGIN = 0.20
+# A gated SRAM pin trails its capture registers by this much more at ss,
+# because the port gate shrinks about 2.9 times from ss to ff against 2.3
+# for the pad cells. The capture registers aim earlier by as much.
+export CLOCK_GATE_CAPTURE_MARGIN = 0.10
 # Read-back registers of clk_cfg stand this far ahead of the register target.
 export CLOCK_OTHER_CAPTURE_LEAD = 0.20
 export CLOCK_PAD_MASTERS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 \

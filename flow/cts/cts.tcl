@@ -17,6 +17,7 @@ set routing_allowance 0.08
 set tolerance 0.05
 set pad_margin 0.25
 set capture_margin $::env(CLOCK_CAPTURE_MARGIN)
+set gate_capture_margin $::env(CLOCK_GATE_CAPTURE_MARGIN)
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 set trunk_span 2200.0
 set sinks_per_tap 400
@@ -59,6 +60,10 @@ proc sink_iterms {net} {
     if {![$iterm isInputSignal]} continue
     set iterm
   }
+}
+
+proc is_gate {inst} {
+  string match *dlclkp* [[$inst getMaster] getName]
 }
 
 proc place_cell {inst x y} {
@@ -151,15 +156,20 @@ proc bisect {iterms size {span Inf}} {
 # its leaves, which costs two or three stages more at ss. The top level
 # stands together at the end of the trunk, so that the trunk sees no long
 # wire beyond it and the region's wire is shared by the top-level buffers.
-proc build_tree {net name top_x top_y} {
+# A tree without a top point, such as a bank's, keeps every node amid its
+# sinks. A bank gate's clock pin is left on the net for a later step.
+proc build_tree {net name {top_point {}}} {
   set master [[ord::get_db] findMaster $::trunk_master]
-  set loads [sink_iterms $net]
+  set loads [lmap iterm [sink_iterms $net] {
+    if {[is_gate [$iterm getInst]]} continue
+    set iterm
+  }]
   set fanout $::leaf_fanout
   set span $::leaf_span
   set level 0
-  while {$level == 0 || ($level == 1 && [llength $loads] > 1) || [llength $loads] > $::root_fanout} {
+  while {$level == 0 || ([llength $top_point] && $level == 1 && [llength $loads] > 1) || [llength $loads] > $::root_fanout} {
     set clusters [bisect $loads $fanout $span]
-    set top [expr {$level > 0 && [llength $clusters] <= $::root_fanout}]
+    set top [expr {[llength $top_point] && $level > 0 && [llength $clusters] <= $::root_fanout}]
     if {$top} {
       set clusters [bisect $loads [expr {int(ceil([llength $loads] / double($::root_fanout)))}]]
     }
@@ -167,8 +177,7 @@ proc build_tree {net name top_x top_y} {
     set index 0
     foreach cluster $clusters {
       if {$top} {
-        set x $top_x
-        set y $top_y
+        lassign $top_point x y
       } else {
         lassign [centroid $cluster] x y
       }
@@ -190,6 +199,7 @@ proc build_tree {net name top_x top_y} {
     set span [expr {$level == 0 ? $::node_span : "Inf"}]
     incr level
   }
+  return $level
 }
 
 # SCHEDULE
@@ -218,9 +228,13 @@ dict for {group entry} $groups {
 # The registers that capture a port's read data stand at the macro edge and
 # hang from the same branch, where they share the clock, so only the end of
 # the branch lies between them and the SRAM pin.
+# A port's clock gate stands at the end of its branch, after the capture
+# taps, and its output drives the SRAM pin alone. The branch then ends at
+# the gate's clock pin, and the gate keeps its output net to the pin.
 source flow/cts/capture.tcl
 set detached {}
 set other_captures {}
+set port_gates {}
 dict for {group entry} $groups {
   lassign $entry planned pins
   foreach pin $pins {
@@ -229,10 +243,20 @@ dict for {group entry} $groups {
     if {![$macro isBlock]} continue
     set net [$iterm getNet]
     set source [driver_of $net]
+    set gate {}
+    set end $iterm
+    if {[is_gate [$source getInst]]} {
+      set gate [$source getInst]
+      set end [$gate findITerm CLK]
+      set net [$end getNet]
+      set source [driver_of $net]
+      dict set port_gates [$gate getName] 1
+    }
     set key [list $group [get_full_name $pin]]
     dict set detached $key source [list [[$source getInst] getName] [[$source getMTerm] getName]]
     dict set detached $key planned $planned
     dict set detached $key sink [list [$macro getName] [[$iterm getMTerm] getName]]
+    dict set detached $key gate [expr {$gate eq "" ? "" : [$gate getName]}]
     set captures {}
     set flops [capture_flops $macro [string index [[$iterm getMTerm] getName] end]]
     if {$flops ne "unused"} {
@@ -247,7 +271,7 @@ dict for {group entry} $groups {
       }
     }
     dict set detached $key captures $captures
-    $iterm disconnect
+    $end disconnect
   }
 }
 
@@ -263,34 +287,65 @@ foreach clock {clk_core clk_cfg clk_rx} {
 }
 
 # Each tree hangs from a trunk that runs from its root to the centre of its
-# sinks, where the tree's top level stands.
+# sinks, where the tree's top level stands. Bank gates among the sinks stay
+# on the trunk's end for now, and count for no latency.
 set leaves {}
-proc hang_tree {clock root sinks name} {
+proc hang_tree {clock root sinks name {final 0}} {
   lassign [centroid $sinks] x y
   foreach iterm $sinks {
     $iterm disconnect
   }
-  set net [trunk $root $x $y $name]
+  set net [trunk $root $x $y $name $final]
   foreach iterm $sinks {
     $iterm connect $net
   }
   set last [[[driver_of $net] getInst] findITerm A]
-  dict set ::leaves [$net getName] [list $clock $x $y [lmap iterm $sinks {sta::db_to_sta_pin $iterm}] $last]
+  set pins [lmap iterm $sinks {
+    if {[is_gate [$iterm getInst]]} continue
+    sta::db_to_sta_pin $iterm
+  }]
+  dict set ::leaves [$net getName] [list $clock $x $y $pins $last]
 }
 
 # CLOCK GATES
-# A gate stands beside its multiplexer, so that it gets a sharp edge and
-# drives only the first buffer of its trunk.
+# A root gate, one of the top level, stands beside its multiplexer, so that
+# it gets a sharp edge and drives only the first buffer of its trunk.
+# A bank gate stands at its bank, which hangs from it alone through leaves
+# of its own. Its clock pin joins the sinks of its domain, and takes its
+# place in the tree once the trees stand.
 set index 0
+set bank_gates {}
 foreach inst [$block getInsts] {
-  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+  if {![is_gate $inst] || [dict exists $port_gates [$inst getName]]} {
     continue
   }
   set gate_out [[$inst findITerm GCLK] getNet]
-  lassign [centre [driver_of [[$inst findITerm CLK] getNet]]] x y
+  if {[regexp {^[^.]+\.u_cell$} [$inst getName]]} {
+    lassign [centre [driver_of [[$inst findITerm CLK] getNet]]] x y
+    place_cell $inst $x $y
+    hang_tree clk_core $gate_out [sink_iterms $gate_out] gate_trunk_$index
+    incr index
+    continue
+  }
+  set sinks [sink_iterms $gate_out]
+  lassign [centroid $sinks] x y
   place_cell $inst $x $y
-  hang_tree clk_core $gate_out [sink_iterms $gate_out] gate_trunk_$index
-  incr index
+  set tree bank_tree[dict size $bank_gates]
+  set level [build_tree $gate_out $tree]
+
+  # The gate drives a single strong buffer beside it, whose wire reaches
+  # the bank's leaves wherever placement has spread them.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] ${tree}_L${level}_0]
+  place_cell $buffer $x $y
+  set output [odb::dbNet_create $block ${tree}_L${level}_0_net]
+  $output setSigType CLOCK
+  foreach iterm [sink_iterms $gate_out] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $gate_out
+  [$buffer findITerm X] connect $output
+  dict set bank_gates [$inst getName] [lmap iterm $sinks {sta::db_to_sta_pin $iterm}]
 }
 
 # CAPTURE OF ANOTHER CLOCK
@@ -314,32 +369,41 @@ dict for {clock root} $roots {
 
 # REGIONS
 # The other sinks of a domain are split into regions, each with its own trunk.
+# A region with bank gates gets a repeater at its trunk's end, so that its
+# pad cells stand there and the gates can take the trunk ahead of them.
 dict for {clock root} $roots {
   set sinks [lmap iterm [sink_iterms $root] {
     set inst [$iterm getInst]
-    if {[$inst isBlock] || [string match *dlclkp* [[$inst getMaster] getName]] || [string match capture_trunk_* [$inst getName]]} continue
+    if {[$inst isBlock] || [string match capture_trunk_* [$inst getName]]} continue
+    if {[is_gate $inst] && ![dict exists $bank_gates [$inst getName]]} continue
     set iterm
   }]
   set count [expr {max(1, int(round([llength $sinks] / double($sinks_per_tap))))}]
   set index 0
   foreach region [regions $sinks $count] {
-    hang_tree $clock $root $region ${clock}_trunk_$index
+    set gated [llength [lmap iterm $region {
+      if {![is_gate [$iterm getInst]]} continue
+      set iterm
+    }]]
+    hang_tree $clock $root $region ${clock}_trunk_$index [expr {$gated > 0}]
     incr index
   }
 }
 
 # TREES
 set index 0
+set tree_names {}
 dict for {net entry} $leaves {
   lassign $entry clock x y
-  build_tree [$block findNet $net] ${clock}_tree$index $x $y
+  build_tree [$block findNet $net] ${clock}_tree$index [list $x $y]
+  dict set tree_names $net ${clock}_tree$index
   incr index
 }
 
 # SRAM BRANCHES
-# Each SRAM clock pin gets a trunk from its old source, ending in a buffer of
-# its own at the pin. Pins on the multiplexer share one root buffer beside
-# it, so that they add a single load there.
+# Each SRAM clock pin gets a trunk from its old source, ending in its port's
+# gate, or in a buffer of its own, at the pin. Pins on the multiplexer share
+# one root buffer beside it, so that they add a single load there.
 set sram_root {}
 set branches {}
 set index 0
@@ -363,8 +427,16 @@ dict for {key entry} $detached {
   lassign [dict get $entry sink] sink_name sink_pin
   set sink [[$block findInst $sink_name] findITerm $sink_pin]
   lassign [centre $sink] x y
-  $sink connect [trunk $net $x $y branch_$index 1]
-  set end [[[driver_of [$sink getNet]] getInst] findITerm A]
+  set gate [dict get $entry gate]
+  if {$gate eq ""} {
+    $sink connect [trunk $net $x $y branch_$index 1]
+    set end [[[driver_of [$sink getNet]] getInst] findITerm A]
+  } else {
+    set gate [$block findInst $gate]
+    place_cell $gate $x $y
+    set end [$gate findITerm CLK]
+    $end connect [trunk $net $x $y branch_$index]
+  }
   set captures [lmap flop [dict get $entry captures] {[$block findInst $flop] findITerm CLK}]
   set leaf 0
   foreach cluster [expr {[llength $captures] ? [bisect $captures $leaf_fanout $leaf_span] : {}}] {
@@ -471,6 +543,77 @@ dict for {net entry} $leaves {
     lappend core_means [llength $pins] [pad $net $input $pins $core_target]
   }
 }
+
+# BANK GATES
+# A bank gate's clock pin leads its bank by the gate and the bank's own
+# tree, so it hangs higher in its region's tree than a register does. Once
+# the regions are padded, each gate tries the nearest buffer of every level
+# of its region's tree, the trunk's end and the trunk ahead of the region's
+# pads, from the lowest up, and stays on the first that brings its bank no
+# later than the target, or else on the trunk. Pad cells ahead of the gate
+# close the rest.
+set level_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.+_tree\d+)_L(\d+)_\d+$} [$inst getName] -> tree level]} {
+    dict lappend level_buffers [list $tree $level] $inst
+  }
+}
+
+set gate_index 0
+dict for {net entry} $leaves {
+  set end_net [$block findNet $net]
+  set gates [lmap iterm [sink_iterms $end_net] {
+    if {![is_gate [$iterm getInst]]} continue
+    set iterm
+  }]
+  if {![llength $gates]} continue
+
+  # The trunk ahead of the region's pads
+  set trunk_net [[lindex $entry 4] getNet]
+  while {[string match *_pad* [[set driver [[driver_of $trunk_net] getInst]] getName]]} {
+    set trunk_net [[$driver findITerm A] getNet]
+  }
+
+  set tree [dict get $tree_names $net]
+  set levels [lsort -integer -unique [lmap key [dict keys $level_buffers] {
+    if {[lindex $key 0] ne $tree} continue
+    lindex $key 1
+  }]]
+  foreach gate_pin $gates {
+    set gate [$gate_pin getInst]
+    set bank [dict get $bank_gates [$gate getName]]
+    lassign [centre $gate_pin] gx gy
+    set candidates {}
+    foreach level $levels {
+      set nearest {}
+      set nearest_distance Inf
+      foreach buffer [dict get $level_buffers [list $tree $level]] {
+        lassign [centre [$buffer findITerm X]] bx by
+        set distance [expr {abs($bx - $gx) + abs($by - $gy)}]
+        if {$distance < $nearest_distance} {
+          set nearest $buffer
+          set nearest_distance $distance
+        }
+      }
+      lappend candidates [[$nearest findITerm X] getNet]
+    }
+    lappend candidates $end_net
+    if {$trunk_net ne $end_net} {
+      lappend candidates $trunk_net
+    }
+    foreach candidate $candidates {
+      $gate_pin disconnect
+      $gate_pin connect $candidate
+      estimate_parasitics -placement
+      set mean [mean_latency $bank]
+      if {$mean <= $core_target + $tolerance} break
+    }
+    puts [format "%s: on %s, mean %.3f ns" [$gate getName] [$candidate getName] $mean]
+    lappend core_means [llength $bank] [pad bank_gate_$gate_index $gate_pin $bank $core_target]
+    incr gate_index
+  }
+}
+
 set weighted 0.0
 set total 0
 foreach {count mean} $core_means {
@@ -495,21 +638,28 @@ dict for {net entry} $leaves {
 # the branch's last repeater, which delays the SRAM pin with them. The read
 # data's hold after the rising edge is not measured, so the SRAM pin then
 # comes no earlier than the latest register that captures its data, with a
-# margin for routing and hold. Branches aim low here, since the post-route
+# margin for routing and hold. A port gate shrinks more from ss to ff than
+# the pad cells, so behind a gate the margin is wider, and the capture
+# registers aim earlier by the difference to keep the pin on its schedule.
+# Branches and their capture registers aim low here, since the post-route
 # trim can add delay to a branch but not take a pad cell out, and every
 # branch keeps one pad cell for the trim to size.
 set branch_allowance 0.2
+set capture_allowance 0.05
 foreach {index end sink planned group name captures} $branches {
+  set gated [is_gate [$end getInst]]
+  set margin [expr {$gated ? $capture_margin + $gate_capture_margin : $capture_margin}]
   if {[llength $captures]} {
     set repeater [[driver_of [$end getNet]] getInst]
-    pad branch_${index}_capture [$repeater findITerm A] [lmap iterm $captures {sta::db_to_sta_pin $iterm}] $core_target
+    set target [expr {$core_target - $capture_allowance - ($gated ? $gate_capture_margin : 0.0)}]
+    pad branch_${index}_capture [$repeater findITerm A] [lmap iterm $captures {sta::db_to_sta_pin $iterm}] $target
   }
   set target $planned
   set port [string index [[$sink getMTerm] getName] end]
   set flops [capture_flops [$sink getInst] $port]
   if {$flops ne "unused" && [llength $flops]} {
     set latest [tcl::mathfunc::max {*}[lmap flop $flops {latency [get_pins $flop/CLK]}]]
-    set target [expr {max($target, $latest + $capture_margin)}]
+    set target [expr {max($target, $latest + $margin)}]
   }
   set target [expr {$target - $branch_allowance}]
   puts [format "branch_%d: %s %s target %.3f" $index $group $name $target]

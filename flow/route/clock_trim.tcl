@@ -4,7 +4,9 @@
 # master that brings its sinks closest to their target.
 # Register trees aim at the planned register latency. An SRAM clock pin aims
 # at its planned latency, and never earlier than the latest register that
-# captures its read data plus a margin that holds at every corner.
+# captures its read data plus a margin that holds at every corner. Behind a
+# port gate that margin is wider, and the capture registers aim earlier by
+# the difference, since the gate shrinks more from ss to ff than the pads.
 source flow/cts/capture.tcl
 
 source flow/cts/latency.tcl
@@ -12,6 +14,7 @@ set slow_scene [lindex $::env(CORNERS) 0]
 set trim_masters $::env(CLOCK_TRIM_MASTERS)
 set trim_base $::env(CLOCK_BASE_LATENCY)
 set trim_capture_margin $::env(CLOCK_CAPTURE_MARGIN)
+set trim_gate_margin $::env(CLOCK_GATE_CAPTURE_MARGIN)
 
 proc trim_mean {pins} {
   mean_latency $pins 60
@@ -21,7 +24,11 @@ proc is_clock_buffer {inst} {
   string match -nocase *clk*buf* [[$inst getMaster] getName]
 }
 
-# Clock pins below a cell, through clock buffers
+proc is_gate {inst} {
+  string match *dlclkp* [[$inst getMaster] getName]
+}
+
+# Clock pins below a cell, through clock buffers and clock gates
 proc clock_sinks {inst} {
   set pins {}
   set front [list [[$inst findITerm X] getNet]]
@@ -33,6 +40,8 @@ proc clock_sinks {inst} {
         set load [$iterm getInst]
         if {![$load isBlock] && [is_clock_buffer $load]} {
           lappend next [[$load findITerm X] getNet]
+        } elseif {![$load isBlock] && [is_gate $load] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend next [[$load findITerm GCLK] getNet]
         } else {
           lappend pins [sta::db_to_sta_pin $iterm]
         }
@@ -41,6 +50,15 @@ proc clock_sinks {inst} {
     set front $next
   }
   return $pins
+}
+
+proc pin_driver {pin} {
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # SRAM targets from the schedule
@@ -105,7 +123,8 @@ foreach inst [$block getInsts] {
 }
 
 # Register chains go first, so that an SRAM pin is trimmed against the final
-# latency of the registers that capture its read data.
+# latency of the registers that capture its read data. A bank gate's pads
+# come after the trunks' pads, since a gate may hang below them.
 set register_chains {}
 set sram_chains {}
 foreach cell $chains {
@@ -116,42 +135,60 @@ foreach cell $chains {
     lappend register_chains $cell
   }
 }
-set chains [concat $register_chains $sram_chains]
+set bank_chains [lmap cell $register_chains {
+  if {![string match bank_gate_* [$cell getName]]} continue
+  set cell
+}]
+set register_chains [lmap cell $register_chains {
+  if {[string match bank_gate_* [$cell getName]]} continue
+  set cell
+}]
+set chains [concat $register_chains $bank_chains $sram_chains]
 
-# An SRAM branch also trims its end buffer, which drives only the SRAM pin,
-# in smaller steps than the pad cells give.
+# An SRAM branch without a port gate also trims its end buffer, which drives
+# only the SRAM pin, in smaller steps than the pad cells give.
 set trim_log {}
 foreach cell $chains {
   set sinks [clock_sinks $cell]
   set sink_names [lmap pin $sinks {get_full_name $pin}]
   set low -Inf
+  set sram 0
   set end {}
   set ends [list $cell]
   set end_masters {{}}
   if {[llength $sinks] == 1 && [dict exists $planned_sram [lindex $sink_names 0]]} {
+    set sram 1
     set target [dict get $planned_sram [lindex $sink_names 0]]
     set iterm [sta::sta_to_db_pin [lindex $sinks 0]]
+    set driver [pin_driver [lindex $sinks 0]]
+    set margin [expr {[is_gate $driver] ? $trim_capture_margin + $trim_gate_margin : $trim_capture_margin}]
     set flops [capture_flops [$iterm getInst] [string index [[$iterm getMTerm] getName] end]]
     if {$flops ne "unused" && [llength $flops]} {
       set latest [tcl::mathfunc::max {*}[lmap flop $flops {latency [get_pins $flop/CLK]}]]
-      set low [expr {$latest + $trim_capture_margin}]
+      set low [expr {$latest + $margin}]
       set target [expr {max($target, $low)}]
     }
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set end [$other getInst]
-      }
+
+    # A port gate stays as it is, and its pads alone are trimmed.
+    if {![is_gate $driver]} {
+      set end $driver
+      lappend ends $end
+      set end_masters $::env(CLOCK_END_MASTERS)
     }
-    lappend ends $end
-    set end_masters $::env(CLOCK_END_MASTERS)
   } else {
+    set gated 0
     set sinks [lmap pin $sinks {
-      if {[dict exists $planned_sram [get_full_name $pin]]} continue
+      if {[dict exists $planned_sram [get_full_name $pin]]} {
+        set gated [expr {$gated || [is_gate [pin_driver $pin]]}]
+        continue
+      }
       set pin
     }]
     set target $trim_base
     if {[string match capture_trunk_* [$cell getName]]} {
       set target [expr {$trim_base - $::env(CLOCK_OTHER_CAPTURE_LEAD)}]
+    } elseif {$gated} {
+      set target [expr {$trim_base - $trim_gate_margin}]
     }
   }
   foreach inst $ends {
@@ -195,7 +232,7 @@ foreach cell $chains {
   # choice below that floor, and the second and the end buffer close the gap.
   set floor [expr {max($low, $target - 0.1)}]
   set under [list $original -Inf]
-  if {$end ne "" && ([lindex $best 1] < $floor || [lindex $best 1] > $target + 0.1)} {
+  if {$sram && ([lindex $best 1] < $floor || [lindex $best 1] > $target + 0.1)} {
     foreach master $trim_masters {
       $cell swapMaster [[ord::get_db] findMaster $master]
       set value [trim_mean $sinks]
