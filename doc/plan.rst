@@ -578,10 +578,10 @@ The estimator and the trellis take ``clk_core`` through clock gates (``u_cg_esti
 
 Every ``clk_core`` sink sees 2.0 to 3.2 ns of insertion delay at ss, unscheduled sinks stay within 0.6 ns of each other, and two sink groups are scheduled, each within 0.2 ns of its planned latency:
 
-- ``sram_clk``, the clock pins of all eight SRAMs, planned at 2.75 ns, about 0.2 ns after the registers. SRAM read data follows the falling edge and is registered at once, at the next rising edge, in registers that stand at the macro's edge beside its data pins (for the sample banks one register per bank, with the bank select after the registers). How long the macro holds its read data after its next rising edge has not been measured, so every register that captures read data must take that edge before the SRAM does. Each such register is clocked from its SRAM's own branch, ahead of the branch's last delay cells, and its clock must lead the SRAM pin by at least its hold requirement plus the 0.05 ns hold uncertainty, at ss, tt and ff with the 5% derates, crediting only the common part of the two paths. A read with no output hold then still meets hold. The read port's clock aims at its latest capture register plus 0.2 ns at ss, which keeps that lead at ff. The coefficient SRAM's register port is read by ``clk_cfg`` registers, which also stand at the macro. They share no clock path with the SRAM pin, so nothing is credited between the two, and they hang from a ``clk_cfg`` trunk of their own 0.2 ns ahead of the register target, with the SRAM pin following them in the same way.
+- ``sram_clk``, the clock pins of all eight SRAMs, planned at 2.75 ns, about 0.2 ns after the registers. SRAM read data follows the falling edge and is registered at once, at the next rising edge, in registers that stand at the macro's edge beside its data pins (for the sample banks one register per bank, with the bank select after the registers). How long the macro holds its read data after its next rising edge has not been measured, so every register that captures read data must take that edge before the SRAM does. Each such register is clocked from its SRAM's own branch, ahead of the branch's last delay cells, and its clock must lead the SRAM pin by at least its hold requirement plus the 0.05 ns hold uncertainty, at ss, tt and ff with the 5% derates, crediting only the common part of the two paths. A read with no output hold then still meets hold. Each SRAM pin is clocked through its port's gate, which ends the branch after the capture registers' taps. The gate shrinks about 2.9 times from ss to ff against 2.3 for the pad cells (design review, P5), so a lead that a pad of the same delay keeps at ff is partly lost. The read port's clock therefore aims at its latest capture register plus 0.3 ns at ss, where 0.2 ns kept the lead without the gate, and its capture registers aim 0.1 ns ahead of the register target (2.40 ns), so that the pin stays on its schedule. On the routed layout of commit 9a9743d (``make route`` and ``make clock-report``) the gates take 0.30 to 0.31 ns from their clock pin to the SRAM pin at ss and 0.09 ns at ff, and the worst capture register leads its SRAM pin by its hold requirement plus 0.052 ns at ff, where the layout of 0e8c53a without port gates kept 0.019 ns. The coefficient SRAM's register port is read by ``clk_cfg`` registers, which also stand at the macro. They share no clock path with the SRAM pin, so nothing is credited between the two, and they hang from a ``clk_cfg`` trunk of their own 0.2 ns ahead of the register target, with the SRAM pin following them in the same way.
 - ``trellis_acs``, the path-metric registers, planned at 2.60 ns. The add-compare-select loop runs from path metric to path metric and closes in one cycle within the group, so no offset is taken, and none could shorten the loop. The group stays where the trellis tree puts it.
 
-The schedule is a committed table of group, instance pattern and planned latency at ss. ``clk_cfg``, ``clk_rx`` and ``scan_clk`` stay under 3.2 ns, and ``clk_cfg`` within 0.3 ns of the ``clk_core`` mean.
+The schedule is a committed table of group, instance pattern and planned latency at ss. ``clk_cfg``, ``clk_rx`` and ``scan_clk`` stay under 3.2 ns, and ``clk_cfg`` within 0.3 ns of the ``clk_core`` mean. Both SDCs hold every clock path to 0.9 ns of slew, tighter than the 1.0 ns of data, because a slow edge costs short-circuit power in every cell of the tree. The clock report reads the slew at every pin of each tree, gates included, in both modes at ss, tt and ff.
 
 Clock tree
 ^^^^^^^^^^
@@ -589,15 +589,16 @@ Clock tree
 The three functional clocks leave their multiplexers beside the south clock ports, about 1,000 um from the centre of the core and up to 2,200 um from the furthest register. We build the trees ourselves, because the stock builder balances gated and free branches coarsely and spends two or three stages more on its H-tree at ss. The structure follows from the slow corner's figures for a ``clkbuf_16``:
 
 - A stage costs 0.3 to 0.8 ns, most of it for the wire that it drives. Trunks get a repeater every 2,200 um, so that the trellis trunk (about 2,100 um from its gate) is a single stage, which took 0.2 ns off the slowest tree. At the slow corner's extracted 0.2 fF per um on met3 and met4 such a stage drives about 0.45 pF. Met1 and met2 have five times the resistance, and a 2,000 um trunk routed 1,640 um on met2 reached 1.4 ns of slew, so trunks, branches and the upper tree levels are held to met3 and met4.
-- Each clock gate stands beside its multiplexer, so that it gets a sharp edge and drives only the first buffer of its trunk. The gated estimator (6,319 registers) and trellis (1,086) trees hang from their own trunks. Splitting them into regions of their own, and fewer or more tree levels, made them slower on the placement estimate.
+- The two root gates, ``u_cg_estimator`` and ``u_cg_trellis``, stand beside their multiplexer, so that each gets a sharp edge and drives only the first buffer of its trunk. The gated estimator (6,319 registers) and trellis (1,086) trees hang from their own trunks. Splitting them into regions of their own, and fewer or more tree levels, made them slower on the placement estimate.
 - The other sinks of each domain are split into regions of about 400 registers, each with a trunk from the multiplexer to the region's centre.
 - At the end of each trunk the tree's top level stands together, each of its buffers driving one wire into its part of the region, then up to 12 buffers a node within 500 um, then leaves of up to 20 registers within 200 um, which keeps every clock pin under 150 ps of slew at typical.
 - Trees are padded at the input of their trunk's last buffer with delay cells, so that a strong buffer always drives the wire beyond them, up to 0.25 ns below the slowest tree on the placement estimate, since the pad cells come out slower on the routed layout. ``clk_cfg`` and ``clk_rx`` follow the ``clk_core`` mean, so that in shift, where ``scan_clk`` drives every tree, no port register arrives early.
 - In shift the ``scan_clk`` port's buffer, which the sign-off needs between a port and logic, adds its delay to every sink. It stands beside the three multiplexers and is a ``buf_12``, which gives the earliest arrival at them of the kit's buffers (about 0.21 ns over the functional path at ss).
-- Each SRAM clock pin gets a branch of its own from its old source, ending in a buffer at the pin. The registers that capture the port's read data hang from leaves of the same branch, ahead of the branch's delay cells, and a pad ahead of the branch's last repeater brings them to the register target. The SRAM path is padded after them and always keeps one pad cell.
-- The pad cells are chosen on the placement's wire estimate. The post-route ECO trims them on the extracted parasitics at ss, register chains first and SRAM branches last: every pad of a chain, and each SRAM branch's end buffer, takes the master that brings its sinks closest to their target (2.50 ns for registers, the schedule for SRAM pins, never below a read port's capture bound), and a branch that no choice can place between its capture bound and 0.1 ns past its target gets a second pad cell.
+- Each SRAM clock pin gets a branch of its own from its old source, ending at the clock pin of its port's gate, which stands at the macro pin and drives it alone. The registers that capture the port's read data hang from leaves of the same branch, ahead of the branch's delay cells and the gate, and a pad ahead of the branch's last repeater brings them to their target. The SRAM path is padded after them and always keeps one pad cell. The gate takes the place of the buffer that ended the branch before release 2.0.
+- A bank gate stands amid its bank and drives one ``clkbuf_16`` beside it, whose wire reaches the bank's leaves of up to 20 registers. The bank hangs from the gate alone, and the gate hangs from the ungated tree of its region. A region with bank gates gets a repeater at its trunk's end with the region's pads ahead of it, so that a gate can take the trunk before those pads. Once the regions are padded, each gate tries the nearest buffer of every level of its region's tree, the trunk's end and the trunk ahead of the pads, from the lowest up, and stays on the first that brings its bank no later than the target. Pad cells ahead of the gate close the rest.
+- The pad cells are chosen on the placement's wire estimate, and the branches and capture registers aim 0.2 and 0.05 ns low there. The post-route ECO trims them on the extracted parasitics at ss, register chains first, then the bank gates and the SRAM branches last: every pad of a chain, and the end buffer of a branch without a gate, takes the master that brings its sinks closest to their target (2.50 ns for registers, 2.40 ns for capture registers behind a gate, the schedule for SRAM pins, never below a read port's capture bound), and a branch that no choice can place between its capture bound and 0.1 ns past its target gets a second pad cell.
 
-The slowest trees set the register mean. They are the two gated trees, each with its multiplexer, gate, trunk and two or three tree levels and no pad.
+The slowest trees set the register mean. They are the two root-gated trees, each with its multiplexer, gate, trunk and two or three tree levels and no pad. A bank gate adds its own delay to its bank, 0.31 to 0.53 ns at ss, so a bank whose registers placement spreads over hundreds of microns comes late even on the trunk ahead of its region's pads. On the routed layout of commit 9a9743d (``make route`` and ``make clock-report``) the latest bank is the formatter's header staging, 40 registers over about 1,100 um, at 2.74 to 2.81 ns, where the estimator's tree reaches 2.84 ns.
 
 Floorplan
 ---------
