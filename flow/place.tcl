@@ -69,7 +69,8 @@ puts [exec python3 flow/spares.py --def $spare_def --floorplan $::env(FLOORPLAN_
   --flop-cover-um $::env(SPARE_FLOP_COVER_UM) --keepout-um $::env(SPARE_READ_KEEPOUT_UM) \
   --corridor-um $::env(SPARE_CORRIDOR_UM) \
   --control-cover-um $::env(SPARE_CONTROL_COVER_UM) --control {*}$::env(SPARE_CONTROL) \
-  --control-groups $::env(SPARE_CONTROL_GROUPS) --out $spare_groups]
+  --control-groups $::env(SPARE_CONTROL_GROUPS) --second-cover {*}$::env(SPARE_SECOND_COVER) \
+  --lef $::env(CELL_LEF) {*}$::env(MACRO_LEFS) --out $spare_groups]
 file delete $spare_def
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[lindex [$block getRows] 0] getSite]

@@ -125,6 +125,9 @@ export SPARE_CORRIDOR_UM = 300
 export SPARE_CONTROL = u_cfg_regs u_formatter u_ingest u_sequencer
 export SPARE_CONTROL_GROUPS = 1
 export SPARE_CONTROL_COVER_UM = 60
+# Revisions 0x02 and 0x03 took their spares beside the register block, so
+# every cell of these units has two groups and two flops within reach.
+export SPARE_SECOND_COVER = u_cfg_regs
 
 # REPAIR
 export SETUP_SLACK_MARGIN = 0.0

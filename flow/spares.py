@@ -12,14 +12,89 @@ import re
 import numpy as np
 
 BIN_UM = 10.0
+# The scan pins tie every register to its chain and to the scan_en tree,
+# which serve the whole block, so a unit's fan-in is not followed through them.
+SCAN_PINS = ("SCD", "SCE")
+
+
+def read_lef(paths):
+    """Class of every master, and (direction, use) of each of its pins."""
+    classes = {}
+    pins = {}
+    for path in paths:
+        master = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master, pin = words[1], None
+                    classes[master] = "CORE"
+                    pins[master] = {}
+                elif master is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    classes[master] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    pins[master][pin] = ["INPUT", "SIGNAL"]
+                elif words[0] in ("DIRECTION", "USE") and pin:
+                    pins[master][pin][words[0] == "USE"] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == master:
+                        master = None
+    return classes, pins
+
+
+def unit_cells(masters, connections, classes, pins, unit):
+    """The cells of a unit: those named after it, which synthesis leaves to its registers, and the gates that
+    feed them alone, back to registers, macros and ports."""
+    drivers = {}
+    loads = {}
+    for name, table in connections.items():
+        # An antenna diode is a load of no function.
+        if classes[masters[name]].startswith("CORE "):
+            continue
+        for pin, net in table.items():
+            direction = pins[masters[name]].get(pin, ("", ""))[0]
+            if direction == "OUTPUT":
+                drivers[net] = name
+            elif direction == "INPUT":
+                loads.setdefault(net, []).append(name)
+
+    def is_gate(name):
+        master = masters[name]
+        return classes[master] == "CORE" and all(use != "CLOCK" for _, use in pins[master].values())
+
+    members = {name for name in connections if name.startswith(unit + ".") and classes[masters[name]] == "CORE"}
+    pending = list(members)
+    while pending:
+        name = pending.pop()
+        for pin, net in connections[name].items():
+            direction, use = pins[masters[name]].get(pin, ("", ""))
+            if direction != "INPUT" or use == "CLOCK" or pin in SCAN_PINS or net not in drivers:
+                continue
+            driver = drivers[net]
+            if driver in members or not is_gate(driver):
+                continue
+            outputs = [other for other_pin, other in connections[driver].items()
+                       if pins[masters[driver]].get(other_pin, ("", ""))[0] == "OUTPUT"]
+            if all(load in members for other in outputs for load in loads.get(other, [])):
+                members.add(driver)
+                pending.append(driver)
+    return members
 
 
 def read_def(path, macro_names):
-    """Placed cells, and the cells that read an SRAM's data outputs."""
+    """Placed cells, the cells that read an SRAM's data outputs, and every cell's pins with their nets."""
     units = 1000.0
     cells = []
     pins_placed = []
     readers = set()
+    connections = {}
     section = None
     component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -47,7 +122,11 @@ def read_def(path, macro_names):
                     pins = [(i.replace("\\", ""), p) for i, p in connection.findall(net)]
                     if any(i in macro_names and p.startswith("dout") for i, p in pins):
                         readers.update(i for i, _ in pins if i not in macro_names)
-    return cells, pins_placed, readers
+                    name = net.split()[1]
+                    for instance, pin in pins:
+                        if instance != "PIN":
+                            connections.setdefault(instance, {})[pin] = name
+    return cells, pins_placed, readers, connections
 
 
 def diamond(radius_bins):
@@ -100,6 +179,9 @@ def main():
     parser.add_argument("--corridor-um", type=float, required=True, help="height of the clock corridor")
     parser.add_argument("--control", nargs="+", required=True)
     parser.add_argument("--control-groups", type=int, required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
+    parser.add_argument("--second-cover", nargs="*", default=[],
+                        help="units whose every cell gets a second group and a second flop in reach")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -108,7 +190,7 @@ def main():
     core = floorplan["core"]
     macros = [(m["x"], m["y"], m["x"] + m["width"], m["y"] + m["height"]) for m in floorplan["macros"]]
     macro_names = {m["name"] for m in floorplan["macros"]}
-    cells, pins, readers = read_def(args.def_file, macro_names)
+    cells, pins, readers, connections = read_def(args.def_file, macro_names)
     # Timing-driven placement leaves a few buffers over the macros, which
     # legalization moves out later, so they are left out of the cover. The
     # SRAM input drivers stand on the pins, just inside the macro edge.
@@ -228,6 +310,70 @@ def main():
         found, _ = cover(unit_counts * ~taken, allowed & ~taken, control_radius, limit=args.control_groups)
         print(f"extra groups at {unit}: {len(found)}")
         groups += found
+
+    # SECOND COVER
+    # Revisions in metal took the spares beside u_cfg_regs, so every cell of
+    # the units named gets a second group within the lattice reach and a
+    # second flop within the flop cover. Groups are added, and flops put into
+    # groups, one at a time where they lift the most cells that lack one.
+    if args.second_cover:
+        classes, lef_pins = read_lef(args.lef)
+        masters = {name: master for name, master, _, _ in cells}
+        for name, master in set(masters.items()):
+            if master not in classes:
+                raise SystemExit(f"cell {name}: {master} is in no LEF given")
+        members = set()
+        for unit in args.second_cover:
+            found = unit_cells(masters, connections, classes, lef_pins, unit)
+            if not found:
+                raise SystemExit(f"no cell of {unit} found")
+            members |= found
+        points = np.array([(x, y) for name, _, x, y in logic if name in members])
+
+        def lacking(centres, reach):
+            if len(centres) == 0:
+                return np.full(len(points), 2)
+            span = np.abs(points[:, None, 0] - centres[None, :, 0]) + np.abs(points[:, None, 1] - centres[None, :, 1])
+            return np.maximum(0, 2 - (span <= reach).sum(axis=1))
+
+        def best_bin(short, candidates, reach):
+            need = np.zeros((rows, cols))
+            for (x, y), count in zip(points, short):
+                need[to_bin(x, y)] += count
+            gain = np.where(candidates, spread(need, diamond(int(reach // BIN_UM))), -1)
+            row, col = np.unravel_index(np.argmax(gain), gain.shape)
+            return (int(row), int(col)) if gain[row, col] > 0 else None
+
+        added = 0
+        while True:
+            short = lacking(np.array([to_um(row, col) for row, col in groups]), reach)
+            if short.sum() == 0:
+                break
+            taken = np.zeros_like(allowed)
+            for row, col in groups:
+                taken[row, col] = True
+            found = best_bin(short, allowed & ~taken, reach)
+            if found is None:
+                raise SystemExit(f"{int((short > 0).sum())} cells of {' '.join(args.second_cover)} "
+                                 f"cannot get a second group within {reach:g} um")
+            groups.append(found)
+            added += 1
+        flops_added = 0
+        while True:
+            short = lacking(np.array([to_um(row, col) for row, col in flop_groups]), args.flop_cover_um)
+            if short.sum() == 0:
+                break
+            candidates = np.zeros_like(allowed)
+            for row, col in set(groups) - set(flop_groups):
+                candidates[row, col] = True
+            found = best_bin(short, candidates, args.flop_cover_um)
+            if found is None:
+                raise SystemExit(f"{int((short > 0).sum())} cells of {' '.join(args.second_cover)} "
+                                 f"cannot get a second flop within {args.flop_cover_um:g} um")
+            flop_groups.append(found)
+            flops_added += 1
+        print(f"second cover of {' '.join(args.second_cover)}, {len(points)} cells: {added} more groups, "
+              f"{flops_added} more groups with a flop")
     total = len(groups) * group_cells + len(flop_groups)
     print(f"spare cells without ties: {total}, {100.0 * total / len(logic):.2f}% of {len(logic)} logic cells")
 

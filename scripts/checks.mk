@@ -151,11 +151,12 @@ check-shift-capture-bad:
 # SPARE REACH
 # Reach is measured on the routed layout to every spare, which is what the
 # base layers hold, and reported beside it to the spares that the final
-# netlist leaves free. The free tracks around each group come from the global
-# router's own GCell figures of the layout.
+# netlist leaves free. The cells of the register block must also have a
+# second spare of each kind in reach. The free tracks around each group come
+# from the global router's own GCell figures of the layout.
 CHECK_GCELLS ?= $(REPORTS)/groute_gcells.txt
 SPARE_LIMITS = --lef $(CHECK_LEFS) --kinds $(SPARE_KINDS) --reach $(SPARE_REACH_UM) --flop-reach $(SPARE_FLOP_REACH_UM)
-SPARE_REACH = python3 $(CHECK_SCRIPTS)/spare_reach.py $(SPARE_LIMITS)
+SPARE_REACH = python3 $(CHECK_SCRIPTS)/spare_reach.py $(SPARE_LIMITS) --second-cover $(SPARE_SECOND_COVER)
 SPARE_LIST = python3 $(CHECK_SCRIPTS)/spare_list.py --lef $(CELL_LEF) --kinds $(SPARE_KINDS)
 
 # The kind whose spares the bad netlist puts to use, and the cell that the
@@ -167,17 +168,26 @@ check-spare-reach: $(CHECK_FINAL_DEF) $(CHECK_FINAL_NETLIST) $(MACRO_LEFS)
 	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECK_FINAL_NETLIST) --gcells $(CHECK_GCELLS)
 
 # The first copy of the layout lacks the group that alone reaches the most
-# logic cells, the second has met2 full in every GCell, and the third run has
-# no GCell figures. The first copy of the netlist wires every spare of one
-# kind near the middle of the die into the design, whose reach to the free
-# spares must then be reported beyond the limit, and the second lacks a
-# spare, which the spare list must refuse as well as a missing netlist.
+# logic cells, the second a group of the register block's second cover that
+# alone reaches no logic cell, so that only the second cover misses. The
+# third has met2 full in every GCell. One run has no GCell figures and
+# another names a unit with no cell. The first copy of the netlist wires
+# every spare of one kind near the middle of the die into the design, whose
+# reach to the free spares must then be reported beyond the limit, and the
+# second lacks a spare, which the spare list must refuse as well as a
+# missing netlist.
 check-spare-reach-bad: $(CHECK_FINAL_DEF) $(CHECK_FINAL_NETLIST) $(MACRO_LEFS)
 	mkdir -p $(CHECKS_DIR)/bad
 	python3 $(CHECK_CASES)/generate.py drop-spare-group $(CHECK_FINAL_DEF) $(CHECKS_DIR)/bad/spare_reach.def $(SPARE_LIMITS)
 	$(SPARE_REACH) --def $(CHECKS_DIR)/bad/spare_reach.def --netlist $(CHECK_FINAL_NETLIST) --gcells $(CHECK_GCELLS) \
 	  > $(CHECKS_DIR)/bad/spare_reach.log; rc=$$?; grep -v '^  group' $(CHECKS_DIR)/bad/spare_reach.log; \
 	  test $$rc -eq 1 && grep -q '^spare_reach_[a-z0-9]*_um [0-9.]* [0-9.]* FAIL$$' $(CHECKS_DIR)/bad/spare_reach.log
+	python3 $(CHECK_CASES)/generate.py drop-second-cover $(CHECK_FINAL_DEF) $(CHECKS_DIR)/bad/second_cover.def \
+	  --netlist $(CHECK_FINAL_NETLIST) $(SPARE_LIMITS) --second-cover $(SPARE_SECOND_COVER)
+	$(SPARE_REACH) --def $(CHECKS_DIR)/bad/second_cover.def --netlist $(CHECK_FINAL_NETLIST) --gcells $(CHECK_GCELLS) \
+	  > $(CHECKS_DIR)/bad/second_cover.log; rc=$$?; grep '_um ' $(CHECKS_DIR)/bad/second_cover.log; \
+	  test $$rc -eq 1 && grep -q '^spare_second_reach_[a-z0-9]*_um [0-9.]* [0-9.]* FAIL$$' $(CHECKS_DIR)/bad/second_cover.log && \
+	  ! grep -q '^spare_reach_[a-z0-9]*_um .* FAIL$$' $(CHECKS_DIR)/bad/second_cover.log
 	python3 $(CHECK_CASES)/generate.py fill-gcells $(CHECK_GCELLS) $(CHECKS_DIR)/bad/groute_gcells.txt met2
 	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECK_FINAL_NETLIST) --gcells $(CHECKS_DIR)/bad/groute_gcells.txt \
 	  > $(CHECKS_DIR)/bad/spare_tracks.log; rc=$$?; grep '^spare_free_tracks' $(CHECKS_DIR)/bad/spare_tracks.log; \
@@ -185,6 +195,8 @@ check-spare-reach-bad: $(CHECK_FINAL_DEF) $(CHECK_FINAL_NETLIST) $(MACRO_LEFS)
 	rm -f $(CHECKS_DIR)/bad/no_gcells.txt
 	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECK_FINAL_NETLIST) --gcells $(CHECKS_DIR)/bad/no_gcells.txt; \
 	  test $$? -eq 2
+	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECK_FINAL_NETLIST) --gcells $(CHECK_GCELLS) \
+	  --second-cover u_no_such_unit; test $$? -eq 2
 	python3 $(CHECK_CASES)/generate.py use-spares $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/bad/spares_used.v \
 	  --def $(CHECK_FINAL_DEF) --lef $(CHECK_LEFS) --kind $(SPARE_BAD_KIND) --reach $(SPARE_REACH_UM)
 	$(SPARE_REACH) --def $(CHECK_FINAL_DEF) --netlist $(CHECKS_DIR)/bad/spares_used.v --gcells $(CHECK_GCELLS) \

@@ -53,9 +53,56 @@ def loose_pins(cell, pins, low):
     return [name for name in names if pins.get(name) not in low]
 
 
+# UNITS
+# The scan pins tie every register to its chain and to the scan_en tree,
+# which serve the whole block, so a unit's fan-in is not followed through them.
+SCAN_PINS = ("SCD", "SCE")
+
+
+def unit_cells(design, pins, masters, unit):
+    """The cells of a unit: those named after it, which synthesis leaves to its registers, and the gates that
+    feed them alone, back to registers, macros and ports."""
+    cells = {name: (cell, connections) for cell, name, connections in design.instances}
+    drivers = {}
+    loads = defaultdict(list)
+    for cell, name, connections in design.instances:
+        # An antenna diode is a load of no function.
+        if masters[cell]["class"].startswith("CORE "):
+            continue
+        for pin, net in connections.items():
+            direction = pins[cell].get(pin, ("", ""))[0]
+            if direction == "OUTPUT":
+                drivers[net] = name
+            elif direction == "INPUT":
+                loads[net].append(name)
+
+    def is_gate(cell):
+        return is_logic(cell, masters[cell]) and all(use != "CLOCK" for _, use in pins[cell].values())
+
+    members = {name for name, (cell, _) in cells.items()
+               if name.startswith(unit + ".") and is_logic(cell, masters[cell])}
+    pending = list(members)
+    while pending:
+        cell, connections = cells[pending.pop()]
+        for pin, net in connections.items():
+            direction, use = pins[cell].get(pin, ("", ""))
+            if direction != "INPUT" or use == "CLOCK" or pin in SCAN_PINS or net not in drivers:
+                continue
+            driver = drivers[net]
+            driver_cell, driver_connections = cells[driver]
+            if driver in members or not is_gate(driver_cell):
+                continue
+            outputs = [other for other_pin, other in driver_connections.items()
+                       if pins[driver_cell].get(other_pin, ("", ""))[0] == "OUTPUT"]
+            if all(load in members for other in outputs for load in loads[other]):
+                members.add(driver)
+                pending.append(driver)
+    return members
+
+
 # USE
-def read_pins(paths, masters):
-    """Signal pins of the given masters with their LEF directions."""
+def read_pins(paths, masters, uses=False):
+    """Signal pins of the given masters with their LEF directions, or with (direction, use) pairs."""
     pins = {}
     for path in paths:
         try:
@@ -73,25 +120,32 @@ def read_pins(paths, masters):
                 direction = re.search(r"\bDIRECTION\s+(\w+)", pin.group(2))
                 if direction is None:
                     fail(f"{path}: pin {pin.group(1)} of {macro.group(1)} has no direction")
-                pins[macro.group(1)][pin.group(1)] = direction.group(1)
+                use = re.search(r"\bUSE\s+(\w+)", pin.group(2))
+                entry = (direction.group(1), use.group(1) if use else "SIGNAL") if uses else direction.group(1)
+                pins[macro.group(1)][pin.group(1)] = entry
     for master in sorted(set(masters) - set(pins)):
         fail(f"{master} is in no LEF given, so the direction of its pins is unknown")
     return pins
 
 
-def spare_use(path, spares, pins):
+def read_netlist(path):
+    try:
+        return Netlist(path)
+    except OSError as error:
+        fail(f"{path}: {error}")
+    except (IndexError, ValueError) as error:
+        fail(f"{path}: unparsable netlist ({error})")
+
+
+def spare_use(path, spares, pins, design=None):
     """For each spare and tie cell, the connections that make it used, none where it is free.
 
     A gate or flop is used when an input is on a net other than its group's
     tie net or its output drives anything, a tie cell when anything outside
     its group hangs on it.
     """
-    try:
-        design = Netlist(path)
-    except OSError as error:
-        fail(f"{path}: {error}")
-    except (IndexError, ValueError) as error:
-        fail(f"{path}: unparsable netlist ({error})")
+    if design is None:
+        design = read_netlist(path)
     cells = {name: (cell, connections) for cell, name, connections in design.instances}
     users = defaultdict(list)
     for _, name, connections in design.instances:
@@ -219,6 +273,19 @@ def nearest(cells, points):
     return distance, index
 
 
+def second_nearest(cells, points):
+    """Manhattan distance from each cell to its second nearest point, and that point's index."""
+    distance = np.empty(len(cells))
+    index = np.empty(len(cells), dtype=int)
+    for start in range(0, len(cells), CHUNK):
+        block = cells[start:start + CHUNK]
+        span = np.abs(block[:, None, 0] - points[None, :, 0]) + np.abs(block[:, None, 1] - points[None, :, 1])
+        order = np.argpartition(span, 1, axis=1)[:, 1]
+        index[start:start + CHUNK] = order
+        distance[start:start + CHUNK] = span[np.arange(len(block)), order]
+    return distance, index
+
+
 def sole_cover(cells, spares, kinds, limits, groups):
     """For each group, the logic cells that no other group reaches for some kind."""
     column = {group: position for position, group in enumerate(groups)}
@@ -306,13 +373,16 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="um to a spare of each gate kind")
     parser.add_argument("--flop-reach", type=float, required=True, help="um to a spare flop")
     parser.add_argument("--margin", type=float, default=30.0, help="um around a group for its free tracks")
+    parser.add_argument("--second-cover", nargs="*", default=[],
+                        help="units whose every cell must have two spares of each kind within reach")
     args = parser.parse_args()
 
     units, die, logic, spares, strays = read_layout(args.def_path, args.lef)
     grid = read_gcells(args.gcells, units, die)
     if not logic:
         fail(f"{args.def_path}: no logic cell")
-    use = spare_use(args.netlist, spares, read_pins(args.lef, {spare["master"] for spare in spares}))
+    design = read_netlist(args.netlist)
+    use = spare_use(args.netlist, spares, read_pins(args.lef, {spare["master"] for spare in spares}), design)
     cells = np.array([(x, y) for _, x, y in logic])
     limits = {kind: args.flop_reach if kind == "flop" else args.reach for kind in args.kinds}
     results = []
@@ -366,6 +436,56 @@ def main():
         print(f"spare_reach_free_{kind}_um {distance[worst]:.1f} (reported): {len(remaining)} free spares, "
               f"{over} of {len(logic)} logic cells over {limits[kind]:g} um, worst {name} at ({x:.1f}, {y:.1f}) um, "
               f"nearest {remaining[index[worst]]['name']}")
+
+    # SECOND COVER
+    # Revisions in metal took the spares beside u_cfg_regs, so every cell of
+    # the units named must keep two spares of each kind within reach. Like
+    # the reach, this counts every spare, and the cover by the free spares
+    # is reported beside it.
+    if args.second_cover:
+        masters = read_lef(args.lef)
+        pins = read_pins(args.lef, {cell for cell, _, _ in design.instances}, uses=True)
+        position = {name: (x, y) for name, x, y in logic}
+        members = set()
+        for unit in args.second_cover:
+            # A spare that a revision wired in stays a spare.
+            found = {name for name in unit_cells(design, pins, masters, unit) if spare_of(name) is None}
+            if not found:
+                fail(f"{args.netlist}: no cell of {unit}, so its second cover is unknown")
+            unplaced = sorted(found - set(position), key=natural)
+            if unplaced:
+                fail(f"{args.def_path}: {len(unplaced)} cells of {unit} are not placed ({', '.join(unplaced[:5])})")
+            named = sum(1 for name in found if name.startswith(unit + "."))
+            print(f"second cover of {unit}: {len(found)} cells, {named} named after it and "
+                  f"{len(found) - named} gates that feed them alone")
+            members |= found
+        names = sorted(members, key=natural)
+        unit_points = np.array([position[name] for name in names])
+        for kind in args.kinds:
+            every = [spare for spare in gates if spare["kind"] == kind]
+            left = [spare for spare in free if spare["kind"] == kind]
+            for label, candidates in (("", every), ("free_", left)):
+                if label and len(left) == len(every):
+                    continue
+                figure_name = f"spare_second_reach_{label}{kind}_um"
+                if len(candidates) < 2:
+                    if label:
+                        print(f"{figure_name} none (reported): {len(candidates)} free spare {kind} left")
+                    else:
+                        results.append(figure(figure_name, "none", f"{limits[kind]:g}", False))
+                    continue
+                points = np.array([centre(spare["box"]) for spare in candidates])
+                distance, index = second_nearest(unit_points, points)
+                worst = int(np.argmax(distance))
+                over = int((distance > limits[kind]).sum())
+                x, y = unit_points[worst]
+                where = (f"{over} of {len(names)} cells over, worst {names[worst]} at ({x:.1f}, {y:.1f}) um, "
+                         f"second nearest {candidates[index[worst]]['name']}")
+                if label:
+                    print(f"{figure_name} {distance[worst]:.1f} (reported): {len(candidates)} free spares, {where}")
+                else:
+                    results.append(figure(figure_name, f"{distance[worst]:.1f}", f"{limits[kind]:g}", over == 0))
+                    print(f"  {where}")
 
     # GROUPS
     # Each group is reported with the free tracks of the global route in the

@@ -256,6 +256,56 @@ def drop_spare_group(source, target, lefs, kinds, reach, flop_reach):
     group = max(groups, key=lambda number: (alone[number], -number))
     if alone[group] == 0:
         sys.exit(f"{source}: every logic cell has two groups in reach, so no single group can be dropped to fail")
+    removed = remove_group(source, target, group)
+    print(f"removed group {group} ({removed['COMPONENTS']} cells, {removed['NETS']} net), "
+          f"the only group in reach of {alone[group]} logic cells")
+
+
+def drop_second_cover(source, target, netlist, lefs, kinds, reach, flop_reach, units):
+    # Every cell of the group whose loss leaves the most cells of the units
+    # with one spare of a kind in reach is removed, with its tie net. The
+    # group must not be the only one in reach of any logic cell, so the reach
+    # check still passes and only the second cover misses.
+    sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "scripts", "checks"))
+    import numpy as np
+    from netlist import read_lef
+    from spare_reach import centre, read_layout, read_netlist, read_pins, second_nearest, sole_cover, unit_cells
+
+    _, _, logic, spares, _ = read_layout(source, lefs)
+    groups = sorted({spare["group"] for spare in spares})
+    limits = {kind: flop_reach if kind == "flop" else reach for kind in kinds}
+    alone = sole_cover(np.array([(x, y) for _, x, y in logic]), spares, kinds, limits, groups)
+    design = read_netlist(netlist)
+    pins = read_pins(lefs, {cell for cell, _, _ in design.instances}, uses=True)
+    members = set()
+    for unit in units:
+        members |= unit_cells(design, pins, read_lef(lefs), unit)
+    points = np.array([(x, y) for name, x, y in logic if name in members])
+    if len(points) == 0:
+        sys.exit(f"{netlist}: no cell of {' '.join(units)}")
+
+    def missing(without):
+        count = 0
+        for kind in kinds:
+            left = np.array([centre(spare["box"]) for spare in spares
+                             if spare["kind"] == kind and spare["group"] != without])
+            distance, _ = second_nearest(points, left)
+            count += int((distance > limits[kind]).sum())
+        return count
+
+    if missing(None):
+        sys.exit(f"{source}: the second cover misses already, so no group need be dropped")
+    loss = {group: missing(group) for group in groups if alone[group] == 0}
+    group = max(loss, key=lambda number: (loss[number], -number), default=None)
+    if group is None or loss[group] == 0:
+        sys.exit(f"{source}: no group that shares its whole reach leaves a cell of {' '.join(units)} "
+                 f"with one spare of a kind")
+    removed = remove_group(source, target, group)
+    print(f"removed group {group} ({removed['COMPONENTS']} cells, {removed['NETS']} net), the only group in "
+          f"reach of no logic cell, which leaves {loss[group]} unit cell and kind pairs with one spare")
+
+
+def remove_group(source, target, group):
     prefix = f"spare_{group}_"
     lines = []
     section = None
@@ -281,8 +331,7 @@ def drop_spare_group(source, target, lefs, kinds, reach, flop_reach):
                       count=1, flags=re.M)
     with open(target, "w") as f:
         f.write(text)
-    print(f"removed group {group} ({removed['COMPONENTS']} cells, {removed['NETS']} net), "
-          f"the only group in reach of {alone[group]} logic cells")
+    return removed
 
 
 def use_spares(source, target, def_path, lefs, kind, reach):
@@ -379,6 +428,15 @@ command.add_argument("--lef", nargs="+", required=True)
 command.add_argument("--kinds", nargs="+", required=True)
 command.add_argument("--reach", type=float, required=True)
 command.add_argument("--flop-reach", type=float, required=True)
+command = commands.add_parser("drop-second-cover")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--netlist", required=True)
+command.add_argument("--lef", nargs="+", required=True)
+command.add_argument("--kinds", nargs="+", required=True)
+command.add_argument("--reach", type=float, required=True)
+command.add_argument("--flop-reach", type=float, required=True)
+command.add_argument("--second-cover", nargs="+", required=True)
 command = commands.add_parser("use-spares")
 command.add_argument("source")
 command.add_argument("target")
@@ -404,6 +462,9 @@ elif args.command == "unchain-flop":
     unchain_flop(args.source, args.target, args.index)
 elif args.command == "drop-spare-group":
     drop_spare_group(args.source, args.target, args.lef, args.kinds, args.reach, args.flop_reach)
+elif args.command == "drop-second-cover":
+    drop_second_cover(args.source, args.target, args.netlist, args.lef, args.kinds, args.reach, args.flop_reach,
+                      args.second_cover)
 elif args.command == "use-spares":
     use_spares(args.source, args.target, args.def_path, args.lef, args.kind, args.reach)
 elif args.command == "drop-cell":
