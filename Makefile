@@ -163,7 +163,8 @@ clock-report: $(CLOCK_DEF)
 	  $(PNR) flow/cts/clock_report.tcl | tee $(LOGS)/clock_$${mode}_$${corner}.log || status=1; done; done; exit $$status
 
 # The same report with one capture register clocked through a delay cell
-# from its SRAM's clock pin must fail on the read-capture relation.
+# from its SRAM's clock pin, a weak tree node, a bank gate below the
+# estimator's gate and the trellis enable left untimed must fail on each.
 clock-report-bad: $(CLOCK_DEF)
 	mkdir -p $(LOGS) $(REPORTS)/bad
 	CLOCK_REPORT_BAD_CAPTURE=1 CLOCK_SCHEDULE=constraints/clock_schedule.csv CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/func.sdc \
@@ -171,7 +172,10 @@ clock-report-bad: $(CLOCK_DEF)
 	  CLOCK_RULES_SLOW=$(rules_ss_100C_1v60) CLOCK_RULES_TYPICAL=$(rules_tt_025C_1v80) \
 	  $(PNR) flow/cts/clock_report.tcl > $(LOGS)/clock_report_bad.log 2>&1; \
 	  status=$$?; grep "^FAIL\|^bad input" $(LOGS)/clock_report_bad.log; \
-	  test $$status -ne 0 && grep -q "too late for a read with no output hold" $(LOGS)/clock_report_bad.log
+	  test $$status -ne 0 && grep -q "too late for a read with no output hold" $(LOGS)/clock_report_bad.log && \
+	  grep -q "clock tree pins over" $(LOGS)/clock_report_bad.log && \
+	  grep -q "hangs below the gate" $(LOGS)/clock_report_bad.log && \
+	  grep -q "enable is not timed by a clock-gating check" $(LOGS)/clock_report_bad.log
 
 # CHECKS
 # The sign-off configuration's feed points must lie on the final layout's straps.

@@ -42,7 +42,7 @@ if args.enable not in design.ports:
 # Each net with its polarity against the port, through buffers, inverters
 # and assigns.
 BUFFER = re.compile(r"__(clk)?buf_\d+$")
-INVERTER = re.compile(r"__(clk)?inv_\d+$")
+INVERTER = re.compile(r"__(clkinv|inv|bufinv|clkinvlp)_\d+$")
 polarity = {args.enable: True}
 grown = True
 while grown:
