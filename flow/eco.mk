@@ -26,7 +26,7 @@ eco_base_spef = $(if $(ECO_PREVIOUS),$(ECO_BASE)/parasitics/$(1).spef,$(ECO_BASE
 ECO_REACH_UM ?= $(SPARE_REACH_UM)
 ECO_FLOP_REACH_UM ?= $(SPARE_FLOP_REACH_UM)
 
-.PHONY: eco eco-step eco-chain eco-digest eco-digest-update eco-chain-reports eco-reports eco-bad eco-source \
+.PHONY: eco eco-step eco-chain eco-digest eco-digest-update eco-chain-reports eco-reports eco-source \
   eco-digest-bad image-eco
 
 # SOURCE COPIES
@@ -208,33 +208,32 @@ eco-digest: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 	  --def $(ECO_BUILD)/final.def --gds $(ECO_BUILD)/final.gds --out $(ECO_BUILD)/layout.digest,\
 	  @echo "$(ECO_REV): no committed digest, the newest step")
 
-# Copies of the step's layout with one met2 wire moved by a track, one via
-# removed, and the DEF cut off inside its nets. Each must be refused, and
-# the first two must name the net.
-ECO_DIGEST_BAD = $(ECO_BUILD)/digest_bad
-ECO_DIGEST_COMPARE = $(BASE_DIGEST_TOOL) --metal --top $(DESIGN) --against $(ECO_DIGEST)
+# Copies of a layout with one met2 wire moved by a track, one via removed,
+# and the DEF cut off 1,000 lines into its nets, compared with the layout's
+# digest. Each must be refused, and the first two must name the net.
+# Arguments: the DEF, the GDS, the digest and a folder for the copies.
+ECO_DIGEST_COMPARE = $(BASE_DIGEST_TOOL) --metal --top $(DESIGN) --against
+
+define eco_digest_bad
+	rm -rf $(4)
+	mkdir -p $(4)
+	python3 scripts/eco/base_bad_inputs.py wire --layer met2 --source $(1) --out $(4)/wire.def > $(4)/wire.names
+	$(ECO_DIGEST_COMPARE) $(3) --def $(4)/wire.def --gds $(2) --out $(4)/wire.digest > $(4)/wire.log; test $$? -eq 1
+	grep -qF "FAIL net $$(cat $(4)/wire.names) differs" $(4)/wire.log
+	grep -q "^FAIL wiring met2 differs" $(4)/wire.log
+	python3 scripts/eco/base_bad_inputs.py via --via M1M2_PR --source $(1) --out $(4)/via.def > $(4)/via.names
+	$(ECO_DIGEST_COMPARE) $(3) --def $(4)/via.def --gds $(2) --out $(4)/via.digest > $(4)/via.log; test $$? -eq 1
+	grep -qF "FAIL net $$(cat $(4)/via.names) differs" $(4)/via.log
+	grep -q "^FAIL wiring via differs" $(4)/via.log
+	awk '/^NETS / { nets = NR } { print } nets && NR == nets + 1000 { exit }' $(1) > $(4)/cut.def
+	$(ECO_DIGEST_COMPARE) $(3) --def $(4)/cut.def --gds $(2) --out $(4)/cut.digest > $(4)/cut.log; test $$? -eq 2
+	grep -q "^FAIL metal digest can't be made: no END NETS" $(4)/cut.log
+	grep -h "^FAIL" $(4)/*.log
+endef
 
 eco-digest-bad: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 	test -n "$(ECO_DIGEST)" || { echo "FAIL $(ECO_REV) has no committed digest"; exit 1; }
-	rm -rf $(ECO_DIGEST_BAD)
-	mkdir -p $(ECO_DIGEST_BAD)
-	python3 scripts/eco/base_bad_inputs.py wire --layer met2 --source $(ECO_BUILD)/final.def \
-	  --out $(ECO_DIGEST_BAD)/wire.def > $(ECO_DIGEST_BAD)/wire.names
-	$(ECO_DIGEST_COMPARE) --def $(ECO_DIGEST_BAD)/wire.def --gds $(ECO_BUILD)/final.gds \
-	  --out $(ECO_DIGEST_BAD)/wire.digest > $(ECO_DIGEST_BAD)/wire.log; test $$? -eq 1
-	grep -qF "FAIL net $$(cat $(ECO_DIGEST_BAD)/wire.names) differs" $(ECO_DIGEST_BAD)/wire.log
-	grep -q "^FAIL wiring met2 differs" $(ECO_DIGEST_BAD)/wire.log
-	python3 scripts/eco/base_bad_inputs.py via --via M1M2_PR --source $(ECO_BUILD)/final.def \
-	  --out $(ECO_DIGEST_BAD)/via.def > $(ECO_DIGEST_BAD)/via.names
-	$(ECO_DIGEST_COMPARE) --def $(ECO_DIGEST_BAD)/via.def --gds $(ECO_BUILD)/final.gds \
-	  --out $(ECO_DIGEST_BAD)/via.digest > $(ECO_DIGEST_BAD)/via.log; test $$? -eq 1
-	grep -qF "FAIL net $$(cat $(ECO_DIGEST_BAD)/via.names) differs" $(ECO_DIGEST_BAD)/via.log
-	grep -q "^FAIL wiring via differs" $(ECO_DIGEST_BAD)/via.log
-	head -n 1500000 $(ECO_BUILD)/final.def > $(ECO_DIGEST_BAD)/cut.def
-	$(ECO_DIGEST_COMPARE) --def $(ECO_DIGEST_BAD)/cut.def --gds $(ECO_BUILD)/final.gds \
-	  --out $(ECO_DIGEST_BAD)/cut.digest > $(ECO_DIGEST_BAD)/cut.log; test $$? -eq 2
-	grep -q "^FAIL metal digest can't be made: no END NETS" $(ECO_DIGEST_BAD)/cut.log
-	grep -h "^FAIL" $(ECO_DIGEST_BAD)/*.log
+	$(call eco_digest_bad,$(ECO_BUILD)/final.def,$(ECO_BUILD)/final.gds,$(ECO_DIGEST),$(ECO_BUILD)/digest_bad)
 
 # ECO_RELEASE names the release that the step gives, such as 2.1.
 eco-digest-update: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
@@ -280,73 +279,162 @@ $(ECO_IMAGE): $(ECO_BUILD)/final.def $(ECO_REPORTS)/routing.txt $(ECO_BUILD)/eco
 	  --nets $$(grep "^rerouted .* (patch)" $(ECO_REPORTS)/routing.txt | awk '{print $$2}' | grep -v "^spare_\|^clk_") \
 	  --cells $$(grep "^# .* on spare_" $(ECO_BUILD)/eco.patch | awk '{print $$4}' | tr -d ,) --out $@
 
-# BAD INPUTS
-# The cell check must name a moved, a resized and a removed cell. The patch
-# writer must refuse a target without one of the base cells, a spare beyond
-# its reach, a logic cell's output opened and a spare opened with an input
-# left on a logic net. The ECO stage must refuse a deleted net that keeps a
-# pin and a spare input left open. The wiring comparison must refuse a base whose cells
-# differ, and a net moved that the patch does not touch. The mask list must
-# refuse a met5 shape moved by 5 nm, and the abstract comparison a pin with
-# one more shape.
-ECO_BAD = $(ECO_BUILD)/bad
-ECO_BAD_HELD_NET = net5238
+# TRIAL REVISION
+# A revision of its own, which is never shipped, holds the patch writer, the
+# ECO stage and the comparisons to their refusals on the base layout of this
+# checkout. Its first step puts an inverter pair of spares between a register
+# of the register block and its loads, and the second takes the pair out
+# again, which frees both spares and deletes their nets. Each step is a
+# metal-only change on the layout before it.
+ECO_TRIAL = $(BUILD)/eco_trial
+ECO_TRIAL_IN = $(ECO_TRIAL)/in
+ECO_TRIAL_OUT = $(ECO_TRIAL)/out
+ECO_TRIAL_TARGET = tests/cases/eco/trial/target.py
+ECO_TRIAL_WRITER = python3 $(ECO_TRIAL_TARGET) --lef $(ECO_LEFS) --unit $(firstword $(SPARE_SECOND_COVER))
+ECO_TRIAL_PATCHER = python3 scripts/eco/patch.py --lef $(ECO_LEFS) --flop-reach $(ECO_FLOP_REACH_UM)
 
-eco-bad: $(ECO_BUILD)/target.v $(ECO_BUILD)/final.def
-	rm -rf $(ECO_BAD)
-	mkdir -p $(ECO_BAD)
-	ECO_BASE_DB=$(ECO_BASE)/final.odb $(PNR) flow/eco/cells_bad.tcl > $(ECO_BAD)/cells.log 2>&1; test $$? -ne 0
-	test $$(grep -c "^FAIL cell " $(ECO_BAD)/cells.log) -eq 3
-	grep -q "^FAIL cell .* removed" $(ECO_BAD)/cells.log
-	grep -q "^FAIL cell .* changed from sky130_fd_sc_hd__inv_2 to sky130_fd_sc_hd__inv_4" $(ECO_BAD)/cells.log
-	grep -q "^FAIL cell .* moved from" $(ECO_BAD)/cells.log
-	python3 $(ECO_TARGET) --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --lef $(ECO_LEFS) \
-	  --drop-cell --out $(ECO_BAD)/target.v > $(ECO_BAD)/target.log
-	$(ECO_PATCH_WRITER) --reach $(ECO_REACH_UM) --target $(ECO_BAD)/target.v --out $(ECO_BAD)/removed.patch \
-	  > $(ECO_BAD)/removed.log; test $$? -eq 1
-	grep -q "^FAIL 1 cells removed" $(ECO_BAD)/removed.log
-	$(ECO_PATCH_WRITER) --reach 1 --target $(ECO_BUILD)/target.v --out $(ECO_BAD)/reach.patch > $(ECO_BAD)/reach.log; \
+# One step: its target netlist, patch and layout, and the wiring that
+# changed against the layout before it. Arguments: the step's folder and the
+# folder of the layout before it.
+define eco_trial_step
+$(1)/target.v: $(2)/final.v $(2)/final.def $(ECO_TRIAL_TARGET) scripts/eco/netlist.py $(MACRO_LEFS)
+	mkdir -p $(1)
+	$(ECO_TRIAL_WRITER) --netlist $(2)/final.v --def $(2)/final.def --out $$@ | tee $(1)/target.log
+
+$(1)/eco.patch: $(1)/target.v scripts/eco/patch.py scripts/eco/netlist.py $(CHECK_SCRIPTS)/spare_reach.py
+	$(ECO_TRIAL_PATCHER) --base $(2)/final.v --def $(2)/final.def --reach $(ECO_REACH_UM) --target $(1)/target.v \
+	  --out $$@ | tee $(1)/patch.log
+
+$(1)/final.odb $(1)/final.def $(1)/final.v &: $(1)/eco.patch $(2)/final.odb flow/eco/apply.tcl flow/eco/cells.tcl
+	ECO_BASE_DB=$(2)/final.odb ECO_PATCH=$(1)/eco.patch ECO_BUILD=$(1) ECO_REPORTS=$(1) \
+	  $(PNR) flow/eco/apply.tcl > $(1)/apply.log 2>&1 || { tail -5 $(1)/apply.log; exit 1; }
+	grep "^eco: " $(1)/apply.log
+
+$(1)/routing.txt: $(1)/final.def $(2)/final.def $(1)/eco.patch scripts/eco/routing_diff.py
+	python3 scripts/eco/routing_diff.py --base $(2)/final.def --eco $(1)/final.def --lef $(TECH_LEF) \
+	  --patch $(1)/eco.patch > $$@.new || { grep "^FAIL" $$@.new; exit 1; }
+	mv $$@.new $$@
+	grep "^rerouted: \|^changed layers: " $$@
+endef
+
+$(eval $(call eco_trial_step,$(ECO_TRIAL_IN),$(FROZEN_BUILD)))
+$(eval $(call eco_trial_step,$(ECO_TRIAL_OUT),$(ECO_TRIAL_IN)))
+
+$(ECO_TRIAL_IN)/final.gds: $(ECO_TRIAL_IN)/final.def flow/route/gds.py $(MACRO_LEFS)
+	python3 flow/route/gds.py --def $< --top $(DESIGN) --technology $(KLAYOUT_TECH) \
+	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) --gds $(CELL_GDS) $(MACRO_GDS) --out $@ \
+	  > $(ECO_TRIAL_IN)/gds.log
+
+# The masks that the first step changes, and its metal digest
+$(ECO_TRIAL_IN)/mask_list.txt: $(FROZEN_BUILD)/final.gds $(ECO_TRIAL_IN)/final.gds scripts/eco/mask_list.py \
+  scripts/eco/base_digest.py
+	$(ECO_MASK_LIST) --base $(FROZEN_BUILD)/final.gds --eco $(ECO_TRIAL_IN)/final.gds > $@.new || \
+	  { grep "^FAIL" $@.new; exit 1; }
+	mv $@.new $@
+	grep "^changed: " $@
+
+$(ECO_TRIAL_IN)/layout.digest: $(ECO_TRIAL_IN)/final.def $(ECO_TRIAL_IN)/final.gds scripts/eco/base_digest.py
+	$(BASE_DIGEST_TOOL) --metal --top $(DESIGN) --def $(ECO_TRIAL_IN)/final.def --gds $(ECO_TRIAL_IN)/final.gds \
+	  --out $@ > $(ECO_TRIAL_IN)/digest.log
+
+# The first step's layout must equal its own digest, so that the refusals
+# below come from the changes alone, and the second step must give back the
+# base netlist.
+.PHONY: eco-trial eco-trial-bad
+eco-trial: $(ECO_TRIAL)/done
+
+$(ECO_TRIAL)/done: $(ECO_TRIAL_IN)/routing.txt $(ECO_TRIAL_IN)/mask_list.txt $(ECO_TRIAL_IN)/layout.digest \
+  $(ECO_TRIAL_OUT)/routing.txt
+	$(ECO_DIGEST_COMPARE) $(ECO_TRIAL_IN)/layout.digest --def $(ECO_TRIAL_IN)/final.def --gds $(ECO_TRIAL_IN)/final.gds \
+	  --out $(ECO_TRIAL_IN)/layout_again.digest | tail -1
+	cmp $(FROZEN_BUILD)/final.v $(ECO_TRIAL_OUT)/final.v || \
+	  { echo "FAIL the trial's two steps do not give the base netlist back"; exit 1; }
+	@echo "eco-trial: the base netlist back after both steps"
+	touch $@
+
+# BAD INPUTS
+# On the trial's steps, each of these must be refused with the message that
+# names it:
+# - the cell check: a moved, a resized and a removed cell
+# - the patch writer: a target without one of the base cells, a spare beyond
+#   its reach, a logic cell's output opened, and a spare opened with its
+#   input left on a logic net (the second step)
+# - the ECO stage: a deleted net that keeps a pin and a spare input left
+#   open (the second step's patch, each with one line changed)
+# - the wiring comparison: a base whose cells differ and a moved net that the
+#   patch does not touch
+# - the mask list: a met5 shape moved by 5 nm
+# - the abstract comparison: a pin with one more shape
+# - the metal digest: a moved met2 wire, a removed via and a cut DEF
+ECO_TRIAL_BAD = $(ECO_TRIAL)/bad
+ECO_TRIAL_LOGS = cells removed reach open_logic half_freed routing held masks abstract
+
+eco-trial-bad: $(ECO_TRIAL)/done $(FROZEN_BUILD)/handoff/$(DESIGN).lef
+	rm -rf $(ECO_TRIAL_BAD)
+	mkdir -p $(ECO_TRIAL_BAD)
+	ECO_BASE_DB=$(FROZEN_BUILD)/final.odb $(PNR) flow/eco/cells_bad.tcl > $(ECO_TRIAL_BAD)/cells.log 2>&1; \
+	  test $$? -ne 0
+	test $$(grep -c "^FAIL cell " $(ECO_TRIAL_BAD)/cells.log) -eq 3
+	grep -q "^FAIL cell .* removed" $(ECO_TRIAL_BAD)/cells.log
+	grep -q "^FAIL cell .* changed from sky130_fd_sc_hd__inv_2 to sky130_fd_sc_hd__inv_4" $(ECO_TRIAL_BAD)/cells.log
+	grep -q "^FAIL cell .* moved from" $(ECO_TRIAL_BAD)/cells.log
+	$(ECO_TRIAL_WRITER) --netlist $(FROZEN_BUILD)/final.v --def $(FROZEN_BUILD)/final.def --drop-cell \
+	  --out $(ECO_TRIAL_BAD)/removed.v > $(ECO_TRIAL_BAD)/removed_target.log
+	$(ECO_TRIAL_PATCHER) --base $(FROZEN_BUILD)/final.v --def $(FROZEN_BUILD)/final.def --reach $(ECO_REACH_UM) \
+	  --target $(ECO_TRIAL_BAD)/removed.v --out $(ECO_TRIAL_BAD)/removed.patch > $(ECO_TRIAL_BAD)/removed.log; \
 	  test $$? -eq 1
-	grep -q "^FAIL .* within 1 um" $(ECO_BAD)/reach.log
-	python3 $(ECO_TARGET) --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --lef $(ECO_LEFS) \
-	  --open-logic --out $(ECO_BAD)/open_logic.v > $(ECO_BAD)/open_logic_target.log
-	$(ECO_PATCH_WRITER) --reach $(ECO_REACH_UM) --target $(ECO_BAD)/open_logic.v --out $(ECO_BAD)/open_logic.patch \
-	  > $(ECO_BAD)/open_logic.log; test $$? -eq 1
-	grep -q "^FAIL .*: an output opened, which only a spare's may be" $(ECO_BAD)/open_logic.log
-	python3 $(ECO_TARGET) --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --lef $(ECO_LEFS) \
-	  --half-freed --out $(ECO_BAD)/half_freed.v > $(ECO_BAD)/half_freed_target.log
-	$(ECO_PATCH_WRITER) --reach $(ECO_REACH_UM) --target $(ECO_BAD)/half_freed.v --out $(ECO_BAD)/half_freed.patch \
-	  > $(ECO_BAD)/half_freed.log; test $$? -eq 1
-	grep -q "^FAIL .*: its output is opened, but not every input goes back to its tie net" $(ECO_BAD)/half_freed.log
-	awk '!done && /^move [^ ]+ [XY] [^ ]+ -$$/ { done = 1; next } { print }' $(ECO_BUILD)/eco.patch \
-	  > $(ECO_BAD)/pins_left.patch
-	ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_PATCH=$(ECO_BAD)/pins_left.patch ECO_BUILD=$(ECO_BAD)/pins_left \
-	  ECO_REPORTS=$(ECO_BAD)/pins_left $(PNR) flow/eco/apply.tcl > $(ECO_BAD)/pins_left.log 2>&1; test $$? -ne 0
-	grep -q "patch deletes net .*, which still has [0-9]* pins" $(ECO_BAD)/pins_left.log
-	sed -E '0,/^(move spare_[^ ]+ [A-Z0-9]+ [^ ]+) spare_[0-9]+_lo$$/s//\1 -/' $(ECO_BUILD)/eco.patch \
-	  > $(ECO_BAD)/open_input.patch
-	ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_PATCH=$(ECO_BAD)/open_input.patch ECO_BUILD=$(ECO_BAD)/open_input \
-	  ECO_REPORTS=$(ECO_BAD)/open_input $(PNR) flow/eco/apply.tcl > $(ECO_BAD)/open_input.log 2>&1; test $$? -ne 0
-	grep -q "patch leaves inputs open: " $(ECO_BAD)/open_input.log
-	sed -E '0,/ sky130_fd_sc_hd__buf_4 \+ PLACED \( ([0-9]+) /s// sky130_fd_sc_hd__buf_4 + PLACED ( 1\1 /' \
-	  $(ECO_BASE)/final.def > $(ECO_BAD)/moved.def
-	python3 scripts/eco/routing_diff.py --base $(ECO_BAD)/moved.def --eco $(ECO_BUILD)/final.def --lef $(TECH_LEF) \
-	  --patch $(ECO_BUILD)/eco.patch > $(ECO_BAD)/routing.log; test $$? -eq 1
-	grep -q "^FAIL components differ" $(ECO_BAD)/routing.log
-	awk '/^    - $(ECO_BAD_HELD_NET) / { held = 1 } held && /^      \+ ROUTED / { sub(/\( [0-9]+ /, "( 1000 "); held = 0 } \
-	  { print }' $(ECO_BUILD)/final.def > $(ECO_BAD)/held.def
-	python3 scripts/eco/routing_diff.py --base $(ECO_BASE)/final.def --eco $(ECO_BAD)/held.def --lef $(TECH_LEF) \
-	  --patch $(ECO_BUILD)/eco.patch > $(ECO_BAD)/held.log; test $$? -eq 1
-	grep -q "^FAIL $(ECO_BAD_HELD_NET) was moved" $(ECO_BAD)/held.log
-	python3 scripts/eco/base_bad_inputs.py gds --master $(DESIGN) --layer 72/20 --source $(ECO_BUILD)/final.gds \
-	  --out $(ECO_BAD)/met5.gds > $(ECO_BAD)/met5.names
-	$(ECO_MASK_LIST) --base $(ECO_BASE)/final.gds --eco $(ECO_BAD)/met5.gds > $(ECO_BAD)/masks.log; test $$? -eq 1
-	test $$(grep -c "^FAIL" $(ECO_BAD)/masks.log) -eq 1
-	grep -q "^FAIL layer 72/20 met5.drawing changed" $(ECO_BAD)/masks.log
-	sed -E '0,/^    PORT$$/s//    PORT\n      LAYER met2 ;\n        RECT 0 0 1 1 ;/' $(VIEWS_DIR)/$(DESIGN).lef > $(ECO_BAD)/abstract.lef
-	$(ECO_ABSTRACT) $(FROZEN_BUILD)/handoff/$(DESIGN).lef $(ECO_BAD)/abstract.lef $(ECO_BAD)/abstract.txt \
-	  > $(ECO_BAD)/abstract.log; test $$? -eq 1
-	grep -q "^FAIL the abstract" $(ECO_BAD)/abstract.log
-	grep -h "^FAIL" $(ECO_BAD)/cells.log $(ECO_BAD)/removed.log $(ECO_BAD)/reach.log $(ECO_BAD)/open_logic.log \
-	  $(ECO_BAD)/half_freed.log $(ECO_BAD)/routing.log $(ECO_BAD)/held.log $(ECO_BAD)/masks.log $(ECO_BAD)/abstract.log
-	grep -h "patch deletes\|patch leaves" $(ECO_BAD)/pins_left.log $(ECO_BAD)/open_input.log
+	grep -q "^FAIL 1 cells removed" $(ECO_TRIAL_BAD)/removed.log
+	$(ECO_TRIAL_PATCHER) --base $(FROZEN_BUILD)/final.v --def $(FROZEN_BUILD)/final.def --reach 1 \
+	  --target $(ECO_TRIAL_IN)/target.v --out $(ECO_TRIAL_BAD)/reach.patch > $(ECO_TRIAL_BAD)/reach.log; test $$? -eq 1
+	grep -q "^FAIL .* within 1 um" $(ECO_TRIAL_BAD)/reach.log
+	$(ECO_TRIAL_WRITER) --netlist $(FROZEN_BUILD)/final.v --def $(FROZEN_BUILD)/final.def --open-logic \
+	  --out $(ECO_TRIAL_BAD)/open_logic.v > $(ECO_TRIAL_BAD)/open_logic_target.log
+	$(ECO_TRIAL_PATCHER) --base $(FROZEN_BUILD)/final.v --def $(FROZEN_BUILD)/final.def --reach $(ECO_REACH_UM) \
+	  --target $(ECO_TRIAL_BAD)/open_logic.v --out $(ECO_TRIAL_BAD)/open_logic.patch > $(ECO_TRIAL_BAD)/open_logic.log; \
+	  test $$? -eq 1
+	grep -q "^FAIL .*: an output opened, which only a spare's may be" $(ECO_TRIAL_BAD)/open_logic.log
+	$(ECO_TRIAL_WRITER) --netlist $(ECO_TRIAL_IN)/final.v --def $(ECO_TRIAL_IN)/final.def --half-freed \
+	  --out $(ECO_TRIAL_BAD)/half_freed.v > $(ECO_TRIAL_BAD)/half_freed_target.log
+	$(ECO_TRIAL_PATCHER) --base $(ECO_TRIAL_IN)/final.v --def $(ECO_TRIAL_IN)/final.def --reach $(ECO_REACH_UM) \
+	  --target $(ECO_TRIAL_BAD)/half_freed.v --out $(ECO_TRIAL_BAD)/half_freed.patch > $(ECO_TRIAL_BAD)/half_freed.log; \
+	  test $$? -eq 1
+	grep -q "^FAIL .*: its output is opened, but not every input goes back to its tie net" $(ECO_TRIAL_BAD)/half_freed.log
+	awk '!done && /^move [^ ]+ [XY] [^ ]+ -$$/ { done = 1; next } { print }' $(ECO_TRIAL_OUT)/eco.patch \
+	  > $(ECO_TRIAL_BAD)/pins_left.patch
+	! cmp -s $(ECO_TRIAL_OUT)/eco.patch $(ECO_TRIAL_BAD)/pins_left.patch
+	ECO_BASE_DB=$(ECO_TRIAL_IN)/final.odb ECO_PATCH=$(ECO_TRIAL_BAD)/pins_left.patch ECO_BUILD=$(ECO_TRIAL_BAD)/pins_left \
+	  ECO_REPORTS=$(ECO_TRIAL_BAD)/pins_left $(PNR) flow/eco/apply.tcl > $(ECO_TRIAL_BAD)/pins_left.log 2>&1; \
+	  test $$? -ne 0
+	grep -q "patch deletes net .*, which still has [0-9]* pins" $(ECO_TRIAL_BAD)/pins_left.log
+	sed -E '0,/^(move spare_[^ ]+ [A-Z0-9]+ [^ ]+) spare_[0-9]+_lo$$/s//\1 -/' $(ECO_TRIAL_OUT)/eco.patch \
+	  > $(ECO_TRIAL_BAD)/open_input.patch
+	! cmp -s $(ECO_TRIAL_OUT)/eco.patch $(ECO_TRIAL_BAD)/open_input.patch
+	ECO_BASE_DB=$(ECO_TRIAL_IN)/final.odb ECO_PATCH=$(ECO_TRIAL_BAD)/open_input.patch ECO_BUILD=$(ECO_TRIAL_BAD)/open_input \
+	  ECO_REPORTS=$(ECO_TRIAL_BAD)/open_input $(PNR) flow/eco/apply.tcl > $(ECO_TRIAL_BAD)/open_input.log 2>&1; \
+	  test $$? -ne 0
+	grep -q "patch leaves inputs open: " $(ECO_TRIAL_BAD)/open_input.log
+	$(BASE_BAD_INPUT) cell --master $(BASE_BAD_MASTER) --source $(FROZEN_BUILD)/final.def \
+	  --out $(ECO_TRIAL_BAD)/moved.def > $(ECO_TRIAL_BAD)/moved.names
+	python3 scripts/eco/routing_diff.py --base $(ECO_TRIAL_BAD)/moved.def --eco $(ECO_TRIAL_IN)/final.def \
+	  --lef $(TECH_LEF) --patch $(ECO_TRIAL_IN)/eco.patch > $(ECO_TRIAL_BAD)/routing.log; test $$? -eq 1
+	grep -q "^FAIL components differ" $(ECO_TRIAL_BAD)/routing.log
+	$(BASE_BAD_INPUT) wire --layer met2 --patch $(ECO_TRIAL_IN)/eco.patch --source $(ECO_TRIAL_IN)/final.def \
+	  --out $(ECO_TRIAL_BAD)/held.def > $(ECO_TRIAL_BAD)/held.names
+	python3 scripts/eco/routing_diff.py --base $(FROZEN_BUILD)/final.def --eco $(ECO_TRIAL_BAD)/held.def \
+	  --lef $(TECH_LEF) --patch $(ECO_TRIAL_IN)/eco.patch > $(ECO_TRIAL_BAD)/held.log; test $$? -eq 1
+	grep -qF "FAIL $$(cat $(ECO_TRIAL_BAD)/held.names) was moved, but the patch does not touch it" \
+	  $(ECO_TRIAL_BAD)/held.log
+	$(BASE_BAD_INPUT) gds --master $(DESIGN) --layer 72/20 --source $(ECO_TRIAL_IN)/final.gds \
+	  --out $(ECO_TRIAL_BAD)/met5.gds > $(ECO_TRIAL_BAD)/met5.names
+	$(ECO_MASK_LIST) --base $(FROZEN_BUILD)/final.gds --eco $(ECO_TRIAL_BAD)/met5.gds > $(ECO_TRIAL_BAD)/masks.log; \
+	  test $$? -eq 1
+	test $$(grep -c "^FAIL" $(ECO_TRIAL_BAD)/masks.log) -eq 1
+	grep -q "^FAIL layer 72/20 met5.drawing changed" $(ECO_TRIAL_BAD)/masks.log
+	sed -E '0,/^    PORT$$/s//    PORT\n      LAYER met2 ;\n        RECT 0 0 1 1 ;/' $(FROZEN_BUILD)/handoff/$(DESIGN).lef \
+	  > $(ECO_TRIAL_BAD)/abstract.lef
+	$(ECO_ABSTRACT) $(FROZEN_BUILD)/handoff/$(DESIGN).lef $(ECO_TRIAL_BAD)/abstract.lef $(ECO_TRIAL_BAD)/abstract.txt \
+	  > $(ECO_TRIAL_BAD)/abstract.log; test $$? -eq 1
+	grep -q "^FAIL the abstract" $(ECO_TRIAL_BAD)/abstract.log
+	$(call eco_digest_bad,$(ECO_TRIAL_IN)/final.def,$(ECO_TRIAL_IN)/final.gds,$(ECO_TRIAL_IN)/layout.digest,$(ECO_TRIAL_BAD)/digest)
+	grep -h "^FAIL" $(ECO_TRIAL_LOGS:%=$(ECO_TRIAL_BAD)/%.log)
+	grep -h "patch deletes\|patch leaves" $(ECO_TRIAL_BAD)/pins_left.log $(ECO_TRIAL_BAD)/open_input.log

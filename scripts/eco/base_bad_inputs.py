@@ -122,10 +122,24 @@ def net_lines(lines):
             yield index, name, line
 
 
-def moved_wire(lines, layer):
-    """The first straight two-point wire on the layer moved across by one track pitch."""
+def patch_nets(path):
+    """Nets that a patch creates, rewires or deletes."""
+    nets = set()
+    for line in read_lines(path):
+        words = line.split()
+        if words[:1] in (["net"], ["delete"]):
+            nets.add(words[1])
+        elif words[:1] == ["move"]:
+            nets.update(net for net in words[3:5] if net != "-")
+    return nets
+
+
+def moved_wire(lines, layer, keep=()):
+    """The first straight two-point wire on the layer, of a net not kept, moved across by one track pitch."""
     wire = re.compile(rf"^(\s*NEW {re.escape(layer)} \( )(-?\d+) (-?\d+)( \) \( )(\*|-?\d+) (\*|-?\d+)( \).*)$")
     for index, name, line in net_lines(lines):
+        if name in keep:
+            continue
         match = wire.match(line)
         if not match or match.group(7).strip() not in (")", ") ;"):
             continue
@@ -175,6 +189,7 @@ def main():
     parser.add_argument("--master", help="master of the moved cell, or cell of the changed shape")
     parser.add_argument("--layer", help="GDS layer of the changed shape (65/20), or routing layer of the wire (met2)")
     parser.add_argument("--via", default="M1M2_PR", help="via of which one is removed")
+    parser.add_argument("--patch", help="ECO patch whose nets the moved wire must not belong to")
     args = parser.parse_args()
     if args.case in ("cell", "gds") and not args.master:
         parser.error(f"{args.case} needs --master")
@@ -191,7 +206,7 @@ def main():
         elif args.case == "pin":
             names = moved_pin(lines)
         elif args.case == "wire":
-            names = moved_wire(lines, args.layer or "met2")
+            names = moved_wire(lines, args.layer or "met2", patch_nets(args.patch) if args.patch else ())
         else:
             names = removed_via(lines, args.via)
         write_lines(args.out, lines)
