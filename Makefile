@@ -55,7 +55,7 @@ FORCE:
 include flow/base.mk
 
 # The project's own checks after the sign-off command, on the final layout
-PROJECT_CHECKS := checks power-sources clock-report sram-reads views-check CLOCK_DEF=$(BUILD)/final.def
+PROJECT_CHECKS := checks power-sources clock-report sram-reads views-check eco-trial-bad CLOCK_DEF=$(BUILD)/final.def
 
 include tools/tools.mk
 include scripts/checks.mk
