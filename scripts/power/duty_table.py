@@ -193,6 +193,7 @@ def main():
             "below_gate": GATES.get(clock, ""),
             "load": bank["rule"],
             "loads": loads,
+            "clock_duty": round(bank["edges"] / cycles, 5),
             "duty": round(duty, 5),
             "change_duty": round(bank["changes"] / cycles, 5),
             "saving": round(flops * (1 - duty), 1),
