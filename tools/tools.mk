@@ -4,6 +4,7 @@ TOOL_THREADS ?= 2
 export FLOW_HOOKS := tools/hooks
 PNR := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 FOUR_STATE_SIM = poppy sim -f $(1) --top $(2) --seed 1 --threads $(TOOL_THREADS)
+ACTIVITY_SIM = poppy sim -f $(1) --top $(2) --seed 1 --threads $(TOOL_THREADS) --finish-step verilator --messages verilator --activity $(3) --activity-scope $(4) --activity-from $(5)
 VIEWER := openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
 # The collision check ends the bench with $finish and then raises $error in
