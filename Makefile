@@ -63,6 +63,7 @@ include flow/route.mk
 include flow/handoff.mk
 include flow/eco.mk
 include tb/bench.mk
+include scripts/power.mk
 include tests/mutants/mutants.mk
 include tests/mutants/proofs/proofs.mk
 
