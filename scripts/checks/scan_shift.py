@@ -10,7 +10,7 @@ from netlist import Netlist, fail, figure
 from spare_reach import loose_pins, low_nets, spare_of
 
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv)\w*_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|bufinv)\w*_\d+$")
 SCAN_FLOP = re.compile(r"__sdf\w*_\d+$")
 REGISTER = re.compile(r"__(sdf|df|edf|sedf|dlx|dlr)\w*_\d+$")
 SCAN_PERIOD_NS = 40
