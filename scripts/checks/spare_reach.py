@@ -382,6 +382,20 @@ def main():
     if not logic:
         fail(f"{args.def_path}: no logic cell")
     design = read_netlist(args.netlist)
+
+    # A cell that drives no net is a load of no function, like an antenna
+    # diode (repair leaves such dummy loads on a few nets), and no change in
+    # metal can need a spare beside it.
+    masters = {cell for cell, _, _ in design.instances}
+    directions = read_pins(args.lef, {cell for cell in masters if cell.startswith("sky130_fd_sc_hd__")})
+    dead = {name_of(name) for cell, name, connections in design.instances
+            if cell in directions and "__diode" not in cell and any(connections.values())
+            and not any(directions[cell].get(pin) == "OUTPUT" and net for pin, net in connections.items())}
+    dropped = sorted((entry[0] for entry in logic if entry[0] in dead), key=natural)
+    if dropped:
+        print(f"loads of no function left out: {len(dropped)} ({', '.join(dropped[:5])}"
+              f"{' and more' if len(dropped) > 5 else ''})")
+    logic = [entry for entry in logic if entry[0] not in dead]
     use = spare_use(args.netlist, spares, read_pins(args.lef, {spare["master"] for spare in spares}), design)
     cells = np.array([(x, y) for _, x, y in logic])
     limits = {kind: args.flop_reach if kind == "flop" else args.reach for kind in args.kinds}
