@@ -205,21 +205,41 @@ foreach group $groups {
     }
   }
 
-  # The tie that drives scan_out in the RTL gives way to a buffer on the
-  # last flop.
+  # What drives scan_out in the synthesized netlist (a tie, or a buffer on a
+  # tie) gives way to a buffer on the last flop, and cells left driving
+  # nothing go with it.
   set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set driver [driver_of $port_net]
   if {$driver ne "NULL"} {
-    set tie [$driver getInst]
+    set pending [list [$driver getInst]]
     $driver disconnect
-    set idle 1
-    foreach iterm [$tie getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
-        set idle 0
+    while {[llength $pending]} {
+      set inst [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set idle 1
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal]} {
+          set idle 0
+        } else {
+          lappend inputs $net
+        }
       }
-    }
-    if {$idle} {
-      odb::dbInst_destroy $tie
+      if {!$idle} continue
+      odb::dbInst_destroy $inst
+      foreach net $inputs {
+        set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+        set source [driver_of $net]
+        if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+          if {$source ne "NULL"} {
+            $source disconnect
+            lappend pending [$source getInst]
+          }
+          odb::dbNet_destroy $net
+        }
+      }
     }
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_driver_$index"]
