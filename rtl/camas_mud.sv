@@ -140,14 +140,17 @@ module camas_mud (
 
   // CLOCK GATES
   logic est_clock_en;
+  logic est_enable;
   logic trellis_clock_en;
   logic est_clk;
   logic trellis_clk;
 
   // Both gates stay open while the core is in reset so that the synchronous reset reaches the gated flops.
+  assign est_enable = est_clock_en | ~core_rst_n;
+
   clock_gate u_cg_estimator (
     .clk         (core_clk),
-    .enable      (est_clock_en | ~core_rst_n),
+    .enable      (est_enable),
     .test_enable (scan_en),
     .gclk        (est_clk)
   );
@@ -364,6 +367,9 @@ module camas_mud (
   estimator u_estimator (
     .clk               (est_clk),
     .rst_n             (core_rst_n),
+    .core_clk          (core_clk),
+    .clock_en          (est_enable),
+    .scan_en           (scan_en),
     .cmd_valid         (cmd_valid),
     .cmd_op            (cmd_op),
     .cmd_user          (cmd_user),

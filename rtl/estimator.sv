@@ -6,6 +6,9 @@ module estimator
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         core_clk,            // ungated, for the bank gates
+  input  logic         clock_en,            // enable of the estimator's gate
+  input  logic         scan_en,
 
   // COMMAND
   input  logic         cmd_valid,
@@ -737,7 +740,6 @@ module estimator
               noise_sample <= '0;
               noise_position <= '0;
               squares_issued <= '0;
-              noise_sum <= '0;
               error_count <= '0;
             end else begin
               state <= S_FINISH;
@@ -831,9 +833,7 @@ module estimator
             if (acc_tag[4]) begin
               if (acc_tag[2:0] == 3'd0) begin
                 sigma_q[acc_tag[3]] <= sigma_new;
-                if (!acc_tag[3]) begin
-                  energy0_q <= acc_a;
-                end else if (op == 2'd0) begin
+                if (acc_tag[3] && op == 2'd0) begin
                   strong_q <= acc_a > energy0_q;
                 end
               end else begin
@@ -845,7 +845,6 @@ module estimator
             end
           end
           K_SQUARE: begin
-            noise_sum <= noise_sum + square_sum;
             if (acc_tag[0]) begin
               final_seen <= 1'b1;
             end
@@ -866,8 +865,6 @@ module estimator
 
       // training errors wait in a two-entry queue for their squares
       if (own_result && result_kind == K_ERROR && acc_tag[0]) begin
-        error_fifo[0] <= {acc_a[19:0], acc_b[19:0]};
-        error_fifo[1] <= error_fifo[0];
         error_count <= error_count + (square_issue ? 2'd0 : 2'd1);
       end else if (square_issue) begin
         error_count <= error_count - 2'd1;
@@ -875,8 +872,66 @@ module estimator
     end
   end
 
+  // BANK CLOCKS
+  // Each bank below clocks only in the cycles that load it. The gates take the
+  // ungated core clock and the estimator's enable as a term of their own, so
+  // that their flops do not sit a gate deeper than the rest of the estimator.
+  logic samples_clk;
+  logic errors_clk;
+  logic energy_clk;
+  logic noise_clk;
+
+  clock_gate u_cg_samples (
+    .clk         (core_clk),
+    .enable      (clock_en && (sample_arrive_q3 || coef_kind_q3 == C_ROW || noise_turn)),
+    .test_enable (scan_en),
+    .gclk        (samples_clk)
+  );
+
+  // Each user's training sequence is a register of its own, so that no
+  // memory is written on two clocks.
+  for (genvar u = 0; u < 2; u++) begin : g_training
+    logic        training_clk;
+    logic [25:0] sequence_q;
+
+    clock_gate u_cg_training (
+      .clk         (core_clk),
+      .enable      (clock_en && coef_kind_q3 == C_TRAINING && coef_index_q3[0] == 1'(u)),
+      .test_enable (scan_en),
+      .gclk        (training_clk)
+    );
+
+    always_ff @(posedge training_clk) begin
+      sequence_q <= coef_rd_data[25:0];
+    end
+
+    assign training[u] = sequence_q;
+  end
+
+  clock_gate u_cg_errors (
+    .clk         (core_clk),
+    .enable      (clock_en && rst_n && own_result && result_kind == K_ERROR && acc_tag[0]),
+    .test_enable (scan_en),
+    .gclk        (errors_clk)
+  );
+
+  clock_gate u_cg_energy (
+    .clk         (core_clk),
+    .enable      (clock_en && rst_n && own_result && result_kind == K_AUTO && acc_tag[4] && acc_tag[3:0] == 4'd0),
+    .test_enable (scan_en),
+    .gclk        (energy_clk)
+  );
+
+  clock_gate u_cg_noise (
+    .clk         (core_clk),
+    .enable      (clock_en && rst_n && ((state == S_AUTO && final_seen && op == 2'd0)
+                                        || (own_result && result_kind == K_SQUARE))),
+    .test_enable (scan_en),
+    .gclk        (noise_clk)
+  );
+
   // BUFFER WRITES
-  always_ff @(posedge clk) begin
+  always_ff @(posedge samples_clk) begin
     if (sample_arrive_q3) begin
       for (int i = 0; i < SAMPLES - 1; i++) begin
         sample_buffer[i] <= sample_buffer[i + 1];
@@ -886,13 +941,28 @@ module estimator
       for (int i = 0; i < SAMPLES; i++) begin
         sample_buffer[i] <= sample_buffer[(i + 2) % SAMPLES];
       end
-    end else if (noise_turn) begin
+    end else begin
       for (int i = 0; i < SAMPLES; i++) begin
         sample_buffer[i] <= sample_buffer[(i + 1) % SAMPLES];
       end
     end
-    if (coef_kind_q3 == C_TRAINING) begin
-      training[coef_index_q3[0]] <= coef_rd_data[25:0];
+  end
+
+  // NOISE AND ENERGY
+  always_ff @(posedge errors_clk) begin
+    error_fifo[0] <= {acc_a[19:0], acc_b[19:0]};
+    error_fifo[1] <= error_fifo[0];
+  end
+
+  always_ff @(posedge energy_clk) begin
+    energy0_q <= acc_a;
+  end
+
+  always_ff @(posedge noise_clk) begin
+    if (own_result && result_kind == K_SQUARE) begin
+      noise_sum <= noise_sum + square_sum;
+    end else begin
+      noise_sum <= '0;
     end
   end
 

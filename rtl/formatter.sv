@@ -268,9 +268,11 @@ module formatter
   logic [2:0]  fifo_read;
   logic [2:0]  fifo_count;
 
-  // Each entry has a clock of its own, which runs only when it is written.
+  // Each entry is a register of its own with a clock that runs only when the
+  // entry is written, so that no memory is written on several clocks.
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
-    logic entry_clk;
+    logic        entry_clk;
+    logic [39:0] word_q;
 
     clock_gate u_cg_fifo (
       .clk         (clk),
@@ -280,8 +282,10 @@ module formatter
     );
 
     always_ff @(posedge entry_clk) begin
-      fifo_data[entry] <= capture_word;
+      word_q <= capture_word;
     end
+
+    assign fifo_data[entry] = word_q;
   end
 
   always_ff @(posedge clk) begin

@@ -82,6 +82,8 @@ Register bank gates
 
 A bank of registers that loads in few cycles gets a gate of its own, placed in the bank's module and named ``u_cg_<bank>``. Its flops load on the gated clock, so the hold multiplexer in front of each flop goes, while a choice between load values stays. The enable is the union of every condition that loaded the bank before, so every register takes the same values at the same edges as with its hold path. ``~rst_n`` joins the enable only where the bank has a reset value. None of the banks below has one.
 
+Inside the estimator a bank gate takes the ungated ``core_clk`` (port ``core_clk``) and has the estimator's own enable (port ``clock_en``, the enable of ``u_cg_estimator``) as a term of its enable. Its flops thus hang from the core trunk beside ``u_cg_estimator`` and not a gate deeper, since the estimator's tree has no insertion delay to spare in shift (design review, P2).
+
 No gate stands in front of a synchronizer, a register of a clock crossing, a port register or an SRAM read-capture register, the trellis keeps its one gate, and the multiplier array's operands are not held. Each enable is a register or a decode of a few registers, since it must be set up at the gate's clock pin, which leads the bank's flops.
 
 .. list-table::
@@ -124,10 +126,55 @@ No gate stands in front of a synchronizer, a register of a clock crossing, a por
      - 8
      - ``rec_open`` (``record_base``)
      - 0.014%
+   * - ``u_estimator.u_cg_samples``
+     - 704
+     - ``clock_en`` and (``sample_arrive_q3 || coef_kind_q3 == C_ROW || noise_turn``) (``sample_buffer``)
+     - 14.9%
+   * - ``u_estimator.g_training[u].u_cg_training``
+     - 2 x 26
+     - ``clock_en`` and ``coef_kind_q3 == C_TRAINING && coef_index_q3[0] == u``
+     - 0.014% each
+   * - ``u_estimator.u_cg_errors``
+     - 80
+     - ``clock_en && rst_n`` and a training error result (``error_fifo``)
+     - 0.29%
+   * - ``u_estimator.u_cg_energy``
+     - 48
+     - ``clock_en && rst_n`` and the energy result of user 0 (``energy0_q``)
+     - 0.042%
+   * - ``u_estimator.u_cg_noise``
+     - 45
+     - ``clock_en && rst_n`` and the clear at the end of the autocorrelation or a square result (``noise_sum``)
+     - 0.30%
 
-The load duty is the share of ``clk_core`` cycles in which the enable is true, counted on the bench's workload run (228,829 cycles after the first reset) by a probe bound to the units. In the same run the estimator's clock ran in 43.7% of the cycles. Two registers of ``cancel`` stay on ``clk_core`` with their hold paths (``user`` loads only at ``start`` and ``window_bit`` only while running without a start), since a bank clock would need them held in some of its cycles.
+The load duty is the share of ``clk_core`` cycles in which the enable is true, counted on the bench's workload run (228,829 cycles after the first reset) by a probe bound to the units. In the same run the estimator's clock ran in 43.7% of the cycles. The two training registers of the estimator stand in a generate block each (``g_training[u].sequence_q``), so that no memory is written on two clocks. Two registers of ``cancel`` stay on ``clk_core`` with their hold paths (``user`` loads only at ``start`` and ``window_bit`` only while running without a start), since a bank clock would need them held in some of its cycles.
+
+Banks left on their hold paths
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These banks also load in few cycles of the same run and keep their hold multiplexers for now:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - bank
+     - load duty
+     - reason
+   * - ``u_estimator`` taps (10 x 32), autocorrelations (8 x 16), ``mf_z`` (16)
+     - 0.42%, 0.34%, 12.4%
+     - reset value, so the gate would need ``~rst_n`` in its enable, a term that the bench cannot see
+   * - ``u_estimator.u_solver`` stores (``w_store``, ``l_store``, ``v_re``, ``v_im``, ``w_column``, ``recip``, ``expo``, 2,350 flops)
+     - 7.3% together, 4.0% in the accumulation
+     - each entry loads on its own condition (the low byte of a ``w_store`` entry apart from its high byte), so removing the hold paths takes about 175 gates, and the mutant proofs' solver facts rest on these stores
+   * - ``u_sequencer.det_ss`` (64) and the burst parameters
+     - 0.084%, 0.014%
+     - not yet gated
+   * - ``u_decision_store`` (2 x 148)
+     - one bit a cycle in traceback
+     - each bit loads on its own index, so a bank gate would keep every other bit's hold path
 
 Bank verification
 ^^^^^^^^^^^^^^^^^
 
-The synthesized netlist of the gated RTL is proved equal by the equivalence checker to the RTL before the gates, which holds each bank with its multiplexer (``make equivalence`` with ``RTL`` set to the earlier copy and ``EQ_NETLIST`` to the new netlist, in a build folder of its own). The same check refuted a netlist whose ``u_cg_write`` was enabled one cycle early (a difference at the residual SRAM's address pins). The top-level bench passes in both simulators.
+The synthesized netlist with the gates in ``cancel`` and ``formatter`` is proved equal by the equivalence checker to the RTL before them, which holds each bank with its multiplexer (``make equivalence`` with ``RTL`` set to the earlier copy and ``EQ_NETLIST`` to the new netlist, in a build folder of its own). The same check refuted a netlist whose ``u_cg_write`` was enabled one cycle early (a difference at the residual SRAM's address pins). For the estimator's gates the same check ended without an answer after 15 minutes, as it does on the estimator without any change (mutant notes, Proofs). There we compared every output of the estimator, cancel's write data and ``sb_data`` in every core cycle of the workload run (228,829 cycles) and the cases run (574,834 cycles) with the RTL before the gates, and found them equal. The synthesized netlist equals its own RTL, the top-level bench passes in both simulators, and the estimator's unit bench passes at 8, 10, 12 and 16 multipliers.

@@ -58,7 +58,8 @@ module command_run (
   assign cmd_valid = cycle == 10'd0;
 
   estimator u_estimator (
-    .clk, .rst_n (1'b1), .cmd_valid, .cmd_op (op_in), .cmd_user (user_in), .cmd_source (source_in), .cmd_done,
+    .clk, .rst_n (1'b1), .core_clk (clk), .clock_en (1'b1), .scan_en (1'b0),
+    .cmd_valid, .cmd_op (op_in), .cmd_user (user_in), .cmd_source (source_in), .cmd_done,
     .burst_base, .burst_table, .burst_offset0, .burst_offset1, .burst_gain,
     .strong_user (), .fallback (), .noise_exp (), .taps (), .ss_bus (), .soft_shift (),
     .sample_rd_en (), .sample_rd_index (), .sample_rd_data,

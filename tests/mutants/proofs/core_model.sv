@@ -69,7 +69,7 @@ module core_model (
   assign gate_enable = est_clock_en | ~rst_n;
 
   estimator u_estimator (
-    .clk (est_clk), .rst_n (rst_n),
+    .clk (est_clk), .rst_n (rst_n), .core_clk (clk), .clock_en (gate_enable), .scan_en (1'b0),
     .cmd_valid, .cmd_op, .cmd_user, .cmd_source, .cmd_done,
     .burst_base, .burst_table, .burst_offset0, .burst_offset1, .burst_gain,
     .strong_user, .fallback, .noise_exp, .taps (), .ss_bus, .soft_shift,

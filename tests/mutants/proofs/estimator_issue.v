@@ -28,7 +28,8 @@ module estimator_issue (
   wire [2:0]   est_state;
 
   estimator_probe dut (
-    .clk (clk), .rst_n (rst_n), .cmd_valid (cmd_valid), .cmd_op (cmd_op), .cmd_user (cmd_user),
+    .clk (clk), .rst_n (rst_n), .core_clk (clk), .clock_en (1'b1), .scan_en (1'b0),
+    .cmd_valid (cmd_valid), .cmd_op (cmd_op), .cmd_user (cmd_user),
     .cmd_source (cmd_source), .cmd_done (cmd_done),
     .burst_base (burst_base), .burst_table (burst_table), .burst_offset0 (burst_offset0),
     .burst_offset1 (burst_offset1), .burst_gain (burst_gain),

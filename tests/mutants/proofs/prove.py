@@ -21,6 +21,7 @@ ESTIMATOR_OUT = ['cmd_done', 'strong_user', 'fallback', 'noise_exp', 'taps', 'ss
 ISSUE_REGS = ['mac_valid', 'mac_a', 'mac_b', 'mac_group', 'mac_first', 'mac_init_a', 'mac_init_b',
               'mac_shift_a', 'mac_shift_b', 'mac_negate', 'mac_tag']
 ARRAY_OUT = ['acc_a', 'acc_b', 'acc_valid', 'acc_tag', 'product', 'product_valid', 'product_tag']
+GATE_BOX = HERE / 'clock_gate_box.sv'
 
 
 def rtl(names):
@@ -121,16 +122,59 @@ opt -fast
     return pdr(out, out / 'array.aig', seconds)
 
 
+# BANK GATES
+# A latch-based gate passes an edge only after an enabled low phase, so each
+# flop on a bank gate's clock takes the gate's own clock with its enable, and
+# the gate goes. The test enable is held low, as in functional mode.
+def ungate(src, dst):
+    blocks = re.split(r'(?m)^(?=  cell )', src.read_text())
+    gates = {}
+    for k, block in enumerate(blocks):
+        if not block.startswith('  cell \\clock_gate '):
+            continue
+        end = block.index('\n  end\n') + len('\n  end\n')
+        pins = dict(re.findall(r'^    connect \\(\w+) (.+)$', block[:end], re.M))
+        gates[pins['gclk']] = (pins['clk'], pins['enable'])
+        blocks[k] = block[end:]
+        blocks[k - 1] = re.sub(r'(?m)(^  attribute .*\n)+\Z', '', blocks[k - 1])
+    used = set()
+    for k, block in enumerate(blocks):
+        clocked = re.search(r'^    connect \\CLK (.+)$', block, re.M)
+        if not clocked or clocked.group(1) not in gates:
+            continue
+        if not block.startswith('  cell $dff ') or '    parameter \\CLK_POLARITY 1\n' not in block:
+            sys.exit('a cell on a bank clock that is not a plain flop: ' + block.splitlines()[0])
+        clock, enable = gates[clocked.group(1)]
+        block = block.replace('  cell $dff ', '  cell $dffe ', 1)
+        block = block.replace('    parameter \\CLK_POLARITY 1\n', '    parameter \\CLK_POLARITY 1\n    parameter \\EN_POLARITY 1\n', 1)
+        blocks[k] = block.replace(clocked.group(0), f'    connect \\CLK {clock}\n    connect \\EN {enable}', 1)
+        used.add(clocked.group(1))
+    if used != set(gates):
+        sys.exit('a bank gate that clocks no flop: ' + ', '.join(sorted(set(gates) - used)))
+    dst.write_text(''.join(blocks))
+    return len(gates)
+
+
+def elaborate(out, name, files, top, defines=(), options=''):
+    # the design with its processes and memories mapped to flops and its bank gates taken out, as RTLIL
+    yosys(out, f'{name}_raw', f"read_slang {GATE_BOX} {files} --top {top} {' '.join('-D ' + d for d in defines)} {options}\n"
+          f"proc\nmemory_map\ndelete =clock_gate\nwrite_rtlil {out / (name + '_raw.il')}\n")
+    gates = ungate(out / f'{name}_raw.il', out / f'{name}.il')
+    (out / f'{name}.txt').write_text(f'{gates} bank gates taken out\n')
+    return out / f'{name}.il'
+
+
 # BIT-LEVEL INDUCTIVE STEP
 # Two copies of the estimator's next-state logic share every state bit but the
 # listed free ones, which must be equal wherever their guard holds.
 def expose(out, cut, name='comb', files=None, top='estimator'):
     cuts = ' '.join(f'{top}/w:u_mac_array.{n}' for n in ARRAY_OUT)
-    lines = ['proc', 'memory_map', 'opt -fast']
+    lines = ['memory_map', 'opt -fast']
     if cut:
         lines += [f'expose -cut {cuts}', 'expose ' + ' '.join(f'{top}/w:{n}' for n in ISSUE_REGS)]
     lines += ['opt -fast', 'dffunmap', 'opt_clean', 'expose -evert-dff', 'opt_clean', f'write_json {out / (name + ".json")}']
-    yosys(out, name, f'read_slang {files or rtl(ESTIMATOR_RTL)} --top {top}\n' + '\n'.join(lines) + '\n')
+    design = elaborate(out, name, files or rtl(ESTIMATOR_RTL), top)
+    yosys(out, name, f'read_rtlil {design}\n' + '\n'.join(lines) + '\n')
     return json.loads((out / f'{name}.json').read_text())['modules'][top]['ports']
 
 
@@ -224,7 +268,8 @@ def step(out, mode, free, quiet, relation):
         v.append("  wire [15:0] held_short = held_rounded > 48'sd32767 ? 16'h7fff : "
                  "held_rounded < -48'sd32768 ? 16'h8000 : held_rounded[15:0];")
     for side, state, nxt in (('g', 's', 'dg'), ('m', 'sm', 'dm')):
-        conn = [f'.\\{n} ({port(n)})' for n in inputs]
+        # one step is one edge of the estimator's clock, on which the bank gates' term is true
+        conn = [f'.\\{n} ({port(n)})' for n in inputs] + [".clock_en (1'b1)"]
         if mode == 'results':
             prefix = '' if side == 'g' else 'm_'
             conn += [f'.\\u_mac_array.{n}.i ({prefix}{n})' for n in ['acc_valid', 'acc_tag', 'acc_a', 'acc_b']]
@@ -308,9 +353,9 @@ ISSUE_PROOFS = {
 def issue(out, which):
     defines, mode, depth, engine = ISSUE_PROOFS[which]
     probes = ISSUE_REGS[:1] + ['mac_first', 'mac_a', 'mac_init_a', 'mac_init_b', 'mac_negate', 'mac_tag', 'state']
-    files = [ROOT / 'rtl' / n for n in ESTIMATOR_RTL] + [HERE / 'estimator_issue.v']
-    script = f"""read_slang {' '.join(n for n in ESTIMATOR_RTL)} --top estimator
-proc
+    design = elaborate(out, 'estimator', rtl(ESTIMATOR_RTL), 'estimator')
+    files = [design, HERE / 'estimator_issue.v']
+    script = f"""read_rtlil {design.name}
 rename estimator estimator_probe
 expose {' '.join(f'estimator_probe/w:{n}' for n in probes)}
 cutpoint estimator_probe/w:u_mac_array.acc_a estimator_probe/w:u_mac_array.acc_b estimator_probe/w:u_mac_array.product
@@ -328,8 +373,9 @@ setundef -init -zero
 
 # SOLVER ROWS
 def rows(out, defines):
-    files = [ROOT / 'rtl' / n for n in ESTIMATOR_RTL] + [HERE / 'solver_rows.sv']
-    script = f"""read_slang {' '.join(n for n in ESTIMATOR_RTL)} solver_rows.sv --top solver_rows {' '.join('-D ' + d for d in defines)}
+    design = elaborate(out, 'solver_rows', f"{rtl(ESTIMATOR_RTL)} {HERE / 'solver_rows.sv'}", 'solver_rows', defines)
+    files = [design]
+    script = f"""read_rtlil {design.name}
 prep -top solver_rows
 cutpoint solver_rows/w:u_estimator.u_mac_array.product
 setundef -undriven -zero
@@ -400,7 +446,7 @@ def held_step(out, column_fact):
     v.append(',\n'.join(decl))
     v.append(');')
     v.append(f'  wire [{width - 1}:0] dg;')
-    conn = [f'.\\{n} ({port(n)})' for n in ESTIMATOR_IN]
+    conn = [f'.\\{n} ({port(n)})' for n in ESTIMATOR_IN] + [".clock_en (1'b1)"]
     driven = set()
     for k, r in enumerate(regs):
         conn.append(f'.\\{r}.q ({vec("s", r)})')
@@ -492,9 +538,10 @@ def quiet_terms(out):
 
 def lemma(out, top, defines, mode, depth, engine, cuts=(), bounded=False):
     quiet_terms(out)
-    files = [ROOT / 'rtl' / n for n in ESTIMATOR_RTL] + [HERE / f'{top}.sv', out / 'quiet_terms.svh']
+    design = elaborate(out, top, f"{rtl(ESTIMATOR_RTL)} {HERE / (top + '.sv')}", top, defines, f'-I {out}')
+    files = [design]
     cut = ' '.join(f'{top}/w:u_estimator.u_mac_array.{c}' for c in cuts)
-    script = f"""read_slang {' '.join(ESTIMATOR_RTL)} {top}.sv --top {top} -I . {' '.join('-D ' + d for d in defines)}
+    script = f"""read_rtlil {design.name}
 prep -top {top}
 memory_map
 opt_clean
@@ -538,8 +585,8 @@ def gate_enable(src, dst, clock, enable):
 
 def core(out, defines):
     files = ESTIMATOR_RTL + ['sequencer.sv']
-    yosys(out, 'core', f"""read_slang {rtl(files)} {HERE / 'core_model.sv'} --top core_model {' '.join('-D ' + d for d in defines)}
-proc
+    design = elaborate(out, 'core_model', f"{rtl(files)} {HERE / 'core_model.sv'}", 'core_model', defines)
+    yosys(out, 'core', f"""read_rtlil {design}
 memory_map
 opt_clean
 write_rtlil {out / 'core_raw.il'}

@@ -20,7 +20,8 @@ module solver_rows (
   logic cmd_done;
 
   estimator u_estimator (
-    .clk, .rst_n, .cmd_valid, .cmd_op, .cmd_user, .cmd_source, .cmd_done,
+    .clk, .rst_n, .core_clk (clk), .clock_en (1'b1), .scan_en (1'b0),
+    .cmd_valid, .cmd_op, .cmd_user, .cmd_source, .cmd_done,
     .burst_base, .burst_table, .burst_offset0, .burst_offset1, .burst_gain,
     .strong_user (), .fallback (), .noise_exp (), .taps (), .ss_bus (), .soft_shift (),
     .sample_rd_en (), .sample_rd_index (), .sample_rd_data,

@@ -22,6 +22,13 @@ module estimator_tb;
   always #6 clk = !clk;
 
   // DUT PORTS
+  // The estimator's clock runs in every cycle here, so the bank gates take the same clock.
+  logic         core_clk;
+  logic         clock_en = 1'b1;
+  logic         scan_en = 1'b0;
+
+  assign core_clk = clk;
+
   logic         cmd_valid = 1'b0;
   logic [1:0]   cmd_op = '0;
   logic         cmd_user = 1'b0;

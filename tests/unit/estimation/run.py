@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import pathlib
 import random
 import subprocess
@@ -16,6 +17,7 @@ import estimation  # noqa: E402
 BENCH = pathlib.Path(__file__).resolve().parent
 SOURCES = [
     "rtl/camas_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/mac_array.sv",
     "rtl/reciprocal.sv",
     "rtl/ldl_solver.sv",
@@ -23,6 +25,10 @@ SOURCES = [
     "tests/unit/estimation/estimator_tb.sv",
 ]
 THREADS = 2
+KIT_CELLS = [
+    "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v",
+    "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v",
+]
 
 # SCENARIO LAYOUT (32-bit words, kept equal to the bench)
 HEADER = 8
@@ -228,6 +234,7 @@ def main():
                  "--build-jobs", str(THREADS), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                  "-GLANES=%d" % lanes, "--top-module", "estimator_tb",
                  "--Mdir", str(folder), "-o", "estimator_tb"]
+        build += ["-DFUNCTIONAL", "-DUNIT_DELAY="] + [os.path.expandvars(cell) for cell in KIT_CELLS]
         build += [str(ROOT / source) for source in SOURCES]
         result = subprocess.run(build, capture_output=True, text=True)
         if result.returncode != 0:

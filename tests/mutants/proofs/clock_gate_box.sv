@@ -1,0 +1,8 @@
+(* blackbox *)
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+endmodule
