@@ -29,10 +29,10 @@ export SYNTH_EFFORT ?= medium
 export SYNTH_KEEP ?=
 
 # FLOORPLAN
-# The outline frozen with the RTL: 45% starting utilization at 1.3 to 1 on
-# the frozen netlist, with scan flops and SRAMs.
-export CORE_WIDTH = 2824.86
-export CORE_HEIGHT = 2173.28
+# The outline of release 2.0, from its synthesis by flow/outline.py: 45%
+# starting utilization at 1.3 to 1, with scan flops and SRAMs.
+export CORE_WIDTH = 2819.80
+export CORE_HEIGHT = 2170.56
 export CORE_MARGIN = 10.12 10.88
 export MACRO_CHANNEL = 60
 export MACRO_HALO = 4
