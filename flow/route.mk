@@ -161,8 +161,8 @@ $(ROUTED_IMAGE): $(BUILD)/final.def flow/route/image.tcl
 # SIGN-OFF
 # Every stage is rebuilt from the sources, so nothing from an earlier run
 # reaches the verdict. The default goal holds the layout to the base digest
-# where a release has committed one. The project's checks run even when the
-# verdict fails.
+# where a release has committed one. The project's checks run beside the
+# sign-off command, and even when its verdict fails.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff_logs
 
@@ -171,10 +171,10 @@ signoff:
 	$(MAKE) synth all views
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 || status=1; \
-	  cat $(SIGNOFF_LOGS)/$(DESIGN).log; \
+	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & run=$$!; \
 	  $(MAKE) project-checks > $(SIGNOFF_LOGS)/checks.log 2>&1 || status=1; \
-	  cat $(SIGNOFF_LOGS)/checks.log; exit $$status
+	  wait $$run || status=1; \
+	  cat $(SIGNOFF_LOGS)/$(DESIGN).log $(SIGNOFF_LOGS)/checks.log; exit $$status
 
 # The project's own checks after the sign-off command, on this layout
 project-checks:
