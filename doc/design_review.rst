@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. A second reading of the plan added four cases (S1 to S4). The plan's section on revisions in metal was reviewed in the same way before revision 0x03 was built, against the release 1.3 interface, RTL, patch writer and sign-off configuration, by hand and without a flow run, which added five cases (E1 to E5). Each row gives the failing case, its severity, the fix and the test or run that covers it. runs/ holds the records of the runs.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second reading of the plan added four cases (S1 to S4). The plan's section on revisions in metal was reviewed in the same way before revision 0x03 was built, against the release 1.3 interface, RTL, patch writer and sign-off configuration, by hand and without a flow run, which added five cases (E1 to E5). The plan's section on release 2.0, a full-layer respin for power, was reviewed in the same way against the release 1.4 RTL, clock records, mutant proofs and SRAM views, which added five cases (P1 to P5). The E cases were covered in release 1.4 by tests of its revision chain, which are rebuilt from release 1.4's own commit. Each row gives the failing case, its severity, the fix and the test or run that covers it. runs/ holds the records of the runs.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,28 @@ The plan was reviewed against the requirements before design work, by working co
      - low
      - The patch writer may open a spare's output, tie its inputs back to its group's tie net and delete a net that the target no longer has. The ECO stage then removes the net's wire, and the 0x02 step must stay equal to the release 1.3 digest.
      - The patch writer's delete and free lines in the 0x03 patch and its bad inputs (a logic output opened, a spare opened with an input left on a logic net), the 0x02 step's digest check in the chain (``eco-digest`` against eco/rev02/release_1.3.digest), and the spare checks, which count ``spare_59_nand2_0`` and ``spare_59_or2_0`` free again.
+   * - P1
+     - The SRAM views charge each clock pin the same energy per edge whether the port is selected or not (13.81 pJ for the 512x32, 9.59 pJ for the 256x32), and every port is already selected only on an access, so a select measure saves nothing. The estimator's clock runs about 44% to 54% of the workload, so gating the whole estimator harder cannot give the 14.5 mW either.
+     - high
+     - Each SRAM port's clock goes through a gate enabled by the port's registered select, and bank gates extend to the ungated ``clk_core`` tree. Duties are measured on the workload, not assumed.
+     - The power breakdown of the release 2.0 baseline (run record 20: SRAM clock pins 31.8 mW of 144.8 mW, 13.81 and 9.59 pJ per edge from the views), the port-access duty table (``make power-duty``), the measure of the port gates alone on a routed layout (run record 20, 114.5 mW), and the wrappers' unit bench, which counts port clock edges and fails on ungated wrappers.
+   * - P2
+     - A bank gate below ``u_cg_estimator`` adds a gate delay to trees whose latest sink already reaches 3.07 ns in shift, so its sinks pass 3.2 ns and the ``clk_core`` spread passes 0.6 ns.
+     - high
+     - Bank gates take the estimator's enable as a term of their own and hang from the ungated trunk.
+     - The clock report in both modes at ss, tt and ff, which fails on a bank gate hanging below another gate, and ``make clock-report-bad``, whose copy with a bank gate below ``u_cg_estimator`` must fail.
+   * - P3
+     - The mutant proofs assume the array's operands rest at zero with ``mac_first`` at 1 while nothing is issued. Holding the operands makes that false in the cycle after the last issue, so ``ci-proofs`` fails, for almost no saving.
+     - medium
+     - The multiplier array's operands are not held.
+     - ``make mutant-proofs`` in CI.
+   * - P4
+     - A gate on a bank without a reset value, enabled by its load condition or reset, behaves the same at the ports with the reset term removed or with the gate always open, so two such draws could take the mutant score under its 85% bar.
+     - medium
+     - A gate opens in reset only where its bank has a reset value. Each power-only term that the sign-off's mutant check draws and the bench cannot see is proved equivalent by ``make mutant-proofs``, and the proofs' idle sets are redone where a gate changes what they assume.
+     - The sign-off's mutant check on the release 2.0 RTL, and the proofs in CI.
+   * - P5
+     - The gate cell speeds up about 2.9 times from ss to ff against about 2.3 for the pad cells, so a gate in place of a pad brings an SRAM pin about 35 ps earlier at ff against its capture registers, more than release 1.4's worst lead of +0.029 ns.
+     - medium
+     - The gate stands after the capture taps, at the end of the port's branch, and the aims move: each read port trails its capture registers by 0.3 ns at ss instead of 0.2 ns, with the registers at 2.40 ns and the pins at the planned 2.75 ns.
+     - The clock report's read-capture relation at ss, tt and ff on the routed layout, and ``make clock-report-bad``.

@@ -1,7 +1,7 @@
 Camas-MUD interface
 ===================
 
-Camas-MUD takes the derotated-to-be samples of eight GSM carriers from the channelizer, detects both users of every paired (VAMOS) burst, and sends their soft values to the channel decoder. Software loads the pseudo-inverse tables and the per-carrier settings over AXI4-Lite. This page gives what is seen at the ports and registers, fully enough to verify the block from it. It describes register revision 0x03, which ships in release 1.4 (see Revisions). The arithmetic that produces the soft values is in the specification (Camas-MUD plan, sections on numeric formats and phases), and the reference model follows it bit for bit.
+Camas-MUD takes the derotated-to-be samples of eight GSM carriers from the channelizer, detects both users of every paired (VAMOS) burst, and sends their soft values to the channel decoder. Software loads the pseudo-inverse tables and the per-carrier settings over AXI4-Lite. This page gives what is seen at the ports and registers, fully enough to verify the block from it. It describes register revision 0x03, which ships in release 1.4 and in release 2.0 (see Revisions). The arithmetic that produces the soft values is in the specification (Camas-MUD plan, sections on numeric formats and phases), and the reference model follows it bit for bit.
 
 Ports
 -----
@@ -274,7 +274,7 @@ Revision 0x02 gave bit 31 the opposite meaning, a master enable that reset to 1.
 Revisions
 ^^^^^^^^^
 
-The revision in ``ID[7:0]`` changes whenever a register changes. Release 1.2 is the frozen design, and its RTL in rtl/ is revision 0x01. Each later revision is a change in metal on the layout of the revision before it, and its RTL and bench changes are a patch in eco/ that applies to a copy of the previous revision's sources.
+The revision in ``ID[7:0]`` changes whenever a register changes. Revisions 0x02 and 0x03 were changes in metal on the layout of the revision before them. Release 2.0 is a new layout of revision 0x03 with its base layers and metal made afresh, to lower the power, and changes nothing that this page describes. rtl/ holds revision 0x03. A later revision in metal on release 2.0 is a patch in eco/ that applies to a copy of rtl/ and tb/.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +296,10 @@ The revision in ``ID[7:0]`` changes whenever a register changes. Release 1.2 is 
      - 0x4D55_4403
      - 1.4
      - ``IRQ_ENABLE`` bit 31 becomes a mask of ``cfg_irq`` (reset 0, written 1 masks the block). Everything else is as in 0x01
+   * - 0x03
+     - 0x4D55_4403
+     - 2.0
+     - none at the ports or registers. A new layout of revision 0x03 with clock gates at the SRAM ports and at register banks
 
 Coefficient tables
 ^^^^^^^^^^^^^^^^^^
