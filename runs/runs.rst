@@ -252,5 +252,38 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - 0, DRC and LVS clean
      - 72,874 (frozen), 74,169 (0x03 copy)
      - 0.79 (placed)
+   * - 20
+     - f0f0124
+     - 10
+     - release 2.0 baseline (revision 0x03 folded in, release 1.2's outline) on an export: SIGNOFF PASS (30 checks), 144.76 mW at tt
+     - +0.73
+     - 0
+     - +0.100 (ff)
+     - 0
+     - 0, DRC and LVS clean
+     - 74,169
+     - 0.79 (placed)
+   * - 20a
+     - e79b7bd, RTL of 8df0ef1
+     - 10
+     - SRAM port gates alone, routed, sign-off power and slack only: 114.52 mW
+     - +1.07
+     - 0
+     - +0.078 (ff)
+     - 0
+     - not judged
+     - 74,355
+     - not judged
+   * - 20b
+     - 424aa6d
+     - 10
+     - port gates and the bank gates of cancel and the formatter, routed, sign-off power, slack and electrical only: 112.16 mW; own clock report failed at ss (clk_core spread 0.602 ns, trellis_acs 0.210 ns off plan)
+     - +1.01
+     - 0
+     - +0.089 (ff)
+     - 0
+     - not judged
+     - 72,480
+     - not judged
 
-Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off), run 05 (second whole sign-off), run 06 (hand-off views), run 07 (clock trees, SRAM schedule and trellis paths), run 08 (sign-off of the new trees), run 09 (sign-off before the release), run 10 (the release run of release 1.0), run 11 (read capture at the SRAMs, the lower clock tree and the recorded run of release 1.1), run 12 (the release run of release 1.1), run 13 (the spare-cell fabric, the recorded run and the release run of release 1.2, figures in runs/signoff.csv), run 14 (the metal-only ECO trial on the release 1.2 layout), run 15 (revision 0x02 by a metal-only change on the rebuilt release 1.2 layout, the trials that shaped it, the recorded run of release 1.3, and run 16, its release run), run 17 (the ECO form, revision 0x03 in metal on release 1.3, the first whole run on an export, run 18, the recorded run of release 1.4, and run 19, its release run). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
+Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off), run 05 (second whole sign-off), run 06 (hand-off views), run 07 (clock trees, SRAM schedule and trellis paths), run 08 (sign-off of the new trees), run 09 (sign-off before the release), run 10 (the release run of release 1.0), run 11 (read capture at the SRAMs, the lower clock tree and the recorded run of release 1.1), run 12 (the release run of release 1.1), run 13 (the spare-cell fabric, the recorded run and the release run of release 1.2, figures in runs/signoff.csv), run 14 (the metal-only ECO trial on the release 1.2 layout), run 15 (revision 0x02 by a metal-only change on the rebuilt release 1.2 layout, the trials that shaped it, the recorded run of release 1.3, and run 16, its release run), run 17 (the ECO form, revision 0x03 in metal on release 1.3, the first whole run on an export, run 18, the recorded run of release 1.4, and run 19, its release run), run 20 (the release 2.0 baseline, its power breakdown and duties, and each power measure). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
