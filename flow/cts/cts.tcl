@@ -310,9 +310,9 @@ proc hang_tree {clock root sinks name {final 0}} {
 # CLOCK GATES
 # A root gate, one of the top level, stands beside its multiplexer, so that
 # it gets a sharp edge and drives only the first buffer of its trunk.
-# A bank gate stands at its bank, which hangs from it alone through leaves
-# of its own. Its clock pin joins the sinks of its domain, and takes its
-# place in the tree once the trees stand.
+# A bank gate stands at its bank and drives its flops through one buffer.
+# Its clock pin joins the sinks of its domain, and hangs from a tree of the
+# region's gates once the region's tree is padded.
 set index 0
 set bank_gates {}
 foreach inst [$block getInsts] {
@@ -328,24 +328,47 @@ foreach inst [$block getInsts] {
     continue
   }
   set sinks [sink_iterms $gate_out]
-  lassign [centroid $sinks] x y
-  place_cell $inst $x $y
-  set tree bank_tree[dict size $bank_gates]
-  set level [build_tree $gate_out $tree]
 
-  # The gate drives a single strong buffer beside it, whose wire reaches
-  # the bank's leaves wherever placement has spread them.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] ${tree}_L${level}_0]
-  place_cell $buffer $x $y
-  set output [odb::dbNet_create $block ${tree}_L${level}_0_net]
-  $output setSigType CLOCK
-  foreach iterm [sink_iterms $gate_out] {
-    $iterm disconnect
-    $iterm connect $output
+  # A bank wider than one leaf cluster gets a copy of its gate for every
+  # further cluster, on the same clock, enable and test enable. Each gate
+  # stands where its cluster's leaf buffer would stand and drives the flops
+  # directly. One gate with a tree of its own over hundreds of microns
+  # brought the sample buffer's bank up to 0.7 ns later than its domain.
+  set copy 0
+  foreach cluster [bisect $sinks $leaf_fanout $leaf_span] {
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$copy]
+      foreach pin {CLK GATE SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$gate findITerm $pin] connect $net
+        }
+      }
+      set output [odb::dbNet_create $block [$gate_out getName]_copy$copy]
+      $output setSigType CLOCK
+      [$gate findITerm GCLK] connect $output
+    }
+    lassign [centroid $cluster] x y
+    place_cell $gate $x $y
+
+    # The gate drives one strong buffer beside it, since its own drive
+    # leaves the flops' clock pins over the slew limit.
+    set tree bank_tree[dict size $bank_gates]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] ${tree}_L0_0]
+    place_cell $buffer $x $y
+    set leaf [odb::dbNet_create $block ${tree}_L0_0_net]
+    $leaf setSigType CLOCK
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+    [$buffer findITerm X] connect $leaf
+    dict set bank_gates [$gate getName] [lmap iterm $cluster {sta::db_to_sta_pin $iterm}]
+    incr copy
   }
-  [$buffer findITerm A] connect $gate_out
-  [$buffer findITerm X] connect $output
-  dict set bank_gates [$inst getName] [lmap iterm $sinks {sta::db_to_sta_pin $iterm}]
 }
 
 # CAPTURE OF ANOTHER CLOCK
@@ -387,6 +410,17 @@ dict for {clock root} $roots {
     }]]
     hang_tree $clock $root $region ${clock}_trunk_$index [expr {$gated > 0}]
     incr index
+  }
+}
+
+# Bank gates leave their region's net until the trees are padded, so that
+# the copies of a wide bank do not load the trunk's end while it is measured.
+set region_gates {}
+dict for {net entry} $leaves {
+  foreach iterm [sink_iterms [$block findNet $net]] {
+    if {![is_gate [$iterm getInst]]} continue
+    $iterm disconnect
+    dict lappend region_gates $net $iterm
   }
 }
 
@@ -545,28 +579,14 @@ dict for {net entry} $leaves {
 }
 
 # BANK GATES
-# A bank gate's clock pin leads its bank by the gate and the bank's own
-# tree, so it hangs higher in its region's tree than a register does. Once
-# the regions are padded, each gate tries the nearest buffer of every level
-# of its region's tree, the trunk's end and the trunk ahead of the region's
-# pads, from the lowest up, and stays on the first that brings its bank no
-# later than the target, or else on the trunk. Pad cells ahead of the gate
-# close the rest.
-set level_buffers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(.+_tree\d+)_L(\d+)_\d+$} [$inst getName] -> tree level]} {
-    dict lappend level_buffers [list $tree $level] $inst
-  }
-}
-
+# The gates of a region get a tree of their own, from a buffer at the trunk's
+# end fed ahead of the region's pads, so that their banks arrive with the
+# region's registers. Pad cells ahead of that buffer close the rest.
 set gate_index 0
 dict for {net entry} $leaves {
-  set end_net [$block findNet $net]
-  set gates [lmap iterm [sink_iterms $end_net] {
-    if {![is_gate [$iterm getInst]]} continue
-    set iterm
-  }]
-  if {![llength $gates]} continue
+  if {![dict exists $region_gates $net]} continue
+  lassign $entry clock x y
+  set gates [dict get $region_gates $net]
 
   # The trunk ahead of the region's pads
   set trunk_net [[lindex $entry 4] getNet]
@@ -574,44 +594,38 @@ dict for {net entry} $leaves {
     set trunk_net [[$driver findITerm A] getNet]
   }
 
-  set tree [dict get $tree_names $net]
-  set levels [lsort -integer -unique [lmap key [dict keys $level_buffers] {
-    if {[lindex $key 0] ne $tree} continue
-    lindex $key 1
-  }]]
-  foreach gate_pin $gates {
-    set gate [$gate_pin getInst]
-    set bank [dict get $bank_gates [$gate getName]]
-    lassign [centre $gate_pin] gx gy
-    set candidates {}
-    foreach level $levels {
-      set nearest {}
-      set nearest_distance Inf
-      foreach buffer [dict get $level_buffers [list $tree $level]] {
-        lassign [centre [$buffer findITerm X]] bx by
-        set distance [expr {abs($bx - $gx) + abs($by - $gy)}]
-        if {$distance < $nearest_distance} {
-          set nearest $buffer
-          set nearest_distance $distance
-        }
-      }
-      lappend candidates [[$nearest findITerm X] getNet]
+  # One level of buffers, all at the trunk's end, each over gates of up to
+  # a node's span, keeps the gates as far ahead of their banks as the gate
+  # and its buffer take.
+  set tree [dict get $tree_names $net]_gates
+  set master [[ord::get_db] findMaster $trunk_master]
+  set root [odb::dbInst_create $block $master ${tree}_root]
+  place_cell $root $x $y
+  [$root findITerm A] connect $trunk_net
+  set output [odb::dbNet_create $block ${tree}_root_net]
+  $output setSigType CLOCK
+  [$root findITerm X] connect $output
+  set index 0
+  foreach cluster [bisect $gates $node_fanout $node_span] {
+    set buffer [odb::dbInst_create $block $master ${tree}_L1_$index]
+    place_cell $buffer $x $y
+    set node [odb::dbNet_create $block ${tree}_L1_${index}_net]
+    $node setSigType CLOCK
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm X] connect $node
+    foreach gate_pin $cluster {
+      $gate_pin connect $node
     }
-    lappend candidates $end_net
-    if {$trunk_net ne $end_net} {
-      lappend candidates $trunk_net
-    }
-    foreach candidate $candidates {
-      $gate_pin disconnect
-      $gate_pin connect $candidate
-      estimate_parasitics -placement
-      set mean [mean_latency $bank]
-      if {$mean <= $core_target + $tolerance} break
-    }
-    puts [format "%s: on %s, mean %.3f ns" [$gate getName] [$candidate getName] $mean]
-    lappend core_means [llength $bank] [pad bank_gate_$gate_index $gate_pin $bank $core_target]
-    incr gate_index
+    incr index
   }
+
+  set banks {}
+  foreach gate_pin $gates {
+    lappend banks {*}[dict get $bank_gates [[$gate_pin getInst] getName]]
+  }
+  estimate_parasitics -placement
+  lappend core_means [llength $banks] [pad bank_gate_$gate_index [$root findITerm A] $banks $core_target]
+  incr gate_index
 }
 
 set weighted 0.0
