@@ -1,16 +1,16 @@
 Camas-MUD integration notes
 ===========================
 
-Camas-MUD is one hard block, ``camas_mud``, of 2,845.10 x 2,195.04 um in sky130hd with its eight SRAMs inside. Samples from the channelizer enter on the west edge, soft bits leave for the channel decoder on the east edge, and software reaches the registers over AXI4-Lite on the north edge. The clock, core reset and test pins stand together at the south centre. These notes are for the chip's integration and clock owners. What is seen at the ports is specified in the Camas-MUD interface document, and the design in the Camas-MUD plan.
+Camas-MUD is one hard block, ``camas_mud``, in sky130hd with its eight SRAMs inside. Samples from the channelizer enter on the west edge, soft bits leave for the channel decoder on the east edge, and software reaches the registers over AXI4-Lite on the north edge. The clock, core reset and test pins stand together at the south centre. These notes are for the chip's integration and clock owners. What is seen at the ports is specified in the Camas-MUD interface document, and the design in the Camas-MUD plan.
 
-Release 1.1 (commit 46fc505) was signed off by its release run (run 12), which ended SIGNOFF PASS with every project check passing, and ``signoff run --release`` passed on that build. Release 1.2 (commit d21b1fd) is the same design with 1,972 spare cells in the base layers (Spare cells, below) and a 20% slew margin in the repair after routing, and was signed off in the same way by its release run (run 13). Release 1.2 is the frozen design, and every later release changes the metal layers alone. Release 1.3 is register revision 0x02 (IRQ_ENABLE bit 31 as a master enable of ``cfg_irq``, and ID 0x4D55_4402) on the layout of release 1.2. Release 1.4 is register revision 0x03 (IRQ_ENABLE bit 31 as a mask of ``cfg_irq``, and ID 0x4D55_4403) on the layout of release 1.3 (Release 1.4 in metal, below). Both keep the ports, pins, abstract and scan chains of release 1.2.
+Releases 1.1 (commit 46fc505) and 1.2 (commit d21b1fd) were full layouts, each signed off by its release run (runs 12 and 13). Release 1.2 added 1,972 spare cells in the base layers (Spare cells, below) and a 20% slew margin in the repair after routing. Releases 1.3 and 1.4 changed only the metal of release 1.2, for register revisions 0x02 and 0x03 (Camas-MUD plan, Revisions in metal), and kept its ports, pins, abstract and scan chains. Release 2.0 is a new layout of revision 0x03 made for power, and is not yet released (Release 2.0, below).
 
-The figures below come from run 18, the recorded run of release 1.4 at commit 4f2cff7, where no other run is named. It ran ``make signoff SIGNOFF_ARGS=--record`` on an export of that commit, which built release 1.2 and found it equal to its committed digest, applied revision 0x02 and found the result equal to release 1.3's digest, and applied revision 0x03. Both sign-off configurations ended SIGNOFF PASS, and every project check passed on both layouts. The delivered clock schedule of release 1.4 puts ``clk_core`` registers at 2.33 to 2.87 ns, ``sram_clk`` at 2.68 to 2.82 ns, ``trellis_acs`` at 2.57 to 2.72 ns and ``scan_clk`` in shift at 2.48 to 3.07 ns at ss, as in release 1.2. The same command refreshes every table below.
+Outside the section on release 2.0, the figures below are those of release 1.4 and come from run 18, its recorded run at commit 4f2cff7, where no other run is named. Both of its sign-off configurations ended SIGNOFF PASS, and every project check passed. They stand until the recorded run of release 2.0 (``make signoff SIGNOFF_ARGS=--record``) refreshes every table below.
 
 Views
 -----
 
-``make LAYOUT=eco views`` builds the package of release 1.4 into ``build/camas_mud_eco/handoff/`` from the layout of the newest revision, and ``make LAYOUT=eco views-check`` checks it. Without ``LAYOUT=eco`` the same targets build and check the package of the frozen design, release 1.2, in ``build/camas_mud/handoff/``. No view is committed.
+``make views`` builds the package into ``build/camas_mud/handoff/`` from the layout that this checkout builds, and ``make views-check`` checks it. No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -341,204 +341,83 @@ Spare cells
 
 The base layers carry groups of spare cells for a change in the metal layers alone. Each group has two ``inv_2``, one each of ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``, ``xor2_2``, ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``, and a ``conb_1`` tie cell. Some groups also have an ``sdfxtp_1``. Every spare input, including the flop's clock, data, scan data and scan enable, is on the low output of the group's tie cell (net ``spare_G_lo``), and every spare output is open. Instances are named ``spare_G_KIND_I`` and ``spare_G_tie``. Every logic cell lies within 150 um (Manhattan) of a spare of each gate kind and within 300 um of a spare flop, and ``make check-spare-reach`` measures that on the final layout together with the free routing tracks around each group.
 
-The hand-off package (build/camas_mud_eco/handoff/ for release 1.4) holds ``camas_mud_spares.csv``: instance, kind, master, group, placement origin (um), orientation and use of every spare and tie cell. The use is ``used`` where the final netlist wires the cell in, ``freed`` where an earlier revision used it and a later one gave it up, and ``free`` otherwise. A freed spare is back on its tie net with its output open and can be taken again. An ECO owner uses it as follows:
+The hand-off package holds ``camas_mud_spares.csv``: instance, kind, master, group, placement origin (um), orientation and use of every spare and tie cell. The use is ``used`` where the final netlist wires the cell in, ``freed`` where an earlier revision used it and a later one gave it up, and ``free`` otherwise. A freed spare is back on its tie net with its output open and can be taken again. An ECO owner uses it as follows:
 
 - Take the nearest unused spare of the needed kind for each new gate (the CSV's place is the cell's lower left corner, as in the DEF).
 - Disconnect the used inputs from the tie net, connect them and the output as the change needs, and leave unused inputs on the tie net.
 - A spare flop goes on a clock leaf net of its domain, and gets its scan enable and scan data from the chain it joins, or stays tied low and off the chains. A flop outside the chains must be named in the scan check.
 - Reroute only the touched nets, and keep every cell, fill included, where it is.
 
-Release 1.4 uses sixteen spares, fourteen taken by release 1.3 and two by itself, and frees two that release 1.3 had taken (Release 1.4 in metal, Spares). ``make check-spare-reach`` holds every spare, used or free, to the reach above, as the base layers still promise, and reports the reach to the free spares beside it. On the layout of release 1.4 (the spare reach check in run 18, the recorded run of release 1.4) a later change near ``u_cfg_regs`` finds a free ``nand2`` within 159.7 um, ``buf`` within 196.8 um, ``or2`` within 200.7 um, ``nor2`` within 201.1 um, ``mux2`` within 241.5 um and ``and2`` within 252.5 um, and a free flop within 406.2 um, because each group holds one gate of a kind and the groups there have given theirs up.
+Release 1.4 uses sixteen spares, fourteen taken by release 1.3 and two by itself, and frees two that release 1.3 had taken (run 18). ``make check-spare-reach`` holds every spare, used or free, to the reach above, as the base layers still promise, and reports the reach to the free spares beside it. On the layout of release 1.4 (the spare reach check in run 18, the recorded run of release 1.4) a later change near ``u_cfg_regs`` finds a free ``nand2`` within 159.7 um, ``buf`` within 196.8 um, ``or2`` within 200.7 um, ``nor2`` within 201.1 um, ``mux2`` within 241.5 um and ``and2`` within 252.5 um, and a free flop within 406.2 um, because each group holds one gate of a kind and the groups there have given theirs up.
 
-Release 1.4 in metal
---------------------
+Release 2.0
+-----------
 
-Release 1.4 is register revision 0x03 (``IRQ_ENABLE`` bit 31 as a mask of ``cfg_irq``, and ID 0x4D55_4403, see the interface document) on the layout of release 1.3. ``make eco-chain`` builds release 1.2 from this checkout and holds it to eco/base_1.2.digest, applies revision 0x02 and holds the result to eco/rev02/release_1.3.digest, which covers every net's wires and vias, and then applies revision 0x03. The change is made in the interconnect alone. No cell is added, removed, resized or moved, and the sign-off's frozen check compares the layout with release 1.3's.
+Release 2.0 is a new layout of register revision 0x03, with new base layers and new metal, made to lower the block's power (Camas-MUD plan, Release 2.0: power). For the chip it changes the following:
 
-Masks
-^^^^^
+- The outline is slightly smaller. Release 2.0's comes from its own synthesis at commit 27215cf (Camas-MUD plan, RTL freeze):
 
-``make LAYOUT=eco eco-reports`` writes the mask list of the 0x03 step from the GDS files, layer by layer, against release 1.3 (reports/mask_list.txt) and against release 1.2 (reports/mask_list_frozen.txt). In the 0x03 step's reports of run 18, the recorded run of release 1.4:
+  .. list-table::
+     :header-rows: 1
 
-.. list-table::
-   :header-rows: 1
+     * - figure (um)
+       - release 1.4
+       - release 2.0
+     * - core
+       - 2,824.86 x 2,173.28
+       - 2,819.80 x 2,170.56
+     * - die
+       - 2,845.10 x 2,195.04
+       - 2,840.04 x 2,192.32
 
-   * - layers
-     - against release 1.3
-     - against release 1.2
-   * - li1 (67/20), mcon (67/44), met1 (68/20), via (68/44), met2 (69/20), via2 (69/44), met3 (70/20), via3 (70/44), met4 (71/20)
-     - changed
-     - changed
-   * - via4 (71/44), met5 (72/20), every pin and label purpose
-     - unchanged
-     - unchanged
-   * - licon and every layer below it (diffusion, tap, wells, poly, implants and the rest)
-     - unchanged
-     - unchanged, as the base digest also shows
+- The pins stand on the same edges, on the same layers and in the same order as in release 1.4. Their positions along each edge follow the new outline.
+- The met5 straps keep their width and 82.8 um pitch, 26 for each net at the heights given under Power, and now end at x = 2,840.04 um. The feed points of the sign-off configuration, written from a routed layout of the new outline, lie at both ends of every strap.
+- The abstract is new, and so are the GDS, netlists, parasitics, timing models and SDC files of the hand-off package. None of release 1.4's views fits release 2.0.
+- The block holds new clock gates, listed below. The clock window and schedule are unchanged, with the gates' delay counted inside the 2.0 to 3.2 ns of every ``clk_core`` sink.
 
-A mask set of release 1.3 therefore needs new li1, mcon and met1 to met4 masks with their vias, and so does a mask set of release 1.2. The li1 and mcon changes are the vias from met1 down to the spare cells' pins. No mapping of revision 0x03 touches fewer layers, because the deleted wires of ID bit 0 run on met3 and the ID read start loses a met4 branch (Camas-MUD plan, Revision 0x03).
+Software sees no change. The interface revision stays 0x03, ``ID`` reads 0x4D55_4403, and every register behaves as in release 1.4.
 
-The change
-^^^^^^^^^^
+Run record 21, the recorded run of release 2.0, will give the figures that only that run can give: the power at tt, the clock latencies of each sink group, the pin positions, the scan chain lengths and the spare counts.
 
-.. list-table::
-   :header-rows: 1
+Clock gates
+^^^^^^^^^^^
 
-   * - register
-     - change in release 1.4
-     - spares
-   * - ``u_cfg_regs.irq_master`` (``spare_51_flop_0``)
-     - still the enable of release 1.3 (reset 1), now written with the inverse of ``w_data[31]`` on an IRQ_ENABLE write with strobe 3
-     - ``spare_59_inv_1`` taken, into ``spare_59_mux2_0``
-   * - ``u_cfg_regs.cfg_rdata[31]``
-     - an IRQ_ENABLE read returns the inverse of the enable
-     - ``spare_50_inv_1`` taken, into ``spare_50_nand2_0``
-   * - ``u_cfg_regs.cfg_rdata[0]``
-     - an ID read returns 1 again, since the read data cell of bit 0 takes back release 1.2's hold select and held value
-     - ``spare_59_nand2_0`` and ``spare_59_or2_0`` freed
-   * - ``u_cfg_regs.cfg_irq``
-     - unchanged, high while the enable is set (bit 31 reads 0) and a status bit is set with its enable
-     - none
-
-The patch touches thirteen nets, each named with its reason in the frozen exceptions of signoff/camas_mud_eco.toml:
+Every gate is the kit's latch-based gate (``sdlclkp``) behind the ``clock_gate`` wrapper and takes ``scan_en`` on its test enable, so in shift every gate is open. The clock gate notes list each gate with its enable and load duty.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 24 48
 
-   * - nets
-     - change
-   * - ``eco_rev03_master_n``, ``eco_rev03_wdata31_n``
-     - new, from the two inverters
-   * - ``u_cfg_regs.irq_master``, ``u_cfg_regs.w_data[31]``
-     - now drive the inverters instead of the read NAND and the mux
-   * - ``net13420``, ``_000887_``
-     - back on the read data cell of bit 0
-   * - ``net13382``, ``eco_rev02_read_id_go``, ``eco_rev02_read_id_go_n``
-     - lose an input of a freed spare
-   * - ``spare_50_lo``, ``spare_59_lo``
-     - tie nets that give up the inverters' inputs and take back those of the freed spares
-   * - ``eco_rev02_rdata0_hold``, ``eco_rev02_rdata0_held``
-     - deleted with their wires
-
-In the 0x03 step's reports of run 18 the router moved no other net, every one of the 565,890 cells kept its master, place and orientation, and the abstract equalled release 1.2's. The stage's own timing gave the same worst setup and hold slack in each mode and corner as on release 1.3. Revision 0x03 adds no flop, so the registers left outside the chains are still the master enable's flop and the free spare flops, and the chains keep release 1.2's lengths.
+   * - gates
+     - clock
+     - enable
+   * - ``u_cg_estimator``, ``u_cg_trellis`` (as in release 1.4)
+     - ``clk_core``, beside its multiplexer
+     - the sequencer's unit enables
+   * - ``u_cg_port0`` and ``u_cg_port1`` in each SRAM wrapper, 16 in all
+     - ``clk_core``, the survivor SRAM's below ``u_cg_trellis``
+     - the port's select, so an SRAM port is clocked only in the cycles of its accesses
+   * - bank gates ``u_cg_<bank>`` in ``u_cancel``, ``u_formatter`` and ``u_estimator``
+     - ungated ``clk_core``
+     - the bank's load condition, and inside the estimator also the estimator's own enable
 
 Software
 ^^^^^^^^
 
-Every reserved bit must be written 0 (Camas-MUD interface, Registers). Software written for revision 0x01 that keeps this rule works unchanged under revision 0x03, whatever its strobes. A driver that writes the seventeen enables as one word (0x0001_FFFF) leaves the block unmasked, as under 0x01.
-
-Software that writes ones into bits 31 to 17 masks the block. A write of 0xFFFF_FFFF sets the enables and the mask at the same edge, so ``cfg_irq`` stays low and ``IRQ_ENABLE`` reads back 0x8001_FFFF. A register test that walks a one through the reserved bits has the same effect. Such software must write bit 31 as 0 again before it relies on the interrupt.
-
-Software written for revision 0x02 that writes bit 31 as 1 to unmask must read ``ID`` first, because bit 31 has the opposite meaning in each revision:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``ID``
-     - release
-     - ``IRQ_ENABLE`` bit 31
-     - after a ``clk_cfg`` reset
-     - to unmask, write
-   * - 0x4D55_4401
-     - 1.2 and earlier
-     - reserved, reads 0, writes ignored
-     - 0
-     - no mask
-   * - 0x4D55_4402
-     - 1.3
-     - master enable
-     - 1
-     - 1
-   * - 0x4D55_4403
-     - 1.4
-     - mask
-     - 0
-     - 0
-
-Spares
-^^^^^^
-
-These are the spares that the two revisions have wired into release 1.4, and the two that revision 0x03 freed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - taken by
-     - role in release 1.4
-     - ``use`` in the spare list
-   * - ``spare_51_flop_0``
-     - 0x02
-     - the master enable, on ``clk_cfg_tree9_L0_14_net``
-     - used
-   * - ``spare_51_or2_0``
-     - 0x02
-     - the ``clk_cfg`` reset ORed into the enable's next state
-     - used
-   * - ``spare_59_mux2_0``
-     - 0x02
-     - the enable's next state, taking the inverted ``w_data[31]`` from 0x03 on
-     - used
-   * - ``spare_51_and2_0``
-     - 0x02
-     - IRQ_ENABLE write with strobe 3
-     - used
-   * - ``spare_50_and2_0``
-     - 0x02
-     - ``cfg_irq`` gated by the enable
-     - used
-   * - ``spare_50_nand2_0``
-     - 0x02
-     - read term of bit 31, taking the inverted enable from 0x03 on
-     - used
-   * - ``spare_51_nor2_0``, ``spare_51_buf_0``
-     - 0x02
-     - read term of bit 31 and its driver for the 700 um to the register
-     - used
-   * - ``spare_74_or2_0``, ``spare_89_mux2_0``
-     - 0x02
-     - hold select and held value of bit 31's read data cell
-     - used
-   * - ``spare_50_nor2_0``, ``spare_51_mux2_0``, ``spare_51_inv_1``
-     - 0x02
-     - ID read decode, the ID read start and its inverse
-     - used
-   * - ``spare_59_and2_0``
-     - 0x02
-     - held value of bit 1's read data cell
-     - used
-   * - ``spare_50_inv_1``
-     - 0x03
-     - inverts the enable into the read term of bit 31
-     - used
-   * - ``spare_59_inv_1``
-     - 0x03
-     - inverts ``w_data[31]`` into the enable's mux
-     - used
-   * - ``spare_59_nand2_0``, ``spare_59_or2_0``
-     - 0x02, freed by 0x03
-     - none (inputs on ``spare_59_lo``, outputs open)
-     - freed
-
-With ``LAYOUT=eco`` the spare list also reads the netlists of the earlier steps, which is how it tells a freed spare from one never taken. In run 18, the recorded run of release 1.4, it lists 1,972 spare and tie cells, 16 of them used and 2 freed.
-
-Release 1.3 in metal
---------------------
-
-Release 1.3 is register revision 0x02 on the layout of release 1.2. It took sixteen spares from five groups and rerouted 37 nets, and only li1, mcon, met1 to met4 and the vias between them differed from release 1.2 (run 15). Its recorded run rebuilt release 1.2 from that release's own commit. The chain now builds release 1.2 from this checkout instead and holds release 1.3's layout to its committed digest. The master enable and the read terms of revision 0x02 are described in the Camas-MUD plan (Revision 0x02).
+The rule of revision 0x03 still applies. Software written for revision 0x02 that writes ``IRQ_ENABLE`` bit 31 as 1 to unmask must read ``ID`` first, because the bit is a master enable (reset 1) where ``ID`` reads 0x4D55_4402 and a mask (reset 0) where it reads 0x4D55_4403. Software for revision 0x01 that writes every reserved bit as 0 works unchanged (Camas-MUD interface, Registers).
 
 The next revision
 -----------------
 
-A change of function after release 1.4 is revision 0x04, made in metal on the layout of release 1.4 in the same way:
+A change of function after release 2.0 is a revision in metal on its layout, in the form that the Camas-MUD plan gives (Revisions in metal). We add one as follows:
 
-1. Commit a digest of the rev03 step, taken on the signed-off build of release 1.4 (``make LAYOUT=eco ECO_REV=rev03 eco-digest-update`` writes eco/rev03/release_1.4.digest). From then on the chain holds the rev03 step to it.
-2. Make a folder eco/rev04/ with ``rtl.patch``, the RTL and bench changes made against the copy in build/source/rev03, and ``target.py``, which writes the target netlist on the netlist of the rev03 step. As in eco/rev03/target.py, every base net that the target reads or rewires is checked by its driver and a digest of its fan-in cone, and a new flop names its clock leaf.
-3. Add rev04 to ``ECO_REVISIONS`` in the Makefile. The newest copy, ``LAYOUT=eco``, CI's bench, coverage and mutants, and ``eco-source-bad`` then take revision 0x04. CI's ``eco-bench-bad`` runs tests/eco/rev04_bench.sh, which must build the bad copies of the new bench, and fails until it exists.
-4. In signoff/camas_mud_eco.toml, set the revision to rev04, start ``[frozen]`` from the rev03 step's layout, and write its own ``except`` list naming exactly the nets of the rev04 patch, each with its reason. The routing report of the step prints those nets.
-5. ``make eco-chain`` runs the step. ``make LAYOUT=eco eco-reports`` compares its wiring with release 1.4, its masks with releases 1.4 and 1.2 and its abstract with release 1.2, and gives the slack on every touched net. The ECO stage stops on a cell that differs from the base and on an antenna fault, since a diode would be a new cell, and the wiring comparison fails on a net that the router moved although the patch does not touch it. A spare flop that the patch takes joins the list of registers left outside the chains, together with those of the earlier revisions. Near ``u_cfg_regs`` the free spares lie beyond 150 um (Spare cells, above), so a change there draws on groups farther out.
+1. At the release, ``make base-digest-update`` writes eco/base_2.0.digest from the recorded run's layout, and the digest is committed. ``make eco-chain`` holds the base layout to it before any step, so no revision can run until it is committed.
+2. Make a folder eco/REVISION (for example eco/rev04) with ``rtl.patch``, the RTL and bench changes against rtl/, tb/ and tests/unit/, and ``target.py``, which writes the target netlist on the netlist of the base layout. Every base net that the target reads or rewires is checked by its driver and a digest of its fan-in cone, and a new flop names its clock leaf.
+3. Add the revision to ``ECO_REVISIONS`` in flow/eco.mk. ``make eco-chain`` then builds the base, holds it to its digest and applies the patch in build/camas_mud_REVISION. ``make ECO_REV=REVISION eco-reports`` reports the rerouted nets, the slack of every touched net and the changed masks.
+4. Write the revision's own sign-off configuration. It reads the design description of the patched copy and the locked limits, its ``[frozen]`` table compares the layout with the base layout, its ``except`` list names exactly the nets of the patch, each with its reason, and its goals allow no cell to be added, removed, resized or moved. The routing report of the step prints those nets.
+5. Add back what judged the newest revision in release 1.4 and left with its chain: synthesis of the patched copy, its hand-off package, its sign-off run in ``make signoff``, and CI's bench, coverage and mutants on the copy, whose function is the one that ships. Release 1.4's commit shows the form.
 
-The interface document describes the new revision, and its revision table gains a row. ``make LAYOUT=eco eco-bad`` moves the wire of ``net5238`` as a net that the patch must leave alone, so a patch that touches it needs another net there (``ECO_BAD_HELD_NET`` in flow/eco.mk).
+The ECO stage stops on a cell that differs from the base and on an antenna fault, since a diode would be a new cell, and the wiring comparison fails on a net that the router moved although the patch does not touch it. A spare flop that the patch takes stays outside the scan chains and is listed with its reason. Near ``u_cfg_regs`` the second cover of the spare fabric keeps a second spare of each kind within reach (Camas-MUD plan, Revisions in metal). The interface document describes the new revision, and its revision table gains a row.
 
 Pins, layers and keep-outs
 --------------------------

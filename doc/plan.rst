@@ -721,120 +721,131 @@ Reach sets the number of groups. Every logic cell must lie within 150 um (Manhat
 
 In run 13 the fabric has 160 groups, 52 of them with a flop: 1,972 cells with their tie cells, 2.3% of the 86,867 placed cells and 15,780 um2, 2.0% of the cell area. That is more than the 1.5% first aimed at, because no sparser lattice keeps every cell within 150 um of each kind. Every logic cell lies within 144.5 um of each gate kind and 275.2 um of a flop. The placed design, macros included, fills 48.0% of the core (45.1% at the start). The spares, their tie cells and tie nets are marked as not to be touched, so no repair sizes, removes or buffers them, and the final layout holds exactly the cells inserted. The hand-off package lists every spare and tie cell with its kind, group, place and orientation.
 
+Release 2.0: power
+------------------
+
+Release 2.0 is a full-layer respin of revision 0x03 whose one job is power. The goal is at most 130.0 mW at tt on the activity of the bench's workload run, from the 144.5 mW of release 1.4 (run 18). Nothing changes at the ports, every other figure of release 1.4 is held, synthesis stays under the 74,000-cell ceiling, and the outline is derived again from release 2.0's own synthesis (RTL freeze, below). rtl/ holds revision 0x03 with both register revisions folded in, and the top-level testbench is the one that signed off release 1.4.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+We first built revision 0x03 as a full layout with no power change (the baseline of run record 20) and broke its power down by class, once with the workload's activity and once with an ingest-only stimulus, in which samples flow on every carrier and no burst is admitted (``make power-breakdown``, ``make power-ingest``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (mW at tt)
+     - workload
+     - ingest-only
+   * - SRAM allowance of the limits
+     - 66.00
+     - 66.00
+   * - SRAM clock pins
+     - 31.67
+     - 30.81
+   * - register clock pins
+     - 19.60
+     - 9.47
+   * - clock tree buffers and inverters
+     - 10.23
+     - 5.96
+   * - clock net wire and sink pins
+     - 10.56
+     - 6.34
+   * - combinational logic and register outputs
+     - 6.38
+     - 0.14
+   * - delay pads, gates and multiplexers
+     - 0.19
+     - 0.19
+   * - leakage and SRAM outputs
+     - 0.14
+     - 0.13
+   * - total
+     - 144.76
+     - 119.03
+
+The allowance is fixed by the limits. Of the other 78.8 mW, 72.0 mW is clock, and the logic's own switching is only 6.4 mW. With no burst admitted the block still takes 119.0 mW, because the SRAM ports and most registers are clocked in every cycle whether they do work or not. The measures therefore take out clock edges that do no work, in the order of the breakdown. The delay pads cost 0.19 mW together with the gates and multiplexers, so the trees keep their window, schedule and pads.
+
+SRAM port gates
+^^^^^^^^^^^^^^^
+
+The SRAM views charge a port's clock pin 13.81 pJ per edge on the 512x32 and 9.59 pJ on the 256x32, whether the port is selected or not, and count both edges of a cycle. A port on the ungated clock thus costs 2.301 mW (512x32) or 1.598 mW (256x32), and the 14 ports outside the trellis gate take 30.81 mW in the baseline. Release 1.4 already selects every port only on an access, so the selects save nothing (design review, P1). On the workload run every port is accessed in 0.4% to 6.7% of the cycles, and the survivor SRAM's ports in 12.2% (``make power-duty``).
+
+Each port's clock therefore passes a gate of its own, enabled by the port's registered select, so that the clock pin sees only the cycles of its accesses. At these duties the SRAM clock pins should keep a few percent of their 31.67 mW. Where the gate stands in the port's branch, and why its capture registers aim earlier, is given under Clocking (design review, P5).
+
+Register bank gates
+^^^^^^^^^^^^^^^^^^^
+
+A register on the ungated ``clk_core`` tree draws 3.313 uW at its clock pin, and one below ``u_cg_estimator`` draws 1.450 uW, since that gate passes 0.438 of the edges (run record 20). The ungated tree clocks 2,504 registers (8.31 mW of clock pins and 11.03 mW in its 402 tree cells), and the estimator's gate 6,319 (9.16 and 7.61 mW). Many of these registers hold their value in most cycles through a multiplexer in front of the flop. ``make power-duty`` lists the 516 banks of 8 flops or more with their load duties, sorted by flops x (1 - duty).
+
+A bank of n flops on a gate of its own saves about n x 3.313 uW x (c - d) of clock-pin power, where c is the share of cycles that its clock ran before and d its load duty, plus its share of the tree below the gate. Its hold multiplexers go as well, so a gate on a bank of 8 or more flops also lowers the cell count. The banks were taken from the top of the duty table under these rules:
+
+- The enable is the union of every condition that loaded the bank, so every register takes the same values at the same edges as with its hold path.
+- A gate opens in reset only where its bank has a reset value. Each term that only saves power and that the sign-off's mutant check draws is proved equivalent by ``make mutant-proofs`` (design review, P4).
+- Every gate takes ``scan_en`` on its test enable, so every gate is open in shift.
+- No gate stands in front of a synchronizer, a register of a clock crossing, a port register or an SRAM read-capture register. The trellis keeps its one gate.
+- A bank gate inside the estimator takes the ungated ``clk_core`` and has the estimator's enable as a term of its own enable. Its bank then hangs from the core trunk beside ``u_cg_estimator``, not below it, because the estimator's tree has no insertion delay to spare in shift (design review, P2).
+- The multiplier array's operands are not held. They already rest at zero while idle, and the mutant proofs assume that (design review, P3).
+- An enable comes from a register or a short decode of registers, since it must be set up at the gate's clock pin, which leads the bank.
+
+The clock gate notes list every gate with its enable and load duty, and the banks that keep their hold paths with the reason.
+
+Measured savings
+^^^^^^^^^^^^^^^^
+
+Each measure was built as a whole routed layout and judged by ``signoff run --only power,slack`` (run record 20). None of these layouts is a full sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - workload (mW at tt)
+     - ingest-only (mW at tt)
+     - saving on the workload (mW)
+     - cells after synthesis
+   * - baseline (f0f0124)
+     - 144.76
+     - 119.03
+     -
+     - 74,169
+   * - SRAM port gates (RTL of 8df0ef1)
+     - 114.52
+     - 88.24
+     - 30.24
+     - 74,355
+   * - and the bank gates of cancel and the formatter (424aa6d)
+     - 112.16
+     - 86.01
+     - 2.36
+     - 72,480
+
+The port gates took the SRAM clock pins from 31.67 to 1.25 mW, and their 16 gate cells cost 0.04 mW. The bank gates of cancel (142 flops) and the formatter (248 flops) took 1.25 mW off the register clock pins, close to the 1.29 mW that 390 flops at 3.313 uW would give, and 1.0 mW off the tree, and the netlist lost 1,875 cells with their hold multiplexers. With these two measures the workload figure is 17.8 mW under the goal.
+
+The estimator's bank gates (commit 27215cf) move the 704 flops of its sample buffer from 43.7% to 14.9% of the cycles and 225 more flops to under 0.3%. By the figures above that is about 1.0 mW of clock-pin power, an estimate that no layout has measured yet. Synthesis with these gates gives 70,649 cells.
+
 Revisions in metal
 ------------------
 
-Release 1.2 is the frozen design. Its RTL in rtl/, its benches in tb/ and tests/unit/, the constraints and the flow stay as they are, and ``make``, whose default goal runs ``base-digest``, builds its layout from this checkout in build/camas_mud. The build fails unless that layout equals eco/base_1.2.digest, a committed digest of its cells, pins, outline and GDS layers up to licon. No step reads the repository's history, so an export of a commit without .git builds in the same way as a clone.
+Release 2.0 is the base of any later change in metal. Its RTL in rtl/, its benches in tb/ and tests/unit/, the constraints and the flow build its layout from this checkout with ``make``, in build/camas_mud or the folder that ``BUILD`` names. At the release, ``make base-digest-update`` writes eco/base_2.0.digest from the recorded run's layout, a digest of its cells, pins, outline and GDS layers up to licon, and the digest is committed with the release. From then on the default goal holds every rebuild to it. That digest is not committed yet. No step reads the repository's history, so an export of a commit without .git builds in the same way as a clone.
 
-Every later change of function is a revision in metal on the layout of the revision before it. The files of a revision stand in a folder of its own under eco/:
+A revision is a change of function made in the metal layers on the base layout or on the revision before it. Its files stand in a folder of its own, eco/REVISION:
 
-- ``rtl.patch`` holds the revision's RTL and bench changes. Make copies the sources of the revision before (rtl/, tb/ and tests/unit/ for the first one) to build/source/REVISION, applies the patch with ``patch -p1 --fuzz=0`` and writes the copy's own design description beside it. A hunk that does not apply exactly stops the build.
+- ``rtl.patch`` holds the revision's RTL and bench changes. Make copies rtl/, tb/ and tests/unit/ (or the copy of the revision before) to build/source/REVISION, applies the patch with ``patch -p1 --fuzz=0`` and writes the copy's own design description beside it. A hunk that does not apply exactly stops the build.
 - ``target.py`` writes the target netlist on the netlist of the layout that the revision starts from. It names every base net that it reads or rewires with its driver and a digest of its fan-in cone, and stops if either differs.
-- ``release_N.digest`` holds the revision's layout with the wires and vias of every net, once a later revision starts from it (eco/rev02/release_1.3.digest).
+- ``release_N.digest`` holds the revision's layout with the wires and vias of every net, once a later revision starts from it (``make ECO_REV=REVISION ECO_RELEASE=N eco-digest-update``).
 
-The ECO stage (flow/eco/) maps each new cell of the target onto a free spare of its kind within reach and cuts the spare's inputs from its group's tie net. It also frees the spares and deletes the nets that the target no longer has. It then routes the touched nets alone while every other net is held. No cell is added, removed, resized or moved.
+The ECO stage (flow/eco/) maps each new cell of the target onto a free spare of its kind within reach and cuts the spare's inputs from its group's tie net. It also frees the spares and deletes the nets that the target no longer has. It then routes the touched nets alone, while every other net is held as fixed shapes. No cell is added, removed, resized or moved.
 
-``make eco-chain`` builds the frozen layout and holds it to its digest, then runs the revisions of ``ECO_REVISIONS`` (Makefile) in order. Each is one step, ``make LAYOUT=eco ECO_REV=REVISION eco-step``, in build/camas_mud_REVISION on the layout of the step before. A step with a committed digest is held to it, so a change to the patch writer or the ECO stage that moves a wire of an earlier release stops the chain at that step. ``make release-1.2`` and ``make release-1.3`` rebuild those two releases. The spare flops that a step puts to use stay outside the scan chains, and the list that the scan checks read is the union over every step so far.
+``make eco-chain`` holds the base layout to its digest and then runs the revisions of ``ECO_REVISIONS`` (flow/eco.mk, empty on release 2.0) in order, each in build/camas_mud_REVISION on the layout of the step before. ``make ECO_REV=REVISION eco-step`` runs one step. A step with a committed digest is held to it, so a change to the patch writer or the ECO stage that moves a wire of an earlier release stops the chain at that step. The spare flops that a step puts to use stay outside the scan chains, and each step writes the list of them as the union over every step so far (design review, E4).
 
-``LAYOUT=eco`` judges the newest revision in build/camas_mud_eco. Its copy's RTL is synthesized, and its layout is that of the last step. The sign-off configurations are:
+Each revision is judged by a sign-off configuration of its own, while signoff/camas_mud.toml judges the base. The revision's configuration reads the design description of its copy and the same locked limits. Its ``[frozen]`` table compares the layout with the one that the revision starts from, and its ``except`` list names exactly the nets of the revision's patch, each with its reason. Its own goals allow no cell to be added, removed, resized or moved. No such configuration exists on release 2.0, and the targets that ran the newest revision's copy in release 1.4 (its synthesis, its hand-off package, its sign-off run in ``make signoff`` and its bench in CI) left with that release's chain, so the first revision adds them again.
 
-- signoff/camas_mud.toml, the frozen design with the frozen RTL and bench.
-- signoff/camas_mud_eco.toml, the newest revision with the design description of its copy and the same locked limits. Its ``[frozen]`` table compares the layout with the one that the newest step starts from, and its ``except`` list names exactly the nets of the newest patch. Its own goals allow no cell to be added, removed, resized or moved.
+Revisions 0x02 and 0x03 took the spares beside ``u_cfg_regs``, which left the free ones there 159.7 to 406.2 um away (run 18). The fabric of release 2.0 keeps release 1.2's lattice, mix and control groups and adds a second cover of that unit (``SPARE_SECOND_COVER`` in flow/settings.mk). Every cell of the unit has two spares of each gate kind within 150 um and two spare flops within 300 um, and ``make check-spare-reach`` holds it to that. On the layout that commit a485ae2 reports, the fabric has 168 groups, 54 of them with a flop, and 2,070 cells with their tie cells (6 groups and 4 flops for the second cover). The unit's 1,437 cells lie within 117.4 to 141.0 um of a second spare of each gate kind and 270.4 um of a second flop.
 
-``make signoff`` rebuilds everything from a clean checkout, runs the two configurations one after the other (the frozen design's beside the revision chain, since two sign-off runs side by side outgrow the machine's memory) and runs the project's checks on both layouts. CI runs the bench, coverage and mutants on the newest copy, whose function is the one that ships, and the flow through global placement with its equivalence on the frozen RTL, whose layout every revision starts from.
+While no revision is shipped, ``make eco-trial`` runs one of its own on the base layout in BUILD/eco_trial: a first step puts an inverter pair of spares between a register of ``u_cfg_regs`` and its loads, and a second takes the pair out again, which must give back the base netlist. ``make eco-trial-bad``, which ``make signoff`` also runs, then gives the patch writer, the ECO stage and the wiring, mask, abstract and digest comparisons a bad input each on these steps, and each must be refused with its own message.
 
-.. list-table::
-   :header-rows: 1
-
-   * - revision
-     - ``ID``
-     - release
-     - starts from
-     - change
-     - in metal
-   * - 0x01
-     - 0x4D55_4401
-     - 1.2
-     - the frozen design
-     - none (the spare cells are in the base layers)
-     - none
-   * - 0x02
-     - 0x4D55_4402
-     - 1.3
-     - the layout of release 1.2
-     - ``IRQ_ENABLE[31]`` becomes a master enable of ``cfg_irq``, reset 1
-     - 16 spares taken, 37 nets rerouted (run 15)
-   * - 0x03
-     - 0x4D55_4403
-     - 1.4
-     - the layout of release 1.3
-     - ``IRQ_ENABLE[31]`` becomes a mask of ``cfg_irq``, reset 0
-     - 2 spares taken and 2 freed, 11 nets rerouted and 2 deleted (the 0x03 step's reports)
-
-Revision 0x02
-^^^^^^^^^^^^^
-
-Release 1.3 takes interface revision 0x02 into the layout of release 1.2 through the metal layers alone. eco/rev02/target.py writes the target netlist, which keeps every changed register's base cone and adds the difference between the two revisions:
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - next state in revision 0x02
-     - spare gates
-   * - ``irq_master`` (new)
-     - 1 in a clk_cfg reset, ``w_data[31]`` on an IRQ_ENABLE write with strobe 3, else held
-     - ``and2``, ``mux2``, ``or2`` and the flop
-   * - ``cfg_irq``
-     - the base's next state and ``irq_master``
-     - ``and2``
-   * - ``cfg_rdata[31]``
-     - the base's next state, or 1 when an IRQ_ENABLE read starts with ``irq_master`` set
-     - ``nand2``, ``nor2``, ``buf`` for the 700 um to the register, ``or2``, ``mux2``
-   * - ``cfg_rdata[1]``, ``cfg_rdata[0]``
-     - the base's next state, set (bit 1) or cleared (bit 0) when an ID read starts
-     - ``nor2``, ``mux2``, ``inv``; ``and2`` for bit 1; ``nand2`` and ``or2`` for bit 0
-
-The read data registers also capture the coefficient word, half a clk_cfg cycle after the SRAM's clock edge, and that read-back is the tightest read path of the block. A read start is never a hold or a coefficient read, so the new terms enter each register's last cell through the inputs that carry the hold select and the held value, and the coefficient word meets no new gate. A first patch that ORed the terms after those cells cut the read-back slack at ss from 2.59 to 1.86 ns.
-
-The read and write selects come from nets that the base already has (the low register space decode, the register index, the read start, the read data load and the IRQ_ENABLE write select). The gate kinds are spread so that nearby groups can supply them, and the patch writer assigns the cells of one kind together: first so that the free spares of that kind still reach every logic cell where that can be had, then so that the farthest cell lies as near as it can. All sixteen come from five groups, each within 150 um of the cells that it joins.
-
-Taking a spare leaves the cells that it alone covered farther from a free spare of its kind. The fabric has one gate of a kind per group on a lattice sized for the reach, with no second cover near ``u_cfg_regs``, so no choice of spares there keeps 150 um. After the patch the reach to the free spares near ``u_cfg_regs`` is 196.8 to 252.5 um for six gate kinds (``and2``, ``or2``, ``nand2``, ``nor2``, ``mux2`` and ``buf``) and 406.2 um for flops, while the other four kinds keep 139.1 to 142.3 um. The spare reach check holds every spare, used or free, to 150 um and 300 um, since the base layers keep that promise, and reports the reach to the free spares beside it, so that the owner of a later change near the register block knows to draw on groups farther out.
-
-Every register of the design is reset synchronously through its data logic, and the spare flop is the same ``sdfxtp_1`` without a reset pin. The master enable therefore keeps the RTL's polarity: the clk_cfg reset is ORed into its next state, which sets it to 1 at the first clk_cfg edge of a reset, as the RTL does. Its output net takes the RTL register's name, ``u_cfg_regs.irq_master``, so that the equivalence checks pair the two. Its clock comes from the clk_cfg leaf nearest to the registers that it talks to (``clk_cfg_tree9_L0_14_net``, 14 sinks before the change).
-
-The spare flop stays out of the scan chains, with its scan data and enable on the tie. Stitching it in by metal would lengthen one chain by a register and change the chain report and the test patterns of release 1.2 for one register, so the eight chains keep their order and lengths. The scan shift check names the flop with this reason and still fails on any other register outside the chains. In shift mode the flop clocks on ``scan_clk`` like its neighbours and takes whatever its inputs show. Its own three gates and its state are not tested by the chains. What it drives is seen through ``cfg_irq`` and ``cfg_rdata[31]``, which are in the chains.
-
-The router routes the changed nets alone. It moves sound wires to make way, whatever their type or flags, so for the route every other net is made a special net with a copy of its wire as fixed shapes, and its own wire set aside. Afterwards the copies go and each net gets its own wire back, so that no wire outside the patch changes. The comparison with the base names every changed net and fails on any that the patch does not touch.
-
-Revision 0x03
-^^^^^^^^^^^^^
-
-Revision 0x02 broke software written for 0x01. ``IRQ_ENABLE[31:17]`` were reserved and read as zero, so a driver that writes the seventeen enables as one 32-bit word writes bit 31 as 0. Under 0x02 that masks the block, and such a driver never sets the bit again. A bit that takes over a reserved field must give the old behaviour when it is written 0, so revision 0x03 makes bit 31 a mask as software sees it. It reads 0 after reset, is written through byte strobe 3, and ``cfg_irq`` is high while bit 31 reads 0 and a status bit is set together with its enable. Software that writes ones into bits 31 to 17 masks the block, which the interface states and the benches check (design review, E1).
-
-The register keeps its 0x02 name and polarity in the RTL as well as in the layout. ``irq_master`` still stores the enable and resets to 1. It is written with the inverse of ``w_data[31]``, and bit 31 reads its inverse. The RTL, the synthesized netlist and the spare flop thus hold one register of one polarity, which the equivalence checks pair by name (E2). A mask register that reset to 0 under the same name would be paired with the flop and fail on ``cfg_irq`` and ``cfg_rdata[31]``.
-
-In metal, only the written value of bit 31 and its read term are inverted. The flop's reset and ``cfg_irq``'s gate stay as they are. ID bit 0 returns to 1, which is release 1.2's own read value, so the two terms that 0x02 added to clear it come out. eco/rev03/target.py writes this on the netlist of release 1.3:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cell
-     - change in revision 0x03
-   * - ``spare_50_inv_1`` (taken)
-     - inverts ``u_cfg_regs.irq_master`` (net ``eco_rev03_master_n``) into ``spare_50_nand2_0``, the NAND of bit 31's read term
-   * - ``spare_59_inv_1`` (taken)
-     - inverts ``u_cfg_regs.w_data[31]`` (net ``eco_rev03_wdata31_n``) into ``spare_59_mux2_0``, the master enable's mux
-   * - ``_089033_``, the ``o21ai`` cell of read data bit 0
-     - takes back release 1.2's hold select (``net13420``) and held value (``_000887_``)
-   * - ``spare_59_nand2_0`` and ``spare_59_or2_0`` (freed)
-     - inputs back on ``spare_59_lo`` and outputs open, their nets ``eco_rev02_rdata0_hold`` and ``eco_rev02_rdata0_held`` deleted
-
-To take a term out, the patch writer opens a spare's output only where the target ties every input of that spare back to its group's tie net, and refuses an opened output of a logic cell. It writes a delete line for a net that the target no longer has, once the moves leave that net no pin. The ECO stage removes the wire of a deleted net. It refuses a deleted net that still holds a pin, and a spare input that the patch leaves open (E5). Freed spares count as free again in the spare checks, and the hand-off spare list marks them freed.
-
-Masks are counted against release 1.3, whose layout is the base, and a change that touches fewer layers needs fewer new masks. Here every mapping changes the same layers, because the deleted wires of bit 0 run on met3 and the ID read start loses a met4 branch, so li1, mcon and met1 to met4 with their vias change whichever cells carry the inversions. We therefore chose the mapping with the fewest nets. The freed NAND with both inputs on ``w_data[31]`` could invert the written value too, but it touches as many nets as a spare inverter and leaves one spare fewer free.
-
-In run 18, the recorded run of release 1.4, the patch touches 13 nets: 11 are rerouted and 2 are deleted, the router moves no other net, and every one of the 565,890 cells keeps its master, place and orientation. The changed masks are li1, mcon, met1 to met4 and the vias between them, against release 1.3 and against release 1.2 alike, and the abstract equals release 1.2's. Against the 0x02 step, freeing the two spares brings the reach to a free ``nand2`` near ``u_cfg_regs`` from 229.9 to 159.7 um and to a free ``or2`` from 246.9 to 200.7 um. The two inverters leave the reach to a free ``inv`` at 142.0 um. Revision 0x03 adds no flop, so ``spare_51_flop_0`` stays the only spare flop in use, left outside the chains by the 0x02 step and still listed after 0x03 (E4).
+Releases 1.3 and 1.4 were revisions in metal on the layout of release 1.2. Revision 0x02 (ID 0x4D55_4402) made ``IRQ_ENABLE[31]`` a master enable of ``cfg_irq`` that reset to 1, with 16 spares and 37 rerouted nets (run 15). That broke software for 0x01 that writes the reserved bits as 0, so revision 0x03 (ID 0x4D55_4403) made the bit a mask that reads 0 after reset, taking 2 spares, freeing 2, rerouting 11 nets and deleting 2 (run 18). Each changed only li1, mcon, met1 to met4 and the vias between them. They shipped as releases 1.3 and 1.4, which are rebuilt from an export of their commits 283a573 and 30ea48b, since their revision chain, digests and second sign-off configuration left the checkout with release 2.0. Release 2.0 folds both revisions into rtl/, where ``irq_master`` still stores the enable with reset 1, is written with the inverse of ``w_data[31]`` and reads back inverted (design review, E2).
 
 Sizing
 ------
