@@ -14,18 +14,3 @@ camas_mud,setup_slack_ns,0.948331
 camas_mud,synth_cells,72874
 camas_mud,timed_endpoints,43099
 camas_mud,wire_length_um,4.3391e+06
-camas_mud_eco,bench_burst_cycles,3265
-camas_mud_eco,bench_slot_cycles,25280
-camas_mud_eco,cell_area_um2,790979
-camas_mud_eco,core_area_um2,6.13921e+06
-camas_mud_eco,die_area_um2,6.24511e+06
-camas_mud_eco,excepted_endpoints,1492
-camas_mud_eco,exceptions,28
-camas_mud_eco,hold_slack_ns,0.10002
-camas_mud_eco,max_delays_ns,95.23
-camas_mud_eco,period_ns,12
-camas_mud_eco,power_mw,144.453
-camas_mud_eco,setup_slack_ns,0.948331
-camas_mud_eco,synth_cells,74169
-camas_mud_eco,timed_endpoints,43101
-camas_mud_eco,wire_length_um,4.34224e+06
