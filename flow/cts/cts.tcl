@@ -23,6 +23,7 @@ set trunk_span 2200.0
 set sinks_per_tap 400
 set leaf_fanout 20
 set leaf_span 200.0
+set bank_span 400.0
 set node_span 500.0
 set node_fanout 12
 set root_fanout 16
@@ -331,11 +332,12 @@ foreach inst [$block getInsts] {
 
   # A bank wider than one leaf cluster gets a copy of its gate for every
   # further cluster, on the same clock, enable and test enable. Each gate
-  # stands where its cluster's leaf buffer would stand and drives the flops
-  # directly. One gate with a tree of its own over hundreds of microns
-  # brought the sample buffer's bank up to 0.7 ns later than its domain.
+  # stands amid its cluster. One gate with a tree of its own over hundreds
+  # of microns brought the sample buffer's bank up to 0.7 ns later than its
+  # domain. A cluster may span twice a leaf's width, since a copy for every
+  # leaf left a fifth of the copies with one or two flops.
   set copy 0
-  foreach cluster [bisect $sinks $leaf_fanout $leaf_span] {
+  foreach cluster [bisect $sinks $leaf_fanout $bank_span] {
     if {$copy == 0} {
       set gate $inst
     } else {
