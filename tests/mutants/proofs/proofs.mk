@@ -17,8 +17,10 @@ mutant-proofs:
 mutant-proofs-bad:
 	$(MAKE) --no-print-directory -j $(PROOF_JOBS) $(MUTANT_PROOFS_BAD:%=proof-%)
 
+# Thirty solver runs at once outgrew the machine's memory once other work
+# ran beside them, so CI runs twelve at a time.
 ci-proofs:
-	$(MAKE) --no-print-directory -j 30 $(MUTANT_PROOFS:%=proof-%) $(MUTANT_PROOFS_BAD:%=proof-%)
+	$(MAKE) --no-print-directory -j 12 $(MUTANT_PROOFS:%=proof-%) $(MUTANT_PROOFS_BAD:%=proof-%)
 
 $(MUTANT_PROOFS:%=proof-%): proof-%:
 	python3 $(PROOF_SCRIPT) $* --out $(PROOF_DIR)/$* --expect PROVED
