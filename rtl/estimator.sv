@@ -663,15 +663,9 @@ module estimator
       final_seen <= 1'b0;
       auto_done <= 1'b0;
       error_count <= '0;
-      for (int r = 0; r < 10; r++) begin
-        tap_q[r] <= '0;
-      end
       for (int u = 0; u < 2; u++) begin
         sigma_q[u] <= '0;
         shift_q[u] <= '0;
-        for (int k = 0; k < 4; k++) begin
-          ss_q[u][k] <= '0;
-        end
       end
       noise_exp_q <= '0;
       strong_q <= 1'b0;
@@ -800,9 +794,6 @@ module estimator
         end
 
         S_SOLVE: begin
-          if (solver_tap_write) begin
-            tap_q[solver_tap_index] <= solver_tap_value;
-          end
           if (solver_done) begin
             fallback_q <= solver_fallback;
             state <= S_AUTO;
@@ -823,7 +814,6 @@ module estimator
         case (result_kind)
           K_ROW: begin
             if (acc_tag[4]) begin
-              tap_q[acc_tag[3:0]] <= {sat16(scale(acc_a, 7'sd15)), sat16(scale(acc_b, 7'sd15))};
               if (acc_tag[3:0] == 4'd9) begin
                 final_seen <= 1'b1;
               end
@@ -836,8 +826,6 @@ module estimator
                 if (acc_tag[3] && op == 2'd0) begin
                   strong_q <= acc_a > energy0_q;
                 end
-              end else begin
-                ss_q[acc_tag[3]][2'(acc_tag[2:0] - 3'd1)] <= sat16(scale(lag_value, sigma_q[acc_tag[3]]));
               end
               if (acc_tag[5]) begin
                 final_seen <= 1'b1;
@@ -929,6 +917,72 @@ module estimator
     .test_enable (scan_en),
     .gclk        (noise_clk)
   );
+
+  // TAPS AND AUTOCORRELATIONS
+  // They are written one at a time, so each is a register with a gate of its
+  // own. These gates also open in a core reset, which clears the registers.
+  logic [31:0] row_tap;
+  logic [15:0] lag_scaled;
+
+  assign row_tap = {sat16(scale(acc_a, 7'sd15)), sat16(scale(acc_b, 7'sd15))};
+  assign lag_scaled = sat16(scale(lag_value, sigma_q[acc_tag[3]]));
+
+  for (genvar r = 0; r < 10; r++) begin : g_tap_bank
+    logic        solver_load;
+    logic        row_load;
+    logic        tap_clk;
+    logic [31:0] value_q;
+
+    assign solver_load = state == S_SOLVE && solver_tap_write && solver_tap_index == 4'(r);
+    assign row_load = own_result && result_kind == K_ROW && acc_tag[4] && acc_tag[3:0] == 4'(r);
+
+    clock_gate u_cg_tap (
+      .clk         (core_clk),
+      .enable      (clock_en && (!rst_n || solver_load || row_load)),
+      .test_enable (scan_en),
+      .gclk        (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk) begin
+      if (!rst_n) begin
+        value_q <= '0;
+      end else if (row_load) begin
+        value_q <= row_tap;
+      end else begin
+        value_q <= solver_tap_value;
+      end
+    end
+
+    assign tap_q[r] = value_q;
+  end
+
+  for (genvar u = 0; u < 2; u++) begin : g_lag_user
+    for (genvar k = 0; k < 4; k++) begin : g_lag_bank
+      logic        lag_load;
+      logic        lag_clk;
+      logic [15:0] value_q;
+
+      assign lag_load = own_result && result_kind == K_AUTO && acc_tag[4] && acc_tag[3] == 1'(u)
+                        && acc_tag[2:0] != 3'd0 && 2'(acc_tag[2:0] - 3'd1) == 2'(k);
+
+      clock_gate u_cg_lag (
+        .clk         (core_clk),
+        .enable      (clock_en && (!rst_n || lag_load)),
+        .test_enable (scan_en),
+        .gclk        (lag_clk)
+      );
+
+      always_ff @(posedge lag_clk) begin
+        if (!rst_n) begin
+          value_q <= '0;
+        end else begin
+          value_q <= lag_scaled;
+        end
+      end
+
+      assign ss_q[u][k] = value_q;
+    end
+  end
 
   // BUFFER WRITES
   always_ff @(posedge samples_clk) begin

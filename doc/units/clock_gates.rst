@@ -80,7 +80,7 @@ The wrappers' unit bench (``tests/unit/front/run.sh wrappers_tb``) counts the ri
 Register bank gates
 -------------------
 
-A bank of registers that loads in few cycles gets a gate of its own, placed in the bank's module and named ``u_cg_<bank>``. Its flops load on the gated clock, so the hold multiplexer in front of each flop goes, while a choice between load values stays. The enable is the union of every condition that loaded the bank before, so every register takes the same values at the same edges as with its hold path. ``~rst_n`` joins the enable only where the bank has a reset value. None of the banks below has one.
+A bank of registers that loads in few cycles gets a gate of its own, placed in the bank's module and named ``u_cg_<bank>``. Its flops load on the gated clock, so the hold multiplexer in front of each flop goes, while a choice between load values stays. The enable is the union of every condition that loaded the bank before, so every register takes the same values at the same edges as with its hold path. ``~rst_n`` joins the enable only where the bank has a reset value, which among the banks below only the estimator's taps and autocorrelations have.
 
 Inside the estimator a bank gate takes the ungated ``core_clk`` (port ``core_clk``) and has the estimator's own enable (port ``clock_en``, the enable of ``u_cg_estimator``) as a term of its enable. Its flops thus hang from the core trunk beside ``u_cg_estimator`` and not a gate deeper, since the estimator's tree has no insertion delay to spare in shift (design review, P2).
 
@@ -146,8 +146,16 @@ No gate stands in front of a synchronizer, a register of a clock crossing, a por
      - 45
      - ``clock_en && rst_n`` and the clear at the end of the autocorrelation or a square result (``noise_sum``)
      - 0.30%
+   * - ``u_estimator.g_tap_bank[r].u_cg_tap``
+     - 10 x 32
+     - ``clock_en`` and (``!rst_n``, the solver's write of tap r, or the estimate row r)
+     - 0.042% each
+   * - ``u_estimator.g_lag_user[u].g_lag_bank[k].u_cg_lag``
+     - 8 x 16
+     - ``clock_en`` and (``!rst_n`` or the autocorrelation result of user u at lag k + 1)
+     - 0.042% each
 
-The load duty is the share of ``clk_core`` cycles in which the enable is true, counted on the bench's workload run (228,829 cycles after the first reset) by a probe bound to the units. In the same run the estimator's clock ran in 43.7% of the cycles. The two training registers of the estimator stand in a generate block each (``g_training[u].sequence_q``), so that no memory is written on two clocks. Two registers of ``cancel`` stay on ``clk_core`` with their hold paths (``user`` loads only at ``start`` and ``window_bit`` only while running without a start), since a bank clock would need them held in some of its cycles.
+The load duty is the share of ``clk_core`` cycles in which the enable is true, counted on the bench's workload run (228,829 cycles after the first reset) by a probe bound to the units. In the same run the estimator's clock ran in 43.7% of the cycles. The training sequences, taps and autocorrelations of the estimator, like the formatter's FIFO entries, stand in a generate block each (``g_training[u].sequence_q``, ``g_tap_bank[r].value_q``, ``g_lag_user[u].g_lag_bank[k].value_q``), so that no memory is written on several clocks. Two registers of ``cancel`` stay on ``clk_core`` with their hold paths (``user`` loads only at ``start`` and ``window_bit`` only while running without a start), since a bank clock would need them held in some of its cycles.
 
 Banks left on their hold paths
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -161,9 +169,9 @@ These banks also load in few cycles of the same run and keep their hold multiple
    * - bank
      - load duty
      - reason
-   * - ``u_estimator`` taps (10 x 32), autocorrelations (8 x 16), ``mf_z`` (16)
-     - 0.42%, 0.34%, 12.4%
-     - reset value, so the gate would need ``~rst_n`` in its enable, a term that the bench cannot see
+   * - ``u_estimator.mf_z`` (16)
+     - 12.4%
+     - not yet gated
    * - ``u_estimator.u_solver`` stores (``w_store``, ``l_store``, ``v_re``, ``v_im``, ``w_column``, ``recip``, ``expo``, 2,350 flops)
      - 7.3% together, 4.0% in the accumulation
      - each entry loads on its own condition (the low byte of a ``w_store`` entry apart from its high byte), so removing the hold paths takes about 175 gates, and the mutant proofs' solver facts rest on these stores
@@ -177,4 +185,4 @@ These banks also load in few cycles of the same run and keep their hold multiple
 Bank verification
 ^^^^^^^^^^^^^^^^^
 
-The synthesized netlist with the gates in ``cancel`` and ``formatter`` is proved equal by the equivalence checker to the RTL before them, which holds each bank with its multiplexer (``make equivalence`` with ``RTL`` set to the earlier copy and ``EQ_NETLIST`` to the new netlist, in a build folder of its own). The same check refuted a netlist whose ``u_cg_write`` was enabled one cycle early (a difference at the residual SRAM's address pins). For the estimator's gates the same check ended without an answer after 15 minutes, as it does on the estimator without any change (mutant notes, Proofs). There we compared every output of the estimator, cancel's write data and ``sb_data`` in every core cycle of the workload run (228,829 cycles) and the cases run (574,834 cycles) with the RTL before the gates, and found them equal. The synthesized netlist equals its own RTL, the top-level bench passes in both simulators, and the estimator's unit bench passes at 8, 10, 12 and 16 multipliers.
+The synthesized netlist with the gates in ``cancel`` and ``formatter`` is proved equal by the equivalence checker to the RTL before them, which holds each bank with its multiplexer (``make equivalence`` with ``RTL`` set to the earlier copy and ``EQ_NETLIST`` to the new netlist, in a build folder of its own). The same check refuted a netlist whose ``u_cg_write`` was enabled one cycle early (a difference at the residual SRAM's address pins). For the estimator's gates the same check ended without an answer after 15 minutes, as it does on the estimator without any change (mutant notes, Proofs). There we compared every output of the estimator, cancel's write data and ``sb_data`` in every core cycle of the workload run (228,829 cycles) and the cases run (574,834 cycles) with the RTL before the gates, and for the taps and autocorrelations also of the ``reset_alone`` run (335,781 cycles), and found them equal. The synthesized netlist equals its own RTL, the top-level bench passes in both simulators, and the estimator's unit bench passes at 8, 10, 12 and 16 multipliers. The smoke bench of ``tests/unit/control`` checks that every gate in front of registers with a reset value, and both unit gates, are open in each core edge of a reset (``reset_gates_check.sv``), and ``smoke-reset-bad`` shows that check failing on a copy whose estimator gate is closed in reset.

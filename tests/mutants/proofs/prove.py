@@ -160,6 +160,7 @@ def elaborate(out, name, files, top, defines=(), options=''):
     yosys(out, f'{name}_raw', f"read_slang {GATE_BOX} {files} --top {top} {' '.join('-D ' + d for d in defines)} {options}\n"
           f"proc\nmemory_map\ndelete =clock_gate\nwrite_rtlil {out / (name + '_raw.il')}\n")
     gates = ungate(out / f'{name}_raw.il', out / f'{name}.il')
+    (out / f'{name}_raw.il').unlink()
     (out / f'{name}.txt').write_text(f'{gates} bank gates taken out\n')
     return out / f'{name}.il'
 

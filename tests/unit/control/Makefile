@@ -10,11 +10,11 @@ FORMATTER_FILES := $(ROOT)/rtl/camas_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rt
   -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v formatter_tb.sv
 SEQUENCER_FILES := $(ROOT)/rtl/camas_pkg.sv $(ROOT)/rtl/sequencer.sv sequencer_tb.sv
 SMOKE_FILES := $(ROOT)/rtl/camas_pkg.sv $(filter-out %/camas_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)) $(SRAM_MODELS) \
-  -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v smoke_tb.sv
+  -DFUNCTIONAL -DUNIT_DELAY= $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v smoke_tb.sv reset_gates_check.sv
 SMOKE_CASE ?= lastbit
 SMOKE_RECORDS ?= 1
 
-.PHONY: all formatter sequencer smoke
+.PHONY: all formatter sequencer smoke smoke-reset-bad
 all: formatter sequencer smoke
 
 # A run passes only when its last line is BENCH PASS and the memory model saw no collision.
@@ -35,3 +35,20 @@ sequencer:
 
 smoke:
 	$(call run_bench,smoke,$(SMOKE_FILES),+case=$(SMOKE_CASE) +records=$(SMOKE_RECORDS))
+
+# The smoke run on a copy of the top whose estimator gate is closed in a core
+# reset must fail at the reset gate check, naming that gate.
+RESET_BAD_DIR := $(BUILD)/smoke_reset_bad
+RESET_BAD_PATCH := $(ROOT)/tests/cases/unit/estimator_gate_closed_in_reset.patch
+
+smoke-reset-bad:
+	rm -rf $(RESET_BAD_DIR)
+	mkdir -p $(RESET_BAD_DIR)/rtl
+	cp $(ROOT)/rtl/camas_mud.sv $(RESET_BAD_DIR)/rtl/camas_mud.sv
+	patch --no-backup-if-mismatch $(RESET_BAD_DIR)/rtl/camas_mud.sv $(RESET_BAD_PATCH)
+	$(VERILATOR) --Mdir $(RESET_BAD_DIR) --top-module smoke_tb -o smoke_tb \
+	  $(subst $(ROOT)/rtl/camas_mud.sv,$(RESET_BAD_DIR)/rtl/camas_mud.sv,$(SMOKE_FILES)) > $(RESET_BAD_DIR)/build.log 2>&1
+	cd $(ROOT) && $(RESET_BAD_DIR)/smoke_tb +case=$(SMOKE_CASE) +records=$(SMOKE_RECORDS) > $(RESET_BAD_DIR)/run.log 2>&1 || true
+	grep 'BENCH' $(RESET_BAD_DIR)/run.log | head -n 3
+	grep -v '^- ' $(RESET_BAD_DIR)/run.log | tail -1 | grep -q '^BENCH FAIL reset gates: '
+	grep -q '^BENCH FAIL u_cg_estimator closed in a core reset' $(RESET_BAD_DIR)/run.log
