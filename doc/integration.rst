@@ -365,13 +365,13 @@ Release 2.0 is a new layout of register revision 0x03, with new base layers and 
        - release 2.0
      * - core
        - 2,824.86 x 2,173.28
-       - 2,819.80 x 2,170.56
+       - 2,816.58 x 2,167.84
      * - die
        - 2,845.10 x 2,195.04
-       - 2,840.04 x 2,192.32
+       - 2,836.82 x 2,189.60
 
 - The pins stand on the same edges, on the same layers and in the same order as in release 1.4. Their positions along each edge follow the new outline.
-- The met5 straps keep their width and 82.8 um pitch, 26 for each net at the heights given under Power, and now end at x = 2,840.04 um. The feed points of the sign-off configuration, written from a routed layout of the new outline, lie at both ends of every strap.
+- The met5 straps keep their width and 82.8 um pitch, 26 for each net at the heights given under Power, and now end at x = 2,835.22 um. The feed points of the sign-off configuration, written from a routed layout of the new outline, lie at both ends of every strap.
 - The abstract is new, and so are the GDS, netlists, parasitics, timing models and SDC files of the hand-off package. None of release 1.4's views fits release 2.0.
 - The block holds new clock gates, listed below. The clock window and schedule are unchanged, with the gates' delay counted inside the 2.0 to 3.2 ns of every ``clk_core`` sink.
 

@@ -908,7 +908,7 @@ The RTL is frozen at commit 175a82f (``MULTIPLIERS`` 10). Later RTL changes need
 
 This outline can now stand as a target. It is about 5% larger than the first estimate of 2.7 x 2.1 mm, because the logic is nearly twice the 37,000 cells first estimated (see Sizing).
 
-Release 2.0 takes its outline in the same way from its own synthesis (commit 27215cf, with the clock gates of the power respin), which ``python3 flow/outline.py --measure build/camas_mud/measure.txt`` derives: the core area is the standard cells with their scan flops and the SRAMs over 0.45, the height a whole number of rows and the width of sites at 1.3 to 1. The same script gives release 1.2's outline from its figures above.
+Release 2.0 takes its outline in the same way from its own synthesis (commit ec107b3, with the clock gates of the power respin), which ``python3 flow/outline.py --measure build/camas_mud/measure.txt`` derives: the core area is the standard cells with their scan flops and the SRAMs over 0.45, the height a whole number of rows and the width of sites at 1.3 to 1. The same script gives release 1.2's outline from its figures above.
 
 .. list-table::
    :header-rows: 1
@@ -916,14 +916,14 @@ Release 2.0 takes its outline in the same way from its own synthesis (commit 272
    * - figure
      - release 2.0
    * - cells after synthesis
-     - 70,649
+     - 69,635
    * - standard-cell area, scan flops included
-     - 664,104 um2 (598,266 before the scan swap)
+     - 657,447 um2 (591,609 before the scan swap)
    * - macro area
      - 2,088,656 um2
    * - core at 45% starting utilization, 1.3 to 1
-     - 2,819.80 x 2,170.56 um (6,130 sites, 798 rows)
+     - 2,816.58 x 2,167.84 um (6,123 sites, 797 rows)
    * - die
-     - 2,840.04 x 2,192.32 um, 6,226,276 um2 (the limit is 6,246,000 um2)
+     - 2,836.82 x 2,189.60 um, 6,211,501 um2 (the limit is 6,246,000 um2)
 
 The bank gates take out more hold multiplexers than the port gates add, so the outline is slightly smaller than release 1.2's, and the met5 straps keep their 82.8 um pitch.

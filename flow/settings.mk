@@ -31,8 +31,8 @@ export SYNTH_KEEP ?=
 # FLOORPLAN
 # The outline of release 2.0, from its synthesis by flow/outline.py: 45%
 # starting utilization at 1.3 to 1, with scan flops and SRAMs.
-export CORE_WIDTH = 2819.80
-export CORE_HEIGHT = 2170.56
+export CORE_WIDTH = 2816.58
+export CORE_HEIGHT = 2167.84
 export CORE_MARGIN = 10.12 10.88
 export MACRO_CHANNEL = 60
 export MACRO_HALO = 4

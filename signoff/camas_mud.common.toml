@@ -101,109 +101,109 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 sources.VDD = [
   ["met5", 1.6, 93.68],
-  ["met5", 2838.44, 93.68],
+  ["met5", 2835.22, 93.68],
   ["met5", 1.6, 176.48],
-  ["met5", 2838.44, 176.48],
+  ["met5", 2835.22, 176.48],
   ["met5", 1.6, 259.28],
-  ["met5", 2838.44, 259.28],
+  ["met5", 2835.22, 259.28],
   ["met5", 1.6, 342.08],
-  ["met5", 2838.44, 342.08],
+  ["met5", 2835.22, 342.08],
   ["met5", 1.6, 424.88],
-  ["met5", 2838.44, 424.88],
+  ["met5", 2835.22, 424.88],
   ["met5", 1.6, 507.68],
-  ["met5", 2838.44, 507.68],
+  ["met5", 2835.22, 507.68],
   ["met5", 1.6, 590.48],
-  ["met5", 2838.44, 590.48],
+  ["met5", 2835.22, 590.48],
   ["met5", 1.6, 673.28],
-  ["met5", 2838.44, 673.28],
+  ["met5", 2835.22, 673.28],
   ["met5", 1.6, 756.08],
-  ["met5", 2838.44, 756.08],
+  ["met5", 2835.22, 756.08],
   ["met5", 1.6, 838.88],
-  ["met5", 2838.44, 838.88],
+  ["met5", 2835.22, 838.88],
   ["met5", 1.6, 921.68],
-  ["met5", 2838.44, 921.68],
+  ["met5", 2835.22, 921.68],
   ["met5", 1.6, 1004.48],
-  ["met5", 2838.44, 1004.48],
+  ["met5", 2835.22, 1004.48],
   ["met5", 1.6, 1087.28],
-  ["met5", 2838.44, 1087.28],
+  ["met5", 2835.22, 1087.28],
   ["met5", 1.6, 1170.08],
-  ["met5", 2838.44, 1170.08],
+  ["met5", 2835.22, 1170.08],
   ["met5", 1.6, 1252.88],
-  ["met5", 2838.44, 1252.88],
+  ["met5", 2835.22, 1252.88],
   ["met5", 1.6, 1335.68],
-  ["met5", 2838.44, 1335.68],
+  ["met5", 2835.22, 1335.68],
   ["met5", 1.6, 1418.48],
-  ["met5", 2838.44, 1418.48],
+  ["met5", 2835.22, 1418.48],
   ["met5", 1.6, 1501.28],
-  ["met5", 2838.44, 1501.28],
+  ["met5", 2835.22, 1501.28],
   ["met5", 1.6, 1584.08],
-  ["met5", 2838.44, 1584.08],
+  ["met5", 2835.22, 1584.08],
   ["met5", 1.6, 1666.88],
-  ["met5", 2838.44, 1666.88],
+  ["met5", 2835.22, 1666.88],
   ["met5", 1.6, 1749.68],
-  ["met5", 2838.44, 1749.68],
+  ["met5", 2835.22, 1749.68],
   ["met5", 1.6, 1832.48],
-  ["met5", 2838.44, 1832.48],
+  ["met5", 2835.22, 1832.48],
   ["met5", 1.6, 1915.28],
-  ["met5", 2838.44, 1915.28],
+  ["met5", 2835.22, 1915.28],
   ["met5", 1.6, 1998.08],
-  ["met5", 2838.44, 1998.08],
+  ["met5", 2835.22, 1998.08],
   ["met5", 1.6, 2080.88],
-  ["met5", 2838.44, 2080.88],
+  ["met5", 2835.22, 2080.88],
   ["met5", 1.6, 2163.68],
-  ["met5", 2838.44, 2163.68],
+  ["met5", 2835.22, 2163.68],
 ]
 sources.VSS = [
   ["met5", 1.6, 52.28],
-  ["met5", 2838.44, 52.28],
+  ["met5", 2835.22, 52.28],
   ["met5", 1.6, 135.08],
-  ["met5", 2838.44, 135.08],
+  ["met5", 2835.22, 135.08],
   ["met5", 1.6, 217.88],
-  ["met5", 2838.44, 217.88],
+  ["met5", 2835.22, 217.88],
   ["met5", 1.6, 300.68],
-  ["met5", 2838.44, 300.68],
+  ["met5", 2835.22, 300.68],
   ["met5", 1.6, 383.48],
-  ["met5", 2838.44, 383.48],
+  ["met5", 2835.22, 383.48],
   ["met5", 1.6, 466.28],
-  ["met5", 2838.44, 466.28],
+  ["met5", 2835.22, 466.28],
   ["met5", 1.6, 549.08],
-  ["met5", 2838.44, 549.08],
+  ["met5", 2835.22, 549.08],
   ["met5", 1.6, 631.88],
-  ["met5", 2838.44, 631.88],
+  ["met5", 2835.22, 631.88],
   ["met5", 1.6, 714.68],
-  ["met5", 2838.44, 714.68],
+  ["met5", 2835.22, 714.68],
   ["met5", 1.6, 797.48],
-  ["met5", 2838.44, 797.48],
+  ["met5", 2835.22, 797.48],
   ["met5", 1.6, 880.28],
-  ["met5", 2838.44, 880.28],
+  ["met5", 2835.22, 880.28],
   ["met5", 1.6, 963.08],
-  ["met5", 2838.44, 963.08],
+  ["met5", 2835.22, 963.08],
   ["met5", 1.6, 1045.88],
-  ["met5", 2838.44, 1045.88],
+  ["met5", 2835.22, 1045.88],
   ["met5", 1.6, 1128.68],
-  ["met5", 2838.44, 1128.68],
+  ["met5", 2835.22, 1128.68],
   ["met5", 1.6, 1211.48],
-  ["met5", 2838.44, 1211.48],
+  ["met5", 2835.22, 1211.48],
   ["met5", 1.6, 1294.28],
-  ["met5", 2838.44, 1294.28],
+  ["met5", 2835.22, 1294.28],
   ["met5", 1.6, 1377.08],
-  ["met5", 2838.44, 1377.08],
+  ["met5", 2835.22, 1377.08],
   ["met5", 1.6, 1459.88],
-  ["met5", 2838.44, 1459.88],
+  ["met5", 2835.22, 1459.88],
   ["met5", 1.6, 1542.68],
-  ["met5", 2838.44, 1542.68],
+  ["met5", 2835.22, 1542.68],
   ["met5", 1.6, 1625.48],
-  ["met5", 2838.44, 1625.48],
+  ["met5", 2835.22, 1625.48],
   ["met5", 1.6, 1708.28],
-  ["met5", 2838.44, 1708.28],
+  ["met5", 2835.22, 1708.28],
   ["met5", 1.6, 1791.08],
-  ["met5", 2838.44, 1791.08],
+  ["met5", 2835.22, 1791.08],
   ["met5", 1.6, 1873.88],
-  ["met5", 2838.44, 1873.88],
+  ["met5", 2835.22, 1873.88],
   ["met5", 1.6, 1956.68],
-  ["met5", 2838.44, 1956.68],
+  ["met5", 2835.22, 1956.68],
   ["met5", 1.6, 2039.48],
-  ["met5", 2838.44, 2039.48],
+  ["met5", 2835.22, 2039.48],
   ["met5", 1.6, 2122.28],
-  ["met5", 2838.44, 2122.28],
+  ["met5", 2835.22, 2122.28],
 ]
