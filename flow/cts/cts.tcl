@@ -23,7 +23,7 @@ set trunk_span 2200.0
 set sinks_per_tap 400
 set leaf_fanout 20
 set leaf_span 200.0
-set bank_span 400.0
+set bank_span 300.0
 set node_span 500.0
 set node_fanout 12
 set root_fanout 16
@@ -334,8 +334,9 @@ foreach inst [$block getInsts] {
   # further cluster, on the same clock, enable and test enable. Each gate
   # stands amid its cluster. One gate with a tree of its own over hundreds
   # of microns brought the sample buffer's bank up to 0.7 ns later than its
-  # domain. A cluster may span twice a leaf's width, since a copy for every
-  # leaf left a fifth of the copies with one or two flops.
+  # domain. A cluster may span one and a half leaf widths, since a copy for
+  # every leaf left a fifth of the copies with one or two flops, and two
+  # widths let the clock pins of the estimator's tap banks slew to 168 ps.
   set copy 0
   foreach cluster [bisect $sinks $leaf_fanout $bank_span] {
     if {$copy == 0} {
@@ -628,6 +629,19 @@ dict for {net entry} $leaves {
   estimate_parasitics -placement
   lappend core_means [llength $banks] [pad bank_gate_$gate_index [$root findITerm A] $banks $core_target]
   incr gate_index
+}
+
+# The region's pads bring its banks' mean to the target, but a bank far
+# from its region's gate tree still comes early: the sample buffer's copies
+# reached the routed layout 0.4 ns ahead of the slowest trees. Each copy
+# whose own flops stay early gets pads of its own ahead of its clock pin.
+set copy_index 0
+dict for {name pins} $bank_gates {
+  if {[mean_latency $pins] < $core_target - $tolerance} {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    pad bank_gate_copy_$copy_index $clock_pin $pins $core_target
+  }
+  incr copy_index
 }
 
 set weighted 0.0
