@@ -595,7 +595,7 @@ The three functional clocks leave their multiplexers beside the south clock port
 - Trees are padded at the input of their trunk's last buffer with delay cells, so that a strong buffer always drives the wire beyond them, up to 0.25 ns below the slowest tree on the placement estimate, since the pad cells come out slower on the routed layout. ``clk_cfg`` and ``clk_rx`` follow the ``clk_core`` mean, so that in shift, where ``scan_clk`` drives every tree, no port register arrives early.
 - In shift the ``scan_clk`` port's buffer, which the sign-off needs between a port and logic, adds its delay to every sink. It stands beside the three multiplexers and is a ``buf_12``, which gives the earliest arrival at them of the kit's buffers (about 0.21 ns over the functional path at ss).
 - Each SRAM clock pin gets a branch of its own from its old source, ending at the clock pin of its port's gate, which stands at the macro pin and drives it alone. The registers that capture the port's read data hang from leaves of the same branch, ahead of the branch's delay cells and the gate, and a pad ahead of the branch's last repeater brings them to their target. The SRAM path is padded after them and always keeps one pad cell. The gate takes the place of the buffer that ended the branch before release 2.0.
-- A bank gate drives a cluster of up to 20 of its registers within 400 um through one ``clkbuf_16`` beside it, and stands amid that cluster. A bank that placement spreads wider gets a copy of its gate for each further cluster, named after the gate with a ``_copyN`` suffix and on the same clock, enable and test enable nets, so every copy is the same gate and stays at its bank. The gates of a region stay off its net while the region's tree is built and padded. They then hang from a tree of their own: a buffer at the trunk's end, fed ahead of the region's pads, drives one level of buffers there, each over gates within 500 um. Pad cells ahead of that buffer bring the region's banks to the register target.
+- A bank gate drives a cluster of up to 20 of its registers within 300 um through one ``clkbuf_16`` beside it, and stands amid that cluster. A bank that placement spreads wider gets a copy of its gate for each further cluster, named after the gate with a ``_copyN`` suffix and on the same clock, enable and test enable nets, so every copy is the same gate and stays at its bank. The gates of a region stay off its net while the region's tree is built and padded. They then hang from a tree of their own: a buffer at the trunk's end, fed ahead of the region's pads, drives one level of buffers there, each over gates within 500 um. Pad cells ahead of that buffer bring the region's banks to the register target, and a gate whose own registers still come early gets pad cells of its own ahead of its clock pin. With clusters of 400 um the tap banks' clock pins slewed to 168 ps at tt, and without the gates' own pads the sample buffer's copies came 0.4 ns ahead of the slowest trees.
 - The pad cells are chosen on the placement's wire estimate, and the branches and capture registers aim 0.2 and 0.05 ns low there. The post-route ECO trims them on the extracted parasitics at ss, register chains first, then the bank gates and the SRAM branches last: every pad of a chain, and the end buffer of a branch without a gate, takes the master that brings its sinks closest to their target (2.50 ns for registers, 2.40 ns for capture registers behind a gate, the schedule for SRAM pins, never below a read port's capture bound), and a branch that no choice can place between its capture bound and 0.1 ns past its target gets a second pad cell.
 
 The slowest trees set the register mean. They are the two root-gated trees, each with its multiplexer, gate, trunk and two or three tree levels and no pad. A bank gate adds its own delay to its bank, so a single gate over a bank that placement spreads over hundreds of microns, with a tree of its own below it, comes late even on the trunk ahead of its region's pads. On the routed layout of an export of ed1167c (``make all`` and ``make clock-report``) one gate brought the sample buffer's 704 registers to 3.33 ns at ss and widened the ``clk_core`` spread to 1.20 ns. With a gate for each cluster, on an export of 5c53e69, the latest bank ends at 2.80 ns, under the estimator's tree at 2.89 ns.
