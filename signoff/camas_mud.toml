@@ -6,3 +6,10 @@ design = "design.json"
 synth = "build/camas_mud/synth.v"
 def = "build/camas_mud/final.def"
 gds = "build/camas_mud/final.gds"
+
+# POWER
+# Release 2.0 is a respin for power: at least 10% under release 1.4's
+# 144.5 mW at tt on the bench's workload activity.
+[[goal]]
+figure = "power_mw"
+max = 130.0
