@@ -377,7 +377,34 @@ Release 2.0 is a new layout of register revision 0x03, with new base layers and 
 
 Software sees no change. The interface revision stays 0x03, ``ID`` reads 0x4D55_4403, and every register behaves as in release 1.4.
 
-Run record 21, the recorded run of release 2.0, will give the figures that only that run can give: the power at tt, the clock latencies of each sink group, the pin positions, the scan chain lengths and the spare counts.
+Run 21, the recorded run of the release 2.0 candidate (run record 21), gives 110.0 mW at tt on the workload (88.1 mW on the ingest-only stimulus) and these latencies at ss in functional mode, against the planned ones of the clock schedule. The SRAM part of the power rests on the SRAMs' typical-only views and is an estimate. The candidate is not released: its spare reach and one hand-off timing model miss their checks (README, Status).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - planned (ns)
+     - achieved at ss (ns)
+   * - ``clk_core`` registers
+     - 2.0 to 3.2, within 0.6
+     - 2.332 to 2.856
+   * - ``sram_clk`` (SRAM clock pins, after their port gates)
+     - 2.75 within 0.2
+     - 2.681 to 2.807
+   * - ``trellis_acs`` (path metrics)
+     - 2.60 within 0.2
+     - 2.549 to 2.771
+   * - ``clk_cfg``
+     - under 3.2
+     - 2.267 to 2.604
+   * - ``clk_rx``
+     - under 3.2
+     - 2.562 to 2.623
+   * - ``scan_clk`` in shift
+     - under 3.2
+     - 2.479 to 3.068
+
+The scan chains are six of 1,651 or 1,652 flops on ``clk_core``, one of 261 on ``clk_cfg`` and one of 354 on ``clk_rx``, and the spare fabric has 172 groups with 2,121 cells, ties included.
 
 Clock gates
 ^^^^^^^^^^^

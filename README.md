@@ -4,45 +4,56 @@ Camas-MUD is the VAMOS paired-user uplink detector of a GSM base-station transce
 
 ![routed layout](doc/images/routed.png)
 
-The routed layout of release 1.4, release 1.2's with the metal of revisions 0x02 and 0x03: the four sample SRAMs in the west column, the coefficient and survivor SRAMs north, the record buffer east beside the soft-bit pins, the residual SRAM south and east of the clock ports, and the logic in the middle.
+The routed layout of the release 2.0 candidate from run 21 (`make image-routed`): the four sample SRAMs in the west column, the coefficient and survivor SRAMs north, the record buffer east beside the soft-bit pins, the residual SRAM south and east of the clock ports, and the logic in the middle.
 
 ## Status
 
-Release 1.4 (commit 30ea48b, interface revision 0x03) is the block's last signed-off release. It was built in the ECO form, release 1.2's layout with revisions 0x02 and 0x03 in metal, and signed off at 144.5 mW at tt on the bench's workload (runs 18 and 19, run record 17).
+Release 1.4 (commit 30ea48b, interface revision 0x03) is the block's last signed-off release, at 144.5 mW at tt on the bench's workload (runs 18 and 19).
 
-Release 2.0 is in progress. It is a full-layer respin of revision 0x03 whose one job is power, at most 130.0 mW at tt on the same workload, with nothing changed at the ports (Camas-MUD plan, Release 2.0). rtl/, tb/ and tests/unit/ now hold revision 0x03 with both register revisions folded in, and tb/ is the bench that signed off release 1.4. `make` builds a full layout of this RTL from the checkout, and signoff/camas_mud.toml judges it. The revision chain of release 1.4 (eco/rev02, eco/rev03, the digests of releases 1.2 and 1.3) is gone from the checkout, since rtl/ no longer holds release 1.2's RTL; earlier releases are rebuilt from an export of their own commit (Releases, below). The patch writer, the ECO stage and the digest tools stay, so that the next revision in metal can start from release 2.0's layout.
+Release 2.0, a full-layer respin of revision 0x03 whose one job is power, is built but **not released**. rtl/, tb/ and tests/unit/ hold revision 0x03 with both register revisions folded in, tb/ is the bench that signed off release 1.4, and `make` builds a full layout of this RTL from the checkout. Every SRAM port's clock now runs through a gate enabled by the port's select, and 36 register banks that load in few cycles, in cancel, the formatter and the estimator, load on gates of their own without hold multiplexers (doc/units/clock_gates.rst lists each with its enable and duty). The clock tree builder places a copy of a bank gate at each cluster of its registers.
+
+Run 21 (an export of 354fc1d without .git, empty home folder, `make signoff SIGNOFF_ARGS=--record`) gives 110.0 mW at tt on the workload against the 130.0 mW goal, from 144.8 mW for the same RTL before the gates (run 20), with every limit of the sign-off configuration met (the verdict is in run record 21). Two of the project's own checks fail there and stand in signoff/pending, so run 21 is no release candidate and no release run was made:
+
+- spare reach: one clock-tree repeater added after the spares are placed (``branch_10_2``, on the branch to a sample SRAM's write port) lies 151.9 to 159.0 um from the nearest spare of eight gate kinds, against 150 um. Every other cell is in reach, and the register block's second cover holds.
+- hand-off timing models: the model gives ``sb_valid``'s latest output 0.0106 ns earlier than the block at ss, against the 0.010 ns allowed.
+
+Still open from earlier releases, with run 21's figures: the register port's read-back from the coefficient SRAM keeps 2.54 ns of setup slack at ss against the 3.0 ns aim (excepted), and the worst read-capture lead at ff is +0.040 ns (release 1.4: +0.029 ns). Mutants 9 and 27 survive the bench and are proved equivalent (tests/mutants/README.rst); mutant 23, the estimator gate's reset term inverted, is caught by the control unit bench and not by the locked bench.
+
+The revision chain of release 1.4 (eco/rev02, eco/rev03, the digests of releases 1.2 and 1.3) is gone from the checkout, since rtl/ no longer holds release 1.2's RTL; earlier releases are rebuilt from an export of their own commit (Releases, below). The patch writer, the ECO stage and the digest tools stay, and `make eco-trial-bad` holds their refusals on a trial revision of their own, so that the next revision in metal can start from release 2.0's layout.
 
 ## Targets and results
 
-Figures of release 1.4, the last signed-off release, until release 2.0 has its own: the sign-off of revision 0x03's layout in metal (its commit's configuration camas_mud_eco) from run 18, the recorded run, on an export of 4f2cff7, from the bench's workload run and from the project's own checks. The release run (run 19) repeated them. Release 1.2's layout, judged in the same run, gave release 1.2's figures, and where they differ both are given. Slow corner ss 1.60 V 100 C, fast ff 1.95 V -40 C, 5% OCV, parasitics extracted by the sign-off command; the clock report extracts the layout itself at each corner. SRAM paths rest on the SRAMs' typical-only views, so their slacks are estimates.
+Figures of run 21, the recorded run of the release 2.0 candidate, on an export of 354fc1d, from the bench's workload run and from the project's own checks. Slow corner ss 1.60 V 100 C, fast ff 1.95 V -40 C, 5% OCV, parasitics extracted by the sign-off command; the clock report extracts the layout itself at each corner. SRAM paths and the SRAM part of the power rest on the SRAMs' typical-only views, so those figures are estimates.
 
 | target | required | measured | where |
 | --- | --- | --- | --- |
-| clock, func | 83.33 MHz (12.0 ns), setup met at ss | +0.95 ns at ss, +4.14 ns at ff | run 18 |
-| shift | 25 MHz (40.0 ns) | +5.94 ns at ss | run 18 |
-| hold, func and shift | met at ss, tt and ff | +0.100 ns (func) and +0.109 ns (shift), worst at ff, without a new cell (frozen design +0.099 ns in func) | run 18 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (`record` not applicable in a recording run) | run 21 |
+| clock, func | 83.33 MHz (12.0 ns), setup met at ss | +0.73 ns at ss, +4.13 ns at ff | run 21 |
+| shift | 25 MHz (40.0 ns) | +5.36 ns at ss | run 21 |
+| hold, func and shift | met at ss, tt and ff | +0.112 ns (func) and +0.082 ns (shift), worst at ff | run 21 |
+| power | at most 130.0 mW at tt on the workload (release 2.0) | 110.0 mW (144.8 mW for the same RTL before the gates, 144.5 mW in release 1.4); 88.1 mW on the ingest-only stimulus (119.0 mW before). The SRAM clock pins' share rests on the typical-only views | run 21, make power-breakdown, power-ingest |
+| slew, capacitance, fanout, clocks | Liberty and SDC limits, port skew | all pass | run 21 |
+| routing | signals on met1 to met4, no violation | met1 to met4, 0 violations | run 21 |
+| DRC, LVS | clean | 0 DRC violations (the kit's KLayout deck), LVS clean (Magic and Netgen, SRAMs as black boxes) | run 21 |
+| static IR drop | within 3% per rail | 0.45% (8.08 mV) on the worse rail, fed at both ends of every met5 strap | run 21 |
+| bench, coverage, gate simulation, equivalence, RTL match | pass | all pass (bench 15 of 15 items, coverage, gate simulation 18 of 18, equiv, rtl) | run 21 |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% of control; survivors 9 and 27 proved equivalent, 23 caught by the control unit bench | run 21 |
 | burst | at most 3,600 cycles | 3,265 | bench workload run |
 | slot | at most 29,538 cycles | 25,280 | bench workload run |
-| cells | about 37,000 estimated, 74,000 ceiling | 72,874 after synthesis of the frozen RTL at 10 multipliers, which the layout holds (86,867 placed cells, 1,972 of them spare and tie cells, 16 of which in use in release 1.4 and 2 freed). The revision 0x03 copy, synthesized only as the reference of the equivalence checks, gives 74,169 cells, 73,435 without buffers and ties, which the sign-off's size check counts (see Status) | run 18 |
-| outline, utilization | 1.3 to 1, 45% at start, die at most 6,246,000 um2 | core 2,824.86 x 2,173.28 um, die 6,245,108 um2, 45.2% at start, 48.0% placed with the spares (release 1.2's floorplan) | run 18 |
-| insertion delay, clk_core | 2.0 to 3.2 ns at ss, every sink | registers 2.33 to 2.87 ns, sram_clk 2.68 to 2.82 ns, trellis_acs 2.57 to 2.72 ns | own clock report, run 18 |
-| skew, unscheduled sinks | within 0.6 ns per domain | clk_core 0.54 ns, clk_cfg 0.36 ns with the master enable's flop (261 sinks), clk_rx 0.06 ns | own clock report, run 18 |
-| schedule error | within 0.2 ns | sram_clk 0.07 ns (plan 2.75), trellis_acs 0.12 ns (plan 2.60) | own clock report, run 18 |
-| other clocks | under 3.2 ns at ss | clk_cfg 2.27 to 2.63 ns, clk_rx 2.55 ns, scan_clk 3.07 ns in shift | own clock report, run 18 |
-| SRAM read capture | capture register ahead of its SRAM pin by its hold requirement | met at ss, tt and ff, worst +0.029 ns at ff | own clock report, run 18 |
-| SRAM read setup | 3.0 ns at ss on the view (our own aim) | 3.53 to 4.35 ns, register port read-back 2.59 ns (excepted, see Status) | make sram-reads, run 18 |
-| slew, capacitance, fanout, clocks | Liberty and SDC limits, port skew | all pass | run 18 |
-| routing | signals on met1 to met4, no violation | met1 to met4, 0 router violations in the patch's route | run 18 |
-| DRC, LVS | clean | 0 DRC violations (the kit's KLayout deck), LVS clean (Magic and Netgen, SRAMs as black boxes) | run 18 |
-| static IR drop | within 3% per rail | 0.64% (11.45 mV) on the worse rail, fed at both ends of every met5 strap | run 18 |
-| power | reported | 144.5 mW at tt on the workload's activity | run 18 |
-| bench, coverage, gate simulation, equivalence, RTL match | pass | all pass on the frozen RTL and layout, and on the revision 0x03 copy and its layout (9 bench runs, 98.7% of lines, 96.5% of branches) | run 18 |
+| cells | about 37,000 estimated, 74,000 ceiling | 69,635 after synthesis at 10 multipliers, with buffers and ties (74,169 for revision 0x03 before the gates) | run 21 |
+| outline, utilization | 1.3 to 1, 45% at start, die at most 6,246,000 um2 | core 2,816.58 x 2,167.84 um, die 6,211,501 um2, 44.97% at start (flow/outline.py) | run 21 |
+| insertion delay, clk_core | 2.0 to 3.2 ns at ss, every sink | registers 2.33 to 2.86 ns, sram_clk 2.68 to 2.81 ns, trellis_acs 2.55 to 2.77 ns | own clock report, run 21 |
+| skew, unscheduled sinks | within 0.6 ns per domain | clk_core 0.52 ns, clk_cfg 0.34 ns, clk_rx 0.06 ns | own clock report, run 21 |
+| schedule error | within 0.2 ns | sram_clk 0.07 ns (plan 2.75), trellis_acs 0.17 ns (plan 2.60) | own clock report, run 21 |
+| other clocks | under 3.2 ns at ss | clk_cfg 2.27 to 2.60 ns, clk_rx 2.56 to 2.62 ns, scan_clk 3.07 ns in shift | own clock report, run 21 |
+| clock-pin slew | 150 ps at tt, clock tree 0.9 ns at ss | met | own clock report, run 21 |
+| SRAM read capture | capture register ahead of its SRAM pin by its hold requirement | met at ss, tt and ff, worst +0.040 ns at ff | own clock report, run 21 |
+| SRAM read setup | 3.0 ns at ss on the view (our own aim) | 3.53 to 4.21 ns, register port read-back 2.54 ns (excepted, see Status) | make sram-reads, run 21 |
 | SRAM collisions (review R8) | a same-word write and read fails the bench | 9 runs clean; the bad copy of cancel fails at the residual SRAM | make bench-collision, bench-collision-bad |
-| spare cells | every logic cell within 150 um of a spare of each gate kind and 300 um of a spare flop | every spare: 144.5 um and 275.2 um; the free spares: 159.7 to 252.5 um for six kinds and 406.2 um for flops near `u_cfg_regs`, see Status; at least 463 free met2 and 159 free met3 tracks round every group (release 1.2's global route) | make check-spare-reach, run 18 |
-| metal-only change | base layers, pins and outline unchanged, touched nets only | release 1.2 rebuilt equal to its digest and release 1.3 equal to its metal digest; against release 1.3, base layers, pins, outline and met5 unchanged, 0 cells added, removed, resized or moved, 13 nets changed (11 rerouted, 2 deleted) and none moved; `frozen`, `equiv` and `rtl` pass; changed masks li1 to met4 and their vias only, against release 1.3 and against release 1.2 | make eco-chain, make LAYOUT=eco eco-reports, run 18 |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% of control, on the frozen RTL and on the revision 0x03 copy | run 18 |
-| scan chains, four-state reset, hold buffers, outline, shift capture | own checks | 8 chains shift clean with release 1.2's lengths, no unknown control output, hold buffers 0.15% of cell area (8% allowed, spares left out), outline 1.30 at 45.2%, all 10,523 registers of the frozen design scan flops on scan_en, 51 spare flops tied off and listed, the master enable's flop of revision 0x02 left out with its reason on the revision 0x03 layout | run 18 |
-| hand-off views | own checks | abstract (equal to release 1.2's), SDC (stand alone, load clean, port slacks equal the project's SDC) and timing models against the block at ss, tt and ff pass | run 18 |
+| spare cells | every logic cell within 150 um of a spare of each gate kind and 300 um of a spare flop, a second cover of `u_cfg_regs` | **missed** at one clock-tree repeater (151.9 to 159.0 um for eight kinds, see Status); flops 275.7 um; second cover 127.8 to 140.8 um and 274.5 um | make check-spare-reach, run 21 |
+| ECO stage and patch writer | refuse their bad inputs on this layout | every refusal of the trial revision seen | make eco-trial-bad, run 21 |
+| scan chains, four-state reset, hold buffers, shift capture | own checks | 8 chains shift clean, no unknown control output, hold buffers 0.34% of cell area (8% allowed), every register a scan flop on scan_en | run 21 |
+| hand-off views | own checks | abstract and SDC pass; timing models **missed** by 0.6 ps at one port (see Status) | run 21 |
 
 ## Releases
 
@@ -81,6 +92,9 @@ Both runs are recorded under runs/. The README names the commit as the release, 
 | `make spare-mix` | the cell kinds of the control logic in the synthesized netlist, from which the spare mix was chosen |
 | `make`, `make base-digest`, `make base-digest-bad` | the layout built from this checkout in build/camas_mud/ (the default goal), held to eco/base_2.0.digest once release 2.0 has committed it, and the comparison refusing a moved cell, exchanged fill, a moved pin, a changed diffusion shape and a cut DEF |
 | `make eco-chain` | the base layout and its digest, then each revision in metal in order on the layout before it (none on release 2.0 yet); `make ECO_REV=REVISION eco-step` runs one step |
+| `make power-breakdown`, `make power-ingest`, `make power-duty` | the power of the routed layout at tt by class, clock root, SRAM port and unit on the sign-off's workload activity (held to the sign-off's total), the same on an ingest-only stimulus of its own (tests/power/), and the load duty of every register bank of 8 or more flops and of every SRAM port on the workload; each has a `-bad` target |
+| `make eco-trial-bad` | a trial revision in metal (tests/cases/eco/trial/), never shipped, applied to the built layout and taken out again, with every refusal of the patch writer, the ECO stage, the wiring, mask and abstract comparisons and the metal digest seen on its bad input |
+| `python3 flow/outline.py --measure build/camas_mud/measure.txt` | the core and die that 45% starting utilization at 1.3 to 1 gives for the synthesized cells, scan flops and SRAMs |
 | `make bench-rx-timing-bad` | the rx timing run on a copy of the top that takes the rx inputs at the falling edge, which must fail |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the eighteen proofs behind the surviving mutants (tests/mutants/README.rst, Proofs) in build/proofs/, and twelve bad cases, each of which must be refuted |
 | `python3 -m model.ber`, `python3 -m model.schedule` | bit error rates of the fixed-point model and the float reference, and the cycle budget |
@@ -94,12 +108,12 @@ The project needs the machine's tools: synthesis, place and route, the simulator
 | rtl/ | the SystemVerilog of revision 0x03, one module per file; kit cells, SRAMs and clock gates behind wrappers |
 | tb/ | the self-checking top-level testbench that signed off release 1.4 and its SRAM collision check, unchanged for release 2.0 |
 | model/ | the bit-exact reference model, the float reference, the channel and the case generator |
-| tests/ | cases written by the generators, unit benches, mutant proofs and bad inputs for the project's own checks |
+| tests/ | cases written by the generators, unit benches, mutant proofs, the ingest-only power stimulus and bad inputs for the project's own checks |
 | constraints/ | one SDC per mode (func, shift) and the clock schedule |
 | flow/ | the implementation stages (Tcl for the layout tool, Python for floorplan, pins, spare placement and checks) and the ECO stage (flow/eco/) |
 | eco/ | the patch writer's and ECO stage's home for revisions in metal after a release: one folder per revision with its RTL and bench patch and target netlist writer, and the committed digest of the base layout (none on release 2.0 yet) |
 | tools/ | everything that names a tool, with its versions |
 | signoff/ | the sign-off configuration, its shared settings and the specification's locked limits |
-| scripts/ | the project's own checks and the dependency check |
+| scripts/ | the project's own checks, the power analysis and the dependency check |
 | doc/ | the plan (specification), the interface, unit notes and the design review |
 | runs/ | the table of runs and a record of each run that decided something |
