@@ -822,7 +822,7 @@ Each measure was built as a whole routed layout and judged by ``signoff run --on
 
 The port gates took the SRAM clock pins from 31.67 to 1.25 mW, and their 16 gate cells cost 0.04 mW. The bank gates of cancel (142 flops) and the formatter (248 flops) took 1.25 mW off the register clock pins, close to the 1.29 mW that 390 flops at 3.313 uW would give, and 1.0 mW off the tree, and the netlist lost 1,875 cells with their hold multiplexers. With these two measures the workload figure is 17.8 mW under the goal.
 
-The estimator's bank gates (commit 27215cf) move the 704 flops of its sample buffer from 43.7% to 14.9% of the cycles and 225 more flops to under 0.3%. By the figures above that is about 1.0 mW of clock-pin power, an estimate that no layout has measured yet. Synthesis with these gates gives 70,649 cells.
+The estimator's bank gates (commits 27215cf and ec107b3) move the 704 flops of its sample buffer from 43.7% to 14.9% of the cycles and 673 more flops (training sequences, error queue, energy, noise sum, taps and autocorrelations) to under 0.3%. Synthesis with every gate gives 69,635 cells. On run 21's layout, with all the gates, the block takes 110.0 mW at tt on the workload: the register clock pins draw 16.68 mW against the baseline's 19.60 mW, and the clock tree and its wire 18.91 mW against 20.79 mW, while the gates and their copies cost 0.46 mW and the pads 0.14 mW more (run record 21).
 
 Revisions in metal
 ------------------
