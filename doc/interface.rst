@@ -108,9 +108,9 @@ While ``rst_core_n`` is low the receive side discards samples too, since the cor
 Samples and windows
 -------------------
 
-A sample with ``rx_burst_start`` high opens a window of 160 samples for its carrier. The window completes when its 160th sample has been stored; it is then queued for detection. Because slots are 156 or 157 symbols long, the next burst start of a carrier arrives before its previous window completes; both windows stay open and each completes on its own count. A third burst start while two windows of the carrier are open drops the oldest with reason 3. Samples of a carrier that has no open window are discarded. Samples of a disabled carrier (``CTRL.carrier_enable``) are discarded, and disabling a carrier drops its open windows with reason 3.
+A sample with ``rx_burst_start`` high opens a window of 160 samples for its carrier. The window completes when its 160th sample has been stored; it is then queued for detection. Because slots are 156 or 157 symbols long, the next burst start of a carrier arrives before its previous window completes; both windows stay open and each completes on its own count. A third burst start while two windows of the carrier are open drops the oldest with reason 3, even when it arrives on the sample that would have been that window's 160th (the window is not completed first). Samples of a carrier that has no open window are discarded. Samples of a disabled carrier (``CTRL.carrier_enable``) are discarded, and disabling a carrier drops its open windows with reason 3. A window that has already completed is still detected.
 
-Each carrier has a circular region of 256 samples, so a window stays intact for 96 symbol periods after it completes (29,538 ``clk_core`` cycles at the GSM rate). The sequencer starts a queued window only while fewer than 84 samples of its carrier have arrived since the window completed, which leaves 12 symbol periods (more than the 3,600-cycle burst limit) before the first sample of the window is overwritten.
+Each carrier has a circular region of 256 samples, so a window stays intact for 96 symbol periods after it completes (29,538 ``clk_core`` cycles at the GSM rate). The sequencer starts a queued window only while fewer than 84 samples of its carrier have been stored in its region since the window completed, which leaves 12 symbol periods (more than the 3,600-cycle burst limit) before the first sample of the window is overwritten. Discarded samples (no open window, carrier disabled) are not stored and do not count.
 
 Window sequence numbers count, per carrier and modulo 256, every window that completes or is dropped, in that order, from 0 after a core reset. The n-th window of a carrier after a core reset carries sequence number n-1 in its record or drop header.
 
@@ -183,9 +183,9 @@ Data word w (1 to 58) holds soft values v[4(w-1)] to v[4(w-1)+3], value v[4(w-1)
    * - code
      - reason
    * - 1
-     - no room: the record buffer lacked 59 free words beyond the 8 reserved ones when the window reached the head of the queue, or the queue was full
+     - no room: the record buffer lacked 59 free words beyond the 8 reserved ones when the window reached the head of the queue, or the queue was full (it holds eight windows besides the running burst)
    * - 2
-     - too late: 84 or more samples of the carrier had arrived since the window completed
+     - too late: 84 or more samples of the carrier had been stored since the window completed
    * - 3
      - samples lost: a receive reset, a FIFO overflow or a carrier disable while the window was open, or a third burst start
    * - 4
@@ -193,7 +193,7 @@ Data word w (1 to 58) holds soft values v[4(w-1)] to v[4(w-1)+3], value v[4(w-1)
 
 When several reasons apply, the first of 3, 4, 2 and 1 in that order is reported. A burst that would start while the ``clk_cfg`` domain is in reset is dropped with reason 4, since its table enables are cleared. Every drop increments the carrier's ``DROP_COUNT`` (saturating at 255), records the reason, sets ``IRQ_STATUS`` bit c and is reported east. The block keeps one pending drop per carrier outside the record buffer. A drop header is written into the buffer only when a word is free and no record is being built, so records and headers leave in the order they enter the buffer; until then, further drops of that carrier merge into the pending one (count plus one, latest reason and sequence number). The counts of all drop headers of a carrier therefore add up to its ``DROP_COUNT`` once the pending drops have been sent, provided neither saturated.
 
-A burst is admitted when it reaches the head of the queue only if the buffer has 59 free words beyond 8 reserved words, its window is not too late, and its table is enabled. An admitted burst never stalls part way; back-pressure on ``sb_ready`` only delays the sending of finished records, and further windows are dropped with reason 1 while the buffer is full.
+A burst is admitted when it reaches the head of the queue only if the buffer has 59 free words beyond 8 reserved words, its window is not too late, and its table is enabled. An admitted burst never stalls part way; back-pressure on ``sb_ready`` only delays the sending of finished records, and further windows are dropped with reason 1 while the buffer is full. Up to six words that have left the buffer wait in the east port's output stage, so up to 262 words can wait at the port. Admission counts buffer words only.
 
 Registers
 ---------
@@ -225,11 +225,11 @@ Bits marked reserved read 0 and must be written 0. A later revision that gives a
    * - 0x00C
      - ``STATUS``
      - RO, core
-     - [3:0] table used by the running burst (one-hot), [4] a burst is running, [31:7] reserved, written 0. [5] core in reset and [6] receive side in reset are readable during a core reset
+     - [3:0] table used by the running burst (one-hot, 0 while no burst runs), [4] a burst is running, [5] core in reset, [6] receive side in reset, [31:7] reserved, written 0. Bits 5 and 6 are readable at any time (bit 6 reads 1 during a receive reset alone), and during a core reset [4:0] read 0
    * - 0x010
      - ``IRQ_STATUS``
      - W1C, core
-     - [7:0] a drop on carrier c, [15:8] a record sent for carrier c, [16] a re-estimation pass kept its previous taps, [31:17] reserved, written 0. Reset 0
+     - [7:0] a drop on carrier c, [15:8] a burst record sent for carrier c (set with ``RECORD_COUNT``), [16] a re-estimation pass kept its previous taps, [31:17] reserved, written 0. Reset 0
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
@@ -245,7 +245,7 @@ Bits marked reserved read 0 and must be written 0. A later revision that gives a
    * - 0x0C0 + 4c
      - ``RECORD_COUNT`` c
      - RO, core
-     - [15:0] burst records sent (wraps), [31:16] reserved, written 0
+     - [15:0] burst records sent (wraps), [31:16] reserved, written 0. A burst record counts as sent when its last word is accepted east, and ``RECORD_COUNT`` and ``IRQ_STATUS`` bit 8+c change at the ``clk_core`` edge after the one that accepts it. Drop headers count in neither
    * - 0x800 to 0xFFC
      - ``COEF``
      - RW, core
@@ -317,12 +317,12 @@ When requests meet
      - outcome
    * - a write and a read of the same register accepted in the same ``clk_cfg`` cycle
      - the read returns the value from before the write
-   * - a write and a read of the same ``COEF`` word pending together
-     - the read goes first and returns the old word
-   * - a ``DROP_COUNT`` clear and a drop of that carrier in the same cycle
-     - the drop is counted after the clear (the count reads 1)
-   * - an ``IRQ_STATUS`` clear and a new event of that bit in the same cycle
-     - the bit stays set
+   * - a write and a read of the same ``COEF`` word
+     - a read whose address is taken no later than the ``clk_cfg`` edge at which the write's address and data are both taken goes first and returns the old word. A read taken after that edge returns the new word
+   * - a ``DROP_COUNT`` clear and a drop of that carrier
+     - the clear acts at the ``clk_core`` edge 12 ns after the ``clk_cfg`` edge that raises the write's ``cfg_bvalid``. A drop at that edge is counted after the clear (the count reads 1), and a drop at an earlier edge is cleared
+   * - an ``IRQ_STATUS`` clear and a new event of that bit
+     - the clear acts at the ``clk_core`` edge 12 ns after the ``clk_cfg`` edge that raises the write's ``cfg_bvalid``. An event at that edge keeps the bit set, and an event at an earlier edge is cleared
    * - a write of ``IRQ_ENABLE`` bit 31 and an ``IRQ_STATUS`` event set at the ``clk_core`` edge that raises the write's ``cfg_bvalid`` or at the one 12 ns before it
      - the status bit is set either way, and from the next ``clk_cfg`` edge ``cfg_irq`` follows the new bit 31. An event at the earlier edge meets the old bit 31 at the write's edge, so a mask written then leaves ``cfg_irq`` high for that one ``clk_cfg`` cycle
    * - a write of ``IRQ_ENABLE`` bit 31 and a clear of ``IRQ_STATUS`` issued together

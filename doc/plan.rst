@@ -533,7 +533,7 @@ Window of 160 samples
    A symbol period is 48/13 us (about 307.7 cycles of ``clk_core``). 96 periods are 354.5 us, which is 29,538 cycles. The eight bursts of a slot must finish in that time, which leaves 3,692 cycles a burst. The 3,600-cycle limit keeps 2.5% in hand.
 
 Admission limit of 84 samples
-   When k samples of the carrier have arrived since the window completed, the first word of the window is overwritten by the (96 - k)-th sample to come, which can arrive after as few as 95 - k symbol periods. A burst of 3,600 cycles needs 11.7 periods, so 95 - k must be at least 12 and k at most 83. A window with 84 or more samples since completion is dropped as too late. The measured burst of 3,265 cycles needs 10.6 periods. At 8 multipliers the 4,323-cycle burst needs 14.1 periods, so k would have to stay at 80 or less.
+   When k samples of the carrier have been stored in its region since the window completed, the first word of the window is overwritten by the (96 - k)-th sample to come, which can arrive after as few as 95 - k symbol periods. A burst of 3,600 cycles needs 11.7 periods, so 95 - k must be at least 12 and k at most 83. A window with 84 or more stored samples since completion is dropped as too late. Samples that are discarded (no open window, carrier disabled) are not stored and do not count. The measured burst of 3,265 cycles needs 10.6 periods. At 8 multipliers the 4,323-cycle burst needs 14.1 periods, so k would have to stay at 80 or less.
 
 59-word records
    Each user has 116 data symbols, so a burst gives 232 soft values of 8 bits. Four fit in a word, giving 58 data words and one header.
