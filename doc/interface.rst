@@ -191,7 +191,7 @@ Data word w (1 to 58) holds soft values v[4(w-1)] to v[4(w-1)+3], value v[4(w-1)
    * - 4
      - table disabled: the carrier's table had its ``TABLE_EN`` bit clear when the burst would have started
 
-When several reasons apply, the first of 3, 4, 2 and 1 in that order is reported. A burst that would start while the ``clk_cfg`` domain is in reset is dropped with reason 4, since its table enables are cleared. Every drop increments the carrier's ``DROP_COUNT`` (saturating at 255), records the reason, sets ``IRQ_STATUS`` bit c and is reported east. The block keeps one pending drop per carrier outside the record buffer. A drop header is written into the buffer only when a word is free and no record is being built, so records and headers leave in the order they enter the buffer; until then, further drops of that carrier merge into the pending one (count plus one, latest reason and sequence number). The counts of all drop headers of a carrier therefore add up to its ``DROP_COUNT`` once the pending drops have been sent, provided neither saturated.
+When several reasons apply, the first of 3, 4, 2 and 1 in that order is reported. A burst that would start while the ``clk_cfg`` domain is in reset is dropped with reason 4, since its table enables are cleared. Every drop increments the carrier's ``DROP_COUNT`` (saturating at 255), records the reason, sets ``IRQ_STATUS`` bit c and is reported east. A window dropped while open is counted and flagged at once, and only complete windows enter the queue. The block keeps one pending drop per carrier outside the record buffer. A drop header is written into the buffer only when a word is free and no record is being built, so records and headers leave in the order they enter the buffer; until then, further drops of that carrier merge into the pending one (count plus one, latest reason and sequence number). The counts of all drop headers of a carrier therefore add up to its ``DROP_COUNT`` once the pending drops have been sent, provided neither saturated.
 
 A burst is admitted when it reaches the head of the queue only if the buffer has 59 free words beyond 8 reserved words, its window is not too late, and its table is enabled. An admitted burst never stalls part way; back-pressure on ``sb_ready`` only delays the sending of finished records, and further windows are dropped with reason 1 while the buffer is full. Up to six words that have left the buffer wait in the east port's output stage, so up to 262 words can wait at the port. Admission counts buffer words only.
 

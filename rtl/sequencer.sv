@@ -102,9 +102,10 @@ module sequencer
   state_t state;
 
   // CARRIER QUEUE
+  // The queue holds complete windows only. A window dropped while open is
+  // counted, flagged and merged into its carrier's pending drop at its event.
   logic [2:0] queue_carrier [QUEUE_DEPTH];
   logic [7:0] queue_base [QUEUE_DEPTH];
-  logic       queue_lost [QUEUE_DEPTH];
   logic [7:0] queue_seq [QUEUE_DEPTH];
   logic [2:0] queue_head;
   logic [2:0] queue_tail;
@@ -115,6 +116,7 @@ module sequencer
   logic       queue_push;
   logic       queue_full;
   logic       overflow_drop;
+  logic       window_drop;
   logic [7:0] win_seq;
 
   logic       drop_pending_any;
@@ -123,15 +125,15 @@ module sequencer
 
   assign queue_full = queue_count == 4'(QUEUE_DEPTH);
   assign queue_pop = state == S_IDLE && !drop_handoff && queue_count != 4'd0;
-  assign queue_push = win_done && (!queue_full || queue_pop);
-  assign overflow_drop = win_done && queue_full && !queue_pop;
+  assign queue_push = win_done && !win_lost && (!queue_full || queue_pop);
+  assign overflow_drop = win_done && !win_lost && queue_full && !queue_pop;
+  assign window_drop = (win_done && win_lost) || overflow_drop;
   assign win_seq = window_seq[win_carrier];
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_carrier[queue_tail] <= win_carrier;
       queue_base[queue_tail] <= win_base;
-      queue_lost[queue_tail] <= win_lost;
       queue_seq[queue_tail] <= win_seq;
     end
   end
@@ -169,14 +171,12 @@ module sequencer
   // ADMISSION CHECK
   logic [2:0] cand_carrier;
   logic [7:0] cand_base;
-  logic       cand_lost;
   logic [7:0] cand_seq;
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       cand_carrier <= queue_carrier[queue_head];
       cand_base <= queue_base[queue_head];
-      cand_lost <= queue_lost[queue_head];
       cand_seq <= queue_seq[queue_head];
     end
   end
@@ -199,9 +199,7 @@ module sequencer
   assign cand_no_room = free_words < 9'(RECORD_WORDS + RESERVED_WORDS);
 
   always_comb begin
-    if (cand_lost) begin
-      check_reason = REASON_LOST;
-    end else if (cand_table_off) begin
+    if (cand_table_off) begin
       check_reason = REASON_TABLE;
     end else if (cand_late) begin
       check_reason = REASON_LATE;
@@ -212,19 +210,20 @@ module sequencer
     end
   end
 
-  // A window that finds the queue full takes the same precedence, so a lost window still reports reason 3.
+  // A window event that is not queued: a window dropped while open (reason 3),
+  // or a complete window that finds the queue full, with the check's precedence.
   logic [5:0] win_config;
-  logic [2:0] overflow_reason;
+  logic [2:0] window_reason;
 
   assign win_config = cfg_carrier[win_carrier * 6 +: 6];
 
   always_comb begin
     if (win_lost) begin
-      overflow_reason = REASON_LOST;
+      window_reason = REASON_LOST;
     end else if (!cfg_table_enable[win_config[1:0]] || cfg_in_reset) begin
-      overflow_reason = REASON_TABLE;
+      window_reason = REASON_TABLE;
     end else begin
-      overflow_reason = REASON_ROOM;
+      window_reason = REASON_ROOM;
     end
   end
 
@@ -257,7 +256,7 @@ module sequencer
   logic [7:0] pend_count [CARRIERS];
   logic [7:0] pend_seq [CARRIERS];
   logic [7:0] hit_check;
-  logic [7:0] hit_overflow;
+  logic [7:0] hit_window;
   logic [7:0] drop_hits;
   logic [7:0] pend_kept;
   logic [8:0] merged_count [CARRIERS];
@@ -276,15 +275,15 @@ module sequencer
 
   assign drop_handoff = state == S_IDLE && drop_pending_any && free_words != 9'd0;
 
-  // A check drop and an overflow drop of one carrier can meet in one cycle, so both merge at once.
+  // A check drop and a window drop of one carrier can meet in one cycle, so both merge at once.
   always_comb begin
     for (int c = 0; c < CARRIERS; c++) begin
       hit_check[c] = check_drop && cand_carrier == 3'(c);
-      hit_overflow[c] = overflow_drop && win_carrier == 3'(c);
-      drop_hits[c] = hit_check[c] || hit_overflow[c];
+      hit_window[c] = window_drop && win_carrier == 3'(c);
+      drop_hits[c] = hit_check[c] || hit_window[c];
       pend_kept[c] = pend_valid[c] && !(drop_handoff && handoff_carrier == 3'(c));
-      merged_count[c] = (pend_kept[c] ? {1'b0, pend_count[c]} : 9'd0) + 9'(hit_check[c]) + 9'(hit_overflow[c]);
-      status_count[c] = (drop_count_clear_edge[c] ? 9'd0 : {1'b0, stat_drop_count[c * 8 +: 8]}) + 9'(hit_check[c]) + 9'(hit_overflow[c]);
+      merged_count[c] = (pend_kept[c] ? {1'b0, pend_count[c]} : 9'd0) + 9'(hit_check[c]) + 9'(hit_window[c]);
+      status_count[c] = (drop_count_clear_edge[c] ? 9'd0 : {1'b0, stat_drop_count[c * 8 +: 8]}) + 9'(hit_check[c]) + 9'(hit_window[c]);
     end
   end
 
@@ -304,8 +303,8 @@ module sequencer
     for (int c = 0; c < CARRIERS; c++) begin
       if (drop_hits[c]) begin
         pend_count[c] <= merged_count[c][8] ? 8'hFF : merged_count[c][7:0];
-        pend_reason[c] <= hit_overflow[c] ? overflow_reason : check_reason;
-        pend_seq[c] <= hit_overflow[c] ? win_seq : cand_seq;
+        pend_reason[c] <= hit_window[c] ? window_reason : check_reason;
+        pend_seq[c] <= hit_window[c] ? win_seq : cand_seq;
       end
     end
   end
@@ -318,7 +317,7 @@ module sequencer
       for (int c = 0; c < CARRIERS; c++) begin
         if (drop_hits[c]) begin
           stat_drop_count[c * 8 +: 8] <= status_count[c][8] ? 8'hFF : status_count[c][7:0];
-          stat_drop_reason[c * 3 +: 3] <= hit_overflow[c] ? overflow_reason : check_reason;
+          stat_drop_reason[c * 3 +: 3] <= hit_window[c] ? window_reason : check_reason;
         end else if (drop_count_clear_edge[c]) begin
           stat_drop_count[c * 8 +: 8] <= '0;
           stat_drop_reason[c * 3 +: 3] <= '0;
