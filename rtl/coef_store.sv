@@ -21,14 +21,25 @@ module coef_store (
 
   logic [31:0] table_data;
   logic        data_due;
+  logic        cs_seen;
+  logic        port_select;
 
-  // Port 0 pins come straight from clk_cfg registers. The select is held for
-  // one clk_cfg cycle, so the macro takes the access on two clk_core edges.
+  // REGISTER PORT SELECT
+  // The clk_cfg select spans two clk_core edges, and the register block takes
+  // the read word at the second. The macro is clocked at the first alone, so
+  // the word holds through that capture at any clk_cfg phase in its window.
+  // Register accesses are at least two clk_cfg cycles apart.
+  always_ff @(posedge clk) begin
+    cs_seen <= cs;
+  end
+
+  assign port_select = cs & ~cs_seen;
+
   sram_512x32 u_table (
     .clk       (clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .cs0       (cs),
+    .cs0       (port_select),
     .we0       (we),
     .wmask0    (wmask),
     .addr0     (addr),
