@@ -63,6 +63,7 @@ include flow/route.mk
 include flow/handoff.mk
 include flow/eco.mk
 include tb/bench.mk
+include tb/window_drops.mk
 include scripts/power.mk
 include tests/mutants/mutants.mk
 include tests/mutants/proofs/proofs.mk
@@ -152,6 +153,15 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 
 $(BUILD)/cts.def: $(BUILD)/cts.odb
 
+# The clk_cfg window against clk_core at the ports that the integration notes
+# publish, which the clock report and the hand-off checks hold the layout to.
+# They judge the layout only, so they stand outside the flow's settings.
+export CFG_WINDOW_LATE = 0.575
+export CFG_WINDOW_EARLY = 0.155
+# Port 0 of the coefficient SRAM is clocked only between clk_cfg edges, which
+# the bench's coefficient port check asserts.
+export READBACK_NEXT_EDGE = 1
+
 # Insertion, spread and schedule error per group, each mode and corner in a
 # session of its own; fails where a target is missed.
 CLOCK_DEF ?= $(BUILD)/cts.def
@@ -165,18 +175,20 @@ clock-report: $(CLOCK_DEF)
 
 # The same report with one capture register clocked through a delay cell
 # from its SRAM's clock pin, a weak tree node, a bank gate below the
-# estimator's gate and the trellis enable left untimed must fail on each.
+# estimator's gate, the trellis enable left untimed and a register port that
+# is clocked at the read-back capture edge must fail on each.
 clock-report-bad: $(CLOCK_DEF)
 	mkdir -p $(LOGS) $(REPORTS)/bad
-	CLOCK_REPORT_BAD_CAPTURE=1 CLOCK_SCHEDULE=constraints/clock_schedule.csv CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/func.sdc \
-	  CLOCK_CORNER=slow CLOCK_CSV=$(REPORTS)/bad/clock_func_slow.csv REPORTS=$(REPORTS)/bad \
+	CLOCK_REPORT_BAD_CAPTURE=1 READBACK_NEXT_EDGE=0 CLOCK_SCHEDULE=constraints/clock_schedule.csv CLOCK_DEF=$(CLOCK_DEF) \
+	  CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=slow CLOCK_CSV=$(REPORTS)/bad/clock_func_slow.csv REPORTS=$(REPORTS)/bad \
 	  CLOCK_RULES_SLOW=$(rules_ss_100C_1v60) CLOCK_RULES_TYPICAL=$(rules_tt_025C_1v80) \
 	  $(PNR) flow/cts/clock_report.tcl > $(LOGS)/clock_report_bad.log 2>&1; \
 	  status=$$?; grep "^FAIL\|^bad input" $(LOGS)/clock_report_bad.log; \
 	  test $$status -ne 0 && grep -q "too late for a read with no output hold" $(LOGS)/clock_report_bad.log && \
 	  grep -q "clock tree pins over" $(LOGS)/clock_report_bad.log && \
 	  grep -q "hangs below the gate" $(LOGS)/clock_report_bad.log && \
-	  grep -q "enable is not timed by a clock-gating check" $(LOGS)/clock_report_bad.log
+	  grep -q "enable is not timed by a clock-gating check" $(LOGS)/clock_report_bad.log && \
+	  grep -q "read-back with clk_cfg $(CFG_WINDOW_LATE) ns late: .* ns short" $(LOGS)/clock_report_bad.log
 
 # CHECKS
 # The sign-off configuration's feed points must lie on the final layout's straps.
@@ -212,8 +224,8 @@ ci-flow: $(BUILD)/gplace.odb
 
 # CI
 # Every step runs, each is reported, and the target fails if any failed.
-CI_STEPS := ci-function bench-collision bench-collision-bad bench-rx-timing-bad ci-proofs \
-  ci-model ci-flow ci-floorplan ci-floorplan-bad ci-equivalence ci-early
+CI_STEPS := ci-function bench-collision bench-collision-bad bench-coef-port-bad bench-window-drops bench-window-drops-bad \
+  bench-rx-timing-bad ci-proofs ci-model ci-flow ci-floorplan ci-floorplan-bad ci-equivalence ci-early
 CI_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: $(CI_STEPS)
 

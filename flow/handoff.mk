@@ -36,7 +36,7 @@ VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(
 VIEW_SDCS = $(foreach mode,$(MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_$(mode)_%.sdc))
 VIEW_CHECKS = $(REPORTS)/handoff_lef.rpt $(VIEW_SDCS:$(VIEWS_DIR)/$(DESIGN)_%.sdc=$(REPORTS)/handoff_sdc_%.rpt) \
   $(VIEW_SDCS:$(VIEWS_DIR)/$(DESIGN)_%.sdc=$(REPORTS)/handoff_slack_%.rpt) \
-  $(REPORTS)/handoff_models.rpt $(REPORTS)/handoff_crossings.rpt
+  $(REPORTS)/handoff_models.rpt $(REPORTS)/handoff_crossings.rpt $(REPORTS)/handoff_window.rpt
 
 .PHONY: views views-check views-bad
 .SECONDARY: $(VIEW_CORNERS:%=$(HANDOFF_WORK)/model_%.sdc)
@@ -138,6 +138,12 @@ $(REPORTS)/handoff_crossings.rpt: $(VIEW_CORNERS:%=$(HANDOFF_WORK)/crossings_%.t
 	mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do sed "s/^/$$corner /" $(HANDOFF_WORK)/crossings_$$corner.txt; done | tee $@
 
+# The clk_cfg window that the integration notes publish must fit every crossing.
+CHECK_WINDOW = python3 flow/handoff/check_window.py --late $(CFG_WINDOW_LATE) --early $(CFG_WINDOW_EARLY)
+
+$(REPORTS)/handoff_window.rpt: $(REPORTS)/handoff_crossings.rpt flow/handoff/check_window.py
+	$(CHECK_WINDOW) --crossings $< > $@.new; status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
 MODEL_LIMITS = --optimistic $(MODEL_OPTIMISTIC) --pessimistic $(MODEL_PESSIMISTIC)
 MODEL_CORNERS = $(foreach corner,$(VIEW_CORNERS),\
   --corner $(corner) $(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_WORK)/ports_$(corner).txt)
@@ -184,7 +190,7 @@ CHECK_LEF = python3 flow/handoff/check_lef.py --netlist $(VIEWS_DIR)/$(DESIGN).v
 
 views-bad: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_func_$(SLOW_VIEW).sdc \
   $(VIEWS_DIR)/$(DESIGN)_$(FAST_VIEW).lib $(HANDOFF_WORK)/ports_$(SLOW_VIEW).txt \
-  $(REPORTS)/handoff_slack_func_$(SLOW_VIEW).rpt
+  $(REPORTS)/handoff_slack_func_$(SLOW_VIEW).rpt $(REPORTS)/handoff_crossings.rpt
 	rm -rf $(BAD_DIR)
 	mkdir -p $(BAD_DIR)/tables
 	python3 flow/handoff/bad_inputs.py lef $(VIEWS_DIR)/$(DESIGN).lef $(BAD_DIR)/bad.lef
@@ -211,4 +217,7 @@ views-bad: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DE
 	  $(CLOCK_TABLES:$(REPORTS)/%=--report $(BAD_DIR)/tables/%) --out $(BAD_DIR)/schedule.csv > $(BAD_DIR)/schedule.log; \
 	  test $$? -eq 1
 	grep -q '^FAIL func: group trellis_acs missing' $(BAD_DIR)/schedule.log
-	cat $(BAD_DIR)/lef.log $(BAD_DIR)/sdc.log $(BAD_DIR)/slack.log $(BAD_DIR)/models.log $(BAD_DIR)/schedule.log
+	python3 flow/handoff/bad_inputs.py crossings $(REPORTS)/handoff_crossings.rpt $(BAD_DIR)/crossings.rpt
+	$(CHECK_WINDOW) --crossings $(BAD_DIR)/crossings.rpt > $(BAD_DIR)/window.log; test $$? -eq 1
+	grep -q '^FAIL .* clk_core to clk_cfg hold slack 0.100 ns under the late end' $(BAD_DIR)/window.log
+	cat $(BAD_DIR)/lef.log $(BAD_DIR)/sdc.log $(BAD_DIR)/slack.log $(BAD_DIR)/models.log $(BAD_DIR)/schedule.log $(BAD_DIR)/window.log

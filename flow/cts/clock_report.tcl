@@ -467,7 +467,8 @@ if {[dict exists $means clk_cfg] && [dict exists $means clk_core]} {
 # must come no later than its SRAM pin's earliest arrival. Arrivals carry the
 # SDC's derates, and the common part of the two clock paths is credited.
 # Capture registers are found by walking the read data through logic to the
-# first flops.
+# first flops. Registers of another clock than the SRAM pin are judged in
+# the read-back window below.
 set hold_uncertainty 0.05
 
 proc hold_requirement {flop} {
@@ -492,6 +493,7 @@ proc common_credit {sram_stages flop_stages} {
 }
 
 set captures {}
+set readbacks {}
 if {"clk_core" in $clocks} {
   puts [format "%-42s %4s %5s %8s %8s %8s %8s %8s %8s %8s  %s" macro port flops sram gate latest lead hold credit slack "worst register"]
   foreach macro [[ord::get_db_block] getInsts] {
@@ -508,6 +510,24 @@ if {"clk_core" in $clocks} {
         continue
       }
       set sram_pin [get_pins $name/clk$port]
+      set sram_clock [get_property [lindex [get_property $sram_pin clocks] 0] name]
+      set others {}
+      set flops [lmap flop $flops {
+        if {$sram_clock in [lmap clock [get_property [get_pins $flop/CLK] clocks] {get_property $clock name}]} {
+          set flop
+        } else {
+          lappend others $flop
+          continue
+        }
+      }]
+      if {[llength $others]} {
+        lappend readbacks [list $name $port $sram_clock $others]
+      }
+      if {![llength $flops]} {
+        puts [format "%-42s %4s %5d read back on another clock" $name $port [llength $others]]
+        continue
+      }
+
       set sram_early [get_property $sram_pin arrival_min_rise]
       set sram_stages [clock_stages $sram_pin]
       set worst {}
@@ -536,6 +556,77 @@ if {"clk_core" in $clocks} {
       check [expr {$slack >= 0.0}] \
         "$name dout$port: $flop takes its edge [format %.3f [expr {-$slack}]] ns too late for a read with no output hold"
     }
+  }
+}
+
+# READ-BACK WINDOW
+# The register port's read-back registers run on clk_cfg, which the chip may
+# deliver anywhere from CFG_WINDOW_EARLY before to CFG_WINDOW_LATE after
+# clk_core at the ports. The two clocks share no path, so nothing is credited.
+# With clk_cfg late, the capture must still come before the SRAM pin's next
+# edge, which the register port allows no sooner than READBACK_NEXT_EDGE
+# clk_core periods after the capture edge. With clk_cfg early, the read word
+# loses that much of its setup slack as the SDC times it.
+proc window_setting {name kind} {
+  if {![info exists ::env($name)] || ![string is $kind -strict $::env($name)] || $::env($name) < 0} {
+    check 0 "$name is not set to a non-negative [expr {$kind eq "integer" ? "integer" : "number"}]"
+    return ""
+  }
+  return $::env($name)
+}
+
+set window_late [window_setting CFG_WINDOW_LATE double]
+set window_early [window_setting CFG_WINDOW_EARLY double]
+set next_edge [window_setting READBACK_NEXT_EDGE integer]
+set mode [file rootname [file tail $::env(CLOCK_SDC)]]
+
+if {"clk_cfg" ni $clocks} {
+  puts "read-back window: not evaluated in $mode mode, because clk_cfg is not defined there and scan_clk clocks every register"
+} elseif {$window_late ne "" && $window_early ne "" && $next_edge ne ""} {
+  puts [format "%-42s %4s %-8s %-22s %-16s %8s  %s" macro port corner "window end" relation slack "worst register"]
+  foreach readback $readbacks {
+    lassign $readback name port sram_clock flops
+    set flop_clocks [lsort -unique [concat {*}[lmap flop $flops {
+      lmap clock [get_property [get_pins $flop/CLK] clocks] {get_property $clock name}
+    }]]]
+    if {$sram_clock ne "clk_core" || $flop_clocks ne "clk_cfg"} {
+      check 0 "$name dout$port: read back on $flop_clocks from $sram_clock, which has no published window"
+      continue
+    }
+
+    set sram_early [get_property [get_pins $name/clk$port] arrival_min_rise]
+    set period [get_property [get_clocks $sram_clock] period]
+    set worst {}
+    foreach flop $flops {
+      set late [get_property [get_pins $flop/CLK] arrival_max_rise]
+      set hold [hold_requirement $flop]
+      set slack [expr {$sram_early + $next_edge * $period - ($late + $window_late) - $hold - $hold_uncertainty}]
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_cells $flop]]]
+      }
+    }
+    lassign $worst slack flop
+    puts [format "%-42s %4s %-8s %-22s %-16s %8.3f  %s" $name $port $corner "clk_cfg $window_late ns late" \
+      "hold, next edge $next_edge" $slack $flop]
+    check [expr {$slack >= 0.0}] \
+      "$name dout$port read-back with clk_cfg $window_late ns late: hold at $flop [format %.3f [expr {-$slack}]] ns short, with the next SRAM edge $next_edge clk_core periods after the capture"
+
+    set paths [find_timing_paths -through [get_pins $name/dout$port*] -to [get_cells $flops] -path_delay max \
+      -sort_by_slack -group_path_count 1]
+    if {![llength $paths]} {
+      check 0 "$name dout$port: no timed path to its read-back registers"
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [expr {[get_property $path slack] - $window_early}]
+    set flop [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    puts [format "%-42s %4s %-8s %-22s %-16s %8.3f  %s" $name $port $corner "clk_cfg $window_early ns early" \
+      setup $slack $flop]
+    check [expr {$slack >= 0.0}] \
+      "$name dout$port read-back with clk_cfg $window_early ns early: setup at $flop [format %.3f [expr {-$slack}]] ns short"
+  }
+  if {![llength $readbacks]} {
+    check 0 "no SRAM port is read back on another clock, so the read-back window has nothing to judge"
   }
 }
 
@@ -590,4 +681,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "PASS $corner: insertion, spread, schedule, read capture, clock slew and gates within limits"
+puts "PASS $corner: insertion, spread, schedule, read capture, read-back window, clock slew and gates within limits"

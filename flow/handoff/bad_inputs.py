@@ -62,9 +62,23 @@ def bad_table(source, out, group):
         csv.writer(f, lineterminator="\n").writerows(row for row in rows if row[0] != group)
 
 
+def bad_crossings(source, out):
+    """The crossing slacks with every clk_core to clk_cfg hold cut to 0.1 ns."""
+    with open(source) as f:
+        lines = f.read().splitlines()
+    kept = []
+    for line in lines:
+        fields = line.split()
+        if fields[1:4] == ["clk_core", "clk_cfg", "hold"]:
+            fields[4] = "0.100"
+        kept.append(" ".join(fields))
+    with open(out, "w") as f:
+        f.write("\n".join(kept) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["lef", "sdc", "delay", "table"])
+    parser.add_argument("kind", choices=["lef", "sdc", "delay", "table", "crossings"])
     parser.add_argument("source")
     parser.add_argument("out")
     parser.add_argument("--group", default="trellis_acs")
@@ -75,6 +89,8 @@ def main():
         bad_sdc(args.source, args.out)
     elif args.kind == "delay":
         bad_delay(args.source, args.out)
+    elif args.kind == "crossings":
+        bad_crossings(args.source, args.out)
     else:
         bad_table(args.source, args.out, args.group)
 
