@@ -156,8 +156,8 @@ $(BUILD)/cts.def: $(BUILD)/cts.odb
 # The clk_cfg window against clk_core at the ports that the integration notes
 # publish, which the clock report and the hand-off checks hold the layout to.
 # They judge the layout only, so they stand outside the flow's settings.
-export CFG_WINDOW_LATE = 0.575
-export CFG_WINDOW_EARLY = 0.155
+export CFG_WINDOW_LATE = 0.48
+export CFG_WINDOW_EARLY = 0.14
 # Port 0 of the coefficient SRAM is clocked only between clk_cfg edges, which
 # the bench's coefficient port check asserts.
 export READBACK_NEXT_EDGE = 1
