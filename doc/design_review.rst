@@ -85,8 +85,8 @@ The plan was reviewed against the requirements before design work, by working co
    * - S3
      - SRAM clocks scheduled early make the capture register sample after the next rising edge has started to remove the read data, a hold race that the macro's Liberty (falling-edge output arc only) hides.
      - medium
-     - Closed by design. Every read port's data is registered at once in registers at the macro's edge, clocked from the SRAM's own branch ahead of its last delay cells (the register port's ``clk_cfg`` read-back registers from a trunk of their own, 0.2 ns ahead). Each capture register's latest clock, plus its hold requirement and the 0.05 ns hold uncertainty, comes no later than its SRAM pin's earliest clock at ss, tt and ff with the 5% derates, crediting only the common clock path, so a read whose data changes at the SRAM's next rising edge still meets hold.
-     - The clock report's read-capture table on the routed layout, at ss, tt and ff (runs 11 and 12), which ``make clock-report-bad`` shows failing when one capture register is clocked through a delay cell from its SRAM pin. The output hold itself stays unmeasured: two transistor-level attempts (the run record on SRAM read-data hold) either did not finish or gave a deck whose clock-to-output disagrees with the macro's Liberty by four to five times, and the design no longer depends on it.
+     - Closed by design. Every read port's data is registered at once in registers at the macro's edge, clocked from the SRAM's own branch ahead of its last delay cells. The register port's ``clk_cfg`` read-back registers take the word at the ``clk_cfg`` edge that ends the select, and the macro takes that select at the ``clk_core`` edge in the middle of the cycle alone, so no access starts at their capture. Each capture register's latest clock, plus its hold requirement and the 0.05 ns hold uncertainty, comes no later than its SRAM pin's earliest clock at ss, tt and ff with the 5% derates, crediting only the common clock path, so a read whose data changes at the SRAM's next rising edge still meets hold.
+     - The clock report's read-capture table on the routed layout, at ss, tt and ff (runs 11 and 12), which ``make clock-report-bad`` shows failing when one capture register is clocked through a delay cell from its SRAM pin. For the register port, the bench's coefficient port check on every bench run (``make bench-coef-port-bad`` fails it on a port clocked at the capture edge) and the clock report's read-back window, with ``clk_cfg`` at both ends of the published window at ss, tt and ff (run 22), which ``make clock-report-bad`` shows failing for a port clocked at the capture edge. The output hold itself stays unmeasured: two transistor-level attempts (the run record on SRAM read-data hold) either did not finish or gave a deck whose clock-to-output disagrees with the macro's Liberty by four to five times, and the design no longer depends on it.
    * - S4
      - With ``sb_ready`` low for four slots the buffer fills with records and drop headers, and the first drop of slot four has no word for its header.
      - medium

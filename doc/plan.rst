@@ -578,7 +578,7 @@ The estimator and the trellis take ``clk_core`` through clock gates (``u_cg_esti
 
 Every ``clk_core`` sink sees 2.0 to 3.2 ns of insertion delay at ss, unscheduled sinks stay within 0.6 ns of each other, and two sink groups are scheduled, each within 0.2 ns of its planned latency:
 
-- ``sram_clk``, the clock pins of all eight SRAMs, planned at 2.75 ns, about 0.2 ns after the registers. SRAM read data follows the falling edge and is registered at once, at the next rising edge, in registers that stand at the macro's edge beside its data pins (for the sample banks one register per bank, with the bank select after the registers). How long the macro holds its read data after its next rising edge has not been measured, so every register that captures read data must take that edge before the SRAM does. Each such register is clocked from its SRAM's own branch, ahead of the branch's last delay cells, and its clock must lead the SRAM pin by at least its hold requirement plus the 0.05 ns hold uncertainty, at ss, tt and ff with the 5% derates, crediting only the common part of the two paths. A read with no output hold then still meets hold. Each SRAM pin is clocked through its port's gate, which ends the branch after the capture registers' taps. The gate shrinks about 2.9 times from ss to ff against 2.3 for the pad cells (design review, P5), so a lead that a pad of the same delay keeps at ff is partly lost. The read port's clock therefore aims at its latest capture register plus 0.3 ns at ss, where 0.2 ns kept the lead without the gate, and its capture registers aim 0.1 ns ahead of the register target (2.40 ns), so that the pin stays on its schedule. On the routed layout of commit 9a9743d (``make route`` and ``make clock-report``) the gates take 0.30 to 0.31 ns from their clock pin to the SRAM pin at ss and 0.09 ns at ff, and the worst capture register leads its SRAM pin by its hold requirement plus 0.052 ns at ff, where the layout of 0e8c53a without port gates kept 0.019 ns. The coefficient SRAM's register port is read by ``clk_cfg`` registers, which also stand at the macro. They share no clock path with the SRAM pin, so nothing is credited between the two, and they hang from a ``clk_cfg`` trunk of their own 0.2 ns ahead of the register target, with the SRAM pin following them in the same way.
+- ``sram_clk``, the clock pins of all eight SRAMs, planned at 2.75 ns, about 0.2 ns after the registers. SRAM read data follows the falling edge and is registered at once, at the next rising edge, in registers that stand at the macro's edge beside its data pins (for the sample banks one register per bank, with the bank select after the registers). How long the macro holds its read data after its next rising edge has not been measured, so every register that captures read data must take that edge before the SRAM does. Each such register is clocked from its SRAM's own branch, ahead of the branch's last delay cells, and its clock must lead the SRAM pin by at least its hold requirement plus the 0.05 ns hold uncertainty, at ss, tt and ff with the 5% derates, crediting only the common part of the two paths. A read with no output hold then still meets hold. Each SRAM pin is clocked through its port's gate, which ends the branch after the capture registers' taps. The gate shrinks about 2.9 times from ss to ff against 2.3 for the pad cells (design review, P5), so a lead that a pad of the same delay keeps at ff is partly lost. The read port's clock therefore aims at its latest capture register plus 0.3 ns at ss, where 0.2 ns kept the lead without the gate, and its capture registers aim 0.1 ns ahead of the register target (2.40 ns), so that the pin stays on its schedule. On the routed layout of commit 9a9743d (``make route`` and ``make clock-report``) the gates take 0.30 to 0.31 ns from their clock pin to the SRAM pin at ss and 0.09 ns at ff, and the worst capture register leads its SRAM pin by its hold requirement plus 0.052 ns at ff, where the layout of 0e8c53a without port gates kept 0.019 ns. The coefficient SRAM's register port is read back by ``clk_cfg`` registers, which also stand at the macro. Its select lasts a whole ``clk_cfg`` cycle, but a ``clk_core`` register that follows the select lets the macro take it at the ``clk_core`` edge in the middle of that cycle alone. No access starts at the ``clk_cfg`` edge of the capture, so the read word holds for a ``clk_core`` period after it, and the read-back needs no lead over the SRAM pin for any ``clk_cfg`` arrival in the window that the integration notes publish. The read-back registers still hang from a ``clk_cfg`` trunk of their own 0.2 ns ahead of the register target, with the SRAM pin following them, which costs the read-back's setup path as much.
 - ``trellis_acs``, the path-metric registers, planned at 2.60 ns. The add-compare-select loop runs from path metric to path metric and closes in one cycle within the group, so no offset is taken, and none could shorten the loop. The group stays where the trellis tree puts it.
 
 The schedule is a committed table of group, instance pattern and planned latency at ss. ``clk_cfg``, ``clk_rx`` and ``scan_clk`` stay under 3.2 ns, and ``clk_cfg`` within 0.3 ns of the ``clk_core`` mean. Both SDCs hold every clock path to 0.9 ns of slew, tighter than the 1.0 ns of data, because a slow edge costs short-circuit power in every cell of the tree. The clock report reads the slew at every pin of each tree, gates included, in both modes at ss, tt and ff.
