@@ -41,7 +41,7 @@ if args.enable not in design.ports:
 # SCAN ENABLE TREE
 # Each net with its polarity against the port, through buffers, inverters
 # and assigns.
-BUFFER = re.compile(r"__(clk)?buf_\d+$")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"__(clkinv|inv|bufinv|clkinvlp)_\d+$")
 polarity = {args.enable: True}
 grown = True
