@@ -41,8 +41,8 @@ A port's select is also its gate's enable, and the gate's clock pin leads the SR
      - ``read_bank[b] & (rd0_en | rd1_en)``, one AND-OR of the register ``read_bank`` in ``sample_store``, ``u_estimator.sample_rd_en`` (estimator clock) and ``u_cancel.rd_en``
    * - ``u_coef_store.u_table``
      - 0
-     - ``coef_cs``
-     - ``u_cfg_regs.coef_cs``, a ``clk_cfg`` register (a timed crossing into ``clk_core``, held for two core edges)
+     - ``coef_cs`` and not ``cs_seen``
+     - ``u_cfg_regs.coef_cs``, a ``clk_cfg`` register held for two core edges (a timed crossing into ``clk_core``), and ``u_coef_store.cs_seen``, the ``clk_core`` register that follows it, so the gate opens at the first of the two edges only
    * - ``u_coef_store.u_table``
      - 1
      - ``coef_rd_en``
