@@ -274,7 +274,7 @@ Revision 0x02 gave bit 31 the opposite meaning, a master enable that reset to 1.
 Revisions
 ^^^^^^^^^
 
-The revision in ``ID[7:0]`` changes whenever a register changes. Revisions 0x02 and 0x03 were changes in metal on the layout of the revision before them. Release 2.0 is a new layout of revision 0x03 with its base layers and metal made afresh, to lower the power, and changes nothing that this page describes. rtl/ holds revision 0x03. A later revision in metal on release 2.0 is a patch in eco/ that applies to a copy of rtl/ and tb/.
+The revision in ``ID[7:0]`` changes whenever a register changes. Revisions 0x02 and 0x03 were changes in metal on the layout of the revision before them. Release 2.0 is a new layout of revision 0x03 with its base layers and metal made afresh, to lower the power. Its registers are those of revision 0x03. It counts a window dropped while open at once and keeps it out of the carrier queue, where release 1.4 counted it only at the head of the queue. rtl/ holds revision 0x03. A later revision in metal on release 2.0 is a patch in eco/ that applies to a copy of rtl/ and tb/.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,7 @@ The revision in ``ID[7:0]`` changes whenever a register changes. Revisions 0x02 
    * - 0x03
      - 0x4D55_4403
      - 2.0
-     - none at the ports or registers. A new layout of revision 0x03 with clock gates at the SRAM ports and at register banks
+     - none to the registers. A window dropped while open is counted, flagged and merged at once and takes no queue entry. A new layout of revision 0x03 with clock gates at the SRAM ports and at register banks
 
 Coefficient tables
 ^^^^^^^^^^^^^^^^^^
