@@ -5,7 +5,7 @@ Camas-MUD is one hard block, ``camas_mud``, in sky130hd with its eight SRAMs ins
 
 Releases 1.1 (commit 46fc505) and 1.2 (commit d21b1fd) were full layouts, each signed off by its release run (runs 12 and 13). Release 1.2 added 1,972 spare cells in the base layers (Spare cells, below) and a 20% slew margin in the repair after routing. Releases 1.3 and 1.4 changed only the metal of release 1.2, for register revisions 0x02 and 0x03 (Camas-MUD plan, Revisions in metal), and kept its ports, pins, abstract and scan chains. Release 2.0 is a new layout of revision 0x03 made for power, and is not yet released (Release 2.0, below).
 
-Outside the section on release 2.0, the figures below are those of release 1.4 and come from run 18, its recorded run at commit 4f2cff7, where no other run is named. Both of its sign-off configurations ended SIGNOFF PASS, and every project check passed. They stand until the recorded run of release 2.0 (``make signoff SIGNOFF_ARGS=--record``) refreshes every table below.
+Outside the section on release 2.0, the figures below are those of release 1.4 and come from run 18, its recorded run at commit 4f2cff7, where no other run is named. Both of its sign-off configurations ended SIGNOFF PASS, and every project check passed. They stand until release 2.0 is released, and its release run refreshes every table below.
 
 Views
 -----
@@ -373,11 +373,12 @@ Release 2.0 is a new layout of register revision 0x03, with new base layers and 
 - The pins stand on the same edges, on the same layers and in the same order as in release 1.4. Their positions along each edge follow the new outline.
 - The met5 straps keep their width and 82.8 um pitch, 26 for each net at the heights given under Power, and now end at x = 2,835.22 um. The feed points of the sign-off configuration, written from a routed layout of the new outline, lie at both ends of every strap.
 - The abstract is new, and so are the GDS, netlists, parasitics, timing models and SDC files of the hand-off package. None of release 1.4's views fits release 2.0.
-- The block holds new clock gates, listed below. The clock window and schedule are unchanged, with the gates' delay counted inside the 2.0 to 3.2 ns of every ``clk_core`` sink.
+- The block holds new clock gates, listed below. The clock schedule is unchanged, with the gates' delay counted inside the 2.0 to 3.2 ns of every ``clk_core`` sink.
+- The ``clk_cfg`` window is narrower: ``clk_cfg`` may reach its port up to 0.48 ns later or 0.14 ns earlier than ``clk_core`` at its port (below).
 
-Software sees no change. The interface revision stays 0x03, ``ID`` reads 0x4D55_4403, and every register behaves as in release 1.4.
+The interface revision stays 0x03, ``ID`` reads 0x4D55_4403, and every register behaves as in release 1.4. A window dropped while open is counted in ``DROP_COUNT`` and ``IRQ_STATUS`` and merged into its carrier's pending drop at once, and no longer takes a carrier-queue entry (Camas-MUD interface, Soft-bit records).
 
-Run 21, the recorded run of the release 2.0 candidate (run record 21), gives 110.0 mW at tt on the workload (88.1 mW on the ingest-only stimulus) and these latencies at ss in functional mode, against the planned ones of the clock schedule. The SRAM part of the power rests on the SRAMs' typical-only views and is an estimate. The candidate is not released: its spare reach and one hand-off timing model miss their checks (README, Status).
+Run 23, the recorded run of the release 2.0 candidate (run record 23), gives 108.9 mW at tt on the workload (87.2 mW on the ingest-only stimulus) and these latencies at ss in functional mode, against the planned ones of the clock schedule. The SRAM part of the power rests on the SRAMs' typical-only views and is an estimate. The candidate is not released (README, Status).
 
 .. list-table::
    :header-rows: 1
@@ -387,24 +388,50 @@ Run 21, the recorded run of the release 2.0 candidate (run record 21), gives 110
      - achieved at ss (ns)
    * - ``clk_core`` registers
      - 2.0 to 3.2, within 0.6
-     - 2.332 to 2.856
+     - 2.334 to 2.872
    * - ``sram_clk`` (SRAM clock pins, after their port gates)
      - 2.75 within 0.2
-     - 2.681 to 2.807
+     - 2.701 to 2.884
    * - ``trellis_acs`` (path metrics)
      - 2.60 within 0.2
-     - 2.549 to 2.771
+     - 2.549 to 2.751
    * - ``clk_cfg``
      - under 3.2
-     - 2.267 to 2.604
+     - 2.282 to 2.624
    * - ``clk_rx``
      - under 3.2
-     - 2.562 to 2.623
+     - 2.442 to 2.654
    * - ``scan_clk`` in shift
      - under 3.2
-     - 2.479 to 3.068
+     - 2.482 to 3.091
 
-The scan chains are six of 1,651 or 1,652 flops on ``clk_core``, one of 261 on ``clk_cfg`` and one of 354 on ``clk_rx``, and the spare fabric has 172 groups with 2,121 cells, ties included.
+The ``clk_cfg`` window follows from the worst crossing slacks of run 23's hand-off timing, both ends set by hold at ff (0.486 and 0.146 ns), and ``make views-check`` holds every crossing to it. The register read-back depends on no part of it: the coefficient SRAM's register port is clocked only at the ``clk_core`` edge in the middle of each ``clk_cfg`` access, so the read word holds for a ``clk_core`` period after the ``clk_cfg`` edge that takes it, and the clock report finds 11.57 ns of hold and 2.525 ns of setup at worst with ``clk_cfg`` at either end of the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing (ns)
+     - ss
+     - tt
+     - ff
+   * - ``clk_core`` to ``clk_cfg``, setup
+     - 2.647
+     - 3.687
+     - 4.143
+   * - ``clk_core`` to ``clk_cfg``, hold
+     - 1.731
+     - 0.856
+     - 0.486
+   * - ``clk_cfg`` to ``clk_core``, setup
+     - 2.299
+     - 6.885
+     - 8.760
+   * - ``clk_cfg`` to ``clk_core``, hold
+     - 0.435
+     - 0.229
+     - 0.146
+
+The scan chains are five of 1,650 flops and one of 1,651 on ``clk_core``, one of 261 on ``clk_cfg`` and one of 354 on ``clk_rx``, and the spare fabric has 171 groups with 2,112 cells, ties included, 60 of them flops.
 
 Clock gates
 ^^^^^^^^^^^
