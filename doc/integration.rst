@@ -179,6 +179,8 @@ The chip's tree treats each clock port as one sink and must balance it against t
        - 0.248
        - 0.155
 
+  In release 1.4 the register port's read-back from the coefficient SRAM also depends on this alignment, which the table does not show: the SRAM starts a second access at the ``clk_cfg`` edge that takes the read word, and the read-back registers take that edge before the SRAM pin only while ``clk_cfg`` arrives within their read-capture lead of ``clk_core``, a few hundredths of a nanosecond at ff (0.040 ns on the first layout of release 2.0, run 21). A ``COEF`` read can then return a corrupted word on fast silicon when ``clk_cfg`` arrives later. Release 2.0 removes the dependence (Release 2.0, below).
+
   Two rows moved by more than 0.01 ns with release 1.3, and we timed run 15's hand-off views again to find the paths. The worst ``clk_core`` to ``clk_cfg`` setup path at ss now ends at the master enable's flop. It starts at the sequencer's table-in-use flags and passes the IRQ_ENABLE write select and three of the new spares. Release 1.2 had 2.580 ns there, at a coefficient read-back register. The hold figures of release 1.2 (0.517 ns at ff) were set by ``cfg_irq``, whose path now passes one more gate, and ``cfg_bresp[1]`` sets them instead.
 
 - ``clk_rx`` may have any phase. Its port budget counts from its own port register, 2.65 ns late and 2.39 ns early after the port at ss.
