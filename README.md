@@ -14,7 +14,7 @@ Release 2.0, a full-layer respin of revision 0x03 whose one job is power, is bui
 
 Two faults of run 21's candidate are mended in the RTL. A window dropped while open (carrier disabled, receive reset, FIFO overflow, third burst start) is now counted in `DROP_COUNT`, flagged in `IRQ_STATUS` and merged into its carrier's pending drop at once, and only complete windows enter the carrier queue. The coefficient SRAM's register port is clocked only at the `clk_core` edge in the middle of its `clk_cfg` access, so the register read-back no longer rests on `clk_cfg` leading the SRAM pin. `make bench-window-drops` (tb/window_drops_tb.sv) and the coefficient port check bound into every run of `make bench-collision` (tb/coef_port_check.sv) test them, and each fails on the RTL from before its mend (`make bench-window-drops-bad`, `make bench-coef-port-bad`). The clock report judges the read-back with `clk_cfg` at both ends of the published window at ss, tt and ff, and the hand-off checks hold that window to every crossing slack. The window is now 0.48 ns late and 0.14 ns early against `clk_core` at the ports, narrower than release 1.4's 0.575 and 0.155 ns, because the crossing hold slacks of this layout at ff are 0.486 and 0.146 ns (doc/integration.rst, Release 2.0).
 
-Run 23 (an export of 987e16e without .git, empty home folder, `make signoff SIGNOFF_ARGS=--record`) gives 108.9 mW at tt on the workload against the 130.0 mW goal and ends SIGNOFF OPEN: 28 checks pass and only `gatesim` is open, on two items of signoff/pending. Every project check passes on its layout, the spare reach and the hand-off timing models included. Two items stand in signoff/pending: the gate-level settings run from start seed 2 fails on the synthesized and on the final netlist, and the RTL fails the same run. The locked bench takes a carrier disable into its window tracker only when the write response is accepted, which its random `cfg_bready` delays, and the block, which now drops the open windows at the write, sends the drop header 1 ns before that handshake (run record 23). No release run has been made.
+Run 23 (an export of 987e16e without .git, empty home folder, `make signoff SIGNOFF_ARGS=--record`) gives 108.9 mW at tt on the workload against the 130.0 mW goal and ends SIGNOFF OPEN: 28 checks pass and only `gatesim` is open, on two items of signoff/pending. Every project check passes on its layout, the spare reach and the hand-off timing models included. Two items stand in signoff/pending: the gate-level settings run from start seed 2 fails on the synthesized and on the final netlist, and the RTL fails that run from the same seeds (the sign-off's bench check, from its own start, passes). The locked bench takes a carrier disable into its window tracker only when the write response is accepted, which its random `cfg_bready` delays, and the block, which now drops the open windows at the write, offers the drop header before that handshake (run record 23). No release run has been made.
 
 Still open, with run 23's figures: the register port's read-back from the coefficient SRAM keeps 2.665 ns of setup slack at ss against the 3.0 ns aim (excepted), and its `clk_cfg` registers still hang 0.2 ns ahead of the register target, which the read-back no longer needs. The worst read-capture lead at ff is +0.057 ns (sample bank 1). Mutants 9 and 27 survive the bench and are proved equivalent (tests/mutants/README.rst); mutant 23, the estimator gate's reset term inverted, is caught by the control unit bench and not by the locked bench.
 
