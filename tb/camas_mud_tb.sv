@@ -789,6 +789,7 @@ module camas_mud_tb;
     bit aw_now;
     bit w_now;
     bit b_now;
+    bit b_seen;
     logic [1:0] b_value;
     int cycles;
     forever begin
@@ -797,6 +798,7 @@ module camas_mud_tb;
       if ($realtime != cfg_edge_time + 1.0) cfg_edge();
       aw_done = 0;
       w_done = 0;
+      b_seen = 0;
       cycles = 0;
       write_resp = ABANDONED;
       writes_open++;
@@ -814,6 +816,12 @@ module camas_mud_tb;
         b_now = cfg_bvalid && cfg_bready;
         b_value = cfg_bresp;
         if (cfg_bvalid && !(aw_done && w_done)) fail($sformatf("write response to %03h before address and data were accepted", write_addr));
+        // The write takes effect at the edge that raises cfg_bvalid, however long
+        // cfg_bready stays low, so the bench view takes it from that response.
+        if (cfg_bvalid && !b_seen) begin
+          b_seen = 1;
+          if (b_value == OKAY) note_write(write_addr, write_data, write_strb);
+        end
         cfg_edge();
         if (aw_now) begin
           aw_done = 1;
@@ -845,7 +853,7 @@ module camas_mud_tb;
       cfg_wvalid = 0;
       cfg_bready = 0;
       if (write_resp == ABANDONED) wait_cfg_quiet();
-      if (write_resp == OKAY) note_write(write_addr, write_data, write_strb);
+      if (write_resp == OKAY && !b_seen) note_write(write_addr, write_data, write_strb);
       if (write_want != NO_CHECK && write_resp != write_want)
         fail($sformatf("write %08h to %03h: %s, expected %s", write_data, write_addr, resp_text(write_resp), resp_text(write_want)));
       writes_open--;
