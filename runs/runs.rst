@@ -318,5 +318,16 @@ One row per run that reached a stage we judged. Slacks are at the slow corner in
      - 0, DRC and LVS clean
      - 69,787
      - 0.77 (placed)
+   * - 24
+     - e6cf2db
+     - 10
+     - recorded run of the release 2.0 candidate with the locked bench's new copy, on an export: SIGNOFF PASS (29 checks, nothing pending), gatesim 18 of 18, 108.94 mW at tt; the layout of run 23 (equal hashes), every project check passes
+     - +1.03
+     - 0
+     - +0.104 (ff, func)
+     - 0
+     - 0, DRC and LVS clean
+     - 69,787
+     - 0.77 (placed)
 
-Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off), run 05 (second whole sign-off), run 06 (hand-off views), run 07 (clock trees, SRAM schedule and trellis paths), run 08 (sign-off of the new trees), run 09 (sign-off before the release), run 10 (the release run of release 1.0), run 11 (read capture at the SRAMs, the lower clock tree and the recorded run of release 1.1), run 12 (the release run of release 1.1), run 13 (the spare-cell fabric, the recorded run and the release run of release 1.2, figures in runs/signoff.csv), run 14 (the metal-only ECO trial on the release 1.2 layout), run 15 (revision 0x02 by a metal-only change on the rebuilt release 1.2 layout, the trials that shaped it, the recorded run of release 1.3, and run 16, its release run), run 17 (the ECO form, revision 0x03 in metal on release 1.3, the first whole run on an export, run 18, the recorded run of release 1.4, and run 19, its release run), run 20 (the release 2.0 baseline, its power breakdown and duties, and each power measure), run 21 (the bank gate copies in the clock trees and the recorded run of the release 2.0 candidate), run 23 (the drop and read-back mends, the clock window, and runs 22 and 23). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
+Records: run 01 (first placement), run 02 (multiplier count), run 04 (first whole sign-off), run 05 (second whole sign-off), run 06 (hand-off views), run 07 (clock trees, SRAM schedule and trellis paths), run 08 (sign-off of the new trees), run 09 (sign-off before the release), run 10 (the release run of release 1.0), run 11 (read capture at the SRAMs, the lower clock tree and the recorded run of release 1.1), run 12 (the release run of release 1.1), run 13 (the spare-cell fabric, the recorded run and the release run of release 1.2, figures in runs/signoff.csv), run 14 (the metal-only ECO trial on the release 1.2 layout), run 15 (revision 0x02 by a metal-only change on the rebuilt release 1.2 layout, the trials that shaped it, the recorded run of release 1.3, and run 16, its release run), run 17 (the ECO form, revision 0x03 in metal on release 1.3, the first whole run on an export, run 18, the recorded run of release 1.4, and run 19, its release run), run 20 (the release 2.0 baseline, its power breakdown and duties, and each power measure), run 21 (the bank gate copies in the clock trees and the recorded run of the release 2.0 candidate), run 23 (the drop and read-back mends, the clock window, and runs 22 and 23), run 24 (the locked bench's new copy and the recorded run that signed off the release 2.0 candidate). Run 03 is the clean-checkout landing check at d9711b7, whose placement and clock-tree figures are in the README. Hold is the worst of both modes at the fast corner; DRC is the router's own count, the kit's deck result is in the run 04 record.
