@@ -380,7 +380,7 @@ Release 2.0 is a new layout of register revision 0x03, with new base layers and 
 
 The interface revision stays 0x03, ``ID`` reads 0x4D55_4403, and every register behaves as in release 1.4. A window dropped while open is counted in ``DROP_COUNT`` and ``IRQ_STATUS`` and merged into its carrier's pending drop at once, and no longer takes a carrier-queue entry (Camas-MUD interface, Soft-bit records).
 
-Run 23, the recorded run of the release 2.0 candidate (run record 23), gives 108.9 mW at tt on the workload (87.2 mW on the ingest-only stimulus) and these latencies at ss in functional mode, against the planned ones of the clock schedule. The SRAM part of the power rests on the SRAMs' typical-only views and is an estimate. The candidate is not released (README, Status).
+Run 24, the recorded run of the release 2.0 candidate (run record 24), which ends SIGNOFF PASS, gives 108.9 mW at tt on the workload (87.2 mW on the ingest-only stimulus, measured on run 23's build of the same layout) and these latencies at ss in functional mode, against the planned ones of the clock schedule. The SRAM part of the power rests on the SRAMs' typical-only views and is an estimate. The candidate is not released (README, Status).
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +407,7 @@ Run 23, the recorded run of the release 2.0 candidate (run record 23), gives 108
      - under 3.2
      - 2.482 to 3.091
 
-The ``clk_cfg`` window follows from the worst crossing slacks of run 23's hand-off timing, both ends set by hold at ff (0.486 and 0.146 ns), and ``make views-check`` holds every crossing to it. The register read-back depends on no part of it: the coefficient SRAM's register port is clocked only at the ``clk_core`` edge in the middle of each ``clk_cfg`` access, so the read word holds for a ``clk_core`` period after the ``clk_cfg`` edge that takes it, and the clock report finds 11.57 ns of hold and 2.525 ns of setup at worst with ``clk_cfg`` at either end of the window.
+The ``clk_cfg`` window follows from the worst crossing slacks of run 24's hand-off timing, both ends set by hold at ff (0.486 and 0.146 ns), and ``make views-check`` holds every crossing to it. The register read-back depends on no part of it: the coefficient SRAM's register port is clocked only at the ``clk_core`` edge in the middle of each ``clk_cfg`` access, so the read word holds for a ``clk_core`` period after the ``clk_cfg`` edge that takes it, and the clock report finds 11.57 ns of hold and 2.525 ns of setup at worst with ``clk_cfg`` at either end of the window.
 
 .. list-table::
    :header-rows: 1
